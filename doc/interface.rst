@@ -1,0 +1,605 @@
+Olivenite-MDA interface
+=======================
+
+This is what the core shows at its ports and registers. It is written so that a
+testbench and a reference model can be built from it alone. Sizes that depend on
+the lane count use ``LANES`` (the package ``mda_pkg``), which is 3 in this
+release. Every number is an unsigned integer unless it is called signed, and
+signed numbers are two's complement.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Function mode
+     - Shift mode
+   * - ``clk``
+     - clock, rising edge
+     - 6.667 ns (150 MHz)
+     - 40 ns
+   * - ``aclk``
+     - ``clk`` divided by two, rising edges on every other ``clk`` rising edge
+     - 13.333 ns
+     - 80 ns
+   * - ``rst_n``
+     - active low, synchronous to ``clk``, at least 2 cycles
+     -
+     -
+   * - ``aresetn``
+     - active low, synchronous to ``aclk``, at least 1 ``aclk`` cycle
+     -
+     -
+
+``scan_en`` and ``scan_mode`` are 0 in the function mode and 1 in the shift
+mode. Every flop is a scan flop after layout, and the scan outputs read 0 until
+the chains are stitched. Both resets are synchronous, so the core has no
+asynchronous input and no synchroniser.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``, ``aclk``
+     - in
+     - 1
+     -
+     - clocks
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - reset of the ``clk`` domain
+   * - ``aresetn``
+     - in
+     - 1
+     - ``aclk``
+     - reset of the ``aclk`` domain
+   * - ``tsN_valid`` (N = 0 to 3)
+     - in
+     - LANES
+     - ``clk``
+     - bit k: timestamp k of this cycle is present
+   * - ``tsN_time``
+     - in
+     - 40 x LANES
+     - ``clk``
+     - bits [40k+39:40k]: time of timestamp k
+   * - ``tsN_count``
+     - in
+     - 24 x LANES
+     - ``clk``
+     - bits [24k+23:24k]: event count of timestamp k
+   * - ``res_valid``, ``res_last``
+     - out
+     - 1
+     - ``clk``
+     - result stream, ``res_last`` marks the last word of a record
+   * - ``res_data``
+     - out
+     - 64
+     - ``clk``
+     - result word
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - the host takes the word
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``, ``s_axi_awprot[2:0]``
+     - in, out, in, in
+     -
+     - ``aclk``
+     - AXI4-Lite write address
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - ``aclk``
+     - AXI4-Lite write data
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+     -
+     - ``aclk``
+     - AXI4-Lite write response
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``, ``s_axi_arprot[2:0]``
+     - in, out, in, in
+     -
+     - ``aclk``
+     - AXI4-Lite read address
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - ``aclk``
+     - AXI4-Lite read data
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     -
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     - ``clk`` or ``aclk``
+     - bits [4c+3:4c] are the chains of ``u_chc``, bits [19:16] the top's, bit 19 the ``aclk`` chain
+
+The timestamps of one channel arrive in increasing time order, lane 0 first
+within a cycle. Valid bits may take any pattern. Time is 40 bits with 256 LSB
+per ``clk`` period (26.04 ps) and wraps. Count is a 24-bit wrapping event
+count. Both are compared by modular difference.
+
+Partition ports
+---------------
+
+``mda_channel`` has these ports. Every input is captured in a flop before use,
+and every output leaves from a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock and the top's registered reset
+   * - ``ts_valid``, ``ts_time``, ``ts_count``
+     - in
+     - LANES, 40 x LANES, 24 x LANES
+     - the channel's timestamps, as at the top
+   * - ``ctl_strobe``
+     - in
+     - 1
+     - a sub-gate boundary, one cycle
+   * - ``ctl_bin``
+     - in
+     - 8
+     - time bin of the sub-gate that starts at this strobe
+   * - ``ctl_run``
+     - in
+     - 1
+     - high from the first strobe of a run up to the final strobe
+   * - ``ctl_clear``, ``ctl_dump``
+     - in
+     - 1
+     - one-cycle commands
+   * - ``cfg_wr``, ``cfg_addr``, ``cfg_data``
+     - in
+     - 1, 4, 32
+     - configuration write, one cycle
+   * - ``res_in_valid``, ``res_in_last``, ``res_in_data``
+     - in
+     - 1, 1, 64
+     - records from the outer neighbour
+   * - ``res_in_ready``
+     - out
+     - 1
+     - hop ready to the outer neighbour
+   * - ``res_out_valid``, ``res_out_last``, ``res_out_data``
+     - out
+     - 1, 1, 64
+     - records towards the top
+   * - ``res_out_ready``
+     - in
+     - 1
+     - hop ready from the inner neighbour or the top
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - scan
+
+Partition configuration words (``cfg_addr``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Bits
+     - Meaning
+     - After reset
+   * - 0
+     - [31:0]
+     - histogram offset
+     - 0
+   * - 1
+     - [4:0] histogram shift, [8+k] lane k enable
+     - shift and lane enables
+     - shift 0, every lane on
+   * - 2
+     - [7:0]
+     - window length W, 1 to 128
+     - 1
+
+Other addresses are ignored. A written word applies from the next cycle.
+
+Hop protocol
+~~~~~~~~~~~~
+
+A hop carries 64-bit words with valid and last. Both ends register, so ready is
+a reserve of room and not a handshake:
+
+* A receiver takes every word that arrives with valid high.
+* A receiver drives ready high only while it has room for at least 5 more
+  words, counting none that are on their way.
+* A sender changes its output to a new valid word at an edge only if its own
+  registered copy of ready was 1 in the cycle before that edge.
+
+So each word arrives exactly once. The top's merge is a receiver of the same
+kind. The words of a record are never interleaved with another record's on one
+hop.
+
+Sub-gates and runs
+------------------
+
+A run is a sequence of sub-gates, each of G ``clk`` cycles. Let e_w be the
+``clk`` edge at which an AXI write that sets RUN completes (the edge at which
+the last of AWVALID/AWREADY and WVALID/WREADY is sampled high). If the core is
+idle, sub-gate 0 starts at edge b_0 = e_w + 5 and sub-gate k at b_k = b_0 + k G.
+A timestamp belongs to sub-gate k when it is sampled at the ``tsN_*`` ports at
+an edge in [b_k, b_k+1). Timestamps sampled before b_0 or outside a run are
+ignored.
+
+A write that clears RUN and completes at edge e_s ends the run at the first
+boundary b_k >= e_s + 5. No sub-gate starts there, and sub-gates 0 to k-1 are
+complete. Timestamps from b_k on are ignored. The channels then finish every
+accepted timestamp and every result, and STATUS.RUNNING falls within 1,024
+cycles of b_k, once every result record has been written to the readout buffer.
+
+The sub-gate index k counts from 0 at each run start and wraps at 2^16. The time
+bin of sub-gate k is k mod L, where L is the sweep length. G, W and L are taken
+from their registers at run start, so writing them during a run changes the
+next run only.
+
+Register file
+-------------
+
+AXI4-Lite on ``aclk``, 32-bit data, 12-bit byte address. Addresses are decoded
+on bits [11:2]. Responses are always OKAY. Byte strobes are honoured. An
+address that holds no register reads 0 and ignores writes. The slave takes one
+write (address and data may come in either order or together) and one read at a
+time. When a write and a read are taken in the same ``aclk`` cycle, the write
+acts first, so a read of the same register returns the new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - CONTROL
+     - [0] RUN
+     - RW
+     - 0
+     - 1 starts a run (when idle), 0 ends it at the next boundary
+   * -
+     -
+     - [1] CLEAR
+     - W
+     - 0
+     - writing 1 clears the histograms and minimum/maximum tables, reads 0
+   * -
+     -
+     - [2] DUMP
+     - W
+     - 0
+     - writing 1 dumps the tables of every channel, reads 0
+   * - 0x004
+     - STATUS
+     - [0] RUNNING
+     - R
+     - 0
+     - a run or its drain is in progress
+   * -
+     -
+     - [1] CLEARING
+     - R
+     - 0
+     - a clear is in progress
+   * -
+     -
+     - [2] DUMPING
+     - R
+     - 0
+     - a dump is in progress
+   * -
+     -
+     - [8] DROPPED
+     - RC
+     - 0
+     - a sub-gate record was dropped because the readout buffer was full
+   * -
+     -
+     - [9] RESTARTED
+     - RC
+     - 0
+     - a channel restarted its window (time step too long)
+   * -
+     -
+     - [10] REJECTED
+     - RC
+     - 0
+     - a CLEAR, DUMP or RUN command was ignored
+   * -
+     -
+     - [11] CLK_RESET
+     - RC
+     - 1
+     - ``rst_n`` was asserted
+   * - 0x008
+     - SUBGATE_CYCLES
+     - [12:0]
+     - RW
+     - 128
+     - G, written values are clamped to 128 to 4,096
+   * - 0x00C
+     - WINDOW_LENGTH
+     - [7:0]
+     - RW
+     - 1
+     - W, clamped to 1 to 128
+   * - 0x010
+     - SWEEP_LENGTH
+     - [8:0]
+     - RW
+     - 256
+     - L, clamped to 1 to 256
+   * - 0x014
+     - DROP_TOTAL
+     - [31:0]
+     - R
+     - 0
+     - sub-gate records dropped since run start, saturating
+   * - 0x018
+     - SUBGATE_INDEX
+     - [15:0]
+     - R
+     - 0
+     - index of the sub-gate in progress, or of the next after a run
+   * - 0x01C
+     - VERSION
+     - [31:8] 0x4D4441, [7:0] LANES
+     - R
+     - 
+     - identification
+   * - 0x100 + 0x10 c
+     - CH_OFFSET (c = 0 to 3)
+     - [31:0]
+     - RW
+     - 0
+     - histogram offset of channel c
+   * - 0x104 + 0x10 c
+     - CH_CONFIG
+     - [4:0] shift, [8+k] lane k enable
+     - RW
+     - 0x00000700 at LANES = 3
+     - histogram shift and lane enables of channel c; enable bits at and above LANES read 0
+
+RC bits are cleared by a read that returns them as 1. An event in the cycle of
+that read sets the bit again, so an event is never lost. CLK_RESET is set while
+``rst_n`` is asserted.
+
+Commands that meet
+~~~~~~~~~~~~~~~~~~
+
+* RUN set while a clear or dump is in progress: the run starts at the first
+  edge after it ends, with b_0 five cycles later. RUN set while draining: the
+  new run starts after the drain.
+* CLEAR or DUMP while running, draining, clearing or dumping: ignored, and
+  REJECTED is set. CLEAR and DUMP in one write: ignored, REJECTED set.
+* RUN set together with CLEAR or DUMP in one write: the clear or dump is done
+  first, then the run starts.
+* CH_OFFSET or CH_CONFIG written during a run: the channel uses the new value
+  from the cycle it arrives, so hits of that sub-gate may fall into bins of
+  either setting. Disabling a lane during a run drops its timestamps from then
+  on. The host should change them only while stopped.
+* A clear lasts 256 cycles at the partitions. A dump sends, for each channel,
+  its histogram record and then its minimum/maximum record. The order between
+  channels is free.
+
+Resets
+~~~~~~
+
+``rst_n`` alone
+   The sequencer, datapath, result merge, readout buffer and result port
+   reset, and ``res_valid`` is low. The run ends without a drain. CONTROL.RUN
+   is cleared, so the host must start the core again. The other registers keep
+   their values. When the reset ends the tables are cleared (256 cycles,
+   CLEARING is 1) and the register file writes every channel's configuration
+   to its partition again within those cycles. Commands written meanwhile are
+   taken after the clear.
+
+``aresetn`` alone
+   Every register returns to its reset value, so RUN is 0 and a run in
+   progress ends at its next boundary and drains. The result port keeps
+   running, and a word that the host has not taken is not withdrawn. When the
+   reset ends, every channel's configuration is written again.
+
+Either reset
+   The AXI4-Lite port accepts no transfer while either reset is asserted, and
+   for 4 ``aclk`` cycles after ``rst_n`` ends. A response that was already
+   valid stays valid until taken. Timestamps are ignored during ``rst_n`` and
+   during a clear.
+
+Result stream
+-------------
+
+The top sends records on ``res_*`` as 64-bit words, with ``res_last`` on the
+last word of each record. It holds ``res_valid``, ``res_data`` and ``res_last``
+steady until ``res_ready`` takes the word. Bits are numbered from 0. Fields
+marked 0 are sent as 0.
+
+Sub-gate record
+~~~~~~~~~~~~~~~
+
+One 16-word record for each complete sub-gate, in sub-gate order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0, header
+     - [63:60] kind 4, [59:54] phase valid (bit i for pair i), [53:50] channel
+       valid (bit c), [47:32] records dropped just before this one
+       (saturating), [31:16] sub-gate index, [15:8] time bin
+   * - 1 + 3c
+     - channel c: [63:32] frequency mantissa, [31:0] period mantissa
+   * - 2 + 3c
+     - channel c: [63:24] t0, [23:16] frequency exponent (signed), [15:8]
+       period exponent (signed), [7:0] flags
+   * - 3 + 3c
+     - channel c: [21:0] window S0
+   * - 13
+     - [63:32] phase of pair 0 (0, 1), [31:0] pair 1 (0, 2)
+   * - 14
+     - [63:32] pair 2 (0, 3), [31:0] pair 3 (1, 2)
+   * - 15
+     - [63:32] pair 4 (1, 3), [31:0] pair 5 (2, 3)
+
+Flags: [0] invalid, [1] window restarted at this sub-gate, [2] window not yet
+full (fewer than W sub-gates since run start or restart).
+
+When fewer than 16 words are free in the readout buffer as a sub-gate record
+is about to be written, the whole record is dropped and counted. The count
+appears in the next record written and in DROP_TOTAL, and sets DROPPED. The
+channels never wait for the buffer.
+
+Table records
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Header
+     - Words 1 to 256 (bin 0 first)
+   * - histogram
+     - [63:60] kind 2, [59:58] channel
+     - [33:0] sum over the lanes of the bin's counts
+   * - minimum/maximum
+     - [63:60] kind 3, [59:58] channel
+     - [63:32] maximum form, [31:0] minimum form
+
+Table records are 257 words. They wait for the buffer and the host, and are
+never dropped.
+
+Partition records
+~~~~~~~~~~~~~~~~~
+
+On the hops a partition sends a 4-word result record (kind 1) for each
+sub-gate and the two table records. In every header [59:58] is the hop count,
+0 from the sender and one more at each partition that forwards it. The top
+turns the hop count and chain into the channel number. A result record is the
+header ([63:60] kind 1, [59:58] hop, [31:16] sub-gate index, [15:8] time bin)
+followed by the three channel words above.
+
+Arithmetic
+----------
+
+Lane sums
+~~~~~~~~~
+
+The reference (T0, N0) of a sub-gate is its first accepted timestamp, lowest
+lane first. For each accepted timestamp (t, n) of the sub-gate, tau = (t - T0)
+mod 2^40, taken as 20 bits, and nu = (n - N0) mod 2^24. The sub-gate's sums
+are S0 (count), St (sum of tau), Stt (sum of tau^2), Sn (sum of nu) and Stn
+(sum of tau nu), unsigned with widths 15, 34, 54, 38 and 58.
+
+A sub-gate with no timestamp keeps the previous reference and has all sums 0.
+Its steps are 0.
+
+The record of sub-gate k also carries the time step dt = (T0_k - T0_p) mod
+2^40 and the count step dn = (N0_k - N0_p) mod 2^24 to the previous reference
+T0_p of the run. The first reference of a run has steps 0. When dt >= 2^26 the
+window restarts: it holds sub-gate k alone, and flags bit 1 is set.
+
+Window sums
+~~~~~~~~~~~
+
+The window at sub-gate k holds the records of sub-gates max(k - W + 1, r) to
+k, where r is the run's start or its last restart. Let (Tr, Nr) be the newest
+reference (that of sub-gate k, or inherited). Take a timestamp of the window
+from sub-gate j, with lane values tau and nu against its own reference. Its
+distances to the newest reference are a = tau - (dt_j+1 + ... + dt_k) and
+b = nu - (dn_j+1 + ... + dn_k), with the steps of the later sub-gates added
+as integers. The window sums are
+
+* S0 = number of timestamps, 22 bits
+* St = sum of a, signed 49 bits
+* Stt = sum of a^2, 75 bits
+* Sn = sum of b, signed 52 bits
+* Stn = sum of a b, signed 80 bits
+
+each reduced modulo 2 to the power of its width. They are exact in the operating range
+(time across a window below 2^27 LSB and count across it below 2^30).
+
+Frequency, period and t0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the window sums, as integers, Nm = S0 Stn - St Sn and Dn = S0 Stt - St St.
+The window is invalid (flags bit 0) when S0 < 2, Dn = 0 or Nm <= 0. An invalid
+window sends frequency, period, t0 and their exponents as 0.
+
+For a valid window, with X / Y the exact ratio:
+
+* frequency exponent Ef = floor(log2(Nm / Dn)), mantissa mf = floor(Nm 2^(31 - Ef) / Dn), so 2^31 <= mf < 2^32;
+* period exponent Ep = floor(log2(Dn / Nm)), mantissa mp = floor(Dn 2^(31 - Ep) / Nm);
+* frequency is mf 2^(Ef - 31) counts per LSB and period mp 2^(Ep - 31) LSB per count.
+
+The fitted event time t0 is where the fitted line reaches the count nearest
+the window's mean count:
+
+* K = floor((2 Sn + S0) / (2 S0)), the rounded mean of b
+* c = floor((K S0 - Sn) mp 2^(Ep - 31))
+* t0 = (Tr + floor((St + c) / S0)) mod 2^40
+
+Every floor rounds towards minus infinity, also for negative numbers.
+
+Minimum and maximum
+~~~~~~~~~~~~~~~~~~~
+
+The form of a frequency is {e, mf[31:6]} with e = Ef + 40 in 6 bits. When Ef +
+40 < 0 the form is 0x00000000, and when it is above 63 the form is
+0xFFFFFFFF. For each valid result of sub-gate k, the entry of time bin k mod L
+takes the smaller form as minimum and the larger as maximum, compared as
+unsigned 32-bit numbers. A clear sets every minimum to 0xFFFFFFFF and every
+maximum to 0. Invalid results leave the table alone.
+
+Phase difference
+~~~~~~~~~~~~~~~~
+
+For pair (A, B), with both windows valid, let d = (t0A - t0B) mod 2^40 taken as
+signed 40 bits and P = d mf_A. The phase is floor(P 2^(Ef_A + 1)) mod 2^32, a
+fraction of a cycle of channel A. If either window is invalid the phase is 0
+and its valid bit is 0.
+
+Histogram
+~~~~~~~~~
+
+Every accepted timestamp is an event. Its predecessor is the nearest lower lane
+of the same cycle with an accepted timestamp, or else the last accepted
+timestamp of the channel in an earlier cycle of the run. The first event of a
+run has none and makes no hit. For an event with predecessor time tp, the
+period is P = (t - tp) mod 2^40 and the bin is
+
+* 0 when P < offset,
+* min(255, (P - offset) >> shift) otherwise.
+
+The event adds one to that bin of its lane's bank, saturating at 2^32 - 1. A
+histogram record gives, for each bin, the sum of the lanes' counts. Counts
+build up over runs until a clear. Every back-to-back pattern of bins (X X, X Y
+X, X Y Z X and longer) is counted exactly.

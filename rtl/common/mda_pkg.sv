@@ -1,0 +1,39 @@
+// Olivenite-MDA sizes and record fields
+package mda_pkg;
+
+  // Event lanes per channel
+  localparam int LANES = 3;
+
+  // Timestamp fields
+  localparam int TIME_BITS = 40;
+  localparam int COUNT_BITS = 24;
+  localparam int TAU_BITS = 20;
+
+  // Sub-gate record
+  localparam int REC_S0_BITS = 15;
+  localparam int REC_ST_BITS = 34;
+  localparam int REC_STT_BITS = 54;
+  localparam int REC_SN_BITS = 38;
+  localparam int REC_STN_BITS = 58;
+  localparam int REC_DN_BITS = 24;
+  localparam int REC_DT_BITS = 26;
+
+  // Window sums
+  localparam int WIN_S0_BITS = 22;
+  localparam int WIN_ST_BITS = 49;
+  localparam int WIN_STT_BITS = 75;
+  localparam int WIN_SN_BITS = 52;
+  localparam int WIN_STN_BITS = 80;
+
+  // Record kinds in header bits [63:60]
+  localparam logic [3:0] KIND_RESULT = 4'd1;
+  localparam logic [3:0] KIND_HISTOGRAM = 4'd2;
+  localparam logic [3:0] KIND_MINMAX = 4'd3;
+  localparam logic [3:0] KIND_SUBGATE = 4'd4;
+
+  // Partition configuration addresses
+  localparam logic [3:0] CFG_OFFSET = 4'd0;
+  localparam logic [3:0] CFG_SHIFT_LANES = 4'd1;
+  localparam logic [3:0] CFG_WINDOW = 4'd2;
+
+endpackage
