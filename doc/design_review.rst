@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by reading and by
+arithmetic, before any design work. Each finding below was shown with a
+failing case. The plan was then fixed, and every finding names the test or
+run that covers it. Bench runs are the ``+test=`` runs of the top-level
+testbench (``tb/mda_top_tb.sv``). A second set of cases (S1 to S6) was found
+later by reading the plan; they are entered the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - W = 2, G = 128, three events a cycle 85 LSB apart. The oldest record
+       was subtracted in its own reference, leaving St = -6,307,968 where
+       +6,274,944 is right, so every frequency from the second sub-gate on was
+       wrong.
+     - serious
+     - A running sum of steps gives the oldest record's offset, and the record
+       is translated before it is subtracted. Window sum widths are stated in
+       the interface specification.
+     - bench ``window``; model self-test (incremental against direct sums at
+       W = 1, 2, 3, 128)
+   * - R2
+     - Bin pattern X, Y, X read the old count for the second X while the write
+       stage held Y. X, Y, Z, X read and wrote one address on one edge.
+     - serious
+     - Forward from every write not yet readable, youngest first. Only the
+       distance-1 compare is in the one-cycle loop. The SRAM wrapper asserts
+       on a read and write of one address on one edge.
+     - bench ``bins``; unit bench of the histogram unit
+   * - R3
+     - Timestamps of the three cycles before a strobe were still in the
+       multiplier and reached the accumulators after the clear, so St was 4.6%
+       high.
+     - serious
+     - The strobe travels down the lane pipeline as a tag.
+     - bench ``workload`` (S0 of every record is LANES x G, every sum against
+       the model)
+   * - R4
+     - At 1.5 events a cycle, a one-event cycle took its predecessor from an
+       empty lane of the previous cycle.
+     - serious
+     - A last-valid-timestamp register and the nearest valid lower lane.
+     - bench ``sparse``
+   * - R5
+     - After one dump command, a ``rst_n`` alone cleared the ``clk``-side copy
+       of the toggle and fired a dump that nobody issued.
+     - serious
+     - Copies load their source while either reset is asserted, ``aresetn``
+       reaches the ``clk`` domain through one flop and stops the sequencer, and
+       the ``clk`` reset is stretched to two cycles for the ``aclk`` side.
+     - bench ``resets``
+   * - R6
+     - ``rst_n`` alone reset the partitions' configuration copies while the
+       register file still held offset 1000 and shift 4.
+     - serious
+     - The register file writes every channel's configuration again after
+       either reset ends, inside the 256-cycle clear.
+     - bench ``resets``
+   * - R7
+     - At G = 4096 the window unit's gate is closed 97% of the time, so a
+       reset in that time left its sums stale.
+     - serious
+     - Each domain's registered reset opens every clock gate. Lane gates open
+       in the strobe cycle and at run start.
+     - bench ``resets``
+   * - R8
+     - At LANES = 4 and G = 4096 with every lane valid, S0 = 16,384 wraps a
+       14-bit field.
+     - serious
+     - S0 is 15 bits and the record 249 bits, with widths from LANES.
+     - bench ``longgate``; model self-test at LANES = 4
+   * - R9
+     - Four 1,300 um partitions, a 700 um top and 40 um channels made a die
+       6,060 um wide, 7.27 mm2.
+     - serious
+     - The outline is derived down from 5,916 x 1,183 um, partitions
+       1,229 x 1,133 um, top region 820 um.
+     - trial synthesis cell area against 0.47 mm2 (runs/), and the
+       floorplan check
+   * - R10
+     - The top's 784 um SRAMs did not fit a 700 um region.
+     - serious
+     - An 820 um top region with the two SRAMs as an R0/MX pair near the north
+       edge.
+     - top floorplan and the floorplan check
+   * - R11
+     - A 0.2 ns input minimum on 312 partition inputs plus SRAM input hold
+       exceeded 2% of the partition's cell area.
+     - serious
+     - The hop minimum moves to the outputs (0.4 ns on about 71), and SRAM
+       input delay cells are budgeted at about 1%.
+     - hold-buffer area per level from the routed designs (not yet routed)
+   * - R12
+     - Two 32-bit mantissas with exponents need at least 74 bits in a 64-bit
+       word.
+     - minor
+     - A stored 32-bit form (26-bit mantissa, 6-bit exponent).
+     - bench ``window`` (minimum/maximum dump)
+   * - R13
+     - The unshared clock path on a hop is about 3.2 ns, so 5% derate costs
+       0.32 ns of hold at slow.
+     - minor
+     - The hop budget uses 3.2 ns, and the top's tree is built to the
+       partition's latency within 0.05 ns.
+     - flat hold on the hops at both corners (not yet routed)
+   * - R14
+     - 0.2 to 0.4 ns of SRAM advance and 0.1 ns of tap spread left 0.1 ns for
+       all other skew.
+     - minor
+     - The 0.6 ns is split as 0.3, 0.1 and 0.2 ns.
+     - skew report on the routed top (not yet routed)
+   * - R15
+     - Gating lanes while stopped also stopped the banks that dumps and clears
+       need.
+     - minor
+     - Banks and their pipelines are enabled by run, dump or clear.
+     - bench ``stop``
+   * - R16
+     - ``aclk`` in shift mode is ``clk`` / 2, not 40 ns.
+     - minor
+     - Shift mode times ``aclk`` at 80 ns, and its chain is half the longest
+       ``clk`` chain.
+     - shift-mode constraints, scan shift simulation (not yet stitched)
+   * - R17
+     - A status bit set on the ``clk`` edge between an ``aclk`` read and its
+       clear was lost.
+     - minor
+     - Clear only the bits that were returned, and a new event wins.
+     - bench ``axi``
+   * - R18
+     - Forcing ``res_valid`` low during ``aresetn`` alone withdrew a word the
+       host had not taken.
+     - minor
+     - The result port follows ``rst_n`` only.
+     - bench ``resets``
+   * - S1
+     - Ready on a hop is registered at the sender, so a plain handshake lost
+       D0 and took D1 twice when the receiver lowered ready for one cycle.
+     - serious
+     - Hop ready means room for at least 5 more words, every valid word is
+       taken, and every receiver has a FIFO with that reserve.
+     - unit bench of the result port; bench ``dump`` (tables through two
+       hops with the host stalling)
+   * - S2
+     - W written from 8 to 4 between two runs left records r1 to r4 in the
+       sums for good.
+     - serious
+     - The window restarts at every run start, and W, G and L are taken at run
+       start only.
+     - bench ``window``
+   * - S3
+     - The last strobe froze in the lane pipeline when the gates closed at
+       stop, and entered the next run.
+     - serious
+     - Gates stay open until the pipelines are empty, and the channel counts
+       as stopped only after a drain of at most 1,024 cycles.
+     - bench ``stop``
+   * - S4
+     - A window with one timestamp has Nm = Dn = 0, and a restoring divider
+       returned all ones, which stuck in the maximum table.
+     - serious
+     - Such windows are invalid, with zero fields, no minimum/maximum update,
+       and their phase pairs flagged.
+     - bench ``invalid``; model self-test
+   * - S5
+     - After ``rst_n`` alone, RUN still read 1 while the sequencer was
+       stopped.
+     - minor
+     - ``rst_n`` clears RUN, CLEAR and DUMP in the register file, and sets
+       CLK_RESET.
+     - bench ``resets``
+   * - S6
+     - The 780 timestamp inputs had no hold budget at either level, which
+       would have needed 780 delay cells at the top.
+     - serious
+     - ``ts_*`` has its own minimum input-to-register delay, met inside the
+       partition at both corners.
+     - partition constraints (the budget sheet); flat hold on ``ts*`` (not
+       yet routed)
+
+The bench run names above are those of the top-level testbench. A run that
+fails is listed in the README as open, with its first failing check.

@@ -1,0 +1,323 @@
+Olivenite-MDA design plan
+=========================
+
+Olivenite-MDA is the analyzer core of a frequency-versus-time counter. Each of
+its four channels takes up to LANES timestamps per ``clk`` cycle from the
+time-to-digital front end, fits a straight line of event count against time
+over a sliding window of sub-gates, and reports frequency, period and a fitted
+event time once per sub-gate. Each channel also keeps a histogram of the
+periods between events and the minimum and maximum frequency of every time
+bin, and the top adds the phase difference of every channel pair. Results
+leave on a 64-bit valid/ready stream, and the host configures the core over
+AXI4-Lite.
+
+The core is built in IHP SG13G2 at 150 MHz in two levels. The top
+``mda_top`` holds the sequencer, the register file, the result merge with the
+phase pipeline and the readout buffer, and four copies ``u_ch0`` to ``u_ch3``
+of one hardened partition ``mda_channel``. What is seen at the ports and in
+the registers, and the exact arithmetic, is in the interface specification
+(:doc:`interface`). This document explains how the design is organised and
+where its sizes and margins come from.
+
+Data flow in a channel
+----------------------
+
+A timestamp is a 40-bit time (256 LSB per ``clk`` period, 26.04 ps) with a
+24-bit event count. A sub-gate lasts G cycles (128 to 4,096) and the window
+spans W sub-gates (1 to 128).
+
+Event lanes
+   Lane k takes timestamp k of each cycle and measures it against the
+   reference of its sub-gate, the first timestamp accepted in it. It forms
+   tau (20 bits) and nu (24 bits), multiplies tau by tau and tau by nu in a
+   three-stage pipeline, and accumulates S0, St, Stt, Sn and Stn. The
+   sub-gate strobe travels down the lane pipeline as a tag, so a timestamp
+   accepted just before a strobe still lands in its own sub-gate with its own
+   reference. At the tag, the lanes' sums are added into one record of 249
+   bits and handed to the window unit.
+
+Histogram banks
+   Every event's period is taken from the nearest valid lower lane of the
+   same cycle, or else from a register holding the channel's last valid
+   timestamp. The period is mapped to one of 256 bins by an offset and a
+   shift. Each lane has its own two-port 256x32 bank, because a bank takes a
+   hit every cycle. A hit is a read-modify-write over four cycles (address
+   register, read data register at the SRAM pins, increment, write-back), so
+   up to three writes are still in flight when the next read of the same bin
+   is issued. Those writes are kept with their bins, and a read takes the
+   youngest match. Only the match with the previous hit lies in the
+   one-cycle increment loop, and no pipelining removes that loop.
+
+Window unit
+   The record of each sub-gate goes into two single-port 256x64 SRAMs (two
+   words in each), so the window can hold 128 sub-gates. The window sums are
+   kept in the newest record's reference. Each sub-gate the unit moves them by
+   the newest step, adds the newest record, and subtracts the oldest one after
+   translating it by the sum of the steps in between. Those translations need
+   products of the offset with the lower sums, which one shared 32 x 32
+   multiplier produces in about 50 of the 128 cycles.
+
+Solver and divider
+   The solver forms the numerator S0 Stn - St Sn and the denominator
+   S0 Stt - St St. An iterative radix-2 divider gives frequency, period and
+   the fitted event time t0. Window update, solve and divide form a
+   three-stage pipeline of sub-gates, and each stage finishes within 128
+   cycles, so a channel gives one result per sub-gate at the shortest
+   sub-gate.
+
+Minimum and maximum
+   A single-port 256x64 SRAM holds the minimum and maximum frequency of each
+   time bin in a 32-bit form, updated once per valid result.
+
+Result port
+   A partition sends its result records, and in a dump its tables, towards
+   the top on ``res_out_*``. It forwards the records of its outer neighbour
+   from ``res_in_*`` and adds one to their hop count, so the top can tell the
+   channels apart. Both ends of a hop register, so ready means room for at
+   least five more words, and every receiver has a small FIFO with that
+   reserve.
+
+Top level
+---------
+
+The sub-gate sequencer counts G cycles and issues the strobe with the time
+bin. The strobe, run, clear and dump controls pass one top register stage
+(one copy for each partition) and enter each partition's input register, so
+every partition sees the strobe in the same cycle.
+
+The register file is an AXI4-Lite slave on ``aclk``. Because an ``aclk``
+pulse lasts two ``clk`` cycles and a one-cycle ``clk`` pulse can fall between
+``aclk`` edges, every command from ``aclk`` to ``clk`` is a toggle and every
+status bit going the other way is held until read. ``aclk`` is ``clk``
+divided by two and edge-aligned, so these crossings are timed paths and need
+no synchroniser.
+
+The result merge takes the two hop chains (``u_ch1`` then ``u_ch0`` from the
+west, ``u_ch2`` then ``u_ch3`` from the east), collects the four channel
+results of a sub-gate, computes the six phase differences with one shared
+pipelined multiplier, and writes a 16-word record into the readout buffer.
+The buffer is a 512-word FIFO in two single-port 256x64 SRAMs, even words in
+one and odd words in the other, with a two-word output register, so one write
+and one read are served every cycle. The channels never stall. When the
+buffer is full, sub-gate records are dropped whole and counted.
+
+Sizing
+------
+
+``LANES`` (1 to 4, package ``mda_pkg``) sets the lanes and histogram banks
+per channel, the timestamp port widths and the throughput. The plan counts
+cells at the first synthesis at LANES = 3 and then sets LANES to the value
+that comes nearest 28,000 cells per partition. The count and the decision are
+recorded in runs/.
+
+The estimates are 28,000 cells per partition and 22,000 at the top, about
+134,000 in all, with 26 SRAMs at three lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Per partition
+     - Total
+   * - Histogram bank, one per lane
+     - RM_IHPSG13_2P_256x32_c2_bm_bist (702.83 x 136.97 um)
+     - 3
+     - 12
+   * - Window records
+     - RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 x 118.78 um)
+     - 2
+     - 8
+   * - Minimum and maximum
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1
+     - 4
+   * - Readout buffer
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - top
+     - 2
+
+Every SRAM sits behind a wrapper (``sram_2p_256x32``, ``sram_1p_256x64``)
+that ties the BIST inputs off and ``A_DLY``/``B_DLY`` to 1. The two-port
+macro's views come from the kit's SRAM library, because the flow's platform
+does not carry them.
+
+Floorplan
+---------
+
+The front end sits south of the core and the host DMA north of it, and the
+slot between them sets a 5:1 outline. At the 7 mm2 bound the die is
+H = sqrt(7 / 5) mm = 1,183 um high and 5 H = 5,916 um wide.
+
+The four partitions sit in one row. A 40 um strip along the north edge
+carries the ``ctl_*`` and ``cfg_*`` wires and their repeaters, and the
+south edge keeps a 10 um channel, so a partition is 1,183 - 40 - 10 =
+1,133 um high. Across the die there are two 10 um edge channels, four 40 um
+channels between blocks and the 820 um top region, which leaves
+(5,916 - 20 - 160 - 820) / 4 = 1,229 um for each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - x (um)
+     - Orientation
+   * - ``u_ch0``
+     - 10 to 1,239
+     - R0
+   * - ``u_ch1``
+     - 1,279 to 2,508
+     - R0
+   * - top region
+     - 2,548 to 3,368
+     -
+   * - ``u_ch2``
+     - 3,408 to 4,637
+     - MY
+   * - ``u_ch3``
+     - 4,677 to 5,906
+     - MY
+
+All partitions lie at y = 10 to 1,143 um. ``u_ch2`` and ``u_ch3`` are
+mirrored, so in every partition the SRAM column is at the outer side and the
+logic faces the centre.
+
+Inside a partition the six SRAMs stand in one column in three facing pairs
+(histogram banks 0 and 1, bank 2 and the minimum/maximum table, window 0 and
+1). In each pair one macro is R0 and the other MX, so both pin edges face a
+45 um channel that holds the capture flops, delay cells and tie cells and
+opens towards the logic. The column height is
+
+* banks 0 and 1: 2 x 136.97 + 45 = 318.9 um
+* bank 2 and minimum/maximum: 136.97 + 118.78 + 45 = 300.8 um
+* window: 2 x 118.78 + 45 = 282.6 um
+
+902.3 um in all, 922 um with 10 um between pairs. The logic fills the inner
+430 um and a band of about 200 um along the south edge, where the lanes sit
+above the timestamp pins. The hop pins of ``res_in`` and ``res_out`` lie in
+that band at equal heights, so the hops between neighbours run straight
+across the 40 um channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area (mm2)
+     - Block
+     - Macros with halos
+     - Free for cells
+     - Cells at 62%
+   * - Partition
+     - 1.392
+     - 0.63
+     - 0.76
+     - 0.47
+   * - Top region
+     - 0.927
+     - 0.23
+     - 0.70
+     - 0.43
+
+The capture channels count as free area. The cell estimate is 0.44 to
+0.52 mm2 per partition (3,000 to 4,500 scan flops of 64 um2 and about 10 um2
+for each other cell) and 0.36 mm2 at the top, so the partition is the tight
+block, and the trial synthesis decides whether it fits. The outline is fixed
+at RTL freeze.
+
+At the top, the two readout SRAMs form one R0/MX pair near the north edge of
+the top region, next to the result and AXI4-Lite pins.
+
+Clocking
+--------
+
+``clk`` runs at 150 MHz (6.667 ns), the front end's timestamp rate, and
+``aclk`` at half of it. Both enter at the middle of the south edge. The top
+clock is a scripted, matched H-tree on TopMetal1 and TopMetal2: from the
+``clk`` pin to a root buffer at the centre, along TopMetal2 to a branch point
+between ``u_ch0`` and ``u_ch1`` and its mirror in the east, and on to one tap
+at each partition's ``clk`` pin. The top logic's tap is reached by a branch
+of the same length and the same buffers, so the taps match at every corner.
+``aclk`` gets its own tree at the centre, balanced to the top's ``clk`` tree,
+because its paths to ``clk`` are timed.
+
+The clock budget is:
+
+* insertion delay at most 5.1 ns to any flop or SRAM clock pin, planned as
+  about 1.5 ns for the H-tree and 2 ns inside a partition;
+* tap arrivals within 100 ps of each other;
+* skew at most 0.6 ns, split as 0.3 ns of SRAM advance, 0.1 ns of tap spread
+  and 0.2 ns for the rest.
+
+The SRAM advance comes from the read path. Read access at the slow corner is
+5.15 to 5.35 ns. With 5% derate (0.27 ns) and 0.2 ns of uncertainty, about
+0.65 ns of the 6.667 ns cycle is left for the capture flop's setup and the
+wire. So every SRAM output goes straight into a flop at its pins, and the
+SRAM clock pins are clocked up to 0.3 ns ahead of their capture flops.
+Address and data have over 3 ns of setup to spare, but the macros need 0.85
+to 1.05 ns of hold at the slow corner, about one delay cell on each active
+SRAM input.
+
+Clock gates sit behind the ``clock_gate`` wrapper on ``sg13g2_slgcp_1`` with
+``scan_en`` on the test enable. They gate each lane when it is disabled or
+the channel is stopped, the window, solver and divider between sub-gates,
+the table dump logic and the top's phase pipeline. Every gate is also opened
+by its domain's registered reset, so synchronous resets act on gated flops,
+and the lane and histogram gates stay open until their pipelines are empty.
+
+Timing budgets
+--------------
+
+Each partition port is budgeted once, by path group, and the same budget
+holds in all four positions. The top's budgets are the specification's and
+count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Partition budget (inside)
+     - Reason
+   * - input to register
+     - 1.6 ns max
+     - the north strip wires (2.4 mm to the outer partitions) and the hops
+       need the rest
+   * - ``ts_*`` input to register
+     - 1.6 ns max, and a minimum met inside
+     - the 780 timestamp inputs must meet hold without delay cells at the top
+   * - register to output
+     - 1.6 ns max, 0.4 ns min at fast
+     - hop hold, below
+   * - register to register
+     - 6.667 ns less 0.2 ns uncertainty and 5% derate
+     -
+
+On a hop and at the top's tap, launch and capture clocks share only the
+root, with about 3.2 ns of clock path on each side. 5% derate then costs
+0.32 ns of hold at the slow corner and about 0.15 ns at the fast one, plus
+up to 0.1 ns of tap spread and 0.05 ns of hold uncertainty. The 0.4 ns
+output minimum covers that, with a flop's clock-to-output taking about half,
+so the padding sits on about 71 outputs rather than on 300 inputs. Port
+registers stay within 0.05 ns of the partition's mean clock arrival. Hold
+buffers must stay under 2% of cell area at each level, and the SRAM inputs
+already take about half of that (390 delay cells, 1% of a partition's cell
+area). The budget sheet (:doc:`budgets`) gives every port group.
+
+Power
+-----
+
+Each partition has Metal1 rails, Metal5 straps that also cross the SRAMs'
+Metal4 supply pins, and TopMetal1 straps that are its supply pins. The top
+runs TopMetal2 straps over the whole die for power and joins the partitions'
+TopMetal1 pins from them. The static drop limit of 3% is shared as 1.5% at
+each level, because the drops of the two levels add. Current density on the
+grid is held to the DC limits of the technology LEF by a script of our own.
+
+Test
+----
+
+Every flop is a scan flop. Each partition has four chains and the top four,
+one of them for the ``aclk`` flops, so no chain crosses a clock. Because
+``aclk`` shifts at half rate, the ``aclk`` chain is kept to half the length
+of the longest ``clk`` chain. In the shift mode ``clk`` runs at 40 ns
+(25 MHz) and ``aclk`` at 80 ns. Flops are swapped for scan flops after the
+floorplan, and the chains are stitched by location after a first global
+placement.
