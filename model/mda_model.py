@@ -247,6 +247,14 @@ def mantissa(numerator, denominator, exponent):
     return numerator // (denominator << -shift)
 
 
+def divide(numerator, denominator):
+    """Frequency mantissa and exponent, then period mantissa and exponent."""
+    freq_exponent = floor_log2(numerator, denominator)
+    period_exponent = floor_log2(denominator, numerator)
+    return (mantissa(numerator, denominator, freq_exponent), freq_exponent,
+            mantissa(denominator, numerator, period_exponent), period_exponent)
+
+
 def fitted_time(sums, reference, period_mantissa, period_exponent):
     """t0 of a valid window, where the fit reaches the rounded mean count."""
     s0 = sums['s0']
@@ -288,14 +296,12 @@ def window_results(records, W, L=BINS):
             reference=record['time'],
         )
         if valid:
-            freq_exponent = floor_log2(numerator, denominator)
-            period_exponent = floor_log2(denominator, numerator)
-            period_mantissa = mantissa(denominator, numerator, period_exponent)
+            freq_mantissa, freq_exponent, period_mantissa, period_exponent = divide(numerator, denominator)
             result.update(
+                freq_mantissa=freq_mantissa,
                 freq_exponent=freq_exponent,
-                freq_mantissa=mantissa(numerator, denominator, freq_exponent),
-                period_exponent=period_exponent,
                 period_mantissa=period_mantissa,
+                period_exponent=period_exponent,
                 t0=fitted_time(sums, record['time'], period_mantissa, period_exponent),
             )
         results.append(result)
