@@ -1,0 +1,59 @@
+# Synthesis of one level for gatesyn: gatesyn tools/synth.tcl
+# Settings come from the environment, as tools/tools.mk exports them.
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+set reports $::env(SYNTH_REPORTS)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+file mkdir $reports
+
+set_thread_count $::env(THREADS)
+
+# Libraries at the slow corner, macros last
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $::env(SYNTH_MACROS) {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $::env(SYNTH_MACROS) {
+  read_lef -library $kit/sg13g2_sram/lef/${macro}.lef
+}
+
+# Cells kept out of synthesis
+# Scan flops come in by a swap after the floorplan, and clock gates only where
+# the RTL instantiates them through its wrapper.
+set_dont_use {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*
+  sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
+
+# Registers as written
+# Until the RTL is frozen every register stays, so the sign-off RTL check can
+# pair them by name; no register may hold its complement.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# RTL
+read_slang -top $top {*}$::env(SYNTH_RTL)
+link_design $top
+
+# Clock gates stay even where an enable is constant.
+set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+if {[llength $gates]} {
+  set_dont_touch $gates
+}
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize
+write_netlist $out
+
+# Reports
+report_results > $reports/results.rpt
+report_cell_usage -flat > $reports/cells.rpt
+report_design_area > $reports/area.rpt
+report_checks -path_count 20 > $reports/checks.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
