@@ -1,0 +1,66 @@
+# mda_channel, scan shift mode
+
+# clk
+set period 40.0
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+# scan_en and scan_mode are 1 in this mode: the flops take their scan data
+# and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Port budgets
+# Delays count from the mean clock arrival at the partition's registers. Each
+# path inside gets 1.6 ns, and the outside the rest of the period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inside 1.6
+set outside_max [expr {$period - $inside}]
+
+# Timestamps
+# The front end gives no hold margin, so the path from these pins to their
+# registers must itself be 0.3 ns longer than the flop's hold.
+set timestamps [get_ports {ts_valid* ts_time* ts_count*}]
+set_input_delay {*}$outside -max $outside_max $timestamps
+set_input_delay {*}$outside -min -0.3 $timestamps
+
+# Reset, controls and configuration from the top
+# The top launches them at least 0.4 ns after its clock at the fast corner,
+# which leaves 0.15 ns after clock skew between the levels.
+set top_inputs [get_ports {rst_n ctl_* cfg_*}]
+set_input_delay {*}$outside -max $outside_max $top_inputs
+set_input_delay {*}$outside -min 0.15 $top_inputs
+
+# Hop from the outer neighbour
+set hop_in [get_ports {res_in_valid res_in_last res_in_data*}]
+set_input_delay {*}$outside -max $outside_max $hop_in
+set_input_delay {*}$outside -min 0.15 $hop_in
+set_output_delay {*}$outside -max $outside_max [get_ports res_in_ready]
+set_output_delay {*}$outside -min -0.4 [get_ports res_in_ready]
+
+# Hop to the inner neighbour or the top
+set hop_out [get_ports {res_out_valid res_out_last res_out_data*}]
+set_output_delay {*}$outside -max $outside_max $hop_out
+set_output_delay {*}$outside -min -0.4 $hop_out
+set_input_delay {*}$outside -max $outside_max [get_ports res_out_ready]
+set_input_delay {*}$outside -min 0.15 [get_ports res_out_ready]
+
+# Scan
+set_input_delay {*}$outside -max $outside_max [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.15 [get_ports scan_in*]
+set_output_delay {*}$outside -max $outside_max [get_ports scan_out*]
+set_output_delay {*}$outside -min -0.4 [get_ports scan_out*]
