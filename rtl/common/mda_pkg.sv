@@ -18,6 +18,21 @@ package mda_pkg;
   localparam int REC_DN_BITS = 24;
   localparam int REC_DT_BITS = 26;
 
+  // Per-lane sums of one sub-gate, at most one timestamp a cycle
+  localparam int SUBGATE_MAX_CYCLES = 4096;
+  localparam int LANE_GROWTH_BITS = $clog2(SUBGATE_MAX_CYCLES);
+  localparam int LANE_S0_BITS = LANE_GROWTH_BITS + 1;
+  localparam int LANE_ST_BITS = TAU_BITS + LANE_GROWTH_BITS;
+  localparam int LANE_STT_BITS = 2 * TAU_BITS + LANE_GROWTH_BITS;
+  localparam int LANE_SN_BITS = COUNT_BITS + LANE_GROWTH_BITS;
+  localparam int LANE_STN_BITS = TAU_BITS + COUNT_BITS + LANE_GROWTH_BITS;
+
+  // Histogram banks and read port
+  localparam int HIST_BIN_BITS = 8;
+  localparam int HIST_COUNT_BITS = 32;
+  localparam int HIST_SUM_BITS = 34;
+  localparam int HIST_READ_LATENCY = 4;
+
   // Window sums
   localparam int WIN_S0_BITS = 22;
   localparam int WIN_ST_BITS = 49;
