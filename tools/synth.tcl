@@ -3,20 +3,31 @@
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
 set reports $::env(SYNTH_REPORTS)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 file mkdir $reports
 
 set_thread_count $::env(THREADS)
 
-# Libraries at the slow corner, macros last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $::env(SYNTH_MACROS) {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+# Views
+# The flow platform's views, as sign-off reads them, and the kit's SRAM
+# library for the macros that the platform lacks. Liberty at the slow corner,
+# macros last.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+proc macro_view {name kind} {
+  global kit platform
+  if {[file exists $platform/$kind/$name]} {
+    return $platform/$kind/$name
+  }
+  return $kit/sg13g2_sram/$kind/$name
 }
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $::env(SYNTH_MACROS) {
-  read_lef -library $kit/sg13g2_sram/lef/${macro}.lef
+  read_liberty [macro_view ${macro}_slow_1p08V_125C.lib lib]
+}
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef -library $platform/lef/sg13g2_stdcell.lef
+foreach macro $::env(SYNTH_MACROS) {
+  read_lef -library [macro_view $macro.lef lef]
 }
 
 # Cells kept out of synthesis
