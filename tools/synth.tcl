@@ -68,3 +68,41 @@ report_cell_usage -flat > $reports/cells.rpt
 report_design_area > $reports/area.rpt
 report_checks -path_count 20 > $reports/checks.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
+
+# Cell counts by kind, from the cell report
+set kinds {macros registers clock_gates buffers ties logic}
+foreach kind $kinds {
+  set count($kind) 0
+  set area($kind) 0.0
+}
+set report [open $reports/cells.rpt]
+foreach line [split [read $report] "\n"] {
+  if {![regexp {^\s+(\d+)\s+([\d.]+)\s+(sg13g2_\S+|RM_\S+)\s*$} $line -> number cell_area cell]} {
+    continue
+  }
+  switch -glob $cell {
+    RM_* { set kind macros }
+    sg13g2_*df* { set kind registers }
+    sg13g2_*gcp* { set kind clock_gates }
+    sg13g2_buf_* { set kind buffers }
+    sg13g2_tie* { set kind ties }
+    default { set kind logic }
+  }
+  incr count($kind) $number
+  set area($kind) [expr {$area($kind) + $cell_area}]
+}
+close $report
+set cells 0
+set cell_area 0.0
+foreach kind [lrange $kinds 1 end] {
+  incr cells $count($kind)
+  set cell_area [expr {$cell_area + $area($kind)}]
+}
+set summary [open $reports/counts.rpt w]
+foreach kind $kinds {
+  puts $summary [format "%-24s %8d %12.1f um2" $kind $count($kind) $area($kind)]
+}
+puts $summary [format "%-24s %8d %12.1f um2" "cells" $cells $cell_area]
+puts $summary [format "%-24s %8d %12.1f um2" "cells without buffers" \
+  [expr {$cells - $count(buffers)}] [expr {$cell_area - $area(buffers)}]]
+close $summary
