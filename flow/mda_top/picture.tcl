@@ -1,0 +1,9 @@
+# Picture of a mda_top layout from its DEF, in OpenROAD's viewer
+# DEF and IMAGE come from the environment, with the partition's LEF in CHANNEL_LEF.
+source flow/lib/common.tcl
+read_technology {RM_IHPSG13_1P_256x64_c2_bm_bist}
+read_lef $::env(CHANNEL_LEF)
+read_def $::env(DEF)
+gui::set_display_controls "Misc/Instances/*" visible true
+gui::set_display_controls "Layers/*" visible true
+save_image -width 3000 $::env(IMAGE)
