@@ -1,0 +1,106 @@
+# mda_top: synthesis with the partitions as macros, floorplan, power grid,
+# placement, picture and floorplan check. The Makefile includes this file.
+
+TOP := mda_top
+TOP_BUILD := $(BUILD)/$(TOP)
+TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
+TOP_RTL := rtl/common/mda_pkg.sv \
+  $(filter-out rtl/common/mda_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC := constraints/$(TOP)/func.sdc
+TOP_SETUP := flow/lib/common.tcl flow/$(TOP)/setup.tcl $(TOP_SDC)
+
+# Partition views
+# The partition's own LEF and slow Liberty once it has placed, else a
+# provisional abstract from its outline and pin plan (TOP_CHANNEL_VIEWS
+# chooses: partition or provisional).
+TOP_CHANNEL_VIEWS ?= $(if $(wildcard $(CH_BUILD)/views/$(CH).lef $(CH_BUILD)/views/$(CH)_slow.lib),partition,provisional)
+ifeq ($(TOP_CHANNEL_VIEWS),partition)
+TOP_CHANNEL_LEF := $(CH_BUILD)/views/$(CH).lef
+TOP_CHANNEL_LIB := $(CH_BUILD)/views/$(CH)_slow.lib
+else
+TOP_CHANNEL_LEF := $(TOP_BUILD)/abstract/$(CH).lef
+TOP_CHANNEL_LIB := $(TOP_BUILD)/abstract/$(CH)_slow.lib
+endif
+
+$(TOP_BUILD)/%: export CHANNEL_LEF = $(TOP_CHANNEL_LEF)
+$(TOP_BUILD)/%: export CHANNEL_LIB = $(TOP_CHANNEL_LIB)
+
+.PHONY: $(TOP)-abstract $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-place $(TOP)-picture $(TOP)-check $(TOP)-early
+synth: $(TOP)-synth
+floorplan: $(TOP)-floorplan
+place: $(TOP)-place
+
+$(TOP)-abstract: $(TOP_BUILD)/abstract/$(CH).lef
+$(TOP)-synth: $(TOP_BUILD)/synth/$(TOP).v
+$(TOP)-floorplan: $(TOP_BUILD)/floorplan/$(TOP).odb
+$(TOP)-pdn: $(TOP_BUILD)/pdn/$(TOP).odb
+$(TOP)-place: $(TOP_BUILD)/place/$(TOP).odb
+
+# Provisional abstract
+$(TOP_BUILD)/abstract/$(CH).lef: flow/$(TOP)/provisional_abstract.tcl rtl/common/mda_pkg.sv
+	@mkdir -p $(@D)
+	tclsh $< $(@D)
+
+$(TOP_BUILD)/abstract/$(CH)_slow.lib: $(TOP_BUILD)/abstract/$(CH).lef ;
+
+# Synthesis
+# Synthesis takes macros from the kit's SRAM folders, so the partition's
+# views are linked into a run-time copy of those folders, which stands in for
+# the kit for this run alone.
+TOP_KIT := $(abspath $(TOP_BUILD)/synth/kit)
+TOP_KIT_SRAM := $(TOP_KIT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+$(TOP_BUILD)/synth/stamp: $(TOP_CHANNEL_LEF) $(TOP_CHANNEL_LIB) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(SYNTHESIS_RUN) $(THREADS) $(TOP_MACROS) $(CH) $(TOP_RTL),$(TOP_RTL) $(SYNTHESIS_SCRIPT) $(TOP_SDC) $(TOP_CHANNEL_LEF) $(TOP_CHANNEL_LIB))
+
+$(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth/stamp
+	@rm -rf $(TOP_KIT) && mkdir -p $(TOP_KIT_SRAM)/lib $(TOP_KIT_SRAM)/lef
+	@ln -s $(abspath $(TOP_CHANNEL_LIB)) $(TOP_KIT_SRAM)/lib/$(CH)_slow_1p08V_125C.lib
+	@ln -s $(abspath $(TOP_CHANNEL_LEF)) $(TOP_KIT_SRAM)/lef/$(CH).lef
+	@for macro in $(TOP_MACROS); do \
+	  ln -s $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$${macro}_slow_1p08V_125C.lib $(TOP_KIT_SRAM)/lib/ && \
+	  ln -s $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$$macro.lef $(TOP_KIT_SRAM)/lef/ ; done
+	@echo "synthesis of $(TOP) > $(@D)/synth.log"
+	@PDK_ROOT=$(TOP_KIT) SYNTH_TOP=$(TOP) SYNTH_OUT=$@ SYNTH_REPORTS=$(@D) SYNTH_SDC=$(TOP_SDC) \
+	  SYNTH_MACROS="$(TOP_MACROS) $(CH)" SYNTH_RTL="$(TOP_RTL)" \
+	  $(SYNTHESIS_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+# Floorplan: outline, partitions, SRAMs, rows, pins and scan flops
+$(TOP_BUILD)/floorplan/stamp: $(TOP_BUILD)/synth/$(TOP).v FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) $(TOP_CHANNEL_LEF) $(TOP_CHANNEL_LIB) flow/lib/scan.tcl flow/$(TOP)/floorplan.tcl)
+
+$(TOP_BUILD)/floorplan/$(TOP).odb: $(TOP_BUILD)/floorplan/stamp
+	$(call layout,flow/$(TOP)/floorplan.tcl,$(@D)/floorplan.log)
+
+# Power grid
+$(TOP_BUILD)/pdn/stamp: $(TOP_BUILD)/floorplan/$(TOP).odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) flow/$(TOP)/pdn.tcl)
+
+$(TOP_BUILD)/pdn/$(TOP).odb: $(TOP_BUILD)/pdn/stamp
+	$(call layout,flow/$(TOP)/pdn.tcl,$(@D)/pdn.log)
+
+# Placement with ideal clocks
+$(TOP_BUILD)/place/stamp: $(TOP_BUILD)/pdn/$(TOP).odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) flow/lib/scan.tcl flow/$(TOP)/place.tcl)
+
+$(TOP_BUILD)/place/$(TOP).odb: $(TOP_BUILD)/place/stamp
+	$(call layout,flow/$(TOP)/place.tcl,$(@D)/place.log)
+
+$(TOP_BUILD)/place/$(TOP).def: $(TOP_BUILD)/place/$(TOP).odb ;
+
+# Picture of the placed top
+$(TOP)-picture: doc/images/$(TOP)_placed.png
+
+doc/images/$(TOP)_placed.png: $(TOP_BUILD)/place/$(TOP).def flow/$(TOP)/picture.tcl
+	@mkdir -p $(@D)
+	@DEF=$< IMAGE=$@ CHANNEL_LEF=$(TOP_CHANNEL_LEF) $(PICTURE_RUN) flow/$(TOP)/picture.tcl > $(TOP_BUILD)/place/picture.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/place/picture.log; exit 1; }
+
+# Floorplan and scan check of the placed top
+$(TOP)-check: $(TOP_BUILD)/place/$(TOP).def
+	LEVEL=$(TOP) DEF=$< CHANNEL_LEF=$(TOP_CHANNEL_LEF) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+# Early sign-off of the top's constraints on its placed DEF
+$(TOP)-early: $(TOP_BUILD)/place/$(TOP).def
+	signoff run signoff/$(TOP).toml --early $<
