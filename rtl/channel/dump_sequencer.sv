@@ -71,7 +71,7 @@ module dump_sequencer
   // Read data and words
   assign table_valid = reading & (histogram ? hist_read_data_valid : minmax_read_data_valid);
   assign arrival = table_valid & (discard == 4'd0);
-  assign miss = arrival & ~take;
+  assign miss = arrival & ~ready;
 
   assign word_valid = header | arrival;
   assign word_last = reading & (send_bin == 8'd255);
@@ -87,7 +87,10 @@ module dump_sequencer
   end
 
   // Reads
-  assign issue = reading & ready & ~issue_bin[8] & ~miss;
+  // The result port holds the output for the whole record, so a bin word is
+  // taken exactly when ready is high. Issue and miss use ready alone to keep
+  // the arbitration out of the read request path.
+  assign issue = reading & ready & ~issue_bin[8];
   assign hist_read_valid = issue & histogram;
   assign minmax_read_valid = issue & ~histogram;
   assign hist_read_bin = issue_bin[7:0];
@@ -158,6 +161,9 @@ module dump_sequencer
       end
     end
   end
+
+  word_taken : assert property (@(posedge clk) disable iff (reset) !(arrival && ready && !take))
+    else $error("dump_sequencer: bin word not taken while ready");
 
   reads_bounded : assert property (@(posedge clk) disable iff (reset) !(issue && in_flight == 4'd15))
     else $error("dump_sequencer: too many reads in flight");

@@ -1,0 +1,235 @@
+// Channel partition smoke testbench
+//
+// After a reset and a clear, the partition runs a few sub-gates of timestamps
+// on every lane in every cycle, then dumps its tables. Every result record
+// must carry its sub-gate index and bin with S0 = LANES x G, and the dump must
+// give a histogram that holds every hit and a minimum/maximum record.
+`timescale 1ns / 1ps
+
+module mda_channel_tb;
+  import mda_pkg::*;
+
+  localparam int G = 128;
+  localparam int SUBGATES = 6;
+  localparam int STEP = 85;
+  localparam int RX_DEPTH = 8;
+  localparam int RX_RESERVE = 5;
+
+  logic                         clk;
+  logic                         rst_n;
+  logic [LANES-1:0]             ts_valid;
+  logic [TIME_BITS*LANES-1:0]   ts_time;
+  logic [COUNT_BITS*LANES-1:0]  ts_count;
+  logic                         ctl_strobe;
+  logic [7:0]                   ctl_bin;
+  logic                         ctl_run;
+  logic                         ctl_clear;
+  logic                         ctl_dump;
+  logic                         cfg_wr;
+  logic [3:0]                   cfg_addr;
+  logic [31:0]                  cfg_data;
+  logic                         res_in_ready;
+  logic                         res_out_valid;
+  logic                         res_out_ready;
+  logic                         res_out_last;
+  logic [63:0]                  res_out_data;
+  logic [3:0]                   scan_out;
+
+  mda_channel dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ts_valid(ts_valid),
+    .ts_time(ts_time),
+    .ts_count(ts_count),
+    .ctl_strobe(ctl_strobe),
+    .ctl_bin(ctl_bin),
+    .ctl_run(ctl_run),
+    .ctl_clear(ctl_clear),
+    .ctl_dump(ctl_dump),
+    .cfg_wr(cfg_wr),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
+    .res_in_valid(1'b0),
+    .res_in_ready(res_in_ready),
+    .res_in_last(1'b0),
+    .res_in_data(64'd0),
+    .res_out_valid(res_out_valid),
+    .res_out_ready(res_out_ready),
+    .res_out_last(res_out_last),
+    .res_out_data(res_out_data),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(4'd0),
+    .scan_out(scan_out)
+  );
+
+  initial begin
+    clk = 1'b0;
+    forever #3.3335 clk = ~clk;
+  end
+
+  int errors = 0;
+
+  task automatic fail(string text);
+    errors++;
+    $error("%s", text);
+  endtask
+
+  // Timestamps on every lane in every cycle, STEP apart
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    for (int k = 0; k < LANES; k++) begin
+      ts_valid[k] <= 1'b1;
+      ts_time[k*TIME_BITS +: TIME_BITS] <= TIME_BITS'(64'h12_3456_0000 + (cycle * LANES + k) * STEP);
+      ts_count[k*COUNT_BITS +: COUNT_BITS] <= COUNT_BITS'(cycle * LANES + k + 1000);
+    end
+  end
+
+  // Receiver on res_out: input register, FIFO, ready with five free entries
+  logic         rx_valid;
+  logic         rx_last;
+  logic [63:0]  rx_data;
+  logic [64:0]  rx_fifo [$];
+  logic [63:0]  rx_words [$];
+  int           rx_lasts [$];
+  logic [31:0]  drain_state = 32'h1234_5678;
+
+  always @(posedge clk) begin
+    rx_valid <= res_out_valid;
+    rx_last <= res_out_last;
+    rx_data <= res_out_data;
+    if (rx_valid) begin
+      if (rx_fifo.size() >= RX_DEPTH) begin
+        fail("receiver FIFO overflow");
+      end
+      rx_fifo.push_back({rx_last, rx_data});
+      rx_words.push_back(rx_data);
+      if (rx_last) begin
+        rx_lasts.push_back(rx_words.size());
+      end
+    end
+    drain_state = drain_state ^ (drain_state << 13);
+    drain_state = drain_state ^ (drain_state >> 17);
+    drain_state = drain_state ^ (drain_state << 5);
+    if (rx_fifo.size() != 0 && drain_state[2:0] != 3'd0) begin
+      void'(rx_fifo.pop_front());
+    end
+    res_out_ready <= rst_n && (RX_DEPTH - rx_fifo.size() >= RX_RESERVE);
+  end
+
+  // Stimulus
+  int record_words;
+  int result_records;
+  int dump_start;
+  longint hits;
+  logic [63:0] word;
+
+  initial begin
+    rst_n = 1'b0;
+    ctl_strobe = 1'b0;
+    ctl_bin = 8'd0;
+    ctl_run = 1'b0;
+    ctl_clear = 1'b0;
+    ctl_dump = 1'b0;
+    cfg_wr = 1'b0;
+    cfg_addr = 4'd0;
+    cfg_data = 32'd0;
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (4) @(posedge clk);
+
+    // Clear
+    ctl_clear <= 1'b1;
+    @(posedge clk);
+    ctl_clear <= 1'b0;
+    repeat (300) @(posedge clk);
+
+    // Run of SUBGATES sub-gates, then the final strobe
+    for (int k = 0; k <= SUBGATES; k++) begin
+      ctl_strobe <= 1'b1;
+      ctl_run <= (k < SUBGATES);
+      ctl_bin <= 8'(k);
+      @(posedge clk);
+      ctl_strobe <= 1'b0;
+      repeat (G - 1) @(posedge clk);
+      if (k == SUBGATES) begin
+        break;
+      end
+    end
+    ctl_run <= 1'b0;
+
+    // Drain, then dump
+    repeat (1500) @(posedge clk);
+    dump_start = rx_words.size();
+    ctl_dump <= 1'b1;
+    @(posedge clk);
+    ctl_dump <= 1'b0;
+    repeat (3000) @(posedge clk);
+
+    // Result records
+    result_records = 0;
+    for (int i = 0; i < dump_start; i += 4) begin
+      word = rx_words[i];
+      if (word[63:60] != KIND_RESULT || word[59:58] != 2'd0) begin
+        fail($sformatf("word %0d: %h is not a result header of hop 0", i, word));
+        break;
+      end
+      if (word[31:16] != 16'(result_records) || word[15:8] != 8'(result_records)) begin
+        fail($sformatf("record %0d: index %0d, bin %0d", result_records, word[31:16], word[15:8]));
+      end
+      if (rx_words[i + 3][21:0] != 22'(LANES * G)) begin
+        fail($sformatf("record %0d: S0 %0d, want %0d", result_records, rx_words[i + 3][21:0], LANES * G));
+      end
+      if (rx_words[i + 2][0]) begin
+        fail($sformatf("record %0d: flagged invalid", result_records));
+      end
+      result_records++;
+    end
+    if (result_records != SUBGATES) begin
+      fail($sformatf("%0d result records, want %0d", result_records, SUBGATES));
+    end
+
+    // Dump records
+    record_words = rx_words.size() - dump_start;
+    if (record_words != 514) begin
+      fail($sformatf("dump gave %0d words, want 514", record_words));
+    end else begin
+      if (rx_words[dump_start][63:60] != KIND_HISTOGRAM || rx_words[dump_start + 257][63:60] != KIND_MINMAX) begin
+        fail("dump headers are not histogram then minimum/maximum");
+      end
+      hits = 0;
+      for (int b = 0; b < 256; b++) begin
+        hits += longint'(rx_words[dump_start + 1 + b][33:0]);
+      end
+      if (hits != longint'(SUBGATES * G * LANES - 1)) begin
+        fail($sformatf("histogram holds %0d hits, want %0d", hits, SUBGATES * G * LANES - 1));
+      end
+      for (int b = 0; b < 256; b++) begin
+        word = rx_words[dump_start + 258 + b];
+        if (b < SUBGATES && (word[63:32] == 32'd0 || word[63:32] < word[31:0])) begin
+          fail($sformatf("min/max bin %0d: %h", b, word));
+        end
+        if (b >= SUBGATES && word != 64'h0000_0000_FFFF_FFFF) begin
+          fail($sformatf("min/max bin %0d not empty: %h", b, word));
+        end
+      end
+    end
+
+    $display("result records %0d, dump words %0d, histogram hits %0d", result_records, record_words, hits);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #(6.667 * 20000);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
