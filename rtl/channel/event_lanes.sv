@@ -89,8 +89,9 @@ module event_lanes
 
   // Reference and record bookkeeping
   lane_reference u_reference (
-    .clk(common_clk),
+    .clk(clk),
     .reset(reset),
+    .test_enable(test_enable),
     .ts_valid_q(ts_valid_q),
     .ts_time_q(ts_time_q),
     .ts_count_q(ts_count_q),
@@ -138,7 +139,9 @@ module event_lanes
     .OUT_BITS(REC_S0_BITS),
     .LOW_BITS(REC_S0_BITS)
   ) u_sum_s0 (
-    .clk(common_clk),
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
     .capture(tag[0]),
     .finish(1'b0),
     .lane_value(lane_s0),
@@ -150,7 +153,9 @@ module event_lanes
     .OUT_BITS(REC_ST_BITS),
     .LOW_BITS(REC_ST_BITS)
   ) u_sum_st (
-    .clk(common_clk),
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
     .capture(tag[0]),
     .finish(1'b0),
     .lane_value(lane_st),
@@ -162,7 +167,9 @@ module event_lanes
     .OUT_BITS(REC_SN_BITS),
     .LOW_BITS(REC_SN_BITS)
   ) u_sum_sn (
-    .clk(common_clk),
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
     .capture(tag[0]),
     .finish(1'b0),
     .lane_value(lane_sn),
@@ -174,7 +181,9 @@ module event_lanes
     .OUT_BITS(REC_STT_BITS),
     .LOW_BITS(REC_STT_BITS / 2)
   ) u_sum_stt (
-    .clk(common_clk),
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
     .capture(tag[3]),
     .finish(tag[4]),
     .lane_value(lane_stt),
@@ -186,7 +195,9 @@ module event_lanes
     .OUT_BITS(REC_STN_BITS),
     .LOW_BITS(REC_STN_BITS / 2)
   ) u_sum_stn (
-    .clk(common_clk),
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
     .capture(tag[3]),
     .finish(tag[4]),
     .lane_value(lane_stn),

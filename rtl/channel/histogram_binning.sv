@@ -1,4 +1,9 @@
-// Period and bin of one lane's events, in three stages ahead of its bank
+// Period and bin of one lane's events, in four stages ahead of its bank
+//
+// The 40-bit period and the offset subtraction are done in 20-bit halves with
+// the borrow registered between them, so no stage has a carry chain longer
+// than 20 bits. The high half of the offset comes one cycle late from the
+// caller, so that both halves of one event see the same setting.
 module histogram_binning
   import mda_pkg::*;
 (
@@ -8,7 +13,8 @@ module histogram_binning
   input  logic                        hit,
   input  logic [TIME_BITS-1:0]        event_time,
   input  logic [TIME_BITS-1:0]        predecessor_time,
-  input  logic [31:0]                 offset,
+  input  logic [TIME_HALF_BITS-1:0]        offset_low,
+  input  logic [OFFSET_HIGH_BITS-1:0]      offset_high,
   input  logic [4:0]                  shift,
 
   output logic                        bin_valid,
@@ -16,40 +22,55 @@ module histogram_binning
   output logic                        busy
 );
 
-  logic                    period_valid;
-  logic [TIME_BITS-1:0]    period;
+  logic                    low_valid;
+  logic [TIME_HALF_BITS-1:0]    period_low;
+  logic                    period_borrow;
+  logic [TIME_HALF_BITS-1:0]    period_high_early;
+
+  logic                    high_valid;
+  logic [TIME_HALF_BITS-1:0]    period_high;
+  logic [TIME_HALF_BITS-1:0]    excess_low;
+  logic                    excess_borrow;
+
   logic                    excess_valid;
   logic                    below;
   logic [TIME_BITS-1:0]    excess;
-  logic [TIME_BITS:0]      difference;
+
   logic [TIME_BITS-1:0]    scaled;
   logic                    over_range;
 
-  assign busy = period_valid | excess_valid | bin_valid;
+  assign busy = low_valid | high_valid | excess_valid | bin_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      period_valid <= 1'b0;
+      low_valid <= 1'b0;
+      high_valid <= 1'b0;
       excess_valid <= 1'b0;
       bin_valid <= 1'b0;
     end else begin
-      period_valid <= hit;
-      excess_valid <= period_valid;
+      low_valid <= hit;
+      high_valid <= low_valid;
+      excess_valid <= high_valid;
       bin_valid <= excess_valid;
     end
   end
 
-  // Period
+  // Period, both halves, the borrow between them held over
   always_ff @(posedge clk) begin
-    period <= event_time - predecessor_time;
+    {period_borrow, period_low} <= {1'b0, event_time[TIME_HALF_BITS-1:0]} - {1'b0, predecessor_time[TIME_HALF_BITS-1:0]};
+    period_high_early <= event_time[TIME_BITS-1:TIME_HALF_BITS] - predecessor_time[TIME_BITS-1:TIME_HALF_BITS];
   end
 
-  // Offset
-  assign difference = {1'b0, period} - (TIME_BITS+1)'(offset);
-
+  // Borrow into the period's high half, and offset, low half
   always_ff @(posedge clk) begin
-    below <= difference[TIME_BITS];
-    excess <= difference[TIME_BITS-1:0];
+    period_high <= period_high_early - TIME_HALF_BITS'(period_borrow);
+    {excess_borrow, excess_low} <= {1'b0, period_low} - {1'b0, offset_low};
+  end
+
+  // Offset, high half
+  always_ff @(posedge clk) begin
+    {below, excess[TIME_BITS-1:TIME_HALF_BITS]} <= {1'b0, period_high} - (TIME_HALF_BITS+1)'(offset_high) - (TIME_HALF_BITS+1)'(excess_borrow);
+    excess[TIME_HALF_BITS-1:0] <= excess_low;
   end
 
   // Shift and clamp

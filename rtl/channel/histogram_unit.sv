@@ -18,7 +18,7 @@ module histogram_unit
   input  logic                         subgate_start,
   input  logic                         run_first,
 
-  input  logic [31:0]                  hist_offset,
+  input  logic [HIST_OFFSET_BITS-1:0]  hist_offset,
   input  logic [4:0]                   hist_shift,
 
   input  logic                         clear_start,
@@ -33,7 +33,6 @@ module histogram_unit
 );
 
   localparam int READ_STAGES = HIST_READ_LATENCY - 1;
-
   logic                                 bank_clk;
   logic                                 run_start;
   logic                                 last_valid;
@@ -54,6 +53,7 @@ module histogram_unit
   logic [HIST_BIN_BITS-1:0]             clear_bin;
   logic [READ_STAGES-1:0]               read_stage;
   logic [HIST_SUM_BITS-1:0]             read_sum;
+  logic [OFFSET_HIGH_BITS-1:0]          offset_high;
 
   assign run_start = subgate_start & run_first;
   assign busy = (|ts_valid_q) | (|binning_busy) | (|bank_busy);
@@ -102,6 +102,11 @@ module histogram_unit
     end
   end
 
+  // The binning stages take the high half of the offset one cycle after the low half.
+  always_ff @(posedge bank_clk) begin
+    offset_high <= hist_offset[HIST_OFFSET_BITS-1:TIME_HALF_BITS];
+  end
+
   // Lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
@@ -111,7 +116,8 @@ module histogram_unit
       .hit(hit[lane]),
       .event_time(ts_time_q[lane*TIME_BITS +: TIME_BITS]),
       .predecessor_time(predecessor_time[lane*TIME_BITS +: TIME_BITS]),
-      .offset(hist_offset),
+      .offset_low(hist_offset[TIME_HALF_BITS-1:0]),
+      .offset_high(offset_high),
       .shift(hist_shift),
       .bin_valid(bin_valid[lane]),
       .bin(bin[lane*HIST_BIN_BITS +: HIST_BIN_BITS]),
@@ -176,9 +182,7 @@ module histogram_unit
   end
 
   always_ff @(posedge bank_clk) begin
-    if (read_stage[READ_STAGES-1]) begin
-      hist_read_data <= read_sum;
-    end
+    hist_read_data <= read_sum;
   end
 
 endmodule

@@ -5,17 +5,12 @@ module lane_accumulator #(
 ) (
   input  logic                    clk,
   input  logic                    restart,
-  input  logic                    add,
   input  logic [VALUE_BITS-1:0]   value,
   output logic [SUM_BITS-1:0]     sum
 );
 
   always_ff @(posedge clk) begin
-    if (restart) begin
-      sum <= add ? SUM_BITS'(value) : '0;
-    end else if (add) begin
-      sum <= sum + SUM_BITS'(value);
-    end
+    sum <= (restart ? '0 : sum) + SUM_BITS'(value);
   end
 
 endmodule

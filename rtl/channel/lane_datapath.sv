@@ -5,8 +5,9 @@
 // sums are accumulated right after the difference stage, the second-order sums
 // after the three product stages. The boundary tag reaches each accumulator
 // together with the first data of the new sub-gate, so every timestamp lands
-// in its own sub-gate. The lane clock runs only while the lane has data or a
-// tag is on its way.
+// in its own sub-gate. An empty slot carries tau and nu of zero, which adds
+// nothing, so the accumulators need no enable. The lane clock runs only while
+// the lane has data or a tag is on its way.
 module lane_datapath
   import mda_pkg::*;
 (
@@ -60,8 +61,8 @@ module lane_datapath
   end
 
   always_ff @(posedge lane_clk) begin
-    tau <= ts_time_low - reference_time_low;
-    nu <= ts_count - reference_count;
+    tau <= ts_valid ? ts_time_low - reference_time_low : '0;
+    nu <= ts_valid ? ts_count - reference_count : '0;
   end
 
   // Products
@@ -98,8 +99,7 @@ module lane_datapath
   ) u_s0 (
     .clk(lane_clk),
     .restart(sums_restart),
-    .add(difference_valid),
-    .value(1'b1),
+    .value(difference_valid),
     .sum(sum_s0)
   );
 
@@ -109,7 +109,6 @@ module lane_datapath
   ) u_st (
     .clk(lane_clk),
     .restart(sums_restart),
-    .add(difference_valid),
     .value(tau),
     .sum(sum_st)
   );
@@ -120,7 +119,6 @@ module lane_datapath
   ) u_sn (
     .clk(lane_clk),
     .restart(sums_restart),
-    .add(difference_valid),
     .value(nu),
     .sum(sum_sn)
   );
@@ -132,7 +130,6 @@ module lane_datapath
   ) u_stt (
     .clk(lane_clk),
     .restart(products_restart),
-    .add(product_valid[2]),
     .value(tau_square),
     .sum(sum_stt)
   );
@@ -143,7 +140,6 @@ module lane_datapath
   ) u_stn (
     .clk(lane_clk),
     .restart(products_restart),
-    .add(product_valid[2]),
     .value(tau_nu),
     .sum(sum_stn)
   );

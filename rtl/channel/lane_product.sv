@@ -1,5 +1,5 @@
-// Product of tau and nu in three stages: four part products, the two inner
-// ones added, then the final sum
+// Product of tau and nu in three stages: two part products on the halves of
+// nu, their sum over the low word, then the carry into the high part
 module lane_product #(
   parameter int A_BITS = 20,
   parameter int B_BITS = 24
@@ -10,38 +10,32 @@ module lane_product #(
   output logic [A_BITS+B_BITS-1:0]    product
 );
 
-  localparam int A_LOW = A_BITS / 2;
-  localparam int A_HIGH = A_BITS - A_LOW;
   localparam int B_LOW = B_BITS / 2;
   localparam int B_HIGH = B_BITS - B_LOW;
-  localparam int INNER_SHIFT = B_LOW - A_LOW;
-  localparam int INNER_BITS = A_HIGH + B_LOW + INNER_SHIFT + 1;
-  localparam int WIDTH = A_BITS + B_BITS;
 
-  logic [A_HIGH+B_HIGH-1:0]  part_high;
-  logic [A_HIGH+B_LOW-1:0]   part_high_low;
-  logic [A_LOW+B_HIGH-1:0]   part_low_high;
-  logic [A_LOW+B_LOW-1:0]    part_low;
-  logic [WIDTH-1:0]          outer;
-  logic [INNER_BITS-1:0]     inner;
+  logic [A_BITS+B_HIGH-1:0]  part_high;
+  logic [A_BITS+B_LOW-1:0]   part_low;
+  logic [A_BITS:0]           middle;
+  logic [B_LOW-1:0]          bottom;
+  logic [B_HIGH-1:0]         top;
 
   // Part products
   always_ff @(posedge clk) begin
-    part_high <= a[A_BITS-1:A_LOW] * b[B_BITS-1:B_LOW];
-    part_high_low <= a[A_BITS-1:A_LOW] * b[B_LOW-1:0];
-    part_low_high <= a[A_LOW-1:0] * b[B_BITS-1:B_LOW];
-    part_low <= a[A_LOW-1:0] * b[B_LOW-1:0];
+    part_high <= a * b[B_BITS-1:B_LOW];
+    part_low <= a * b[B_LOW-1:0];
   end
 
-  // The outer products do not overlap, so they need no adder.
+  // Overlap of the two parts
   always_ff @(posedge clk) begin
-    outer <= {part_high, part_low};
-    inner <= INNER_BITS'(part_high_low) + (INNER_BITS'(part_low_high) << INNER_SHIFT);
+    middle <= (A_BITS+1)'(part_low[A_BITS+B_LOW-1:B_LOW]) + (A_BITS+1)'(part_high[A_BITS-1:0]);
+    bottom <= part_low[B_LOW-1:0];
+    top <= part_high[A_BITS+B_HIGH-1:A_BITS];
   end
 
-  // Final sum
+  // Carry into the high part
   always_ff @(posedge clk) begin
-    product <= outer + (WIDTH'(inner) << A_LOW);
+    product[A_BITS+B_LOW-1:0] <= {middle[A_BITS-1:0], bottom};
+    product[A_BITS+B_BITS-1:A_BITS+B_LOW] <= top + B_HIGH'(middle[A_BITS]);
   end
 
 endmodule

@@ -4,12 +4,15 @@
 // first. Until that arrives the previous reference stays in force, so an empty
 // sub-gate inherits it and has zero steps. At every boundary that closes a
 // sub-gate, its index, bin, reference and steps to the previous reference are
-// loaded into the record registers, which hold until the next boundary.
+// loaded into the record registers, which hold until the next boundary. The
+// register groups load on rare events, so each has a clock gate in place of a
+// load enable.
 module lane_reference
   import mda_pkg::*;
 (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         test_enable,
 
   input  logic [LANES-1:0]             ts_valid_q,
   input  logic [TIME_BITS*LANES-1:0]   ts_time_q,
@@ -31,6 +34,9 @@ module lane_reference
   output logic [TIME_BITS-1:0]         record_time
 );
 
+  logic                    reference_clk;
+  logic                    strobe_clk;
+  logic                    record_clk;
   logic                    run_start;
   logic                    boundary;
   logic                    closing;
@@ -43,7 +49,6 @@ module lane_reference
   logic [TIME_BITS-1:0]    current_time;
   logic [COUNT_BITS-1:0]   current_count;
   logic                    current_own;
-  logic [TIME_BITS-1:0]    previous_time;
   logic [COUNT_BITS-1:0]   previous_count;
   logic                    previous_valid;
   logic [15:0]             subgate_index;
@@ -80,17 +85,36 @@ module lane_reference
   assign reference_time_low = own_reference ? current_time[TAU_BITS-1:0] : first_time[TAU_BITS-1:0];
   assign reference_count = own_reference ? current_count : first_count;
 
-  // Reference in force
-  always_ff @(posedge clk) begin
-    if (reset) begin
+  // Register clocks
+  clock_gate u_reference_gate (
+    .clk(clk),
+    .enable(reset | new_reference | run_start),
+    .test_enable(test_enable),
+    .gated_clk(reference_clk)
+  );
+
+  clock_gate u_strobe_gate (
+    .clk(clk),
+    .enable(reset | subgate_start),
+    .test_enable(test_enable),
+    .gated_clk(strobe_clk)
+  );
+
+  clock_gate u_record_gate (
+    .clk(clk),
+    .enable(reset | closing),
+    .test_enable(test_enable),
+    .gated_clk(record_clk)
+  );
+
+  // Reference in force, cleared at run start
+  always_ff @(posedge reference_clk) begin
+    if (reset | ~new_reference) begin
       current_time <= '0;
       current_count <= '0;
-    end else if (new_reference) begin
+    end else begin
       current_time <= first_time;
       current_count <= first_count;
-    end else if (run_start) begin
-      current_time <= '0;
-      current_count <= '0;
     end
   end
 
@@ -104,7 +128,7 @@ module lane_reference
     end
   end
 
-  // Reference at the start of the sub-gate in progress
+  // A reference was found earlier in the run
   always_ff @(posedge clk) begin
     if (reset) begin
       previous_valid <= 1'b0;
@@ -113,41 +137,35 @@ module lane_reference
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (boundary) begin
-      previous_time <= current_time;
-      previous_count <= current_count;
-    end
-  end
-
   // Sub-gate index and bin
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strobe_clk) begin
     if (reset) begin
       subgate_index <= '0;
       current_bin <= '0;
       current_first <= 1'b0;
-    end else if (subgate_start) begin
+    end else begin
       subgate_index <= run_first ? 16'd0 : subgate_index + 16'd1;
       current_bin <= subgate_bin;
       current_first <= run_first;
     end
   end
 
-  // Record of the closing sub-gate
+  // Record of the closing sub-gate. The record of the sub-gate before holds
+  // the reference at the start of this one, so record_time serves as the
+  // previous reference time.
   assign stepped = current_own & previous_valid;
-  assign time_step = current_time - previous_time;
+  assign time_step = current_time - record_time;
   assign count_step = current_count - previous_count;
 
-  always_ff @(posedge clk) begin
-    if (closing) begin
-      record_index <= subgate_index;
-      record_bin <= current_bin;
-      record_first <= current_first;
-      record_time <= current_time;
-      record_restart <= stepped & (|time_step[TIME_BITS-1:REC_DT_BITS]);
-      record_dt <= stepped ? time_step[REC_DT_BITS-1:0] : '0;
-      record_dn <= stepped ? count_step : '0;
-    end
+  always_ff @(posedge record_clk) begin
+    record_index <= subgate_index;
+    record_bin <= current_bin;
+    record_first <= current_first;
+    record_time <= current_time;
+    record_restart <= stepped & (|time_step[TIME_BITS-1:REC_DT_BITS]);
+    record_dt <= stepped ? time_step[REC_DT_BITS-1:0] : '0;
+    record_dn <= stepped ? count_step : '0;
+    previous_count <= current_count;
   end
 
 endmodule

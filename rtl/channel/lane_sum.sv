@@ -1,9 +1,10 @@
 // Sum of one record field over the lanes
 //
 // The sum is taken from the lane accumulators at the edge where they restart.
-// A wide field is added in two halves: both halves are summed at the capture
-// edge, and the carries of the low half are added into the high half one cycle
-// later, on finish. The result holds until the next capture.
+// A wide field is added in two halves: both are summed at the capture edge,
+// and the carries of the low half go into the high half one cycle later, on
+// finish. The registers load only at those edges and then hold the field until
+// the next capture, so each group has a clock gate in place of a load enable.
 module lane_sum
   import mda_pkg::*;
 #(
@@ -12,11 +13,22 @@ module lane_sum
   parameter int LOW_BITS = 34
 ) (
   input  logic                        clk,
+  input  logic                        reset,
+  input  logic                        test_enable,
   input  logic                        capture,
   input  logic                        finish,
   input  logic [LANES*IN_BITS-1:0]    lane_value,
   output logic [OUT_BITS-1:0]         total
 );
+
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(reset | capture),
+    .test_enable(test_enable),
+    .gated_clk(capture_clk)
+  );
 
   if (LOW_BITS >= OUT_BITS) begin : g_single
 
@@ -29,10 +41,8 @@ module lane_sum
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (capture) begin
-        total <= sum;
-      end
+    always_ff @(posedge capture_clk) begin
+      total <= sum;
     end
 
   end else begin : g_split
@@ -41,10 +51,18 @@ module lane_sum
     localparam int HIGH_BITS = OUT_BITS - LOW_BITS;
     localparam int HIGH_IN_BITS = IN_BITS - LOW_BITS;
 
+    logic                            high_clk;
     logic [LOW_BITS+CARRY_BITS-1:0]  sum_low;
     logic [HIGH_BITS-1:0]            sum_high;
     logic [LOW_BITS+CARRY_BITS-1:0]  low;
     logic [HIGH_BITS-1:0]            high;
+
+    clock_gate u_high_gate (
+      .clk(clk),
+      .enable(reset | capture | finish),
+      .test_enable(test_enable),
+      .gated_clk(high_clk)
+    );
 
     always_comb begin
       sum_low = '0;
@@ -55,18 +73,12 @@ module lane_sum
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (capture) begin
-        low <= sum_low;
-      end
+    always_ff @(posedge capture_clk) begin
+      low <= sum_low;
     end
 
-    always_ff @(posedge clk) begin
-      if (capture) begin
-        high <= sum_high;
-      end else if (finish) begin
-        high <= high + HIGH_BITS'(low[LOW_BITS +: CARRY_BITS]);
-      end
+    always_ff @(posedge high_clk) begin
+      high <= capture ? sum_high : high + HIGH_BITS'(low[LOW_BITS +: CARRY_BITS]);
     end
 
     assign total = {high, low[LOW_BITS-1:0]};

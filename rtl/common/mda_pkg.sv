@@ -8,6 +8,7 @@ package mda_pkg;
   localparam int TIME_BITS = 40;
   localparam int COUNT_BITS = 24;
   localparam int TAU_BITS = 20;
+  localparam int TIME_HALF_BITS = TIME_BITS / 2;
 
   // Sub-gate record
   localparam int REC_S0_BITS = 15;
@@ -32,6 +33,8 @@ package mda_pkg;
   localparam int HIST_COUNT_BITS = 32;
   localparam int HIST_SUM_BITS = 34;
   localparam int HIST_READ_LATENCY = 4;
+  localparam int HIST_OFFSET_BITS = 32;
+  localparam int OFFSET_HIGH_BITS = HIST_OFFSET_BITS - TIME_HALF_BITS;
 
   // Window sums
   localparam int WIN_S0_BITS = 22;
