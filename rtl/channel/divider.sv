@@ -1,0 +1,365 @@
+// Divider: frequency, period and t0 of one window, one quotient bit a cycle
+//
+// Nm and Dn are normalized to a leading one at bit 103 in two cycles. A
+// restoring divider then takes 33 quotient bits of Dn/Nm (period), 33 of
+// Nm/Dn (frequency) and 48 of the t0 quotient (St + c)/S0, where
+// c = floor((K S0 - Sn) mp 2^(Ep-31)). The product (K S0 - Sn) mp is built by
+// shift and add from the period's quotient bits as they come, one cycle
+// behind. The t0 quotient is exact whenever it fits 48 bits, which holds for
+// every period exponent up to 46.
+module divider
+  import mda_pkg::*;
+  import window_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          test_enable,
+
+  input  logic                          start,
+  input  logic [SOLVE_BITS-1:0]         numerator,
+  input  logic [SOLVE_BITS-1:0]         denominator,
+  input  logic signed [WIN_S0_BITS-1:0] count_offset,
+  input  logic                          invalid,
+  input  logic [WIN_S0_BITS-1:0]        window_s0,
+  input  logic [WIN_ST_BITS-1:0]        window_st,
+  input  logic [TIME_BITS-1:0]          window_time,
+  input  logic [15:0]                   window_index,
+  input  logic [7:0]                    window_bin,
+  input  logic                          window_restart,
+  input  logic                          window_filling,
+
+  output logic                          result_valid,
+  output logic [15:0]                   result_index,
+  output logic [7:0]                    result_bin,
+  output logic [31:0]                   result_freq_mantissa,
+  output logic [7:0]                    result_freq_exponent,
+  output logic [31:0]                   result_period_mantissa,
+  output logic [7:0]                    result_period_exponent,
+  output logic [TIME_BITS-1:0]          result_t0,
+  output logic [WIN_S0_BITS-1:0]        result_s0,
+  output logic [7:0]                    result_flags,
+
+  output logic                          busy
+);
+
+  localparam int REMAINDER_BITS = SOLVE_BITS + 1;
+  localparam int QUOTIENT_BITS = 48;
+  localparam int RATIO_STEPS = 33;
+  localparam int FITTED_BITS = 72;
+  localparam int CORRECTION_SHIFT = 15;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    NORMALIZE,
+    PERIOD,
+    FREQUENCY,
+    FITTED,
+    FINISH
+  } phase_t;
+
+  logic                           divider_clk;
+  phase_t                         phase;
+  logic [5:0]                     count;
+  logic                           last_ratio;
+  logic                           last_fitted;
+
+  // Normalized operands
+  logic [SOLVE_BITS-1:0]          divisor;
+  logic [SOLVE_BITS-1:0]          other;
+  logic [6:0]                     numerator_zeros;
+  logic [6:0]                     denominator_zeros;
+  logic [SOLVE_BITS+2:0]          numerator_coarse;
+  logic [SOLVE_BITS+2:0]          denominator_coarse;
+  logic [SOLVE_BITS+3:0]          numerator_fine;
+  logic [SOLVE_BITS+3:0]          denominator_fine;
+  logic signed [7:0]              ratio_exponent;
+
+  // Restoring step
+  logic [REMAINDER_BITS-1:0]      remainder;
+  logic [QUOTIENT_BITS-1:0]       quotient;
+  logic [REMAINDER_BITS:0]        difference;
+  logic                           quotient_bit;
+  logic [SOLVE_BITS-1:0]          kept;
+  logic                           shift_in;
+  logic [32:0]                    ratio;
+
+  // Window of this result
+  logic signed [WIN_S0_BITS-1:0]  offset;
+  logic [WIN_S0_BITS-1:0]         s0;
+  logic [WIN_ST_BITS-1:0]         st;
+  logic [TIME_BITS-1:0]           reference;
+  logic                           window_invalid;
+  logic                           period_top;
+
+  // t0
+  logic signed [FITTED_BITS-1:0]  fitted;
+  logic                           fitted_negative;
+  logic signed [8:0]              correction_amount;
+  logic [6:0]                     correction_shift;
+  logic signed [FITTED_BITS-1:0]  correction;
+  logic [TIME_BITS-1:0]           fitted_offset;
+
+  // First half of the normalization: shifts of 64, 32 and 16
+  function automatic logic [SOLVE_BITS+2:0] shift_coarse(input logic [SOLVE_BITS-1:0] value);
+    logic [SOLVE_BITS-1:0] v;
+    logic [2:0] zeros;
+    v = value;
+    zeros = '0;
+    if (v[SOLVE_BITS-1 -: 64] == '0) begin
+      v = v << 64;
+      zeros[2] = 1'b1;
+    end
+    if (v[SOLVE_BITS-1 -: 32] == '0) begin
+      v = v << 32;
+      zeros[1] = 1'b1;
+    end
+    if (v[SOLVE_BITS-1 -: 16] == '0) begin
+      v = v << 16;
+      zeros[0] = 1'b1;
+    end
+    return {zeros, v};
+  endfunction
+
+  // Second half: shifts of 8, 4, 2 and 1
+  function automatic logic [SOLVE_BITS+3:0] shift_fine(input logic [SOLVE_BITS-1:0] value);
+    logic [SOLVE_BITS-1:0] v;
+    logic [3:0] zeros;
+    v = value;
+    zeros = '0;
+    if (v[SOLVE_BITS-1 -: 8] == '0) begin
+      v = v << 8;
+      zeros[3] = 1'b1;
+    end
+    if (v[SOLVE_BITS-1 -: 4] == '0) begin
+      v = v << 4;
+      zeros[2] = 1'b1;
+    end
+    if (v[SOLVE_BITS-1 -: 2] == '0) begin
+      v = v << 2;
+      zeros[1] = 1'b1;
+    end
+    if (v[SOLVE_BITS-1] == 1'b0) begin
+      v = v << 1;
+      zeros[0] = 1'b1;
+    end
+    return {zeros, v};
+  endfunction
+
+  assign numerator_coarse = shift_coarse(numerator);
+  assign denominator_coarse = shift_coarse(denominator);
+  assign numerator_fine = shift_fine(other);
+  assign denominator_fine = shift_fine(divisor);
+
+  // Clock
+  clock_gate u_gate (
+    .clk(clk),
+    .enable(reset | start | busy | result_valid),
+    .test_enable(test_enable),
+    .gated_clk(divider_clk)
+  );
+
+  assign busy = (phase != IDLE);
+  assign last_ratio = (count == 6'(RATIO_STEPS - 1));
+  assign last_fitted = (count == 6'(QUOTIENT_BITS - 1));
+
+  // Restoring step
+  assign difference = {1'b0, remainder} - (REMAINDER_BITS + 1)'(divisor);
+  assign quotient_bit = ~difference[REMAINDER_BITS];
+  assign kept = quotient_bit ? difference[SOLVE_BITS-1:0] : remainder[SOLVE_BITS-1:0];
+  assign shift_in = (phase == FITTED) & quotient[QUOTIENT_BITS-1];
+  assign ratio = {quotient[31:0], quotient_bit};
+
+  // Exponent of the ratio that the last 33 bits belong to
+  assign ratio_exponent = (phase == PERIOD)
+                          ? $signed({1'b0, numerator_zeros}) - $signed({1'b0, denominator_zeros})
+                          : $signed({1'b0, denominator_zeros}) - $signed({1'b0, numerator_zeros});
+
+  // c = (K S0 - Sn) mp 2^15 >>> (46 - Ep); exact for Ep up to 46
+  assign correction_amount = 9'sd46 - 9'($signed(result_period_exponent));
+  assign correction_shift = correction_amount[8] ? 7'd0
+                            : (correction_amount > 9'sd78 ? 7'd78 : correction_amount[6:0]);
+  assign correction = (fitted <<< CORRECTION_SHIFT) >>> correction_shift;
+  assign fitted_offset = fitted_negative ? ~quotient[TIME_BITS-1:0] : quotient[TIME_BITS-1:0];
+
+  // Phase
+  always_ff @(posedge divider_clk) begin
+    if (reset) begin
+      phase <= IDLE;
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= (phase == FINISH);
+      case (phase)
+        IDLE: begin
+          if (start) begin
+            phase <= NORMALIZE;
+          end
+        end
+        NORMALIZE: begin
+          phase <= PERIOD;
+        end
+        PERIOD: begin
+          if (last_ratio) begin
+            phase <= FREQUENCY;
+          end
+        end
+        FREQUENCY: begin
+          if (last_ratio) begin
+            phase <= FITTED;
+          end
+        end
+        FITTED: begin
+          if (last_fitted) begin
+            phase <= FINISH;
+          end
+        end
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge divider_clk) begin
+    if (phase == NORMALIZE || (phase == PERIOD && last_ratio) || (phase == FREQUENCY && last_ratio)) begin
+      count <= '0;
+    end else begin
+      count <= count + 1'b1;
+    end
+  end
+
+  // Operands: the divisor register holds Nm, then Dn, then S0
+  always_ff @(posedge divider_clk) begin
+    case (phase)
+      IDLE: begin
+        if (start) begin
+          other <= numerator_coarse[SOLVE_BITS-1:0];
+          divisor <= denominator_coarse[SOLVE_BITS-1:0];
+          numerator_zeros[6:4] <= numerator_coarse[SOLVE_BITS+2:SOLVE_BITS];
+          denominator_zeros[6:4] <= denominator_coarse[SOLVE_BITS+2:SOLVE_BITS];
+        end
+      end
+      NORMALIZE: begin
+        divisor <= numerator_fine[SOLVE_BITS-1:0];
+        other <= denominator_fine[SOLVE_BITS-1:0];
+        numerator_zeros[3:0] <= numerator_fine[SOLVE_BITS+3:SOLVE_BITS];
+        denominator_zeros[3:0] <= denominator_fine[SOLVE_BITS+3:SOLVE_BITS];
+      end
+      PERIOD: begin
+        if (last_ratio) begin
+          divisor <= other;
+          other <= divisor;
+        end
+      end
+      FREQUENCY: begin
+        if (last_ratio) begin
+          divisor <= SOLVE_BITS'(s0);
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge divider_clk) begin
+    case (phase)
+      NORMALIZE: begin
+        remainder <= REMAINDER_BITS'(denominator_fine[SOLVE_BITS-1:0]);
+        quotient <= '0;
+      end
+      PERIOD: begin
+        remainder <= last_ratio ? REMAINDER_BITS'(divisor) : {kept, shift_in};
+        quotient <= {quotient[QUOTIENT_BITS-2:0], quotient_bit};
+      end
+      FREQUENCY: begin
+        if (last_ratio) begin
+          remainder <= REMAINDER_BITS'(fitted[FITTED_BITS-2:QUOTIENT_BITS-1]);
+          quotient <= {fitted[QUOTIENT_BITS-2:0], 1'b0};
+        end else begin
+          remainder <= {kept, shift_in};
+          quotient <= {quotient[QUOTIENT_BITS-2:0], quotient_bit};
+        end
+      end
+      FITTED: begin
+        remainder <= {kept, shift_in};
+        quotient <= {quotient[QUOTIENT_BITS-2:0], quotient_bit};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Mantissas and exponents
+  always_ff @(posedge divider_clk) begin
+    if (phase == PERIOD && last_ratio) begin
+      period_top <= quotient[31];
+      result_period_mantissa <= quotient[31] ? ratio[32:1] : ratio[31:0];
+      result_period_exponent <= quotient[31] ? ratio_exponent : ratio_exponent - 8'sd1;
+    end else if (phase == FINISH && window_invalid) begin
+      result_period_mantissa <= '0;
+      result_period_exponent <= '0;
+    end
+
+    if (phase == FREQUENCY && last_ratio) begin
+      result_freq_mantissa <= quotient[31] ? ratio[32:1] : ratio[31:0];
+      result_freq_exponent <= quotient[31] ? ratio_exponent : ratio_exponent - 8'sd1;
+    end else if (phase == FINISH && window_invalid) begin
+      result_freq_mantissa <= '0;
+      result_freq_exponent <= '0;
+    end
+  end
+
+  // (K S0 - Sn) mp by shift and add, then c, St + c and its magnitude
+  // The quotient bit enters one cycle late, from the quotient register. The
+  // 33rd bit counts only when the first was 0, since mp then starts at bit 2.
+  always_ff @(posedge divider_clk) begin
+    case (phase)
+      NORMALIZE: begin
+        fitted <= '0;
+      end
+      PERIOD: begin
+        fitted <= (fitted <<< 1) + (quotient[0] ? FITTED_BITS'(offset) : '0);
+      end
+      FREQUENCY: begin
+        if (count == 6'd0) begin
+          if (!period_top) begin
+            fitted <= (fitted <<< 1) + (quotient[0] ? FITTED_BITS'(offset) : '0);
+          end
+        end else if (count == 6'd1) begin
+          fitted <= correction;
+        end else if (count == 6'd2) begin
+          fitted <= FITTED_BITS'($signed(st)) + fitted;
+        end else if (count == 6'd3) begin
+          fitted <= fitted ^ {FITTED_BITS{fitted[FITTED_BITS-1]}};
+          fitted_negative <= fitted[FITTED_BITS-1];
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Window of this result
+  always_ff @(posedge divider_clk) begin
+    if (phase == IDLE && start) begin
+      offset <= count_offset;
+      s0 <= window_s0;
+      st <= window_st;
+      reference <= window_time;
+      window_invalid <= invalid;
+      result_index <= window_index;
+      result_bin <= window_bin;
+      result_s0 <= window_s0;
+      result_flags <= {5'd0, window_filling, window_restart, invalid};
+    end
+  end
+
+  always_ff @(posedge divider_clk) begin
+    if (phase == FINISH) begin
+      result_t0 <= window_invalid ? '0 : reference + fitted_offset;
+    end
+  end
+
+  one_window : assert property (@(posedge clk) disable iff (reset) !(start && busy))
+    else $error("divider: window while the previous one is in progress");
+
+endmodule
