@@ -235,6 +235,8 @@ module mda_channel
     .clk(clk),
     .reset(reset),
     .test_enable(test_enable),
+    .subgate_start(subgate_start),
+    .run_first(run_first),
     .window_length(window_length),
     .record_valid(record_valid),
     .record_index(record_index),
