@@ -47,8 +47,9 @@ module sram_2p_256x32 (
   );
 
   // The macro does not define a read and a write of one address on the same
-  // edge, so the histogram forwarding must keep them apart.
-  same_address : assert property (@(posedge clk) !(read_enable && write_enable && read_address == write_address))
+  // edge, so the histogram forwarding must keep them apart. Unknown enables
+  // before reset are not a collision.
+  same_address : assert property (@(posedge clk) !(read_enable === 1'b1 && write_enable === 1'b1 && read_address === write_address))
     else $error("sram_2p_256x32: read and write of address %0d on one edge", read_address);
 
 endmodule
