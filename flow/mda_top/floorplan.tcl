@@ -24,8 +24,8 @@ set top_region_width 820.0
 set site_width 0.48
 set row_height 3.78
 set core_left 2.40
-set core_bottom 3.78
-set rows [expr {int(($die_height - 2 * $core_bottom) / $row_height)}]
+set core_bottom 0.0
+set rows [expr {int(($die_height - $row_height) / $row_height)}]
 set core_top [expr {$core_bottom + $rows * $row_height}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
@@ -106,11 +106,24 @@ place_macro -macro_name [[lindex $srams 1] getName] -location [list $sram_x $low
 foreach inst [concat $partitions $srams] { $inst setPlacementStatus FIRM }
 
 # Rows and keep-outs
-# Rows stop 5 um beside every macro and 2.4 um above and below, which leaves
-# one row in the south edge channel for the timestamp port buffers and seven
+# Rows stop 5 um beside every macro and 2 um above and below, which leaves
+# one row in the south edge channel for the timestamp port buffers and eight
 # in the north strip. Pieces under 20 um go, so the 10 um side channels hold
-# no cells. Each SRAM also keeps 5 um free on every side.
-cut_rows -halo_width_x 5.0 -halo_width_y 2.4 -row_min_width 20.0
+# no cells.
+cut_rows -halo_width_x 5.0 -halo_width_y 2.0 -row_min_width 20.0
+
+# The south edge channel keeps one row, 3.78 um up, flipped so that its VSS
+# rail lies at the top. cut_rows takes it from under the partitions, so it
+# is made again across the die, and the row at the die edge goes.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] < round(2 * $row_height * $dbu) - 1} { odb::dbRow_destroy $row }
+}
+set site [[lindex [$block getRows] 0] getSite]
+set site_count [expr {int(($die_width - 2 * $core_left) / $site_width)}]
+odb::dbRow_create $block ROW_SOUTH $site [expr {round($core_left * $dbu)}] [expr {round($row_height * $dbu)}] \
+  MX HORIZONTAL $site_count [$site getWidth]
+
+# SRAM keep-outs
 set keep_out [expr {round(5.0 * $dbu)}]
 foreach inst $srams {
   set box [$inst getBBox]

@@ -17,11 +17,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # TopMetal2 covers the whole die and carries the top's supply pins. The top
 # region, the channels and the north strip have their own Metal1 rails and
-# TopMetal1 straps below it.
+# TopMetal1 straps below it. A narrow TopMetal2 pair over the south edge row
+# feeds the timestamp port buffers under the partitions.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 10.0
-add_pdn_stripe -grid top -layer TopMetal2 -width 6.0 -pitch 40.0 -offset 10.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer TopMetal2 -width 6.0 -pitch 40.0 -offset 16.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer TopMetal2 -width 2.0 -spacing 2.0 -pitch 40.0 -offset 3.3 \
+  -starts_with POWER -number_of_straps 2 -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 

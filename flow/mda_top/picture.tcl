@@ -4,6 +4,11 @@ source flow/lib/common.tcl
 read_technology {RM_IHPSG13_1P_256x64_c2_bm_bist}
 read_lef $::env(CHANNEL_LEF)
 read_def $::env(DEF)
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Layers/*" visible true
+
+# The supply straps would cover the cells, so the picture leaves them out.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+  }
+}
 save_image -width 3000 $::env(IMAGE)

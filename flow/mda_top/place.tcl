@@ -69,6 +69,19 @@ proc scan_flops_of {clock} {
     expr {[[$inst getMaster] getName] in $::scan_masters ? $inst : [continue]}
   }
 }
+# The partitions' own chains reach scan_out bits 4c to 4c+3 of u_chc, which
+# the netlist leaves tied until now.
+set block [ord::get_db_block]
+for {set bit 0} {$bit < 16} {incr bit} {
+  set partition [$block findInst "u_ch[expr {$bit / 4}]"]
+  set chain_end [output_net $partition "scan_out\[[expr {$bit % 4}]\]"]
+  set port [$block findBTerm "scan_out\[$bit\]"]
+  set old [$port getNet]
+  $port disconnect
+  $port connect $chain_end
+  if {$old ne "NULL"} { remove_unloaded_ties $old }
+}
+
 set aclk_flops [scan_flops_of aclk]
 set clk_flops [scan_flops_of clk]
 set lengths {}
