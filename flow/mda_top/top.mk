@@ -11,9 +11,10 @@ TOP_SDC := constraints/$(TOP)/func.sdc
 TOP_SETUP := flow/lib/common.tcl flow/$(TOP)/setup.tcl $(TOP_SDC)
 
 # Partition views
-# The partition's own LEF and slow Liberty once it has placed, else a
-# provisional abstract from its outline and pin plan (TOP_CHANNEL_VIEWS
-# chooses: partition or provisional).
+# The partition's own LEF and slow Liberty where they exist when make starts,
+# else a provisional abstract from its outline and pin plan. TOP_CHANNEL_VIEWS
+# (partition or provisional) overrides the choice. The top's stamps hash the
+# views but make does not rebuild the partition for them.
 TOP_CHANNEL_VIEWS ?= $(if $(wildcard $(CH_BUILD)/views/$(CH).lef $(CH_BUILD)/views/$(CH)_slow.lib),partition,provisional)
 ifeq ($(TOP_CHANNEL_VIEWS),partition)
 TOP_CHANNEL_LEF := $(CH_BUILD)/views/$(CH).lef
@@ -51,7 +52,9 @@ $(TOP_BUILD)/abstract/$(CH)_slow.lib: $(TOP_BUILD)/abstract/$(CH).lef ;
 TOP_KIT := $(abspath $(TOP_BUILD)/synth/kit)
 TOP_KIT_SRAM := $(TOP_KIT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-$(TOP_BUILD)/synth/stamp: $(TOP_CHANNEL_LEF) $(TOP_CHANNEL_LIB) FORCE
+TOP_ABSTRACT := $(if $(filter provisional,$(TOP_CHANNEL_VIEWS)),$(TOP_BUILD)/abstract/$(CH).lef)
+
+$(TOP_BUILD)/synth/stamp: $(TOP_ABSTRACT) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(SYNTHESIS_RUN) $(THREADS) $(TOP_MACROS) $(CH) $(TOP_RTL),$(TOP_RTL) $(SYNTHESIS_SCRIPT) $(TOP_SDC) $(TOP_CHANNEL_LEF) $(TOP_CHANNEL_LIB))
 
 $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth/stamp
