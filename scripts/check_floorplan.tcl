@@ -280,6 +280,21 @@ proc successors {net} {
   }
   return $found
 }
+proc driver_of {net} {
+  while {$net ne "NULL"} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set source $iterm }
+    }
+    if {$source eq ""} { return "" }
+    set inst [$source getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$source getMTerm] getName]"
+    }
+    set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+  }
+  return ""
+}
 set chains {}
 set chain_faults {}
 set on_chain 0
@@ -305,6 +320,13 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { expr {[string 
   dict set chains $bit $length
 }
 set flop_chains [dict filter $chains script {bit length} { string is integer $length }]
+if {$level eq "mda_top"} {
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set expected "u_ch[expr {$bit / 4}]/scan_out\[[expr {$bit % 4}]\]"
+    set found [driver_of [[$block findBTerm "scan_out\[$bit\]"] getNet]]
+    if {$found ne $expected} { lappend chain_faults "scan_out\[$bit\] driven by '$found', not $expected" }
+  }
+}
 if {$on_chain != [llength $scan_flops]} { lappend chain_faults "[expr {[llength $scan_flops] - $on_chain}] scan flops on no chain" }
 if {$level eq "mda_top"} {
   set clk_lengths [lmap bit {16 17 18} { expr {[dict exists $chains $bit] ? [dict get $chains $bit] : 0} }]
