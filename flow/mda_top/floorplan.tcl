@@ -131,6 +131,17 @@ foreach inst $srams {
     [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]
 }
 
+# Clock root
+# The root buffers of the clk and aclk trees go at the centre of the die,
+# where the H-tree trunk from the south pin meets its TopMetal2 branches.
+# Their place is kept free of cells until the tree is built.
+set root_half_width [expr {round(20.0 * $dbu)}]
+set root_half_height [expr {round(10.0 * $dbu)}]
+set root_x [expr {round($die_width / 2 * $dbu)}]
+set root_y [expr {round($die_height / 2 * $dbu)}]
+odb::dbBlockage_create $block [expr {$root_x - $root_half_width}] [expr {$root_y - $root_half_height}] \
+  [expr {$root_x + $root_half_width}] [expr {$root_y + $root_half_height}]
+
 # Pins
 # Timestamp pins sit right under the partition pins that they feed. The
 # result and AXI4-Lite pins are centred at the north of the top region, and

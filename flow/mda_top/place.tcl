@@ -95,9 +95,14 @@ if {2 * [lindex $lengths 3] > [tcl::mathfunc::max {*}[lrange $lengths 0 2]]} {
 }
 
 # Port buffers and electrical repair
+# buffer_ports leaves out the test inputs under case analysis, so these get
+# their buffers by hand, and repair builds the scan enable's tree as well.
 buffer_ports
+foreach port {scan_en scan_mode} {
+  insert_buffer -net $port -buffer_cell sg13g2_buf_4 -buffer_name ${port}_port -net_name ${port}_buffered
+}
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 
 # Setup repair and legal placement
 repair_timing -setup
