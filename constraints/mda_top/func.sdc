@@ -17,9 +17,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test mode off
-# Scan shift and the test mode are inactive in the function mode, so the scan
-# data inputs and the clock gates' test enables are not timed here.
+# Scan shift is off, so the flops take their functional data and the clock
+# gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
+# The test mode is off. At the top it reaches only the partitions.
 set_case_analysis 0 [get_ports scan_mode]
 
 # Drivers and loads

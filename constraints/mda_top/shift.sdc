@@ -17,9 +17,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Scan shift
-# The shift mode holds scan enable and the test mode active, so only the
-# chains and the paths that stay live in shift are timed here.
+# Scan shift is on, so the flops take their scan data and every clock gate
+# is held open.
 set_case_analysis 1 [get_ports scan_en]
+# The test mode is on. At the top it reaches only the partitions.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drivers and loads
