@@ -37,9 +37,9 @@ endef
 CH := mda_channel
 CH_BUILD := $(BUILD)/$(CH)
 CH_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
-CH_RTL := rtl/common/mda_pkg.sv \
-  $(filter-out rtl/common/mda_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
-  $(sort $(wildcard rtl/channel/*.sv))
+CH_PACKAGES := rtl/common/mda_pkg.sv $(sort $(wildcard rtl/channel/*_pkg.sv))
+CH_RTL := $(CH_PACKAGES) \
+  $(filter-out $(CH_PACKAGES),$(sort $(wildcard rtl/common/*.sv rtl/channel/*.sv)))
 CH_SDC := constraints/$(CH)/func.sdc
 CH_SETUP := flow/lib/common.tcl flow/$(CH)/setup.tcl $(CH_SDC)
 CH_CORNERS := slow typical fast

@@ -3,6 +3,13 @@
 source flow/lib/common.tcl
 read_technology $::env(MACROS)
 read_def $::env(DEF)
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Layers/*" visible true
+
+# The supply straps would cover the cells, so the picture leaves them out.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
 save_image -width 2000 $::env(IMAGE)

@@ -49,6 +49,7 @@ proc swap_scan_flops {enable_port} {
       continue
     }
     set name [$inst getName]
+    set group [$inst getGroup]
     set nets {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -60,6 +61,9 @@ proc swap_scan_flops {enable_port} {
     set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
     dict for {pin net} $nets {
       [$twin findITerm $pin] connect $net
+    }
+    if {$group ne "NULL"} {
+      $group addInst $twin
     }
     [$twin findITerm SCE] connect $enable
     [$twin findITerm SCD] connect [output_net $twin Q]

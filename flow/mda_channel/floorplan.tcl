@@ -94,6 +94,92 @@ foreach inst [[ord::get_db_block] getInsts] {
 # channel and none between the back-to-back pairs.
 cut_rows -halo_width_x 5 -halo_width_y 5
 
+# Scan flops
+# Every flop takes its scan twin now, before the power grid, and the chains
+# are stitched by location after global placement.
+set scan_flops [swap_scan_flops scan_en]
+puts "scan flops: $scan_flops"
+
+# Capture flops
+# Every SRAM output is read straight into a flop, and the read leaves only
+# about 0.65 ns for the wire and the flop's setup. So each capture flop is
+# placed in the channel right at its pin, in the rows nearest the macro's pin
+# edge, and held there while global placement arranges the logic around it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [expr {int(0.48 * $dbu)}]
+set halo_dbu [expr {int(5.0 * $dbu)}]
+
+proc channel_rows {y0 y1} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+    }
+  }
+  return [lsort -integer -unique -index 0 $rows]
+}
+
+proc capture_flops {sram} {
+  set found {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+        lappend found [list [$load getInst] $x]
+      }
+    }
+  }
+  return [lsort -integer -index 1 $found]
+}
+
+# A flop goes into the nearest row where it lies within two flop widths of
+# its pin, or else into the row where it lies closest.
+set captured 0
+foreach pair $pairs {
+  lassign $pair lower upper
+  set rows [channel_rows [expr {[[$lower getBBox] yMax] + $halo_dbu}] [expr {[[$upper getBBox] yMin] - $halo_dbu}]]
+  foreach sram [list $lower $upper] sram_rows [list $rows [lreverse $rows]] {
+    set free [lmap row $sram_rows {lindex $row 1}]
+    foreach entry [capture_flops $sram] {
+      lassign $entry inst pin_x
+      set width [[$inst getMaster] getWidth]
+      set want [expr {$pin_x - $width / 2}]
+      set best {}
+      for {set index 0} {$index < [llength $sram_rows]} {incr index} {
+        lassign [lindex $sram_rows $index] row_y row_x0 row_x1 orient
+        set x [expr {max($want, [lindex $free $index], $row_x0)}]
+        set x [expr {$row_x0 + (($x - $row_x0 + $site - 1) / $site) * $site}]
+        if {$x + $width > $row_x1} {
+          continue
+        }
+        set drift [expr {abs($x - $want)}]
+        if {$best eq "" || $drift < [lindex $best 1]} {
+          set best [list $index $drift $x $row_y $orient]
+        }
+        if {$drift <= 2 * $width} {
+          break
+        }
+      }
+      if {$best eq ""} {
+        error "no room in the channel for capture flop [$inst getName]"
+      }
+      lassign $best index drift x row_y orient
+      $inst setOrient $orient
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      lset free $index [expr {$x + $width}]
+      incr captured
+    }
+  }
+}
+puts "capture flops placed at their SRAM pins: $captured"
+
 # Hop pins
 # res_in on the west edge and res_out on the east edge, bit for bit at one
 # height in the south band, so the hops between neighbours run straight.
@@ -122,12 +208,6 @@ set_io_pin_constraint -pin_names $north -region top:800-1215
 set_io_pin_constraint -pin_names $south -region bottom:20-1209
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 4 -min_distance_in_tracks \
   -exclude top:0-800 -exclude top:1215-1229 -exclude left:* -exclude right:*
-
-# Scan flops
-# Every flop takes its scan twin now, before the power grid, and the chains
-# are stitched by location after global placement.
-set scan_flops [swap_scan_flops scan_en]
-puts "scan flops: $scan_flops"
 
 # Power grid
 source flow/mda_channel/pdn.tcl

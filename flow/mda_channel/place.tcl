@@ -10,17 +10,37 @@ set_layout_rules
 # over the logic region and the capture channels without filling them.
 global_placement -timing_driven -density 0.70
 
+# The capture flops were held at their SRAM pins for global placement. From
+# here on repair may size them, and legalization keeps them where they stand.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Scan chains
 # Four chains, stitched by location now that the flops have their places.
 set lengths [stitch_scan_chains 4]
 puts "scan chain lengths: $lengths"
 
-# Port buffers and electrical repair
+# Port buffers
+# Ports under case analysis get none from buffer_ports, so scan_en takes its
+# buffer here and its tree from repair_design.
+set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$scan_enable getName]] \
+  -buffer_name scan_en_port -net_name scan_en_tree
 buffer_ports
-estimate_parasitics -placement
-repair_design
 
-# Legal placement
+# Electrical repair
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+
+# Setup repair
+# Sizing and buffering close the paths that placement left short, so the
+# clock tree starts from a design that meets its clock.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
