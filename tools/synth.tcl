@@ -14,11 +14,27 @@ set_thread_count $::env(THREADS)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 proc macro_view {name kind} {
-  global kit platform
-  if {[file exists $platform/$kind/$name]} {
+  global kit platform reports
+  if {![file exists $platform/$kind/$name]} {
+    return $kit/sg13g2_sram/$kind/$name
+  }
+  if {$kind ne "lib"} {
     return $platform/$kind/$name
   }
-  return $kit/sg13g2_sram/$kind/$name
+
+  # The platform's single-port SRAM Liberty writes its output capacitance
+  # limit in farads (6.4e-14); the run reads a copy with 0.064 pF.
+  set file [open $platform/$kind/$name]
+  set text [read $file]
+  close $file
+  set fixed [string map {{max_capacitance  : "6.4e-14"} {max_capacitance  : 0.064}} $text]
+  if {$fixed eq $text} {
+    return $platform/$kind/$name
+  }
+  set file [open $reports/$name w]
+  puts -nonewline $file $fixed
+  close $file
+  return $reports/$name
 }
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $::env(SYNTH_MACROS) {
