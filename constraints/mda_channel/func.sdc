@@ -23,6 +23,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Single-port SRAM data outputs
+# The macro's Liberty gives these pins a capacitance limit of 6.4e-14 pF,
+# which is 64 fF written in farads, so they are held to 64 fF here.
+set single_port [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"]
+set_max_capacitance 0.064 [get_pins -of_objects $single_port -filter "direction == output"]
+
 # Port budgets
 # Delays count from the mean clock arrival at the partition's registers. Each
 # path inside gets 1.6 ns, and the outside the rest of the period.

@@ -9,9 +9,33 @@ proc macro_view {macro kind corner} {
   global kit platform
   set name [expr {$kind eq "lef" ? "$macro.lef" : "${macro}_$corner.lib"}]
   if {[file exists $platform/$kind/$name]} {
-    return $platform/$kind/$name
+    return [liberty_fixed $platform/$kind/$name]
   }
   return $kit/sg13g2_sram/$kind/$name
+}
+
+# The platform's single-port SRAM Liberty writes its output capacitance limit
+# in farads (6.4e-14), which repair reads as no load at all and answers with
+# a buffer on every read output. Layout reads a run-time copy under build/kit
+# with 0.064 pF; the constraints hold these pins to the same 64 fF.
+proc liberty_fixed {path} {
+  if {[file extension $path] ne ".lib"} {
+    return $path
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set fixed [string map {{max_capacitance  : "6.4e-14"} {max_capacitance  : 0.064}} $text]
+  if {$fixed eq $text} {
+    return $path
+  }
+  file mkdir build/kit
+  set copy build/kit/[file tail $path]
+  set file [open $copy.[pid] w]
+  puts -nonewline $file $fixed
+  close $file
+  file rename -force $copy.[pid] $copy
+  return $copy
 }
 
 # Technology, cells and macros
