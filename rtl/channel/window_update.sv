@@ -106,7 +106,10 @@ module window_update
   logic [63:0]                  ram_data_high;
   logic [63:0]                  ram_out_low;
   logic [63:0]                  ram_out_high;
-  logic [63:0]                  old_word [4];
+  logic [63:0]                  old_first_low;
+  logic [63:0]                  old_first_high;
+  logic [63:0]                  old_second_low;
+  logic [63:0]                  old_second_high;
   logic [RECORD_BITS-1:0]       old_record;
   logic [REC_S0_BITS-1:0]       old_s0;
   logic [REC_ST_BITS-1:0]       old_st;
@@ -275,16 +278,16 @@ module window_update
 
   // Oldest record, one capture bank per read
   always_ff @(posedge first_clk) begin
-    old_word[0] <= ram_out_low;
-    old_word[2] <= ram_out_high;
+    old_first_low <= ram_out_low;
+    old_first_high <= ram_out_high;
   end
 
   always_ff @(posedge second_clk) begin
-    old_word[1] <= ram_out_low;
-    old_word[3] <= ram_out_high;
+    old_second_low <= ram_out_low;
+    old_second_high <= ram_out_high;
   end
 
-  assign old_record = RECORD_BITS'({old_word[3], old_word[2], old_word[1], old_word[0]});
+  assign old_record = RECORD_BITS'({old_second_high, old_first_high, old_second_low, old_first_low});
   assign old_dt = old_record[DT_LSB +: REC_DT_BITS];
   assign old_dn = old_record[DN_LSB +: REC_DN_BITS];
   assign old_s0 = old_record[S0_LSB +: REC_S0_BITS];
