@@ -117,6 +117,7 @@ module register_file
   logic [31:0] data_q;
   logic [3:0]  strobe_q;
   logic [2:0]  block_count_q;
+  logic [1:0]  response_count_q;
 
   // Registers
   logic        run_q;
@@ -162,7 +163,23 @@ module register_file
 
   assign address_held_d = (address_held_q | address_take) & ~write_fire;
   assign data_held_d = (data_held_q | data_take) & ~write_fire;
-  assign bvalid_d = (write_fire & aresetn) | (bvalid_q & ~s_axi_bready);
+  // The response waits two aclk cycles, so that a read issued after it sees
+  // the command's status (REJECTED, RUNNING, CLEARING) from the clk side.
+  assign bvalid_d = (response_count_q == 2'd1) | (bvalid_q & ~s_axi_bready);
+
+  logic [1:0]  response_count_d;
+  logic        response_pending_d;
+
+  always_comb begin
+    response_count_d = response_count_q;
+    if (write_fire) begin
+      response_count_d = 2'd2;
+    end else if (response_count_q != 2'd0) begin
+      response_count_d = response_count_q - 2'd1;
+    end
+  end
+
+  assign response_pending_d = (response_count_d != 2'd0) | bvalid_d;
 
   // Read channel
   logic        read_take;
@@ -171,7 +188,7 @@ module register_file
 
   assign read_take = s_axi_arvalid & arready_q;
   assign read_address = s_axi_araddr[11:2];
-  assign rvalid_d = (read_take & aresetn) | (rvalid_q & ~s_axi_rready);
+  assign rvalid_d = read_take | (rvalid_q & ~s_axi_rready);
 
   // Transfers wait during the clk reset and a few cycles after it
   logic [2:0]  block_count_d;
@@ -346,8 +363,8 @@ module register_file
       data_held_q <= 1'b0;
       block_count_q <= 3'd0;
     end else begin
-      awready_q <= accept_d & ~address_held_d & ~bvalid_d;
-      wready_q <= accept_d & ~data_held_d & ~bvalid_d;
+      awready_q <= accept_d & ~address_held_d & ~response_pending_d;
+      wready_q <= accept_d & ~data_held_d & ~response_pending_d;
       arready_q <= accept_d & ~rvalid_d;
       address_held_q <= address_held_d;
       data_held_q <= data_held_d;
@@ -355,13 +372,16 @@ module register_file
     end
   end
 
-  // A response stays valid through either reset alone until it is taken.
-  // Only both resets together, as at power-up, withdraw it.
+  // A write or read that was taken is answered, through either reset alone,
+  // and the response stays valid until it is taken. Only both resets
+  // together, as at power-up, withdraw it.
   always_ff @(posedge aclk) begin
     if (!aresetn && clock_reset_held) begin
+      response_count_q <= 2'd0;
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
     end else begin
+      response_count_q <= response_count_d;
       bvalid_q <= bvalid_d;
       rvalid_q <= rvalid_d;
     end
@@ -375,7 +395,7 @@ module register_file
       data_q <= s_axi_wdata;
       strobe_q <= s_axi_wstrb;
     end
-    if (read_take && aresetn) begin
+    if (read_take) begin
       rdata_q <= read_value;
     end
   end
