@@ -27,7 +27,7 @@ endif
 $(TOP_BUILD)/%: export CHANNEL_LEF = $(TOP_CHANNEL_LEF)
 $(TOP_BUILD)/%: export CHANNEL_LIB = $(TOP_CHANNEL_LIB)
 
-.PHONY: $(TOP)-abstract $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-place $(TOP)-picture $(TOP)-check $(TOP)-early
+.PHONY: $(TOP)-abstract $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-place $(TOP)-picture $(TOP)-check $(TOP)-early floorplan-check
 synth: $(TOP)-synth
 floorplan: $(TOP)-floorplan
 place: $(TOP)-place
@@ -100,9 +100,17 @@ doc/images/$(TOP)_placed.png: $(TOP_BUILD)/place/$(TOP).def flow/$(TOP)/picture.
 	@DEF=$< IMAGE=$@ CHANNEL_LEF=$(TOP_CHANNEL_LEF) $(PICTURE_RUN) flow/$(TOP)/picture.tcl > $(TOP_BUILD)/place/picture.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/place/picture.log; exit 1; }
 
-# Floorplan and scan check of the placed top
+# Floorplan and scan check of the placed top, and of both levels for CI
+CHECK_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
 $(TOP)-check: $(TOP_BUILD)/place/$(TOP).def
-	LEVEL=$(TOP) DEF=$< CHANNEL_LEF=$(TOP_CHANNEL_LEF) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+	LEVEL=$(TOP) DEF=$< CHANNEL_LEF=$(TOP_CHANNEL_LEF) $(CHECK_RUN)
+
+floorplan-check: $(CH_BUILD)/place/$(CH).def $(TOP_BUILD)/place/$(TOP).def
+	@status=0; \
+	LEVEL=$(CH) DEF=$(CH_BUILD)/place/$(CH).def $(CHECK_RUN) || status=1; \
+	LEVEL=$(TOP) DEF=$(TOP_BUILD)/place/$(TOP).def CHANNEL_LEF=$(TOP_CHANNEL_LEF) $(CHECK_RUN) || status=1; \
+	exit $$status
 
 # Early sign-off of the top's constraints on its placed DEF
 $(TOP)-early: $(TOP_BUILD)/place/$(TOP).def
