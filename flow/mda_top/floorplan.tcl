@@ -13,6 +13,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / $::dbu} }
 proc snap {value step} { expr {round($value / $step) * $step} }
+proc by_name {a b} { string compare [$a getName] [$b getName] }
+proc instances_of {masters} {
+  lsort -command by_name [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] getName] in $masters ? $inst : [continue]}
+  }]
+}
 
 # Outline
 set die_width 5916.0
@@ -54,8 +60,7 @@ proc partners {inst pin master} {
   return [lsort -unique $found]
 }
 
-set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
-  [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "mda_channel" ? $inst : [continue]} }]]
+set partitions [instances_of mda_channel]
 if {[llength $partitions] != 4} { error "expected four mda_channel instances, found [llength $partitions]" }
 set chains {}
 foreach inst $partitions {
@@ -63,7 +68,7 @@ foreach inst $partitions {
   if {[llength $inner] == 1} { lappend chains [list $inst $inner] }
 }
 if {[llength $chains] != 2} { error "expected two hop chains of two partitions, found [llength $chains]" }
-lassign [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $chains] west_chain east_chain
+lassign [lsort -index 0 -command by_name $chains] west_chain east_chain
 
 set partition_width [microns [[[lindex $partitions 0] getMaster] getWidth]]
 set partition_height [microns [[[lindex $partitions 0] getMaster] getHeight]]
@@ -90,8 +95,7 @@ place_macro -macro_name [$inner getName] -orientation MY -exact \
 # One facing pair at the north of the top region, next to the result and
 # AXI4-Lite pins: the upper macro R0 with its pins down, the lower one MX with
 # its pins up, across a channel of twelve rows for the capture flops.
-set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
-  [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] in $macros ? $inst : [continue]} }]]
+set srams [instances_of $macros]
 if {[llength $srams] != 2} { error "expected two readout SRAMs, found [llength $srams]" }
 set sram_width [microns [[[lindex $srams 0] getMaster] getWidth]]
 set sram_height [microns [[[lindex $srams 0] getMaster] getHeight]]
