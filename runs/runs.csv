@@ -1,0 +1,5 @@
+run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utilization_pct,record
+001,0ff4cf3,1229 x 1133,floorplan (placement stops),,,,,,887646,118.2,001-first-netlist.rst
+002,0ff4cf3,1834 x 1133 (diagnostic),place (repair_design only),-0.563,-4.600,-0.586,,,927505,64.8,002-capture-flops.rst
+003,0ff4cf3,1834 x 1133 (diagnostic),place (setup repair),-0.184,-0.475,-0.579,,,929677,64.9,002-capture-flops.rst
+004,0ff4cf3,1834 x 1133 (diagnostic),place (capture flops at pins),0.308,0.000,-0.584,,,927969,64.8,002-capture-flops.rst
