@@ -3,3 +3,7 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 002,0ff4cf3,1834 x 1133 (diagnostic),place (repair_design only),-0.563,-4.600,-0.586,,,927505,64.8,002-capture-flops.rst
 003,0ff4cf3,1834 x 1133 (diagnostic),place (setup repair),-0.184,-0.475,-0.579,,,929677,64.9,002-capture-flops.rst
 004,0ff4cf3,1834 x 1133 (diagnostic),place (capture flops at pins),0.308,0.000,-0.584,,,927969,64.8,002-capture-flops.rst
+005,86e148d (working tree),5916 x 1183,top place (no south edge row; provisional partition abstract),0.068,0.000,-0.440,,,413859,,005-top-south-row.rst
+006,86e148d (working tree),5916 x 1183,top place (south edge row; provisional partition abstract),0.149,0.000,-0.458,,,,,005-top-south-row.rst
+007,3dd2f6b,5916 x 1183,top place (provisional partition abstract),0.374,0.000,-0.463,,,421650,39.0,007-top-placed.rst
+008,2140258 (working tree),5916 x 1183,top place (views of a partial partition placement),0.476,0.000,-0.447,,,,,007-top-placed.rst
