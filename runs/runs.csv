@@ -7,3 +7,6 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 006,86e148d (working tree),5916 x 1183,top place (south edge row; provisional partition abstract),0.149,0.000,-0.458,,,,,005-top-south-row.rst
 007,3dd2f6b,5916 x 1183,top place (provisional partition abstract),0.374,0.000,-0.463,,,421650,39.0,007-top-placed.rst
 008,2140258 (working tree),5916 x 1183,top place (views of a partial partition placement),0.476,0.000,-0.447,,,,,007-top-placed.rst
+009,4acb3ce,1229 x 1133,synthesis (LANES = 1),,,,,,550762,,009-lane-count.rst
+010,4acb3ce,1229 x 1133,synthesis (LANES = 2),,,,,,664360,,009-lane-count.rst
+011,4acb3ce,1229 x 1133,synthesis (LANES = 3),,,,,,779380,,009-lane-count.rst

@@ -2,7 +2,7 @@
 package mda_pkg;
 
   // Event lanes per channel
-  localparam int LANES = 3;
+  localparam int LANES = 1;
 
   // Timestamp fields
   localparam int TIME_BITS = 40;
