@@ -3,7 +3,7 @@ Olivenite-MDA interface
 
 This is what the core shows at its ports and registers. It is written so that a
 testbench and a reference model can be built from it alone. Sizes that depend on
-the lane count use ``LANES`` (the package ``mda_pkg``), which is 3 in this
+the lane count use ``LANES`` (the package ``mda_pkg``), which is 1 in this
 release. Every number is an unsigned integer unless it is called signed, and
 signed numbers are two's complement.
 
@@ -385,7 +385,7 @@ acts first, so a read of the same register returns the new value.
      - CH_CONFIG
      - [4:0] shift, [8+k] lane k enable
      - RW
-     - 0x00000700 at LANES = 3
+     - lane enables all 1 (0x00000100 at LANES = 1)
      - histogram shift and lane enables of channel c; enable bits at and above LANES read 0
 
 RC bits are cleared by a read that returns them as 1. An event in the cycle of

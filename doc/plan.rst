@@ -107,8 +107,11 @@ Sizing
 ``LANES`` (1 to 4, package ``mda_pkg``) sets the lanes and histogram banks
 per channel, the timestamp port widths and the throughput. The plan counts
 cells at the first synthesis at LANES = 3 and then sets LANES to the value
-that comes nearest 28,000 cells per partition. The count and the decision are
-recorded in runs/.
+that comes nearest 28,000 cells per partition. The trial synthesis gave
+36,107 cells at one lane, 43,799 at two and 51,780 at three (run 009 in
+runs/), so LANES is 1. A partition then holds four SRAMs and takes one
+timestamp per cycle, and the core 18 SRAMs. At three lanes the cells with scan
+flops would need 0.89 mm2 against the 0.47 mm2 that the outline holds at 62%.
 
 The estimates are 28,000 cells per partition and 22,000 at the top, about
 134,000 in all, with 26 SRAMs at three lanes:
