@@ -216,12 +216,13 @@ module subgate_sequencer
     // boundary at or after the stop would be b_0 itself. A run ends at its
     // next boundary.
     if (stop_command) begin
-      if (start_pending_q || wait_first_q) begin
+      if (start_pending_q || wait_first_q || wait_second_q) begin
         start_pending_d = 1'b0;
         wait_first_d = 1'b0;
         wait_second_d = 1'b0;
+        begin_start = 1'b0;
         rejected_d = 1'b1;
-      end else if (wait_second_q || starting_q || running_q) begin
+      end else if (starting_q || running_q) begin
         stop_requested_d = 1'b1;
       end
     end

@@ -844,6 +844,93 @@ module register_file_tb;
     write(12'h008, 32'd128);
   endtask
 
+  // A stop close to the b_0 of a start that waited for a clear: the run is
+  // withdrawn when b_0 is already at or after e_s + 5, else it ends at b_1
+  task automatic test_stop_near_deferred_start();
+    int write_edge;
+    int fall_edge;
+    int clear_length;
+    int stop_edge;
+    int b0;
+    logic [31:0] data;
+    // Measure the clear once
+    clear_log();
+    write_edge = edge_count + 8;
+    if ((write_edge % 2) == 0) begin
+      write_edge++;
+    end
+    write_at(write_edge, 12'h000, 32'h2);
+    wait_fall_clearing(fall_edge);
+    clear_length = fall_edge - write_edge;
+    wait_idle();
+    for (int offset = -7; offset <= 5; offset += 2) begin
+      clear_status();
+      clear_log();
+      write_edge = edge_count + 8;
+      if ((write_edge % 2) == 0) begin
+        write_edge++;
+      end
+      write_at(write_edge, 12'h000, 32'h3);
+      b0 = write_edge + clear_length + 6;
+      stop_edge = write_edge + clear_length + offset;
+      write_at(stop_edge, 12'h000, 32'h0);
+      wait_edge(b0 + 140);
+      if (b0 >= stop_edge + 5) begin
+        expect_equal(strobe_edges.size(), 0, $sformatf("stop %0d edges from the clear's end: withdrawn", offset));
+        read(12'h004, data);
+        expect_equal(data[10], 1, "a withdrawn start sets REJECTED");
+      end else begin
+        expect_equal(strobe_edges.size(), 2, $sformatf("stop %0d edges from the clear's end: one sub-gate", offset));
+        if (strobe_edges.size() == 2) begin
+          expect_equal(strobe_edges[0], b0, "b_0 of the waiting start");
+          expect_equal(strobe_runs[1], 0, "final strobe at b_1");
+        end
+      end
+      while (u_sequencer.draining_q) begin
+        records_done(1);
+      end
+      wait_idle();
+    end
+    // The same after a dump, whose end the bench places on an aclk edge
+    for (int offset = -6; offset <= 6; offset += 2) begin
+      int dump_end;
+      clear_status();
+      clear_log();
+      write_edge = edge_count + 8;
+      if ((write_edge % 2) == 0) begin
+        write_edge++;
+      end
+      write_at(write_edge, 12'h000, 32'h5);
+      tables_done(7);
+      dump_end = write_edge + 80;
+      b0 = dump_end + 6;
+      stop_edge = dump_end + offset;
+      fork
+        begin
+          wait_edge(dump_end - 1);
+          table_record_done <= #1 1'b1;
+          @(posedge clk);
+          table_record_done <= #1 1'b0;
+        end
+        write_at(stop_edge, 12'h000, 32'h0);
+      join
+      wait_edge(b0 + 140);
+      if (b0 >= stop_edge + 5) begin
+        expect_equal(strobe_edges.size(), 0, $sformatf("stop %0d edges from the dump's end: withdrawn", offset));
+      end else begin
+        expect_equal(strobe_edges.size(), 2, $sformatf("stop %0d edges from the dump's end: one sub-gate", offset));
+        if (strobe_edges.size() == 2) begin
+          expect_equal(strobe_edges[0], b0, "b_0 of the start after the dump");
+          expect_equal(strobe_runs[1], 0, "final strobe at b_1");
+        end
+      end
+      while (u_sequencer.draining_q) begin
+        records_done(1);
+      end
+      wait_idle();
+    end
+  endtask
+
   // rst_n alone, in mid-run, with a response pending and an access in the
   // first aclk cycle after the reset ends
   task automatic test_clock_reset();
@@ -1141,34 +1228,41 @@ module register_file_tb;
 
   initial begin
     wait (phase == 8);
-    $display("%0.1f us: test_clock_reset", $realtime / 1000.0);
-    test_clock_reset();
+    $display("%0.1f us: test_stop_near_deferred_start", $realtime / 1000.0);
+    test_stop_near_deferred_start();
     phase = 9;
   end
 
   initial begin
     wait (phase == 9);
-    $display("%0.1f us: test_aclock_reset", $realtime / 1000.0);
-    test_aclock_reset();
+    $display("%0.1f us: test_clock_reset", $realtime / 1000.0);
+    test_clock_reset();
     phase = 10;
   end
 
   initial begin
     wait (phase == 10);
-    $display("%0.1f us: test_command_then_reset", $realtime / 1000.0);
-    test_command_then_reset();
+    $display("%0.1f us: test_aclock_reset", $realtime / 1000.0);
+    test_aclock_reset();
     phase = 11;
   end
 
   initial begin
     wait (phase == 11);
-    $display("%0.1f us: test_random_traffic", $realtime / 1000.0);
-    test_random_traffic();
+    $display("%0.1f us: test_command_then_reset", $realtime / 1000.0);
+    test_command_then_reset();
     phase = 12;
   end
 
   initial begin
     wait (phase == 12);
+    $display("%0.1f us: test_random_traffic", $realtime / 1000.0);
+    test_random_traffic();
+    phase = 13;
+  end
+
+  initial begin
+    wait (phase == 13);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
