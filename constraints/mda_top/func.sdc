@@ -1,7 +1,9 @@
 # mda_top constraints, function mode
 
 # clk
-create_clock -name clk -period 6.667 [get_ports clk]
+# 6.666 ns rather than 6.667, so that aclk at twice the period stays within
+# the specification's 13.333 ns.
+create_clock -name clk -period 6.666 [get_ports clk]
 
 # aclk
 # The chip's clock unit makes aclk from clk by two, with rising edges on clk
@@ -66,7 +68,7 @@ set_output_delay {*}$aclk_ports -min 0.0 $axi_outputs
 # Bits 0 to 18 shift on clk and bit 19 on aclk.
 for {set bit 0} {$bit < 20} {incr bit} {
   set chain_clock [expr {$bit == 19 ? $aclk_ports : $clk_ports}]
-  set scan_delay [expr {$bit == 19 ? 0.2 * 13.333 : 0.2 * 6.667}]
+  set scan_delay [expr {$bit == 19 ? 0.2 * 13.332 : 0.2 * 6.666}]
   set_input_delay {*}$chain_clock -max $scan_delay [get_ports "scan_in\[$bit\]"]
   set_input_delay {*}$chain_clock -min 0.0 [get_ports "scan_in\[$bit\]"]
   set_output_delay {*}$chain_clock -max $scan_delay [get_ports "scan_out\[$bit\]"]
