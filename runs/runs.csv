@@ -10,4 +10,4 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 009,4acb3ce,1229 x 1133,synthesis (LANES = 1),,,,,,550762,,009-lane-count.rst
 010,4acb3ce,1229 x 1133,synthesis (LANES = 2),,,,,,664360,,009-lane-count.rst
 011,4acb3ce,1229 x 1133,synthesis (LANES = 3),,,,,,779380,,009-lane-count.rst
-009,b786f5f,5916 x 1183,top place (provisional partition abstract; clk at 6.666 ns),0.524,0.000,-0.466,,,418132,38.6,007-top-placed.rst
+012,b786f5f,5916 x 1183,top place (provisional partition abstract; clk at 6.666 ns),0.524,0.000,-0.466,,,418132,38.6,007-top-placed.rst
