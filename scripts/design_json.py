@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Write designs/mda_top.json and designs/mda_channel.json from the RTL tree."""
+import json
+import pathlib
+
+root = pathlib.Path(__file__).resolve().parent.parent
+
+
+def sources(*folders):
+    packages = []
+    modules = []
+    for folder in folders:
+        for path in sorted((root / folder).glob("*.sv")):
+            text = path.read_text()
+            name = str(path.relative_to(root))
+            if text.lstrip().startswith("package") or "\npackage " in text:
+                packages.append(name)
+            else:
+                modules.append(name)
+    packages.sort(key=lambda name: name != "rtl/common/mda_pkg.sv")
+    return packages + modules
+
+
+bench_files = ["tb/axi_lite_master.sv", "tb/ts_driver.sv", "tb/result_monitor.sv", "tb/mda_top_tb.sv"]
+bench_runs = ["workload", "sparse", "bins", "windows", "long_subgate", "resets", "dump", "collisions", "drops", "invalid"]
+plusargs = [f"+test={run}" for run in bench_runs]
+clocks = [
+    {"port": "clk", "period_ns": 6.666, "target_ns": 6.666},
+    {"port": "aclk", "period_ns": 13.332, "target_ns": 13.332},
+]
+common = {
+    "inc": [],
+    "reset": {"port": "rst_n", "active": "low", "sync": True},
+    "more_resets": [{"port": "aresetn", "active": "low", "sync": True}],
+    "spec": "doc/interface.rst",
+    "model": "model/mda_model.py",
+    "platform": "ihp-sg13g2",
+    "goal": {"figure": None, "claimed": None},
+    "lineage": {"kind": "own", "documents": []},
+}
+
+all_rtl = sources("rtl/common", "rtl/channel", "rtl/top")
+top = {
+    "top": "mda_top",
+    "files": all_rtl,
+    "clocks": clocks,
+    "bench": {"top": "mda_top_tb", "files": bench_files, "inc": [], "data": ["tests/cases"], "plusargs": plusargs},
+    "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "mda_channel"],
+    "flow": {"config": "Makefile", "sdc": ["constraints/mda_top/func.sdc"]},
+}
+top.update(common)
+
+channel_rtl = sources("rtl/common", "rtl/channel")
+rest = [name for name in all_rtl if name not in channel_rtl]
+channel = {
+    "top": "mda_channel",
+    "files": channel_rtl,
+    "clocks": clocks[:1],
+    "bench": {"top": "mda_top_tb", "files": rest + bench_files, "inc": [], "data": ["tests/cases"],
+              "instance": "dut.u_ch0", "plusargs": plusargs},
+    "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+    "flow": {"config": "Makefile", "sdc": ["constraints/mda_channel/func.sdc"]},
+}
+channel.update(common)
+channel.pop("more_resets")
+
+for name, design in (("mda_top", top), ("mda_channel", channel)):
+    path = root / "designs" / f"{name}.json"
+    path.parent.mkdir(exist_ok=True)
+    path.write_text(json.dumps(design, indent=2) + "\n")
+    print(f"wrote {path.relative_to(root)}: {len(design['files'])} RTL files")
