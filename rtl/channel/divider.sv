@@ -1,12 +1,14 @@
 // Divider: frequency, period and t0 of one window, one quotient bit a cycle
 //
-// Nm and Dn are normalized to a leading one at bit 103 in two cycles. A
-// restoring divider then takes 33 quotient bits of Dn/Nm (period), 33 of
-// Nm/Dn (frequency) and 48 of the t0 quotient (St + c)/S0, where
-// c = floor((K S0 - Sn) mp 2^(Ep-31)). The product (K S0 - Sn) mp is built by
-// shift and add from the period's quotient bits as they come, one cycle
-// behind. The t0 quotient is exact whenever it fits 48 bits, which holds for
-// every period exponent up to 46.
+// Nm and Dn come from the window unit with their leading one at bit 103 and
+// stay there until step 33 of its next record, well after the frequency
+// division, so they are read in place and not copied. A restoring divider
+// takes 33 quotient bits of Dn/Nm (period), 33 of Nm/Dn (frequency) and 48 of
+// the t0 quotient (St + c)/S0, where c = floor((K S0 - Sn) mp 2^(Ep-31)).
+// The product (K S0 - Sn) mp is built by shift and add from the period's
+// quotient bits as they come, one cycle behind, and is scaled, added to St
+// and made positive during the frequency division. The t0 quotient is exact
+// whenever it fits 48 bits, which holds for every period exponent up to 46.
 module divider
   import mda_pkg::*;
   import window_pkg::*;
@@ -18,6 +20,8 @@ module divider
   input  logic                          start,
   input  logic [SOLVE_BITS-1:0]         numerator,
   input  logic [SOLVE_BITS-1:0]         denominator,
+  input  logic [6:0]                    numerator_zeros,
+  input  logic [6:0]                    denominator_zeros,
   input  logic signed [WIN_S0_BITS-1:0] count_offset,
   input  logic                          invalid,
   input  logic [WIN_S0_BITS-1:0]        window_s0,
@@ -50,28 +54,33 @@ module divider
 
   typedef enum logic [2:0] {
     IDLE,
-    NORMALIZE,
     PERIOD,
     FREQUENCY,
     FITTED,
     FINISH
   } phase_t;
 
+  // Steps towards the t0 dividend, during the frequency division
+  typedef enum logic [2:0] {
+    LAST_BIT,
+    SCALE,
+    SHIFT,
+    ADD,
+    MAGNITUDE,
+    READY
+  } prepare_t;
+
   logic                           divider_clk;
   phase_t                         phase;
+  prepare_t                       prepare;
   logic [5:0]                     count;
   logic                           last_ratio;
   logic                           last_fitted;
 
-  // Normalized operands
+  // Divisor: Nm, then Dn, then S0
   logic [SOLVE_BITS-1:0]          divisor;
-  logic [SOLVE_BITS-1:0]          other;
-  logic [6:0]                     numerator_zeros;
-  logic [6:0]                     denominator_zeros;
-  logic [SOLVE_BITS+2:0]          numerator_coarse;
-  logic [SOLVE_BITS+2:0]          denominator_coarse;
-  logic [SOLVE_BITS+3:0]          numerator_fine;
-  logic [SOLVE_BITS+3:0]          denominator_fine;
+  logic [6:0]                     numerator_shift;
+  logic [6:0]                     denominator_shift;
   logic signed [7:0]              ratio_exponent;
 
   // Restoring step
@@ -84,8 +93,6 @@ module divider
   logic [32:0]                    ratio;
 
   // Window of this result
-  logic signed [WIN_S0_BITS-1:0]  offset;
-  logic [WIN_S0_BITS-1:0]         s0;
   logic [WIN_ST_BITS-1:0]         st;
   logic [TIME_BITS-1:0]           reference;
   logic                           window_invalid;
@@ -94,61 +101,11 @@ module divider
   // t0
   logic signed [FITTED_BITS-1:0]  fitted;
   logic                           fitted_negative;
+  logic                           accumulate;
+  logic signed [FITTED_BITS-1:0]  sum;
   logic signed [8:0]              correction_amount;
-  logic [6:0]                     correction_shift;
-  logic signed [FITTED_BITS-1:0]  correction;
+  logic [6:0]                     correction_left;
   logic [TIME_BITS-1:0]           fitted_offset;
-
-  // First half of the normalization: shifts of 64, 32 and 16
-  function automatic logic [SOLVE_BITS+2:0] shift_coarse(input logic [SOLVE_BITS-1:0] value);
-    logic [SOLVE_BITS-1:0] v;
-    logic [2:0] zeros;
-    v = value;
-    zeros = '0;
-    if (v[SOLVE_BITS-1 -: 64] == '0) begin
-      v = v << 64;
-      zeros[2] = 1'b1;
-    end
-    if (v[SOLVE_BITS-1 -: 32] == '0) begin
-      v = v << 32;
-      zeros[1] = 1'b1;
-    end
-    if (v[SOLVE_BITS-1 -: 16] == '0) begin
-      v = v << 16;
-      zeros[0] = 1'b1;
-    end
-    return {zeros, v};
-  endfunction
-
-  // Second half: shifts of 8, 4, 2 and 1
-  function automatic logic [SOLVE_BITS+3:0] shift_fine(input logic [SOLVE_BITS-1:0] value);
-    logic [SOLVE_BITS-1:0] v;
-    logic [3:0] zeros;
-    v = value;
-    zeros = '0;
-    if (v[SOLVE_BITS-1 -: 8] == '0) begin
-      v = v << 8;
-      zeros[3] = 1'b1;
-    end
-    if (v[SOLVE_BITS-1 -: 4] == '0) begin
-      v = v << 4;
-      zeros[2] = 1'b1;
-    end
-    if (v[SOLVE_BITS-1 -: 2] == '0) begin
-      v = v << 2;
-      zeros[1] = 1'b1;
-    end
-    if (v[SOLVE_BITS-1] == 1'b0) begin
-      v = v << 1;
-      zeros[0] = 1'b1;
-    end
-    return {zeros, v};
-  endfunction
-
-  assign numerator_coarse = shift_coarse(numerator);
-  assign denominator_coarse = shift_coarse(denominator);
-  assign numerator_fine = shift_fine(other);
-  assign denominator_fine = shift_fine(divisor);
 
   // Clock
   clock_gate u_gate (
@@ -163,6 +120,14 @@ module divider
   assign last_fitted = (count == 6'(QUOTIENT_BITS - 1));
 
   // Restoring step
+  always_comb begin
+    case (phase)
+      PERIOD: divisor = numerator;
+      FREQUENCY: divisor = denominator;
+      default: divisor = SOLVE_BITS'(result_s0);
+    endcase
+  end
+
   assign difference = {1'b0, remainder} - (REMAINDER_BITS + 1)'(divisor);
   assign quotient_bit = ~difference[REMAINDER_BITS];
   assign kept = quotient_bit ? difference[SOLVE_BITS-1:0] : remainder[SOLVE_BITS-1:0];
@@ -171,14 +136,16 @@ module divider
 
   // Exponent of the ratio that the last 33 bits belong to
   assign ratio_exponent = (phase == PERIOD)
-                          ? $signed({1'b0, numerator_zeros}) - $signed({1'b0, denominator_zeros})
-                          : $signed({1'b0, denominator_zeros}) - $signed({1'b0, numerator_zeros});
+                          ? $signed({1'b0, numerator_shift}) - $signed({1'b0, denominator_shift})
+                          : $signed({1'b0, denominator_shift}) - $signed({1'b0, numerator_shift});
 
   // c = (K S0 - Sn) mp 2^15 >>> (46 - Ep); exact for Ep up to 46
   assign correction_amount = 9'sd46 - 9'($signed(result_period_exponent));
-  assign correction_shift = correction_amount[8] ? 7'd0
-                            : (correction_amount > 9'sd78 ? 7'd78 : correction_amount[6:0]);
-  assign correction = (fitted <<< CORRECTION_SHIFT) >>> correction_shift;
+
+  // One adder: 2 fitted + bit x while mp comes in, then fitted + St
+  assign accumulate = (phase == PERIOD) | (prepare == LAST_BIT);
+  assign sum = (accumulate ? (fitted <<< 1) : fitted)
+               + (accumulate ? (quotient[0] ? FITTED_BITS'(count_offset) : '0) : FITTED_BITS'($signed(st)));
   assign fitted_offset = fitted_negative ? ~quotient[TIME_BITS-1:0] : quotient[TIME_BITS-1:0];
 
   // Phase
@@ -191,11 +158,8 @@ module divider
       case (phase)
         IDLE: begin
           if (start) begin
-            phase <= NORMALIZE;
+            phase <= PERIOD;
           end
-        end
-        NORMALIZE: begin
-          phase <= PERIOD;
         end
         PERIOD: begin
           if (last_ratio) begin
@@ -220,54 +184,26 @@ module divider
   end
 
   always_ff @(posedge divider_clk) begin
-    if (phase == NORMALIZE || (phase == PERIOD && last_ratio) || (phase == FREQUENCY && last_ratio)) begin
+    if (phase == IDLE || (phase == PERIOD && last_ratio) || (phase == FREQUENCY && last_ratio)) begin
       count <= '0;
     end else begin
       count <= count + 1'b1;
     end
   end
 
-  // Operands: the divisor register holds Nm, then Dn, then S0
+  // Operands and the restoring step
   always_ff @(posedge divider_clk) begin
     case (phase)
       IDLE: begin
         if (start) begin
-          other <= numerator_coarse[SOLVE_BITS-1:0];
-          divisor <= denominator_coarse[SOLVE_BITS-1:0];
-          numerator_zeros[6:4] <= numerator_coarse[SOLVE_BITS+2:SOLVE_BITS];
-          denominator_zeros[6:4] <= denominator_coarse[SOLVE_BITS+2:SOLVE_BITS];
+          remainder <= REMAINDER_BITS'(denominator);
+          quotient <= '0;
+          numerator_shift <= numerator_zeros;
+          denominator_shift <= denominator_zeros;
         end
-      end
-      NORMALIZE: begin
-        divisor <= numerator_fine[SOLVE_BITS-1:0];
-        other <= denominator_fine[SOLVE_BITS-1:0];
-        numerator_zeros[3:0] <= numerator_fine[SOLVE_BITS+3:SOLVE_BITS];
-        denominator_zeros[3:0] <= denominator_fine[SOLVE_BITS+3:SOLVE_BITS];
       end
       PERIOD: begin
-        if (last_ratio) begin
-          divisor <= other;
-          other <= divisor;
-        end
-      end
-      FREQUENCY: begin
-        if (last_ratio) begin
-          divisor <= SOLVE_BITS'(s0);
-        end
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  always_ff @(posedge divider_clk) begin
-    case (phase)
-      NORMALIZE: begin
-        remainder <= REMAINDER_BITS'(denominator_fine[SOLVE_BITS-1:0]);
-        quotient <= '0;
-      end
-      PERIOD: begin
-        remainder <= last_ratio ? REMAINDER_BITS'(divisor) : {kept, shift_in};
+        remainder <= last_ratio ? REMAINDER_BITS'(numerator) : {kept, shift_in};
         quotient <= {quotient[QUOTIENT_BITS-2:0], quotient_bit};
       end
       FREQUENCY: begin
@@ -313,25 +249,50 @@ module divider
   // 33rd bit counts only when the first was 0, since mp then starts at bit 2.
   always_ff @(posedge divider_clk) begin
     case (phase)
-      NORMALIZE: begin
+      IDLE: begin
         fitted <= '0;
+        prepare <= LAST_BIT;
       end
       PERIOD: begin
-        fitted <= (fitted <<< 1) + (quotient[0] ? FITTED_BITS'(offset) : '0);
+        fitted <= sum;
       end
       FREQUENCY: begin
-        if (count == 6'd0) begin
-          if (!period_top) begin
-            fitted <= (fitted <<< 1) + (quotient[0] ? FITTED_BITS'(offset) : '0);
+        case (prepare)
+          LAST_BIT: begin
+            if (!period_top) begin
+              fitted <= sum;
+            end
+            prepare <= SCALE;
           end
-        end else if (count == 6'd1) begin
-          fitted <= correction;
-        end else if (count == 6'd2) begin
-          fitted <= FITTED_BITS'($signed(st)) + fitted;
-        end else if (count == 6'd3) begin
-          fitted <= fitted ^ {FITTED_BITS{fitted[FITTED_BITS-1]}};
-          fitted_negative <= fitted[FITTED_BITS-1];
-        end
+          SCALE: begin
+            fitted <= fitted <<< CORRECTION_SHIFT;
+            correction_left <= correction_amount[8] ? 7'd0
+                               : (correction_amount > 9'sd78 ? 7'd78 : correction_amount[6:0]);
+            prepare <= SHIFT;
+          end
+          SHIFT: begin
+            if (correction_left >= 7'd8) begin
+              fitted <= fitted >>> 8;
+              correction_left <= correction_left - 7'd8;
+            end else if (correction_left != 7'd0) begin
+              fitted <= fitted >>> 1;
+              correction_left <= correction_left - 7'd1;
+            end else begin
+              prepare <= ADD;
+            end
+          end
+          ADD: begin
+            fitted <= sum;
+            prepare <= MAGNITUDE;
+          end
+          MAGNITUDE: begin
+            fitted <= fitted ^ {FITTED_BITS{fitted[FITTED_BITS-1]}};
+            fitted_negative <= fitted[FITTED_BITS-1];
+            prepare <= READY;
+          end
+          default: begin
+          end
+        endcase
       end
       default: begin
       end
@@ -341,8 +302,6 @@ module divider
   // Window of this result
   always_ff @(posedge divider_clk) begin
     if (phase == IDLE && start) begin
-      offset <= count_offset;
-      s0 <= window_s0;
       st <= window_st;
       reference <= window_time;
       window_invalid <= invalid;
@@ -358,6 +317,18 @@ module divider
       result_t0 <= window_invalid ? '0 : reference + fitted_offset;
     end
   end
+
+  // The longest preparation takes 20 of the 33 cycles.
+  prepared : assert property (@(posedge clk) disable iff (reset) !(phase == FREQUENCY && last_ratio && prepare != READY))
+    else $error("divider: t0 dividend not ready");
+
+  // Inputs read in place must hold while they are in use.
+  numerator_held : assert property (@(posedge clk) disable iff (reset)
+                                    (phase == PERIOD) |-> ($stable(numerator) && $stable(count_offset)))
+    else $error("divider: Nm or K S0 - Sn changed during the period division");
+
+  denominator_held : assert property (@(posedge clk) disable iff (reset) (phase == FREQUENCY) |-> $stable(denominator))
+    else $error("divider: Dn changed during the frequency division");
 
   one_window : assert property (@(posedge clk) disable iff (reset) !(start && busy))
     else $error("divider: window while the previous one is in progress");

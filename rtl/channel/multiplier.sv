@@ -1,8 +1,9 @@
 // Shared pipelined multiplier, signed 34 x 34 bits
 //
-// Operands are registered at the input, the four 17-bit half products are
-// formed in the second stage and summed in the third, so a product leaves
-// three edges after its operands arrive. A tag travels beside each product.
+// Operands are registered at the input, the two products with the low and
+// high 17 bits of operand B are formed in the second stage and summed in the
+// third, so a product leaves three edges after its operands arrive. A tag
+// travels beside each product.
 module multiplier #(
   parameter int TAG_BITS = 1
 ) (
@@ -21,26 +22,10 @@ module multiplier #(
 
   logic signed [33:0]   a_q;
   logic signed [33:0]   b_q;
-  logic signed [35:0]   low_low;
-  logic signed [35:0]   low_high;
-  logic signed [35:0]   high_low;
-  logic signed [35:0]   high_high;
+  logic signed [51:0]   low_part;
+  logic signed [51:0]   high_part;
   logic [1:0]           valid_pipe;
   logic [TAG_BITS-1:0]  tag_pipe [2];
-
-  logic signed [17:0]   a_low;
-  logic signed [17:0]   a_high;
-  logic signed [17:0]   b_low;
-  logic signed [17:0]   b_high;
-  logic signed [67:0]   sum;
-
-  // Halves: low 17 bits unsigned, high 17 bits signed
-  assign a_low = $signed({1'b0, a_q[16:0]});
-  assign a_high = $signed({a_q[33], a_q[33:17]});
-  assign b_low = $signed({1'b0, b_q[16:0]});
-  assign b_high = $signed({b_q[33], b_q[33:17]});
-
-  assign sum = (68'(high_high) <<< 34) + ((68'(low_high) + 68'(high_low)) <<< 17) + 68'(low_low);
 
   // Operands
   always_ff @(posedge clk) begin
@@ -48,17 +33,15 @@ module multiplier #(
     b_q <= operand_b;
   end
 
-  // Half products
+  // Products with the halves of B, the low half unsigned
   always_ff @(posedge clk) begin
-    low_low <= a_low * b_low;
-    low_high <= a_low * b_high;
-    high_low <= a_high * b_low;
-    high_high <= a_high * b_high;
+    low_part <= a_q * $signed({1'b0, b_q[16:0]});
+    high_part <= a_q * $signed(b_q[33:17]);
   end
 
   // Sum
   always_ff @(posedge clk) begin
-    product <= sum;
+    product <= (68'(high_part) <<< 17) + 68'(low_part);
   end
 
   // Valid and tag

@@ -1,9 +1,10 @@
 // Window pipeline of one channel: window update, solve and divide
 //
 // A record starts the window update, whose program on the shared multiplier
-// also forms the solver's products. The solver hands its window to the
-// divider, which works on it while the next record is taken. Each of the
-// three stages is done within 128 cycles, the shortest record spacing.
+// also forms the solver's Nm and Dn. The solve stage finds the rounded mean
+// count and hands the window to the divider, which works on it while the next
+// record is taken. Each of the three stages is done within 128 cycles, the
+// shortest record spacing.
 module window_pipeline
   import mda_pkg::*;
   import window_pkg::*;
@@ -53,14 +54,13 @@ module window_pipeline
   logic                             window_restart;
   logic                             window_filling;
   logic                             solve_start;
-  logic                             product_valid;
-  logic signed [PRODUCT_BITS-1:0]   product;
-  product_tag_t                     product_tag;
   logic                             window_busy;
 
   logic                             solve_done;
   logic [SOLVE_BITS-1:0]            numerator;
   logic [SOLVE_BITS-1:0]            denominator;
+  logic [6:0]                       numerator_zeros;
+  logic [6:0]                       denominator_zeros;
   logic signed [WIN_S0_BITS-1:0]    count_offset;
   logic                             invalid;
   logic                             solver_busy;
@@ -95,9 +95,11 @@ module window_pipeline
     .window_restart(window_restart),
     .window_filling(window_filling),
     .solve_start(solve_start),
-    .product_valid(product_valid),
-    .product(product),
-    .product_tag(product_tag),
+    .numerator(numerator),
+    .denominator(denominator),
+    .numerator_zeros(numerator_zeros),
+    .denominator_zeros(denominator_zeros),
+    .invalid(invalid),
     .busy(window_busy)
   );
 
@@ -108,14 +110,8 @@ module window_pipeline
     .solve_start(solve_start),
     .window_s0(window_s0),
     .window_sn(window_sn),
-    .product_valid(product_valid),
-    .product(product),
-    .product_tag(product_tag),
     .solve_done(solve_done),
-    .numerator(numerator),
-    .denominator(denominator),
     .count_offset(count_offset),
-    .invalid(invalid),
     .busy(solver_busy)
   );
 
@@ -126,6 +122,8 @@ module window_pipeline
     .start(solve_done),
     .numerator(numerator),
     .denominator(denominator),
+    .numerator_zeros(numerator_zeros),
+    .denominator_zeros(denominator_zeros),
     .count_offset(count_offset),
     .invalid(invalid),
     .window_s0(window_s0),

@@ -2,8 +2,8 @@
 package window_pkg;
 
   // Program length: the last operation issues at step 42 and lands three
-  // steps later.
-  localparam int PROGRAM_STEPS = 46;
+  // steps later; Nm and Dn are then checked and normalized in 14 steps.
+  localparam int PROGRAM_STEPS = 60;
   localparam int STEP_BITS = 6;
 
   // Steps with a fixed job outside the operation table
@@ -12,6 +12,7 @@ package window_pkg;
   localparam logic [STEP_BITS-1:0] STEP_OFFSETS = 6'd2;
   localparam logic [STEP_BITS-1:0] STEP_COUNT_SUM = 6'd6;
   localparam logic [STEP_BITS-1:0] STEP_SOLVE = 6'd17;
+  localparam logic [STEP_BITS-1:0] STEP_CHECK = 6'd46;
   localparam logic [STEP_BITS-1:0] STEP_LAST = 6'(PROGRAM_STEPS - 1);
 
   // Multiplier operands
@@ -95,6 +96,7 @@ package window_pkg;
     logic        negate;
     shift_t      shift;
     logic        hold;
+    logic        load;
   } operation_t;
 
   // What travels with a product down the multiplier
@@ -105,6 +107,7 @@ package window_pkg;
     logic        negate;
     shift_t      shift;
     logic        hold;
+    logic        load;
   } product_tag_t;
 
 endpackage

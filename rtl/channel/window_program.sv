@@ -8,6 +8,8 @@
 //   Stt -= d St_old + d St_new, with St_new = St_old - d S0
 //   Stn -= e St_old + d Sn_new, with Sn_new = Sn_old - e S0
 // Operations marked oldest are skipped while the window is still filling.
+// The first product into Nm and into Dn replaces the old value, so both stay
+// in place for the divider until step 33 and 37 of the next record.
 module window_program
   import window_pkg::*;
 (
@@ -52,6 +54,13 @@ module window_program
     operation_t marked;
     marked = op;
     marked.oldest = 1'b1;
+    return marked;
+  endfunction
+
+  function automatic operation_t loaded(input operation_t op);
+    operation_t marked;
+    marked = op;
+    marked.load = 1'b1;
     return marked;
   endfunction
 
@@ -106,11 +115,11 @@ module window_program
       6'd29: operation = oldest(add(RAW_OLD_STN, TARGET_STN, 1'b1));
 
       // Solver: Nm = S0 Stn - St Sn, Dn = S0 Stt - St St
-      6'd30: operation = multiply(A_ST_LOW, B_SN_LOW, TARGET_NM, 1'b1, SHIFT_0);
+      6'd30: operation = loaded(multiply(A_ST_LOW, B_SN_LOW, TARGET_NM, 1'b1, SHIFT_0));
       6'd31: operation = multiply(A_ST_LOW, B_SN_HIGH, TARGET_NM, 1'b1, SHIFT_32);
       6'd32: operation = multiply(A_ST_HIGH, B_SN_LOW, TARGET_NM, 1'b1, SHIFT_32);
       6'd33: operation = multiply(A_ST_HIGH, B_SN_HIGH, TARGET_NM, 1'b1, SHIFT_64);
-      6'd34: operation = multiply(A_ST_LOW, B_ST_LOW, TARGET_DN, 1'b1, SHIFT_0);
+      6'd34: operation = loaded(multiply(A_ST_LOW, B_ST_LOW, TARGET_DN, 1'b1, SHIFT_0));
       6'd35: operation = multiply(A_ST_LOW, B_ST_HIGH, TARGET_DN, 1'b1, SHIFT_33);
       6'd36: operation = multiply(A_ST_HIGH, B_ST_HIGH, TARGET_DN, 1'b1, SHIFT_64);
       6'd37: operation = multiply(A_S0, B_STT_0, TARGET_DN, 1'b0, SHIFT_0);

@@ -1,13 +1,15 @@
-// Window unit: record ring and window sums
+// Window unit: record ring, window sums and the solver's Nm and Dn
 //
 // Each record is written into a ring of 128 slots (two 64-bit words in each
 // SRAM) after the oldest record of a full window has been read from its slot.
 // The window sums are then moved to the newest reference, the record is added
 // and the oldest record is taken out at the running sums of the steps (D, E)
 // between it and the newest, by the fixed program of window_program on the
-// shared multiplier. The same program forms the solver's products from the
-// finished sums. St and Sn are kept as exact 64-bit integers, so the products
-// with them are exact at every window width.
+// shared multiplier. The same program forms Nm = S0 Stn - St Sn and
+// Dn = S0 Stt - St St in 104 bits, into one accumulator with the window sums.
+// St and Sn are kept as exact 64-bit integers, so the products with them are
+// exact at every window width. At the end Nm and Dn are checked and shifted
+// left in place until bit 103 is set, by 32, 8 or 1 bits a step.
 module window_update
   import mda_pkg::*;
   import window_pkg::*;
@@ -34,7 +36,8 @@ module window_update
   input  logic [REC_DT_BITS-1:0]      record_dt,
   input  logic [TIME_BITS-1:0]        record_time,
 
-  // finished window, stable from solve_start to the next record
+  // finished window, stable from solve_start to the next record; St until
+  // step 4 of the next record
   output logic [WIN_S0_BITS-1:0]      window_s0,
   output logic [WIN_ST_BITS-1:0]      window_st,
   output logic [WIN_SN_BITS-1:0]      window_sn,
@@ -45,10 +48,13 @@ module window_update
   output logic                        window_filling,
   output logic                        solve_start,
 
-  // products for the solver
-  output logic                        product_valid,
-  output logic signed [PRODUCT_BITS-1:0] product,
-  output product_tag_t                product_tag,
+  // Nm and Dn, normalized, stable from the end of the program to step 33 of
+  // the next record
+  output logic [SOLVE_BITS-1:0]       numerator,
+  output logic [SOLVE_BITS-1:0]       denominator,
+  output logic [6:0]                  numerator_zeros,
+  output logic [6:0]                  denominator_zeros,
+  output logic                        invalid,
 
   output logic                        busy
 );
@@ -58,7 +64,7 @@ module window_update
   localparam int OFFSET_COUNT_BITS = REC_DN_BITS + SLOT_BITS;
   localparam int EXACT_BITS = 64;
   localparam int HOLD_BITS = 48;
-  localparam int SUM_BITS = WIN_STN_BITS;
+  localparam int SUM_BITS = SOLVE_BITS;
   localparam int RAW_BITS = REC_STN_BITS;
   localparam int RECORD_BITS = REC_S0_BITS + REC_ST_BITS + REC_STT_BITS + REC_SN_BITS
                                + REC_STN_BITS + REC_DN_BITS + REC_DT_BITS;
@@ -124,6 +130,9 @@ module window_update
   logic [STEP_BITS-1:0]         step;
   operation_t                   operation;
   logic                         issue;
+  logic                         product_valid;
+  logic signed [PRODUCT_BITS-1:0] product;
+  product_tag_t                 product_tag;
   logic signed [OPERAND_BITS-1:0] operand_a;
   logic signed [OPERAND_BITS-1:0] operand_b;
   product_tag_t                 issue_tag;
@@ -144,7 +153,6 @@ module window_update
   logic [SUM_BITS-1:0]          aligned;
   logic [SUM_BITS-1:0]          current;
   logic [SUM_BITS-1:0]          updated;
-  logic                         own_target;
 
   // Clocks
   clock_gate u_gate (
@@ -362,6 +370,7 @@ module window_update
   assign issue_tag.negate = operation.negate;
   assign issue_tag.shift = operation.shift;
   assign issue_tag.hold = operation.hold;
+  assign issue_tag.load = operation.load;
 
   multiplier #(
     .TAG_BITS($bits(product_tag_t))
@@ -409,13 +418,13 @@ module window_update
       TARGET_ST: current = SUM_BITS'($signed(sum_st));
       TARGET_SN: current = SUM_BITS'($signed(sum_sn));
       TARGET_STT: current = SUM_BITS'(sum_stt);
-      default: current = sum_stn;
+      TARGET_STN: current = SUM_BITS'(sum_stn);
+      TARGET_NM: current = product_tag.load ? '0 : numerator;
+      default: current = product_tag.load ? '0 : denominator;
     endcase
   end
 
   assign updated = current + (product_tag.negate ? ~aligned : aligned) + SUM_BITS'(product_tag.negate);
-  assign own_target = (product_tag.target == TARGET_ST) | (product_tag.target == TARGET_SN)
-                      | (product_tag.target == TARGET_STT) | (product_tag.target == TARGET_STN);
 
   always_ff @(posedge window_clk) begin
     if (record_valid && start_fresh) begin
@@ -429,14 +438,52 @@ module window_update
         sum_s0 <= sum_s0 + WIN_S0_BITS'(new_s0) - (retire ? WIN_S0_BITS'(old_s0) : '0);
       end
 
-      if (product_valid && own_target) begin
+      if (product_valid) begin
         case (product_tag.target)
           TARGET_ST: sum_st <= updated[EXACT_BITS-1:0];
           TARGET_SN: sum_sn <= updated[EXACT_BITS-1:0];
           TARGET_STT: sum_stt <= updated[WIN_STT_BITS-1:0];
-          default: sum_stn <= updated;
+          TARGET_STN: sum_stn <= updated[WIN_STN_BITS-1:0];
+          default: begin
+          end
         endcase
       end
+    end
+  end
+
+  // Nm and Dn
+  function automatic logic [SOLVE_BITS+6:0] normalize_step(input logic [SOLVE_BITS-1:0] value,
+                                                           input logic [6:0] zeros);
+    if (value[SOLVE_BITS-1 -: 32] == '0) begin
+      return {zeros + 7'd32, value << 32};
+    end
+    if (value[SOLVE_BITS-1 -: 8] == '0) begin
+      return {zeros + 7'd8, value << 8};
+    end
+    if (!value[SOLVE_BITS-1]) begin
+      return {zeros + 7'd1, value << 1};
+    end
+    return {zeros, value};
+  endfunction
+
+  always_ff @(posedge window_clk) begin
+    if (active && step == STEP_CHECK) begin
+      numerator_zeros <= '0;
+      denominator_zeros <= '0;
+    end else if (product_valid && product_tag.target == TARGET_NM) begin
+      numerator <= updated;
+    end else if (product_valid && product_tag.target == TARGET_DN) begin
+      denominator <= updated;
+    end else if (active && step > STEP_CHECK && !invalid) begin
+      {numerator_zeros, numerator} <= normalize_step(numerator, numerator_zeros);
+      {denominator_zeros, denominator} <= normalize_step(denominator, denominator_zeros);
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    if (active && step == STEP_CHECK) begin
+      invalid <= (sum_s0 < WIN_S0_BITS'(2)) | numerator[SOLVE_BITS-1] | (numerator == '0)
+                 | denominator[SOLVE_BITS-1] | (denominator == '0);
     end
   end
 
@@ -452,6 +499,10 @@ module window_update
   assign window_sn = sum_sn[WIN_SN_BITS-1:0];
   assign solve_start = active & (step == STEP_SOLVE);
   assign busy = active;
+
+  normalized : assert property (@(posedge clk) disable iff (reset)
+                                (active && step == STEP_LAST) |=> (invalid || (numerator[SOLVE_BITS-1] && denominator[SOLVE_BITS-1])))
+    else $error("window_update: Nm and Dn not normalized at the end of the program");
 
   records_apart : assert property (@(posedge clk) disable iff (reset) !(record_valid && active))
     else $error("window_update: record while the previous one is in progress");
