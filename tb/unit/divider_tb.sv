@@ -1,10 +1,12 @@
 // Divider testbench
 //
 // Windows go straight into the divider every 128 cycles with numerators and
-// denominators of every bit length, S0 from 2 to 2^22 - 1, St over its full
+// denominators of every bit length, normalized as the solver leaves them, S0 from 2 to 2^22 - 1, St over its full
 // signed range and K S0 - Sn over its range. Each result is compared with
-// the floor definitions in wide integers. The t0 quotient is exact up to a
-// period exponent of 46; windows above that are reported as misses.
+// the floor definitions in wide integers. Nm, Dn and K S0 - Sn hold until the
+// next window, as the window unit and solver keep them. The t0 quotient is
+// exact up to a period exponent of 46; windows above that are reported as
+// misses.
 `timescale 1ns / 1ps
 
 module divider_tb;
@@ -19,6 +21,8 @@ module divider_tb;
   logic                          start;
   logic [SOLVE_BITS-1:0]         numerator;
   logic [SOLVE_BITS-1:0]         denominator;
+  logic [6:0]                    numerator_zeros;
+  logic [6:0]                    denominator_zeros;
   logic signed [WIN_S0_BITS-1:0] count_offset;
   logic                          invalid;
   logic [WIN_S0_BITS-1:0]        window_s0;
@@ -47,6 +51,8 @@ module divider_tb;
     .start(start),
     .numerator(numerator),
     .denominator(denominator),
+    .numerator_zeros(numerator_zeros),
+    .denominator_zeros(denominator_zeros),
     .count_offset(count_offset),
     .invalid(invalid),
     .window_s0(window_s0),
@@ -218,8 +224,11 @@ module divider_tb;
 
     @(negedge clk);
     start = 1'b1;
-    numerator = nm[SOLVE_BITS-1:0];
-    denominator = dn[SOLVE_BITS-1:0];
+    // Normalized as the solver leaves them
+    numerator_zeros = 7'(nm > 0 ? SOLVE_BITS - bit_length(nm) : 0);
+    denominator_zeros = 7'(dn > 0 ? SOLVE_BITS - bit_length(dn) : 0);
+    numerator = SOLVE_BITS'(nm <<< numerator_zeros);
+    denominator = SOLVE_BITS'(dn <<< denominator_zeros);
     count_offset = x[WIN_S0_BITS-1:0];
     invalid = flag_invalid;
     window_s0 = s0[WIN_S0_BITS-1:0];
@@ -231,9 +240,6 @@ module divider_tb;
     window_filling = index[0];
     @(negedge clk);
     start = 1'b0;
-    numerator = 'x;
-    denominator = 'x;
-    count_offset = 'x;
     window_s0 = 'x;
     window_st = 'x;
     repeat (126) @(negedge clk);
@@ -299,6 +305,8 @@ module divider_tb;
     start = 1'b0;
     numerator = '0;
     denominator = '0;
+    numerator_zeros = '0;
+    denominator_zeros = '0;
     count_offset = '0;
     invalid = 1'b0;
     window_s0 = '0;
