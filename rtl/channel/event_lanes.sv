@@ -3,9 +3,11 @@
 // Each lane forms tau and nu of its timestamps against the sub-gate reference
 // and accumulates S0, St, Sn, Stt and Stn. A boundary (a strobe, or the final
 // strobe of a run) enters a tag pipeline beside the lanes. When the tag meets
-// an accumulator, its sum is taken into the record and it restarts with the
-// data of the new sub-gate. The record is complete and record_valid pulses six
-// cycles after the boundary cycle.
+// an accumulator, the accumulator restarts with the data of the new sub-gate,
+// and if the boundary closes a sub-gate its sum is taken into the record. The
+// record is complete and record_valid pulses six cycles after the boundary
+// cycle, so boundaries that close sub-gates must be at least seven cycles
+// apart. A run start may follow the final strobe at once.
 module event_lanes
   import mda_pkg::*;
 (
@@ -37,53 +39,52 @@ module event_lanes
   output logic                         busy
 );
 
-  // Tag stages: 0 meets the first-order accumulators, 3 the second-order ones,
-  // 4 finishes the split record sums.
-  localparam int TAG_STAGES = 5;
+  // Tag stages: 0 meets the first-order accumulators, 3 the second-order ones.
+  // The closing tag has a stage more, which finishes the split record sums.
+  localparam int TAG_STAGES = 4;
+  localparam int CLOSING_STAGES = TAG_STAGES + 1;
 
-  logic                              common_clk;
-  logic                              boundary;
-  logic                              closing;
-  logic [TAG_STAGES-1:0]             tag;
-  logic                              tag_active;
-  logic                              record_pending;
+  logic                            common_clk;
+  logic                            boundary;
+  logic                            closing;
+  logic [TAG_STAGES-1:0]           tag;
+  logic [CLOSING_STAGES-1:0]       closing_tag;
+  logic                            tag_active;
 
-  logic [TAU_BITS-1:0]               reference_time_low;
-  logic [COUNT_BITS-1:0]             reference_count;
+  logic [TAU_BITS-1:0]             reference_time_low;
+  logic [COUNT_BITS-1:0]           reference_count;
 
-  logic [LANES*LANE_S0_BITS-1:0]     lane_s0;
-  logic [LANES*LANE_ST_BITS-1:0]     lane_st;
-  logic [LANES*LANE_SN_BITS-1:0]     lane_sn;
-  logic [LANES*LANE_STT_BITS-1:0]    lane_stt;
-  logic [LANES*LANE_STN_BITS-1:0]    lane_stn;
-  logic [LANES-1:0]                  lane_busy;
+  logic [LANES*LANE_S0_BITS-1:0]   lane_s0;
+  logic [LANES*LANE_ST_BITS-1:0]   lane_st;
+  logic [LANES*LANE_SN_BITS-1:0]   lane_sn;
+  logic [LANES*LANE_STT_BITS-1:0]  lane_stt;
+  logic [LANES*LANE_STN_BITS-1:0]  lane_stn;
+  logic [LANES-1:0]                lane_busy;
 
   assign boundary = subgate_start | run_end;
   assign closing = boundary & ~(subgate_start & run_first);
-  assign tag_active = boundary | (|tag[3:0]);
+  assign tag_active = boundary | (|tag);
 
-  assign busy = (|ts_valid_q) | boundary | (|tag) | record_valid | (|lane_busy);
+  assign busy = (|ts_valid_q) | tag_active | (|closing_tag) | record_valid | (|lane_busy);
 
-  // Clock of the reference, tags and record
+  // Clock of the tags
   clock_gate u_gate (
     .clk(clk),
-    .enable(reset | boundary | (|ts_valid_q) | (|tag) | record_valid),
+    .enable(reset | tag_active | (|closing_tag) | record_valid),
     .test_enable(test_enable),
     .gated_clk(common_clk)
   );
 
-  // Boundary tag
+  // Boundary tags
   always_ff @(posedge common_clk) begin
     if (reset) begin
       tag <= '0;
-      record_pending <= 1'b0;
+      closing_tag <= '0;
       record_valid <= 1'b0;
     end else begin
       tag <= {tag[TAG_STAGES-2:0], boundary};
-      record_valid <= tag[TAG_STAGES-1] & record_pending;
-      if (boundary) begin
-        record_pending <= closing;
-      end
+      closing_tag <= {closing_tag[CLOSING_STAGES-2:0], closing};
+      record_valid <= closing_tag[CLOSING_STAGES-1];
     end
   end
 
@@ -142,7 +143,7 @@ module event_lanes
     .clk(clk),
     .reset(reset),
     .test_enable(test_enable),
-    .capture(tag[0]),
+    .capture(closing_tag[0]),
     .finish(1'b0),
     .lane_value(lane_s0),
     .total(record_s0)
@@ -156,7 +157,7 @@ module event_lanes
     .clk(clk),
     .reset(reset),
     .test_enable(test_enable),
-    .capture(tag[0]),
+    .capture(closing_tag[0]),
     .finish(1'b0),
     .lane_value(lane_st),
     .total(record_st)
@@ -170,7 +171,7 @@ module event_lanes
     .clk(clk),
     .reset(reset),
     .test_enable(test_enable),
-    .capture(tag[0]),
+    .capture(closing_tag[0]),
     .finish(1'b0),
     .lane_value(lane_sn),
     .total(record_sn)
@@ -184,8 +185,8 @@ module event_lanes
     .clk(clk),
     .reset(reset),
     .test_enable(test_enable),
-    .capture(tag[3]),
-    .finish(tag[4]),
+    .capture(closing_tag[3]),
+    .finish(closing_tag[4]),
     .lane_value(lane_stt),
     .total(record_stt)
   );
@@ -198,8 +199,8 @@ module event_lanes
     .clk(clk),
     .reset(reset),
     .test_enable(test_enable),
-    .capture(tag[3]),
-    .finish(tag[4]),
+    .capture(closing_tag[3]),
+    .finish(closing_tag[4]),
     .lane_value(lane_stn),
     .total(record_stn)
   );

@@ -9,49 +9,49 @@
 module histogram_bank
   import mda_pkg::*;
 (
-  input  logic                          clk,
-  input  logic                          reset,
+  input  logic                        clk,
+  input  logic                        reset,
 
-  input  logic                          bin_valid,
-  input  logic [HIST_BIN_BITS-1:0]      bin,
+  input  logic                        bin_valid,
+  input  logic [HIST_BIN_BITS-1:0]    bin,
 
-  input  logic                          read_request,
-  input  logic [HIST_BIN_BITS-1:0]      read_bin,
-  output logic [HIST_COUNT_BITS-1:0]    read_data,
+  input  logic                        read_request,
+  input  logic [HIST_BIN_BITS-1:0]    read_bin,
+  output logic [HIST_COUNT_BITS-1:0]  read_data,
 
-  input  logic                          clear_write,
-  input  logic [HIST_BIN_BITS-1:0]      clear_bin,
+  input  logic                        clear_write,
+  input  logic [HIST_BIN_BITS-1:0]    clear_bin,
 
-  output logic                          busy,
-  output logic                          active
+  output logic                        busy,
+  output logic                        active
 );
 
-  logic                          address_valid;
-  logic                          read_enable;
-  logic [HIST_BIN_BITS-1:0]      read_address;
-  logic                          collision;
+  logic                        address_valid;
+  logic                        read_enable;
+  logic [HIST_BIN_BITS-1:0]    read_address;
+  logic                        collision;
 
-  logic                          flight_valid;
-  logic [HIST_BIN_BITS-1:0]      flight_bin;
+  logic                        flight_valid;
+  logic [HIST_BIN_BITS-1:0]    flight_bin;
 
-  logic [HIST_COUNT_BITS-1:0]    sram_data;
-  logic                          capture_valid;
-  logic [HIST_BIN_BITS-1:0]      capture_bin;
-  logic                          match_one;
-  logic                          match_two;
-  logic                          match_three;
-  logic [HIST_COUNT_BITS-1:0]    base;
-  logic [HIST_COUNT_BITS-1:0]    incremented;
+  logic [HIST_COUNT_BITS-1:0]  sram_data;
+  logic                        capture_valid;
+  logic [HIST_BIN_BITS-1:0]    capture_bin;
+  logic                        match_one;
+  logic                        match_two;
+  logic                        match_three;
+  logic [HIST_COUNT_BITS-1:0]  base;
+  logic [HIST_COUNT_BITS-1:0]  incremented;
 
-  logic                          write_valid;
-  logic                          write_clear;
-  logic [HIST_BIN_BITS-1:0]      write_bin;
-  logic [HIST_COUNT_BITS-1:0]    write_count;
-  logic                          second_valid;
-  logic [HIST_BIN_BITS-1:0]      second_bin;
-  logic [HIST_COUNT_BITS-1:0]    second_count;
-  logic                          third_valid;
-  logic [HIST_COUNT_BITS-1:0]    third_count;
+  logic                        write_valid;
+  logic                        write_clear;
+  logic [HIST_BIN_BITS-1:0]    write_bin;
+  logic [HIST_COUNT_BITS-1:0]  write_count;
+  logic                        second_valid;
+  logic [HIST_BIN_BITS-1:0]    second_bin;
+  logic [HIST_COUNT_BITS-1:0]  second_count;
+  logic                        third_valid;
+  logic [HIST_COUNT_BITS-1:0]  third_count;
 
   assign busy = address_valid | flight_valid | capture_valid | (write_valid & ~write_clear);
   assign active = busy | read_enable | write_valid | second_valid | third_valid;

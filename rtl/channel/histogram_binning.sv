@@ -7,37 +7,37 @@
 module histogram_binning
   import mda_pkg::*;
 (
-  input  logic                        clk,
-  input  logic                        reset,
+  input  logic                         clk,
+  input  logic                         reset,
 
-  input  logic                        hit,
-  input  logic [TIME_BITS-1:0]        event_time,
-  input  logic [TIME_BITS-1:0]        predecessor_time,
-  input  logic [TIME_HALF_BITS-1:0]        offset_low,
-  input  logic [OFFSET_HIGH_BITS-1:0]      offset_high,
-  input  logic [4:0]                  shift,
+  input  logic                         hit,
+  input  logic [TIME_BITS-1:0]         event_time,
+  input  logic [TIME_BITS-1:0]         predecessor_time,
+  input  logic [TIME_HALF_BITS-1:0]    offset_low,
+  input  logic [OFFSET_HIGH_BITS-1:0]  offset_high,
+  input  logic [4:0]                   shift,
 
-  output logic                        bin_valid,
-  output logic [HIST_BIN_BITS-1:0]    bin,
-  output logic                        busy
+  output logic                         bin_valid,
+  output logic [HIST_BIN_BITS-1:0]     bin,
+  output logic                         busy
 );
 
-  logic                    low_valid;
-  logic [TIME_HALF_BITS-1:0]    period_low;
-  logic                    period_borrow;
-  logic [TIME_HALF_BITS-1:0]    period_high_early;
+  logic                       low_valid;
+  logic [TIME_HALF_BITS-1:0]  period_low;
+  logic                       period_borrow;
+  logic [TIME_HALF_BITS-1:0]  period_high_early;
 
-  logic                    high_valid;
-  logic [TIME_HALF_BITS-1:0]    period_high;
-  logic [TIME_HALF_BITS-1:0]    excess_low;
-  logic                    excess_borrow;
+  logic                       high_valid;
+  logic [TIME_HALF_BITS-1:0]  period_high;
+  logic [TIME_HALF_BITS-1:0]  excess_low;
+  logic                       excess_borrow;
 
-  logic                    excess_valid;
-  logic                    below;
-  logic [TIME_BITS-1:0]    excess;
+  logic                       excess_valid;
+  logic                       below;
+  logic [TIME_BITS-1:0]       excess;
 
-  logic [TIME_BITS-1:0]    scaled;
-  logic                    over_range;
+  logic [TIME_BITS-1:0]       scaled;
+  logic                       over_range;
 
   assign busy = low_valid | high_valid | excess_valid | bin_valid;
 

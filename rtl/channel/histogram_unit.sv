@@ -33,27 +33,28 @@ module histogram_unit
 );
 
   localparam int READ_STAGES = HIST_READ_LATENCY - 1;
-  logic                                 bank_clk;
-  logic                                 run_start;
-  logic                                 last_valid;
-  logic [TIME_BITS-1:0]                 last_time;
-  logic                                 last_usable;
-  logic [LANES-1:0]                     hit;
-  logic [TIME_BITS*LANES-1:0]           predecessor_time;
 
-  logic [LANES-1:0]                     bin_valid;
-  logic [HIST_BIN_BITS*LANES-1:0]       bin;
-  logic [LANES-1:0]                     binning_busy;
-  logic [HIST_COUNT_BITS*LANES-1:0]     read_data;
-  logic [LANES-1:0]                     bank_busy;
-  logic [LANES-1:0]                     bank_active;
+  logic                              bank_clk;
+  logic                              run_start;
+  logic                              last_valid;
+  logic [TIME_BITS-1:0]              last_time;
+  logic                              last_usable;
+  logic [LANES-1:0]                  hit;
+  logic [TIME_BITS*LANES-1:0]        predecessor_time;
 
-  logic                                 clear_active;
-  logic                                 clear_tail;
-  logic [HIST_BIN_BITS-1:0]             clear_bin;
-  logic [READ_STAGES-1:0]               read_stage;
-  logic [HIST_SUM_BITS-1:0]             read_sum;
-  logic [OFFSET_HIGH_BITS-1:0]          offset_high;
+  logic [LANES-1:0]                  bin_valid;
+  logic [HIST_BIN_BITS*LANES-1:0]    bin;
+  logic [LANES-1:0]                  binning_busy;
+  logic [HIST_COUNT_BITS*LANES-1:0]  read_data;
+  logic [LANES-1:0]                  bank_busy;
+  logic [LANES-1:0]                  bank_active;
+
+  logic                              clear_active;
+  logic                              clear_tail;
+  logic [HIST_BIN_BITS-1:0]          clear_bin;
+  logic [READ_STAGES-1:0]            read_stage;
+  logic [HIST_SUM_BITS-1:0]          read_sum;
+  logic [OFFSET_HIGH_BITS-1:0]       offset_high;
 
   assign run_start = subgate_start & run_first;
   assign busy = (|ts_valid_q) | (|binning_busy) | (|bank_busy);

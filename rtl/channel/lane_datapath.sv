@@ -11,35 +11,35 @@
 module lane_datapath
   import mda_pkg::*;
 (
-  input  logic                        clk,
-  input  logic                        reset,
-  input  logic                        test_enable,
+  input  logic                      clk,
+  input  logic                      reset,
+  input  logic                      test_enable,
 
-  input  logic                        ts_valid,
-  input  logic [TAU_BITS-1:0]         ts_time_low,
-  input  logic [COUNT_BITS-1:0]       ts_count,
-  input  logic [TAU_BITS-1:0]         reference_time_low,
-  input  logic [COUNT_BITS-1:0]       reference_count,
+  input  logic                      ts_valid,
+  input  logic [TAU_BITS-1:0]       ts_time_low,
+  input  logic [COUNT_BITS-1:0]     ts_count,
+  input  logic [TAU_BITS-1:0]       reference_time_low,
+  input  logic [COUNT_BITS-1:0]     reference_count,
 
-  input  logic                        tag_active,
-  input  logic                        sums_restart,
-  input  logic                        products_restart,
+  input  logic                      tag_active,
+  input  logic                      sums_restart,
+  input  logic                      products_restart,
 
-  output logic [LANE_S0_BITS-1:0]     sum_s0,
-  output logic [LANE_ST_BITS-1:0]     sum_st,
-  output logic [LANE_SN_BITS-1:0]     sum_sn,
-  output logic [LANE_STT_BITS-1:0]    sum_stt,
-  output logic [LANE_STN_BITS-1:0]    sum_stn,
-  output logic                        busy
+  output logic [LANE_S0_BITS-1:0]   sum_s0,
+  output logic [LANE_ST_BITS-1:0]   sum_st,
+  output logic [LANE_SN_BITS-1:0]   sum_sn,
+  output logic [LANE_STT_BITS-1:0]  sum_stt,
+  output logic [LANE_STN_BITS-1:0]  sum_stn,
+  output logic                      busy
 );
 
-  logic                              lane_clk;
-  logic                              difference_valid;
-  logic [TAU_BITS-1:0]               tau;
-  logic [COUNT_BITS-1:0]             nu;
-  logic [2:0]                        product_valid;
-  logic [2*TAU_BITS-1:0]             tau_square;
-  logic [TAU_BITS+COUNT_BITS-1:0]    tau_nu;
+  logic                            lane_clk;
+  logic                            difference_valid;
+  logic [TAU_BITS-1:0]             tau;
+  logic [COUNT_BITS-1:0]           nu;
+  logic [2:0]                      product_valid;
+  logic [2*TAU_BITS-1:0]           tau_square;
+  logic [TAU_BITS+COUNT_BITS-1:0]  tau_nu;
 
   // Lane clock
   clock_gate u_gate (

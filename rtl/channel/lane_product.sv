@@ -4,10 +4,10 @@ module lane_product #(
   parameter int A_BITS = 20,
   parameter int B_BITS = 24
 ) (
-  input  logic                        clk,
-  input  logic [A_BITS-1:0]           a,
-  input  logic [B_BITS-1:0]           b,
-  output logic [A_BITS+B_BITS-1:0]    product
+  input  logic                      clk,
+  input  logic [A_BITS-1:0]         a,
+  input  logic [B_BITS-1:0]         b,
+  output logic [A_BITS+B_BITS-1:0]  product
 );
 
   localparam int B_LOW = B_BITS / 2;

@@ -34,30 +34,30 @@ module lane_reference
   output logic [TIME_BITS-1:0]         record_time
 );
 
-  logic                    reference_clk;
-  logic                    strobe_clk;
-  logic                    record_clk;
-  logic                    run_start;
-  logic                    boundary;
-  logic                    closing;
-  logic                    any_valid;
-  logic                    own_reference;
-  logic                    new_reference;
-  logic [TIME_BITS-1:0]    first_time;
-  logic [COUNT_BITS-1:0]   first_count;
+  logic                   reference_clk;
+  logic                   strobe_clk;
+  logic                   record_clk;
+  logic                   run_start;
+  logic                   boundary;
+  logic                   closing;
+  logic                   any_valid;
+  logic                   own_reference;
+  logic                   new_reference;
+  logic [TIME_BITS-1:0]   first_time;
+  logic [COUNT_BITS-1:0]  first_count;
 
-  logic [TIME_BITS-1:0]    current_time;
-  logic [COUNT_BITS-1:0]   current_count;
-  logic                    current_own;
-  logic [COUNT_BITS-1:0]   previous_count;
-  logic                    previous_valid;
-  logic [15:0]             subgate_index;
-  logic [7:0]              current_bin;
-  logic                    current_first;
+  logic [TIME_BITS-1:0]   current_time;
+  logic [COUNT_BITS-1:0]  current_count;
+  logic                   current_own;
+  logic [COUNT_BITS-1:0]  previous_count;
+  logic                   previous_valid;
+  logic [15:0]            subgate_index;
+  logic [7:0]             current_bin;
+  logic                   current_first;
 
-  logic                    stepped;
-  logic [TIME_BITS-1:0]    time_step;
-  logic [COUNT_BITS-1:0]   count_step;
+  logic                   stepped;
+  logic [TIME_BITS-1:0]   time_step;
+  logic [COUNT_BITS-1:0]  count_step;
 
   assign run_start = subgate_start & run_first;
   assign boundary = subgate_start | run_end;
@@ -107,9 +107,10 @@ module lane_reference
     .gated_clk(record_clk)
   );
 
-  // Reference in force, cleared at run start
+  // Reference in force. A run start without a timestamp loads the zero of an
+  // empty cycle.
   always_ff @(posedge reference_clk) begin
-    if (reset | ~new_reference) begin
+    if (reset) begin
       current_time <= '0;
       current_count <= '0;
     end else begin
@@ -152,8 +153,9 @@ module lane_reference
 
   // Record of the closing sub-gate. The record of the sub-gate before holds
   // the reference at the start of this one, so record_time serves as the
-  // previous reference time.
-  assign stepped = current_own & previous_valid;
+  // previous reference time. A sub-gate without a reference of its own has
+  // inherited that one, so its steps come out as zero.
+  assign stepped = previous_valid;
   assign time_step = current_time - record_time;
   assign count_step = current_count - previous_count;
 

@@ -2,22 +2,22 @@
 module lane_square #(
   parameter int BITS = 20
 ) (
-  input  logic                 clk,
-  input  logic [BITS-1:0]      value,
-  output logic [2*BITS-1:0]    square
+  input  logic               clk,
+  input  logic [BITS-1:0]    value,
+  output logic [2*BITS-1:0]  square
 );
 
   localparam int HALF = BITS / 2;
   localparam int PART = 2 * HALF;
 
-  logic [HALF-1:0]   high;
-  logic [HALF-1:0]   low;
-  logic [PART-1:0]   product_high;
-  logic [PART-1:0]   product_cross;
-  logic [PART-1:0]   product_low;
-  logic [PART:0]     sum_low;
-  logic [PART-1:0]   carry_high;
-  logic [HALF:0]     carry_cross;
+  logic [HALF-1:0]  high;
+  logic [HALF-1:0]  low;
+  logic [PART-1:0]  product_high;
+  logic [PART-1:0]  product_cross;
+  logic [PART-1:0]  product_low;
+  logic [PART:0]    sum_low;
+  logic [PART-1:0]  carry_high;
+  logic [HALF:0]    carry_cross;
 
   assign high = value[BITS-1:HALF];
   assign low = value[HALF-1:0];

@@ -12,16 +12,16 @@ module lane_sum
   parameter int OUT_BITS = 34,
   parameter int LOW_BITS = 34
 ) (
-  input  logic                        clk,
-  input  logic                        reset,
-  input  logic                        test_enable,
-  input  logic                        capture,
-  input  logic                        finish,
-  input  logic [LANES*IN_BITS-1:0]    lane_value,
-  output logic [OUT_BITS-1:0]         total
+  input  logic                      clk,
+  input  logic                      reset,
+  input  logic                      test_enable,
+  input  logic                      capture,
+  input  logic                      finish,
+  input  logic [LANES*IN_BITS-1:0]  lane_value,
+  output logic [OUT_BITS-1:0]       total
 );
 
-  logic capture_clk;
+  logic  capture_clk;
 
   clock_gate u_capture_gate (
     .clk(clk),
@@ -32,7 +32,7 @@ module lane_sum
 
   if (LOW_BITS >= OUT_BITS) begin : g_single
 
-    logic [OUT_BITS-1:0] sum;
+    logic [OUT_BITS-1:0]  sum;
 
     always_comb begin
       sum = '0;
