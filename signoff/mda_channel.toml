@@ -1,0 +1,44 @@
+include = "signoff/mda_channel.limits.toml"
+design = "designs/mda_channel.json"
+
+[files]
+synth = "build/mda_channel/synth/mda_channel.v"
+def = "build/mda_channel/final/mda_channel.def"
+gds = "build/mda_channel/final/mda_channel.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mda_channel/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mda_channel/shift.sdc"]
+
+# Partition budgets by path group (the budget sheet): 1.6 ns inside for every
+# port path, so 5.067 ns outside; timestamps 0.3 ns of hold met inside;
+# register to output at least 0.4 ns for the hops.
+[[timing.port]]
+name = ["ts_*"]
+input_ns = [-0.3, 5.067]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["rst_n", "ctl_*", "cfg_*", "res_in_valid", "res_in_last", "res_in_data*", "res_out_ready", "scan_in*"]
+input_ns = [0.15, 5.067]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["res_in_ready", "res_out_valid", "res_out_last", "res_out_data*", "scan_out*"]
+output_ns = [-0.4, 5.067]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["clk", "scan_en", "scan_mode"]
+driver = "sg13g2_buf_4"

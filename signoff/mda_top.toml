@@ -1,0 +1,74 @@
+include = "signoff/mda_top.limits.toml"
+design = "designs/mda_top.json"
+
+[files]
+synth = "build/mda_top/synth/mda_top.v"
+def = "build/mda_top/final/mda_top.def"
+gds = "build/mda_top/final/mda_top.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "mda_channel"
+lef = "build/mda_channel/views/mda_channel.lef"
+gds = "build/mda_channel/final/mda_channel.gds"
+lib = { slow = "build/mda_channel/views/mda_channel_slow.lib", typical = "build/mda_channel/views/mda_channel_typ.lib", fast = "build/mda_channel/views/mda_channel_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mda_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mda_top/shift.sdc"]
+
+# Ports that the locked limits leave open. The budgets are the plan's where it
+# gives one (res_ready 3.3 ns in), else those of the port's interface.
+
+# Host ready of the result stream, as the results
+[[timing.port]]
+name = ["res_ready"]
+modes = ["func"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+
+# Resets from the chip's reset unit, as the data of their clocks
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["aresetn"]
+modes = ["func"]
+input_ns = [0.0, 5.3]
+driver = "sg13g2_buf_4"
+
+# Scan data in the function mode: timed, unused
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.333]
+output_ns = [0.0, 1.333]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# Clocks and test controls
+[[timing.port]]
+name = ["clk", "aclk", "scan_en", "scan_mode"]
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+# Shift mode: every port keeps the function mode's budgets in ns
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
