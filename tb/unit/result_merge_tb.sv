@@ -417,8 +417,26 @@ module result_merge_tb;
   int ready_percent;
 
   always @(posedge clk) begin
-    res_ready <= #1 ($urandom_range(0, 99) < ready_percent);
+    if (ready_percent >= 0) begin
+      res_ready <= #1 ($urandom_range(0, 99) < ready_percent);
+    end
   end
+
+  // The host takes exactly this many words, then stops
+  task automatic take_words(input int count);
+    int taken;
+    ready_percent = -1;
+    @(posedge clk);
+    taken = 0;
+    res_ready <= #1 1'b1;
+    while (taken < count) begin
+      @(posedge clk);
+      if (res_valid && res_ready) begin
+        taken++;
+      end
+    end
+    res_ready <= #1 1'b0;
+  endtask
 
   task automatic wait_cycles(input int cycles);
     repeat (cycles) @(posedge clk);
@@ -518,6 +536,42 @@ module result_merge_tb;
     expect_equal(drop_total, 13, "DROP_TOTAL after the host caught up");
   endtask
 
+  // The drop threshold: a record is written with 16 words free and dropped
+  // with 15. Each word that the host takes frees one.
+  task automatic test_drop_threshold();
+    int received_before;
+    int drops_before;
+    int total_before;
+    received_before = subgates_received;
+    drops_before = drops_seen;
+    ready_percent = 0;
+    gap_percent = 0;
+    for (int k = 200; k < 232; k++) begin
+      send_subgate(k, 0);
+      wait_cycles(40);
+    end
+    wait_cycles(100);
+    expect_equal(buffer_free, 3, "free words with 32 records held");
+    take_words(12);
+    wait_cycles(20);
+    expect_equal(buffer_free, 15, "free words after 12 taken");
+    total_before = drop_total;
+    send_subgate(232, 0);
+    wait_cycles(60);
+    expect_equal(drop_total - total_before, 1, "record dropped with 15 words free");
+    take_words(1);
+    wait_cycles(20);
+    expect_equal(buffer_free, 16, "free words after one more taken");
+    send_subgate(233, 0);
+    wait_cycles(60);
+    expect_equal(drop_total - total_before, 1, "record written with 16 words free");
+    expect_equal(buffer_free, 0, "buffer full after it");
+    ready_percent = 100;
+    wait_drained();
+    expect_equal(subgates_received - received_before, 33, "records kept at the threshold");
+    expect_equal(drops_seen - drops_before, 1, "drop reported at the threshold");
+  endtask
+
   // Table records wait when the buffer is full, and none is lost
   task automatic test_tables_wait();
     int received_before;
@@ -577,6 +631,8 @@ module result_merge_tb;
     test_tables();
     $display("%0.1f us: test_full_buffer", $realtime / 1000.0);
     test_full_buffer();
+    $display("%0.1f us: test_drop_threshold", $realtime / 1000.0);
+    test_drop_threshold();
     $display("%0.1f us: test_tables_wait", $realtime / 1000.0);
     test_tables_wait();
 
@@ -584,7 +640,7 @@ module result_merge_tb;
     if (restarted_pulses > restart_flags_sent || restarted_pulses == 0) begin
       fail($sformatf("%0d RESTARTED events for %0d restarted windows", restarted_pulses, restart_flags_sent));
     end
-    expect_equal(subgate_done_pulses, 60 + 5 + 50, "sub-gate records written or dropped");
+    expect_equal(subgate_done_pulses, 60 + 5 + 50 + 34, "sub-gate records written or dropped");
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
