@@ -6,7 +6,9 @@ arithmetic, before any design work. Each finding below was shown with a
 failing case. The plan was then fixed, and every finding names the test or
 run that covers it. Bench runs are the ``+test=`` runs of the top-level
 testbench (``tb/mda_top_tb.sv``). A second set of cases (S1 to S6) was found
-later by reading the plan; they are entered the same way.
+later by reading the plan; they are entered the same way. The figures of R1
+are those of W = 1; at W = 2 the right window St is -33,024 and the faulty
+unit gives -25,198,848 (model self-test).
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +28,7 @@ later by reading the plan; they are entered the same way.
      - A running sum of steps gives the oldest record's offset, and the record
        is translated before it is subtracted. Window sum widths are stated in
        the interface specification.
-     - bench ``window``; model self-test (incremental against direct sums at
+     - bench ``windows``; model self-test (incremental against direct sums at
        W = 1, 2, 3, 128)
    * - R2
      - Bin pattern X, Y, X read the old count for the second X while the write
@@ -77,7 +79,7 @@ later by reading the plan; they are entered the same way.
        14-bit field.
      - serious
      - S0 is 15 bits and the record 249 bits, with widths from LANES.
-     - bench ``longgate``; model self-test at LANES = 4
+     - bench ``long_subgate``; model self-test at LANES = 4
    * - R9
      - Four 1,300 um partitions, a 700 um top and 40 um channels made a die
        6,060 um wide, 7.27 mm2.
@@ -104,7 +106,7 @@ later by reading the plan; they are entered the same way.
        word.
      - minor
      - A stored 32-bit form (26-bit mantissa, 6-bit exponent).
-     - bench ``window`` (minimum/maximum dump)
+     - bench ``windows`` (minimum/maximum dump)
    * - R13
      - The unshared clock path on a hop is about 3.2 ns, so 5% derate costs
        0.32 ns of hold at slow.
@@ -123,7 +125,7 @@ later by reading the plan; they are entered the same way.
        need.
      - minor
      - Banks and their pipelines are enabled by run, dump or clear.
-     - bench ``stop``
+     - bench ``dump`` (dump, clear and stop)
    * - R16
      - ``aclk`` in shift mode is ``clk`` / 2, not 40 ns.
      - minor
@@ -135,7 +137,7 @@ later by reading the plan; they are entered the same way.
        clear was lost.
      - minor
      - Clear only the bits that were returned, and a new event wins.
-     - bench ``axi``
+     - bench ``collisions``
    * - R18
      - Forcing ``res_valid`` low during ``aresetn`` alone withdrew a word the
        host had not taken.
@@ -156,14 +158,14 @@ later by reading the plan; they are entered the same way.
      - serious
      - The window restarts at every run start, and W, G and L are taken at run
        start only.
-     - bench ``window``
+     - bench ``windows``
    * - S3
      - The last strobe froze in the lane pipeline when the gates closed at
        stop, and entered the next run.
      - serious
      - Gates stay open until the pipelines are empty, and the channel counts
        as stopped only after a drain of at most 1,024 cycles.
-     - bench ``stop``
+     - bench ``dump`` (dump, clear and stop)
    * - S4
      - A window with one timestamp has Nm = Dn = 0, and a restoring divider
        returned all ones, which stuck in the maximum table.
