@@ -72,6 +72,7 @@ module readout_buffer
   logic [63:0] bank_data_q [2];
   logic [63:0] bank_read_data [2];
   logic [63:0] capture_q [2];
+  logic        bank_fetch [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic writing;
@@ -81,6 +82,7 @@ module readout_buffer
     assign writing = write_valid & (write_bank == 1'(b));
     assign fetching_first = fetch_first & (first_bank == 1'(b));
     assign fetching_second = fetch_second & (first_bank != 1'(b));
+    assign bank_fetch[b] = fetching_first | fetching_second;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -118,61 +120,62 @@ module readout_buffer
     end
   end
 
-  // Fetches in flight: issued, read by the SRAM, captured
-  logic [1:0] flight_count_q [3];
-  logic       flight_first_q [3];
+  // Fetches in flight, per bank: issued, read by the SRAM, captured
+  logic [1:0] flight_q [3];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int s = 0; s < 3; s++) begin
-        flight_count_q[s] <= 2'd0;
-        flight_first_q[s] <= 1'b0;
+        flight_q[s] <= 2'b00;
       end
     end else begin
-      flight_count_q[0] <= fetch_count;
-      flight_first_q[0] <= first_bank;
-      for (int s = 1; s < 3; s++) begin
-        flight_count_q[s] <= flight_count_q[s-1];
-        flight_first_q[s] <= flight_first_q[s-1];
-      end
+      flight_q[0] <= {bank_fetch[1], bank_fetch[0]};
+      flight_q[1] <= flight_q[0];
+      flight_q[2] <= flight_q[1];
     end
   end
 
-  // Output register and result port. Words leave in order: the port, then
-  // the two output words, then what was captured this cycle.
-  logic [1:0]  held_count_q;
-  logic [63:0] held_q [2];
-  logic [63:0] arriving [2];
-  logic [1:0]  arriving_count;
-  logic [63:0] queue [3];
-  logic [1:0]  queue_count;
+  // Output register: one word of each parity, so every bank has its own
+  // path. The result port takes the next word in order from the output word
+  // of its parity, or straight from the capture flops.
+  logic        slot_valid_q [2];
+  logic [63:0] slot_q [2];
+  logic        next_parity_q;
+  logic        landed [2];
+  logic        next_ready;
+  logic [63:0] next_word;
   logic        port_load;
   logic [8:0]  remaining_q;
 
-  assign arriving_count = flight_count_q[2];
-  assign arriving[0] = capture_q[flight_first_q[2]];
-  assign arriving[1] = capture_q[~flight_first_q[2]];
+  assign landed[0] = flight_q[2][0];
+  assign landed[1] = flight_q[2][1];
+  assign next_ready = slot_valid_q[next_parity_q] | landed[next_parity_q];
+  assign next_word = slot_valid_q[next_parity_q] ? slot_q[next_parity_q] : capture_q[next_parity_q];
+  assign port_load = (~res_valid_q | take) & next_ready;
 
-  always_comb begin
-    queue[0] = held_q[0];
-    queue[1] = held_q[1];
-    queue[2] = arriving[0];
-    queue_count = held_count_q;
-    if (res_valid_q && !take) begin
-      queue[0] = res_data_q;
-      queue[1] = held_q[0];
-      queue[2] = held_q[1];
-      queue_count = held_count_q + 2'd1;
-    end
-    for (int i = 0; i < 2; i++) begin
-      if (2'(i) < arriving_count) begin
-        queue[queue_count] = arriving[i];
-        queue_count = queue_count + 2'd1;
+  for (genvar b = 0; b < 2; b++) begin : g_slot
+    logic to_port;
+
+    assign to_port = port_load & (next_parity_q == 1'(b));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slot_valid_q[b] <= 1'b0;
+      end else begin
+        slot_valid_q[b] <= (slot_valid_q[b] | landed[b]) & ~to_port;
       end
     end
-  end
 
-  assign port_load = (~res_valid_q | take) & (queue_count != 2'd0);
+    always_ff @(posedge clk) begin
+      if (landed[b] && !(to_port && !slot_valid_q[b])) begin
+        slot_q[b] <= capture_q[b];
+      end
+    end
+
+    // The bank's next word can only land once its output word has left
+    one_word : assert property (@(posedge clk) disable iff (reset) !(landed[b] && slot_valid_q[b] && !to_port))
+      else $error("readout_buffer: bank %0d word landed on a full output word", b);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -181,7 +184,7 @@ module readout_buffer
       credits_used_q <= 2'd0;
       res_valid_q <= 1'b0;
       res_last_q <= 1'b0;
-      held_count_q <= 2'd0;
+      next_parity_q <= 1'b0;
       remaining_q <= 9'd0;
     end else begin
       if (write_valid) begin
@@ -189,13 +192,15 @@ module readout_buffer
       end
       fetch_pointer_q <= fetch_pointer_q + {8'd0, fetch_count};
       credits_used_q <= credits_used_q - {1'b0, take} + fetch_count;
-      res_valid_q <= queue_count != 2'd0;
-      held_count_q <= (queue_count == 2'd0) ? 2'd0 : queue_count - 2'd1;
+      res_valid_q <= port_load | (res_valid_q & ~take);
+      if (port_load) begin
+        next_parity_q <= ~next_parity_q;
+      end
 
       // The first word of a record is its header, whose kind gives the length
       if (port_load) begin
         if (remaining_q == 9'd0) begin
-          remaining_q <= ((queue[0][63:60] == KIND_SUBGATE) ? SUBGATE_LENGTH : TABLE_LENGTH) - 9'd1;
+          remaining_q <= ((next_word[63:60] == KIND_SUBGATE) ? SUBGATE_LENGTH : TABLE_LENGTH) - 9'd1;
           res_last_q <= 1'b0;
         end else begin
           remaining_q <= remaining_q - 9'd1;
@@ -207,10 +212,8 @@ module readout_buffer
 
   always_ff @(posedge clk) begin
     if (port_load) begin
-      res_data_q <= queue[0];
+      res_data_q <= next_word;
     end
-    held_q[0] <= queue[1];
-    held_q[1] <= queue[2];
   end
 
   assign res_valid = res_valid_q;
