@@ -55,7 +55,6 @@ module lane_reference
   logic [7:0]             current_bin;
   logic                   current_first;
 
-  logic                   stepped;
   logic [TIME_BITS-1:0]   time_step;
   logic [COUNT_BITS-1:0]  count_step;
 
@@ -155,7 +154,6 @@ module lane_reference
   // the reference at the start of this one, so record_time serves as the
   // previous reference time. A sub-gate without a reference of its own has
   // inherited that one, so its steps come out as zero.
-  assign stepped = previous_valid;
   assign time_step = current_time - record_time;
   assign count_step = current_count - previous_count;
 
@@ -164,9 +162,9 @@ module lane_reference
     record_bin <= current_bin;
     record_first <= current_first;
     record_time <= current_time;
-    record_restart <= stepped & (|time_step[TIME_BITS-1:REC_DT_BITS]);
-    record_dt <= stepped ? time_step[REC_DT_BITS-1:0] : '0;
-    record_dn <= stepped ? count_step : '0;
+    record_restart <= previous_valid & (|time_step[TIME_BITS-1:REC_DT_BITS]);
+    record_dt <= previous_valid ? time_step[REC_DT_BITS-1:0] : '0;
+    record_dn <= previous_valid ? count_step : '0;
     previous_count <= current_count;
   end
 

@@ -390,6 +390,10 @@ module event_lanes_tb;
     run_end = 1'b0;
     subgate_bin = '0;
     repeat (3) @(negedge clk);
+    if ($isunknown({record_valid, busy})) begin
+      $error("control outputs unknown in reset");
+      errors++;
+    end
     #(period_ns / 4.0);
     reset = 1'b0;
     idle_cycles(3);

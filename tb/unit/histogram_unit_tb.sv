@@ -510,6 +510,10 @@ module histogram_unit_tb;
     hist_read_valid = 1'b0;
     hist_read_bin = '0;
     repeat (3) @(negedge clk);
+    if ($isunknown({busy, clear_busy, hist_read_data_valid})) begin
+      $error("control outputs unknown in reset");
+      errors++;
+    end
     reset = 1'b0;
     idle_cycles(2);
 
