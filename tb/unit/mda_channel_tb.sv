@@ -1,9 +1,10 @@
 // Channel partition smoke testbench
 //
 // After a reset and a clear, the partition runs a few sub-gates of timestamps
-// on every lane in every cycle, then dumps its tables. Every result record
-// must carry its sub-gate index and bin with S0 = LANES x G, and the dump must
-// give a histogram that holds every hit and a minimum/maximum record.
+// on a random three quarters of the lanes and cycles, then dumps its tables.
+// Every result record must carry its sub-gate index and bin with the S0 that
+// the ports saw between its strobes, and the dump must give a histogram that
+// holds every hit and a minimum/maximum record.
 `timescale 1ns / 1ps
 
 module mda_channel_tb;
@@ -75,15 +76,37 @@ module mda_channel_tb;
     $error("%s", text);
   endtask
 
-  // Timestamps on every lane in every cycle, STEP apart
+  // Timestamps STEP apart, each slot present with a chance of three in four
   longint cycle = 0;
+  logic [31:0] valid_state = 32'h0BAD_5EED;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     for (int k = 0; k < LANES; k++) begin
-      ts_valid[k] <= 1'b1;
+      valid_state = valid_state ^ (valid_state << 13);
+      valid_state = valid_state ^ (valid_state >> 17);
+      valid_state = valid_state ^ (valid_state << 5);
+      ts_valid[k] <= (valid_state[1:0] != 2'd0);
       ts_time[k*TIME_BITS +: TIME_BITS] <= TIME_BITS'(64'h12_3456_0000 + (cycle * LANES + k) * STEP);
       ts_count[k*COUNT_BITS +: COUNT_BITS] <= COUNT_BITS'(cycle * LANES + k + 1000);
+    end
+  end
+
+  // Expected S0: timestamps sampled from a strobe with run high up to the
+  // next strobe, those of the strobe's own edge included
+  int subgate = -1;
+  int expect_s0 [SUBGATES];
+  longint expect_events = 0;
+
+  always @(posedge clk) begin
+    if (ctl_strobe) begin
+      subgate = ctl_run ? subgate + 1 : -1;
+    end
+    if (subgate >= 0 && subgate < SUBGATES) begin
+      for (int k = 0; k < LANES; k++) begin
+        expect_s0[subgate] += int'(ts_valid[k]);
+        expect_events += longint'(ts_valid[k]);
+      end
     end
   end
 
@@ -136,6 +159,9 @@ module mda_channel_tb;
     cfg_wr = 1'b0;
     cfg_addr = 4'd0;
     cfg_data = 32'd0;
+    for (int k = 0; k < SUBGATES; k++) begin
+      expect_s0[k] = 0;
+    end
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
@@ -171,6 +197,10 @@ module mda_channel_tb;
     // Result records
     result_records = 0;
     for (int i = 0; i < dump_start; i += 4) begin
+      if (result_records == SUBGATES) begin
+        result_records = dump_start / 4;
+        break;
+      end
       word = rx_words[i];
       if (word[63:60] != KIND_RESULT || word[59:58] != 2'd0) begin
         fail($sformatf("word %0d: %h is not a result header of hop 0", i, word));
@@ -179,8 +209,8 @@ module mda_channel_tb;
       if (word[31:16] != 16'(result_records) || word[15:8] != 8'(result_records)) begin
         fail($sformatf("record %0d: index %0d, bin %0d", result_records, word[31:16], word[15:8]));
       end
-      if (rx_words[i + 3][21:0] != 22'(LANES * G)) begin
-        fail($sformatf("record %0d: S0 %0d, want %0d", result_records, rx_words[i + 3][21:0], LANES * G));
+      if (rx_words[i + 3][21:0] != 22'(expect_s0[result_records])) begin
+        fail($sformatf("record %0d: S0 %0d, want %0d", result_records, rx_words[i + 3][21:0], expect_s0[result_records]));
       end
       if (rx_words[i + 2][0]) begin
         fail($sformatf("record %0d: flagged invalid", result_records));
@@ -203,8 +233,8 @@ module mda_channel_tb;
       for (int b = 0; b < 256; b++) begin
         hits += longint'(rx_words[dump_start + 1 + b][33:0]);
       end
-      if (hits != longint'(SUBGATES * G * LANES - 1)) begin
-        fail($sformatf("histogram holds %0d hits, want %0d", hits, SUBGATES * G * LANES - 1));
+      if (hits != expect_events - 1) begin
+        fail($sformatf("histogram holds %0d hits, want %0d", hits, expect_events - 1));
       end
       for (int b = 0; b < 256; b++) begin
         word = rx_words[dump_start + 258 + b];
