@@ -51,21 +51,11 @@ module channel_control (
   assign final_strobe = strobe & ~run & running;
   assign accept = ~reset & ~clearing & (strobe_run | (running & ~strobe));
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      subgate_start <= 1'b0;
-      run_first <= 1'b0;
-      run_end <= 1'b0;
-    end else begin
-      subgate_start <= strobe_run;
-      run_first <= strobe_run & ~running;
-      run_end <= final_strobe;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    subgate_bin <= strobe_bin;
-  end
+  // Sub-gate controls, in the cycle of the port registers' timestamps
+  assign subgate_start = strobe_run & ~reset;
+  assign run_first = strobe_run & ~running & ~reset;
+  assign run_end = final_strobe & ~reset;
+  assign subgate_bin = strobe_bin;
 
   // Run and drain
   always_ff @(posedge clk) begin

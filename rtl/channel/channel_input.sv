@@ -1,4 +1,4 @@
-// Partition input registers and timestamp stage
+// Partition input registers
 module channel_input
   import mda_pkg::*;
 (
@@ -39,15 +39,13 @@ module channel_input
 
   logic                         rst_n_q;
   logic [LANES-1:0]             port_valid;
-  logic [TIME_BITS*LANES-1:0]   port_time;
-  logic [COUNT_BITS*LANES-1:0]  port_count;
 
   // Port capture
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
     port_valid <= ts_valid;
-    port_time <= ts_time;
-    port_count <= ts_count;
+    ts_time_q <= ts_time;
+    ts_count_q <= ts_count;
     strobe <= ctl_strobe;
     strobe_bin <= ctl_bin;
     run <= ctl_run;
@@ -61,17 +59,8 @@ module channel_input
   assign reset = ~rst_n_q;
 
   // Accepted timestamps
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      ts_valid_q <= '0;
-    end else begin
-      ts_valid_q <= port_valid & lane_enable & {LANES{accept}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    ts_time_q <= port_time;
-    ts_count_q <= port_count;
-  end
+  // The units take time and count straight from the port registers and
+  // register what they make of them, so only the valid bits are qualified here.
+  assign ts_valid_q = port_valid & lane_enable & {LANES{accept}};
 
 endmodule
