@@ -23,9 +23,12 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal Metal2-Metal5
 
 # SRAM column
-# Three facing pairs from the south band up: histogram banks 0 and 1, bank 2
-# and the minimum/maximum table, window 0 and 1. The lower macro of a pair is
-# mirrored, so both pin edges face the 45 um channel between them.
+# Facing pairs from the top of the south band up: the histogram banks in lane
+# order and the minimum/maximum table, two to a pair, then window 0 and 1. At
+# one lane that is bank 0 with the minimum/maximum table, and the two window
+# macros. The lower macro of a pair is mirrored, so both pin edges face the
+# 45 um channel between them. The column stands flush with the core's west
+# and north edges.
 set column_x 4.8
 set column_top 1130.22
 set pair_channel 45.0
@@ -53,26 +56,28 @@ foreach inst [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist] {
     lappend windows $inst
   }
 }
-if {[llength $banks] != 3 || [llength $minmax] != 1 || [llength $windows] != 2} {
+if {[llength $banks] < 1 || [llength $minmax] != 1 || [llength $windows] != 2} {
   error "SRAM column: found [llength $banks] banks, [llength $minmax] min/max and [llength $windows] window macros"
 }
-set pairs [list \
-  [lrange $banks 0 1] \
-  [list [lindex $banks 2] [lindex $minmax 0]] \
-  $windows]
+set stack [concat $banks $minmax]
+set pairs {}
+for {set index 0} {$index < [llength $stack]} {incr index 2} {
+  lappend pairs [lrange $stack $index [expr {$index + 1}]]
+}
+lappend pairs $windows
 
 proc macro_height {inst} {
   set master [$inst getMaster]
   return [expr {[$master getHeight] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
-set height 0.0
+set height [expr {([llength $pairs] - 1) * $pair_gap}]
 foreach pair $pairs {
+  set height [expr {$height + $pair_channel}]
   foreach inst $pair {
     set height [expr {$height + [macro_height $inst]}]
   }
 }
-set height [expr {$height + 3 * $pair_channel + 2 * $pair_gap}]
 set y [expr {$column_top - $height}]
 puts "SRAM column: [format %.2f $height] um high, from y = [format %.2f $y]"
 
@@ -80,8 +85,11 @@ foreach pair $pairs {
   lassign $pair lower upper
   place_macro -macro_name [$lower getName] -location [list $column_x $y] -orientation MX -exact
   set y [expr {$y + [macro_height $lower] + $pair_channel}]
-  place_macro -macro_name [$upper getName] -location [list $column_x $y] -orientation R0 -exact
-  set y [expr {$y + [macro_height $upper] + $pair_gap}]
+  if {$upper ne ""} {
+    place_macro -macro_name [$upper getName] -location [list $column_x $y] -orientation R0 -exact
+    set y [expr {$y + [macro_height $upper]}]
+  }
+  set y [expr {$y + $pair_gap}]
 }
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -143,9 +151,13 @@ proc capture_flops {sram} {
 set captured 0
 foreach pair $pairs {
   lassign $pair lower upper
-  set rows [channel_rows [expr {[[$lower getBBox] yMax] + $halo_dbu}] [expr {[[$upper getBBox] yMin] - $halo_dbu}]]
-  foreach sram [list $lower $upper] sram_rows [list $rows [lreverse $rows]] {
-    set free [lmap row $sram_rows {lindex $row 1}]
+  set channel_top [expr {$upper eq "" ? [[$lower getBBox] yMax] + int($pair_channel * $dbu) : [[$upper getBBox] yMin]}]
+  set rows [channel_rows [expr {[[$lower getBBox] yMax] + $halo_dbu}] [expr {$channel_top - $halo_dbu}]]
+  set free {}
+  foreach row $rows {
+    dict set free [lindex $row 0] [lindex $row 1]
+  }
+  foreach sram [lrange [list $lower $upper] 0 [llength $pair]-1] sram_rows [list $rows [lreverse $rows]] {
     foreach entry [capture_flops $sram] {
       lassign $entry inst pin_x
       set width [[$inst getMaster] getWidth]
@@ -153,7 +165,7 @@ foreach pair $pairs {
       set best {}
       for {set index 0} {$index < [llength $sram_rows]} {incr index} {
         lassign [lindex $sram_rows $index] row_y row_x0 row_x1 orient
-        set x [expr {max($want, [lindex $free $index], $row_x0)}]
+        set x [expr {max($want, [dict get $free $row_y], $row_x0)}]
         set x [expr {$row_x0 + (($x - $row_x0 + $site - 1) / $site) * $site}]
         if {$x + $width > $row_x1} {
           continue
@@ -173,7 +185,7 @@ foreach pair $pairs {
       $inst setOrient $orient
       $inst setLocation $x $row_y
       $inst setPlacementStatus FIRM
-      lset free $index [expr {$x + $width}]
+      dict set free $row_y [expr {$x + $width}]
       incr captured
     }
   }

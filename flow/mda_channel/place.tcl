@@ -10,14 +10,6 @@ set_layout_rules
 # over the logic region and the capture channels without filling them.
 global_placement -timing_driven -density 0.70
 
-# The capture flops were held at their SRAM pins for global placement. From
-# here on repair may size them, and legalization keeps them where they stand.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 # Scan chains
 # Four chains, stitched by location now that the flops have their places.
 set lengths [stitch_scan_chains 4]
