@@ -30,21 +30,21 @@ Budgets by path group
        ``res_in_data``, ``res_out_ready``, ``scan_in``
      - 1.6 ns
      - none
-     - ``-max 5.067``, ``-min 0.15``
+     - ``-max 5.066``, ``-min 0.15``
    * - timestamp input to register
      - ``ts_valid``, ``ts_time``, ``ts_count``
      - 1.6 ns
      - 0.3 ns plus the flop's hold
-     - ``-max 5.067``, ``-min -0.3``
+     - ``-max 5.066``, ``-min -0.3``
    * - register to output
      - ``res_out_valid``, ``res_out_last``, ``res_out_data``,
        ``res_in_ready``, ``scan_out``
      - 1.6 ns
      - 0.4 ns
-     - ``-max 5.067``, ``-min -0.4``
+     - ``-max 5.066``, ``-min -0.4``
    * - register to register
      - 
-     - 6.667 ns less 0.2 ns and 5%
+     - 6.666 ns less 0.2 ns and 5%
      - hold at 0.05 ns uncertainty
      - clock only
 
@@ -83,12 +83,12 @@ Derivation
 **Maximum delays.** A ``ctl_*`` or ``cfg_*`` bit leaves its register stage at
 the top's centre and runs up to 2.4 mm along the north strip to the outer
 partitions. With repeaters that wire takes about 1.5 ns at the slow corner,
-and the launching flop about 0.4 ns, so 1.6 ns inside leaves the outside 5.067
+and the launching flop about 0.4 ns, so 1.6 ns inside leaves the outside 5.066
 ns and well over 2 ns of margin. A hop is a 40 um wire between two partitions,
 so its path is the sender's 1.6 ns, a few picoseconds of wire and the
 receiver's 1.6 ns. The timestamps leave the top's ports straight for the
 partition's south pins, and 3.0 ns outside plus 1.6 ns inside fits the
-6.467 ns that uncertainty leaves.
+6.466 ns that uncertainty leaves.
 
 **Hop hold.** On a hop the sending and the receiving registers share only the
 clock root, with about 3.2 ns of clock path on each side. The 5% derate then
@@ -100,7 +100,8 @@ the new word no earlier than 0.4 - 0.15 - 0.1 = 0.15 ns after its mean
 arrival, which is its input minimum (``-min 0.15``). The 0.05 ns hold
 uncertainty is applied inside the receiver on top. At the slow corner the
 sender's 0.4 ns path takes about 0.8 ns, which covers the larger derate. So
-the padding sits on the 71 hop and scan outputs and not on some 300 inputs.
+the padding sits on the 71 hop and scan outputs rather than on the 120 or so
+inputs that the hops and the top drive.
 
 **Controls and configuration.** The top launches ``rst_n``, ``ctl_*`` and
 ``cfg_*`` from its own register stage and pads those launches to the same
@@ -111,8 +112,8 @@ top's ports (0 ns minimum), and the top passes them to the partition without
 any cell. The partition's clock lies about 3.2 ns down its own branch of the
 tree, so the same derate and tap spread apply. The partition therefore keeps
 a path of at least 0.3 ns plus the flop's hold from each ``ts_*`` pin to its
-register (``-min -0.3``), at both corners. These are the 195 pins of one
-channel, and their delay cells count against the partition's hold-buffer
+register (``-min -0.3``), at both corners. These are LANES x 65 pins (65 at
+one lane), and their delay cells count against the partition's hold-buffer
 share.
 
 Four positions

@@ -1,7 +1,9 @@
 # mda_channel, function mode
 
 # clk
-set period 6.667
+# 6.666 ns as at the top, where aclk at twice the period must stay within
+# its 13.333 ns.
+set period 6.666
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
