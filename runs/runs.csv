@@ -11,3 +11,6 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 010,4acb3ce,1229 x 1133,synthesis (LANES = 2),,,,,,664360,,009-lane-count.rst
 011,4acb3ce,1229 x 1133,synthesis (LANES = 3),,,,,,779380,,009-lane-count.rst
 012,b786f5f,5916 x 1183,top place (provisional partition abstract; clk at 6.666 ns),0.524,0.000,-0.466,,,418132,38.6,007-top-placed.rst
+013,ab6cfe6,1229 x 1133,place (clk 6.667 ns; capture flops free after global placement),0.223,0.000,-0.554,,,609682,63.3,013-partition-placed.rst
+014,ab6cfe6,1229 x 1133,place (clk 6.666 ns; capture flops free after global placement),0.346,0.000,-0.558,,,611271,63.5,013-partition-placed.rst
+015,ab6cfe6,1229 x 1133,place (clk 6.666 ns; capture flops held at their pins),0.092,0.000,-0.558,,,611507,63.5,013-partition-placed.rst
