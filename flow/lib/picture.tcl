@@ -12,4 +12,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width 2000 $::env(IMAGE)
+save_image -width 1200 $::env(IMAGE)
