@@ -26,6 +26,7 @@ module command_crossing #(
   logic [COMMANDS-1:0] toggle_copy_q;
   logic [COMMANDS-1:0] command_pulses_q;
   logic                aclock_reset_q;
+  logic                aclock_reset_previous_q;
   logic                aclock_reset_done_q;
   logic                clock_reset_q;
   logic [EVENTS-1:0]   events_q;
@@ -40,6 +41,7 @@ module command_crossing #(
   always_ff @(posedge clk) begin
     toggle_copy_q <= command_toggles;
     aclock_reset_q <= ~aresetn;
+    aclock_reset_previous_q <= aclock_reset_q;
     clock_reset_q <= clock_reset;
   end
 
@@ -51,7 +53,7 @@ module command_crossing #(
       events_qq <= '0;
     end else begin
       command_pulses_q <= (command_toggles ^ toggle_copy_q) & {COMMANDS{~masked}};
-      aclock_reset_done_q <= aclock_reset_q & aresetn;
+      aclock_reset_done_q <= aclock_reset_previous_q & ~aclock_reset_q;
       events_q <= events;
       events_qq <= events_q;
     end

@@ -1,8 +1,9 @@
 // Pipelined signed 40 x unsigned 32 multiplier
 //
-// The multiplier is split into four bytes. The first stage forms the four
-// 40 x 8 products and the second adds them, so neither stage holds more than
-// one multiplier row tree or one 72-bit sum.
+// The multiplier is cut into eight nibbles. The first stage forms the eight
+// 40 x 4 products, the second adds them in pairs into the four byte
+// products, and the third adds those, so no stage holds more than a short
+// row tree or one carry chain.
 module phase_multiplier (
   input  logic               clk,
   input  logic signed [39:0] multiplicand,
@@ -10,27 +11,40 @@ module phase_multiplier (
   output logic signed [71:0] product
 );
 
-  logic signed [47:0] partial_d [4];
-  logic signed [47:0] partial_q [4];
+  logic signed [43:0] nibble_d [8];
+  logic signed [43:0] nibble_q [8];
+  logic signed [47:0] byte_d [4];
+  logic signed [47:0] byte_q [4];
   logic signed [71:0] extended [4];
   logic signed [71:0] sum;
   logic signed [71:0] product_q;
 
-  // Partial products
+  // Nibble products
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      partial_d[i] = multiplicand * $signed({1'b0, multiplier[8*i +: 8]});
+    for (int i = 0; i < 8; i++) begin
+      nibble_d[i] = multiplicand * $signed({1'b0, multiplier[4*i +: 4]});
     end
   end
 
   always_ff @(posedge clk) begin
-    partial_q <= partial_d;
+    nibble_q <= nibble_d;
   end
 
-  // Sum of the shifted partial products
+  // Byte products
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      extended[i] = {{24{partial_q[i][47]}}, partial_q[i]};
+      byte_d[i] = {{4{nibble_q[2*i][43]}}, nibble_q[2*i]} + {nibble_q[2*i+1], 4'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    byte_q <= byte_d;
+  end
+
+  // Sum of the shifted byte products
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      extended[i] = {{24{byte_q[i][47]}}, byte_q[i]};
     end
   end
 

@@ -2,8 +2,9 @@
 //
 // A start pulse issues the pairs (0, 1), (0, 2), (0, 3), (1, 2), (1, 3) and
 // (2, 3) on six consecutive cycles into one pipeline: the time difference,
-// the shared multiplier and the shift by the frequency exponent. The data
-// stages run on a gated clock that is open only while a pair is in flight.
+// the three stages of the shared multiplier and the shift by the frequency
+// exponent. The data stages run on a gated clock that is open only while a
+// pair is in flight.
 module phase_pipeline (
   input  logic         clk,
   input  logic         reset,
@@ -24,7 +25,7 @@ module phase_pipeline (
   // Issue and stage valids, on the free-running clock
   logic       issuing_q;
   logic [2:0] pair_q;
-  logic [3:1] stage_valid_q;
+  logic [4:1] stage_valid_q;
   logic       done_q;
   logic       gate_enable;
   logic       gated_clk;
@@ -33,14 +34,17 @@ module phase_pipeline (
   logic signed [39:0] difference_q;
   logic [31:0]        mantissa_q;
   logic [7:0]         exponent_q [3:1];
-  logic               both_valid_q [3:1];
-  logic [2:0]         pair_tag_q [3:1];
+  logic               both_valid_q [4:1];
+  logic [2:0]         pair_tag_q [4:1];
+  logic [6:0]         window_q;
+  logic               saturate_q;
+  logic               vanish_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       issuing_q <= 1'b0;
       pair_q <= 3'd0;
-      stage_valid_q <= 3'b000;
+      stage_valid_q <= 4'b0000;
       done_q <= 1'b0;
     end else begin
       if (start) begin
@@ -50,8 +54,8 @@ module phase_pipeline (
         issuing_q <= pair_q != LAST_PAIR;
         pair_q <= pair_q + 3'd1;
       end
-      stage_valid_q <= {stage_valid_q[2:1], issuing_q};
-      done_q <= stage_valid_q[3] & (pair_tag_q[3] == LAST_PAIR);
+      stage_valid_q <= {stage_valid_q[3:1], issuing_q};
+      done_q <= stage_valid_q[4] & (pair_tag_q[4] == LAST_PAIR);
     end
   end
 
@@ -115,12 +119,14 @@ module phase_pipeline (
     pair_tag_q[1] <= pair_q;
     for (int s = 2; s <= 3; s++) begin
       exponent_q[s] <= exponent_q[s-1];
+    end
+    for (int s = 2; s <= 4; s++) begin
       both_valid_q[s] <= both_valid_q[s-1];
       pair_tag_q[s] <= pair_tag_q[s-1];
     end
   end
 
-  // Stages 2 and 3: P = d mf
+  // Stages 2 to 4: P = d mf
   logic signed [71:0] product;
 
   phase_multiplier u_multiplier (
@@ -130,25 +136,31 @@ module phase_pipeline (
     .product(product)
   );
 
-  // Stage 4: floor(P 2^(Ef + 1)) mod 2^32. The shift to the right is
-  // -(Ef + 1). From 71 on only the sign is left, and from -32 down only
-  // zeros.
+  // floor(P 2^(Ef + 1)) mod 2^32 is P shifted right by -(Ef + 1). From 71
+  // on only the sign is left, and from -32 down only zeros. The shift is
+  // decoded beside the last multiplier stage.
   logic signed [9:0]   shift_right;
   logic signed [103:0] widened;
-  logic [6:0]          window;
   logic [31:0]         fraction;
 
   assign shift_right = -($signed({{2{exponent_q[3][7]}}, exponent_q[3]}) + 10'sd1);
+
+  always_ff @(posedge gated_clk) begin
+    window_q <= 7'(shift_right + 10'sd32);
+    saturate_q <= shift_right >= 10'sd71;
+    vanish_q <= shift_right <= -10'sd32;
+  end
+
+  // Stage 5: the shift
   assign widened = {product, 32'd0};
-  assign window = 7'(shift_right + 10'sd32);
 
   always_comb begin
-    if (shift_right >= 10'sd71) begin
+    if (saturate_q) begin
       fraction = {32{product[71]}};
-    end else if (shift_right <= -10'sd32) begin
+    end else if (vanish_q) begin
       fraction = 32'd0;
     end else begin
-      fraction = 32'(widened >>> window);
+      fraction = 32'(widened >>> window_q);
     end
   end
 
@@ -156,8 +168,8 @@ module phase_pipeline (
 
   always_ff @(posedge gated_clk) begin
     for (int p = 0; p < 6; p++) begin
-      if (stage_valid_q[3] && pair_tag_q[3] == 3'(p)) begin
-        phase_q[p] <= both_valid_q[3] ? fraction : 32'd0;
+      if (stage_valid_q[4] && pair_tag_q[4] == 3'(p)) begin
+        phase_q[p] <= both_valid_q[4] ? fraction : 32'd0;
       end
     end
   end

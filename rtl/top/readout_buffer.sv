@@ -52,18 +52,39 @@ module readout_buffer
   // one after it too when no bank is written
   logic [1:0] credits_used_q;
   logic       take;
-  logic [1:0] credits_free;
+  logic       room_one;
+  logic       room_two;
   logic       first_bank;
   logic       fetch_first;
   logic       fetch_second;
   logic [1:0] fetch_count;
 
+  // A word that the host takes on this edge frees its credit at once. It
+  // comes late from res_ready, so it enters last.
   assign take = res_valid_q & res_ready;
-  assign credits_free = OUTPUT_WORDS - credits_used_q + {1'b0, take};
+  assign room_one = (credits_used_q < OUTPUT_WORDS) | take;
+  assign room_two = (credits_used_q < OUTPUT_WORDS - 2'd1) | ((credits_used_q < OUTPUT_WORDS) & take);
   assign first_bank = fetch_pointer_q[0];
-  assign fetch_first = (stored_words != 10'd0) & (credits_free != 2'd0) & ~(write_valid & (write_bank == first_bank));
-  assign fetch_second = fetch_first & (stored_words >= 10'd2) & (credits_free >= 2'd2) & ~write_valid;
+  assign fetch_first = (stored_words != 10'd0) & ~(write_valid & (write_bank == first_bank)) & room_one;
+  assign fetch_second = (stored_words >= 10'd2) & ~write_valid & room_two;
   assign fetch_count = {1'b0, fetch_first} + {1'b0, fetch_second};
+
+  // Both sums are ready before the fetch count, which res_ready decides
+  logic [9:0] fetch_pointer_plus_one;
+  logic [9:0] fetch_pointer_plus_two;
+  logic [9:0] fetch_pointer_next;
+
+  assign fetch_pointer_plus_one = fetch_pointer_q + 10'd1;
+  assign fetch_pointer_plus_two = fetch_pointer_q + 10'd2;
+
+  always_comb begin
+    fetch_pointer_next = fetch_pointer_q;
+    if (fetch_second) begin
+      fetch_pointer_next = fetch_pointer_plus_two;
+    end else if (fetch_first) begin
+      fetch_pointer_next = fetch_pointer_plus_one;
+    end
+  end
 
   // SRAM inputs, all from flops
   logic       bank_enable_q [2];
@@ -94,13 +115,15 @@ module readout_buffer
       end
     end
 
+    // The fetch address does not wait for the fetch decision, which comes
+    // late from res_ready: the macro reads it only when enabled.
     always_ff @(posedge clk) begin
       if (writing) begin
         bank_address_q[b] <= write_pointer_q[8:1];
         bank_data_q[b] <= write_data;
-      end else if (fetching_first) begin
+      end else if (first_bank == 1'(b)) begin
         bank_address_q[b] <= fetch_pointer_q[8:1];
-      end else if (fetching_second) begin
+      end else begin
         bank_address_q[b] <= second_address;
       end
     end
@@ -167,7 +190,7 @@ module readout_buffer
     end
 
     always_ff @(posedge clk) begin
-      if (landed[b] && !(to_port && !slot_valid_q[b])) begin
+      if (landed[b]) begin
         slot_q[b] <= capture_q[b];
       end
     end
@@ -190,7 +213,7 @@ module readout_buffer
       if (write_valid) begin
         write_pointer_q <= write_pointer_q + 10'd1;
       end
-      fetch_pointer_q <= fetch_pointer_q + {8'd0, fetch_count};
+      fetch_pointer_q <= fetch_pointer_next;
       credits_used_q <= credits_used_q - {1'b0, take} + fetch_count;
       res_valid_q <= port_load | (res_valid_q & ~take);
       if (port_load) begin
