@@ -766,6 +766,18 @@ module window_pipeline_tb;
     end
     play_run("falling counts W=3", 3, run, 0);
 
+    // S0 = 1 with Nm and Dn both positive, which only fields that no timestamps
+    // give can do: invalid by S0 alone
+    random_records(6, 0, 1'b0);
+    foreach (run[k]) begin
+      run[k].s0 = 15'(k % 2);
+      run[k].st = 34'(k);
+      run[k].stt = 54'(5 + k * k);
+      run[k].sn = '0;
+      run[k].stn = 58'(3 + k);
+    end
+    play_run("S0 = 1 with positive Nm and Dn W=1", 1, run, 0);
+
     // Noisy counts at random W
     for (int n = 0; n < 4; n++) begin
       int w;
