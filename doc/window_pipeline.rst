@@ -1,0 +1,103 @@
+Window pipeline
+===============
+
+The window pipeline of a channel turns each sub-gate record into one result.
+It is built as three stages (window update, solve, divide), and each stage
+ends within 128 cycles, the shortest record spacing. A stage therefore is
+free again before the next record reaches it, and nothing in the pipeline
+waits or stalls.
+
+The window update keeps the last 128 records in a ring in the two window
+SRAMs and the window sums in the reference of the newest record. For every
+record it reads the oldest record of a full window, writes the new one into
+the same ring, and runs a fixed program of 43 operations on the shared
+multiplier (signed 34 x 34 bits, three stages). The first 30 operations move
+the sums by the newest step (d, e), take the oldest record out at the running
+step sums (D, E) and add the raw record fields. The last 13 form Nm and Dn in
+104 bits, in the same accumulator. The solve stage finds K S0 - Sn from the
+remainder of the rounded mean count, with its own one-bit-a-cycle divider. The
+divide stage is one restoring divider that gives the period, the frequency
+and the t0 quotient in turn.
+
+Schedule
+--------
+
+Cycles count from the cycle in which ``record_valid`` is high (cycle 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Work
+   * - Window update
+     - 1 to 60
+     - oldest record read in 1 and 2 and captured in 2 and 3, new record
+       written in 3 and 4, D and E in 3, multiplier operations issued in
+       1 to 43 and summed three cycles later, Nm and Dn checked in 47 and
+       normalized in 48 to 60
+   * - Solve
+     - 18 to 73
+     - 53 divider steps from Sn and S0, which are final in cycle 18, then
+       K S0 - Sn and the hand-off in 73
+   * - Divide
+     - 74 to 188
+     - 33 quotient bits of Dn/Nm in 74 to 106, 33 of Nm/Dn in 107 to 139
+       (t0 dividend formed alongside, at most 20 cycles), 48 of the t0
+       quotient in 140 to 187, t0 and the zero fields of an invalid window
+       in 188
+
+``result_valid`` is high in cycle 189 after its record, for every record. The
+multiplier is busy in 43 of at least 128 cycles. While a window is filling,
+the 16 operations with the oldest record are skipped, and the schedule stays
+the same.
+
+The divider reads Nm, Dn and K S0 - Sn where the window update and the solve
+stage leave them. It reads Nm until cycle 106, K S0 - Sn until cycle 107 and
+Dn until cycle 139. The next record, 128 cycles later at the earliest, writes
+them at the end of its cycles 34, 72 and 38, that is in cycles 162, 200 and
+166 counted from the earlier record. Assertions in the divider check this.
+
+Record ring
+-----------
+
+A record takes slot k mod 128 of the ring after a window restart, two words in
+each SRAM at addresses 2 x slot and 2 x slot + 1. The 249 bits are packed as
+{stn, stt, sn, st, s0, dn, dt} from bit 0 up (dt at bit 0) and cut into four
+64-bit words: bits 0 to 63 and 64 to 127 go to the first SRAM, bits 128 to 191
+and 192 to 255 to the second. The first record of a window is stored with
+zero steps, so the running step sums never hold the step that led into the
+window.
+
+Exactness
+---------
+
+The window sums equal the specification's definition for any record values:
+St and Sn are kept as 64-bit integers, which hold them exactly, and Stt and
+Stn modulo their widths. Nm and Dn are exact in 104 bits. The frequency and
+period mantissas and exponents are exact for every valid window.
+
+The t0 quotient floor((St + c) / S0) takes 48 divider steps. It is exact
+whenever it fits 48 bits, which holds for every period exponent up to 46
+(periods below 2^47 LSB, about 3.7 s). Windows of event counts that rise with
+time have periods below the time they span, so their exponents stay below 28.
+Above 46, the t0 field is not the specification's value. The divider
+testbench lists these windows as misses.
+
+Minimum and maximum table
+-------------------------
+
+The table takes each valid result in a read-modify-write of four cycles. A
+dump read returns ``minmax_read_data`` three cycles after
+``minmax_read_valid``, one read a cycle. A clear writes every bin in 256
+cycles, with ``clear_busy`` high in cycles 1 to 256 after ``clear_start``.
+
+Clocks
+------
+
+The window update, the solve stage, the divider and the table each have a
+clock gate that opens for reset, for the strobe that starts their work and
+while they are busy. The window update also opens at run start to take W. The
+two capture banks of the window SRAMs each have their own gate, open for one
+edge per record, so they hold the oldest record without a load enable in
+front of the capture flops.
