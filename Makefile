@@ -85,10 +85,12 @@ $(CH_BUILD)/place/$(CH).def: $(CH_BUILD)/place/$(CH).odb ;
 $(CH_BUILD)/views/stamp: $(CH_BUILD)/place/$(CH).odb FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(CH_SETUP) flow/$(CH)/views.tcl)
 
+# The corners run side by side, one thread each.
+$(CH_BUILD)/views/$(CH)_%.lib: private THREADS = 1
 $(CH_BUILD)/views/$(CH)_%.lib: $(CH_BUILD)/views/stamp
 	@mkdir -p $(@D)
 	@echo "$* view of $(CH) > $(@D)/$*.log"
-	@CORNER=$* $(LAYOUT_RUN) flow/$(CH)/views.tcl > $(@D)/$*.log 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }
+	@CORNER=$* THREADS=$(THREADS) $(LAYOUT_RUN) flow/$(CH)/views.tcl > $(@D)/$*.log 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }
 
 $(CH_BUILD)/views/$(CH).lef: $(CH_BUILD)/views/$(CH)_slow.lib ;
 
