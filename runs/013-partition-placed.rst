@@ -90,3 +90,11 @@ check, as do utilization, keep-outs, pairs, pin sides and layers. The early
 sign-off of ``signoff/mda_channel.toml`` on the placed DEF passed (lock, sdc,
 constrained and exceptions). Not run: clock tree, routing and the full
 sign-off.
+
+Run 016 repeats run 015 on the RTL of ``2069392``, whose input stage has one
+register stage fewer: 31,511 cells (30,336 without buffers) in 496,493 um2,
+4,988 registers, and 62.3% of the rows after placement. Setup is met with
++0.137 ns, the worst path again a scan chain end (``old_first_low[10]`` to
+``scan_out[0]``). The worst register to register path runs from
+``u_lanes.g_lane[0].u_lane.tau[1]`` through 28 gates to ``u_st.sum[25]``
+with +0.237 ns. Hold reads -0.663 ns at the histogram bank's SRAM inputs.

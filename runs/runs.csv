@@ -14,3 +14,4 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 013,ab6cfe6,1229 x 1133,place (clk 6.667 ns; capture flops free after global placement),0.223,0.000,-0.554,,,609682,63.3,013-partition-placed.rst
 014,ab6cfe6,1229 x 1133,place (clk 6.666 ns; capture flops free after global placement),0.346,0.000,-0.558,,,611271,63.5,013-partition-placed.rst
 015,ab6cfe6,1229 x 1133,place (clk 6.666 ns; capture flops held at their pins),0.092,0.000,-0.558,,,611507,63.5,013-partition-placed.rst
+016,2069392,1229 x 1133,place (input stage without its second register),0.137,0.000,-0.663,,,600019,62.3,013-partition-placed.rst
