@@ -205,4 +205,8 @@ module event_lanes
     .total(record_stn)
   );
 
+  // The record registers hold one sub-gate at a time.
+  closing_spacing : assert property (@(posedge clk) disable iff (reset) !(closing && (|closing_tag)))
+    else $error("event_lanes: sub-gates closed less than %0d cycles apart", CLOSING_STAGES + 2);
+
 endmodule
