@@ -21,24 +21,29 @@ name = "shift"
 sdc = ["constraints/mda_channel/shift.sdc"]
 
 # Partition budgets by path group (the budget sheet): 1.6 ns inside for every
-# port path, so 5.067 ns outside; timestamps 0.3 ns of hold met inside;
+# port path, so 5.066 ns outside at the 6.666 ns clock; timestamps 0.3 ns of hold met inside;
 # register to output at least 0.4 ns for the hops.
 [[timing.port]]
 name = ["ts_*"]
-input_ns = [-0.3, 5.067]
+input_ns = [-0.3, 5.066]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = ["rst_n", "ctl_*", "cfg_*", "res_in_valid", "res_in_last", "res_in_data*", "res_out_ready", "scan_in*"]
-input_ns = [0.15, 5.067]
+input_ns = [0.15, 5.066]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = ["res_in_ready", "res_out_valid", "res_out_last", "res_out_data*", "scan_out*"]
-output_ns = [-0.4, 5.067]
+output_ns = [-0.4, 5.066]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
 [[timing.port]]
 name = ["clk", "scan_en", "scan_mode"]
 driver = "sg13g2_buf_4"
+
+# Single-port SRAM read data
+[[timing.macro_pin]]
+name = ["u_minmax.u_ram.u_macro/A_DOUT*", "u_window.u_window.u_ram_low.u_macro/A_DOUT*", "u_window.u_window.u_ram_high.u_macro/A_DOUT*"]
+reason = "the flow platform's Liberty gives these outputs a capacitance limit of 6.4e-14 pF, which is 64 fF written in farads; the constraints hold the pins to 64 fF"

@@ -72,3 +72,8 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.3]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
+
+# Readout SRAM read data
+[[timing.macro_pin]]
+name = ["u_readout.g_bank*.u_sram.u_macro/A_DOUT*"]
+reason = "the flow platform's Liberty gives these outputs a capacitance limit of 6.4e-14 pF, which is 64 fF written in farads; the constraints hold the pins to 64 fF"
