@@ -2,9 +2,10 @@
 //
 // After a reset and a clear, the partition runs a few sub-gates of timestamps
 // on a random three quarters of the lanes and cycles, then dumps its tables.
-// Every result record must carry its sub-gate index and bin with the S0 that
-// the ports saw between its strobes, and the dump must give a histogram that
-// holds every hit and a minimum/maximum record.
+// Every result record must carry its sub-gate index and bin, the S0 that the
+// ports saw between its strobes, and the exact frequency, period and t0 of its
+// evenly spaced timestamps. The dump must give a histogram that holds every
+// hit and the minimum/maximum form of that frequency in the run's bins.
 `timescale 1ns / 1ps
 
 module mda_channel_tb;
@@ -15,6 +16,14 @@ module mda_channel_tb;
   localparam int STEP = 85;
   localparam int RX_DEPTH = 8;
   localparam int RX_RESERVE = 5;
+
+  // Every window sees count rise by one each STEP of time, so frequency and
+  // period are exact: period STEP, frequency 1 / STEP.
+  localparam int PERIOD_EXPONENT = $clog2(STEP + 1) - 1;
+  localparam int FREQ_EXPONENT = ((1 << PERIOD_EXPONENT) == STEP) ? -PERIOD_EXPONENT : -PERIOD_EXPONENT - 1;
+  localparam logic [63:0] FREQ_MANTISSA = (64'd1 << (31 - FREQ_EXPONENT)) / 64'(STEP);
+  localparam logic [63:0] PERIOD_MANTISSA = 64'(STEP) << (31 - PERIOD_EXPONENT);
+  localparam logic [31:0] FREQ_FORM = {6'(FREQ_EXPONENT + 40), FREQ_MANTISSA[31:6]};
 
   logic                         clk;
   logic                         rst_n;
@@ -92,10 +101,14 @@ module mda_channel_tb;
     end
   end
 
-  // Expected S0: timestamps sampled from a strobe with run high up to the
-  // next strobe, those of the strobe's own edge included
+  // Expected sums: timestamps sampled from a strobe with run high up to the
+  // next strobe, those of the strobe's own edge included. With W = 1 the
+  // fitted t0 is the reference time plus STEP times the rounded mean of nu.
   int subgate = -1;
   int expect_s0 [SUBGATES];
+  longint expect_sn [SUBGATES];
+  logic [TIME_BITS-1:0] reference_time [SUBGATES];
+  logic [COUNT_BITS-1:0] reference_count [SUBGATES];
   longint expect_events = 0;
 
   always @(posedge clk) begin
@@ -104,11 +117,24 @@ module mda_channel_tb;
     end
     if (subgate >= 0 && subgate < SUBGATES) begin
       for (int k = 0; k < LANES; k++) begin
-        expect_s0[subgate] += int'(ts_valid[k]);
-        expect_events += longint'(ts_valid[k]);
+        if (ts_valid[k]) begin
+          if (expect_s0[subgate] == 0) begin
+            reference_time[subgate] = ts_time[k*TIME_BITS +: TIME_BITS];
+            reference_count[subgate] = ts_count[k*COUNT_BITS +: COUNT_BITS];
+          end
+          expect_s0[subgate]++;
+          expect_sn[subgate] += longint'(COUNT_BITS'(ts_count[k*COUNT_BITS +: COUNT_BITS] - reference_count[subgate]));
+          expect_events++;
+        end
       end
     end
   end
+
+  function automatic logic [TIME_BITS-1:0] expect_t0(int k);
+    longint mean;
+    mean = (2 * expect_sn[k] + longint'(expect_s0[k])) / (2 * longint'(expect_s0[k]));
+    return reference_time[k] + TIME_BITS'(mean * STEP);
+  endfunction
 
   // Receiver on res_out: input register, FIFO, ready with five free entries
   logic         rx_valid;
@@ -161,6 +187,7 @@ module mda_channel_tb;
     cfg_data = 32'd0;
     for (int k = 0; k < SUBGATES; k++) begin
       expect_s0[k] = 0;
+      expect_sn[k] = 0;
     end
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
@@ -212,8 +239,13 @@ module mda_channel_tb;
       if (rx_words[i + 3][21:0] != 22'(expect_s0[result_records])) begin
         fail($sformatf("record %0d: S0 %0d, want %0d", result_records, rx_words[i + 3][21:0], expect_s0[result_records]));
       end
-      if (rx_words[i + 2][0]) begin
-        fail($sformatf("record %0d: flagged invalid", result_records));
+      if (rx_words[i + 1] != {FREQ_MANTISSA[31:0], PERIOD_MANTISSA[31:0]}) begin
+        fail($sformatf("record %0d: mantissas %h, want %h", result_records, rx_words[i + 1],
+                       {FREQ_MANTISSA[31:0], PERIOD_MANTISSA[31:0]}));
+      end
+      if (rx_words[i + 2] != {expect_t0(result_records), 8'(FREQ_EXPONENT), 8'(PERIOD_EXPONENT), 8'd0}) begin
+        fail($sformatf("record %0d: t0, exponents and flags %h, want %h", result_records, rx_words[i + 2],
+                       {expect_t0(result_records), 8'(FREQ_EXPONENT), 8'(PERIOD_EXPONENT), 8'd0}));
       end
       result_records++;
     end
@@ -238,7 +270,7 @@ module mda_channel_tb;
       end
       for (int b = 0; b < 256; b++) begin
         word = rx_words[dump_start + 258 + b];
-        if (b < SUBGATES && (word[63:32] == 32'd0 || word[63:32] < word[31:0])) begin
+        if (b < SUBGATES && word != {FREQ_FORM, FREQ_FORM}) begin
           fail($sformatf("min/max bin %0d: %h", b, word));
         end
         if (b >= SUBGATES && word != 64'h0000_0000_FFFF_FFFF) begin
