@@ -121,6 +121,13 @@ module result_port_tb;
   int outer_records = 0;
   int own_records = 0;
   int words_checked = 0;
+  longint own_arrivals [$];
+  longint own_wait_peak = 0;
+  longint now = 0;
+
+  always @(posedge clk) begin
+    now <= now + 1;
+  end
 
   task automatic add_outer_record(int length, logic [3:0] kind);
     logic [1:0]  hop;
@@ -249,6 +256,12 @@ module result_port_tb;
       fail($sformatf("source %0d: got %h, want %h", current, got, want));
     end
     words_checked++;
+    if (got[64] && current == FROM_OWN && own_arrivals.size() != 0) begin
+      if (now - own_arrivals[0] > own_wait_peak) begin
+        own_wait_peak = now - own_arrivals[0];
+      end
+      void'(own_arrivals.pop_front());
+    end
     if (got[64]) begin
       current = FROM_NONE;
     end
@@ -286,6 +299,7 @@ module result_port_tb;
 
   always @(posedge clk) begin
     if (result_valid) begin
+      own_arrivals.push_back(now);
       own_expect.push_back({1'b0, 4'd1, 2'd0, 26'd0, result_index, result_bin, 8'd0});
       own_expect.push_back({1'b0, result_freq_mantissa, result_period_mantissa});
       own_expect.push_back({1'b0, result_t0, result_freq_exponent, result_period_exponent, result_flags});
@@ -446,6 +460,7 @@ module result_port_tb;
     end
     $display("forwarded records %0d, own records %0d, words checked %0d, FIFO peaks %0d at the receiver and %0d at the port",
              outer_records, own_records, words_checked, rx_peak, hop_peak);
+    $display("longest own record, from result to last word out: %0d cycles", own_wait_peak);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
