@@ -110,3 +110,8 @@ FORCE:
 
 # Top level
 -include flow/mda_top/top.mk
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	scripts/ci.sh

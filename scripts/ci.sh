@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Landing checks, in the order of the README; each step's log is in build/ci/
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=""
+threads="${THREADS:-4}"
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+    tail -25 "$logs/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# Reference model
+step model python3 model/test_model.py
+
+# Function at both levels: lock, design, bench and mutants
+step signoff-top-function signoff run signoff/mda_top.toml --only lock,design,bench,mutants
+step signoff-channel-function signoff run signoff/mda_channel.toml --only lock,design,bench
+
+# Layout at full size, as far as the flow goes
+step channel-layout make THREADS=$threads mda_channel-place
+step channel-early signoff run signoff/mda_channel.toml --early build/mda_channel/place/mda_channel.def
+step top-layout make THREADS=$threads mda_top-place
+step top-early signoff run signoff/mda_top.toml --early build/mda_top/place/mda_top.def
+
+# Floorplan and scan targets, slack against the pending list, equivalence
+step floorplan-check make floorplan-check
+step slack-check python3 scripts/check_slack.py build/mda_channel/place/timing.rpt build/mda_top/place/timing.rpt
+step channel-equivalence make THREADS=$threads mda_channel-equiv
+step top-equivalence make THREADS=$threads mda_top-equiv
+
+echo
+if [ -n "$failures" ]; then
+  echo "failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
