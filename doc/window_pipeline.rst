@@ -37,25 +37,25 @@ Cycles count from the cycle in which ``record_valid`` is high (cycle 0).
        1 to 43 and summed three cycles later, Nm and Dn checked in 47 and
        normalized in 48 to 60
    * - Solve
-     - 18 to 73
+     - 18 to 74
      - 53 divider steps from Sn and S0, which are final in cycle 18, then
-       K S0 - Sn and the hand-off in 73
+       S0 - r in 72, K S0 - Sn in 73 and the hand-off in 74
    * - Divide
-     - 74 to 188
-     - 33 quotient bits of Dn/Nm in 74 to 106, 33 of Nm/Dn in 107 to 139
+     - 75 to 189
+     - 33 quotient bits of Dn/Nm in 75 to 107, 33 of Nm/Dn in 108 to 140
        (t0 dividend formed alongside, at most 20 cycles), 48 of the t0
-       quotient in 140 to 187, t0 and the zero fields of an invalid window
-       in 188
+       quotient in 141 to 188, t0 and the zero fields of an invalid window
+       in 189
 
-``result_valid`` is high in cycle 189 after its record, for every record. The
+``result_valid`` is high in cycle 190 after its record, for every record. The
 multiplier is busy in 43 of at least 128 cycles. While a window is filling,
 the 16 operations with the oldest record are skipped, and the schedule stays
 the same.
 
 The divider reads Nm, Dn and K S0 - Sn where the window update and the solve
-stage leave them. It reads Nm until cycle 106, K S0 - Sn until cycle 107 and
-Dn until cycle 139. The next record, 128 cycles later at the earliest, writes
-them at the end of its cycles 34, 72 and 38, that is in cycles 162, 200 and
+stage leave them. It reads Nm until cycle 107, K S0 - Sn until cycle 108 and
+Dn until cycle 140. The next record, 128 cycles later at the earliest, writes
+them at the end of its cycles 34, 73 and 38, that is in cycles 162, 201 and
 166 counted from the earlier record. Assertions in the divider check this.
 
 Record ring

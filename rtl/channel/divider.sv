@@ -79,6 +79,8 @@ module divider
 
   // Divisor: Nm, then Dn, then S0
   logic [SOLVE_BITS-1:0]          divisor;
+  logic                           use_numerator;
+  logic                           use_denominator;
   logic [6:0]                     numerator_shift;
   logic [6:0]                     denominator_shift;
   logic signed [7:0]              ratio_exponent;
@@ -121,11 +123,13 @@ module divider
 
   // Restoring step
   always_comb begin
-    case (phase)
-      PERIOD: divisor = numerator;
-      FREQUENCY: divisor = denominator;
-      default: divisor = SOLVE_BITS'(result_s0);
-    endcase
+    if (use_numerator) begin
+      divisor = numerator;
+    end else if (use_denominator) begin
+      divisor = denominator;
+    end else begin
+      divisor = SOLVE_BITS'(result_s0);
+    end
   end
 
   assign difference = {1'b0, remainder} - (REMAINDER_BITS + 1)'(divisor);
@@ -180,6 +184,17 @@ module divider
           phase <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Divisor selects in registers of their own, off the phase decode
+  always_ff @(posedge divider_clk) begin
+    if (reset) begin
+      use_numerator <= 1'b0;
+      use_denominator <= 1'b0;
+    end else begin
+      use_numerator <= (phase == IDLE) ? start : (phase == PERIOD) & ~last_ratio;
+      use_denominator <= (phase == PERIOD) ? last_ratio : (phase == FREQUENCY) & ~last_ratio;
     end
   end
 

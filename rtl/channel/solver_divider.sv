@@ -2,7 +2,8 @@
 //
 // K = floor((2 Sn + S0) / (2 S0)) is never needed itself: with the remainder
 // r of that division, K S0 - Sn = (S0 - r) / 2 exactly. A negative dividend
-// is complemented first, and its remainder is folded back at the end.
+// is complemented first, and its remainder is folded back at the end, where
+// c = S0 - r' of the complemented division gives K S0 - Sn = -(c >>> 1).
 module solver_divider
   import mda_pkg::*;
 (
@@ -30,9 +31,10 @@ module solver_divider
   logic [DIVISOR_BITS:0]           partial;
   logic [DIVISOR_BITS:0]           difference;
   logic [COUNT_BITS_LOCAL-1:0]     count;
-  logic                            finishing;
+  logic [1:0]                      finishing;
   logic                            busy;
-  logic signed [DIVISOR_BITS:0]    twice_offset;
+  logic signed [DIVISOR_BITS:0]    centre;
+  logic signed [WIN_S0_BITS-1:0]   half;
 
   assign dividend = (DIVIDEND_BITS + 1)'($signed({sn, 1'b0})) + (DIVIDEND_BITS + 1)'(s0);
   assign dividend_negative = dividend[DIVIDEND_BITS];
@@ -42,19 +44,17 @@ module solver_divider
   assign partial = {remainder, bits[DIVIDEND_BITS-1]};
   assign difference = partial - (DIVISOR_BITS + 1)'(divisor);
 
-  // S0 - r, or r + 1 - S0 after a complemented dividend
-  assign twice_offset = negative
-                        ? $signed((DIVISOR_BITS + 1)'(remainder) + 1'b1 - (DIVISOR_BITS + 1)'(s0))
-                        : $signed((DIVISOR_BITS + 1)'(s0) - (DIVISOR_BITS + 1)'(remainder));
+  // K S0 - Sn from S0 - r, in two cycles
+  assign half = centre[WIN_S0_BITS:1];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= 1'b0;
-      finishing <= 1'b0;
+      finishing <= '0;
       done <= 1'b0;
     end else begin
-      done <= finishing;
-      finishing <= busy & (count == COUNT_BITS_LOCAL'(DIVIDEND_BITS - 1));
+      done <= finishing[1];
+      finishing <= {finishing[0], busy & (count == COUNT_BITS_LOCAL'(DIVIDEND_BITS - 1))};
       if (start) begin
         busy <= 1'b1;
       end else if (count == COUNT_BITS_LOCAL'(DIVIDEND_BITS - 1)) begin
@@ -77,8 +77,11 @@ module solver_divider
   end
 
   always_ff @(posedge clk) begin
-    if (finishing) begin
-      offset <= twice_offset[WIN_S0_BITS:1];
+    if (finishing[0]) begin
+      centre <= $signed((DIVISOR_BITS + 1)'(s0) - (DIVISOR_BITS + 1)'(remainder));
+    end
+    if (finishing[1]) begin
+      offset <= negative ? -half : half;
     end
   end
 
