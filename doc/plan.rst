@@ -185,21 +185,23 @@ All partitions lie at y = 10 to 1,143 um. ``u_ch2`` and ``u_ch3`` are
 mirrored, so in every partition the SRAM column is at the outer side and the
 logic faces the centre.
 
-Inside a partition the six SRAMs stand in one column in three facing pairs
-(histogram banks 0 and 1, bank 2 and the minimum/maximum table, window 0 and
-1). In each pair one macro is R0 and the other MX, so both pin edges face a
+The SRAMs of a partition stand in one column at its outer side, in facing
+pairs. In each pair one macro is R0 and the other MX, so both pin edges face a
 45 um channel that holds the capture flops, delay cells and tie cells and
-opens towards the logic. The column height is
+opens towards the logic. At three lanes the plan had three pairs (histogram
+banks 0 and 1, bank 2 and the minimum/maximum table, window 0 and 1):
 
 * banks 0 and 1: 2 x 136.97 + 45 = 318.9 um
 * bank 2 and minimum/maximum: 136.97 + 118.78 + 45 = 300.8 um
 * window: 2 x 118.78 + 45 = 282.6 um
 
-902.3 um in all, 922 um with 10 um between pairs. The logic fills the inner
-430 um and a band of about 200 um along the south edge, where the lanes sit
-above the timestamp pins. The hop pins of ``res_in`` and ``res_out`` lie in
-that band at equal heights, so the hops between neighbours run straight
-across the 40 um channels.
+902.3 um in all, 922 um with 10 um between pairs. At one lane the column keeps
+the last two pairs, bank 0 with the minimum/maximum table and the two window
+SRAMs, 593.4 um with the gap, at the north of the outer side. The logic fills
+the inner 430 um and the band of about 530 um below the column along the
+south edge, where the lanes sit above the timestamp pins. The hop pins of
+``res_in`` and ``res_out`` lie in that band at equal heights, so the hops
+between neighbours run straight across the 40 um channels.
 
 .. list-table::
    :header-rows: 1
@@ -209,22 +211,28 @@ across the 40 um channels.
      - Macros with halos
      - Free for cells
      - Cells at 62%
-   * - Partition
+   * - Partition, three lanes
      - 1.392
      - 0.63
      - 0.76
      - 0.47
+   * - Partition, one lane
+     - 1.392
+     - 0.42
+     - 0.97
+     - 0.60
    * - Top region
      - 0.927
      - 0.23
      - 0.70
      - 0.43
 
-The capture channels count as free area. The cell estimate is 0.44 to
+The capture channels count as free area. The plan's cell estimate was 0.44 to
 0.52 mm2 per partition (3,000 to 4,500 scan flops of 64 um2 and about 10 um2
 for each other cell) and 0.36 mm2 at the top, so the partition is the tight
-block, and the trial synthesis decides whether it fits. The outline is fixed
-at RTL freeze.
+block, and the trial synthesis decides whether it fits. It gave 0.89 mm2 with
+scan flops at three lanes and 0.60 mm2 at one (run 016 placed it at 62.3%),
+so the partition is built with one lane. The outline is fixed at RTL freeze.
 
 At the top, the two readout SRAMs form one R0/MX pair near the north edge of
 the top region, next to the result and AXI4-Lite pins.
