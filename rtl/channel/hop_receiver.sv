@@ -1,10 +1,13 @@
-// Hop receiver: input registers and an eight-word FIFO on res_in
+// Hop receiver: input registers and a six-word FIFO on res_in
 //
 // Every word that arrives with valid high is written, and ready is high only
 // while at least five entries are free. Both ends of the hop register, so up
 // to five words can still arrive after ready falls: one in the input register,
 // one on the wire and three that the sender launches on its registered copy of
-// ready. The header of every record has its hop count raised by one here.
+// ready. With six entries ready stays high while at most one word waits, which
+// keeps a steady stream at one word a cycle; only the restart after a stall
+// costs two cycles more than with eight. The header of every record has its
+// hop count raised by one here.
 module hop_receiver (
   input  logic         clk,
   input  logic         reset,
@@ -21,8 +24,11 @@ module hop_receiver (
   input  logic         pop
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 6;
   localparam int RESERVE = 5;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DEPTH - 1);
 
   logic         in_valid;
   logic         in_last;
@@ -31,10 +37,10 @@ module hop_receiver (
   logic         write;
   logic [64:0]  write_word;
   logic [1:0]   hop_count;
-  logic [2:0]   write_pointer;
-  logic [2:0]   read_pointer;
-  logic [3:0]   count;
-  logic [64:0]  entry [DEPTH];
+  logic [POINTER_BITS-1:0]  write_pointer;
+  logic [POINTER_BITS-1:0]  read_pointer;
+  logic [COUNT_BITS-1:0]    count;
+  logic [64:0]              entry [DEPTH];
 
   // Port capture
   always_ff @(posedge clk) begin
@@ -64,7 +70,7 @@ module hop_receiver (
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(reset | (write & (write_pointer == 3'(i)))),
+      .enable(reset | (write & (write_pointer == POINTER_BITS'(i)))),
       .test_enable(test_enable),
       .gated_clk(entry_clk)
     );
@@ -84,21 +90,25 @@ module hop_receiver (
       count <= '0;
       res_in_ready <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + {2'b00, write};
-      read_pointer <= read_pointer + {2'b00, pop};
-      count <= count + {3'b000, write} - {3'b000, pop};
-      res_in_ready <= (count <= 4'(DEPTH - RESERVE));
+      if (write) begin
+        write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
+      end
+      count <= count + COUNT_BITS'(write) - COUNT_BITS'(pop);
+      res_in_ready <= (count <= COUNT_BITS'(DEPTH - RESERVE));
     end
   end
 
-  assign head_valid = (count != 4'd0);
+  assign head_valid = (count != '0);
   assign head_last = entry[read_pointer][64];
   assign head_data = entry[read_pointer][63:0];
 
-  no_overflow : assert property (@(posedge clk) disable iff (reset) !(write && !pop && count == 4'(DEPTH)))
+  no_overflow : assert property (@(posedge clk) disable iff (reset) !(write && !pop && count == COUNT_BITS'(DEPTH)))
     else $error("hop_receiver: word written to a full FIFO");
 
-  no_underflow : assert property (@(posedge clk) disable iff (reset) !(pop && count == 4'd0))
+  no_underflow : assert property (@(posedge clk) disable iff (reset) !(pop && count == '0))
     else $error("hop_receiver: read from an empty FIFO");
 
 endmodule
