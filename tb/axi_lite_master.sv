@@ -65,14 +65,17 @@ module axi_lite_master (
   endtask
 
   // Write with the address and data issued aw_delay and w_delay cycles after
-  // the call, and bready held low for b_hold cycles once bvalid is seen.
+  // the call, and bready held low for b_hold cycles once bvalid is seen. A
+  // delay of -1 drives at once, for a caller that is on a clk falling edge.
   task automatic write_ex(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                           input int aw_delay, input int w_delay, input int b_hold);
     int wait_cycles;
     fork
       begin
-        repeat (aw_delay) @(posedge aclk);
-        @(negedge clk);
+        if (aw_delay >= 0) begin
+          repeat (aw_delay) @(posedge aclk);
+          @(negedge clk);
+        end
         awvalid = 1'b1;
         awaddr = address;
         awprot = 3'b000;
@@ -88,8 +91,10 @@ module axi_lite_master (
       end
       begin
         int w_cycles;
-        repeat (w_delay) @(posedge aclk);
-        @(negedge clk);
+        if (w_delay >= 0) begin
+          repeat (w_delay) @(posedge aclk);
+          @(negedge clk);
+        end
         wvalid = 1'b1;
         wdata = data;
         wstrb = strobe;
@@ -136,8 +141,10 @@ module axi_lite_master (
   // Read with rready held low for r_hold cycles once rvalid is seen
   task automatic read_ex(input logic [11:0] address, output logic [31:0] data, input int ar_delay, input int r_hold);
     int wait_cycles;
-    repeat (ar_delay) @(posedge aclk);
-    @(negedge clk);
+    if (ar_delay >= 0) begin
+      repeat (ar_delay) @(posedge aclk);
+      @(negedge clk);
+    end
     arvalid = 1'b1;
     araddr = address;
     arprot = 3'b000;

@@ -879,7 +879,8 @@ module mda_top_tb;
       begin
         wait (rst_n == 1'b0);
         wait (rst_n == 1'b1);
-        reg_read(address, data);
+        u_axi.read_ex(address, data, -1, 0);
+        if (address == STATUS) rc_seen = rc_seen | (data & RC_MASK);
         if (u_axi.handshakes_in_blackout != 0) fail("access taken in the 4 aclk cycles after rst_n");
       end
     join
@@ -891,7 +892,7 @@ module mda_top_tb;
       begin
         wait (aresetn == 1'b0);
         wait (aresetn == 1'b1);
-        reg_write(address, data);
+        u_axi.write_ex(address, data, 4'hF, -1, -1, 0);
       end
     join
   endtask
@@ -915,7 +916,6 @@ module mda_top_tb;
     wait_edge(b0 + 3 * case_G + 40);
     reset_mark = u_mon.count;
     clk_reset_with_access(6, STATUS, status);
-    rc_seen = rc_seen | (status & RC_MASK);
     if (!status[CLK_RESET]) fail($sformatf("first STATUS read after rst_n gives %08h without CLK_RESET", status));
     release_mark = words_at_release;
     read_status(status);
@@ -1069,10 +1069,16 @@ module mda_top_tb;
   endtask
 
   // 8. AXI4-Lite collisions, commands that meet, and read-to-clear races
+  // The interface gives no latency for REJECTED, so it is polled for up to
+  // 200 cycles after the write response.
   task automatic expect_rejected(input string what);
     logic [31:0] status;
-    read_status(status);
-    if (!rc_seen[REJECTED]) fail($sformatf("%s: REJECTED not set", what));
+    int unsigned limit;
+    limit = edge_count + 200;
+    do begin
+      read_status(status);
+    end while (!rc_seen[REJECTED] && edge_count < limit);
+    if (!rc_seen[REJECTED]) fail($sformatf("%s: REJECTED not set within 200 cycles", what));
     rc_seen[REJECTED] = 1'b0;
   endtask
 
@@ -1274,22 +1280,31 @@ module mda_top_tb;
     parse_stream(mark, u_mon.count, 0);
     check_tables(0);
 
-    // REJECTED set in the cycle of a STATUS read, at swept offsets
+    // REJECTED set in the cycle of a STATUS read, at swept offsets. The
+    // event is never lost: the racing read or a later one returns it.
     run_name = {test_name, "/read-to-clear race"};
     seen_first = 0;
     seen_second = 0;
-    for (int d = 0; d < 8; d++) begin
+    for (int d = 0; d < 16; d++) begin
       clear_rc();
       fork
         u_axi.write_ex(CONTROL, CLEAR | DUMP, 4'hF, 0, 0, 0);
         u_axi.read_ex(STATUS, first_read, d, 0);
       join
-      u_axi.read(STATUS, second_read);
-      if (!first_read[REJECTED] && !second_read[REJECTED]) fail($sformatf("REJECTED lost with the read %0d cycles after the write", d));
-      if (first_read[REJECTED]) seen_first++;
-      else seen_second++;
+      if (first_read[REJECTED]) begin
+        seen_first++;
+      end else begin
+        int unsigned limit;
+        limit = edge_count + 200;
+        do begin
+          u_axi.read(STATUS, second_read);
+        end while (!second_read[REJECTED] && edge_count < limit);
+        if (second_read[REJECTED]) seen_second++;
+        else fail($sformatf("REJECTED lost with the read %0d aclk cycles after the write", d));
+      end
     end
-    note($sformatf("race sweep: event seen by the racing read %0d times, by the next read %0d times", seen_first, seen_second));
+    note($sformatf("race sweep: event seen by the racing read %0d times, by a later read %0d times", seen_first, seen_second));
+    if (seen_first == 0 || seen_second == 0) fail("the read never crossed the event in the sweep");
   endtask
 
   // 9. Full readout buffer with res_ready low

@@ -65,12 +65,15 @@ def cycle_time(base, cycle, lane, jitter=0):
     return base + cycle * 256 + lane * 80 + jitter
 
 
+def lane(number):
+    """A lane of the design for a lane number of a pattern written for three."""
+    return number % LANES
+
+
 def stream_of(case, channel, cycles_and_lanes, base, count, step=1, rnd=None, jitter=15):
     """Timestamps at the given (cycle, lanes) with times tied to the cycle."""
     for cycle, lanes in cycles_and_lanes:
-        for lane in sorted(lanes):
-            if lane >= LANES:
-                continue
+        for lane in sorted({number % LANES for number in lanes}):
             offset = rnd.randint(0, jitter) if rnd else 0
             case.put(channel, cycle, lane, cycle_time(base, cycle, lane, offset), count)
             count += step
@@ -154,7 +157,7 @@ def sparse():
     case.histogram_config(0, 3600, 1)
     case.histogram_config(1, 0, 1)
     case.histogram_config(2, 16, 3)
-    case.histogram_config(3, 64, 6, enables=0b101)
+    case.histogram_config(3, 64, 6, enables=ALL_LANES & ~(1 << lane(1)) or ALL_LANES)
     return case
 
 
@@ -226,6 +229,9 @@ def window_w1():
     stream_of(case, 2, starts, 0x0800000000, 30, rnd=rnd)
     picks = [(i, [k for k in range(LANES) if rnd.random() < 0.05]) for i in range(case.C)]
     stream_of(case, 3, picks, 0x0900000000, 40, rnd=rnd)
+
+    # The last lane is disabled; at one lane the channel drops every timestamp
+    case.histogram_config(3, 0, 0, enables=ALL_LANES & ~(1 << (LANES - 1)))
     return case
 
 
@@ -309,8 +315,8 @@ def traffic():
         full_rate(case, channel, 0x1800000000 + channel * 0x1234567, 190 + channel, 256 / LANES * (1 + drift[channel]), rnd)
     case.histogram_config(0, 40, 2)
     case.histogram_config(1, 70, 0)
-    case.histogram_config(2, 60, 3, enables=0b011)
-    case.histogram_config(3, 0, 4, enables=0b110)
+    case.histogram_config(2, 60, 3, enables=ALL_LANES & ~(1 << lane(2)) or ALL_LANES)
+    case.histogram_config(3, 0, 4, enables=ALL_LANES & ~1 or ALL_LANES)
     return case
 
 
@@ -344,7 +350,7 @@ def invalid():
         for p in range(0, G, 6):
             cycle = k * G + p
             count = 230 if k < 6 else 230 + cycle
-            case.put(2, cycle, 1, cycle_time(0x1C00000000, cycle, 1, rnd.randint(0, 9)), count)
+            case.put(2, cycle, lane(1), cycle_time(0x1C00000000, cycle, lane(1), rnd.randint(0, 9)), count)
 
     # Many timestamps, two, then one, in turn
     picks = []
