@@ -6,7 +6,8 @@
 // entry is enough because results come at least 128 cycles apart, while a
 // record leaves in four words behind at most one forwarded record and the
 // hop's short reserve stalls. The entry is free again from the cycle its last
-// word is taken, so a result may arrive in that cycle.
+// word is taken, so a result may arrive in that cycle. Only the three defined
+// flags are held, and the record sends the others as 0.
 module result_fifo
   import mda_pkg::*;
 (
@@ -47,7 +48,7 @@ module result_fifo
   logic [7:0]   period_exponent;
   logic [39:0]  t0;
   logic [21:0]  s0;
-  logic [7:0]   flags;
+  logic [2:0]   flags;
 
   assign write = result_valid & ~reset;
 
@@ -68,7 +69,7 @@ module result_fifo
     period_exponent <= result_period_exponent;
     t0 <= result_t0;
     s0 <= result_s0;
-    flags <= result_flags;
+    flags <= result_flags[2:0];
   end
 
   // Record state
@@ -93,7 +94,7 @@ module result_fifo
     case (word_select)
       2'd0: word_data = {KIND_RESULT, 2'b00, 26'd0, index, bin, 8'd0};
       2'd1: word_data = {freq_mantissa, period_mantissa};
-      2'd2: word_data = {t0, freq_exponent, period_exponent, flags};
+      2'd2: word_data = {t0, freq_exponent, period_exponent, 5'd0, flags};
       default: word_data = {42'd0, s0};
     endcase
   end

@@ -302,7 +302,7 @@ module result_port_tb;
       own_arrivals.push_back(now);
       own_expect.push_back({1'b0, 4'd1, 2'd0, 26'd0, result_index, result_bin, 8'd0});
       own_expect.push_back({1'b0, result_freq_mantissa, result_period_mantissa});
-      own_expect.push_back({1'b0, result_t0, result_freq_exponent, result_period_exponent, result_flags});
+      own_expect.push_back({1'b0, result_t0, result_freq_exponent, result_period_exponent, 5'd0, result_flags[2:0]});
       own_expect.push_back({1'b1, 42'd0, result_s0});
     end
   end
