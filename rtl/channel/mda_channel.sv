@@ -153,6 +153,7 @@ module mda_channel
   channel_config u_config (
     .clk(clk),
     .reset(reset),
+    .test_enable(test_enable),
     .config_write(config_write),
     .config_address(config_address),
     .config_data(config_data),
