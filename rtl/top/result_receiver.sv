@@ -2,9 +2,11 @@
 //
 // Both ends of a hop register, so ready is a reserve of room and not a
 // handshake: every word that arrives with valid is taken, and ready is high
-// only while at least RESERVE more words fit.
+// only while at least RESERVE more words fit. After ready falls, at most two
+// more words arrive (the sender's registered copy of ready lags one cycle),
+// so six entries never fill.
 module result_receiver #(
-  parameter int DEPTH = 8,
+  parameter int DEPTH = 6,
   parameter int RESERVE = 5
 ) (
   input  logic        clk,
@@ -24,6 +26,11 @@ module result_receiver #(
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam logic [COUNT_BITS-1:0] ROOM_NEEDED = COUNT_BITS'(DEPTH - RESERVE);
+  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DEPTH - 1);
+
+  function automatic logic [POINTER_BITS-1:0] next_entry(input logic [POINTER_BITS-1:0] entry);
+    return (entry == LAST_ENTRY) ? '0 : entry + POINTER_BITS'(1);
+  endfunction
 
   logic [64:0]             storage_q [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer_q;
@@ -53,10 +60,10 @@ module result_receiver #(
       ready_q <= 1'b0;
     end else begin
       if (in_valid) begin
-        write_pointer_q <= write_pointer_q + POINTER_BITS'(1);
+        write_pointer_q <= next_entry(write_pointer_q);
       end
       if (do_pop) begin
-        read_pointer_q <= read_pointer_q + POINTER_BITS'(1);
+        read_pointer_q <= next_entry(read_pointer_q);
       end
       count_q <= count_d;
       ready_q <= count_d <= ROOM_NEEDED;
