@@ -1,11 +1,11 @@
 // Channel partition smoke testbench
 //
-// After a reset and a clear, the partition runs a few sub-gates of timestamps
-// on a random three quarters of the lanes and cycles, then dumps its tables.
-// Every result record must carry its sub-gate index and bin, the S0 that the
-// ports saw between its strobes, and the exact frequency, period and t0 of its
-// evenly spaced timestamps. The dump must give a histogram that holds every
-// hit and the minimum/maximum form of that frequency in the run's bins.
+// After a reset and a clear, the partition is configured and runs a few
+// sub-gates of timestamps on a random three quarters of the lanes and cycles,
+// with every lane disabled for a while in mid-run, then dumps its tables. A
+// model of the ports' view gives every result record's index, bin, window S0,
+// flags and t0, and every histogram bin. The timestamps are evenly spaced, so
+// frequency, period and the minimum/maximum forms are exact constants.
 `timescale 1ns / 1ps
 
 module mda_channel_tb;
@@ -14,6 +14,12 @@ module mda_channel_tb;
   localparam int G = 128;
   localparam int SUBGATES = 6;
   localparam int STEP = 85;
+  localparam int WINDOW = 2;
+  localparam int OFFSET = 100;
+  localparam int SHIFT = 1;
+  localparam int PAUSE_SUBGATE = 3;
+  localparam int PAUSE_START = 30;
+  localparam int PAUSE_CYCLES = 40;
   localparam int RX_DEPTH = 8;
   localparam int RX_RESERVE = 5;
 
@@ -101,23 +107,35 @@ module mda_channel_tb;
     end
   end
 
-  // Expected sums: timestamps sampled from a strobe with run high up to the
-  // next strobe, those of the strobe's own edge included. With W = 1 the
-  // fitted t0 is the reference time plus STEP times the rounded mean of nu.
+  // Model of the ports' view. A timestamp belongs to the sub-gate of the last
+  // strobe with run high, its own edge included, and counts when its lane was
+  // enabled by a write sampled at an earlier edge. Its predecessor is the
+  // previous counted timestamp of the run.
   int subgate = -1;
   int expect_s0 [SUBGATES];
   longint expect_sn [SUBGATES];
   logic [TIME_BITS-1:0] reference_time [SUBGATES];
   logic [COUNT_BITS-1:0] reference_count [SUBGATES];
   longint expect_events = 0;
+  longint expect_hist [256];
+  logic [LANES-1:0] model_enable = '1;
+  logic [31:0] model_offset = '0;
+  logic [4:0] model_shift = '0;
+  logic have_last = 1'b0;
+  logic [TIME_BITS-1:0] last_time;
+  logic [TIME_BITS-1:0] period;
+  int bin;
 
   always @(posedge clk) begin
     if (ctl_strobe) begin
+      if (ctl_run && subgate < 0) begin
+        have_last = 1'b0;
+      end
       subgate = ctl_run ? subgate + 1 : -1;
     end
     if (subgate >= 0 && subgate < SUBGATES) begin
       for (int k = 0; k < LANES; k++) begin
-        if (ts_valid[k]) begin
+        if (ts_valid[k] && model_enable[k]) begin
           if (expect_s0[subgate] == 0) begin
             reference_time[subgate] = ts_time[k*TIME_BITS +: TIME_BITS];
             reference_count[subgate] = ts_count[k*COUNT_BITS +: COUNT_BITS];
@@ -125,15 +143,67 @@ module mda_channel_tb;
           expect_s0[subgate]++;
           expect_sn[subgate] += longint'(COUNT_BITS'(ts_count[k*COUNT_BITS +: COUNT_BITS] - reference_count[subgate]));
           expect_events++;
+          if (have_last) begin
+            period = ts_time[k*TIME_BITS +: TIME_BITS] - last_time;
+            if (period < TIME_BITS'(model_offset)) begin
+              bin = 0;
+            end else if (((period - TIME_BITS'(model_offset)) >> model_shift) > 255) begin
+              bin = 255;
+            end else begin
+              bin = int'((period - TIME_BITS'(model_offset)) >> model_shift);
+            end
+            expect_hist[bin]++;
+          end
+          have_last = 1'b1;
+          last_time = ts_time[k*TIME_BITS +: TIME_BITS];
         end
       end
     end
+    if (cfg_wr && cfg_addr == CFG_OFFSET) begin
+      model_offset = cfg_data;
+    end
+    if (cfg_wr && cfg_addr == CFG_SHIFT_LANES) begin
+      model_shift = cfg_data[4:0];
+      model_enable = cfg_data[8 +: LANES];
+    end
   end
 
+  function automatic longint floor_divide(longint numerator, longint denominator);
+    longint quotient;
+    quotient = numerator / denominator;
+    if (numerator % denominator != 0 && numerator < 0) begin
+      quotient--;
+    end
+    return quotient;
+  endfunction
+
+  // Window sums of record k in the newest reference. The timestamps lie on
+  // one line, so t0 is the newest reference time plus STEP times the rounded
+  // mean of nu.
+  function automatic int window_s0(int k);
+    int sum;
+    sum = 0;
+    for (int j = (k >= WINDOW - 1) ? k - WINDOW + 1 : 0; j <= k; j++) begin
+      sum += expect_s0[j];
+    end
+    return sum;
+  endfunction
+
   function automatic logic [TIME_BITS-1:0] expect_t0(int k);
+    longint sn;
+    longint s0;
     longint mean;
-    mean = (2 * expect_sn[k] + longint'(expect_s0[k])) / (2 * longint'(expect_s0[k]));
+    sn = 0;
+    s0 = longint'(window_s0(k));
+    for (int j = (k >= WINDOW - 1) ? k - WINDOW + 1 : 0; j <= k; j++) begin
+      sn += expect_sn[j] + longint'(expect_s0[j]) * longint'(signed'(COUNT_BITS'(reference_count[j] - reference_count[k])));
+    end
+    mean = floor_divide(2 * sn + s0, 2 * s0);
     return reference_time[k] + TIME_BITS'(mean * STEP);
+  endfunction
+
+  function automatic logic [7:0] expect_flags(int k);
+    return (k < WINDOW - 1) ? 8'h04 : 8'h00;
   endfunction
 
   // Receiver on res_out: input register, FIFO, ready with five free entries
@@ -168,11 +238,20 @@ module mda_channel_tb;
     res_out_ready <= rst_n && (RX_DEPTH - rx_fifo.size() >= RX_RESERVE);
   end
 
+  task automatic write_config(logic [3:0] address, logic [31:0] data);
+    cfg_wr <= 1'b1;
+    cfg_addr <= address;
+    cfg_data <= data;
+    @(posedge clk);
+    cfg_wr <= 1'b0;
+  endtask
+
   // Stimulus
   int record_words;
   int result_records;
   int dump_start;
   longint hits;
+  int bins_used;
   logic [63:0] word;
 
   initial begin
@@ -189,6 +268,9 @@ module mda_channel_tb;
       expect_s0[k] = 0;
       expect_sn[k] = 0;
     end
+    for (int b = 0; b < 256; b++) begin
+      expect_hist[b] = 0;
+    end
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
@@ -199,6 +281,15 @@ module mda_channel_tb;
     ctl_clear <= 1'b0;
     repeat (300) @(posedge clk);
 
+    // Configuration, then words of ones at every unused address
+    write_config(CFG_OFFSET, 32'(OFFSET));
+    write_config(CFG_SHIFT_LANES, 32'(SHIFT) | ({32{1'b1}} << 8));
+    write_config(CFG_WINDOW, 32'(WINDOW));
+    for (int address = 3; address < 16; address++) begin
+      write_config(4'(address), 32'hFFFF_FFFF);
+    end
+    repeat (4) @(posedge clk);
+
     // Run of SUBGATES sub-gates, then the final strobe
     for (int k = 0; k <= SUBGATES; k++) begin
       ctl_strobe <= 1'b1;
@@ -206,7 +297,15 @@ module mda_channel_tb;
       ctl_bin <= 8'(k);
       @(posedge clk);
       ctl_strobe <= 1'b0;
-      repeat (G - 1) @(posedge clk);
+      if (k == PAUSE_SUBGATE) begin
+        repeat (PAUSE_START - 1) @(posedge clk);
+        write_config(CFG_SHIFT_LANES, 32'(SHIFT));
+        repeat (PAUSE_CYCLES - 1) @(posedge clk);
+        write_config(CFG_SHIFT_LANES, 32'(SHIFT) | ({32{1'b1}} << 8));
+        repeat (G - PAUSE_START - PAUSE_CYCLES - 1) @(posedge clk);
+      end else begin
+        repeat (G - 1) @(posedge clk);
+      end
       if (k == SUBGATES) begin
         break;
       end
@@ -236,16 +335,16 @@ module mda_channel_tb;
       if (word[31:16] != 16'(result_records) || word[15:8] != 8'(result_records)) begin
         fail($sformatf("record %0d: index %0d, bin %0d", result_records, word[31:16], word[15:8]));
       end
-      if (rx_words[i + 3][21:0] != 22'(expect_s0[result_records])) begin
-        fail($sformatf("record %0d: S0 %0d, want %0d", result_records, rx_words[i + 3][21:0], expect_s0[result_records]));
+      if (rx_words[i + 3][21:0] != 22'(window_s0(result_records))) begin
+        fail($sformatf("record %0d: S0 %0d, want %0d", result_records, rx_words[i + 3][21:0], window_s0(result_records)));
       end
       if (rx_words[i + 1] != {FREQ_MANTISSA[31:0], PERIOD_MANTISSA[31:0]}) begin
         fail($sformatf("record %0d: mantissas %h, want %h", result_records, rx_words[i + 1],
                        {FREQ_MANTISSA[31:0], PERIOD_MANTISSA[31:0]}));
       end
-      if (rx_words[i + 2] != {expect_t0(result_records), 8'(FREQ_EXPONENT), 8'(PERIOD_EXPONENT), 8'd0}) begin
+      if (rx_words[i + 2] != {expect_t0(result_records), 8'(FREQ_EXPONENT), 8'(PERIOD_EXPONENT), expect_flags(result_records)}) begin
         fail($sformatf("record %0d: t0, exponents and flags %h, want %h", result_records, rx_words[i + 2],
-                       {expect_t0(result_records), 8'(FREQ_EXPONENT), 8'(PERIOD_EXPONENT), 8'd0}));
+                       {expect_t0(result_records), 8'(FREQ_EXPONENT), 8'(PERIOD_EXPONENT), expect_flags(result_records)}));
       end
       result_records++;
     end
@@ -264,6 +363,9 @@ module mda_channel_tb;
       hits = 0;
       for (int b = 0; b < 256; b++) begin
         hits += longint'(rx_words[dump_start + 1 + b][33:0]);
+        if (longint'(rx_words[dump_start + 1 + b][33:0]) != expect_hist[b]) begin
+          fail($sformatf("histogram bin %0d: %0d, want %0d", b, rx_words[dump_start + 1 + b][33:0], expect_hist[b]));
+        end
       end
       if (hits != expect_events - 1) begin
         fail($sformatf("histogram holds %0d hits, want %0d", hits, expect_events - 1));
@@ -279,7 +381,11 @@ module mda_channel_tb;
       end
     end
 
-    $display("result records %0d, dump words %0d, histogram hits %0d", result_records, record_words, hits);
+    bins_used = 0;
+    for (int b = 0; b < 256; b++) begin
+      bins_used += int'(expect_hist[b] != 0);
+    end
+    $display("result records %0d, dump words %0d, histogram hits %0d in %0d bins", result_records, record_words, hits, bins_used);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
