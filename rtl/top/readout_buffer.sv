@@ -1,11 +1,15 @@
 // Readout buffer and result port
 //
 // Two single-port 256x64 SRAMs form a 512-word FIFO, even words in bank 0
-// and odd words in bank 1. A write takes one bank for a cycle, and reads are
-// fetched in order from whichever bank is free, one or two words a cycle,
-// into the two-word output register behind the result port. The result port
-// holds its word until the host takes it, and marks the last word of each
-// record from the record's length.
+// and odd words in bank 1. A write takes one bank for a cycle, and the next
+// word is fetched whenever its bank is free: writes and fetches both walk
+// the banks in turn, so after one cycle they fall into step and each can go
+// at a word a cycle. Each bank's read data stays
+// in its capture flops until it moves on, and the two-word output register
+// holds one word of each bank, so each bank can have two words on their way
+// and the result port is served one word a cycle. The result port holds its
+// word until the host takes it, and marks the last word of each record from
+// the record's length.
 module readout_buffer
   import mda_pkg::*;
 (
@@ -23,11 +27,6 @@ module readout_buffer
 );
 
   localparam logic [9:0] DEPTH = 10'd512;
-
-  // Words issued to the SRAMs and not yet taken by the host: the result port
-  // and the two-word output register
-  localparam logic [1:0] OUTPUT_WORDS = 2'd3;
-
   localparam logic [8:0] SUBGATE_LENGTH = 9'd16;
   localparam logic [8:0] TABLE_LENGTH = 9'd257;
 
@@ -35,96 +34,85 @@ module readout_buffer
   logic        res_valid_q;
   logic        res_last_q;
   logic [63:0] res_data_q;
+  logic [8:0]  remaining_q;
+  logic        next_parity_q;
+  logic        take;
+  logic        port_load;
+  logic [63:0] next_word;
 
   // Pointers
   logic [9:0] write_pointer_q;
   logic [9:0] fetch_pointer_q;
   logic [9:0] stored_words;
-  logic [7:0] second_address;
   logic       write_bank;
+  logic       first_bank;
 
   assign stored_words = write_pointer_q - fetch_pointer_q;
   assign free_words = DEPTH - stored_words - {9'd0, write_valid};
-  assign second_address = fetch_pointer_q[8:1] + {7'd0, fetch_pointer_q[0]};
   assign write_bank = write_pointer_q[0];
-
-  // Fetch: the oldest word when its bank is not written this cycle, and the
-  // one after it too when no bank is written
-  logic [1:0] credits_used_q;
-  logic       take;
-  logic       room_one;
-  logic       room_two;
-  logic       first_bank;
-  logic       fetch_first;
-  logic       fetch_second;
-  logic [1:0] fetch_count;
-
-  // A word that the host takes on this edge frees its credit at once. It
-  // comes late from res_ready, so it enters last.
-  assign take = res_valid_q & res_ready;
-  assign room_one = (credits_used_q < OUTPUT_WORDS) | take;
-  assign room_two = (credits_used_q < OUTPUT_WORDS - 2'd1) | ((credits_used_q < OUTPUT_WORDS) & take);
   assign first_bank = fetch_pointer_q[0];
-  assign fetch_first = (stored_words != 10'd0) & ~(write_valid & (write_bank == first_bank)) & room_one;
-  assign fetch_second = (stored_words >= 10'd2) & ~write_valid & room_two;
-  assign fetch_count = {1'b0, fetch_first} + {1'b0, fetch_second};
 
-  // Both sums are ready before the fetch count, which res_ready decides
-  logic [9:0] fetch_pointer_plus_one;
-  logic [9:0] fetch_pointer_plus_two;
-  logic [9:0] fetch_pointer_next;
+  // Per bank: words issued and not yet in the result port. A bank fetches
+  // only while it holds at most one, so it never holds more than two: one
+  // in the output register and one in flight or in the capture flops, and a
+  // landing word never meets an unread one. Each bank still delivers a word
+  // every other cycle, which is the full rate of the port.
+  logic        issued_q [2];
+  logic        read_q [2];
+  logic        captured_q [2];
+  logic        slot_valid_q [2];
+  logic [63:0] slot_q [2];
+  logic [63:0] capture_q [2];
+  logic        departing [2];
+  logic        room [2];
 
-  assign fetch_pointer_plus_one = fetch_pointer_q + 10'd1;
-  assign fetch_pointer_plus_two = fetch_pointer_q + 10'd2;
+  for (genvar b = 0; b < 2; b++) begin : g_room
+    logic [2:0] outstanding;
 
-  always_comb begin
-    fetch_pointer_next = fetch_pointer_q;
-    if (fetch_second) begin
-      fetch_pointer_next = fetch_pointer_plus_two;
-    end else if (fetch_first) begin
-      fetch_pointer_next = fetch_pointer_plus_one;
-    end
+    assign outstanding = {2'd0, issued_q[b]} + {2'd0, read_q[b]} + {2'd0, captured_q[b]} + {2'd0, slot_valid_q[b]};
+    assign departing[b] = port_load & (next_parity_q == 1'(b));
+    assign room[b] = outstanding <= 3'd1;
   end
 
-  // SRAM inputs, all from flops
+  // Fetch: the oldest word, when its bank is not written and has room
+  logic fetch;
+
+  assign fetch = (stored_words != 10'd0) & ~(write_valid & (write_bank == first_bank)) & room[first_bank];
+
+  // Banks
   logic       bank_enable_q [2];
   logic       bank_write_q [2];
   logic [7:0] bank_address_q [2];
   logic [63:0] bank_data_q [2];
   logic [63:0] bank_read_data [2];
-  logic [63:0] capture_q [2];
-  logic        bank_fetch [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic writing;
-    logic fetching_first;
-    logic fetching_second;
+    logic fetching;
+    logic to_port;
+    logic capture_to_slot;
 
     assign writing = write_valid & (write_bank == 1'(b));
-    assign fetching_first = fetch_first & (first_bank == 1'(b));
-    assign fetching_second = fetch_second & (first_bank != 1'(b));
-    assign bank_fetch[b] = fetching_first | fetching_second;
+    assign fetching = fetch & (first_bank == 1'(b));
 
+    // SRAM inputs, all from flops. The fetch address does not wait for the
+    // fetch decision: the macro reads it only when enabled.
     always_ff @(posedge clk) begin
       if (reset) begin
         bank_enable_q[b] <= 1'b0;
         bank_write_q[b] <= 1'b0;
       end else begin
-        bank_enable_q[b] <= writing | fetching_first | fetching_second;
+        bank_enable_q[b] <= writing | fetching;
         bank_write_q[b] <= writing;
       end
     end
 
-    // The fetch address does not wait for the fetch decision, which comes
-    // late from res_ready: the macro reads it only when enabled.
     always_ff @(posedge clk) begin
       if (writing) begin
         bank_address_q[b] <= write_pointer_q[8:1];
         bank_data_q[b] <= write_data;
-      end else if (first_bank == 1'(b)) begin
-        bank_address_q[b] <= fetch_pointer_q[8:1];
       end else begin
-        bank_address_q[b] <= second_address;
+        bank_address_q[b] <= fetch_pointer_q[8:1];
       end
     end
 
@@ -137,74 +125,55 @@ module readout_buffer
       .read_data(bank_read_data[b])
     );
 
-    // Read data is captured at the macro's pins with no logic between
+    // Read data is captured at the macro's pins with no logic between. The
+    // macro holds its output until the bank is read again, and so does the
+    // capture flop.
     always_ff @(posedge clk) begin
       capture_q[b] <= bank_read_data[b];
     end
-  end
 
-  // Fetches in flight, per bank: issued, read by the SRAM, captured
-  logic [1:0] flight_q [3];
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int s = 0; s < 3; s++) begin
-        flight_q[s] <= 2'b00;
-      end
-    end else begin
-      flight_q[0] <= {bank_fetch[1], bank_fetch[0]};
-      flight_q[1] <= flight_q[0];
-      flight_q[2] <= flight_q[1];
-    end
-  end
-
-  // Output register: one word of each parity, so every bank has its own
-  // path. The result port takes the next word in order from the output word
-  // of its parity, or straight from the capture flops.
-  logic        slot_valid_q [2];
-  logic [63:0] slot_q [2];
-  logic        next_parity_q;
-  logic        landed [2];
-  logic        next_ready;
-  logic [63:0] next_word;
-  logic        port_load;
-  logic [8:0]  remaining_q;
-
-  assign landed[0] = flight_q[2][0];
-  assign landed[1] = flight_q[2][1];
-  assign next_ready = slot_valid_q[next_parity_q] | landed[next_parity_q];
-  assign next_word = slot_valid_q[next_parity_q] ? slot_q[next_parity_q] : capture_q[next_parity_q];
-  assign port_load = (~res_valid_q | take) & next_ready;
-
-  for (genvar b = 0; b < 2; b++) begin : g_slot
-    logic to_port;
-
-    assign to_port = port_load & (next_parity_q == 1'(b));
+    // A captured word goes to the result port when it is next and the
+    // output word of its bank is empty, else to the empty output word
+    assign to_port = departing[b] & ~slot_valid_q[b];
+    assign capture_to_slot = captured_q[b] & ~to_port & ~slot_valid_q[b];
 
     always_ff @(posedge clk) begin
       if (reset) begin
+        issued_q[b] <= 1'b0;
+        read_q[b] <= 1'b0;
+        captured_q[b] <= 1'b0;
         slot_valid_q[b] <= 1'b0;
       end else begin
-        slot_valid_q[b] <= (slot_valid_q[b] | landed[b]) & ~to_port;
+        issued_q[b] <= fetching;
+        read_q[b] <= issued_q[b];
+        captured_q[b] <= read_q[b] | (captured_q[b] & ~to_port & ~capture_to_slot);
+        slot_valid_q[b] <= capture_to_slot | (slot_valid_q[b] & ~departing[b]);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (landed[b]) begin
+      if (capture_to_slot) begin
         slot_q[b] <= capture_q[b];
       end
     end
 
-    // The bank's next word can only land once its output word has left
-    one_word : assert property (@(posedge clk) disable iff (reset) !(landed[b] && slot_valid_q[b] && !to_port))
-      else $error("readout_buffer: bank %0d word landed on a full output word", b);
+    no_overwrite : assert property (@(posedge clk) disable iff (reset) !(read_q[b] && captured_q[b] && !to_port && !capture_to_slot))
+      else $error("readout_buffer: bank %0d read data landed on a word not yet moved", b);
   end
+
+  // Result port: the next word in order comes from the output word of its
+  // bank, or straight from the capture flops
+  logic next_available;
+
+  assign take = res_valid_q & res_ready;
+  assign next_available = slot_valid_q[next_parity_q] | captured_q[next_parity_q];
+  assign next_word = slot_valid_q[next_parity_q] ? slot_q[next_parity_q] : capture_q[next_parity_q];
+  assign port_load = (~res_valid_q | take) & next_available;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer_q <= 10'd0;
       fetch_pointer_q <= 10'd0;
-      credits_used_q <= 2'd0;
       res_valid_q <= 1'b0;
       res_last_q <= 1'b0;
       next_parity_q <= 1'b0;
@@ -213,8 +182,9 @@ module readout_buffer
       if (write_valid) begin
         write_pointer_q <= write_pointer_q + 10'd1;
       end
-      fetch_pointer_q <= fetch_pointer_next;
-      credits_used_q <= credits_used_q - {1'b0, take} + fetch_count;
+      if (fetch) begin
+        fetch_pointer_q <= fetch_pointer_q + 10'd1;
+      end
       res_valid_q <= port_load | (res_valid_q & ~take);
       if (port_load) begin
         next_parity_q <= ~next_parity_q;

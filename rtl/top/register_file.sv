@@ -163,12 +163,14 @@ module register_file
 
   assign address_held_d = (address_held_q | address_take) & ~write_fire;
   assign data_held_d = (data_held_q | data_take) & ~write_fire;
-  // The response waits two aclk cycles, so that a read issued after it sees
-  // the command's status (REJECTED, RUNNING, CLEARING) from the clk side.
-  assign bvalid_d = (response_count_q == 2'd1) | (bvalid_q & ~s_axi_bready);
 
+  // Write response. It waits two aclk cycles, so that a read issued after
+  // it sees what the clk side made of a command (REJECTED, RUNNING,
+  // CLEARING).
   logic [1:0]  response_count_d;
   logic        response_pending_d;
+
+  assign bvalid_d = (response_count_q == 2'd1) | (bvalid_q & ~s_axi_bready);
 
   always_comb begin
     response_count_d = response_count_q;

@@ -113,6 +113,10 @@ module result_merge_tb;
     .res_data(res_data)
   );
 
+  // Words held beyond the SRAMs: the result port, the two-word output
+  // register and one capture per bank
+  localparam int OUTPUT_PIPE = 5;
+
   // Checks
   int errors;
 
@@ -503,11 +507,38 @@ module result_merge_tb;
     expect_equal(table_done_pulses, 8, "table records reported done");
   endtask
 
+  // Table words stream through at a word a cycle, written and read in the
+  // same cycles
+  task automatic test_stream();
+    int start_edge;
+    int cycles;
+    int received_before;
+    received_before = tables_received;
+    ready_percent = 100;
+    gap_percent = 0;
+    wait_cycles(4);
+    start_edge = edge_count;
+    for (int c = 0; c < 4; c++) begin
+      send_table(c, KIND_HISTOGRAM);
+      send_table(c, KIND_MINMAX);
+    end
+    while (tables_received - received_before < 8 && edge_count - start_edge < 5000) begin
+      @(posedge clk);
+    end
+    cycles = edge_count - start_edge;
+    $display("NOTE 8 table records of 257 words in %0d cycles", cycles);
+    if (cycles > 8 * 257 + 60) begin
+      fail($sformatf("8 table records took %0d cycles", cycles));
+    end
+    wait_drained();
+  endtask
+
   // A full buffer with the host stalled: whole sub-gate records dropped and
   // counted, then reported in the next record and in the total
   task automatic test_full_buffer();
     int received_before;
     int drops_before;
+    int words_before;
     received_before = subgates_received;
     drops_before = drops_seen;
     run_start <= #1 1'b1;
@@ -520,11 +551,17 @@ module result_merge_tb;
       wait_cycles(40);
     end
     wait_cycles(200);
-    expect_equal(u_readout.stored_words, 509, "buffer holds 32 records, three words beyond it");
+    expect_equal(u_readout.stored_words, 512 - OUTPUT_PIPE, "buffer holds 32 records, with the output pipe full");
     expect_equal(drop_total, 13, "DROP_TOTAL while full");
     expect_equal(dropped_pulses, 13, "DROPPED events while full");
+    // The host reads one word a cycle from a full buffer
+    words_before = words_received;
     ready_percent = 100;
-    wait_cycles(600);
+    wait_cycles(400);
+    if (words_received - words_before < 395) begin
+      fail($sformatf("%0d words read in 400 cycles", words_received - words_before));
+    end
+    wait_cycles(200);
     ready_percent = 50;
     for (int k = 145; k < 150; k++) begin
       send_subgate(k, k % 256);
@@ -551,10 +588,10 @@ module result_merge_tb;
       wait_cycles(40);
     end
     wait_cycles(100);
-    expect_equal(buffer_free, 3, "free words with 32 records held");
-    take_words(12);
+    expect_equal(buffer_free, OUTPUT_PIPE, "free words with 32 records held");
+    take_words(15 - OUTPUT_PIPE);
     wait_cycles(20);
-    expect_equal(buffer_free, 15, "free words after 12 taken");
+    expect_equal(buffer_free, 15, "free words after some taken");
     total_before = drop_total;
     send_subgate(232, 0);
     wait_cycles(60);
@@ -629,6 +666,8 @@ module result_merge_tb;
     test_restart();
     $display("%0.1f us: test_tables", $realtime / 1000.0);
     test_tables();
+    $display("%0.1f us: test_stream", $realtime / 1000.0);
+    test_stream();
     $display("%0.1f us: test_full_buffer", $realtime / 1000.0);
     test_full_buffer();
     $display("%0.1f us: test_drop_threshold", $realtime / 1000.0);
