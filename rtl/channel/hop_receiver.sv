@@ -1,13 +1,12 @@
-// Hop receiver: input registers and a six-word FIFO on res_in
+// Hop receiver: a six-word FIFO on res_in that captures the port directly
 //
-// Every word that arrives with valid high is written, and ready is high only
+// Every word that arrives with valid high is kept, and ready is high only
 // while at least five entries are free. Both ends of the hop register, so up
-// to five words can still arrive after ready falls: one in the input register,
-// one on the wire and three that the sender launches on its registered copy of
-// ready. With six entries ready stays high while at most one word waits, which
-// keeps a steady stream at one word a cycle; only the restart after a stall
-// costs two cycles more than with eight. The header of every record has its
-// hop count raised by one here.
+// to five words can still arrive after ready falls: one being captured, one on
+// the wire and three that the sender launches on its registered copy of ready.
+// With six entries ready stays high while at most one word waits, which keeps
+// a steady stream at one word a cycle. The header of every record leaves with
+// its hop count raised by one.
 module hop_receiver (
   input  logic         clk,
   input  logic         reset,
@@ -30,53 +29,48 @@ module hop_receiver (
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DEPTH - 1);
 
-  logic         in_valid;
-  logic         in_last;
-  logic [63:0]  in_data;
-  logic         at_header;
-  logic         write;
-  logic [64:0]  write_word;
-  logic [1:0]   hop_count;
+  logic                     in_valid;
+  logic                     write;
+  logic                     room;
   logic [POINTER_BITS-1:0]  write_pointer;
+  logic [POINTER_BITS-1:0]  next_write;
+  logic [POINTER_BITS-1:0]  capture_pointer;
   logic [POINTER_BITS-1:0]  read_pointer;
   logic [COUNT_BITS-1:0]    count;
+  logic                     at_header;
   logic [64:0]              entry [DEPTH];
+  logic [64:0]              head;
 
   // Port capture
+  // The port is registered in the entry after the last word, whether or not
+  // a word is there, and the valid flop commits it one cycle later. So the
+  // data enter a flop with no logic in front, and only the valid bit needs a
+  // register of its own. The capture stops while all six entries hold words,
+  // so none is overwritten before it is read. No word can arrive then: one
+  // that is launched on a ready from at most one held word finds at most four
+  // more ahead of it.
   always_ff @(posedge clk) begin
     in_valid <= res_in_valid;
-    in_last <= res_in_last;
-    in_data <= res_in_data;
   end
 
   assign write = in_valid & ~reset;
+  assign next_write = (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
+  assign capture_pointer = write ? next_write : write_pointer;
+  assign room = (count + COUNT_BITS'(write) != COUNT_BITS'(DEPTH));
 
-  // Hop count on headers
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      at_header <= 1'b1;
-    end else if (write) begin
-      at_header <= in_last;
-    end
-  end
-
-  assign hop_count = in_data[59:58] + {1'b0, at_header};
-  assign write_word = {in_last, in_data[63:60], hop_count, in_data[57:0]};
-
-  // Storage, one clock gate per entry
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic         entry_clk;
     logic [64:0]  word;
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(reset | (write & (write_pointer == POINTER_BITS'(i)))),
+      .enable(reset | (room & (capture_pointer == POINTER_BITS'(i)))),
       .test_enable(test_enable),
       .gated_clk(entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= write_word;
+      word <= {res_in_last, res_in_data};
     end
 
     assign entry[i] = word;
@@ -91,7 +85,7 @@ module hop_receiver (
       res_in_ready <= 1'b0;
     end else begin
       if (write) begin
-        write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
+        write_pointer <= next_write;
       end
       if (pop) begin
         read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
@@ -101,12 +95,25 @@ module hop_receiver (
     end
   end
 
+  // Head, with the hop count raised on headers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      at_header <= 1'b1;
+    end else if (pop) begin
+      at_header <= head_last;
+    end
+  end
+
+  assign head = entry[read_pointer];
   assign head_valid = (count != '0);
-  assign head_last = entry[read_pointer][64];
-  assign head_data = entry[read_pointer][63:0];
+  assign head_last = head[64];
+  assign head_data = {head[63:60], head[59:58] + {1'b0, at_header}, head[57:0]};
 
   no_overflow : assert property (@(posedge clk) disable iff (reset) !(write && !pop && count == COUNT_BITS'(DEPTH)))
     else $error("hop_receiver: word written to a full FIFO");
+
+  no_lost_capture : assert property (@(posedge clk) disable iff (reset) !(res_in_valid && !room))
+    else $error("hop_receiver: word arrived while every entry was held");
 
   no_underflow : assert property (@(posedge clk) disable iff (reset) !(pop && count == '0))
     else $error("hop_receiver: read from an empty FIFO");
