@@ -5,6 +5,8 @@
 // back in a cycle where it can't be sent is dropped with every read still in
 // flight, and reading starts again at that bin. The tables hold still while
 // stopped, so a repeated read gives the same word and no data buffer is needed.
+// The next bin to read is the next bin to send plus the reads that will be
+// sent, so only those two are counted.
 module dump_sequencer
   import mda_pkg::*;
 (
@@ -42,10 +44,10 @@ module dump_sequencer
 
   phase_t       phase;
   logic         dump_clk;
-  logic [8:0]   issue_bin;
   logic [7:0]   send_bin;
-  logic [3:0]   in_flight;
+  logic [3:0]   pending;
   logic [3:0]   discard;
+  logic [8:0]   issue_bin;
 
   logic         header;
   logic         reading;
@@ -90,6 +92,7 @@ module dump_sequencer
   // The result port holds the output for the whole record, so a bin word is
   // taken exactly when ready is high. Issue and miss use ready alone to keep
   // the arbitration out of the read request path.
+  assign issue_bin = {1'b0, send_bin} + {5'd0, pending};
   assign issue = reading & ready & ~issue_bin[8];
   assign hist_read_valid = issue & histogram;
   assign minmax_read_valid = issue & ~histogram;
@@ -137,27 +140,22 @@ module dump_sequencer
   // Bin counters
   always_ff @(posedge dump_clk) begin
     if (reset || !reading) begin
-      issue_bin <= '0;
       send_bin <= '0;
-      in_flight <= '0;
+      pending <= '0;
       discard <= '0;
     end else begin
-      if (miss) begin
-        issue_bin <= {1'b0, send_bin};
-      end else if (issue) begin
-        issue_bin <= issue_bin + 9'd1;
-      end
-
       if (take) begin
         send_bin <= send_bin + 8'd1;
       end
 
-      in_flight <= in_flight + {3'd0, issue} - {3'd0, table_valid};
-
       if (miss) begin
-        discard <= in_flight - 4'd1;
-      end else if (table_valid && discard != 4'd0) begin
-        discard <= discard - 4'd1;
+        pending <= '0;
+        discard <= pending - 4'd1;
+      end else begin
+        pending <= pending + {3'd0, issue} - {3'd0, arrival};
+        if (table_valid && discard != 4'd0) begin
+          discard <= discard - 4'd1;
+        end
       end
     end
   end
@@ -165,10 +163,10 @@ module dump_sequencer
   word_taken : assert property (@(posedge clk) disable iff (reset) !(arrival && ready && !take))
     else $error("dump_sequencer: bin word not taken while ready");
 
-  reads_bounded : assert property (@(posedge clk) disable iff (reset) !(issue && in_flight == 4'd15))
+  reads_bounded : assert property (@(posedge clk) disable iff (reset) !(issue && pending + discard == 4'd15))
     else $error("dump_sequencer: too many reads in flight");
 
-  no_stray_data : assert property (@(posedge clk) disable iff (reset) !(table_valid && in_flight == 4'd0))
+  no_stray_data : assert property (@(posedge clk) disable iff (reset) !(table_valid && pending == 4'd0 && discard == 4'd0))
     else $error("dump_sequencer: read data with no read in flight");
 
 endmodule
