@@ -1,3 +1,5 @@
+`timescale 1ns / 1ps
+
 // AXI4-Lite master and port checks for the core testbench
 module axi_lite_master (
   input  logic        clk,

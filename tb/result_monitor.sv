@@ -1,3 +1,5 @@
+`timescale 1ns / 1ps
+
 // Result stream capture with the hold and reset rules of the port
 module result_monitor (
   input  logic        clk,

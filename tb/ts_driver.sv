@@ -1,3 +1,5 @@
+`timescale 1ns / 1ps
+
 // Timestamp driver of one channel, playing a stimulus file from edge b_0
 module ts_driver
   import mda_pkg::*;
