@@ -151,8 +151,10 @@ module readout_buffer
       end
     end
 
+    // The data does not wait for the port decision, which comes late from
+    // res_ready: a word that goes to the port instead is loaded for nothing.
     always_ff @(posedge clk) begin
-      if (capture_to_slot) begin
+      if (captured_q[b] && !slot_valid_q[b]) begin
         slot_q[b] <= capture_q[b];
       end
     end
