@@ -30,8 +30,8 @@ step() {
 step model python3 model/test_model.py
 
 # Function at both levels: lock, design, bench and mutants
-step signoff-top-function signoff run signoff/mda_top.toml --only lock,design,bench,mutants
-step signoff-channel-function signoff run signoff/mda_channel.toml --only lock,design,bench
+step signoff-top-function signoff run signoff/mda_top.toml --only lock,design,bench,mutants -j 8
+step signoff-channel-function signoff run signoff/mda_channel.toml --only lock,design,bench,mutants -j 8
 
 # Layout at full size, as far as the flow goes
 step channel-layout make THREADS=$threads mda_channel-place
