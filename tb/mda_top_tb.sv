@@ -982,6 +982,14 @@ module mda_top_tb;
     wait_idle(4000, "clear after rst_n");
     check_silence(600, "after dump and rst_n");
 
+    // DUMP, then aresetn once it is done
+    run_name = {test_name, "/dump then aresetn"};
+    dump_tables(8000);
+    check_tables(2);
+    pulse_aresetn(2);
+    check_silence(600, "after dump and aresetn");
+    configure_case();
+
     // DUMP, then aresetn while it runs: the dump completes once
     run_name = {test_name, "/aresetn in dump"};
     mark = u_mon.count;
@@ -1015,6 +1023,41 @@ module mda_top_tb;
     if (data != 0) fail($sformatf("CONTROL %08h in the first read after rst_n", data));
     wait_idle(4000, "clear after rst_n");
     check_silence(600, "after clear and rst_n");
+
+    // Commands written during the clear after rst_n are taken after it
+    run_name = {test_name, "/dump in the clear after rst_n"};
+    mark = u_mon.count;
+    fork
+      pulse_rst_n(4);
+      begin
+        wait (rst_n == 1'b0);
+        wait (rst_n == 1'b1);
+        u_axi.write_ex(CONTROL, DUMP, 4'hF, -1, -1, 0);
+      end
+    join
+    wait_words(mark + 8 * TABLE_WORDS, 8000);
+    wait_idle(8000, "dump after the clear");
+    wait_cycles(200);
+    parse_stream(words_at_release, u_mon.count, 0);
+    check_tables(2);
+    if (rc_seen[REJECTED]) fail("DUMP written in the clear after rst_n was rejected");
+
+    run_name = {test_name, "/clear in the clear after rst_n"};
+    rc_seen = '0;
+    fork
+      pulse_rst_n(4);
+      begin
+        wait (rst_n == 1'b0);
+        wait (rst_n == 1'b1);
+        u_axi.write_ex(CONTROL, CLEAR, 4'hF, -1, -1, 0);
+      end
+    join
+    wait_edge(u_axi.write_edge + 300);
+    read_status(status);
+    if (!status[CLEARING]) fail($sformatf("STATUS %08h: no second clear after the one that follows rst_n", status));
+    wait_idle(4000, "clear after the clear");
+    if (rc_seen[REJECTED]) fail("CLEAR written in the clear after rst_n was rejected");
+    check_silence(300, "after two clears");
 
     // rst_n in a dump: the dump is abandoned and not resumed
     run_name = {test_name, "/rst_n in dump"};
@@ -1221,6 +1264,16 @@ module mda_top_tb;
         end
       end
     end
+
+    // RUN taken back while it waits for a clear: no sub-gate follows
+    run_name = {test_name, "/run taken back"};
+    mark = u_mon.count;
+    reg_write(CONTROL, RUN | CLEAR);
+    reg_write(CONTROL, 32'h0);
+    wait_idle(4000, "clear with RUN taken back");
+    check_silence(3 * case_G, "after RUN was taken back in a clear");
+    parse_stream(mark, u_mon.count, 0);
+    if (sg_n != 0) fail($sformatf("%0d sub-gate records from a run taken back before it started", sg_n));
 
     // DUMP with RUN in one write: the tables first, then the run
     run_name = {test_name, "/run with dump"};
