@@ -255,25 +255,17 @@ module mda_top_tb;
   bit          has_tables;
   string       case_name;
 
-  function automatic bit file_exists(input string path);
-    int fd;
-    fd = $fopen(path, "r");
-    if (fd == 0) return 0;
-    $fclose(fd);
-    return 1;
-  endfunction
-
   task automatic load_case(input string name);
     logic [31:0] params [16];
     string dir;
     dir = {case_root, "/", name};
     case_name = name;
-    if (!file_exists({dir, "/params.hex"})) begin
-      fail($sformatf("case %s has no params.hex under %s", name, case_root));
-      finish_bench();
-    end
     for (int i = 0; i < 16; i++) params[i] = 32'hFFFF_FFFF;
     $readmemh({dir, "/params.hex"}, params);
+    if (params[14] > 1) begin
+      fail($sformatf("case %s has no complete params.hex under %s", name, case_root));
+      finish_bench();
+    end
     case_G = int'(params[0]);
     case_W = int'(params[1]);
     case_L = int'(params[2]);
@@ -298,7 +290,7 @@ module mda_top_tb;
     while (expect_count < MAX_EXPECT && expect_mem[expect_count][67] == 1'b0) expect_count++;
     if (expect_count != 16 * case_N) fail($sformatf("case %s: %0d expected words for %0d sub-gates", name, expect_count, case_N));
 
-    has_tables = file_exists({dir, "/hist.hex"});
+    has_tables = params[14] == 1;
     if (has_tables) begin
       $readmemh({dir, "/hist.hex"}, hist_mem);
       $readmemh({dir, "/minmax.hex"}, minmax_mem);
@@ -709,6 +701,10 @@ module mda_top_tb;
     logic [63:0] seen;
     logic [63:0] expected;
     int w;
+    if (mode != 2 && !has_tables) begin
+      fail($sformatf("case %s has no table files to compare with", case_name));
+      return;
+    end
     for (int kind = 0; kind < 2; kind++) begin
       for (int c = 0; c < 4; c++) begin
         if (table_n[kind][c] != 1) begin

@@ -436,6 +436,7 @@ def write_case(case):
     params = [case.G, case.W, case.L, case.N, case.C, LANES]
     for channel in range(4):
         params += [case.offsets[channel], case.config_word(channel)]
+    params.append(int(case.dump))
     hex_file(folder / 'params.hex', [f'{value:08x}' for value in params])
 
     for channel in range(4):
@@ -476,7 +477,7 @@ Each case holds:
    * - ``params.hex``
      - G, W, L, sub-gates N, stimulus cycles C, LANES, then for each channel
        the histogram offset and the configuration word (shift, lane enables
-       from bit 8)
+       from bit 8), and 1 where the case has table files
    * - ``stim0.hex`` to ``stim3.hex``
      - line i is sampled at the channel's timestamp ports at edge b_0 + i, as
        {{valid[3:0], time of lanes 3 to 0 (40 bits each), count of lanes 3 to 0
