@@ -24,6 +24,9 @@ TOP_CHANNEL_LEF := $(TOP_BUILD)/abstract/$(CH).lef
 TOP_CHANNEL_LIB := $(TOP_BUILD)/abstract/$(CH)_slow.lib
 endif
 
+# Every corner's view, from the clock tree on
+TOP_CHANNEL_VIEWS_ALL := $(foreach corner,slow fast,$(subst _slow.lib,_$(corner).lib,$(TOP_CHANNEL_LIB)))
+
 $(TOP_BUILD)/%: export CHANNEL_LEF = $(TOP_CHANNEL_LEF)
 $(TOP_BUILD)/%: export CHANNEL_LIB = $(TOP_CHANNEL_LIB)
 
@@ -115,3 +118,23 @@ floorplan-check: $(CH_BUILD)/place/$(CH).def $(TOP_BUILD)/place/$(TOP).def
 # Early sign-off of the top's constraints on its placed DEF
 $(TOP)-early: $(TOP_BUILD)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $<
+
+# Clock H-tree: trunk, root, branches and taps
+.PHONY: $(TOP)-htree
+$(TOP)-htree: $(TOP_BUILD)/htree/$(TOP).odb
+
+$(TOP_BUILD)/htree/stamp: $(TOP_BUILD)/place/$(TOP).odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) flow/$(TOP)/htree.tcl)
+
+$(TOP_BUILD)/htree/$(TOP).odb: $(TOP_BUILD)/htree/stamp
+	$(call layout,flow/$(TOP)/htree.tcl,$(@D)/htree.log)
+
+# Clock trees below the taps, latency balance, setup and hold repair
+.PHONY: $(TOP)-cts
+$(TOP)-cts: $(TOP_BUILD)/cts/$(TOP).odb
+
+$(TOP_BUILD)/cts/stamp: $(TOP_BUILD)/htree/$(TOP).odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) $(TOP_CHANNEL_VIEWS_ALL) flow/$(TOP)/clocks.tcl flow/$(TOP)/cts.tcl)
+
+$(TOP_BUILD)/cts/$(TOP).odb: $(TOP_BUILD)/cts/stamp
+	$(call layout,flow/$(TOP)/cts.tcl,$(@D)/cts.log)
