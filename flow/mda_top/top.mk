@@ -138,3 +138,13 @@ $(TOP_BUILD)/cts/stamp: $(TOP_BUILD)/htree/$(TOP).odb FORCE
 
 $(TOP_BUILD)/cts/$(TOP).odb: $(TOP_BUILD)/cts/stamp
 	$(call layout,flow/$(TOP)/cts.tcl,$(@D)/cts.log)
+
+# Routing: antenna cells, global route and repair, antenna repair, detailed route
+.PHONY: $(TOP)-route
+$(TOP)-route: $(TOP_BUILD)/route/$(TOP).odb
+
+$(TOP_BUILD)/route/stamp: $(TOP_BUILD)/cts/$(TOP).odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) $(TOP_CHANNEL_VIEWS_ALL) flow/$(TOP)/route.tcl)
+
+$(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/stamp
+	$(call layout,flow/$(TOP)/route.tcl,$(@D)/route.log)
