@@ -148,3 +148,26 @@ $(TOP_BUILD)/route/stamp: $(TOP_BUILD)/cts/$(TOP).odb FORCE
 
 $(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/stamp
 	$(call layout,flow/$(TOP)/route.tcl,$(@D)/route.log)
+
+# Hand-off: fill, final DEF, netlist, parasitics per corner and the GDS with
+# the partitions' own. The GDS needs the partition's GDS, and the target
+# fails without it.
+TOP_CHANNEL_GDS := $(CH_BUILD)/final/$(CH).gds
+.PHONY: $(TOP)-finish
+$(TOP)-finish: $(TOP_BUILD)/final/$(TOP).odb
+	@test -f $(TOP_BUILD)/final/$(TOP).gds || { echo "no merged GDS: the partition has no $(TOP_CHANNEL_GDS)"; exit 1; }
+
+$(TOP_BUILD)/final/stamp: $(TOP_BUILD)/route/$(TOP).odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) $(TOP_CHANNEL_VIEWS_ALL) $(wildcard $(TOP_CHANNEL_GDS)) flow/$(TOP)/finish.tcl flow/$(TOP)/stream.py)
+
+$(TOP_BUILD)/final/$(TOP).odb: export CHANNEL_GDS = $(TOP_CHANNEL_GDS)
+$(TOP_BUILD)/final/$(TOP).odb: $(TOP_BUILD)/final/stamp
+	$(call layout,flow/$(TOP)/finish.tcl,$(@D)/finish.log)
+
+$(TOP_BUILD)/final/$(TOP).def: $(TOP_BUILD)/final/$(TOP).odb ;
+
+# Clock report of the routed top on its extracted parasitics
+.PHONY: $(TOP)-clock-report
+$(TOP)-clock-report: $(TOP_BUILD)/final/$(TOP).odb
+	LAYOUT=$< SPEF=$(TOP_BUILD)/final/$(TOP)_CORNER.spef CHANNEL_LEF=$(TOP_CHANNEL_LEF) CHANNEL_LIB=$(TOP_CHANNEL_LIB) \
+	  $(LAYOUT_RUN) flow/$(TOP)/clock_report.tcl

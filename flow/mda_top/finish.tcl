@@ -1,0 +1,73 @@
+# mda_top hand-off: fill, final database and DEF, netlist, parasitics per corner, merged GDS
+set corners {slow fast}
+source flow/mda_top/setup.tcl
+read_db [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$build/route/$design.odb"}]
+set ::clock_tree_built 1
+read_sdc $sdc
+set_layout_rules
+set final $build/final
+file mkdir $final
+
+# Fill
+# Plain fill cells only: the kit's decap cells break Metal1 spacing.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $final/drc.rpt
+check_antennas -report_file $final/antenna.rpt
+
+# Database, DEF and netlist
+# These are written before extraction, which drops the router's patches. The
+# database takes its name at the end, since it is make's target.
+write_db $final/$design.odb.new
+write_def $final/$design.def
+write_verilog $final/$design.v
+write_verilog -include_pwr_gnd $final/${design}_power.v
+
+# Parasitics
+# The kit's extraction rules are nominal. The slow corner takes 12% more
+# capacitance and the fast one 12% less, as the limits of the kit's other
+# rule sets lie.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $final/${design}_typical.spef
+set file [open $final/${design}_typical.spef]
+set text [read $file]
+close $file
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set scaled [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+  if {$scaled eq $text} { error "no *C_UNIT 1 PF in the extracted SPEF" }
+  set file [open $final/${design}_$corner.spef w]
+  puts -nonewline $file $scaled
+  close $file
+}
+
+# Timing on the extracted wires, one corner at a time as sign-off reads it
+foreach corner $corners {
+  read_spef -corner $corner $final/${design}_$corner.spef
+}
+report_path_groups $final/timing.rpt
+report_clock_skew > $final/skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $final/limits.rpt
+
+# Merged GDS
+# The partitions come as their own GDS, the SRAMs and cells as the kit's.
+# Without the partition's GDS there is none, and make's target fails.
+set channel_gds $::env(CHANNEL_GDS)
+file delete $final/$design.gds
+if {![file exists $channel_gds]} {
+  puts "no merged GDS: the partition has no $channel_gds"
+} else {
+  set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+  foreach macro $macros { lappend lefs [macro_view $macro lef {}] }
+  lappend lefs $channel_lef
+  set layouts [list $platform/gds/sg13g2_stdcell.gds]
+  foreach macro $macros { lappend layouts $platform/gds/$macro.gds }
+  lappend layouts $channel_gds
+  exec klayout -zz -r flow/mda_top/stream.py -rd in_def=$final/$design.def -rd out_gds=$final/$design.gds \
+    -rd lefs=[join [lmap path $lefs { file normalize $path }]] \
+    -rd layouts=[join [lmap path $layouts { file normalize $path }]] \
+    -rd layer_map=$platform/sg13g2.map -rd top=$design >@ stdout 2>@ stderr
+}
+
+file rename -force $final/$design.odb.new $final/$design.odb
