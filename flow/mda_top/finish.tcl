@@ -1,6 +1,7 @@
 # mda_top hand-off: fill, final database and DEF, netlist, parasitics per corner, merged GDS
 set corners {slow fast}
 source flow/mda_top/setup.tcl
+source flow/mda_top/parasitics.tcl
 read_db [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$build/route/$design.odb"}]
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -24,28 +25,8 @@ write_def $final/$design.def
 write_verilog $final/$design.v
 write_verilog -include_pwr_gnd $final/${design}_power.v
 
-# Parasitics
-# The kit's extraction rules are nominal. The slow corner takes 12% more
-# capacitance and the fast one 12% less, as the limits of the kit's other
-# rule sets lie.
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-write_spef $final/${design}_typical.spef
-set file [open $final/${design}_typical.spef]
-set text [read $file]
-close $file
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set scaled [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
-  if {$scaled eq $text} { error "no *C_UNIT 1 PF in the extracted SPEF" }
-  set file [open $final/${design}_$corner.spef w]
-  puts -nonewline $file $scaled
-  close $file
-}
-
-# Timing on the extracted wires, one corner at a time as sign-off reads it
-foreach corner $corners {
-  read_spef -corner $corner $final/${design}_$corner.spef
-}
+# Parasitics, and timing on them one corner at a time as sign-off reads it
+corner_parasitics $final $design
 report_path_groups $final/timing.rpt
 report_clock_skew > $final/skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $final/limits.rpt

@@ -1,6 +1,7 @@
 # mda_top routing: antenna cells at the partitions, global route, antenna repair, detailed route
 set corners {slow fast}
 source flow/mda_top/setup.tcl
+source flow/mda_top/parasitics.tcl
 read_db $build/cts/$design.odb
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -88,5 +89,23 @@ save_stage $build/grt $design
 # TopMetal2 carries only supply straps and the H-tree, whose nets keep the
 # layers that the H-tree script gave them.
 detailed_route -output_drc $reports/drc.rpt
+
+# Repair on extracted wires
+# Routes that climb over the SRAMs come out longer than their global
+# routes. Setup, hold and the limits are repaired once more on the
+# extraction of each corner, and the touched nets routed again.
+corner_parasitics $reports $design
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/drc.rpt
 check_antennas -report_file $reports/antenna.rpt
 save_stage $build/route $design
+
+# Reports on the extraction, which comes after the database since it drops
+# the router's patches
+corner_parasitics $reports $design
+report_path_groups $reports/timing.rpt

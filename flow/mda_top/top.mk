@@ -144,7 +144,7 @@ $(TOP_BUILD)/cts/$(TOP).odb: $(TOP_BUILD)/cts/stamp
 $(TOP)-route: $(TOP_BUILD)/route/$(TOP).odb
 
 $(TOP_BUILD)/route/stamp: $(TOP_BUILD)/cts/$(TOP).odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) $(TOP_CHANNEL_VIEWS_ALL) flow/$(TOP)/route.tcl)
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) $(TOP_CHANNEL_VIEWS_ALL) flow/$(TOP)/parasitics.tcl flow/$(TOP)/route.tcl)
 
 $(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/stamp
 	$(call layout,flow/$(TOP)/route.tcl,$(@D)/route.log)
@@ -158,7 +158,7 @@ $(TOP)-finish: $(TOP_BUILD)/final/$(TOP).odb
 	@test -f $(TOP_BUILD)/final/$(TOP).gds || { echo "no merged GDS: the partition has no $(TOP_CHANNEL_GDS)"; exit 1; }
 
 $(TOP_BUILD)/final/stamp: $(TOP_BUILD)/route/$(TOP).odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) $(TOP_CHANNEL_VIEWS_ALL) $(wildcard $(TOP_CHANNEL_GDS)) flow/$(TOP)/finish.tcl flow/$(TOP)/stream.py)
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) $(TOP_CHANNEL_VIEWS_ALL) $(wildcard $(TOP_CHANNEL_GDS)) flow/$(TOP)/parasitics.tcl flow/$(TOP)/finish.tcl flow/$(TOP)/stream.py)
 
 $(TOP_BUILD)/final/$(TOP).odb: export CHANNEL_GDS = $(TOP_CHANNEL_GDS)
 $(TOP_BUILD)/final/$(TOP).odb: $(TOP_BUILD)/final/stamp

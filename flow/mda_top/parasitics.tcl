@@ -1,0 +1,22 @@
+# Parasitics of a routed top at each corner
+# The kit's extraction rules are nominal. The slow corner takes 12% more
+# capacitance and the fast one 12% less, as the limits of the kit's other
+# rule sets lie. Writes NAME_{typical,slow,fast}.spef into a folder and reads
+# the slow and fast ones into their corners.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+proc corner_parasitics {folder name} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $folder/${name}_typical.spef
+  set file [open $folder/${name}_typical.spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    if {$scaled eq $text} { error "no *C_UNIT 1 PF in the extracted SPEF" }
+    set file [open $folder/${name}_$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $folder/${name}_$corner.spef
+  }
+}
