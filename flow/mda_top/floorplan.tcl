@@ -94,13 +94,17 @@ place_macro -macro_name [$inner getName] -orientation MY -exact \
 # Readout SRAMs
 # One facing pair at the north of the top region, next to the result and
 # AXI4-Lite pins: the upper macro R0 with its pins down, the lower one MX with
-# its pins up, across a channel of twelve rows for the capture flops.
+# its pins up, across a channel of twelve rows for the capture flops. The
+# pair spans all but 36 um of the region's width, so a band of 120 um is
+# left above it: with the pair against the north strip, the controls,
+# configuration and results had no room to turn into the strip and the pins
+# (global route overflow 629 against none).
 set srams [instances_of $macros]
 if {[llength $srams] != 2} { error "expected two readout SRAMs, found [llength $srams]" }
 set sram_width [microns [[[lindex $srams 0] getMaster] getWidth]]
 set sram_height [microns [[[lindex $srams 0] getMaster] getHeight]]
 set sram_x [snap [expr {($region_left + $region_right - $sram_width) / 2}] $site_width]
-set sram_north_gap 10.0
+set sram_north_gap 120.0
 set capture_channel [expr {12 * $row_height}]
 set upper_y [expr {$core_bottom + floor(($edge_channel + $partition_height - $sram_north_gap - $sram_height - $core_bottom) / $row_height) * $row_height}]
 set lower_y [expr {$upper_y - $capture_channel - $sram_height}]
