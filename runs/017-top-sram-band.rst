@@ -31,17 +31,28 @@ else moved.
    :header-rows: 1
 
    * - SRAM pair below the strip
-     - Overflow (adjustment 0)
-     - Overflow (0.15)
+     - Layer adjustment
+     - Overflow
      - Tightest area
    * - 10 um
+     - none
      - 629
-     - 8,372 (0.1 from Metal2)
      - 357%
    * - 120 um
+     - none
      - 0
-     - 24
      - 146%
+   * - 120 um
+     - 0.15 on every layer
+     - 24
+     - 111%
+   * - 120 um
+     - 0.3 on Metal2, 0.2 on Metal3
+     - 10
+     - 144%
+
+The route step keeps 0.15 on Metal2 alone for pin access, which left an
+overflow of 1.
 
 A first try also showed horizontal overflow of 10 to 12 tracks along the
 south channel, under each partition's timestamp pins. Hold repair had put
