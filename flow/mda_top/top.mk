@@ -171,3 +171,12 @@ $(TOP_BUILD)/final/$(TOP).def: $(TOP_BUILD)/final/$(TOP).odb ;
 $(TOP)-clock-report: $(TOP_BUILD)/final/$(TOP).odb
 	LAYOUT=$< SPEF=$(TOP_BUILD)/final/$(TOP)_CORNER.spef CHANNEL_LEF=$(TOP_CHANNEL_LEF) CHANNEL_LIB=$(TOP_CHANNEL_LIB) \
 	  $(LAYOUT_RUN) flow/$(TOP)/clock_report.tcl
+
+# Timing ECO on the final database, with the hand-off's parasitics or those
+# named by SPEF (and SPEF_CORNERS)
+.PHONY: $(TOP)-eco
+$(TOP)-eco: export CHANNEL_LEF = $(TOP_CHANNEL_LEF)
+$(TOP)-eco: export CHANNEL_LIB = $(TOP_CHANNEL_LIB)
+$(TOP)-eco: $(TOP_BUILD)/final/$(TOP).odb flow/$(TOP)/eco.tcl
+	@mkdir -p $(TOP_BUILD)/eco
+	$(call layout,flow/$(TOP)/eco.tcl,$(TOP_BUILD)/eco/eco.log)
