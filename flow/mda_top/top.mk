@@ -180,3 +180,17 @@ $(TOP)-eco: export CHANNEL_LIB = $(TOP_CHANNEL_LIB)
 $(TOP)-eco: $(TOP_BUILD)/final/$(TOP).odb flow/$(TOP)/eco.tcl
 	@mkdir -p $(TOP_BUILD)/eco
 	$(call layout,flow/$(TOP)/eco.tcl,$(TOP_BUILD)/eco/eco.log)
+
+# Flat timing across both levels, every mode at slow and fast
+FLAT_CHANNEL_NETLIST ?= $(CH_BUILD)/final/$(CH).v
+FLAT_CHANNEL_SPEF ?= $(CH_BUILD)/final/$(CH)_CORNER.spef
+.PHONY: flat-timing
+flat-timing: $(TOP_BUILD)/final/$(TOP).odb
+	@mkdir -p $(TOP_BUILD)/flat
+	@status=0; for mode in func shift; do \
+	  echo "flat timing, $$mode > $(TOP_BUILD)/flat/$$mode.log"; rm -f $(TOP_BUILD)/flat/$$mode.rpt; \
+	  MODE=$$mode TOP_NETLIST=$(TOP_BUILD)/final/$(TOP).v TOP_SPEF=$(TOP_BUILD)/final/$(TOP)_CORNER.spef \
+	    CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) CHANNEL_SPEF=$(FLAT_CHANNEL_SPEF) \
+	    $(LAYOUT_RUN) flow/$(TOP)/flat_timing.tcl > $(TOP_BUILD)/flat/$$mode.log 2>&1 || status=1; \
+	  cat $(TOP_BUILD)/flat/$$mode.rpt 2>/dev/null || tail -5 $(TOP_BUILD)/flat/$$mode.log; \
+	done; exit $$status
