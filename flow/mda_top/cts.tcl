@@ -82,7 +82,7 @@ proc mean_arrival {pins clock} {
 proc insert_delay {pins cell name x y} {
   global_route -start_incremental
   set buffer [insert_buffer -load_pins [get_pins $pins] -buffer_cell $cell -location [list $x $y] \
-    -buffer_name $name -net_name $name]
+    -buffer_name $name -net_name ${name}_net]
   global_route -end_incremental
   estimate_parasitics -global_routing
   return $buffer

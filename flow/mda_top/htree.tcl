@@ -156,7 +156,7 @@ foreach iterm $east_pins {
 # top's own tree is built later on the tap buffer's output.
 lassign [[dict get $branches top] getLocation] branch_left
 set top_tap_x [expr {$branch_left / double($dbu) + [$tree_master getWidth] / 2.0 / $dbu + 2 * $tap_reach}]
-set tap_buffer [place_tree_buffer htree_tap_top $top_tap_x $strip_y]
+set tap_buffer [place_tree_buffer htree_tap $top_tap_x $strip_y]
 connect $tap_buffer A [$block findNet htree_tap_top]
 set clock_top [odb::dbNet_create $block clock_top]
 connect $tap_buffer X $clock_top
