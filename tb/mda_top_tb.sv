@@ -666,12 +666,20 @@ module mda_top_tb;
     end
   endtask
 
-  // A run of the loaded case from start to stop, compared record by record
-  task automatic play_case(input int subgates, input bit junk);
+  // A run of the loaded case from start to stop, compared record by record.
+  // With rewrite set, G, W and L are written with other values during the
+  // run, which must change the next run only.
+  task automatic play_case(input int subgates, input bit junk, input bit rewrite = 0);
     int mark;
     clear_rc();
     mark = u_mon.count;
     start_case_run(junk);
+    if (rewrite) begin
+      wait_edge(b0 + case_G + 10);
+      reg_write(SUBGATE_CYCLES, 32'(2 * case_G));
+      reg_write(WINDOW_LENGTH, 32'(case_W + 5));
+      reg_write(SWEEP_LENGTH, 32'(case_L + 3));
+    end
     stop_case_run(subgates);
     wait_drain(1);
     wait_words(mark + 16 * subgates, 4000);
@@ -830,7 +838,7 @@ module mda_top_tb;
     play_case(case_N, 1);
     load_case("window_w3");
     configure_case();
-    play_case(case_N, 1);
+    play_case(case_N, 1, 1);
     load_case("window_w1");
     configure_case();
     play_case(case_N, 1);
