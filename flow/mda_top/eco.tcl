@@ -6,6 +6,7 @@
 set corners {slow fast}
 source flow/mda_top/setup.tcl
 source flow/mda_top/parasitics.tcl
+source flow/mda_top/wires.tcl
 read_db $build/final/$design.odb
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -29,6 +30,7 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 remove_fillers
+set places [cell_places]
 global_route -start_incremental
 repair_design
 repair_timing -setup
@@ -43,6 +45,7 @@ detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
+clear_touched_wires $places
 global_route -end_incremental
 
 # Route and fill again
@@ -51,6 +54,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 check_antennas -report_file $eco/antenna.rpt
+puts "wiring faults: [check_wiring]"
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -2,6 +2,7 @@
 set corners {slow fast}
 source flow/mda_top/setup.tcl
 source flow/mda_top/parasitics.tcl
+source flow/mda_top/wires.tcl
 read_db $build/cts/$design.odb
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -95,13 +96,16 @@ detailed_route -output_drc $reports/drc.rpt
 # routes. Setup, hold and the limits are repaired once more on the
 # extraction of each corner, and the touched nets routed again.
 corner_parasitics $reports $design
+set before [cell_places]
 global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold
 detailed_placement
+clear_touched_wires $before
 global_route -end_incremental
 detailed_route -output_drc $reports/drc.rpt
+puts "wiring faults: [check_wiring]"
 check_antennas -report_file $reports/antenna.rpt
 save_stage $build/route $design
 

@@ -30,7 +30,7 @@ TOP_CHANNEL_VIEWS_ALL := $(foreach corner,slow fast,$(subst _slow.lib,_$(corner)
 $(TOP_BUILD)/%: export CHANNEL_LEF = $(TOP_CHANNEL_LEF)
 $(TOP_BUILD)/%: export CHANNEL_LIB = $(TOP_CHANNEL_LIB)
 
-.PHONY: $(TOP)-abstract $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-place $(TOP)-picture $(TOP)-check $(TOP)-early floorplan-check
+.PHONY: $(TOP)-abstract $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-place $(TOP)-picture $(TOP)-routed-picture $(TOP)-check $(TOP)-early floorplan-check
 synth: $(TOP)-synth
 floorplan: $(TOP)-floorplan
 place: $(TOP)-place
@@ -95,8 +95,14 @@ $(TOP_BUILD)/place/$(TOP).odb: $(TOP_BUILD)/place/stamp
 
 $(TOP_BUILD)/place/$(TOP).def: $(TOP_BUILD)/place/$(TOP).odb ;
 
-# Picture of the placed top
+# Pictures of the placed and the routed top
 $(TOP)-picture: doc/images/$(TOP)_placed.png
+$(TOP)-routed-picture: doc/images/$(TOP).png
+
+doc/images/$(TOP).png: $(TOP_BUILD)/final/$(TOP).def flow/$(TOP)/picture.tcl
+	@mkdir -p $(@D)
+	@DEF=$< IMAGE=$@ CHANNEL_LEF=$(TOP_CHANNEL_LEF) $(PICTURE_RUN) flow/$(TOP)/picture.tcl > $(TOP_BUILD)/final/picture.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/final/picture.log; exit 1; }
 
 doc/images/$(TOP)_placed.png: $(TOP_BUILD)/place/$(TOP).def flow/$(TOP)/picture.tcl
 	@mkdir -p $(@D)
@@ -144,7 +150,7 @@ $(TOP_BUILD)/cts/$(TOP).odb: $(TOP_BUILD)/cts/stamp
 $(TOP)-route: $(TOP_BUILD)/route/$(TOP).odb
 
 $(TOP_BUILD)/route/stamp: $(TOP_BUILD)/cts/$(TOP).odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) $(TOP_CHANNEL_VIEWS_ALL) flow/$(TOP)/parasitics.tcl flow/$(TOP)/route.tcl)
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) $(TOP_CHANNEL_VIEWS_ALL) flow/$(TOP)/parasitics.tcl flow/$(TOP)/wires.tcl flow/$(TOP)/route.tcl)
 
 $(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/stamp
 	$(call layout,flow/$(TOP)/route.tcl,$(@D)/route.log)
