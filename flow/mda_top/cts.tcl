@@ -2,6 +2,7 @@
 set corners {slow fast}
 source flow/mda_top/setup.tcl
 source flow/mda_top/clocks.tcl
+source flow/mda_top/parasitics.tcl
 read_db $build/htree/$design.odb
 read_sdc $sdc
 set_layout_rules
@@ -59,17 +60,29 @@ foreach iterm [[$block findNet clock_top] getITerms] {
   if {$gate_output ne "NULL" && [$iterm isInputSignal]} { lappend gated [[$gate_output getNet] getName] }
 }
 puts "gated clock nets: $gated"
-set tree_args {-root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  -sink_clustering_size 8 -max_skew 0.1}
+set tree_args {-root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  -sink_clustering_size 8 -max_skew 0.15}
 if {[llength $gated]} {
   clock_tree_synthesis -clk_nets $gated {*}$tree_args
 }
 clock_tree_synthesis -clk_nets {clock_top aclock_top} {*}$tree_args
 
+# The tap buffer drives the tree's first level itself: the builder's own root
+# buffer beside it would add a stage that the partitions' branches lack.
+foreach net {clock_top aclock_top} {
+  set roots {}
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]]} { lappend roots [[$iterm getInst] getName] }
+  }
+  if {[llength $roots]} { remove_buffers {*}$roots }
+}
+
 # Arrivals from a global route
 # The placement badly overrates the H-tree's TopMetal wires, so arrivals are
-# read at the slow corner on global routes from here on.
+# read at the slow corner on global routes from here on, with the corner's
+# capacitance as the extraction will give it.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal2
+corner_wire_rc
 global_route -allow_congestion
 estimate_parasitics -global_routing
 set tolerance 0.05
@@ -211,13 +224,14 @@ detailed_placement
 
 # Constraints with the tree
 # The port budgets now count from the registers' mean clock arrival. Hold
-# into the SRAMs gets 0.1 ns more uncertainty in the flow, because their
-# hold needs of 0.85 to 1.05 ns at the slow corner move with routed slews.
+# into the SRAMs gets 0.05 ns more uncertainty in the flow, because their
+# hold needs of 0.85 to 1.05 ns at the slow corner move with routed slews;
+# the repair after routing has the extraction and needs none.
 set ::clock_tree_built 1
 read_sdc $sdc
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
   -filter "name == A_CLK || name == B_CLK"]
-set_clock_uncertainty -hold 0.15 $sram_clock_pins
+set_clock_uncertainty -hold 0.1 $sram_clock_pins
 estimate_parasitics -placement
 
 # Setup and hold repair

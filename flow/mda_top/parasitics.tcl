@@ -20,3 +20,22 @@ proc corner_parasitics {folder name} {
     read_spef -corner $corner $folder/${name}_$corner.spef
   }
 }
+
+# Estimates with the same spread: the platform's wire values, with 12% more
+# capacitance at the slow corner and 12% less at the fast one
+proc corner_wire_rc {} {
+  set file [open $::platform/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      foreach {corner scale} {slow 1.12 fast 0.88} {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
+      }
+    } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+      foreach {corner scale} {slow 1.12 fast 0.88} {
+        set_wire_rc -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
+      }
+    }
+  }
+}

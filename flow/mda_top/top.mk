@@ -140,7 +140,7 @@ $(TOP_BUILD)/htree/$(TOP).odb: $(TOP_BUILD)/htree/stamp
 $(TOP)-cts: $(TOP_BUILD)/cts/$(TOP).odb
 
 $(TOP_BUILD)/cts/stamp: $(TOP_BUILD)/htree/$(TOP).odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) $(TOP_CHANNEL_VIEWS_ALL) flow/$(TOP)/clocks.tcl flow/$(TOP)/cts.tcl)
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) $(TOP_CHANNEL_VIEWS_ALL) flow/$(TOP)/clocks.tcl flow/$(TOP)/parasitics.tcl flow/$(TOP)/cts.tcl)
 
 $(TOP_BUILD)/cts/$(TOP).odb: $(TOP_BUILD)/cts/stamp
 	$(call layout,flow/$(TOP)/cts.tcl,$(@D)/cts.log)
