@@ -171,10 +171,10 @@ module histogram_bank
 
   // Table reads and clears take the bank's ports from hits, so they may only
   // come while no hit is on its way.
-  read_with_hits : assert property (@(posedge clk) disable iff (reset) !(read_request && (bin_valid || busy)))
+  read_with_hits : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_request && (bin_valid || busy)))
     else $error("histogram_bank: table read while hits are in the bank pipeline");
 
-  clear_with_hits : assert property (@(posedge clk) disable iff (reset) !(clear_write && (bin_valid || busy)))
+  clear_with_hits : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(clear_write && (bin_valid || busy)))
     else $error("histogram_bank: clear while hits are in the bank pipeline");
 
 endmodule
