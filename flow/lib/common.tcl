@@ -48,15 +48,21 @@ proc read_technology {macros} {
   }
 }
 
-# Timing views of one corner
+# Timing views of one corner, or of several in one session
 # The SRAM views are characterized at -55 C where the cells have -40 C.
-proc read_corner_libraries {corner macros} {
+proc read_corner_libraries {corners macros} {
   global platform
-  set cells [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-  set srams [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-  read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
-  foreach macro $macros {
-    read_liberty [macro_view $macro lib $srams]
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set cells [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+    set srams [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+    read_liberty {*}$scope $platform/lib/sg13g2_stdcell_$cells.lib
+    foreach macro $macros {
+      read_liberty {*}$scope [macro_view $macro lib $srams]
+    }
   }
 }
 
