@@ -23,19 +23,31 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal Metal2-Metal5
 
 # SRAM column
-# Facing pairs from the top of the south band up: the histogram banks in lane
-# order and the minimum/maximum table, two to a pair, then window 0 and 1. At
-# one lane that is bank 0 with the minimum/maximum table, and the two window
-# macros. The lower macro of a pair is mirrored, so both pin edges face the
-# 45 um channel between them. The column stands flush with the core's west
-# and north edges.
+# A macro's pins all lie on one long edge: the bottom one in R0, the top one
+# in MX. Every net of a channel runs along it to the mouth, so near the mouth
+# its cross-section carries them all, on Metal3 and Metal5 only: about 210
+# tracks in 45 um. A window macro alone brings some 225 nets (address, write
+# data and the outputs of its capture flops), so two windows can't share a
+# channel, nor a window and the minimum/maximum table. The histogram bank
+# closes its increment loop through its pins every cycle, so it stands at the
+# foot of the column, facing the lanes and binning logic in the south band.
+# Each of the others faces a channel of its own. From the north edge down,
+# each macro with its orientation and the channel below it:
+#
+#   window 1  R0  65 um
+#   window 0  R0  65 um
+#   min/max   R0  45 um, which also opens downwards beside the narrower bank
+#   bank 0    R0  south band
+#
+# The column stands flush with the core's west and north edges.
 set column_x 4.8
 set column_top 1130.22
-set pair_channel 45.0
-set pair_gap 10.0
+set window_channel 65.0
+set channel 45.0
+set gap 10.0
 
-# The macros are found by master: the two-port banks in the order of their
-# lane index, the minimum/maximum table by its name and the two window macros.
+# The macros are found by master: the two-port bank, the minimum/maximum
+# table by its name and the two window macros by theirs.
 proc macros_of {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -56,51 +68,54 @@ foreach inst [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist] {
     lappend windows $inst
   }
 }
-if {[llength $banks] < 1 || [llength $minmax] != 1 || [llength $windows] != 2} {
-  error "SRAM column: found [llength $banks] banks, [llength $minmax] min/max and [llength $windows] window macros"
+if {[llength $banks] != 1 || [llength $minmax] != 1 || [llength $windows] != 2} {
+  error "SRAM column is laid out for one lane: found [llength $banks] banks, [llength $minmax] min/max and [llength $windows] window macros"
 }
-set stack [concat $banks $minmax]
-set pairs {}
-for {set index 0} {$index < [llength $stack]} {incr index 2} {
-  lappend pairs [lrange $stack $index [expr {$index + 1}]]
+lassign $windows window_high window_low
+if {![string match *high* [$window_high getName]]} {
+  lassign $windows window_low window_high
 }
-lappend pairs $windows
+set column [list \
+  [list $window_high R0 $window_channel] \
+  [list $window_low R0 $window_channel] \
+  [list $minmax R0 $channel] \
+  [list [lindex $banks 0] R0 0.0]]
 
 proc macro_height {inst} {
   set master [$inst getMaster]
   return [expr {[$master getHeight] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
-set height [expr {([llength $pairs] - 1) * $pair_gap}]
-foreach pair $pairs {
-  set height [expr {$height + $pair_channel}]
-  foreach inst $pair {
-    set height [expr {$height + [macro_height $inst]}]
-  }
+set y $column_top
+foreach entry $column {
+  lassign $entry inst orient space
+  set y [expr {$y - [macro_height $inst]}]
+  place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  set y [expr {$y - $space}]
 }
-set y [expr {$column_top - $height}]
-puts "SRAM column: [format %.2f $height] um high, from y = [format %.2f $y]"
-
-foreach pair $pairs {
-  lassign $pair lower upper
-  place_macro -macro_name [$lower getName] -location [list $column_x $y] -orientation MX -exact
-  set y [expr {$y + [macro_height $lower] + $pair_channel}]
-  if {$upper ne ""} {
-    place_macro -macro_name [$upper getName] -location [list $column_x $y] -orientation R0 -exact
-    set y [expr {$y + [macro_height $upper]}]
-  }
-  set y [expr {$y + $pair_gap}]
-}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus FIRM
-  }
-}
+puts "SRAM column: [format %.2f [expr {$column_top - $y}]] um high, from y = [format %.2f $y]"
 
 # Keep-outs
-# Rows stop 5 um from every macro edge, which leaves 35 um of rows in each
-# channel and none between the back-to-back pairs.
+# Rows stop 5 um from every macro edge.
 cut_rows -halo_width_x 5 -halo_width_y 5
+
+# Channels kept for the macros' own cells
+# Global placement would fill the channels with logic, whose nets then leave
+# with the SRAM pins and overflow the mouth. A soft blockage over each
+# channel, out to the wider macro's edge, keeps logic out. The capture flops
+# are placed below, and the hold cells of the SRAM inputs by legalization,
+# which may use these rows.
+foreach upper [lrange $column 0 end-1] lower [lrange $column 1 end] {
+  if {[lindex $upper 2] <= $gap} {
+    continue
+  }
+  set upper_box [[lindex $upper 0] getBBox]
+  set lower_box [[lindex $lower 0] getBBox]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [$lower_box xMin] [$lower_box yMax] \
+    [expr {max([$lower_box xMax], [$upper_box xMax])}] [$upper_box yMin]]
+  $blockage setSoft
+}
 
 # Scan flops
 # Every flop takes its scan twin now, before the power grid, and the chains
@@ -146,48 +161,62 @@ proc capture_flops {sram} {
   return [lsort -integer -index 1 $found]
 }
 
+# The rows a macro's pins face, nearest first: the channel under an R0 macro
+# (for the foot of the column, the first 45 um of the south band) or the one
+# over an MX macro.
+set space_above 0.0
+foreach entry $column {
+  lassign $entry inst orient space
+  set box [$inst getBBox]
+  if {$orient eq "R0"} {
+    set depth [expr {$space > $gap ? $space : $channel}]
+    set rows [lreverse [channel_rows [expr {[$box yMin] - int($depth * $dbu)}] [expr {[$box yMin] - $halo_dbu}]]]
+  } else {
+    set rows [channel_rows [expr {[$box yMax] + $halo_dbu}] [expr {[$box yMax] + int($space_above * $dbu)}]]
+  }
+  dict set facing [$inst getName] $rows
+  set space_above $space
+}
+
 # A flop goes into the nearest row where it lies within two flop widths of
 # its pin, or else into the row where it lies closest.
+set free {}
+foreach row [channel_rows 0 [[$block getBBox] yMax]] {
+  dict set free [lindex $row 0] [lindex $row 1]
+}
 set captured 0
-foreach pair $pairs {
-  lassign $pair lower upper
-  set channel_top [expr {$upper eq "" ? [[$lower getBBox] yMax] + int($pair_channel * $dbu) : [[$upper getBBox] yMin]}]
-  set rows [channel_rows [expr {[[$lower getBBox] yMax] + $halo_dbu}] [expr {$channel_top - $halo_dbu}]]
-  set free {}
-  foreach row $rows {
-    dict set free [lindex $row 0] [lindex $row 1]
-  }
-  foreach sram [lrange [list $lower $upper] 0 [llength $pair]-1] sram_rows [list $rows [lreverse $rows]] {
-    foreach entry [capture_flops $sram] {
-      lassign $entry inst pin_x
-      set width [[$inst getMaster] getWidth]
-      set want [expr {$pin_x - $width / 2}]
-      set best {}
-      for {set index 0} {$index < [llength $sram_rows]} {incr index} {
-        lassign [lindex $sram_rows $index] row_y row_x0 row_x1 orient
-        set x [expr {max($want, [dict get $free $row_y], $row_x0)}]
-        set x [expr {$row_x0 + (($x - $row_x0 + $site - 1) / $site) * $site}]
-        if {$x + $width > $row_x1} {
-          continue
-        }
-        set drift [expr {abs($x - $want)}]
-        if {$best eq "" || $drift < [lindex $best 1]} {
-          set best [list $index $drift $x $row_y $orient]
-        }
-        if {$drift <= 2 * $width} {
-          break
-        }
+foreach entry $column {
+  set sram [lindex $entry 0]
+  set sram_rows [dict get $facing [$sram getName]]
+  foreach entry [capture_flops $sram] {
+    lassign $entry inst pin_x
+    set width [[$inst getMaster] getWidth]
+    set want [expr {$pin_x - $width / 2}]
+    set best {}
+    for {set index 0} {$index < [llength $sram_rows]} {incr index} {
+      lassign [lindex $sram_rows $index] row_y row_x0 row_x1 orient
+      set x [expr {max($want, [dict get $free $row_y], $row_x0)}]
+      set x [expr {$row_x0 + (($x - $row_x0 + $site - 1) / $site) * $site}]
+      if {$x + $width > $row_x1} {
+        continue
       }
-      if {$best eq ""} {
-        error "no room in the channel for capture flop [$inst getName]"
+      set drift [expr {abs($x - $want)}]
+      if {$best eq "" || $drift < [lindex $best 1]} {
+        set best [list $index $drift $x $row_y $orient]
       }
-      lassign $best index drift x row_y orient
-      $inst setOrient $orient
-      $inst setLocation $x $row_y
-      $inst setPlacementStatus FIRM
-      dict set free $row_y [expr {$x + $width}]
-      incr captured
+      if {$drift <= 2 * $width} {
+        break
+      }
     }
+    if {$best eq ""} {
+      error "no room in the channel for capture flop [$inst getName]"
+    }
+    lassign $best index drift x row_y orient
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    dict set free $row_y [expr {$x + $width}]
+    incr captured
   }
 }
 puts "capture flops placed at their SRAM pins: $captured"
@@ -220,6 +249,86 @@ set_io_pin_constraint -pin_names $north -region top:800-1215
 set_io_pin_constraint -pin_names $south -region bottom:20-1209
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 4 -min_distance_in_tracks \
   -exclude top:0-800 -exclude top:1215-1229 -exclude left:* -exclude right:*
+
+# Port registers at their pins
+# A timestamp must take at least 0.3 ns plus the flop's hold to its register
+# at the fast corner and at most 1.6 ns at the slow one, and a hop output at
+# least 0.4 ns and at most 1.6 ns. The slow corner is about 2.6 times the
+# fast one on such paths, so a wire between pin and flop leaves too little
+# room for the hold delay cells. Each of these flops is therefore held right
+# at its pin: in the lowest rows for the timestamps, and against the east
+# edge for res_out (against the west edge for res_in_ready).
+proc port_flop {port} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "D" || $pin eq "Q"} {
+      return [$iterm getInst]
+    }
+  }
+  error "no flop at port $port"
+}
+
+proc pin_xy {port} {
+  set box [[[[ord::get_db_block] findBTerm $port] getBPins] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Rows by distance from y, each with its free stretch {x0 x1}
+proc rows_near {y} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  return [lsort -integer -index 0 $rows]
+}
+
+set port_flops 0
+set taken {}
+foreach side {south east west} {
+  set ports [dict get {
+    south {ts_valid* ts_time* ts_count*}
+    east {res_out_valid res_out_last res_out_data*}
+    west {res_in_ready}
+  } $side]
+  set entries [lmap port [get_ports $ports] { list [get_name $port] {*}[pin_xy [get_name $port]] }]
+  foreach entry [lsort -integer -index [expr {$side eq "south" ? 1 : 2}] $entries] {
+    lassign $entry port pin_x pin_y
+    set inst [port_flop $port]
+    set width [[$inst getMaster] getWidth]
+    set placed 0
+    foreach row [rows_near $pin_y] {
+      lassign $row distance row_y row_x0 row_x1 orient
+      if {![dict exists $taken $row_y]} {
+        dict set taken $row_y [list $row_x0 $row_x1]
+      }
+      lassign [dict get $taken $row_y] left right
+      if {$side eq "east"} {
+        set x [expr {$right - $width}]
+        set fits [expr {$x >= $left && $x >= $row_x1 - 4 * $width}]
+        set free [list $left $x]
+      } else {
+        set x [expr {$side eq "south" ? max($left, $pin_x - $width / 2) : $left}]
+        set x [expr {$row_x0 + (($x - $row_x0 + $site - 1) / $site) * $site}]
+        set fits [expr {$x + $width <= $right && abs($x - $pin_x) < 4 * $width}]
+        set free [list [expr {$x + $width}] $right]
+      }
+      if {$fits} {
+        $inst setOrient $orient
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        dict set taken $row_y $free
+        set placed 1
+        incr port_flops
+        break
+      }
+    }
+    if {!$placed} {
+      error "no room at the pin of $port for [$inst getName]"
+    }
+  }
+}
+puts "port registers placed at their pins: $port_flops"
 
 # Power grid
 source flow/mda_channel/pdn.tcl
