@@ -26,14 +26,14 @@ buffer_ports
 # Electrical repair
 estimate_parasitics -placement
 repair_design -case_ports
-detailed_placement
+legalize
 
 # Setup repair
 # Sizing and buffering close the paths that placement left short, so the
 # clock tree starts from a design that meets its clock.
 estimate_parasitics -placement
 repair_timing -setup
-detailed_placement
+legalize
 improve_placement
 check_placement -verbose
 
