@@ -13,7 +13,7 @@ BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all synth floorplan place views FORCE
+.PHONY: all synth floorplan place cts route eco finish views FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -44,16 +44,25 @@ CH_SDC := constraints/$(CH)/func.sdc
 CH_SETUP := flow/lib/common.tcl flow/$(CH)/setup.tcl $(CH_SDC)
 CH_CORNERS := slow typical fast
 
-.PHONY: $(CH)-synth $(CH)-floorplan $(CH)-place $(CH)-views $(CH)-picture $(CH)-early
+.PHONY: $(CH)-synth $(CH)-floorplan $(CH)-place $(CH)-cts $(CH)-route $(CH)-eco $(CH)-finish \
+  $(CH)-views $(CH)-handoff $(CH)-picture $(CH)-early
 synth: $(CH)-synth
 floorplan: $(CH)-floorplan
 place: $(CH)-place
+cts: $(CH)-cts
+route: $(CH)-route
+eco: $(CH)-eco
+finish: $(CH)-finish
 views: $(CH)-views
 
 $(CH)-synth: $(CH_BUILD)/synth/$(CH).v
 $(CH)-floorplan: $(CH_BUILD)/floorplan/$(CH).odb
 $(CH)-place: $(CH_BUILD)/place/$(CH).odb
-$(CH)-views: $(foreach corner,$(CH_CORNERS),$(CH_BUILD)/views/$(CH)_$(corner).lib)
+$(CH)-cts: $(CH_BUILD)/cts/$(CH).odb
+$(CH)-route: $(CH_BUILD)/route/$(CH).odb
+$(CH)-eco: $(CH_BUILD)/eco/$(CH).odb
+$(CH)-finish: $(CH_BUILD)/final/$(CH).gds $(foreach corner,$(CH_CORNERS),$(CH_BUILD)/final/$(CH)_$(corner).spef)
+$(CH)-views: $(CH_BUILD)/views/$(CH).lef $(foreach corner,$(CH_CORNERS),$(CH_BUILD)/views/$(CH)_$(corner).lib)
 
 # Synthesis
 $(CH_BUILD)/synth/stamp: FORCE
@@ -81,9 +90,59 @@ $(CH_BUILD)/place/$(CH).odb: $(CH_BUILD)/place/stamp
 
 $(CH_BUILD)/place/$(CH).def: $(CH_BUILD)/place/$(CH).odb ;
 
-# Views for the top, from the placed database
-$(CH_BUILD)/views/stamp: $(CH_BUILD)/place/$(CH).odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(CH_SETUP) flow/$(CH)/views.tcl)
+# Clock tree, SRAM clock advance, timing and hold repair
+$(CH_BUILD)/cts/stamp: $(CH_BUILD)/place/$(CH).odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(CH_SETUP) flow/$(CH)/cts.tcl)
+
+$(CH_BUILD)/cts/$(CH).odb: $(CH_BUILD)/cts/stamp
+	$(call layout,flow/$(CH)/cts.tcl,$(@D)/cts.log)
+
+# Global route, repair, antennas, detailed route, fillers
+$(CH_BUILD)/route/stamp: $(CH_BUILD)/cts/$(CH).odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(CH_SETUP) flow/$(CH)/route.tcl)
+
+$(CH_BUILD)/route/$(CH).odb: $(CH_BUILD)/route/stamp
+	$(call layout,flow/$(CH)/route.tcl,$(@D)/route.log)
+
+# ECO round on the routed database
+$(CH_BUILD)/eco/stamp: $(CH_BUILD)/route/$(CH).odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(CH_SETUP) flow/$(CH)/eco.tcl)
+
+$(CH_BUILD)/eco/$(CH).odb: $(CH_BUILD)/eco/stamp
+	$(call layout,flow/$(CH)/eco.tcl,$(@D)/eco.log)
+
+# Final database, DEF and netlists, then GDS and parasitics from the DEF
+$(CH_BUILD)/final/stamp: $(CH_BUILD)/eco/$(CH).odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(CH_SETUP) flow/$(CH)/finish.tcl)
+
+$(CH_BUILD)/final/$(CH).def: $(CH_BUILD)/final/stamp
+	$(call layout,flow/$(CH)/finish.tcl,$(@D)/finish.log)
+
+$(CH_BUILD)/final/$(CH).v: $(CH_BUILD)/final/$(CH).def ;
+
+CH_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(CH_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+CH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+$(CH_BUILD)/final/$(CH).gds: $(CH_BUILD)/final/$(CH).def flow/lib/gds_merge.py
+	@echo "GDS of $(CH) > $(@D)/gds.log"
+	@$(GDS_MERGE_RUN) -rd def_file=$< -rd out=$@ \
+	  -rd tech_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  -rd lefs="$(CH_LEF)" -rd gds="$(CH_GDS)" > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+
+$(CH_BUILD)/final/$(CH)_slow.spef: $(CH_BUILD)/final/$(CH).def flow/$(CH)/spef.tcl flow/lib/common.tcl
+	@echo "parasitics of $(CH) > $(@D)/spef.log"
+	@$(EXTRACT_RUN) flow/$(CH)/spef.tcl > $(@D)/spef.log 2>&1 || { tail -30 $(@D)/spef.log; exit 1; }
+
+$(CH_BUILD)/final/$(CH)_typical.spef $(CH_BUILD)/final/$(CH)_fast.spef: $(CH_BUILD)/final/$(CH)_slow.spef ;
+
+# Views for the top, from the final database and its parasitics
+$(CH_BUILD)/views/stamp: $(CH_BUILD)/final/$(CH).def $(CH_BUILD)/final/$(CH)_slow.spef FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$(filter-out FORCE,$^) $(CH_SETUP) flow/$(CH)/views.tcl)
 
 # The corners run side by side, one thread each.
 $(CH_BUILD)/views/$(CH)_%.lib: private THREADS = 1
@@ -93,6 +152,16 @@ $(CH_BUILD)/views/$(CH)_%.lib: $(CH_BUILD)/views/stamp
 	@CORNER=$* THREADS=$(THREADS) $(LAYOUT_RUN) flow/$(CH)/views.tcl > $(@D)/$*.log 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }
 
 $(CH_BUILD)/views/$(CH).lef: $(CH_BUILD)/views/$(CH)_slow.lib ;
+
+# Hand-off: the partition's abstract, timing views and GDS for the top
+CH_HANDOFF := $(BUILD)/handoff/$(CH)
+
+$(CH)-handoff: $(CH)-views $(CH)-finish
+	@mkdir -p $(CH_HANDOFF)
+	cp $(CH_BUILD)/views/$(CH).lef $(foreach corner,$(CH_CORNERS),$(CH_BUILD)/views/$(CH)_$(corner).lib) \
+	  $(CH_BUILD)/final/$(CH).gds $(CH_BUILD)/final/$(CH).v $(CH_BUILD)/final/$(CH).def \
+	  $(foreach corner,$(CH_CORNERS),$(CH_BUILD)/final/$(CH)_$(corner).spef) $(CH_HANDOFF)/
+	cd $(CH_HANDOFF) && sha256sum * > SHA256SUMS
 
 # Picture of the placed partition
 $(CH)-picture: doc/images/$(CH)_placed.png

@@ -2,7 +2,7 @@
 # Each corner runs in a session of its own (CORNER from the environment), so
 # no view takes another corner's clock-to-output.
 source flow/mda_channel/setup.tcl
-read_db $build/place/$design.odb
+read_db $build/final/$design.odb
 set views $build/views
 file mkdir $views
 
@@ -12,9 +12,10 @@ set text [split [read [open $sdc]] "\n"]
 set file [open $views/func_$corner.sdc w]
 puts $file [join [lsearch -all -inline -not -regexp $text {^\s*set_driving_cell}] "\n"]
 close $file
+set ::clock_tree_built 1
 read_sdc $views/func_$corner.sdc
 set_layout_rules
-estimate_parasitics -placement
+read_spef $build/final/${design}_$corner.spef
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "slow"} {
