@@ -17,8 +17,12 @@ SYNTHESIS_RUN = $(SYNTHESIS) $(SYNTHESIS_SCRIPT)
 LAYOUT := laypnr
 LAYOUT_RUN = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit
 
-# Pictures, in the open tool
+# Pictures and parasitics, in the open tool
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+EXTRACT_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# GDS merge, in KLayout
+GDS_MERGE_RUN = klayout -zz -r flow/lib/gds_merge.py
 
 # Simulation and equivalence
 SIMULATOR := poppy
