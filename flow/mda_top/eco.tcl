@@ -11,9 +11,6 @@ read_db $build/final/$design.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 set_layout_rules
-set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
-  -filter "name == A_CLK || name == B_CLK"]
-set_clock_uncertainty -hold 0.15 $sram_clock_pins
 set eco $build/eco
 file mkdir $eco
 
@@ -34,7 +31,7 @@ set places [cell_places]
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin 0.08
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {

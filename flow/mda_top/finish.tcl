@@ -17,6 +17,29 @@ check_placement -verbose
 detailed_route -check_only -output_drc $final/drc.rpt
 check_antennas -report_file $final/antenna.rpt
 
+# Hold buffers
+# Hold repair names its cells hold*, so their share of the cell area is
+# counted by name, fill and partitions left out.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set hold_area 0.0
+set hold_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} continue
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+set file [open $final/hold_buffers.rpt w]
+puts $file [format "hold buffers %d, %.0f um2 of %.0f um2 cell area (%.2f%%, limit 2%%)" \
+  $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+close $file
+
 # Database, DEF and netlist
 # These are written before extraction, which drops the router's patches. The
 # database takes its name at the end, since it is make's target.

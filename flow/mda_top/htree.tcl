@@ -186,13 +186,15 @@ foreach iterm $aclk_loads {
 
 # Routing of the tree
 # Trunks and branches keep to TopMetal1 and TopMetal2, and each stage's nets
-# are held to one length, so every tap sees the same wire.
+# are held to one length within 20 um, so every tap sees the same wire. 20 um
+# of TopMetal2 is 2 fF; a tighter bound had the router wind a branch into
+# its own tap wire in the north strip.
 set tree_nets [concat [list $trunk $aclock_trunk] $stage_nets $tap_nets]
 set tree_names [lmap net $tree_nets { $net getName }]
 foreach net [concat $clk_net $aclk_net $tree_nets] { $net setSigType CLOCK }
 set_net_routing -layers TopMetal1-TopMetal2 $tree_names
-set_net_routing -match_length 5 [lmap net $stage_nets { $net getName }]
-set_net_routing -match_length 5 [lmap net $tap_nets { $net getName }]
+set_net_routing -match_length 20 [lmap net $stage_nets { $net getName }]
+set_net_routing -match_length 20 [lmap net $tap_nets { $net getName }]
 
 set tree_buffers [lmap inst [$block getInsts] {
   expr {[string match htree_* [$inst getName]] || [string match aclock_* [$inst getName]] ? [$inst getName] : [continue]}

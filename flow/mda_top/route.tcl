@@ -7,9 +7,6 @@ read_db $build/cts/$design.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 set_layout_rules
-set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
-  -filter "name == A_CLK || name == B_CLK"]
-set_clock_uncertainty -hold 0.15 $sram_clock_pins
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -61,6 +58,11 @@ detailed_placement
 check_placement -verbose
 
 # Global route
+# Hold into the SRAMs keeps the clock tree's extra 0.05 ns until the
+# extraction.
+set_clock_uncertainty -hold 0.1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+  -filter "name == A_CLK || name == B_CLK"]
+
 # Signals use Metal2 to TopMetal1, and TopMetal2 is kept for the supply and
 # the clock. Metal2 keeps some room for the cells' pin access; the crossing
 # of the SRAM band and the turn into the north strip need the rest.
@@ -88,23 +90,30 @@ save_stage $build/grt $design
 
 # Detailed route
 # TopMetal2 carries only supply straps and the H-tree, whose nets keep the
-# layers that the H-tree script gave them.
-detailed_route -output_drc $reports/drc.rpt
+# layers that the H-tree script gave them. The H-tree goes first: its
+# trunks and branches share the north strip's few TopMetal2 tracks, where a
+# later start once left a branch shorted to its own tap wire.
+set tree_nets [lmap net [$block getNets] { expr {[string match htree_* [$net getName]] || [string match aclock_trunk [$net getName]] ? [$net getName] : [continue]} }]
+detailed_route -output_drc $reports/drc.rpt -first_nets $tree_nets
 
 # Repair on extracted wires
 # Routes that climb over the SRAMs come out longer than their global
 # routes. Setup, hold and the limits are repaired once more on the
-# extraction of each corner, and the touched nets routed again.
+# extraction of each corner, and the touched nets routed again. Hold keeps
+# 0.08 ns: sign-off, which extracts the same wires itself and takes each
+# corner alone, read an input-port path 0.06 ns worse than the flow.
+set_clock_uncertainty -hold 0.05 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+  -filter "name == A_CLK || name == B_CLK"]
 corner_parasitics $reports $design
 set before [cell_places]
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin 0.08
 detailed_placement
 clear_touched_wires $before
 global_route -end_incremental
-detailed_route -output_drc $reports/drc.rpt
+detailed_route -output_drc $reports/drc.rpt -first_nets $tree_nets
 puts "wiring faults: [check_wiring]"
 check_antennas -report_file $reports/antenna.rpt
 save_stage $build/route $design
