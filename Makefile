@@ -104,9 +104,15 @@ $(CH_BUILD)/route/stamp: $(CH_BUILD)/cts/$(CH).odb FORCE
 $(CH_BUILD)/route/$(CH).odb: $(CH_BUILD)/route/stamp
 	$(call layout,flow/$(CH)/route.tcl,$(@D)/route.log)
 
-# ECO round on the routed database
-$(CH_BUILD)/eco/stamp: $(CH_BUILD)/route/$(CH).odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(CH_SETUP) flow/$(CH)/eco.tcl)
+# ECO round on the routed database, with its parasitics at each corner
+$(CH_BUILD)/route/$(CH).def: $(CH_BUILD)/route/$(CH).odb ;
+
+$(CH_BUILD)/route/$(CH)_slow.spef: $(CH_BUILD)/route/$(CH).def flow/$(CH)/spef.tcl flow/lib/common.tcl
+	@echo "parasitics of the routed $(CH) > $(@D)/spef.log"
+	@DEF=$< $(EXTRACT_RUN) flow/$(CH)/spef.tcl > $(@D)/spef.log 2>&1 || { tail -30 $(@D)/spef.log; exit 1; }
+
+$(CH_BUILD)/eco/stamp: $(CH_BUILD)/route/$(CH).odb $(CH_BUILD)/route/$(CH)_slow.spef FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$(filter-out FORCE,$^) $(CH_SETUP) flow/$(CH)/eco.tcl)
 
 $(CH_BUILD)/eco/$(CH).odb: $(CH_BUILD)/eco/stamp
 	$(call layout,flow/$(CH)/eco.tcl,$(@D)/eco.log)
@@ -136,7 +142,7 @@ $(CH_BUILD)/final/$(CH).gds: $(CH_BUILD)/final/$(CH).def flow/lib/gds_merge.py
 
 $(CH_BUILD)/final/$(CH)_slow.spef: $(CH_BUILD)/final/$(CH).def flow/$(CH)/spef.tcl flow/lib/common.tcl
 	@echo "parasitics of $(CH) > $(@D)/spef.log"
-	@$(EXTRACT_RUN) flow/$(CH)/spef.tcl > $(@D)/spef.log 2>&1 || { tail -30 $(@D)/spef.log; exit 1; }
+	@DEF=$< $(EXTRACT_RUN) flow/$(CH)/spef.tcl > $(@D)/spef.log 2>&1 || { tail -30 $(@D)/spef.log; exit 1; }
 
 $(CH_BUILD)/final/$(CH)_typical.spef $(CH_BUILD)/final/$(CH)_fast.spef: $(CH_BUILD)/final/$(CH)_slow.spef ;
 

@@ -10,7 +10,10 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 set eco $build/eco
 file mkdir $eco
 
-extract_parasitics -for_timing
+# Parasitics of the routed layout at each corner, as sign-off reads them
+foreach corner $corners {
+  read_spef -corner $corner $build/route/${design}_$corner.spef
+}
 report_path_groups $eco/timing_before.rpt
 
 # Cells as they stand, to find the nets that the round touches
@@ -21,11 +24,16 @@ foreach inst [$block getInsts] {
 }
 
 # Round
+# The port paths can't hold both ends of their budgets at once: the fast
+# corner's minimum asks for about 2.7 times as much at the slow corner, as
+# much as the maximum leaves. The minimum stands, because hold fails at any
+# clock, and the maximum may give way where the outside of the path has
+# room for it. Setup repair follows for any other end.
 remove_fillers
 global_route -start_incremental
 repair_design
+repair_timing -hold -allow_setup_violations
 repair_timing -setup
-repair_hold
 legalize
 
 # Every net on a cell that is new, resized or moved is routed anew.
