@@ -169,8 +169,13 @@ $(CH)-handoff: $(CH)-views $(CH)-finish
 	  $(foreach corner,$(CH_CORNERS),$(CH_BUILD)/final/$(CH)_$(corner).spef) $(CH_HANDOFF)/
 	cd $(CH_HANDOFF) && sha256sum * > SHA256SUMS
 
-# Picture of the placed partition
-$(CH)-picture: doc/images/$(CH)_placed.png
+# Pictures of the placed and the routed partition
+$(CH)-picture: doc/images/$(CH)_placed.png doc/images/$(CH).png
+
+doc/images/$(CH).png: $(CH_BUILD)/final/$(CH).def flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	@DEF=$< IMAGE=$@ MACROS="$(CH_MACROS)" $(PICTURE_RUN) flow/lib/picture.tcl > $(CH_BUILD)/final/picture.log 2>&1 \
+	  || { tail -30 $(CH_BUILD)/final/picture.log; exit 1; }
 
 doc/images/$(CH)_placed.png: $(CH_BUILD)/place/$(CH).def flow/lib/picture.tcl
 	@mkdir -p $(@D)
