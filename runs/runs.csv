@@ -15,3 +15,6 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 014,ab6cfe6,1229 x 1133,place (clk 6.666 ns; capture flops free after global placement),0.346,0.000,-0.558,,,611271,63.5,013-partition-placed.rst
 015,ab6cfe6,1229 x 1133,place (clk 6.666 ns; capture flops held at their pins),0.092,0.000,-0.558,,,611507,63.5,013-partition-placed.rst
 016,2069392,1229 x 1133,place (input stage without its second register),0.137,0.000,-0.663,,,600019,62.3,013-partition-placed.rst
+017,6663656,5916 x 1183,top global route (SRAM pair 120 um below the north strip; placed partition views),,,,0,,,,017-top-sram-band.rst
+018,ae40ca5,5916 x 1183,top routed (placed partition views),0.467,0.000,0.041,1,0,446825,,018-top-routed-placed-views.rst
+019,8a0f411,5916 x 1183,top routed and merged (partition's routed views),0.216,0.000,0.096,0,0,450927,,019-top-routed.rst

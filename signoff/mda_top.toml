@@ -16,7 +16,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "mda_channel"
 lef = "build/mda_channel/views/mda_channel.lef"
 gds = "build/mda_channel/final/mda_channel.gds"
-lib = { slow = "build/mda_channel/views/mda_channel_slow.lib", typical = "build/mda_channel/views/mda_channel_typ.lib", fast = "build/mda_channel/views/mda_channel_fast.lib" }
+lib = { slow = "build/mda_channel/views/mda_channel_slow.lib", typical = "build/mda_channel/views/mda_channel_typical.lib", fast = "build/mda_channel/views/mda_channel_fast.lib" }
 
 [[mode]]
 name = "func"
