@@ -18,3 +18,10 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 017,6663656,5916 x 1183,top global route (SRAM pair 120 um below the north strip; placed partition views),,,,0,,,,017-top-sram-band.rst
 018,ae40ca5,5916 x 1183,top routed (placed partition views),0.467,0.000,0.041,1,0,446825,,018-top-routed-placed-views.rst
 019,8a0f411,5916 x 1183,top routed and merged (partition's routed views),0.216,0.000,0.096,0,0,450927,,019-top-routed.rst
+020,31e466c,1229 x 1133,global route stopped (plan column),,,,838 nets over 397 tracks,,,,020-partition-column.rst
+021,31e466c,1229 x 1133,global route stopped (soft blockages over the channels),,,,456 nets over 162 tracks,,,,020-partition-column.rst
+022,31e466c,1229 x 1133,route (window 1 facing the bank),-0.432,-37.129,-0.096,169 gcell edges,0,608191,63.2,020-partition-column.rst
+023,31e466c,1229 x 1133,global route (window 1 alone; bank mid-column),-0.401,-1.273,-0.062,35 gcell edges,,,,020-partition-column.rst
+024,31e466c,1229 x 1133,route (one window per channel; bank at the foot),-0.100,-2.615,-0.014,0,0,600594,62.6,020-partition-column.rst
+025,d650da0,1229 x 1133,route (sign-off timing and layout),-0.105,-2.743,-0.026,0,0,600630,62.6,025-partition-routed.rst
+026,d650da0,1229 x 1133,ECO (hold first on the port paths; sign-off timing),-0.195,-3.319,-0.013,0,0,600722,62.6,025-partition-routed.rst
