@@ -235,7 +235,11 @@ scan flops at three lanes and 0.60 mm2 at one (run 016 placed it at 62.3%),
 so the partition is built with one lane. The outline is fixed at RTL freeze.
 
 At the top, the two readout SRAMs form one R0/MX pair near the north edge of
-the top region, next to the result and AXI4-Lite pins.
+the top region, next to the result and AXI4-Lite pins. The pair spans all
+but 36 um of the region's width, so it stands 120 um below the north strip:
+the launches of ``ctl_*`` and ``cfg_*``, the register file and the
+readout's output stage sit in that band, where the wires turn into the
+strip and to the pins (run 017).
 
 Clocking
 --------
@@ -249,6 +253,22 @@ at each partition's ``clk`` pin. The top logic's tap is reached by a branch
 of the same length and the same buffers, so the taps match at every corner.
 ``aclk`` gets its own tree at the centre, balanced to the top's ``clk`` tree,
 because its paths to ``clk`` are timed.
+
+As built, the ``clk`` pin feeds a port buffer, and a TopMetal1 trunk leads
+to three root buffers at the die centre. Each drives one TopMetal2 branch
+of the same length (1,293 um across, 554 um up) to a branch buffer in the
+north strip, midway between a pair's clock pins (x = 1,651 and 4,265 um),
+and each branch buffer drives a 1,269 um wire to both pins of its pair. The
+top's branch follows the west branch to its branch point and comes back
+1,269 um along the strip to the top's tap buffer near the centre, so every
+tap sees the same wire and the same buffers. The tap buffer drives the
+top's own tree, and delay buffers after the tap would bring the tree's mean
+arrival up to the partitions' own latency; on the routed views none were
+needed (0.034 ns at slow). The readout SRAMs take their clock from a buffer
+of their own about 0.2 ns ahead of their capture flops. ``aclk`` has a port
+buffer, a trunk and a root at the centre, and seven delay buffers bring its
+tree to the top's ``clk`` flops. ``make mda_top-clock-report`` checks tap
+spread, insertion delay, skew and this balance on the routed top.
 
 The clock budget is:
 
