@@ -33,15 +33,23 @@ step model python3 model/test_model.py
 step signoff-top-function signoff run signoff/mda_top.toml --only lock,design,bench,mutants -j 8
 step signoff-channel-function signoff run signoff/mda_channel.toml --only lock,design,bench,mutants -j 8
 
-# Layout at full size, as far as the flow goes
-step channel-layout make THREADS=$threads mda_channel-place
+# Layout at full size through detailed routing, ECO and GDS
+step channel-layout make THREADS=$threads mda_channel-finish
 step channel-early signoff run signoff/mda_channel.toml --early build/mda_channel/place/mda_channel.def
-step top-layout make THREADS=$threads mda_top-place
+step top-layout make THREADS=$threads mda_top-finish
 step top-early signoff run signoff/mda_top.toml --early build/mda_top/place/mda_top.def
 
-# Floorplan and scan targets, slack against the pending list, equivalence
+# Floorplan and scan targets, slack of every stage against the pending list
 step floorplan-check make floorplan-check
-step slack-check python3 scripts/check_slack.py build/mda_channel/place/timing.rpt build/mda_top/place/timing.rpt
+step slack-check python3 scripts/check_slack.py \
+  build/mda_channel/place/timing.rpt build/mda_channel/route/timing.rpt build/mda_channel/eco/timing.rpt \
+  build/mda_top/place/timing.rpt build/mda_top/route/timing.rpt build/mda_top/final/timing.rpt
+
+# Clock targets and flat timing on the routed top
+step clock-report make THREADS=$threads mda_top-clock-report
+step flat-timing make THREADS=$threads flat-timing
+
+# Equivalence of each level's last netlist with its RTL
 step channel-equivalence make THREADS=$threads mda_channel-equiv
 step top-equivalence make THREADS=$threads mda_top-equiv
 
