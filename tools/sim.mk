@@ -1,0 +1,71 @@
+# The project's own simulations in poppy: make xcheck (the core's RTL after
+# reset), make mda_channel-scan-shift and make mda_top-scan-shift (the latest
+# layout netlists). XCHECK_ROOT takes the RTL from a copy of rtl/ elsewhere,
+# and CH_SCAN_NETLIST or TOP_SCAN_NETLIST another netlist. The netlists are
+# written by the rules of tools/equiv.mk, which the Makefile includes first.
+
+# Four states, zero delays, one simulation thread. The SRAM models' timing
+# checks are off, because with zero delays they fire on every edge.
+SIM_RUN = $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads $(THREADS)
+SIM_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,\
+  RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+SIM_CLOCK_GATE_MODEL := tb/unit/models/sg13g2_slgcp_1.sv
+
+# Pass only on exit status 0 and the testbench's PASS line ($1 log, $2 word)
+define sim_verdict
+	status=$$?; \
+	grep -E 'PASS|FAIL' $(1) | tail -5; \
+	if [ $$status -ne 0 ] || ! grep -q '$(2) PASS' $(1); then tail -15 $(1); exit 1; fi
+endef
+
+# X check of the core RTL
+XCHECK_ROOT ?= .
+XCHECK_DIR ?= $(TOP_BUILD)/xcheck
+XCHECK_PACKAGES = $(XCHECK_ROOT)/rtl/common/mda_pkg.sv $(sort $(wildcard $(XCHECK_ROOT)/rtl/channel/*_pkg.sv))
+XCHECK_RTL = $(XCHECK_PACKAGES) $(filter-out $(XCHECK_PACKAGES),$(sort $(wildcard $(XCHECK_ROOT)/rtl/*/*.sv)))
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@echo "x check of $(XCHECK_ROOT)/rtl > $(XCHECK_DIR)/xcheck.log"
+	@$(SIM_RUN) +define+FUNCTIONAL $(XCHECK_RTL) $(SIM_CLOCK_GATE_MODEL) $(SIM_SRAM_MODELS) tb/xcheck_tb.sv \
+	  --top xcheck_tb --seed 1 > $(XCHECK_DIR)/xcheck.log 2>&1; \
+	$(call sim_verdict,$(XCHECK_DIR)/xcheck.log,XCHECK)
+
+# Scan shift
+# The cells' models come from their slow Liberty, with flops that update
+# after every clock has settled, so the clock tree's buffers cause no races.
+# The Liberty has no function for the clock gate, which takes the project's
+# model.
+SCAN_CELL_MODELS := $(BUILD)/equiv-work/cells/sg13g2_stdcell.v
+
+$(SCAN_CELL_MODELS): $(EQUIV_CELL_LIB)
+	@mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+# Harness and simulation: $1 design, $2 folder, $3 netlists
+define scan_shift
+	@mkdir -p $(2)
+	@python3 scripts/scan_harness.py --top $(1) --out $(2) $(3) > $(2)/chains.txt 2>&1 || { cat $(2)/chains.txt; exit 1; }
+	@tail -1 $(2)/chains.txt
+	@echo "scan shift of $(firstword $(3)) > $(2)/scan_shift.log"
+	@$(SIM_RUN) +incdir+$(2) tb/scan_shift_tb.sv $(3) $(SCAN_CELL_MODELS) $(SIM_CLOCK_GATE_MODEL) $(SIM_SRAM_MODELS) \
+	  --top scan_shift_tb --seed 1 > $(2)/scan_shift.log 2>&1; \
+	$(call sim_verdict,$(2)/scan_shift.log,SCAN SHIFT)
+endef
+
+.PHONY: $(CH)-scan-shift $(TOP)-scan-shift scan-shift
+scan-shift: $(CH)-scan-shift $(TOP)-scan-shift
+
+CH_SCAN_NETLIST ?= $(CH_EQUIV_NETLIST)
+CH_SCAN_DIR ?= $(CH_BUILD)/scan_shift
+
+$(CH)-scan-shift: $(CH_SCAN_NETLIST) $(SCAN_CELL_MODELS) tb/scan_shift_tb.sv scripts/scan_harness.py
+	$(call scan_shift,$(CH),$(CH_SCAN_DIR),$(CH_SCAN_NETLIST))
+
+TOP_SCAN_NETLIST ?= $(TOP_EQUIV_NETLIST)
+TOP_SCAN_DIR ?= $(TOP_BUILD)/scan_shift
+
+$(TOP)-scan-shift: $(TOP_SCAN_NETLIST) $(CH_SCAN_NETLIST) $(SCAN_CELL_MODELS) tb/scan_shift_tb.sv scripts/scan_harness.py
+	$(call scan_shift,$(TOP),$(TOP_SCAN_DIR),$(TOP_SCAN_NETLIST) $(CH_SCAN_NETLIST))
