@@ -191,6 +191,12 @@ FORCE:
 # Top level
 -include flow/mda_top/top.mk
 
+# Equivalence of both levels' netlists with the RTL
+include tools/equiv.mk
+
+# X check of the core, scan shift of both levels' netlists
+include tools/sim.mk
+
 # Landing checks, as CI runs them
 .PHONY: ci
 ci:
