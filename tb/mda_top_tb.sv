@@ -682,10 +682,25 @@ module mda_top_tb;
     end
     stop_case_run(subgates);
     wait_drain(1);
+    check_written_before_drain(mark, subgates);
     wait_words(mark + 16 * subgates, 4000);
     parse_stream(mark, u_mon.count, 0);
     compare_run(mark, subgates);
     check_run_status(subgates);
+  endtask
+
+  // RUNNING falls only once every record of the run is in the readout
+  // buffer, so with res_ready high the last record leaves within a few
+  // cycles of the read that saw it fall.
+  localparam int BUFFER_PASS_CYCLES = 64;
+
+  task automatic check_written_before_drain(input int mark, input int subgates);
+    if (ready_mode != 0) return;
+    wait_edge(drain_edge + BUFFER_PASS_CYCLES);
+    if (u_mon.count < mark + 16 * subgates) begin
+      fail($sformatf("RUNNING fell at edge %0d with %0d of %0d record words of the run still to come %0d cycles later",
+                     drain_edge, mark + 16 * subgates - u_mon.count, 16 * subgates, BUFFER_PASS_CYCLES));
+    end
   endtask
 
   // RC bits seen during a run: RESTARTED only where the model restarts
