@@ -73,7 +73,8 @@
       "+test=dump",
       "+test=collisions",
       "+test=drops",
-      "+test=invalid"
+      "+test=invalid",
+      "+test=ranges"
     ]
   },
   "macros": [

@@ -1462,6 +1462,17 @@ module mda_top_tb;
     compare_run(mark, 3);
   endtask
 
+  // 11. Frequencies across the whole exponent range, with a restart of the
+  // window at each change of range, at W = 6
+  task automatic test_ranges();
+    init_core();
+    load_case("ranges");
+    configure_case();
+    play_case(case_N, 1);
+    dump_tables(8000);
+    check_tables(0);
+  endtask
+
   // 10. Invalid windows and the tables they must leave alone
   task automatic test_invalid();
     bit bin_valid [4][256];
@@ -1512,6 +1523,7 @@ module mda_top_tb;
       "collisions": test_collisions();
       "drops": test_drops();
       "invalid": test_invalid();
+      "ranges": test_ranges();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     run_name = test_name;

@@ -361,7 +361,104 @@ def invalid():
     return case
 
 
-BUILDERS = [workload, sparse, bins, window_w1, window_w2, window_w3, window_w128, g4096, traffic, drops, invalid]
+def steady(case, channel, subgates, state, spacing=256, count_step=1, every=1):
+    """One timestamp every few cycles, spacing LSB and count_step counts apart."""
+    time, count = state
+    for k in subgates:
+        for position in range(0, case.G, every):
+            case.put(channel, k * case.G + position, 0, time, count)
+            time += spacing
+            count += count_step
+    return time, count
+
+
+def full_scale(case, channel, subgates, state):
+    """Two timestamps a sub-gate, 1 LSB and 2^23 counts apart, and a restart
+    before each sub-gate after the first, so that every window holds one
+    sub-gate whose frequency is exactly 2^23 counts per LSB."""
+    time, count = state
+    jumps = [1 << model.STEP_BITS, (1 << model.STEP_BITS) + 1, (1 << 33) + 77, (1 << 39) - 4096]
+    for number, k in enumerate(subgates):
+        if number:
+            time += jumps[(channel + number) % len(jumps)]
+        case.put(channel, k * case.G + 3, 0, time, count)
+        case.put(channel, k * case.G + 4, 0, time + 1, count + (1 << 23))
+        time += 2
+        count += (1 << 23) + 1
+    return time, count
+
+
+def near_flat(case, channel, subgates, state):
+    """Counts that stand still but for one step down and up in the first two
+    timestamps, 4,096 LSB apart: a fit below 2^-40 counts per LSB, whose form
+    saturates at 0. The mean count stays an integer, so t0 needs no
+    correction, and once the two timestamps leave the window it is invalid."""
+    time, count = state
+    first = True
+    for k in subgates:
+        for position in range(case.G):
+            if first:
+                case.put(channel, k * case.G + position, 0, time, count)
+                case.put(channel, k * case.G + position + 1, 0, time + 1, count + 2)
+                time += 4097
+                first = False
+                continue
+            if k == subgates[0] and position == 1:
+                continue
+            case.put(channel, k * case.G + position, 0, time, count + 1)
+            time += 4096
+    return time, count + 1
+
+
+def ranges():
+    """Frequencies from 2^-50 to 2^23 counts per LSB on every channel, each
+    range begun by a time step that restarts the window, at W = 6."""
+    case = Case('ranges', G=128, W=6, L=9, N=26, dump=True)
+    rnd = random.Random(1200)
+    restart = [1 << model.STEP_BITS, (1 << 27) + 12345, (1 << 31) + 7, (1 << 38) + 3]
+
+    def normal(channel, subgates, state):
+        return steady(case, channel, subgates, state, spacing=512 + 3 * channel, every=2)
+
+    def fast(channel, subgates, state):
+        return steady(case, channel, subgates, state, spacing=256, count_step=[1000, 65000, 3, 127][channel])
+
+    def dense(channel, subgates, state):
+        return steady(case, channel, subgates, state, spacing=1 + channel % 2, count_step=1 << 15)
+
+    def flat(channel, subgates, state):
+        return near_flat(case, channel, subgates, state)
+
+    def top(channel, subgates, state):
+        return full_scale(case, channel, subgates, state)
+
+    plans = [
+        [(normal, 4), (top, 3), (fast, 5), (flat, 4), (dense, 4), (normal, 6)],
+        [(fast, 5), (normal, 5), (flat, 4), (top, 3), (dense, 5), (fast, 4)],
+        [(flat, 5), (dense, 4), (normal, 8), (top, 3), (fast, 6)],
+        [(dense, 6), (flat, 4), (fast, 4), (normal, 9), (top, 3)],
+    ]
+    for channel, plan in enumerate(plans):
+        state = (rnd.randrange(TIME), rnd.randrange(COUNT))
+        first = 0
+        for number, (fill, length) in enumerate(plan):
+            if number:
+                # The last range change of channel 2 steps 2^26 - 1 from the
+                # previous reference, just short of a restart
+                step = (1 << model.STEP_BITS) - 3 if (channel, number) == (2, 4) else restart[(channel + number) % 4]
+                state = (state[0] + step, state[1] + rnd.randint(1, 1000))
+            state = fill(channel, range(first, first + length), state)
+            first += length
+        assert first == case.N
+
+    case.histogram_config(0, 0, 0)
+    case.histogram_config(1, 200, 4)
+    case.histogram_config(2, 4000, 0)
+    case.histogram_config(3, 1, 12)
+    return case
+
+
+BUILDERS = [workload, sparse, bins, window_w1, window_w2, window_w3, window_w128, g4096, traffic, drops, invalid, ranges]
 
 
 # Checks of the stimulus against the operating range
