@@ -49,6 +49,11 @@ step slack-check python3 scripts/check_slack.py \
 step clock-report make THREADS=$threads mda_top-clock-report
 step flat-timing make THREADS=$threads flat-timing
 
+# Four-state simulation after reset, and a shift through every scan chain
+step xcheck make THREADS=$threads xcheck
+step channel-scan-shift make THREADS=$threads mda_channel-scan-shift
+step top-scan-shift make THREADS=$threads mda_top-scan-shift
+
 # Equivalence of each level's last netlist with its RTL
 step channel-equivalence make THREADS=$threads mda_channel-equiv
 step top-equivalence make THREADS=$threads mda_top-equiv
