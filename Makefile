@@ -201,3 +201,8 @@ include tools/sim.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Both levels from their sources to GDS, the sign-off command and the own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

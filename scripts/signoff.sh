@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Sign-off of both levels from their sources: the flow to GDS, the sign-off
+# command at each level (partition first), then the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+logs=build/signoff-logs
+mkdir -p "$logs"
+results=()
+status=0
+
+run() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    results+=("pass  $name")
+  else
+    results+=("FAIL  $name (see $logs/$name.log)")
+    status=1
+  fi
+  tail -3 "$logs/$name.log"
+}
+
+# Partition
+run channel-flow make THREADS=$threads mda_channel-finish mda_channel-views
+run channel-signoff signoff run signoff/mda_channel.toml -j $threads
+
+# Top
+run top-flow make THREADS=$threads mda_top-finish
+run top-signoff signoff run signoff/mda_top.toml -j $threads
+
+# Own checks
+run floorplan-check make floorplan-check
+run xcheck make THREADS=$threads xcheck
+run channel-scan-shift make THREADS=$threads mda_channel-scan-shift
+run top-scan-shift make THREADS=$threads mda_top-scan-shift
+run clock-report make THREADS=$threads mda_top-clock-report
+run flat-timing make THREADS=$threads flat-timing
+run current-density make THREADS=$threads current-density
+run hold-share make hold-share
+
+echo
+printf '%s\n' "${results[@]}"
+grep -h "^SIGNOFF" "$logs/channel-signoff.log" "$logs/top-signoff.log"
+exit $status
