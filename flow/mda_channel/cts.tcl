@@ -125,12 +125,12 @@ foreach entry $srams {
   set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap iterm $pins {iterm_name $iterm}] \
     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
     -buffer_name sram_clock -net_name sram_clock]
-  set input [[$block findInst [get_full_name $buffer]] findITerm A]
+  set buffer_inst [$block findInst [get_full_name $buffer]]
+  set input [$buffer_inst findITerm A]
   set sram_pin [iterm_name [lindex $pins 0]]
 
   # Each candidate net with each size of buffer, and the capture flops timed
   # again each time, since the buffer's wire loads the branch
-  set buffer_inst [$block findInst [get_full_name $buffer]]
   set best {}
   foreach net $candidates {
     $input disconnect
@@ -183,7 +183,6 @@ report_clock_latency > $build/cts/clock.rpt
 report_clock_skew >> $build/cts/clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts/limits.rpt
 report_design_area > $build/cts/area.rpt
-
 report_hold_cells $build/cts/hold_cells.rpt
 
 save_stage $build/cts $design

@@ -18,6 +18,28 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+# Metal1 off the macros' edges
+# The macros' LEF covers all of Metal1 with one obstruction, which the router
+# keeps 0.18 um from, but the metal inside it at the pin edge is wide and the
+# kit's rule M1.e wants 0.22 um. A 1 um strip of Metal1 obstruction round
+# each macro keeps signal wires clear of it.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set strip [expr {int(1.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $strip}]
+  set y0 [expr {[$box yMin] - $strip}]
+  set x1 [expr {[$box xMax] + $strip}]
+  set y1 [expr {[$box yMax] + $strip}]
+  odb::dbObstruction_create [ord::get_db_block] $metal1 $x0 $y0 $x1 [$box yMin]
+  odb::dbObstruction_create [ord::get_db_block] $metal1 $x0 [$box yMax] $x1 $y1
+  odb::dbObstruction_create [ord::get_db_block] $metal1 $x0 $y0 [$box xMin] $y1
+  odb::dbObstruction_create [ord::get_db_block] $metal1 [$box xMax] $y0 $x1 $y1
+}
+
 # Global route
 global_route -congestion_report_file $build/route/congestion.rpt
 estimate_parasitics -global_routing
