@@ -110,3 +110,45 @@ receiving partition's ``res_in`` paths keep at least 0.52 ns of their 1.6 ns
 the levels. The timestamps' hold misses are covered by nothing, since the top
 has no cell on those paths. Run 026 therefore pads hold first, and both
 misses stand in the pending list with their figures.
+
+Run 027: Metal1 off the macros' edges
+-------------------------------------
+
+The first DRC run on the GDS of run 026 (``--only decks``, 19 minutes) found
+four markers, all under the pin edge of window 0:
+
+.. code-block:: text
+
+   fail rule/M1.e: 4 of '5.16. M1.e Min. space of Metal1 lines if, at least one
+   line is wider than 0.15 um and the parallel run is more than 1.0 um is
+   0.22 um' at (319.15, 827.57), (373.44, 827.57), (696.27, 827.57) and 1 more
+
+Signal wires on Metal1 ran 0.18 um below the macro, the spacing that the
+router keeps from the macro's Metal1 obstruction, while the macro's own
+metal there is wide and needs 0.22 um. Routing now puts a 1 um strip of
+Metal1 obstruction round every macro. LVS passed on both GDS files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (sign-off, ``--only timing,layout,decks``)
+     - Run 027
+   * - Setup at slow, worst / ends
+     - -0.121 ns, 61 of 71 outputs; -0.038 ns on one timestamp input
+   * - Hold at fast, worst / ends
+     - -0.016 ns, 28 timestamp inputs
+   * - Setup at typical and fast, hold at slow and typical
+     - +0.473, +0.769, +0.294, +0.145 ns
+   * - DRC markers (main and extra rules), LVS
+     - 0, pass
+   * - Router violations, antennas
+     - 0, 0
+   * - Mean clock arrival at slow, typical, fast; skew; port registers
+     - 1.301, 0.826, 0.563 ns; 0.265 ns; within 0.104 ns
+   * - Hold cells
+     - 557 cells, 6,942 um2, 1.16% of the cell area
+   * - Static IR drop, power on the workload
+     - 0.082%, 27.9 mW
+
+Density was not checked, and the function, logic and project groups were
+not run on this layout.
