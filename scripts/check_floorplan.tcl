@@ -79,25 +79,44 @@ foreach sram $srams {
 result sram_keep_out [expr {[llength $srams] > 0 && [llength $inside] == 0}] \
   "[llength $srams] SRAMs, [llength $inside] cells within $sram_keep_out um [lrange $inside 0 4]"
 
-# SRAM pairs
-# Macros stacked one above the other with a gap of 40 to 50 um form a pair:
-# the lower one MX and the upper one R0, so both pin edges face the gap.
-set stacked [lsort -real -index 1 [lmap sram $srams { list $sram [um [[$sram getBBox] yMin]] }]]
-set paired {}
-set faults {}
-for {set i 0} {$i + 1 < [llength $stacked]} {incr i} {
-  set lower [lindex $stacked $i 0]
-  set upper [lindex $stacked [expr {$i + 1}] 0]
-  set gap [expr {[um [[$upper getBBox] yMin]] - [um [[$lower getBBox] yMax]]}]
-  if {abs([um [[$lower getBBox] xMin]] - [um [[$upper getBBox] xMin]]) > 1.0 || $gap < 40.0 || $gap > 50.0} continue
-  set orients [list [$lower getOrient] [$upper getOrient]]
-  if {$orients ne {MX R0}} { lappend faults "[$lower getName]/[$upper getName] $orients" }
-  lappend paired [$lower getName] [$upper getName]
-  incr i
+# SRAM pin edges
+# The kit's SRAMs have every signal pin on their lower edge, which is the
+# upper edge when mirrored (MX). Each pin edge must face either the logic
+# (no macro within 200 um) or a capture channel of 40 to 70 um, which holds
+# the capture flops; at the top the pair faces one shared channel.
+proc pin_edge {sram} {
+  lassign [box_um [$sram getBBox]] x0 y0 x1 y1
+  if {[$sram getOrient] eq "MX"} { return [list up $y1] }
+  return [list down $y0]
 }
-set single [lmap sram $srams { expr {[$sram getName] in $paired ? [continue] : [$sram getName]} }]
-result sram_pairs [expr {[llength $faults] == 0 && [llength $single] == 0}] \
-  "[expr {[llength $paired] / 2}] pairs facing, orientation faults: [llength $faults] $faults, unpaired: $single"
+proc facing_gap {sram srams} {
+  lassign [pin_edge $sram] direction edge
+  lassign [box_um [$sram getBBox]] x0 y0 x1 y1
+  set gap 1e9
+  foreach other $srams {
+    if {$other eq $sram} continue
+    lassign [box_um [$other getBBox]] a0 b0 a1 b1
+    if {$a1 <= $x0 || $a0 >= $x1} continue
+    if {$direction eq "down" && $b1 <= $edge} { set gap [expr {min($gap, $edge - $b1)}] }
+    if {$direction eq "up" && $b0 >= $edge} { set gap [expr {min($gap, $b0 - $edge)}] }
+  }
+  return $gap
+}
+set faults {}
+set facing_logic 0
+set facing_channel 0
+foreach sram $srams {
+  set gap [facing_gap $sram $srams]
+  if {$gap >= 200.0} {
+    incr facing_logic
+  } elseif {$gap >= 40.0 - 0.001 && $gap <= 70.0 + 0.001} {
+    incr facing_channel
+  } else {
+    lappend faults "[$sram getName] [$sram getOrient] [format %.1f $gap] um"
+  }
+}
+result sram_pins [expr {[llength $srams] > 0 && [llength $faults] == 0}] \
+  "$facing_channel facing a capture channel, $facing_logic facing the logic, faults: [llength $faults] $faults"
 
 # Partitions and channels
 set die_width [um [$die dx]]
@@ -119,16 +138,30 @@ if {$level eq "mda_top"} {
   result channels [expr {[llength $edges] == 4 && $widest <= $channel_max + 0.001}] \
     "widest [format %.1f $widest] um (at most $channel_max): [lmap gap [lrange $gaps 0 4] { format %.0f $gap }]"
 } else {
+  # Plain channels: the gaps at the back of each SRAM, between SRAMs and to
+  # the die edge, that hold no capture flops.
   set gaps {}
   foreach sram $srams {
     lassign [box_um [$sram getBBox]] x0 y0 x1 y1
     lappend gaps $x0
-  }
-  set column [lsort -real -index 1 [lmap sram $srams { list $sram [um [[$sram getBBox] yMin]] }]]
-  proc edge_of {entry side} { um [[[lindex $entry 0] getBBox] $side] }
-  lappend gaps [expr {$die_height - [edge_of [lindex $column end] yMax]}]
-  for {set i 1} {$i + 1 < [llength $column]} {incr i 2} {
-    lappend gaps [expr {[edge_of [lindex $column [expr {$i + 1}]] yMin] - [edge_of [lindex $column $i] yMax]}]
+    lassign [pin_edge $sram] direction edge
+    set back [expr {$direction eq "down" ? $y1 : $y0}]
+    set gap [expr {$direction eq "down" ? $die_height - $y1 : $y0}]
+    foreach other $srams {
+      if {$other eq $sram} continue
+      lassign [box_um [$other getBBox]] a0 b0 a1 b1
+      if {$a1 <= $x0 || $a0 >= $x1} continue
+      set other_direction [lindex [pin_edge $other] 0]
+      if {$direction eq "down" && $b0 >= $back} {
+        set gap [expr {min($gap, $b0 - $back)}]
+        if {$other_direction eq "down" && $b0 - $back < 200.0} { set gap 1e9 }
+      }
+      if {$direction eq "up" && $b1 <= $back} {
+        set gap [expr {min($gap, $back - $b1)}]
+        if {$other_direction eq "up" && $back - $b1 < 200.0} { set gap 1e9 }
+      }
+    }
+    if {$gap < 200.0} { lappend gaps $gap }
   }
   set widest [tcl::mathfunc::max {*}$gaps]
   result channels [expr {$widest <= $channel_max + 0.001}] \

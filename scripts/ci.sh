@@ -34,7 +34,7 @@ step signoff-top-function signoff run signoff/mda_top.toml --only lock,design,be
 step signoff-channel-function signoff run signoff/mda_channel.toml --only lock,design,bench,mutants -j 8
 
 # Layout at full size through detailed routing, ECO and GDS
-step channel-layout make THREADS=$threads mda_channel-finish
+step channel-layout make THREADS=$threads mda_channel-finish mda_channel-views
 step channel-early signoff run signoff/mda_channel.toml --early build/mda_channel/place/mda_channel.def
 step top-layout make THREADS=$threads mda_top-finish
 step top-early signoff run signoff/mda_top.toml --early build/mda_top/place/mda_top.def
