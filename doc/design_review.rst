@@ -6,7 +6,8 @@ arithmetic, before any design work. Each finding below was shown with a
 failing case. The plan was then fixed, and every finding names the test or
 run that covers it. Bench runs are the ``+test=`` runs of the top-level
 testbench (``tb/mda_top_tb.sv``). A second set of cases (S1 to S6) was found
-later by reading the plan; they are entered the same way. The figures of R1
+later by reading the plan; they are entered the same way, and L1 and L2 are
+layout findings that changed the floorplan. The figures of R1
 are those of W = 1; at W = 2 the right window St is -33,024 and the faulty
 unit gives -25,198,848 (model self-test).
 
@@ -188,6 +189,22 @@ unit gives -25,198,848 (model self-test).
        partition at both corners.
      - partition constraints (the budget sheet); flat hold on ``ts*`` (not
        yet routed)
+   * - L1
+     - The facing window SRAM pair of the partition shares one 45 um channel,
+       through which about 450 nets must pass where there is room for about
+       160 tracks. Global routing overflowed (runs 020 and 021).
+     - serious
+     - Each window SRAM has its own 65 um capture channel, and histogram bank
+       0 faces the south band (run 024 routes with no overflow).
+     - floorplan check (``sram_pins``, ``channels``); the partition's route
+       stage
+   * - L2
+     - The readout SRAM pair of the top against the north strip leaves its
+       wires to the north pins no room to turn; global routing overflowed by
+       629 (run 017).
+     - minor
+     - The pair stands 120 um below the strip.
+     - the top's route stage
 
 The bench run names above are those of the top-level testbench. A run that
 fails is listed in the README as open, with its first failing check.

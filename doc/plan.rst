@@ -195,12 +195,17 @@ banks 0 and 1, bank 2 and the minimum/maximum table, window 0 and 1):
 * bank 2 and minimum/maximum: 136.97 + 118.78 + 45 = 300.8 um
 * window: 2 x 118.78 + 45 = 282.6 um
 
-902.3 um in all, 922 um with 10 um between pairs. At one lane the column keeps
-the last two pairs, bank 0 with the minimum/maximum table and the two window
-SRAMs, 593.4 um with the gap, at the north of the outer side. The logic fills
-the inner 430 um and the band of about 530 um below the column along the
-south edge, where the lanes sit above the timestamp pins. The hop pins of
-``res_in`` and ``res_out`` lie in that band at equal heights, so the hops
+902.3 um in all, 922 um with 10 um between pairs. At one lane the column
+holds four SRAMs. The facing window pair did not route: its channel had to
+carry about 450 nets where a 45 um channel has room for about 160 tracks, and
+global routing overflowed (runs 020 to 024). So each window SRAM now has a
+65 um capture channel of its own, the minimum/maximum table a 45 um one, and
+histogram bank 0 stands at the foot of the column with its pins facing the
+south band. From the north edge the column is window 1, window 0, the
+minimum/maximum table and the bank, 668 um in all. The logic fills the inner
+430 um and the band of about 460 um below the column along the south edge,
+where the lane sits above the timestamp pins. The hop pins of ``res_in`` and
+``res_out`` lie in that band at equal heights, so the hops
 between neighbours run straight across the 40 um channels.
 
 .. list-table::
