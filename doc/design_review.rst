@@ -101,7 +101,8 @@ unit gives -25,198,848 (model self-test).
      - serious
      - The hop minimum moves to the outputs (0.4 ns on about 71), and SRAM
        input delay cells are budgeted at about 1%.
-     - hold-buffer area per level from the routed designs (not yet routed)
+     - ``make hold-share`` on the routed levels: 1.16% (partition) and
+       1.32% (top)
    * - R12
      - Two 32-bit mantissas with exponents need at least 74 bits in a 64-bit
        word.
@@ -114,13 +115,15 @@ unit gives -25,198,848 (model self-test).
      - minor
      - The hop budget uses 3.2 ns, and the top's tree is built to the
        partition's latency within 0.05 ns.
-     - flat hold on the hops at both corners (not yet routed)
+     - ``make flat-timing``: register to output holds +0.55 ns at the fast
+       corner in every position
    * - R14
      - 0.2 to 0.4 ns of SRAM advance and 0.1 ns of tap spread left 0.1 ns for
        all other skew.
      - minor
      - The 0.6 ns is split as 0.3, 0.1 and 0.2 ns.
-     - skew report on the routed top (not yet routed)
+     - ``make mda_top-clock-report``: skew 0.414 ns, tap spread 0.046 ns at
+       the slow corner
    * - R15
      - Gating lanes while stopped also stopped the banks that dumps and clears
        need.
@@ -132,7 +135,8 @@ unit gives -25,198,848 (model self-test).
      - minor
      - Shift mode times ``aclk`` at 80 ns, and its chain is half the longest
        ``clk`` chain.
-     - shift-mode constraints, scan shift simulation (not yet stitched)
+     - shift-mode timing at both levels, and ``make mda_top-scan-shift``
+       (the ``aclk`` chain is 290 flops against 1,128)
    * - R17
      - A status bit set on the ``clk`` edge between an ``aclk`` read and its
        clear was lost.
@@ -187,8 +191,9 @@ unit gives -25,198,848 (model self-test).
      - serious
      - ``ts_*`` has its own minimum input-to-register delay, met inside the
        partition at both corners.
-     - partition constraints (the budget sheet); flat hold on ``ts*`` (not
-       yet routed)
+     - partition constraints (the budget sheet); ``make flat-timing``: input
+       to register holds +0.15 ns at the fast corner. The partition alone
+       misses its own ``ts_*`` minimum by 0.016 ns (open)
    * - L1
      - The facing window SRAM pair of the partition shares one 45 um channel,
        through which about 450 nets must pass where there is room for about
