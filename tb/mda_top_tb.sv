@@ -916,6 +916,9 @@ module mda_top_tb;
     join
   endtask
 
+  // Cycles around b_0 in which aresetn may end a run at b_0 or at b_1
+  localparam int RESET_NEAR = 3;
+
   task automatic test_resets();
     int mark;
     int reset_mark;
@@ -1085,6 +1088,50 @@ module mda_top_tb;
     pulse_rst_n(4);
     wait_idle(4000, "clear after rst_n");
     check_silence(600, "after rst_n in a dump");
+
+    // aresetn in the cycles around b_0, without timestamps. The run ends at
+    // the next boundary after the reset, which is b_0 itself when the reset
+    // comes first. The interface gives the reset no latency, so within
+    // RESET_NEAR cycles of b_0 either outcome is taken.
+    run_name = {test_name, "/aresetn at run start"};
+    for (int d = 0; d < 6; d++) begin
+      int unsigned reset_edge;
+      int expected_records;
+      configure_case();
+      stimulus_halt(0);
+      mark = u_mon.count;
+      fork
+        reg_write(CONTROL, RUN);
+        begin
+          @(u_axi.write_complete);
+          b0 = u_axi.write_edge + 5;
+          repeat (d) @(posedge aclk);
+          @(negedge clk);
+          aresetn = 1'b0;
+          @(posedge aclk);
+          reset_edge = edge_count;
+          @(negedge clk);
+          aresetn = 1'b1;
+        end
+      join
+      run_end = b0 + 2 * case_G;
+      wait_idle(run_end + 1500 - edge_count, "run after aresetn at its start");
+      wait_cycles(600);
+      parse_stream(mark, u_mon.count, 0);
+      if (reset_edge + RESET_NEAR < b0) expected_records = 0;
+      else if (reset_edge > b0 + RESET_NEAR) expected_records = 1;
+      else expected_records = -1;
+      if (sg_n > 1 || (expected_records >= 0 && sg_n != expected_records)) begin
+        fail($sformatf("aresetn at edge %0d, b_0 %0d: %0d sub-gate records, expected %s", reset_edge, b0, sg_n,
+                       expected_records < 0 ? "0 or 1" : $sformatf("%0d", expected_records)));
+      end else if (sg_n == 1) begin
+        if (subgate_index(sg_word[0]) != 0) fail($sformatf("the record carries index %0d", subgate_index(sg_word[0])));
+        for (int c = 0; c < 4; c++) begin
+          if (u_mon.word_data[sg_word[0] + 3 + 3 * c][21:0] != 0) fail("window S0 nonzero without timestamps");
+        end
+      end
+      note($sformatf("aresetn %0d cycles from b_0: %0d sub-gate records", int'(reset_edge) - int'(b0), sg_n));
+    end
     run_name = test_name;
   endtask
 
