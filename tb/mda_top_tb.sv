@@ -1520,6 +1520,17 @@ module mda_top_tb;
     check_tables(0);
   endtask
 
+  // 12. Counts that stand still but for one timestamp: period exponents
+  // above 46, where t0 takes the whole correction term
+  task automatic test_flat_counts();
+    init_core();
+    load_case("flat_counts");
+    configure_case();
+    play_case(case_N, 1);
+    dump_tables(8000);
+    check_tables(0);
+  endtask
+
   // 10. Invalid windows and the tables they must leave alone
   task automatic test_invalid();
     bit bin_valid [4][256];
@@ -1571,6 +1582,7 @@ module mda_top_tb;
       "drops": test_drops();
       "invalid": test_invalid();
       "ranges": test_ranges();
+      "flat_counts": test_flat_counts();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     run_name = test_name;

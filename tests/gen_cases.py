@@ -458,7 +458,31 @@ def ranges():
     return case
 
 
-BUILDERS = [workload, sparse, bins, window_w1, window_w2, window_w3, window_w128, g4096, traffic, drops, invalid, ranges]
+def flat_counts():
+    """Counts that stand still but for one timestamp one count up, placed
+    just after the mean time of the full window of sub-gate 5, so that Nm is
+    a few counts, the period exponent is 53 or 54 and K S0 - Sn is -1."""
+    case = Case('flat_counts', G=128, W=6, L=8, N=8, dump=True)
+    points = case.W * case.G
+    bump = 3 * case.G + 1
+    for channel in range(4):
+        spacing = 4096 - 512 * channel
+        times = [i * spacing + (2 * spacing if i > bump else 0) for i in range(points)]
+        others = sum(times) - times[bump]
+        numerator = 1 + channel
+        while (others + numerator) % (points - 1):
+            numerator += 1
+        times[bump] = (others + numerator) // (points - 1)
+        assert times[bump - 1] < times[bump] < times[bump + 1]
+        base = 0x2000000000 + channel * 0x100000000
+        for cycle in range(case.C):
+            time = times[cycle] if cycle < points else times[-1] + (cycle - points + 1) * spacing
+            case.put(channel, cycle, 0, base + time, 9000 + (cycle == bump))
+    return case
+
+
+BUILDERS = [workload, sparse, bins, window_w1, window_w2, window_w3, window_w128, g4096, traffic, drops, invalid, ranges,
+            flat_counts]
 
 
 # Checks of the stimulus against the operating range
