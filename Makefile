@@ -206,3 +206,6 @@ ci:
 .PHONY: signoff
 signoff:
 	scripts/signoff.sh
+
+# Checks of our own on the final layouts
+include scripts/checks.mk

@@ -1,0 +1,37 @@
+# Checks of our own on the final layouts: grid current density, hold cell share
+
+CHECK_LEVELS := mda_channel mda_top
+CHECK_BUILD := $(BUILD)/checks
+CHECK_JOBS ?= 4
+
+.PHONY: current-density hold-share
+
+# Current density of the supply grid
+# The segment currents come from sign-off's static drop run. A full sign-off
+# folder is used when its currents are newer than the level's DEF, else our
+# own ir run, which is redone when it is older than the DEF.
+current-density:
+	@mkdir -p $(CHECK_BUILD)/current_density
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  def=$(BUILD)/$$level/final/$$level.def; \
+	  ir=; \
+	  for folder in $(BUILD)/signoff/$$level/ir $(BUILD)/signoff-ir/$$level/ir; do \
+	    if ls $$folder/*.current.csv > /dev/null 2>&1 && \
+	       [ -z "$$(find $$folder -name '*.current.csv' ! -newer $$def)" ]; then ir=$$folder; break; fi; \
+	  done; \
+	  if [ -z "$$ir" ]; then \
+	    echo "signoff run signoff/$$level.toml --only ir > $(CHECK_BUILD)/current_density/$$level.signoff.log"; \
+	    signoff run signoff/$$level.toml --only ir --out $(BUILD)/signoff-ir/$$level -j $(CHECK_JOBS) \
+	      > $(CHECK_BUILD)/current_density/$$level.signoff.log 2>&1 || \
+	      echo "$$level: the ir run exited non-zero, its currents are read as they stand"; \
+	    ir=$(BUILD)/signoff-ir/$$level/ir; \
+	  fi; \
+	  python3 scripts/check_current_density.py $$level --ir $$ir --def $$def \
+	    --report $(CHECK_BUILD)/current_density/$$level.txt || status=1; \
+	done; \
+	exit $$status
+
+# Hold cells in the standard-cell area of each level
+hold-share:
+	python3 scripts/check_hold_share.py $(CHECK_LEVELS) --report $(CHECK_BUILD)/hold_share/hold_share.txt
