@@ -750,13 +750,15 @@ def judge(path, name, net, technology, units, worst, matches, problems):
                 if layer not in technology.limit:
                     problems.append(f"{path}:{line}: {layer} has no DCCURRENTDENSITY in the LEF")
                     continue
-                # The kit's process specification gives via limits per via,
-                # and its LEF values are read that way
-                per_cut = lookup(technology.limit[layer], area)
-                if per_cut is None:
+                # A cut layer's value is a density in mA per um2 of cut area,
+                # as the LEF defines it. The kit's process specification gives
+                # about 28 times more for a single Via1, so this reading is the
+                # stricter one.
+                density = lookup(technology.limit[layer], area)
+                if density is None:
                     problems.append(f"{path}:{line}: {layer} cut area {area} um2 lies below the LEF's table")
                     continue
-                limit = per_cut * count
+                limit = density * area * count
                 size = f"{count} cuts"
             for owner in owners:
                 load[owner] = max(load.get(owner, 0.0), current)
