@@ -47,3 +47,15 @@ driver = "sg13g2_buf_4"
 [[timing.macro_pin]]
 name = ["u_minmax.u_ram.u_macro/A_DOUT*", "u_window.u_window.u_ram_low.u_macro/A_DOUT*", "u_window.u_window.u_ram_high.u_macro/A_DOUT*"]
 reason = "the flow platform's Liberty gives these outputs a capacitance limit of 6.4e-14 pF, which is 64 fF written in farads; the constraints hold the pins to 64 fF"
+
+# Scan, added in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the chains are stitched by location after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the plan gives every partition a scan_mode port; the partition's only test logic is the shift enable of its scan flops and clock gates, so the input is unread inside it"

@@ -77,3 +77,10 @@ load_ff = 10.0
 [[timing.macro_pin]]
 name = ["u_readout.g_bank*.u_sram.u_macro/A_DOUT*"]
 reason = "the flow platform's Liberty gives these outputs a capacitance limit of 6.4e-14 pF, which is 64 fF written in farads; the constraints hold the pins to 64 fF"
+
+# Scan, added in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the chains are stitched by location after global placement; the RTL ties scan_out low"
