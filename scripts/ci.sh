@@ -29,9 +29,9 @@ step() {
 # Reference model
 step model python3 model/test_model.py
 
-# Function at both levels: lock, design, bench and mutants
-step signoff-top-function signoff run signoff/mda_top.toml --only lock,design,bench,mutants -j 8
-step signoff-channel-function signoff run signoff/mda_channel.toml --only lock,design,bench,mutants -j 8
+# Function at both levels: lock, design, bench, mutants and coverage
+step signoff-top-function signoff run signoff/mda_top.toml --only lock,design,bench,mutants,coverage -j 8
+step signoff-channel-function signoff run signoff/mda_channel.toml --only lock,design,bench,mutants,coverage -j 8
 
 # Layout at full size through detailed routing, ECO and GDS
 step channel-layout make THREADS=$threads mda_channel-finish mda_channel-views
