@@ -209,3 +209,17 @@ signoff:
 
 # Checks of our own on the final layouts
 include scripts/checks.mk
+
+# Hand-off of both levels: the partition's views and GDS, the top's merged
+# GDS, netlist, parasitics and constraints, the budget sheet and the H-tree
+# script
+TOP_HANDOFF := $(BUILD)/handoff/mda_top
+TOP_CORNERS := slow typical fast
+
+.PHONY: handoff
+handoff: $(CH)-handoff mda_top-finish
+	@mkdir -p $(TOP_HANDOFF)
+	cp $(BUILD)/mda_top/final/mda_top.gds $(BUILD)/mda_top/final/mda_top.v $(BUILD)/mda_top/final/mda_top.def \
+	  $(foreach corner,$(TOP_CORNERS),$(BUILD)/mda_top/final/mda_top_$(corner).spef) \
+	  constraints/mda_top/func.sdc constraints/mda_top/shift.sdc doc/budgets.rst flow/mda_top/htree.tcl $(TOP_HANDOFF)/
+	cd $(TOP_HANDOFF) && sha256sum * > SHA256SUMS
