@@ -27,3 +27,4 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 026,d650da0,1229 x 1133,ECO (hold first on the port paths; sign-off timing),-0.195,-3.319,-0.013,0,0,600722,62.6,025-partition-routed.rst
 027,d650da0,1229 x 1133,ECO and final (Metal1 kept off the macros; sign-off timing layout decks),-0.121,-3.444,-0.016,0,0,600724,62.6,025-partition-routed.rst
 028,96f33e8,1229 x 1133,whole sign-off (FAIL: equiv rtl structure record; open: slack mutants),-0.121,-3.406,-0.016,0,0,600720,62.6,028-partition-signoff.rst
+029,96f33e8,1229 x 1133,whole sign-off (OPEN: slack mutants),-0.121,-3.406,-0.016,0,0,600724,62.6,029-partition-signoff-open.rst
