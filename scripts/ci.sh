@@ -46,7 +46,7 @@ step slack-check python3 scripts/check_slack.py \
   build/mda_top/place/timing.rpt build/mda_top/route/timing.rpt build/mda_top/final/timing.rpt
 
 # Clock targets and flat timing on the routed top
-step clock-report make THREADS=$threads mda_top-clock-report
+step clock-report scripts/own_check.sh mda_top_clock make THREADS=$threads mda_top-clock-report
 step flat-timing make THREADS=$threads flat-timing
 
 # Four-state simulation after reset, and a shift through every scan chain
