@@ -84,3 +84,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the chains are stitched by location after global placement; the RTL ties scan_out low"
+
+# AXI4-Lite fields that the specification leaves unused
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every response is OKAY, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot"]
+reason = "registers are decoded on address bits [11:2] and every access is a word; the protection bits select nothing"
