@@ -7,7 +7,7 @@ failing case. The plan was then fixed, and every finding names the test or
 run that covers it. Bench runs are the ``+test=`` runs of the top-level
 testbench (``tb/mda_top_tb.sv``). A second set of cases (S1 to S6) was found
 later by reading the plan; they are entered the same way, and L1 and L2 are
-layout findings that changed the floorplan. The figures of R1
+layout findings that changed the floorplan. T1 was found by a bench run. The figures of R1
 are those of W = 1; at W = 2 the right window St is -33,024 and the faulty
 unit gives -25,198,848 (model self-test).
 
@@ -29,7 +29,7 @@ unit gives -25,198,848 (model self-test).
      - A running sum of steps gives the oldest record's offset, and the record
        is translated before it is subtracted. Window sum widths are stated in
        the interface specification.
-     - bench ``windows``; model self-test (incremental against direct sums at
+     - bench ``windows`` and ``ranges``; model self-test (incremental against direct sums at
        W = 1, 2, 3, 128)
    * - R2
      - Bin pattern X, Y, X read the old count for the second X while the write
@@ -210,6 +210,15 @@ unit gives -25,198,848 (model self-test).
      - minor
      - The pair stands 120 um below the strip.
      - the top's route stage
+   * - T1
+     - A window whose counts stand still but for one step has a period
+       exponent of 53. The divider scales t0's correction exactly only up to
+       an exponent of 46, so t0 and the phase words of that sub-gate differ
+       from the interface specification's formula.
+     - minor
+     - Open. The fix widens the correction's scaling or bounds the exponent
+       in the specification, and needs its own review.
+     - bench ``flat_counts`` (fails, kept out of the sign-off run list)
 
 The bench run names above are those of the top-level testbench. A run that
 fails is listed in the README as open, with its first failing check.
