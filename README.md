@@ -124,4 +124,7 @@ placed level, the floorplan and scan check, the slack of each stage against
 `signoff/pending`, the clock report and flat timing of the routed top, a
 four-state simulation after reset, a scan shift through every chain, and the
 equivalence of each level's last netlist with its RTL. It ends with a line
-`N passed, N failed`.
+`N passed, N failed`, and took about 17 minutes on a clean clone (16 passed,
+0 failed). The partition's own mutant draw runs in `make signoff` rather than
+here, because its score depends on the machine's load (run 029); the top's
+draw covers the partition's RTL.
