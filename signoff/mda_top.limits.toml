@@ -65,3 +65,8 @@ min = 0.999
 [[goal]]
 figure = "bench_result_interval_cycles"
 max = 128
+
+# Outline fixed at RTL freeze: 5,916 x 1,183 um, within 7 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 6998630
