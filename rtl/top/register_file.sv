@@ -126,7 +126,9 @@ module register_file
   logic [8:0]  sweep_q;
   logic [31:0] offset_q [4];
   logic [4:0]  shift_q [4];
-  logic [LANES-1:0] lanes_q [4];
+  // Packed, because tools number the bits of an unpacked array of single-bit
+  // elements in opposite orders, so that a bit's name would not say its channel.
+  logic [3:0][LANES-1:0] lanes_q;
   logic [3:0]  sticky_q;
 
   // Command toggles
@@ -214,7 +216,7 @@ module register_file
   logic [8:0]  sweep_d;
   logic [31:0] offset_d [4];
   logic [4:0]  shift_d [4];
-  logic [LANES-1:0] lanes_d [4];
+  logic [3:0][LANES-1:0] lanes_d;
   logic        start_command;
   logic        stop_command;
   logic        clear_command;
