@@ -11,8 +11,8 @@ registers, as the sign-off port check does. Before the clock tree is built
 that is the ideal clock edge, and after it the SDC takes the register whose
 arrival lies nearest the mean as its reference pin. A budget is the time a
 path may take inside the partition. The setup uncertainty (0.2 ns) and the 5%
-late derate apply inside on top of it, so a port path keeps about 1.4 ns for
-its flop, buffers and wire.
+late derate apply inside on top of it, so an input with 1.6 ns keeps about
+1.4 ns for its wire, buffers and flop.
 
 Budgets by path group
 ---------------------
@@ -33,24 +33,24 @@ Budgets by path group
      - ``-max 5.066``, ``-min 0.15``
    * - timestamp input to register
      - ``ts_valid``, ``ts_time``, ``ts_count``
-     - 1.6 ns
+     - 3.266 ns
      - 0.3 ns plus the flop's hold
-     - ``-max 5.066``, ``-min -0.3``
+     - ``-max 3.4``, ``-min -0.3``
    * - register to output
      - ``res_out_valid``, ``res_out_last``, ``res_out_data``,
        ``res_in_ready``, ``scan_out``
-     - 1.6 ns
+     - 4.766 ns
      - 0.4 ns
-     - ``-max 5.066``, ``-min -0.4``
+     - ``-max 1.9``, ``-min -0.4``
    * - register to register
-     - 
+     -
      - 6.666 ns less 0.2 ns and 5%
      - hold at 0.05 ns uncertainty
      - clock only
 
-The shift mode keeps the same inside budgets, and the outside takes the
-rest of the 40 ns period (``-max 38.4``). The minimum delays are the same in
-both modes, because hold does not depend on the period.
+In scan shift (40 ns) every input has ``-max 15.0`` and every output
+``-max 20.0``, with the same minimum delays as in the function mode,
+because hold does not depend on the period (see below).
 
 The top's budgets
 -----------------
@@ -80,41 +80,123 @@ They count from the mean clock arrival at the top's registers.
 Derivation
 ----------
 
-**Maximum delays.** A ``ctl_*`` or ``cfg_*`` bit leaves its register stage at
-the top's centre and runs up to 2.4 mm along the north strip to the outer
-partitions. With repeaters that wire takes about 1.5 ns at the slow corner,
-and the launching flop about 0.4 ns, so 1.6 ns inside leaves the outside 5.066
-ns and well over 2 ns of margin. A hop is a 40 um wire between two partitions,
-so its path is the sender's 1.6 ns, a few picoseconds of wire and the
-receiver's 1.6 ns. The timestamps leave the top's ports straight for the
-partition's south pins, and 3.0 ns outside plus 1.6 ns inside fits the
-6.466 ns that uncertainty leaves.
+The first budgets gave every port path 1.6 ns inside, from a plan that
+assumed 3.2 ns of unshared clock on each side of a hop. With the fast
+corner about 2.4 times quicker than the slow one, a 0.4 ns minimum at fast
+becomes about 1 ns at slow before any wire, and hold padding added on top
+left no room under 1.6 ns. Run 029 showed it: 61 outputs missed their
+maximum by up to 0.121 ns and 28 timestamp inputs their minimum by up to
+0.016 ns, while flat timing met every one of these paths. The budgets below
+start from what the routed layouts measure instead.
 
-**Hop hold.** On a hop the sending and the receiving registers share only the
-clock root, with about 3.2 ns of clock path on each side. The 5% derate then
-costs 0.32 ns of hold at the slow corner and about 0.15 ns at the fast one,
-and the taps may differ by 0.1 ns. Each sender keeps its outputs at least
-0.4 ns after its own mean clock arrival (``set_output_delay -min -0.4``),
-measured at the fast corner, where paths are shortest. The receiver then sees
-the new word no earlier than 0.4 - 0.15 - 0.1 = 0.15 ns after its mean
-arrival, which is its input minimum (``-min 0.15``). The 0.05 ns hold
-uncertainty is applied inside the receiver on top. At the slow corner the
-sender's 0.4 ns path takes about 0.8 ns, which covers the larger derate. So
-the padding sits on the 71 hop and scan outputs rather than on the 120 or so
-inputs that the hops and the top drive.
+.. list-table:: Clock figures used (top run 030, partition run 029, slow corner)
+   :header-rows: 1
 
-**Controls and configuration.** The top launches ``rst_n``, ``ctl_*`` and
-``cfg_*`` from its own register stage and pads those launches to the same
-0.4 ns rule, so these inputs take the same ``-min 0.15``.
+   * - Figure
+     - Value
+   * - insertion delay, clk pin to the deepest register
+     - 2.09 ns
+   * - the partition's own latency, clock pin to its registers' mean
+     - 1.30 ns
+   * - H-tree, clk pin to a partition tap
+     - about 0.79 ns
+   * - spread of the five tap arrivals
+     - 38 ps
+   * - fast corner, for the same paths
+     - about 1/2.4 of the slow figures
 
-**Timestamps.** The front end gives the timestamps with no hold margin at the
-top's ports (0 ns minimum), and the top passes them to the partition without
-any cell. The partition's clock lies about 3.2 ns down its own branch of the
-tree, so the same derate and tap spread apply. The partition therefore keeps
-a path of at least 0.3 ns plus the flop's hold from each ``ts_*`` pin to its
-register (``-min -0.3``), at both corners. These are LANES x 65 pins (65 at
-one lane), and their delay cells count against the partition's hold-buffer
-share.
+**Skew between two partitions.** A hop's sender and receiver, and the top's
+registers against a partition's, share only the clk pin and the first
+H-tree stage. We take the whole 2.09 ns as unshared. With 5% late derate on
+one side and 5% early on the other, that is 0.21 ns at the slow corner, and
+with the tap spread 0.25 ns. At the fast corner the same sum is 0.09 + 0.04
+= 0.13 ns.
+
+**Hop outputs.** Outside a hop output there is only the 40 um wire (under
+0.02 ns) and the receiver's own input budget of 1.6 ns, plus the 0.25 ns of
+skew. So the output's outside is 1.9 ns, and the sender keeps 4.766 ns of
+the 6.666 ns period. Its measured path (flop, buffer, pin) takes about
+1.7 ns at slow, so the budget has close to 3 ns of room. The same holds for
+``res_in_ready``, which goes to the outer neighbour's ``res_out_ready``, and
+for ``scan_out``, which is unused in this mode. At the inner partitions the
+receiver is the top's result receiver, whose input register stands within
+the 1.6 ns as well.
+
+**Hop hold.** Each sender keeps its outputs at least 0.4 ns after its own
+mean clock arrival at the fast corner (``-min -0.4``), and each receiver
+assumes 0.15 ns (``-min 0.15``). The 0.25 ns between them covers the 0.13 ns
+of fast-corner skew with 0.12 ns to spare. The receiver's 0.05 ns of hold
+uncertainty is applied inside it on top. The padding therefore sits on 71
+outputs rather than on the 120 or so inputs that hops and the top drive.
+At the slow corner a 0.4 ns path takes about 1 ns, which fits easily in
+4.766 ns.
+
+**Timestamps.** The top's ``tsN_*`` ports have the specification's 3.0 ns
+of input delay, counted from the top's own registers, and the top routes
+them straight to the partition's south pins without a cell (under 50 um of
+wire). The partition's registers may be clocked up to 0.05 ns before the
+top's (the balance limit of the clock report) and the skew above adds
+0.25 ns, so the outside is 3.0 + 0.02 + 0.05 + 0.25 = 3.32 ns, rounded to
+3.4 ns. That leaves 3.266 ns inside. On the hold side the front end gives
+0 ns at the top's ports, and the partition's clock can be late by the 0.05
+ns balance and 0.13 ns of fast-corner skew, so the partition keeps a path of
+at least 0.3 ns plus the flop's hold (``-min -0.3``), about 0.12 ns more than
+needed. Such a path takes about 1 ns at slow, well inside 3.266 ns. These
+are 65 pins at one lane.
+
+**Controls and configuration.** A ``ctl_*`` or ``cfg_*`` bit leaves its
+register stage at the top's centre and runs up to 2.4 mm along the north
+strip to the outer partitions. With repeaters that wire takes about 1.5 ns
+at the slow corner and the launching flop about 0.4 ns, so 1.6 ns inside
+leaves the outside 5.066 ns, over 2 ns more than it needs. The top launches
+these at least 0.4 ns after its clock at the fast corner, so they take the
+same ``-min 0.15`` as the hops.
+
+**Windows.** Each group's window runs from its minimum at the fast corner to
+its maximum at the slow one. A path that just meets the minimum takes about
+2.4 times as long at slow, and must still meet the maximum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Minimum at fast
+     - The same path at slow
+     - Maximum at slow
+     - Room
+   * - hop and scan outputs
+     - 0.45 ns
+     - about 1.1 ns
+     - 4.766 ns less 0.2 ns and 5%
+     - about 3.3 ns
+   * - timestamp inputs
+     - about 0.4 ns
+     - about 1.0 ns
+     - 3.266 ns less 0.2 ns and 5%
+     - about 1.9 ns
+   * - other inputs
+     - none inside
+     - 
+     - 1.6 ns less 0.2 ns and 5%
+     - 
+
+**Scan shift.** At 25 MHz the tester drives every input 8 ns after the
+rising clk edge at the chip's pin and strobes every output 8 ns before the
+next edge, each within 2 ns. Counted from the registers' mean clock arrival,
+which lies 0 to 5.1 ns after the pin, an input changes 0.9 to 10 ns after
+the edge (``-max 10.0`` at the top, minimum taken as 0) and an output must be
+valid 24.9 ns after it (``-max 15.1``). Inside the top a tester input can
+take up to 2.5 ns of repeated wire to a partition, so the partition's inputs
+get ``-max 15.0``, and its outputs, which may run the same wire to a top
+pin, get ``-max 20.0``. The minimum delays stay those of the function mode.
+``aclk``'s edges fall on every other clk edge, so its ports and scan chain
+take the same numbers.
+
+**The top's side.** At the top the partition is timed through its own
+Liberty views, so every path across its pins is timed whole, with the
+partition's real arcs. The top's constraints therefore give the ports of
+``mda_top`` only: the specification's budgets above and, in scan shift, the
+tester's timing.
 
 Four positions
 --------------

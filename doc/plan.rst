@@ -317,25 +317,28 @@ count from the mean clock arrival at the registers.
      - the north strip wires (2.4 mm to the outer partitions) and the hops
        need the rest
    * - ``ts_*`` input to register
-     - 1.6 ns max, and a minimum met inside
-     - the 780 timestamp inputs must meet hold without delay cells at the top
+     - 3.266 ns max, and a minimum met inside
+     - the top passes the timestamps straight from its ports, 3.0 ns after
+       its clock; they must meet hold without delay cells at the top
    * - register to output
-     - 1.6 ns max, 0.4 ns min at fast
-     - hop hold, below
+     - 4.766 ns max, 0.4 ns min at fast
+     - outside a hop there is only a 40 um wire and the receiver's 1.6 ns;
+       hop hold, below
    * - register to register
      - 6.667 ns less 0.2 ns uncertainty and 5% derate
      -
 
 On a hop and at the top's tap, launch and capture clocks share only the
-root, with about 3.2 ns of clock path on each side. 5% derate then costs
-0.32 ns of hold at the slow corner and about 0.15 ns at the fast one, plus
-up to 0.1 ns of tap spread and 0.05 ns of hold uncertainty. The 0.4 ns
-output minimum covers that, with a flop's clock-to-output taking about half,
-so the padding sits on about 71 outputs rather than on 300 inputs. Port
-registers stay within 0.05 ns of the partition's mean clock arrival. Hold
-buffers must stay under 2% of cell area at each level, and the SRAM inputs
-already take about half of that (390 delay cells, 1% of a partition's cell
-area). The budget sheet (:doc:`budgets`) gives every port group.
+root. On the routed layouts the unshared clock path is at most 2.09 ns at
+the slow corner, so 5% derate on each side and the tap spread cost 0.25 ns
+of setup at slow and 0.13 ns of hold at fast, plus 0.05 ns of hold
+uncertainty. The 0.4 ns output minimum covers that, with a flop's
+clock-to-output taking about half, so the padding sits on about 71 outputs
+rather than on 300 inputs. Port registers stay within 0.05 ns of the
+partition's mean clock arrival. Hold buffers must stay under 2% of cell area
+at each level, and the SRAM inputs already take about half of that (390
+delay cells, 1% of a partition's cell area). The budget sheet
+(:doc:`budgets`) derives every port group from the routed clock tree.
 
 Power
 -----

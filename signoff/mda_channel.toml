@@ -20,22 +20,49 @@ sdc = ["constraints/mda_channel/func.sdc"]
 name = "shift"
 sdc = ["constraints/mda_channel/shift.sdc"]
 
-# Partition budgets by path group (the budget sheet): 1.6 ns inside for every
-# port path, so 5.066 ns outside at the 6.666 ns clock; timestamps 0.3 ns of hold met inside;
-# register to output at least 0.4 ns for the hops.
+# Partition budgets by path group (the budget sheet), counted from the mean
+# clock arrival at the partition's registers. Function mode: 1.6 ns inside
+# for the inputs from the top and the hops, timestamps 3.4 ns outside with
+# 0.3 ns of hold met inside, hop outputs 1.9 ns outside and launched at least
+# 0.4 ns after the clock.
 [[timing.port]]
 name = ["ts_*"]
-input_ns = [-0.3, 5.066]
+modes = ["func"]
+input_ns = [-0.3, 3.4]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = ["rst_n", "ctl_*", "cfg_*", "res_in_valid", "res_in_last", "res_in_data*", "res_out_ready", "scan_in*"]
+modes = ["func"]
 input_ns = [0.15, 5.066]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = ["res_in_ready", "res_out_valid", "res_out_last", "res_out_data*", "scan_out*"]
-output_ns = [-0.4, 5.066]
+modes = ["func"]
+output_ns = [-0.4, 1.9]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# Scan shift at 25 MHz: the tester's timing through the top leaves 15 ns
+# outside every input and 20 ns outside every output; the minimums are the
+# function mode's.
+[[timing.port]]
+name = ["ts_*"]
+modes = ["shift"]
+input_ns = [-0.3, 15.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["rst_n", "ctl_*", "cfg_*", "res_in_valid", "res_in_last", "res_in_data*", "res_out_ready", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.15, 15.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["res_in_ready", "res_out_valid", "res_out_last", "res_out_data*", "scan_out*"]
+modes = ["shift"]
+output_ns = [-0.4, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 

@@ -64,12 +64,16 @@ name = ["clk", "aclk", "scan_en", "scan_mode"]
 modes = ["func"]
 driver = "sg13g2_buf_4"
 
-# Shift mode: every port keeps the function mode's budgets in ns
+# Scan shift at 25 MHz: the tester drives inputs 8 ns after the clock edge at
+# the pin and strobes outputs 8 ns before the next one, each within 2 ns;
+# counted from the registers' mean clock arrival (up to 5.1 ns after the pin)
+# an input changes 10 ns after the edge at the latest and an output must be
+# valid 24.9 ns after it
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.3]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 15.1]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 

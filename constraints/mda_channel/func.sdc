@@ -32,43 +32,45 @@ set single_port [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x
 set_max_capacitance 0.064 [get_pins -of_objects $single_port -filter "direction == output"]
 
 # Port budgets
-# Delays count from the mean clock arrival at the partition's registers. Each
-# path inside gets 1.6 ns, and the outside the rest of the period.
+# Delays count from the mean clock arrival at the partition's registers. The
+# numbers are the budget sheet's, by path group.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inside 1.6
-set outside_max [expr {$period - $inside}]
 
 # Timestamps
-# The front end gives no hold margin, so the path from these pins to their
-# registers must itself be 0.3 ns longer than the flop's hold.
+# The top's ports give them 3.0 ns after its own registers' clock and route
+# them straight to these pins. Skew between the two trees adds 0.4 ns. On
+# the hold side the front end gives no margin and the partition's clock can
+# be late by up to 0.3 ns, so the path inside must cover that itself.
 set timestamps [get_ports {ts_valid* ts_time* ts_count*}]
-set_input_delay {*}$outside -max $outside_max $timestamps
+set_input_delay {*}$outside -max 3.4 $timestamps
 set_input_delay {*}$outside -min -0.3 $timestamps
 
 # Reset, controls and configuration from the top
 # The top launches them at least 0.4 ns after its clock at the fast corner,
-# which leaves 0.15 ns after clock skew between the levels.
+# which leaves 0.15 ns after clock skew between the levels. Inside 1.6 ns.
 set top_inputs [get_ports {rst_n ctl_* cfg_*}]
-set_input_delay {*}$outside -max $outside_max $top_inputs
+set_input_delay {*}$outside -max 5.066 $top_inputs
 set_input_delay {*}$outside -min 0.15 $top_inputs
 
-# Hop from the outer neighbour
-set hop_in [get_ports {res_in_valid res_in_last res_in_data*}]
-set_input_delay {*}$outside -max $outside_max $hop_in
-set_input_delay {*}$outside -min 0.15 $hop_in
-set_output_delay {*}$outside -max $outside_max [get_ports res_in_ready]
-set_output_delay {*}$outside -min -0.4 [get_ports res_in_ready]
+# Hop inputs
+# The receiver keeps 1.6 ns inside for every hop input.
+set hop_inputs [get_ports {res_in_valid res_in_last res_in_data* res_out_ready}]
+set_input_delay {*}$outside -max 5.066 $hop_inputs
+set_input_delay {*}$outside -min 0.15 $hop_inputs
 
-# Hop to the inner neighbour or the top
-set hop_out [get_ports {res_out_valid res_out_last res_out_data*}]
-set_output_delay {*}$outside -max $outside_max $hop_out
-set_output_delay {*}$outside -min -0.4 $hop_out
-set_input_delay {*}$outside -max $outside_max [get_ports res_out_ready]
-set_input_delay {*}$outside -min 0.15 [get_ports res_out_ready]
+# Hop outputs
+# Outside a hop output there is only the 40 um wire, the receiver's 1.6 ns
+# and 0.25 ns of skew between partitions at the slow corner, so the sender
+# keeps the rest of the period. It launches at least 0.4 ns after its clock
+# at the fast corner, which covers the receiver's minimum.
+set hop_outputs [get_ports {res_out_valid res_out_last res_out_data* res_in_ready}]
+set_output_delay {*}$outside -max 1.9 $hop_outputs
+set_output_delay {*}$outside -min -0.4 $hop_outputs
 
 # Scan
-set_input_delay {*}$outside -max $outside_max [get_ports scan_in*]
+# Unused in this mode, and timed like the hops.
+set_input_delay {*}$outside -max 5.066 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.15 [get_ports scan_in*]
-set_output_delay {*}$outside -max $outside_max [get_ports scan_out*]
+set_output_delay {*}$outside -max 1.9 [get_ports scan_out*]
 set_output_delay {*}$outside -min -0.4 [get_ports scan_out*]

@@ -30,43 +30,25 @@ set single_port [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x
 set_max_capacitance 0.064 [get_pins -of_objects $single_port -filter "direction == output"]
 
 # Port budgets
-# Delays count from the mean clock arrival at the partition's registers. Each
-# path inside gets 1.6 ns, and the outside the rest of the period.
+# At 25 MHz the tester drives its inputs 8 ns after the clock edge at the
+# chip's pin and strobes 8 ns before the next one, each within 2 ns. Through
+# the top that leaves 15 ns outside every input and 20 ns outside every
+# output. The minimum delays are those of the function mode, because hold
+# does not depend on the period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inside 1.6
-set outside_max [expr {$period - $inside}]
 
 # Timestamps
-# The front end gives no hold margin, so the path from these pins to their
-# registers must itself be 0.3 ns longer than the flop's hold.
 set timestamps [get_ports {ts_valid* ts_time* ts_count*}]
-set_input_delay {*}$outside -max $outside_max $timestamps
+set_input_delay {*}$outside -max 15.0 $timestamps
 set_input_delay {*}$outside -min -0.3 $timestamps
 
-# Reset, controls and configuration from the top
-# The top launches them at least 0.4 ns after its clock at the fast corner,
-# which leaves 0.15 ns after clock skew between the levels.
-set top_inputs [get_ports {rst_n ctl_* cfg_*}]
-set_input_delay {*}$outside -max $outside_max $top_inputs
-set_input_delay {*}$outside -min 0.15 $top_inputs
+# Every other input
+set inputs [get_ports {rst_n ctl_* cfg_* res_in_valid res_in_last res_in_data* res_out_ready scan_in*}]
+set_input_delay {*}$outside -max 15.0 $inputs
+set_input_delay {*}$outside -min 0.15 $inputs
 
-# Hop from the outer neighbour
-set hop_in [get_ports {res_in_valid res_in_last res_in_data*}]
-set_input_delay {*}$outside -max $outside_max $hop_in
-set_input_delay {*}$outside -min 0.15 $hop_in
-set_output_delay {*}$outside -max $outside_max [get_ports res_in_ready]
-set_output_delay {*}$outside -min -0.4 [get_ports res_in_ready]
-
-# Hop to the inner neighbour or the top
-set hop_out [get_ports {res_out_valid res_out_last res_out_data*}]
-set_output_delay {*}$outside -max $outside_max $hop_out
-set_output_delay {*}$outside -min -0.4 $hop_out
-set_input_delay {*}$outside -max $outside_max [get_ports res_out_ready]
-set_input_delay {*}$outside -min 0.15 [get_ports res_out_ready]
-
-# Scan
-set_input_delay {*}$outside -max $outside_max [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.15 [get_ports scan_in*]
-set_output_delay {*}$outside -max $outside_max [get_ports scan_out*]
-set_output_delay {*}$outside -min -0.4 [get_ports scan_out*]
+# Outputs
+set outputs [get_ports {res_out_valid res_out_last res_out_data* res_in_ready scan_out*}]
+set_output_delay {*}$outside -max 20.0 $outputs
+set_output_delay {*}$outside -min -0.4 $outputs

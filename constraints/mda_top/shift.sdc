@@ -38,37 +38,39 @@ source /opt/signoff/sdc.tcl
 set clk_ports [at_mean_arrival clk]
 set aclk_ports [at_mean_arrival aclk]
 
-# clk reset
-set_input_delay {*}$clk_ports -max 3.0 [get_ports rst_n]
-set_input_delay {*}$clk_ports -min 0.0 [get_ports rst_n]
+# Tester timing
+# At 25 MHz the tester drives every input 8 ns after the rising clk edge at
+# the pin and strobes every output 8 ns before the next one, each within
+# 2 ns. Counted from the registers' mean clock arrival, which lies up to
+# 5.1 ns after the pin, an input changes 0.9 to 10 ns after the edge and an
+# output must be valid 24.9 ns after it. The earliest change is taken as 0.
+set input_max 10.0
+set output_max 15.1
 
-# Timestamps
-set timestamps [get_ports {ts0_* ts1_* ts2_* ts3_*}]
-set_input_delay {*}$clk_ports -max 3.0 $timestamps
-set_input_delay {*}$clk_ports -min 0.0 $timestamps
+# clk ports
+set clk_inputs [get_ports {rst_n ts0_* ts1_* ts2_* ts3_* res_ready}]
+set clk_outputs [get_ports {res_valid res_last res_data*}]
+set_input_delay {*}$clk_ports -max $input_max $clk_inputs
+set_input_delay {*}$clk_ports -min 0.0 $clk_inputs
+set_output_delay {*}$clk_ports -max $output_max $clk_outputs
+set_output_delay {*}$clk_ports -min 0.0 $clk_outputs
 
-# Result stream
-set_input_delay {*}$clk_ports -max 3.3 [get_ports res_ready]
-set_input_delay {*}$clk_ports -min 0.0 [get_ports res_ready]
-set results [get_ports {res_valid res_last res_data*}]
-set_output_delay {*}$clk_ports -max 3.3 $results
-set_output_delay {*}$clk_ports -min 0.0 $results
+# aclk ports
+# aclk's rising edges fall on every other clk edge, so the tester's timing
+# holds against them too.
+set aclk_inputs [get_ports {aresetn s_axi_*} -filter "direction == input"]
+set aclk_outputs [get_ports {s_axi_*} -filter "direction == output"]
+set_input_delay {*}$aclk_ports -max $input_max $aclk_inputs
+set_input_delay {*}$aclk_ports -min 0.0 $aclk_inputs
+set_output_delay {*}$aclk_ports -max $output_max $aclk_outputs
+set_output_delay {*}$aclk_ports -min 0.0 $aclk_outputs
 
-# AXI4-Lite and aclk reset
-set axi_inputs [get_ports {aresetn s_axi_*} -filter "direction == input"]
-set axi_outputs [get_ports {s_axi_*} -filter "direction == output"]
-set_input_delay {*}$aclk_ports -max 5.3 $axi_inputs
-set_input_delay {*}$aclk_ports -min 0.0 $axi_inputs
-set_output_delay {*}$aclk_ports -max 5.3 $axi_outputs
-set_output_delay {*}$aclk_ports -min 0.0 $axi_outputs
-
-# Scan chains, at 20% of the period of the chain's clock
+# Scan chains
 # Bits 0 to 18 shift on clk and bit 19 on aclk.
 for {set bit 0} {$bit < 20} {incr bit} {
   set chain_clock [expr {$bit == 19 ? $aclk_ports : $clk_ports}]
-  set scan_delay [expr {$bit == 19 ? 0.2 * 80.0 : 0.2 * 40.0}]
-  set_input_delay {*}$chain_clock -max $scan_delay [get_ports "scan_in\[$bit\]"]
+  set_input_delay {*}$chain_clock -max $input_max [get_ports "scan_in\[$bit\]"]
   set_input_delay {*}$chain_clock -min 0.0 [get_ports "scan_in\[$bit\]"]
-  set_output_delay {*}$chain_clock -max $scan_delay [get_ports "scan_out\[$bit\]"]
+  set_output_delay {*}$chain_clock -max $output_max [get_ports "scan_out\[$bit\]"]
   set_output_delay {*}$chain_clock -min 0.0 [get_ports "scan_out\[$bit\]"]
 }
