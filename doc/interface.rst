@@ -569,6 +569,12 @@ the window's mean count:
 
 Every floor rounds towards minus infinity, also for negative numbers.
 
+These definitions hold for every valid window. At the widths of the window
+sums Nm < 2^102 and Dn < 2^97, so Ep lies between -102 and 96 and Ef between
+-97 and 101, and K S0 - Sn lies between -S0 / 2 and S0 / 2. Counts that stand
+still but for one step give the largest exponents, since Nm is then small
+while Dn grows with the square of the time that the window spans.
+
 Minimum and maximum
 ~~~~~~~~~~~~~~~~~~~
 

@@ -139,7 +139,9 @@ takes about 4 seconds.
        invalid with zero fields, change no table and clear their phase bits
    * - divider and t0
      - mantissas and exponents against exact fractions, including exact
-       powers of two, and t0 with negative terms against exact floors
+       powers of two, and t0 with negative terms against exact floors, also
+       for window sums at the field widths whose period exponents are 96 and
+       -102, the ends of the range
    * - form saturation
      - the form at Ef = -41, -40, 23 and 24
    * - R12 swept frequency

@@ -353,6 +353,72 @@ def test_negative_numerator():
     assert negative > 50
 
 
+def extreme_windows():
+    """Window sums at the field widths whose period exponents are 96 and -102,
+    with K S0 - Sn near S0 / 2 of either sign, and one of a flat count."""
+    widths = model.WINDOW_WIDTHS
+    windows = []
+
+    # Nm = 1 and Dn just below 2^97: S0 odd, Sn = -+(S0 - 1) / 2 and St = -+2
+    # modulo S0 make S0 Stn - St Sn = 1
+    size = (1 << widths['s0']) - 1
+    for sign in (1, -1):
+        sn = -sign * (size - 1) // 2
+        for st in (-2 * sign, -2 * sign + (size << 25), -2 * sign - (size << 25)):
+            stn = (1 + st * sn) // size
+            windows.append({'s0': size, 'st': st, 'stt': (1 << widths['stt']) - 1, 'sn': sn, 'stn': stn})
+
+    # Dn = 1 and Nm above 2^101: S0 a prime of the form 4k + 1 near 2^22,
+    # St a square root of -1 modulo S0 near 2^48
+    size = 4_194_301
+    root = next(r for r in (pow(g, (size - 1) // 4, size) for g in range(2, 100)) if r * r % size == size - 1)
+    st = root + size * ((1 << 26) - 1)
+    for sn in (-(1 << (widths['sn'] - 1)), 1 - (1 << (widths['sn'] - 1)), size // 2 - (1 << (widths['sn'] - 1))):
+        windows.append({'s0': size, 'st': st, 'stt': (st * st + 1) // size, 'sn': sn,
+                        'stn': (1 << (widths['stn'] - 1)) - 1})
+
+    # Counts that stand still but for one count up, at one of 768 timestamps
+    # 4,096 LSB apart, placed just after their mean time so that Nm is small
+    times = [i * 4096 for i in range(768)]
+    others = sum(times) - times[384]
+    times[384] = (others - others % 767 + 767) // 767
+    assert times[383] < times[384] < times[385]
+    windows.append({'s0': 768, 'st': sum(times), 'stt': sum(t * t for t in times), 'sn': 1, 'stn': times[384]})
+    return windows
+
+
+def test_fitted_time_extremes():
+    widths = model.WINDOW_WIDTHS
+    largest_dn = ((1 << widths['s0']) - 1) * ((1 << widths['stt']) - 1)
+    largest_nm = ((1 << widths['s0']) - 1) * (1 << (widths['stn'] - 1)) + (1 << (widths['st'] - 1)) * (1 << (widths['sn'] - 1))
+    assert largest_dn < 1 << 97 and largest_nm < 1 << 102
+
+    exponents = set()
+    for sums in extreme_windows():
+        for name, value in sums.items():
+            if name in model.SIGNED_FIELDS:
+                assert model.signed(value, widths[name]) == value, (name, value)
+            else:
+                assert model.wrap(value, widths[name]) == value, (name, value)
+        numerator, denominator, valid = model.solve(sums)
+        assert valid
+        freq_mantissa, freq_exponent, period_mantissa, period_exponent = model.divide(numerator, denominator)
+        assert (period_mantissa, period_exponent) == exact_divide(denominator, numerator)
+        assert (freq_mantissa, freq_exponent) == exact_divide(numerator, denominator)
+        assert -102 <= period_exponent <= 96 and -97 <= freq_exponent <= 101
+        exponents.add(period_exponent)
+
+        size = sums['s0']
+        nearest = math.floor(Fraction(2 * sums['sn'] + size, 2 * size))
+        offset = nearest * size - sums['sn']
+        assert 2 * abs(offset) <= size
+        correction = math.floor(offset * period_mantissa * Fraction(2) ** (period_exponent - 31))
+        for reference in (0, TIME_MODULUS - 1):
+            expected = (reference + math.floor(Fraction(sums['st'] + correction, size))) % TIME_MODULUS
+            assert model.fitted_time(sums, reference, period_mantissa, period_exponent) == expected
+    assert {96, -102} <= exponents
+
+
 def test_divider_exact():
     rng = random.Random(11)
     pairs = [(1, 1), (1, 1 << 105), (1 << 105, 1), (3, 256), (256, 3), (5 << 40, 5), ((1 << 64) - 1, 1 << 32)]
@@ -621,6 +687,12 @@ def scale_truncating(value, shift):
     return -((-value) >> -shift) if value < 0 else value >> -shift
 
 
+def fitted_time_exact_to_46(sums, reference, period_mantissa, period_exponent):
+    """t0 with the correction scaled as a 48-bit quotient allows, exact only up to Ep = 46."""
+    exponent = min(period_exponent, 46)
+    return ORIGINAL['fitted_time'](sums, reference, period_mantissa, exponent)
+
+
 def floor_log2_unadjusted(numerator, denominator):
     return numerator.bit_length() - denominator.bit_length()
 
@@ -720,6 +792,7 @@ MUTANTS = [
     (test_invalid_windows, 'window_results', results_flag_only_zero_fields),
     (test_negative_numerator, 'solve', solve_nonzero_numerator),
     (test_negative_numerator, 'scale', scale_truncating),
+    (test_fitted_time_extremes, 'fitted_time', fitted_time_exact_to_46),
     (test_divider_exact, 'floor_log2', floor_log2_unadjusted),
     (test_divider_exact, 'mantissa', mantissa_rounded),
     (test_form_saturation, 'frequency_form', form_unsaturated),
