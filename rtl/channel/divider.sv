@@ -1,14 +1,14 @@
-// Divider: frequency, period and t0 of one window, one quotient bit a cycle
+// Divider: frequency, period and t0 of one window
 //
 // Nm and Dn come from the window unit with their leading one at bit 103 and
 // stay there until step 33 of its next record, well after the frequency
 // division, so they are read in place and not copied. A restoring divider
-// takes 33 quotient bits of Dn/Nm (period), 33 of Nm/Dn (frequency) and 48 of
-// the t0 quotient (St + c)/S0, where c = floor((K S0 - Sn) mp 2^(Ep-31)).
+// takes 33 quotient bits of Dn/Nm (period) and then 33 of Nm/Dn (frequency).
+// The t0 quotient is (St + c)/S0, where c = floor((K S0 - Sn) mp 2^(Ep-31)).
 // The product (K S0 - Sn) mp is built by shift and add from the period's
 // quotient bits as they come, one cycle behind, and is scaled, added to St
-// and made positive during the frequency division. The t0 quotient is exact
-// whenever it fits 48 bits, which holds for every period exponent up to 46.
+// and made positive during the frequency division. A second divider, as wide
+// as S0, then takes the 96 bits of the t0 quotient, two a cycle.
 module divider
   import mda_pkg::*;
   import window_pkg::*;
@@ -47,10 +47,16 @@ module divider
 );
 
   localparam int REMAINDER_BITS = SOLVE_BITS + 1;
-  localparam int QUOTIENT_BITS = 48;
   localparam int RATIO_STEPS = 33;
-  localparam int FITTED_BITS = 72;
-  localparam int CORRECTION_SHIFT = 15;
+
+  // Dn < 2^97 and Nm >= 1, so Ep <= 96, and |K S0 - Sn| <= S0 / 2. Then
+  // |St + c| < S0 2^96: the t0 dividend fits 119 bits with its sign, and its
+  // bits above 95 are below S0, so they start the division as its remainder.
+  localparam int FITTED_STEPS = 48;
+  localparam int FITTED_QUOTIENT_BITS = 2 * FITTED_STEPS;
+  localparam int FITTED_BITS = 119;
+  localparam int CORRECTION_SHIFT = 65;
+  localparam int CORRECTION_LIMIT = FITTED_BITS - 1;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -77,21 +83,19 @@ module divider
   logic                           last_ratio;
   logic                           last_fitted;
 
-  // Divisor: Nm, then Dn, then S0
+  // Divisor: Nm, then Dn
   logic [SOLVE_BITS-1:0]          divisor;
   logic                           use_numerator;
-  logic                           use_denominator;
   logic [6:0]                     numerator_shift;
   logic [6:0]                     denominator_shift;
   logic signed [7:0]              ratio_exponent;
 
   // Restoring step
   logic [REMAINDER_BITS-1:0]      remainder;
-  logic [QUOTIENT_BITS-1:0]       quotient;
+  logic [31:0]                    quotient;
   logic [REMAINDER_BITS:0]        difference;
   logic                           quotient_bit;
   logic [SOLVE_BITS-1:0]          kept;
-  logic                           shift_in;
   logic [32:0]                    ratio;
 
   // Window of this result
@@ -105,9 +109,19 @@ module divider
   logic                           fitted_negative;
   logic                           accumulate;
   logic signed [FITTED_BITS-1:0]  sum;
-  logic signed [8:0]              correction_amount;
+  logic [7:0]                     correction_amount;
   logic [6:0]                     correction_left;
   logic [TIME_BITS-1:0]           fitted_offset;
+
+  // t0 quotient step
+  logic [WIN_S0_BITS+1:0]         s0_triple;
+  logic [WIN_S0_BITS-1:0]         fitted_remainder;
+  logic [WIN_S0_BITS+1:0]         fitted_partial;
+  logic [WIN_S0_BITS+2:0]         less_one;
+  logic [WIN_S0_BITS+2:0]         less_two;
+  logic [WIN_S0_BITS+2:0]         less_three;
+  logic [1:0]                     fitted_digit;
+  logic [WIN_S0_BITS-1:0]         fitted_kept;
 
   // Clock
   clock_gate u_gate (
@@ -119,38 +133,50 @@ module divider
 
   assign busy = (phase != IDLE);
   assign last_ratio = (count == 6'(RATIO_STEPS - 1));
-  assign last_fitted = (count == 6'(QUOTIENT_BITS - 1));
+  assign last_fitted = (count == 6'(FITTED_STEPS - 1));
 
   // Restoring step
-  always_comb begin
-    if (use_numerator) begin
-      divisor = numerator;
-    end else if (use_denominator) begin
-      divisor = denominator;
-    end else begin
-      divisor = SOLVE_BITS'(result_s0);
-    end
-  end
-
+  assign divisor = use_numerator ? numerator : denominator;
   assign difference = {1'b0, remainder} - (REMAINDER_BITS + 1)'(divisor);
   assign quotient_bit = ~difference[REMAINDER_BITS];
   assign kept = quotient_bit ? difference[SOLVE_BITS-1:0] : remainder[SOLVE_BITS-1:0];
-  assign shift_in = (phase == FITTED) & quotient[QUOTIENT_BITS-1];
-  assign ratio = {quotient[31:0], quotient_bit};
+  assign ratio = {quotient, quotient_bit};
+
+  // t0 quotient step: two dividend bits against S0, 2 S0 and 3 S0 at once
+  assign fitted_partial = {fitted_remainder, fitted[FITTED_QUOTIENT_BITS-1 -: 2]};
+  assign less_one = {1'b0, fitted_partial} - (WIN_S0_BITS + 3)'(result_s0);
+  assign less_two = {1'b0, fitted_partial} - (WIN_S0_BITS + 3)'({result_s0, 1'b0});
+  assign less_three = {1'b0, fitted_partial} - (WIN_S0_BITS + 3)'(s0_triple);
+
+  always_comb begin
+    if (!less_three[WIN_S0_BITS+2]) begin
+      fitted_digit = 2'd3;
+      fitted_kept = less_three[WIN_S0_BITS-1:0];
+    end else if (!less_two[WIN_S0_BITS+2]) begin
+      fitted_digit = 2'd2;
+      fitted_kept = less_two[WIN_S0_BITS-1:0];
+    end else if (!less_one[WIN_S0_BITS+2]) begin
+      fitted_digit = 2'd1;
+      fitted_kept = less_one[WIN_S0_BITS-1:0];
+    end else begin
+      fitted_digit = 2'd0;
+      fitted_kept = fitted_partial[WIN_S0_BITS-1:0];
+    end
+  end
 
   // Exponent of the ratio that the last 33 bits belong to
   assign ratio_exponent = (phase == PERIOD)
                           ? $signed({1'b0, numerator_shift}) - $signed({1'b0, denominator_shift})
                           : $signed({1'b0, denominator_shift}) - $signed({1'b0, numerator_shift});
 
-  // c = (K S0 - Sn) mp 2^15 >>> (46 - Ep); exact for Ep up to 46
-  assign correction_amount = 9'sd46 - 9'($signed(result_period_exponent));
+  // c = (K S0 - Sn) mp 2^65 >>> (96 - Ep), with Ep at most 96
+  assign correction_amount = 8'd96 - result_period_exponent;
 
   // One adder: 2 fitted + bit x while mp comes in, then fitted + St
   assign accumulate = (phase == PERIOD) | (prepare == LAST_BIT);
   assign sum = (accumulate ? (fitted <<< 1) : fitted)
                + (accumulate ? (quotient[0] ? FITTED_BITS'(count_offset) : '0) : FITTED_BITS'($signed(st)));
-  assign fitted_offset = fitted_negative ? ~quotient[TIME_BITS-1:0] : quotient[TIME_BITS-1:0];
+  assign fitted_offset = fitted_negative ? ~fitted[TIME_BITS-1:0] : fitted[TIME_BITS-1:0];
 
   // Phase
   always_ff @(posedge divider_clk) begin
@@ -191,10 +217,8 @@ module divider
   always_ff @(posedge divider_clk) begin
     if (reset) begin
       use_numerator <= 1'b0;
-      use_denominator <= 1'b0;
     end else begin
       use_numerator <= (phase == IDLE) ? start : (phase == PERIOD) & ~last_ratio;
-      use_denominator <= (phase == PERIOD) ? last_ratio : (phase == FREQUENCY) & ~last_ratio;
     end
   end
 
@@ -218,21 +242,18 @@ module divider
         end
       end
       PERIOD: begin
-        remainder <= last_ratio ? REMAINDER_BITS'(numerator) : {kept, shift_in};
-        quotient <= {quotient[QUOTIENT_BITS-2:0], quotient_bit};
+        remainder <= last_ratio ? REMAINDER_BITS'(numerator) : {kept, 1'b0};
+        quotient <= {quotient[30:0], quotient_bit};
       end
       FREQUENCY: begin
+        remainder <= {kept, 1'b0};
+        quotient <= {quotient[30:0], quotient_bit};
         if (last_ratio) begin
-          remainder <= REMAINDER_BITS'(fitted[FITTED_BITS-2:QUOTIENT_BITS-1]);
-          quotient <= {fitted[QUOTIENT_BITS-2:0], 1'b0};
-        end else begin
-          remainder <= {kept, shift_in};
-          quotient <= {quotient[QUOTIENT_BITS-2:0], quotient_bit};
+          fitted_remainder <= fitted[FITTED_BITS-2:FITTED_QUOTIENT_BITS];
         end
       end
       FITTED: begin
-        remainder <= {kept, shift_in};
-        quotient <= {quotient[QUOTIENT_BITS-2:0], quotient_bit};
+        fitted_remainder <= fitted_kept;
       end
       default: begin
       end
@@ -281,8 +302,7 @@ module divider
           end
           SCALE: begin
             fitted <= fitted <<< CORRECTION_SHIFT;
-            correction_left <= correction_amount[8] ? 7'd0
-                               : (correction_amount > 9'sd78 ? 7'd78 : correction_amount[6:0]);
+            correction_left <= (correction_amount > 8'(CORRECTION_LIMIT)) ? 7'(CORRECTION_LIMIT) : correction_amount[6:0];
             prepare <= SHIFT;
           end
           SHIFT: begin
@@ -309,6 +329,9 @@ module divider
           end
         endcase
       end
+      FITTED: begin
+        fitted[FITTED_QUOTIENT_BITS-1:0] <= {fitted[FITTED_QUOTIENT_BITS-3:0], fitted_digit};
+      end
       default: begin
       end
     endcase
@@ -323,6 +346,7 @@ module divider
       result_index <= window_index;
       result_bin <= window_bin;
       result_s0 <= window_s0;
+      s0_triple <= (WIN_S0_BITS + 2)'({window_s0, 1'b0}) + (WIN_S0_BITS + 2)'(window_s0);
       result_flags <= {5'd0, window_filling, window_restart, invalid};
     end
   end
@@ -333,7 +357,7 @@ module divider
     end
   end
 
-  // The longest preparation takes 20 of the 33 cycles.
+  // The longest preparation takes 25 of the 33 cycles.
   prepared : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(phase == FREQUENCY && last_ratio && prepare != READY))
     else $error("divider: t0 dividend not ready");
 

@@ -4,9 +4,9 @@
 // denominators of every bit length, normalized as the solver leaves them, S0 from 2 to 2^22 - 1, St over its full
 // signed range and K S0 - Sn over its range. Each result is compared with
 // the floor definitions in wide integers. Nm, Dn and K S0 - Sn hold until the
-// next window, as the window unit and solver keep them. The t0 quotient is
-// exact up to a period exponent of 46; windows above that are reported as
-// misses.
+// next window, as the window unit and solver keep them. Every period exponent
+// from -102 to 96 is taken, the whole range that Nm < 2^102 and Dn < 2^97
+// allow, and the t0 dividend reaches its largest magnitude at both signs.
 `timescale 1ns / 1ps
 
 module divider_tb;
@@ -100,14 +100,18 @@ module divider_tb;
 
   expect_t   expected [$];
   int        errors;
-  int        misses;
   int        checked;
-  int        beyond;
   longint    cycle;
   longint    latency;
   int        lowest_ef;
   int        highest_ef;
+  int        lowest_ep;
+  int        highest_ep;
   int        longest_quotient;
+  int        longest_dividend;
+
+  // Period exponents around the divider's shift limit at -22, and down to -102
+  int        low_exponents [7] = '{-20, -21, -22, -23, -54, -101, -102};
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -167,6 +171,18 @@ module divider_tb;
     return v;
   endfunction
 
+  // c = floor((K S0 - Sn) mp 2^(Ep - 31))
+  function automatic big_t correction(input big_t nm, input big_t dn, input big_t x);
+    int ep;
+    big_t mp;
+    ep = floor_log2(dn, nm);
+    mp = mantissa(dn, nm, ep);
+    if (ep - 31 >= 0) begin
+      return (x * mp) <<< (ep - 31);
+    end
+    return (x * mp) >>> (31 - ep);
+  endfunction
+
   // One window into the divider
   task automatic window(input big_t nm, input big_t dn, input big_t s0, input big_t st, input big_t x,
                         input bit flag_invalid, input int index);
@@ -192,11 +208,7 @@ module divider_tb;
       ep = floor_log2(dn, nm);
       mf = mantissa(nm, dn, ef);
       mp = mantissa(dn, nm, ep);
-      if (ep - 31 >= 0) begin
-        c = (x * mp) <<< (ep - 31);
-      end else begin
-        c = (x * mp) >>> (31 - ep);
-      end
+      c = correction(nm, dn, x);
       q = floor_div(st + c, s0);
       e.freq_mantissa = mf[31:0];
       e.freq_exponent = 8'(ef);
@@ -210,8 +222,17 @@ module divider_tb;
       if (ef > highest_ef) begin
         highest_ef = ef;
       end
-      if (ep <= 46 && bit_length(q < 0 ? -q - 1 : q) > longest_quotient) begin
+      if (ep < lowest_ep) begin
+        lowest_ep = ep;
+      end
+      if (ep > highest_ep) begin
+        highest_ep = ep;
+      end
+      if (bit_length(q < 0 ? -q - 1 : q) > longest_quotient) begin
         longest_quotient = bit_length(q < 0 ? -q - 1 : q);
+      end
+      if (bit_length(st + c < 0 ? -(st + c) - 1 : st + c) > longest_dividend) begin
+        longest_dividend = bit_length(st + c < 0 ? -(st + c) - 1 : st + c);
       end
     end
     e.start_cycle = cycle;
@@ -245,6 +266,24 @@ module divider_tb;
     repeat (126) @(negedge clk);
   endtask
 
+  // Two windows with St + c at a multiple of S0 and one below it, so that c
+  // off by one moves t0; St is taken near st_near
+  task automatic window_edges(input big_t nm, input big_t dn, input big_t s0, input big_t x, input big_t st_near,
+                              inout int index);
+    big_t residue;
+    big_t st;
+    residue = -correction(nm, dn, x) % s0;
+    if (residue < 0) begin
+      residue = residue + s0;
+    end
+    st = st_near - ((st_near - residue) % s0);
+    if (st > st_near) begin
+      st = st - s0;
+    end
+    window(nm, dn, s0, st, x, 1'b0, index++);
+    window(nm, dn, s0, st - 1, x, 1'b0, index++);
+  endtask
+
   always @(posedge clk) begin
     if (!reset && result_valid) begin
       expect_t want;
@@ -263,18 +302,9 @@ module divider_tb;
         errors++;
       end
       if (result_t0 !== want.t0) begin
-        if (want.ep > 46) begin
-          $display("MISS window %0d: t0 %h, want %h, period exponent %0d beyond the exact t0 range",
-                   want.index, result_t0, want.t0, want.ep);
-          misses++;
-        end else begin
-          $error("window %0d: t0 %h, want %h, period exponent %0d (Nm %0d Dn %0d S0 %0d St %0d x %0d)", want.index,
-                 result_t0, want.t0, want.ep, want.nm, want.dn, want.s0_value, want.st, want.x);
-          errors++;
-        end
-      end
-      if (want.ep > 46) begin
-        beyond++;
+        $error("window %0d: t0 %h, want %h, period exponent %0d (Nm %0d Dn %0d S0 %0d St %0d x %0d)", want.index,
+               result_t0, want.t0, want.ep, want.nm, want.dn, want.s0_value, want.st, want.x);
+        errors++;
       end
     end
   end
@@ -286,16 +316,18 @@ module divider_tb;
     big_t s0;
     big_t st;
     big_t x;
+    big_t top;
     int index;
 
     errors = 0;
-    misses = 0;
     checked = 0;
-    beyond = 0;
     cycle = 0;
     lowest_ef = 1000;
     highest_ef = -1000;
+    lowest_ep = 1000;
+    highest_ep = -1000;
     longest_quotient = 0;
+    longest_dividend = 0;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -334,10 +366,71 @@ module divider_tb;
     window(big_t'(1), big_t'(1), big_t'(4194303), big_t'(12345), big_t'(2097151), 1'b0, index++);
     window(big_t'(1), big_t'(1), big_t'(4194303), big_t'(12345), big_t'(-2097151), 1'b0, index++);
 
-    // t0 quotients of 48 bits, at the top of the exact range
+    // t0 quotients of 48 bits
     window(big_t'(1), (big_t'(1) <<< 47) - 1, big_t'(2), -(big_t'(1) <<< 48), big_t'(-1), 1'b0, index++);
     window(big_t'(1), (big_t'(1) <<< 47) - 1, big_t'(2), (big_t'(1) <<< 48) - 1, big_t'(1), 1'b0, index++);
     window(big_t'(3), (big_t'(3) <<< 46) + 1, big_t'(3), -(big_t'(1) <<< 48), big_t'(-1), 1'b0, index++);
+
+    // Period exponent 96 with mp = 2^32 - 1, the largest S0 and K S0 - Sn at
+    // both ends: the t0 dividend at its largest, just below S0 2^96
+    top = (big_t'(1) <<< 22) - 1;
+    window(big_t'(1), (big_t'(1) <<< 97) - 1, top, -(big_t'(1) <<< 48), (top - 1) >>> 1, 1'b0, index++);
+    window(big_t'(1), (big_t'(1) <<< 97) - 1, top, (big_t'(1) <<< 48) - 1, (top - 1) >>> 1, 1'b0, index++);
+    window(big_t'(1), (big_t'(1) <<< 97) - 1, top, -(big_t'(1) <<< 48), -((top - 1) >>> 1), 1'b0, index++);
+    window(big_t'(1), (big_t'(1) <<< 97) - 1, top, (big_t'(1) <<< 48) - 1, -((top - 1) >>> 1), 1'b0, index++);
+    window(big_t'(1), (big_t'(1) <<< 97) - 1, top - 1, big_t'(12345), (top - 1) >>> 1, 1'b0, index++);
+    window(big_t'(1), (big_t'(1) <<< 97) - 1, top - 1, big_t'(-12345), -((top - 3) >>> 1), 1'b0, index++);
+    window_edges(big_t'(1), (big_t'(1) <<< 97) - 1, top, (top - 1) >>> 1, (big_t'(1) <<< 48) - 1, index);
+    window_edges(big_t'(1), (big_t'(1) <<< 97) - 1, top, -((top - 1) >>> 1), -(big_t'(1) <<< 47), index);
+    window(big_t'(1), big_t'(1) <<< 96, big_t'(3), big_t'(-7), big_t'(-1), 1'b0, index++);
+    window(big_t'(1), big_t'(1) <<< 96, big_t'(3), big_t'(7), big_t'(1), 1'b0, index++);
+    window(big_t'(5), (big_t'(5) <<< 94) + 3, big_t'(1000001), big_t'(-1), big_t'(500000), 1'b0, index++);
+
+    // Negative exponents with mp near 2^32 and K S0 - Sn near S0 / 2, so that
+    // their product is near 2^53: c is 0 or -1 from -22 down, where the
+    // divider's shift stops at its limit, and larger above
+    foreach (low_exponents[i]) begin
+      nm = (big_t'(1) <<< (-low_exponents[i] - 1)) + 1;
+      window(nm, big_t'(1), top, -(big_t'(1) <<< 48), -((top - 1) >>> 1), 1'b0, index++);
+      window(nm, big_t'(1), top, (big_t'(1) <<< 48) - 1, (top - 1) >>> 1, 1'b0, index++);
+      window_edges(nm, big_t'(1), top, -((top - 1) >>> 1), big_t'(1) <<< 47, index);
+      window_edges(nm, big_t'(1), top, (top - 1) >>> 1, -(big_t'(1) <<< 47), index);
+    end
+    window((big_t'(1) <<< 102) - 1, big_t'(1), top, -(big_t'(1) <<< 48) + 1, big_t'(-1), 1'b0, index++);
+
+    // Every period exponent from -102 to 96, with random S0, St and K S0 - Sn
+    for (int e = -102; e <= 96; e++) begin
+      if (e >= 0) begin
+        nm = random_bits(1 + $urandom_range(96 - e));
+        top = nm <<< e;
+        dn = top + (random_bits(1 + $urandom_range(bit_length(top) - 1)) >>> 1);
+        if (dn >= top <<< 1) begin
+          dn = (top <<< 1) - 1;
+        end
+        if (dn >= big_t'(1) <<< 97) begin
+          dn = (big_t'(1) <<< 97) - 1;
+        end
+      end else begin
+        dn = random_bits(e > -102 ? 1 + $urandom_range(101 + e) : 1);
+        top = dn <<< -e;
+        nm = top - (random_bits(1 + $urandom_range(bit_length(top) - 1)) >>> 2);
+        if (nm >= big_t'(1) <<< 102) begin
+          nm = (big_t'(1) <<< 102) - 1;
+        end
+      end
+      s0 = random_bits(2 + $urandom_range(20));
+      st = random_bits(1 + $urandom_range(47));
+      if ($urandom_range(1) != 0) begin
+        st = -st;
+      end
+      x = big_t'($urandom_range(32'(s0[21:0]) - 1)) - ((s0 - 1) >>> 1);
+      if (floor_log2(dn, nm) != e) begin
+        $error("period exponent sweep: Nm %0d Dn %0d give %0d, not %0d", nm, dn, floor_log2(dn, nm), e);
+        errors++;
+      end
+      window(nm, dn, s0, st, x, 1'b0, index++);
+      window_edges(nm, dn, s0, x, st >>> 1, index);
+    end
 
     // Invalid windows leave zero fields
     window(big_t'(0), big_t'(1) <<< 60, big_t'(5), big_t'(1), big_t'(0), 1'b1, index++);
@@ -381,15 +474,14 @@ module divider_tb;
       @(negedge clk);
     end
 
-    $display("divider_tb: %0d windows, frequency exponents %0d to %0d, t0 quotients up to %0d bits, latency %0d cycles from start to result",
-             checked, lowest_ef, highest_ef, longest_quotient, latency);
-    $display("divider_tb: %0d windows beyond the exact t0 range, %0d of them missed", beyond, misses);
-    if (errors == 0 && misses == 0) begin
+    $display("divider_tb: %0d windows, frequency exponents %0d to %0d, period exponents %0d to %0d, latency %0d cycles from start to result",
+             checked, lowest_ef, highest_ef, lowest_ep, highest_ep, latency);
+    $display("divider_tb: t0 dividends up to %0d bits and quotients up to %0d bits, both without sign",
+             longest_dividend, longest_quotient);
+    if (errors == 0 && lowest_ep == -102 && highest_ep == 96) begin
       $display("divider_tb: PASS");
-    end else if (errors == 0) begin
-      $error("divider_tb: FAIL, %0d listed misses of t0 beyond period exponent 46, no other errors", misses);
     end else begin
-      $error("divider_tb: FAIL, %0d errors and %0d listed misses", errors, misses);
+      $error("divider_tb: FAIL, %0d errors, period exponents %0d to %0d", errors, lowest_ep, highest_ep);
     end
     $finish;
   end
