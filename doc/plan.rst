@@ -59,11 +59,11 @@ Window unit
 
 Solver and divider
    The solver forms the numerator S0 Stn - St Sn and the denominator
-   S0 Stt - St St. An iterative radix-2 divider gives frequency, period and
-   the fitted event time t0. Window update, solve and divide form a
-   three-stage pipeline of sub-gates, and each stage finishes within 128
-   cycles, so a channel gives one result per sub-gate at the shortest
-   sub-gate.
+   S0 Stt - St St. An iterative radix-2 divider gives frequency and period,
+   and a radix-4 divider as wide as S0 gives the fitted event time t0.
+   Window update, solve and divide form a three-stage pipeline of sub-gates,
+   and each stage finishes within 128 cycles, so a channel gives one result
+   per sub-gate at the shortest sub-gate.
 
 Minimum and maximum
    A single-port 256x64 SRAM holds the minimum and maximum frequency of each

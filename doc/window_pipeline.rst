@@ -15,9 +15,10 @@ multiplier (signed 34 x 34 bits, three stages). The first 30 operations move
 the sums by the newest step (d, e), take the oldest record out at the running
 step sums (D, E) and add the raw record fields. The last 13 form Nm and Dn in
 104 bits, in the same accumulator. The solve stage finds K S0 - Sn from the
-remainder of the rounded mean count, with its own one-bit-a-cycle divider. The
-divide stage is one restoring divider that gives the period, the frequency
-and the t0 quotient in turn.
+remainder of the rounded mean count, with its own one-bit-a-cycle divider. In
+the divide stage a restoring divider gives the period and then the frequency,
+one bit a cycle, and a second one as wide as S0 then gives the t0 quotient,
+two bits a cycle.
 
 Schedule
 --------
@@ -43,7 +44,7 @@ Cycles count from the cycle in which ``record_valid`` is high (cycle 0).
    * - Divide
      - 75 to 189
      - 33 quotient bits of Dn/Nm in 75 to 107, 33 of Nm/Dn in 108 to 140
-       (t0 dividend formed alongside, at most 20 cycles), 48 of the t0
+       (t0 dividend formed alongside, at most 25 cycles), 96 of the t0
        quotient in 141 to 188, t0 and the zero fields of an invalid window
        in 189
 
@@ -77,12 +78,20 @@ St and Sn are kept as 64-bit integers, which hold them exactly, and Stt and
 Stn modulo their widths. Nm and Dn are exact in 104 bits. The frequency and
 period mantissas and exponents are exact for every valid window.
 
-The t0 quotient floor((St + c) / S0) takes 48 divider steps. It is exact
-whenever it fits 48 bits, which holds for every period exponent up to 46
-(periods below 2^47 LSB, about 3.7 s). Windows of event counts that rise with
-time have periods below the time they span, so their exponents stay below 28.
-Above 46, the t0 field is not the specification's value. The divider
-testbench lists these windows as misses.
+The t0 quotient floor((St + c) / S0) is exact for every valid window. Dn is
+below 2^97 and Nm at least 1, so Ep is at most 96, and K S0 - Sn is at most
+S0 / 2 in size, so the dividend St + c is below S0 2^96 in size. The divider
+forms (K S0 - Sn) mp, shifts it left by 65 and then right by 96 - Ep (at most
+118, beyond which the result is 0 or -1 either way), adds St and takes the
+magnitude, all in 119 bits while the frequency is divided. The bits of the
+magnitude above bit 95 are then below S0 and start the division as its
+remainder, and the other 96 bits give a 96-bit quotient in 48 cycles of two
+bits each, compared with S0, 2 S0 and 3 S0 at once. Windows of event counts
+that rise with time have periods below the time they span, so their exponents
+stay below 28. Counts that stand still but for one step reach the large
+exponents (53 and 54 in the bench run ``flat_counts``). The divider
+testbench takes every period exponent from -102 to 96, and dividends of the
+largest size at both signs.
 
 Minimum and maximum table
 -------------------------
