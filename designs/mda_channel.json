@@ -74,7 +74,8 @@
       "+test=collisions",
       "+test=drops",
       "+test=invalid",
-      "+test=ranges"
+      "+test=ranges",
+      "+test=flat_counts"
     ]
   },
   "macros": [

@@ -78,7 +78,8 @@
       "+test=collisions",
       "+test=drops",
       "+test=invalid",
-      "+test=ranges"
+      "+test=ranges",
+      "+test=flat_counts"
     ]
   },
   "macros": [

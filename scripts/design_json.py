@@ -22,7 +22,8 @@ def sources(*folders):
 
 
 bench_files = ["tb/axi_lite_master.sv", "tb/ts_driver.sv", "tb/result_monitor.sv", "tb/mda_top_tb.sv"]
-bench_runs = ["workload", "sparse", "bins", "windows", "long_subgate", "resets", "dump", "collisions", "drops", "invalid", "ranges"]
+bench_runs = ["workload", "sparse", "bins", "windows", "long_subgate", "resets", "dump", "collisions", "drops", "invalid", "ranges",
+              "flat_counts"]
 plusargs = [f"+test={run}" for run in bench_runs]
 clocks = [
     {"port": "clk", "period_ns": 6.666, "target_ns": 6.666},

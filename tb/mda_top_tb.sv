@@ -1521,7 +1521,7 @@ module mda_top_tb;
   endtask
 
   // 12. Counts that stand still but for one timestamp: period exponents
-  // above 46, where t0 takes the whole correction term
+  // of 53 and 54, where t0 takes the whole correction term
   task automatic test_flat_counts();
     init_core();
     load_case("flat_counts");
