@@ -216,9 +216,12 @@ unit gives -25,198,848 (model self-test).
        an exponent of 46, so t0 and the phase words of that sub-gate differ
        from the interface specification's formula.
      - minor
-     - Open. The fix widens the correction's scaling or bounds the exponent
-       in the specification, and needs its own review.
-     - bench ``flat_counts`` (fails, kept out of the sign-off run list)
+     - The correction is scaled in 119 bits, and a second divider as wide as
+       S0 takes the t0 quotient in 96 bits, two a cycle, within the same 48
+       cycles. t0 is exact for every period exponent up to 96, the largest
+       that Dn < 2^97 allows.
+     - bench ``flat_counts``; divider unit bench at every period exponent
+       from -102 to 96; model self-test at both ends
 
 The bench run names above are those of the top-level testbench. A run that
 fails is listed in the README as open, with its first failing check.

@@ -22,8 +22,10 @@ pipeline's schedule (`window_pipeline.rst`) and the reference model
 The design is **not signed off**. Both levels are routed to GDS at full size.
 The partition's whole sign-off run is OPEN on port-path slack and its mutant
 score; the top's fails on gate-level simulation, one RTL comparison and one
-DRC rule; and one bench run fails (below). Figures come from the runs named in each row (`runs/`),
+DRC rule. Figures come from the runs named in each row (`runs/`),
 made on the RTL of commit `96f33e8` with the flow as committed at `ee662ef`.
+The divider has changed since (below), and neither level has been rebuilt
+with it yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,10 +61,6 @@ The main ones:
   alone misses 61 of 71 outputs by up to 0.121 ns at slow and 28 timestamp
   inputs by up to 0.016 ns of hold at fast. Flat timing across both levels
   meets every one of these paths (`make flat-timing`).
-* The bench run `flat_counts` fails: with counts that stand still but for one
-  step, the period exponent reaches 53, and the divider scales the fitted time
-  t0 exactly only up to an exponent of 46. It is kept out of the sign-off run
-  list while it fails.
 * The partition's own mutant draw scores 26 of 30 on an unloaded machine and
   25 when the proof that one survivor is equivalent runs out of time; the
   other five survivors are not reachable within the specification. CI runs
@@ -82,8 +80,15 @@ The main ones:
 
 The RTL is frozen at commit `96f33e8`, the RTL of both routed levels and of
 sign-off runs 029 and 030. From here an RTL change needs a reason from a
-report, a review or a failing test. The first such reason is open: the
-bench run `flat_counts` (above).
+report, a review or a failing test. The first such change is the divider's
+t0 quotient. The bench run `flat_counts`, whose counts stand still but for one
+step, reached period exponents of 53 and 54, where the divider scaled t0's
+correction exactly only up to 46. The divider now takes a 96-bit t0 quotient,
+exact up to the largest exponent a window can have (96), in the same cycles,
+and all 12 bench runs pass on the RTL. Synthesis of the partition gives
+32,580 cells and 495,323 um2 where the frozen RTL gave 31,187 cells and
+478,209 um2, so the routed partition will run at about 65% rather than
+62.6% (an estimate until it is rebuilt).
 
 The outline stays as planned. The partition is 1,229 x 1,133 um
 (1.392 mm2); at 62% its measured 600,724 um2 of routed cells need
