@@ -238,6 +238,59 @@ So each word arrives exactly once. The top's merge is a receiver of the same
 kind. The words of a record are never interleaved with another record's on one
 hop.
 
+A partition's result port sends one record at a time, either the outer
+neighbour's or its own. When both have a record waiting as the port becomes
+free, the source that did not send the record just finished goes first, so
+under back-pressure the two take turns. After ``rst_n`` the neighbour's record
+goes first. A forwarded record waits from the edge after its first word is
+sampled at ``res_in``, and the first table record of a dump from the second
+edge after ``ctl_dump`` is sampled.
+
+A partition holds one own result while it waits for the hop. During a run and
+its drain the receiver on ``res_out`` must therefore keep ready high for at
+least 64 cycles in every 128. Table records wait for ready without limit.
+
+Partition timing
+~~~~~~~~~~~~~~~~
+
+Edges here are the ``clk`` edges at which a partition samples its ports. The
+top drives the ports so that the rules of the later sections hold at its own
+ports, and a testbench of the partition alone drives them by the rules below.
+
+* A strobe sampled with ``ctl_run`` high while no run is in progress starts a
+  run and its sub-gate 0 at edge s_0. Every later strobe with ``ctl_run`` high,
+  at edge s_k, starts sub-gate k. The first strobe with ``ctl_run`` low, at
+  s_N, ends the run. ``ctl_run`` is not looked at without a strobe.
+* A timestamp sampled at an edge in [s_k, s_k+1) belongs to sub-gate k.
+  Timestamps sampled outside a run, and at s_N, are ignored.
+* Strobes come at least 128 edges apart. A run starts only after the last
+  result record of the run before has been sent.
+* The sub-gate index counts from 0 at s_0, and the time bin of sub-gate k is
+  ``ctl_bin`` as sampled at s_k. W is taken at s_0. A configuration word
+  sampled at edge e applies to the timestamps sampled from e + 1 on.
+* Each sub-gate gives one result record (kind 1, hop count 0), in sub-gate
+  order.
+
+``ctl_clear`` or ``ctl_dump`` sampled at edge e while the partition is idle (no
+run, drain, clear or dump in progress) starts the command. A clear sets every
+histogram bin to 0 and every minimum/maximum entry to its cleared value, and
+the timestamps sampled at edges e + 1 to e + 259 are ignored. A run may start
+during a clear, and it then counts the timestamps from e + 260 on. A dump
+sends the histogram record and then the minimum/maximum record, with hop count
+0 and header bits [57:0] at 0. A command sampled while the partition is busy
+waits, at most one of each kind, and starts once the partition is idle. A
+waiting dump goes before a waiting clear, also when both are sampled at one
+edge. The drain of a run lasts until its last result record has been sent and
+no unit has been busy for three cycles.
+
+``rst_n`` sampled low resets every register of the partition. From the edge
+after it is first sampled low until the edge after it is sampled high again,
+``res_out_valid`` and ``res_in_ready`` are low. The configuration words take
+their reset values, and the tables keep their contents, which the top clears
+after ``rst_n``. Words on either hop during the reset are lost, since both
+neighbours reset with it. Inputs sampled at the first edge at which ``rst_n``
+is sampled high are taken.
+
 Sub-gates and runs
 ------------------
 
@@ -578,6 +631,12 @@ The form of a frequency is {e, mf[31:6]} with e = Ef + 40 in 6 bits. When Ef +
 takes the smaller form as minimum and the larger as maximum, compared as
 unsigned 32-bit numbers. A clear sets every minimum to 0xFFFFFFFF and every
 maximum to 0. Invalid results leave the table alone.
+
+Note that timestamps in time order never give Ef above 23. The fitted slope is
+a weighted mean of the slopes between timestamps next to each other in time,
+which are at least 1 LSB apart and at most 2^24 - 1 counts apart, so Nm / Dn
+stays below 2^24. The upper saturation of the form is only a guard, while the
+lower one is reached by counts that nearly stand still.
 
 Phase difference
 ~~~~~~~~~~~~~~~~

@@ -64,6 +64,9 @@ The model follows a channel from the ports to the result words.
        record
    * - ``run_core(streams, cfg)``
      - (last, word) of every sub-gate record of a run without drops
+   * - ``partition_stream(cycles, clear_edge=None, enable_writes=())``
+     - one channel's cycles as a partition accepts them, with the timestamps
+       that a clear or a lane-enable word sampled in the run drops taken out
    * - ``run_tables(streams, cfg, histograms=None, tables=None)``,
        ``dump_words(histograms, tables)``
      - every channel's tables after a run, and (last, word) of a dump in
@@ -142,6 +145,9 @@ takes about 4 seconds.
        powers of two, and t0 with negative terms against exact floors
    * - form saturation
      - the form at Ef = -41, -40, 23 and 24
+   * - partition stream
+     - the last edge that a clear ignores (259 after it) and the first edge at
+       which a lane-enable word applies (the one after it)
    * - R12 swept frequency
      - the minimum/maximum table over a swept frequency against forms worked
        out from the raw timestamps
@@ -196,7 +202,8 @@ What it leaves out
 The model gives the words and their order, not the cycle in which they
 appear. It does not model the readout buffer (drops are only an argument of
 ``subgate_record``), the hop protocol, the register file, resets, or the
-timing of clear, dump and run commands. A dump's order between channels is
+timing of clear, dump and run commands, except for the timestamps that a
+partition ignores after a clear and after a lane-enable word. A dump's order between channels is
 free, so the testbench compares each channel's records on their own. Outside
 the operating range (time across a window of 2^27 LSB or more, count of 2^30
 or more) the incremental sums can differ from the direct ones, as the

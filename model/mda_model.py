@@ -130,6 +130,32 @@ def lane_record_stream(cycles, G, lanes, enables=None):
     return records
 
 
+
+# Partition ports
+
+CLEAR_EDGES = 259
+
+
+def partition_stream(cycles, clear_edge=None, enable_writes=()):
+    """A channel's cycles as one partition accepts them, cycle i sampled at s_0 + i.
+
+    A clear sampled at s_0 + clear_edge drops the timestamps of the next
+    CLEAR_EDGES edges. Each (edge, enables) in enable_writes is a lane-enable
+    word sampled at s_0 + edge, which applies from the next edge on.
+    """
+    writes = sorted(enable_writes)
+    enables = None
+    taken = 0
+    kept = []
+    for index, entries in enumerate(cycles):
+        while taken < len(writes) and writes[taken][0] < index:
+            enables = writes[taken][1]
+            taken += 1
+        cleared = clear_edge is not None and clear_edge < index <= clear_edge + CLEAR_EDGES
+        kept.append([None if cleared or (enables is not None and not (enables >> lane) & 1) else entry
+                     for lane, entry in enumerate(entries)])
+    return kept
+
 # Window sums
 
 def reduce_window(sums):

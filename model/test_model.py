@@ -283,6 +283,20 @@ def test_lane_enables():
     assert model.lane_record_stream(stream, G, 3, 0b101) != model.lane_record_stream(stream, G, 3)
 
 
+
+def test_partition_stream():
+    G = 128
+    stream = even_stream(3 * G, 3, 85)
+    kept = model.partition_stream(stream, clear_edge=-258, enable_writes=[(139, 0b111), (99, 0b101)])
+    assert kept[0] == [None] * 3 and kept[1] == [None] * 3 and kept[2] == stream[2]
+    assert kept[99] == stream[99]
+    assert all(kept[c] == [stream[c][0], None, stream[c][2]] for c in range(100, 140))
+    assert kept[140] == stream[140] and kept[-1] == stream[-1]
+
+    edge = model.partition_stream(stream, clear_edge=-259)
+    assert edge[0] == [None] * 3 and edge[1] == stream[1]
+    assert model.partition_stream(stream) == stream
+
 # Solver, divider and t0
 
 def test_invalid_windows():
@@ -602,6 +616,10 @@ def accepted_ignoring_enables(entries, lanes, enables=None):
     return ORIGINAL['accepted'](entries, lanes)
 
 
+
+def partition_stream_writes_early(cycles, clear_edge=None, enable_writes=()):
+    return ORIGINAL['partition_stream'](cycles, clear_edge, [(edge - 1, enables) for edge, enables in enable_writes])
+
 def results_flag_only_zero_fields(records, W, L=model.BINS):
     results = ORIGINAL['window_results'](records, W, L)
     for result in results:
@@ -717,6 +735,8 @@ MUTANTS = [
     (test_empty_subgates, 'reference_of', reference_cleared_when_empty),
     (test_first_subgate_of_run, 'lane_record_stream', first_step_from_zero),
     (test_lane_enables, 'accepted', accepted_ignoring_enables),
+    (test_partition_stream, 'CLEAR_EDGES', model.CLEAR_EDGES - 1),
+    (test_partition_stream, 'partition_stream', partition_stream_writes_early),
     (test_invalid_windows, 'window_results', results_flag_only_zero_fields),
     (test_negative_numerator, 'solve', solve_nonzero_numerator),
     (test_negative_numerator, 'scale', scale_truncating),
