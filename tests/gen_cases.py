@@ -612,6 +612,13 @@ Each case holds:
 To keep the files small, a run of idle cycles is left out of a stimulus file
 and the next line is preceded by an address mark (``@`` and the line number in
 hex), as ``$readmemh`` reads it. Every line left out is an idle cycle.
+
+The folders named ``channel_*`` are written by tests/gen_channel_cases.py for
+the partition's testbench, in the same layout, with line i sampled at edge
+s_0 + i of the partition. ``channel_commands`` also holds ``commands.hex``:
+for each channel the edge of a clear counted from s_0 (negative, before the
+run), then the edges of a lane-enable word that turns every lane off and of
+one that turns them on again (ffffffff where there is none).
 """
 
 
