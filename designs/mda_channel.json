@@ -41,28 +41,17 @@
     }
   ],
   "bench": {
-    "top": "mda_top_tb",
+    "top": "mda_channel_tb",
     "files": [
-      "rtl/top/command_crossing.sv",
-      "rtl/top/mda_top.sv",
-      "rtl/top/partition_stage.sv",
-      "rtl/top/phase_multiplier.sv",
-      "rtl/top/phase_pipeline.sv",
-      "rtl/top/readout_buffer.sv",
-      "rtl/top/register_file.sv",
-      "rtl/top/result_merge.sv",
-      "rtl/top/result_receiver.sv",
-      "rtl/top/subgate_sequencer.sv",
-      "tb/axi_lite_master.sv",
       "tb/ts_driver.sv",
-      "tb/result_monitor.sv",
-      "tb/mda_top_tb.sv"
+      "tb/hop_source.sv",
+      "tb/hop_sink.sv",
+      "tb/mda_channel_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_ch0",
     "plusargs": [
       "+test=workload",
       "+test=sparse",
@@ -71,8 +60,8 @@
       "+test=long_subgate",
       "+test=resets",
       "+test=dump",
-      "+test=collisions",
-      "+test=drops",
+      "+test=commands",
+      "+test=hops",
       "+test=invalid",
       "+test=ranges"
     ]

@@ -50,14 +50,17 @@ top = {
 }
 top.update(common)
 
+# The partition has a bench of its own, which drives its ports directly
 channel_rtl = sources("rtl/common", "rtl/channel")
-rest = [name for name in all_rtl if name not in channel_rtl]
+channel_bench_files = ["tb/ts_driver.sv", "tb/hop_source.sv", "tb/hop_sink.sv", "tb/mda_channel_tb.sv"]
+channel_bench_runs = ["workload", "sparse", "bins", "windows", "long_subgate", "resets", "dump", "commands", "hops",
+                      "invalid", "ranges"]
 channel = {
     "top": "mda_channel",
     "files": channel_rtl,
     "clocks": clocks[:1],
-    "bench": {"top": "mda_top_tb", "files": rest + bench_files, "inc": [], "data": ["tests/cases"],
-              "instance": "dut.u_ch0", "plusargs": plusargs},
+    "bench": {"top": "mda_channel_tb", "files": channel_bench_files, "inc": [], "data": ["tests/cases"],
+              "plusargs": [f"+test={run}" for run in channel_bench_runs]},
     "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
     "flow": {"config": "Makefile", "sdc": ["constraints/mda_channel/func.sdc"]},
 }
