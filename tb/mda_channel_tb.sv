@@ -553,7 +553,9 @@ module mda_channel_tb;
     if (neighbour_results && rst_n === 1'b1 && ctl_strobe === 1'b1 && ctl_run === 1'b1) begin
       neighbour_due.push_back(edge_count + $urandom_range(120, 20));
     end
-    if (neighbour_due.size() != 0 && edge_count >= neighbour_due[0]) begin
+    if (rst_n !== 1'b1) begin
+      neighbour_due.delete();
+    end else if (neighbour_due.size() != 0 && edge_count >= neighbour_due[0]) begin
       void'(neighbour_due.pop_front());
       u_source.add_record(KIND_RESULT, 2'($urandom_range(2)), 4);
     end
@@ -724,7 +726,6 @@ module mda_channel_tb;
       ctl_run = 1'b0;
       compare_results(c, 0, own_result_word.size());
       pulse_rst_n(2 + 4 * c);
-      neighbour_due.delete();
       u_ts.halt(1);
       expect_silence(400, "after rst_n in a run");
       play_channel(c, 1, 1);
