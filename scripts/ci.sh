@@ -31,11 +31,7 @@ step model python3 model/test_model.py
 
 # Function at both levels: lock, design, bench, mutants and coverage
 step signoff-top-function signoff run signoff/mda_top.toml --only lock,design,bench,mutants,coverage -j 8
-# The partition's RTL is tested where it stands, by the top's bench, and the
-# top's mutant draw covers it. The partition's own draw holds a mutant whose
-# equivalence proof finishes only on an unloaded machine (run 029), so its
-# score there moves between 25 and 26 of 30; it runs in make signoff.
-step signoff-channel-function signoff run signoff/mda_channel.toml --only lock,design,bench,coverage -j 8
+step signoff-channel-function signoff run signoff/mda_channel.toml --only lock,design,bench,mutants,coverage -j 8
 
 # Layout at full size through detailed routing, ECO and GDS
 step channel-layout make THREADS=$threads mda_channel-finish mda_channel-views
