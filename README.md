@@ -20,8 +20,9 @@ pipeline's schedule (`window_pipeline.rst`) and the reference model
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS at full size.
-The partition's whole sign-off run is OPEN on port-path slack and its mutant
-score; the top's fails on gate-level simulation, one RTL comparison and one
+The partition's whole sign-off run is OPEN on port-path slack and was open on
+its mutant score, which now passes with the partition's own bench (run 031);
+the top's fails on gate-level simulation, one RTL comparison and one
 DRC rule; and one bench run fails (below). Figures come from the runs named in each row (`runs/`),
 made on the RTL of commit `96f33e8` with the flow as committed at `ee662ef`.
 
@@ -47,8 +48,8 @@ made on the RTL of commit `96f33e8` with the flow as committed at `ee662ef`.
 | Hold buffers | under 2% of cell area a level | 1.16% partition, 1.32% top | 029, 030 |
 | Static IR drop | 1.5% a level | 0.08% partition, 0.59% top | 029, 030 |
 | DC current density | within the LEF's limits | 0.56 of the limit at worst (partition Via1), 0.53 at the top | 029, 030 |
-| Coverage | 90% of lines and branches | 99.4% and 98.3% (top), 99.4% and 98.2% (partition) | 029 |
-| Mutants | 26 of 30 and 14 of 20 | top 28 and 16; partition 26 and 18, or 25 when one equivalence proof runs out of time on a loaded machine | 029 |
+| Coverage | 90% of lines and branches | 99.4% and 98.3% (top), 99.4% and 98.4% (partition) | 029, 031 |
+| Mutants | 26 of 30 and 14 of 20 | top 28 and 16; partition 27 and 18, or 28 when one equivalence proof finishes in time | 029, 031 |
 
 Open items, each with its figure and cause, are listed in `signoff/pending`.
 The main ones:
@@ -63,10 +64,6 @@ The main ones:
   step, the period exponent reaches 53, and the divider scales the fitted time
   t0 exactly only up to an exponent of 46. It is kept out of the sign-off run
   list while it fails.
-* The partition's own mutant draw scores 26 of 30 on an unloaded machine and
-  25 when the proof that one survivor is equivalent runs out of time; the
-  other five survivors are not reachable within the specification. CI runs
-  the top's draw, which covers the partition's RTL (28 of 30).
 * At the top: gate-level simulation from a random start trips the
   partitions' RTL assertions before reset reaches them; six registers of the
   configuration path differ from the RTL in sign-off's comparison, though
@@ -125,6 +122,6 @@ placed level, the floorplan and scan check, the slack of each stage against
 four-state simulation after reset, a scan shift through every chain, and the
 equivalence of each level's last netlist with its RTL. It ends with a line
 `N passed, N failed`, and took about 17 minutes on a clean clone (16 passed,
-0 failed). The partition's own mutant draw runs in `make signoff` rather than
-here, because its score depends on the machine's load (run 029); the top's
-draw covers the partition's RTL.
+0 failed). The partition's function checks run its own bench
+(`tb/mda_channel_tb.sv`), whose mutant draw takes about two minutes on a
+loaded machine (run 031); the top's bench tests the partitions inside the top.
