@@ -984,7 +984,8 @@ module mda_channel_tb;
       clear_tables();
       neighbour_results = 1;
       u_source.idle_percent = 20 * c;
-      u_sink.mode = (c == 2) ? u_sink.BURSTS : u_sink.RANDOM;
+      u_sink.mode = (c == 2) ? u_sink.PERIODIC : u_sink.RANDOM;
+      u_sink.period = 3;
       configure(c);
       s0 = edge_count + 8;
       play_run(c, s0, 1);
@@ -992,6 +993,7 @@ module mda_channel_tb;
       compare_results(c, 0, case_N);
       neighbour_results = 0;
       wait_cycles(400);
+      if (c == 2) u_sink.mode = u_sink.BURSTS;
       u_source.add_record(KIND_HISTOGRAM, 2'(c - 1), TABLE_WORDS);
       u_source.add_record(KIND_MINMAX, 2'(c - 1), TABLE_WORDS);
       if (c == 3) begin
