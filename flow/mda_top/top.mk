@@ -187,16 +187,25 @@ $(TOP)-eco: $(TOP_BUILD)/final/$(TOP).odb flow/$(TOP)/eco.tcl
 	@mkdir -p $(TOP_BUILD)/eco
 	$(call layout,flow/$(TOP)/eco.tcl,$(TOP_BUILD)/eco/eco.log)
 
-# Flat timing across both levels, every mode at slow and fast
+# Flat timing across both levels, every mode at each corner that sign-off
+# times, one session each, then the table of all of them
 FLAT_CHANNEL_NETLIST ?= $(CH_BUILD)/final/$(CH).v
 FLAT_CHANNEL_SPEF ?= $(CH_BUILD)/final/$(CH)_CORNER.spef
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/final/$(TOP)_CORNER.spef
+FLAT_TOP_CONSTRAINTS ?= constraints/$(TOP)
+FLAT_CHANNEL_CONSTRAINTS ?= constraints/$(CH)
+FLAT_MODES := func shift
+FLAT_CORNERS := slow typical fast
 .PHONY: flat-timing
 flat-timing: $(TOP_BUILD)/final/$(TOP).odb
-	@mkdir -p $(TOP_BUILD)/flat
-	@status=0; for mode in func shift; do \
-	  echo "flat timing, $$mode > $(TOP_BUILD)/flat/$$mode.log"; rm -f $(TOP_BUILD)/flat/$$mode.rpt; \
-	  MODE=$$mode TOP_NETLIST=$(TOP_BUILD)/final/$(TOP).v TOP_SPEF=$(TOP_BUILD)/final/$(TOP)_CORNER.spef \
-	    CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) CHANNEL_SPEF=$(FLAT_CHANNEL_SPEF) \
-	    $(LAYOUT_RUN) flow/$(TOP)/flat_timing.tcl > $(TOP_BUILD)/flat/$$mode.log 2>&1 || status=1; \
-	  cat $(TOP_BUILD)/flat/$$mode.rpt 2>/dev/null || tail -5 $(TOP_BUILD)/flat/$$mode.log; \
-	done; exit $$status
+	@rm -rf $(TOP_BUILD)/flat && mkdir -p $(TOP_BUILD)/flat
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  echo "flat timing, $$mode at $$corner > $(TOP_BUILD)/flat/$${mode}_$$corner.log"; \
+	  MODE=$$mode CORNER=$$corner FLAT_OUT=$(TOP_BUILD)/flat \
+	    TOP_NETLIST=$(TOP_BUILD)/final/$(TOP).v TOP_SPEF=$(FLAT_TOP_SPEF) TOP_CONSTRAINTS=$(FLAT_TOP_CONSTRAINTS) \
+	    CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) CHANNEL_SPEF=$(FLAT_CHANNEL_SPEF) CHANNEL_CONSTRAINTS=$(FLAT_CHANNEL_CONSTRAINTS) \
+	    $(LAYOUT_RUN) flow/$(TOP)/flat_timing.tcl > $(TOP_BUILD)/flat/$${mode}_$$corner.log 2>&1 \
+	    || { status=1; tail -5 $(TOP_BUILD)/flat/$${mode}_$$corner.log; }; \
+	done; done; \
+	tclsh flow/$(TOP)/flat_summary.tcl $(TOP_BUILD)/flat "$(FLAT_MODES)" "$(FLAT_CORNERS)" || status=1; \
+	exit $$status
