@@ -18,6 +18,7 @@ GRID = "grid"
 # Below a nanoampere a macro pin carries only the solver's rounding (about
 # 1e-15 A), not a load
 NO_LOAD_MA = 1e-6
+TECH_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
 
 
 class CheckError(Exception):
@@ -796,29 +797,19 @@ def cell_lefs(design, given):
     return paths
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level")
-    parser.add_argument("--ir", help="folder of NET.current.csv (default build/signoff/LEVEL/ir)")
-    parser.add_argument("--def", dest="def_path", help="routed DEF (default build/LEVEL/final/LEVEL.def)")
-    parser.add_argument("--tech-lef", default=os.path.join(
-        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
-    parser.add_argument("--lef", action="append", default=[], help="a further cell or macro LEF")
-    parser.add_argument("--report", help="file for the table")
-    args = parser.parse_args()
-    ir = args.ir or f"build/signoff/{args.level}/ir"
-    def_path = args.def_path or f"build/{args.level}/final/{args.level}.def"
-
+def check(level, ir, def_path, tech_lef, lefs=()):
+    """Table of one level's grid against the LEF's limits: its text, whether it
+    fails, and the worst ratio of each net, layer and part."""
     worst = {}
     matches = Counter()
     problems = []
     order = {}
     try:
-        technology = Technology(args.tech_lef)
+        technology = Technology(tech_lef)
         order = {layer: index for index, layer in enumerate(technology.layers)}
         design = Design(def_path, technology)
         macros = {}
-        for path in cell_lefs(design, args.lef):
+        for path in cell_lefs(design, lefs):
             read_macros(path, design.units, macros)
         supplies = sorted(name for name, net in design.nets.items() if net["use"] in ("POWER", "GROUND"))
         if not supplies:
@@ -836,8 +827,8 @@ def main():
     except (CheckError, OSError) as error:
         problems.append(str(error))
 
-    lines = [f"DC current density of {args.level}: {ir} on {def_path}",
-             f"limits: DCCURRENTDENSITY AVERAGE of {args.tech_lef}, in mA per um of width and mA per cut",
+    lines = [f"DC current density of {level}: {ir} on {def_path}",
+             f"limits: DCCURRENTDENSITY AVERAGE of {tech_lef}, in mA per um of width and mA per cut",
              "",
              f"{'net':<5} {'layer':<10} {'part':<10} {'segments':>8} {'worst mA':>9} {'size':>10} "
              f"{'limit mA':>9} {'ratio':>7}  {'at um':<20} on"]
@@ -858,7 +849,22 @@ def main():
     if len(problems) > 20:
         lines.append(f"error: {len(problems) - 20} more")
     lines.append(f"current density {'FAIL' if failed else 'PASS'}")
-    text = "\n".join(lines) + "\n"
+    return "\n".join(lines) + "\n", failed, worst
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level")
+    parser.add_argument("--ir", help="folder of NET.current.csv (default build/signoff/LEVEL/ir)")
+    parser.add_argument("--def", dest="def_path", help="routed DEF (default build/LEVEL/final/LEVEL.def)")
+    parser.add_argument("--tech-lef", default=TECH_LEF)
+    parser.add_argument("--lef", action="append", default=[], help="a further cell or macro LEF")
+    parser.add_argument("--report", help="file for the table")
+    args = parser.parse_args()
+    ir = args.ir or f"build/signoff/{args.level}/ir"
+    def_path = args.def_path or f"build/{args.level}/final/{args.level}.def"
+
+    text, failed, _ = check(args.level, ir, def_path, args.tech_lef, args.lef)
     sys.stdout.write(text)
     if args.report:
         os.makedirs(os.path.dirname(args.report) or ".", exist_ok=True)
