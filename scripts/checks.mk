@@ -1,10 +1,10 @@
-# Checks of our own on the final layouts: grid current density, hold cell share
+# Checks of our own on the final layouts: grid current density, hold cell share, IR drop of both levels
 
 CHECK_LEVELS := mda_channel mda_top
 CHECK_BUILD := $(BUILD)/checks
 CHECK_JOBS ?= 4
 
-.PHONY: current-density hold-share
+.PHONY: current-density hold-share power-report
 
 # Current density of the supply grid
 # The segment currents come from sign-off's static drop run. A full sign-off
@@ -35,3 +35,11 @@ current-density:
 # Hold cells in the standard-cell area of each level
 hold-share:
 	python3 scripts/check_hold_share.py $(CHECK_LEVELS) --report $(CHECK_BUILD)/hold_share/hold_share.txt
+
+# Static IR drop of both levels against the rail limit they share, and the
+# grid's current density, from the drop runs of each level's sign-off. For
+# drop runs of their own: signoff run signoff/LEVEL.toml --only ir --out
+# DIR/LEVEL, then make power-report POWER_SIGNOFF=DIR.
+POWER_SIGNOFF ?= $(BUILD)/signoff
+power-report:
+	python3 scripts/power_report.py --signoff $(POWER_SIGNOFF) --out $(CHECK_BUILD)/power

@@ -39,6 +39,7 @@ run top-scan-shift make THREADS=$threads mda_top-scan-shift
 run clock-report make THREADS=$threads mda_top-clock-report
 run flat-timing make THREADS=$threads flat-timing
 run current-density make THREADS=$threads current-density
+run power-report make power-report
 run hold-share make hold-share
 
 echo
