@@ -45,7 +45,7 @@ CH_SETUP := flow/lib/common.tcl flow/$(CH)/setup.tcl $(CH_SDC)
 CH_CORNERS := slow typical fast
 
 .PHONY: $(CH)-synth $(CH)-floorplan $(CH)-place $(CH)-cts $(CH)-route $(CH)-eco $(CH)-finish \
-  $(CH)-views $(CH)-handoff $(CH)-picture $(CH)-early
+  $(CH)-views $(CH)-picture $(CH)-early
 synth: $(CH)-synth
 floorplan: $(CH)-floorplan
 place: $(CH)-place
@@ -159,16 +159,6 @@ $(CH_BUILD)/views/$(CH)_%.lib: $(CH_BUILD)/views/stamp
 
 $(CH_BUILD)/views/$(CH).lef: $(CH_BUILD)/views/$(CH)_slow.lib ;
 
-# Hand-off: the partition's abstract, timing views and GDS for the top
-CH_HANDOFF := $(BUILD)/handoff/$(CH)
-
-$(CH)-handoff: $(CH)-views $(CH)-finish
-	@mkdir -p $(CH_HANDOFF)
-	cp $(CH_BUILD)/views/$(CH).lef $(foreach corner,$(CH_CORNERS),$(CH_BUILD)/views/$(CH)_$(corner).lib) \
-	  $(CH_BUILD)/final/$(CH).gds $(CH_BUILD)/final/$(CH).v $(CH_BUILD)/final/$(CH).def \
-	  $(foreach corner,$(CH_CORNERS),$(CH_BUILD)/final/$(CH)_$(corner).spef) $(CH_HANDOFF)/
-	cd $(CH_HANDOFF) && sha256sum * > SHA256SUMS
-
 # Pictures of the placed and the routed partition
 $(CH)-picture: doc/images/$(CH)_placed.png doc/images/$(CH).png
 
@@ -210,16 +200,47 @@ signoff:
 # Checks of our own on the final layouts
 include scripts/checks.mk
 
-# Hand-off of both levels: the partition's views and GDS, the top's merged
-# GDS, netlist, parasitics and constraints, the budget sheet and the H-tree
-# script
-TOP_HANDOFF := $(BUILD)/handoff/mda_top
+# Hand-off of both levels
+# The partition is built first and the top in a make of its own, so that the
+# top is laid out against the partition's own views rather than the
+# provisional abstract. handoff-package then copies the views of that build
+# and writes the manifest.
+HANDOFF := $(BUILD)/handoff
 TOP_CORNERS := slow typical fast
 
-.PHONY: handoff
-handoff: $(CH)-handoff mda_top-finish
-	@mkdir -p $(TOP_HANDOFF)
-	cp $(BUILD)/mda_top/final/mda_top.gds $(BUILD)/mda_top/final/mda_top.v $(BUILD)/mda_top/final/mda_top.def \
-	  $(foreach corner,$(TOP_CORNERS),$(BUILD)/mda_top/final/mda_top_$(corner).spef) \
-	  constraints/mda_top/func.sdc constraints/mda_top/shift.sdc doc/budgets.rst flow/mda_top/htree.tcl $(TOP_HANDOFF)/
-	cd $(TOP_HANDOFF) && sha256sum * > SHA256SUMS
+.PHONY: handoff handoff-package
+handoff:
+	$(MAKE) $(CH)-finish $(CH)-views
+	$(MAKE) TOP_CHANNEL_VIEWS=partition mda_top-finish
+	$(MAKE) handoff-package
+
+# View, source and the target that makes it, one line a file
+HANDOFF_VIEWS := \
+  $(CH)/$(CH).lef:$(CH_BUILD)/views/$(CH).lef:$(CH)-views \
+  $(foreach corner,$(CH_CORNERS),$(CH)/$(CH)_$(corner).lib:$(CH_BUILD)/views/$(CH)_$(corner).lib:$(CH)-views) \
+  $(CH)/$(CH).gds:$(CH_BUILD)/final/$(CH).gds:$(CH)-finish \
+  $(CH)/$(CH).v:$(CH_BUILD)/final/$(CH).v:$(CH)-finish \
+  $(CH)/func.sdc:constraints/$(CH)/func.sdc:checkout \
+  $(CH)/shift.sdc:constraints/$(CH)/shift.sdc:checkout \
+  mda_top/mda_top.gds:$(BUILD)/mda_top/final/mda_top.gds:mda_top-finish \
+  mda_top/mda_top.v:$(BUILD)/mda_top/final/mda_top.v:mda_top-finish \
+  $(foreach corner,$(TOP_CORNERS),mda_top/mda_top_$(corner).spef:$(BUILD)/mda_top/final/mda_top_$(corner).spef:mda_top-finish) \
+  mda_top/func.sdc:constraints/mda_top/func.sdc:checkout \
+  mda_top/shift.sdc:constraints/mda_top/shift.sdc:checkout \
+  budgets.rst:doc/budgets.rst:checkout \
+  mda_top/htree.tcl:flow/mda_top/htree.tcl:checkout
+
+handoff-package:
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/$(CH) $(HANDOFF)/mda_top
+	@status=0; for view in $(HANDOFF_VIEWS); do \
+	  name=$${view%%:*}; rest=$${view#*:}; source=$${rest%%:*}; \
+	  if [ -f $$source ]; then cp $$source $(HANDOFF)/$$name; else echo "missing $$source"; status=1; fi; \
+	done; exit $$status
+	@{ echo "# Olivenite-MDA hand-off, commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
+	  echo "# $(TOOL_VERSIONS)"; \
+	  echo "# sha256, bytes, file, source, made by"; \
+	  for view in $(HANDOFF_VIEWS); do \
+	    name=$${view%%:*}; rest=$${view#*:}; source=$${rest%%:*}; target=$${rest#*:}; \
+	    echo "$$(sha256sum $(HANDOFF)/$$name | cut -d' ' -f1) $$(stat -c %s $(HANDOFF)/$$name) $$name $$source $$target"; \
+	  done; } > $(HANDOFF)/MANIFEST
+	@cat $(HANDOFF)/MANIFEST
