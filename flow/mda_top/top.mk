@@ -190,6 +190,7 @@ $(TOP)-eco: $(TOP_BUILD)/final/$(TOP).odb flow/$(TOP)/eco.tcl
 # Flat timing across both levels, every mode at each corner that sign-off
 # times, one session each, then the table of all of them
 FLAT_CHANNEL_NETLIST ?= $(CH_BUILD)/final/$(CH).v
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final/$(TOP).v
 FLAT_CHANNEL_SPEF ?= $(CH_BUILD)/final/$(CH)_CORNER.spef
 FLAT_TOP_SPEF ?= $(TOP_BUILD)/final/$(TOP)_CORNER.spef
 FLAT_TOP_CONSTRAINTS ?= constraints/$(TOP)
@@ -202,7 +203,7 @@ flat-timing: $(TOP_BUILD)/final/$(TOP).odb
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  echo "flat timing, $$mode at $$corner > $(TOP_BUILD)/flat/$${mode}_$$corner.log"; \
 	  MODE=$$mode CORNER=$$corner FLAT_OUT=$(TOP_BUILD)/flat \
-	    TOP_NETLIST=$(TOP_BUILD)/final/$(TOP).v TOP_SPEF=$(FLAT_TOP_SPEF) TOP_CONSTRAINTS=$(FLAT_TOP_CONSTRAINTS) \
+	    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TOP_CONSTRAINTS=$(FLAT_TOP_CONSTRAINTS) \
 	    CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) CHANNEL_SPEF=$(FLAT_CHANNEL_SPEF) CHANNEL_CONSTRAINTS=$(FLAT_CHANNEL_CONSTRAINTS) \
 	    $(LAYOUT_RUN) flow/$(TOP)/flat_timing.tcl > $(TOP_BUILD)/flat/$${mode}_$$corner.log 2>&1 \
 	    || { status=1; tail -5 $(TOP_BUILD)/flat/$${mode}_$$corner.log; }; \
