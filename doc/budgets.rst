@@ -209,3 +209,122 @@ heights bit for bit, so mirroring keeps every hop a straight 40 um wire
 whichever pair of neighbours it joins. An outer partition's ``res_in_valid``
 is tied low at the top, so its hop inputs carry no timed path there, and its
 budget is simply unused. No port needs a budget of its own in any position.
+
+Flat timing by path group
+-------------------------
+
+The budgets are checked at each level alone. ``make flat-timing`` checks them
+in place: it links both levels' final netlists into one design with the
+parasitics of each corner, reads the top's constraints, and times every
+path of each partition position by group in both modes at the slow,
+typical and fast corners. The numbers of the budgets are read from the
+partition's own constraints, so this table and the constraints cannot
+drift apart.
+
+For each group the script takes the worst flat path and splits it where it
+crosses the partition's pin. *Inside* is what the partition's own check
+charges to the partition on that path, counted from the partition's mean
+clock arrival as the budgets are. For an input that is the period less the
+flat slack less the time outside, and for an output the time to the pin
+plus the 0.2 ns setup uncertainty. The crossing wire counts as outside. The
+figures below are from run 040 on the layouts of runs 029 and 030, in the
+function mode, the worst of the four positions, with setup at the slow
+corner and hold at the fast one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Budget, max
+     - Inside (use)
+     - Flat setup slack
+     - Budget, min
+     - Inside
+     - Flat hold slack
+   * - register to register
+     - 6.466 ns
+     - 6.433 ns (99%)
+     - +0.033 ns
+     -
+     -
+     - +0.062 ns
+   * - input to register
+     - 1.6 ns
+     - 1.421 ns (89%)
+     - +2.459 ns
+     - none
+     - 0.091 ns
+     - +0.141 ns
+   * - timestamp input to register
+     - 1.6 ns
+     - 1.622 ns (101%)
+     - +1.638 ns
+     - 0.3 ns
+     - 0.303 ns
+     - +0.318 ns
+   * - scan input to register
+     - 1.6 ns
+     - 1.387 ns (87%)
+     - +1.788 ns
+     - none
+     - 0.042 ns
+     - +0.287 ns
+   * - register to output
+     - 1.6 ns
+     - 1.933 ns (121%)
+     - +1.518 ns
+     - 0.4 ns
+     - 0.419 ns
+     - +0.569 ns
+   * - register to scan output
+     - 1.6 ns
+     - 2.460 ns (154%)
+     - +1.456 ns
+     - 0.4 ns
+     - 0.478 ns
+     - +0.874 ns
+
+Every flat path meets in every mode and corner (run 040). The top's own
+paths add setup of +0.213 ns at worst (``aresetn`` into the clock
+crossing) and hold of +0.051 ns (a ``scan_out`` port). Position matters
+mainly on the hops. An outer partition's outputs feed its inner neighbour
+over 40 um and keep about 4.05 ns of setup slack, while an inner
+partition's outputs feed the top's receivers and keep about 1.5 ns. Run
+040 lists every position.
+
+Where flat and the partition alone disagree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Hop outputs.** The partition alone misses its output budget by up to
+0.121 ns at the slow corner (run 029), and flat the same paths meet by
+1.518 ns or more. Both are right about what they measure. The partition's
+constraints load each output with 10 fF, but in place the last cell of a
+hop drives 45 to 48 fF of wire, antenna diodes and the receiver's input
+cells, which puts about 0.2 ns more inside (1.86 to 1.93 ns). Outside, the
+budget leaves 5.066 ns for a path that takes a 40 um wire and about 0.95 ns
+in the receiver, so the flat slack is large. The 0.4 ns output minimum is
+just met in place (0.419 ns at the fast corner).
+
+**Scan outputs.** In place the partition's ``scan_out`` pins drive the
+top's wires to the scan ports at the south centre, up to 193 fF, so the
+inside takes up to 2.46 ns against 1.6 ns. The flat slack stays above
+1.4 ns because in the function mode the top times these ports at 20% of
+the period and the data are unused, and in the shift mode at 40 ns.
+
+**Timestamps.** Flat and alone agree here. The inside takes 1.62 ns of the
+1.6 ns at the slow corner, and the partition alone misses by 0.038 ns
+(run 029). The flat path meets by 1.638 ns because the top's port path
+takes far less than the 5.066 ns outside. At the fast corner the inside is
+0.303 ns against the 0.3 ns minimum, where the partition alone misses by
+0.016 ns. The two differ in what drives the pin (the top's port buffer and
+wire rather than the ``sg13g2_buf_4`` that the partition's constraints
+assume) and in the clock path above the partition, and 0.02 ns lies within
+what these change.
+
+**The top's own paths.** Flat timing reads the flow's parasitics, the ones
+that ``make handoff`` packages, and these make the top's own paths about
+0.11 ns slower than sign-off's own extraction in run 030. On sign-off's
+parasitics the flat run reproduces run 030 on those paths within 1 ps.
+The top's port constraints also count from the mean clock arrival of every
+register, the partitions' included, so a top port path can differ from the
+top's own run by a few tens of picoseconds.

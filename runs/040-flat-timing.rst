@@ -1,0 +1,211 @@
+040: flat timing by path group
+==============================
+
+``make flat-timing`` now times both levels as one design in each mode at the
+slow, typical and fast corners, and reports each partition position by path
+group beside the partition's own budget for that group. This run used the
+layouts that sign-off runs 029 and 030 read: RTL ``96f33e8``, the partition's
+final DEF with sha256 ``31a1df0d`` and the top's with ``21bea923``, both
+levels' final netlists and the flow's parasitics of each corner (the views
+that ``make handoff`` packages). The budgets were read from the partition's
+constraints as committed at ``6c41ae4`` (1.6 ns inside every port, 0.3 ns at
+least on the timestamps, 0.4 ns at least on the outputs). The script is that
+of commit ``9035ade``. The six sessions took 37 s.
+
+.. code-block:: text
+
+   Flat timing across both levels: slack in ns by position and path group
+   ...
+   worst setup +0.033 ns   func, slow, each partition:
+       u_input.ts_time_q[20] -> u_histogram.g_lane[0].u_binning.period_high_early[19]
+   worst hold  +0.051 ns   func, fast, top:
+       u_east.storage_q[2][15] -> scan_out[17]
+   PASS
+
+Results
+-------
+
+The table gives the function mode, the worst of the four positions in each
+column, setup at the slow corner and hold at the fast one. *Inside* is the
+part of the worst path that the partition's own check charges to the
+partition, and *use* is that part over the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Setup slack
+     - Budget
+     - Inside (use)
+     - Hold slack
+     - Minimum
+     - Inside
+   * - register to register
+     - +0.033
+     - 6.466
+     - 6.433 (99%)
+     - +0.062
+     -
+     -
+   * - input to register
+     - +2.459
+     - 1.600
+     - 1.421 (89%)
+     - +0.141
+     - none
+     - 0.091
+   * - timestamp input to register
+     - +1.638
+     - 1.600
+     - 1.622 (101%)
+     - +0.318
+     - 0.300
+     - 0.303
+   * - scan input to register
+     - +1.788
+     - 1.600
+     - 1.387 (87%)
+     - +0.287
+     - none
+     - 0.042
+   * - register to output
+     - +1.518
+     - 1.600
+     - 1.933 (121%)
+     - +0.569
+     - 0.400
+     - 0.419
+   * - register to scan output
+     - +1.456
+     - 1.600
+     - 2.460 (154%)
+     - +0.874
+     - 0.400
+     - 0.478
+   * - top, register to register
+     - +0.597
+     -
+     -
+     - +0.131
+     -
+     -
+   * - top, inputs to registers
+     - +0.213
+     -
+     -
+     - +0.110
+     -
+     -
+   * - top, registers to outputs
+     - +2.231
+     -
+     -
+     - +0.051
+     -
+     -
+
+By position (setup at slow / hold at fast, function mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - ``u_ch0``
+     - ``u_ch1``
+     - ``u_ch2``
+     - ``u_ch3``
+   * - register to register
+     - 0.033 / 0.062
+     - 0.033 / 0.062
+     - 0.033 / 0.062
+     - 0.033 / 0.062
+   * - input to register
+     - 2.459 / 0.154
+     - 4.046 / 0.153
+     - 4.047 / 0.141
+     - 3.482 / 0.163
+   * - timestamp input to register
+     - 1.660 / 0.318
+     - 1.660 / 0.318
+     - 1.638 / 0.326
+     - 1.638 / 0.326
+   * - scan input to register
+     - 1.788 / 0.492
+     - 2.983 / 0.287
+     - 2.239 / 0.426
+     - 1.837 / 0.488
+   * - register to output
+     - 4.046 / 0.569
+     - 1.618 / 0.603
+     - 1.518 / 0.626
+     - 4.047 / 0.569
+   * - register to scan output
+     - 1.586 / 0.922
+     - 1.750 / 0.874
+     - 1.456 / 0.902
+     - 1.462 / 0.994
+
+The typical corner lies between the two (setup at least +2.359 ns on the
+port groups and +2.504 ns inside, hold at least +0.115 ns). In the shift
+mode every setup slack is 28.1 ns or more, and hold is that of the function
+mode, since hold does not depend on the period.
+
+Worst paths
+-----------
+
+.. code-block:: text
+
+   register to register    setup u_ch0/u_input.ts_time_q[20] -> u_ch0/u_histogram.g_lane[0].u_binning.period_high_early[19]
+                           hold  u_ch0/u_lanes.u_sum_sn.total[32] -> u_ch0/u_window.u_window.u_multiplier.low_part[9]
+   input to register       setup g_stage[0].u_stage.data_q[9] -> u_ch0/u_input.config_data[9] (cfg_data[9])
+                           hold  g_stage[2].u_stage.addr_q[2] -> u_ch2/u_input.config_address[2] (cfg_addr[2])
+   timestamp input         setup ts2_time[29] -> u_ch2/u_input.ts_time_q[29] (ts_time[29])
+                           hold  ts0_count[15] -> u_ch0/u_input.ts_count_q[15] (ts_count[15])
+   scan input              setup scan_in[0] -> u_ch0/u_window.u_window.old_first_high[0] (scan_in[0])
+                           hold  scan_in[6] -> u_ch1/u_window.u_window.u_multiplier.product[40] (scan_in[2])
+   register to output      setup u_ch2/u_result.res_out_valid -> u_east.storage_q[3][40] (res_out_valid)
+                           hold  u_ch0/u_result.res_out_data[0] -> u_ch1/u_result.u_hop.g_entry[5].word[0] (res_out_data[0])
+   register to scan output setup u_ch2/u_window.u_window.u_multiplier.low_part[42] -> scan_out[10] (scan_out[2])
+                           hold  u_ch1/u_window.u_window.old_first_high[39] -> scan_out[5] (scan_out[1])
+   top                     setup aresetn -> u_crossing.aclock_reset_q
+                           hold  u_east.storage_q[2][15] -> scan_out[17]
+
+Register names drop the ``$_DFF_P_`` suffixes of the netlist, and the
+partition port that each path crosses is in brackets.
+
+Parasitics
+----------
+
+The old run's log said ``Found 132 unannotated drivers`` and passed. They
+are the 32 read outputs ``B_DOUT`` of each partition's histogram bank, whose
+port B only writes, and one inverter ``rebuffer3173`` in each partition,
+which the partition's timing repair left with no load. Neither net has a
+wire, so extraction writes nothing for it. The script now lists every
+driver without parasitics and fails unless its net has no load, and it
+failed no net here.
+
+On sign-off's own netlists and parasitics (those of runs 029 and 030, with
+``FLAT_TOP_NETLIST``, ``FLAT_CHANNEL_NETLIST`` and both ``*_SPEF``
+variables) the run also passes, with setup +0.032 ns and hold +0.053 ns at
+worst. There the top's own paths agree with run 030 (``u_merge`` phase path
++0.710 ns against +0.711 ns, ``aresetn`` +0.253 ns against +0.254 ns),
+while on the flow's parasitics they read +0.597 ns and +0.213 ns. The flow's
+extraction of the top is therefore about 0.11 ns more pessimistic than
+sign-off's on these paths. Sign-off's top netlist also leaves the unread
+AXI4-Lite address and protection inputs without load, and these ten are
+listed beside the 132.
+
+Not checked
+-----------
+
+* The budgets are those committed at ``6c41ae4``. The script reads them
+  from the partition's constraints, so a new budget shows in the next run
+  without an edit.
+* At the top's ports the constraints take the mean clock arrival of every
+  register as the reference, the partitions' included, where the top's own
+  sign-off takes only the top's registers. This moves the top's port paths
+  by a few tens of picoseconds (``scan_out[17]`` hold +0.065 ns here on
+  sign-off's parasitics, at least +0.099 ns in run 030).
+* Crosstalk is not analysed, as in sign-off.
+* The unloaded inverter ``rebuffer3173`` stays in each partition until the
+  partition is laid out again.
