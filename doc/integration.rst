@@ -1,59 +1,224 @@
 Integration notes
 =================
 
-These notes are for the team that places ``mda_top`` into the counter ASIC,
-and for anyone who reuses the ``mda_channel`` partition.
+``mda_top`` is one hard block of 5,916 x 1,183 um in IHP SG13G2. It holds
+four copies of the hardened partition ``mda_channel`` in a row, with the
+top's own logic, its two readout SRAMs and the clock root in the middle. The
+timestamps of channel N enter on the south edge under partition N, the
+result stream and AXI4-Lite leave at the north centre, and the clocks,
+resets and scan pins sit at the south centre. The block runs ``clk`` at
+150 MHz and ``aclk`` at half that rate. It is not signed off yet, and
+``signoff/pending`` lists what is open.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff/``:
+``build/handoff/``, the partition first and then the top against the
+partition's own views, and writes ``MANIFEST`` beside them with the
+checksum, size, source and making target of each file. A clean build takes
+about five minutes on four threads.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Partition ``mda_channel``
-     - Top ``mda_top``
-   * - Layout
-     - GDS, LEF abstract
-     - merged GDS holding the partitions' GDS
-   * - Timing
-     - Liberty at slow, typical and fast, each written in a session of its own
-     - SDC for the ``func`` and ``shift`` modes
-   * - Netlist
-     - routed Verilog netlist
-     - routed Verilog netlist
-   * - Parasitics
-     - SPEF at each corner
-     - SPEF at each corner
-   * - Budgets
-     - budget sheet (:doc:`budgets`)
-     - locked port budgets
-   * - Clock
-     -
-     - the H-tree script ``flow/mda_top/htree.tcl``
+     - File
+     - Made by
+   * - Partition abstract
+     - ``mda_channel/mda_channel.lef``
+     - ``make mda_channel-views``
+   * - Partition timing, slow, typical and fast
+     - ``mda_channel/mda_channel_{slow,typical,fast}.lib``
+     - ``make mda_channel-views``
+   * - Partition layout and netlist
+     - ``mda_channel/mda_channel.gds``, ``mda_channel.v``
+     - ``make mda_channel-finish``
+   * - Partition constraints, ``func`` and ``shift``
+     - ``mda_channel/func.sdc``, ``shift.sdc``
+     - the checkout
+   * - Top layout with the partitions merged
+     - ``mda_top/mda_top.gds``
+     - ``make mda_top-finish``
+   * - Top netlist
+     - ``mda_top/mda_top.v``
+     - ``make mda_top-finish``
+   * - Top parasitics, slow, typical and fast
+     - ``mda_top/mda_top_{slow,typical,fast}.spef``
+     - ``make mda_top-finish``
+   * - Top constraints, ``func`` and ``shift``
+     - ``mda_top/func.sdc``, ``shift.sdc``
+     - the checkout
+   * - Budget sheet
+     - ``budgets.rst``
+     - the checkout
+   * - H-tree script
+     - ``mda_top/htree.tcl``
+     - the checkout
 
-Placing the core
+To time the block flat, link ``mda_top.v`` with ``mda_channel.v`` and read
+each partition's parasitics under its instance, as ``make flat-timing`` does.
+The partition's parasitics are those of ``make mda_channel-finish`` in
+``build/mda_channel/final/``. There is no abstract or timing model of the
+whole block.
+
+Outline and pins
 ----------------
 
-The core is a 5,916 x 1,183 um block. The timestamp pins of channel N lie on
-the south edge under partition N, and ``clk``, ``aclk``, both resets and the
-scan pins at the middle of the south edge. The result stream and AXI4-Lite
-pins lie at the middle of the north edge. The block uses every metal layer,
-with TopMetal2 for power and the clock trunk, so the chip's routing should not
-cross it.
+The die is 5,916 x 1,183 um with its origin at the south-west corner, and
+the standard-cell rows span 2.4 to 5,913.6 um in x and 3.78 to 1,175.58 um
+in y. Every signal pin is a 0.2 x 0.72 um shape on Metal4 at the die edge.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``aclk`` must be ``clk`` divided by two in the chip's clock unit, with its
-rising edges on ``clk`` rising edges, in both modes. The core times the paths
-between the two clocks and has no synchroniser, so a free-running or
-phase-shifted ``aclk`` is not allowed. Both resets must come from the chip's
-reset unit already synchronised to their clocks, ``rst_n`` held low for at
-least two ``clk`` cycles.
+   * - Edge
+     - Pins
+     - Count
+   * - South, under partition N
+     - ``tsN_valid``, ``tsN_time``, ``tsN_count`` (N = 0 to 3)
+     - 260
+   * - South, centre, 4.8 um pitch
+     - ``clk`` at x = 2,958.24 um, ``aclk``, ``rst_n``, ``aresetn``,
+       ``scan_en``, ``scan_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - 46
+   * - North, centre, 3.84 um pitch
+     - ``res_valid``, ``res_ready``, ``res_last``, ``res_data``,
+       ``s_axi_*``
+     - 179
+
+West and east edges carry no signal pin. ``clk`` is the middle pin of the
+south group, with ``rst_n`` 4.8 um west of it and ``aclk`` 4.8 um east.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps, and every strap is a
+pin. Of each net, 29 straps 6 um wide on a 40 um pitch run the full width of
+the die and reach the west and east edges, where the chip's grid joins them.
+Narrow 2 um straps near the south edge (one ``VDD``, two ``VSS``) feed the
+timestamp port buffers, and one more ``VSS`` strap near the north edge stops
+short of the edges on either side of the north pins. TopMetal2 is the top
+metal, so nothing of the chip can pass over the block.
+
+The block draws about 136 mW at the typical corner on the bench workload,
+which is 113 mA on each rail at 1.2 V (run 030, an estimate). Its own static
+drop is 0.672% on ``VDD`` and 0.099% on ``VSS`` against the 3% that the two
+levels share (``make power-report``), with the supplies taken as ideal at the
+straps, so the chip's own drop adds to these.
+
+Keep-outs
+---------
+
+* The block uses every metal layer, TopMetal2 for power and the clock
+  trunk, so no chip wire, cell or fill may overlap it.
+* Chip TopMetal2 beside the block's straps keeps the kit's spacing for wide
+  lines, 5 um where they run side by side for more than 50 um (rule
+  TM2.bR). The block's own H-tree breaks this rule in 10 places today
+  (run 030).
+* Pins are reached from outside on Metal4, at the edge. The partitions stand
+  10 um inside the west, south and east edges, and the row of cells along
+  the south edge below them holds the timestamp port buffers, so the chip's
+  wires to the timestamp pins arrive at short, already buffered inputs.
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge and feeds a matched H-tree to
+one tap per partition and one for the top's logic. Its registers see the
+edge on average about this long after the pin (run 040):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Partitions
+     - Top
+   * - slow
+     - 1.93 to 1.96 ns
+     - 1.92 ns
+   * - typical
+     - 1.20 to 1.21 ns
+     - 1.18 ns
+   * - fast
+     - 0.78 to 0.79 ns
+     - 0.76 ns
+
+``aclk`` must be ``clk`` divided by two in the chip's clock unit, with every
+rising edge on a rising edge of ``clk`` at the block's pins, in both modes.
+The block times every path between the two clocks and has no synchroniser.
+On today's layout these paths keep at least 0.15 ns of hold and 0.21 ns of
+setup (run 040), so the skew between the ``aclk`` and ``clk`` pins must stay
+well within 0.15 ns either way. In the scan shift mode ``clk`` runs at
+25 MHz and ``aclk`` at 12.5 MHz.
+
+Resets
+------
+
+Both resets are active low and must come from the chip's reset unit already
+synchronised to their clocks. The block has no asynchronous input. The
+interface specification (section Resets) states what each reset does alone,
+and the table gives what the chip must provide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Must hold
+     - Resets
+   * - ``rst_n``
+     - ``clk``
+     - low for at least 2 ``clk`` cycles
+     - the datapath, sequencer, result merge, readout buffer and result port
+   * - ``aresetn``
+     - ``aclk``
+     - low for at least 1 ``aclk`` cycle
+     - the registers, which return to their defaults and stop every channel
+
+The AXI4-Lite port accepts no transfer while either reset is asserted, nor
+for 4 ``aclk`` cycles after ``rst_n`` ends.
+
+Port budgets
+------------
+
+The top's port delays are the specification's and stand in the budget sheet
+(section "The top's budgets"). They count from the mean clock arrival at the
+block's registers, and the constraints find that reference with a helper of
+the project's sign-off command (``at_mean_arrival``). A timer without it
+needs the two ``set clk_ports`` and ``set aclk_ports`` lines replaced by
+``-clock`` and a ``-reference_pin`` on a register near the mean arrival.
+
+Scan
+----
+
+There are 20 chains, each from ``scan_in[k]`` to ``scan_out[k]``, none of them
+inverting. Shift with ``scan_en`` and ``scan_mode`` at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Flops of
+     - Clock
+     - Length
+   * - 0 to 3, 4 to 7, 8 to 11, 12 to 15
+     - ``u_ch0``, ``u_ch1``, ``u_ch2``, ``u_ch3`` (four chains each)
+     - ``clk``
+     - 1,155, 1,155, 1,155 and 1,156
+   * - 16 to 18
+     - the top
+     - ``clk``
+     - 1,127, 1,128 and 1,128
+   * - 19
+     - the top
+     - ``aclk``
+     - 290
+
+The 22,157 scan flops are all on chains. A full load takes 1,156 ``clk``
+cycles, 46.2 us at 25 MHz, and the ``aclk`` chain of 290 shifts within it at
+half the rate. The counts are those of the layouts of runs 029 and 030, as
+``make mda_top-scan-shift`` reads them from the netlists.
 
 Partition positions
 -------------------
@@ -87,13 +252,14 @@ turns chain and hop count into the channel number:
      - 1
      - tied low
 
-Every partition takes its configuration on its own ``cfg_wr`` strobe from
-its own register stage at the top, and its controls from its own copy of the
-top's control register, so all four see the strobe in the same cycle.
+Estimates
+---------
 
-Power
------
-
-The partition's supply pins are TopMetal1 straps. The top joins them from its
-TopMetal2 straps, which cover the whole die. The 3% static drop limit is
-shared as 1.5% at each level.
+* Power, current and static drop are at the typical corner only, on the
+  bench workload, with the SRAMs and, at the top, the partitions drawn at
+  their supply pins as abstracts.
+* The parasitics are the flow's own extraction. On the top's own paths they
+  read about 0.11 ns slower than sign-off's extraction (run 040).
+* The partition's Liberty views are timing models of its ports, written from
+  its layout at each corner. The top's own sign-off times the partitions by
+  them, and only flat timing sees the paths inside.

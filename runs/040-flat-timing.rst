@@ -173,6 +173,17 @@ Worst paths
 Register names drop the ``$_DFF_P_`` suffixes of the netlist, and the
 partition port that each path crosses is in brackets.
 
+Between the two clocks, on the same sessions, the worst paths from ``aclk``
+to ``clk`` keep +0.213 ns of setup (slow, ``aresetn`` into the clock
+crossing) and +0.152 ns of hold (fast), and those from ``clk`` to ``aclk``
++1.438 ns and +0.181 ns. These margins bound the skew that the chip may
+leave between the two clock pins.
+
+The clock's mean arrival at each level's registers, from the ``clk`` pin,
+is 1.932 to 1.956 ns in the partitions and 1.924 ns at the top at the slow
+corner, 1.200 to 1.214 ns and 1.176 ns at typical, and 0.783 to 0.790 ns and
+0.756 ns at fast.
+
 Parasitics
 ----------
 
@@ -194,6 +205,18 @@ extraction of the top is therefore about 0.11 ns more pessimistic than
 sign-off's on these paths. Sign-off's top netlist also leaves the unread
 AXI4-Lite address and protection inputs without load, and these ten are
 listed beside the 132.
+
+From a clean checkout
+---------------------
+
+``make handoff`` in a fresh clone of commit ``4e2708a`` rebuilt both levels
+and packaged their views in 4 min 32 s on four threads. The partition came
+out the same as run 029's (netlist, LEF and Liberty checksums equal, the GDS
+differing only in its record dates). The top did not: its netlist has
+5,376,400 bytes against 5,385,498 in run 030. The cause is not traced
+here, since the stage records of run 030's build have since been
+overwritten. ``make flat-timing`` on that build
+passes as well, with setup +0.033 ns and hold +0.062 ns at worst.
 
 Not checked
 -----------

@@ -111,6 +111,25 @@ steps each one runs are described in `tools/README.rst`.
 
 `build/` holds every product; it is not committed.
 
+## Hand-off
+
+`make handoff` builds both levels from a clean checkout and collects these
+views in `build/handoff/`, with a `MANIFEST` of their checksums. The
+integration notes (`doc/integration.rst`) describe them.
+
+| View | Made by |
+|---|---|
+| Partition abstract, `mda_channel.lef` | `make mda_channel-views` |
+| Partition Liberty at slow, typical and fast | `make mda_channel-views` |
+| Partition GDS and netlist | `make mda_channel-finish` |
+| Partition constraints, `func` and `shift` | `constraints/mda_channel/` |
+| Top GDS with the partitions merged, and netlist | `make mda_top-finish` |
+| Top parasitics at slow, typical and fast | `make mda_top-finish` |
+| Top constraints, `func` and `shift` | `constraints/mda_top/` |
+| Budget sheet | `doc/budgets.rst` |
+| H-tree script | `flow/mda_top/htree.tcl` |
+| All of the above and the manifest | `make handoff` |
+
 ## Test
 
 The test command, which CI runs through `.ci/run`, is
