@@ -220,6 +220,7 @@ HANDOFF_VIEWS := \
   $(foreach corner,$(CH_CORNERS),$(CH)/$(CH)_$(corner).lib:$(CH_BUILD)/views/$(CH)_$(corner).lib:$(CH)-views) \
   $(CH)/$(CH).gds:$(CH_BUILD)/final/$(CH).gds:$(CH)-finish \
   $(CH)/$(CH).v:$(CH_BUILD)/final/$(CH).v:$(CH)-finish \
+  $(foreach corner,$(CH_CORNERS),$(CH)/$(CH)_$(corner).spef:$(CH_BUILD)/final/$(CH)_$(corner).spef:$(CH)-finish) \
   $(CH)/func.sdc:constraints/$(CH)/func.sdc:checkout \
   $(CH)/shift.sdc:constraints/$(CH)/shift.sdc:checkout \
   mda_top/mda_top.gds:$(BUILD)/mda_top/final/mda_top.gds:mda_top-finish \

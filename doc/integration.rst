@@ -34,6 +34,9 @@ about five minutes on four threads.
    * - Partition layout and netlist
      - ``mda_channel/mda_channel.gds``, ``mda_channel.v``
      - ``make mda_channel-finish``
+   * - Partition parasitics, slow, typical and fast
+     - ``mda_channel/mda_channel_{slow,typical,fast}.spef``
+     - ``make mda_channel-finish``
    * - Partition constraints, ``func`` and ``shift``
      - ``mda_channel/func.sdc``, ``shift.sdc``
      - the checkout
@@ -56,11 +59,10 @@ about five minutes on four threads.
      - ``mda_top/htree.tcl``
      - the checkout
 
-To time the block flat, link ``mda_top.v`` with ``mda_channel.v`` and read
-each partition's parasitics under its instance, as ``make flat-timing`` does.
-The partition's parasitics are those of ``make mda_channel-finish`` in
-``build/mda_channel/final/``. There is no abstract or timing model of the
-whole block.
+To time the block flat, link ``mda_top.v`` with ``mda_channel.v``, read the
+top's parasitics and each partition's under its instance (``u_ch0`` to
+``u_ch3``), as ``make flat-timing`` does. There is no abstract or timing
+model of the whole block.
 
 Outline and pins
 ----------------

@@ -122,6 +122,7 @@ integration notes (`doc/integration.rst`) describe them.
 | Partition abstract, `mda_channel.lef` | `make mda_channel-views` |
 | Partition Liberty at slow, typical and fast | `make mda_channel-views` |
 | Partition GDS and netlist | `make mda_channel-finish` |
+| Partition parasitics at slow, typical and fast | `make mda_channel-finish` |
 | Partition constraints, `func` and `shift` | `constraints/mda_channel/` |
 | Top GDS with the partitions merged, and netlist | `make mda_top-finish` |
 | Top parasitics at slow, typical and fast | `make mda_top-finish` |
