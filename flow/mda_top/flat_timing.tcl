@@ -118,15 +118,22 @@ link_design -hier mda_top
 set partitions [lsort [lmap cell [get_cells -filter "is_hierarchical == true" *] { get_full_name $cell }]]
 if {[llength $partitions] != 4} { error "found [llength $partitions] partitions, not four: $partitions" }
 
-set ::clock_tree_built 1
-read_sdc $::env(TOP_CONSTRAINTS)/$mode.sdc
+# The parasitics are read before the constraints, whose port delays take
+# the register nearest the mean clock arrival as their reference, and again
+# after them, because the constraints' loads are timed wrongly until then.
 source $platform/setRC.tcl
 set top_spef [string map [list CORNER $corner] $::env(TOP_SPEF)]
 set channel_spef [string map [list CORNER $corner] $::env(CHANNEL_SPEF)]
-read_spef $top_spef
-foreach partition $partitions {
-  read_spef -path $partition $channel_spef
+proc read_parasitics {} {
+  read_spef $::top_spef
+  foreach partition $::partitions {
+    read_spef -path $partition $::channel_spef
+  }
 }
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(TOP_CONSTRAINTS)/$mode.sdc
+read_parasitics
 
 # Ports of each partition and their budgets
 # A budget is what the path may take inside the partition: the period less
