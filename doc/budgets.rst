@@ -258,17 +258,17 @@ corner and hold at the fast one.
    * - timestamp input to register
      - 1.6 ns
      - 1.622 ns (101%)
-     - +1.638 ns
+     - +1.716 ns
      - 0.3 ns
-     - 0.303 ns
-     - +0.318 ns
+     - 0.302 ns
+     - +0.296 ns
    * - scan input to register
      - 1.6 ns
-     - 1.387 ns (87%)
-     - +1.788 ns
+     - 1.388 ns (87%)
+     - +1.867 ns
      - none
-     - 0.042 ns
-     - +0.287 ns
+     - 0.043 ns
+     - +0.265 ns
    * - register to output
      - 1.6 ns
      - 1.933 ns (121%)
@@ -279,14 +279,14 @@ corner and hold at the fast one.
    * - register to scan output
      - 1.6 ns
      - 2.460 ns (154%)
-     - +1.456 ns
+     - +1.385 ns
      - 0.4 ns
      - 0.478 ns
-     - +0.874 ns
+     - +0.881 ns
 
 Every flat path meets in every mode and corner (run 040). The top's own
-paths add setup of +0.213 ns at worst (``aresetn`` into the clock
-crossing) and hold of +0.051 ns (a ``scan_out`` port). Position matters
+paths add setup of +0.212 ns at worst (``aresetn`` into the clock
+crossing) and hold of +0.103 ns (a ``scan_out`` port). Position matters
 mainly on the hops. An outer partition's outputs feed its inner neighbour
 over 40 um and keep about 4.05 ns of setup slack, while an inner
 partition's outputs feed the top's receivers and keep about 1.5 ns. Run
@@ -308,14 +308,14 @@ just met in place (0.419 ns at the fast corner).
 **Scan outputs.** In place the partition's ``scan_out`` pins drive the
 top's wires to the scan ports at the south centre, up to 193 fF, so the
 inside takes up to 2.46 ns against 1.6 ns. The flat slack stays above
-1.4 ns because in the function mode the top times these ports at 20% of
+1.38 ns because in the function mode the top times these ports at 20% of
 the period and the data are unused, and in the shift mode at 40 ns.
 
 **Timestamps.** Flat and alone agree here. The inside takes 1.62 ns of the
 1.6 ns at the slow corner, and the partition alone misses by 0.038 ns
-(run 029). The flat path meets by 1.638 ns because the top's port path
+(run 029). The flat path meets by 1.716 ns because the top's port path
 takes far less than the 5.066 ns outside. At the fast corner the inside is
-0.303 ns against the 0.3 ns minimum, where the partition alone misses by
+0.302 ns against the 0.3 ns minimum, where the partition alone misses by
 0.016 ns. The two differ in what drives the pin (the top's port buffer and
 wire rather than the ``sg13g2_buf_4`` that the partition's constraints
 assume) and in the clock path above the partition, and 0.02 ns lies within

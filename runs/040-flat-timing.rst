@@ -10,7 +10,7 @@ levels' final netlists and the flow's parasitics of each corner (the views
 that ``make handoff`` packages). The budgets were read from the partition's
 constraints as committed at ``6c41ae4`` (1.6 ns inside every port, 0.3 ns at
 least on the timestamps, 0.4 ns at least on the outputs). The script is that
-of commit ``9035ade``. The six sessions took 37 s.
+of commit ``e9f78c1``. The six sessions took 37 s.
 
 .. code-block:: text
 
@@ -18,8 +18,8 @@ of commit ``9035ade``. The six sessions took 37 s.
    ...
    worst setup +0.033 ns   func, slow, each partition:
        u_input.ts_time_q[20] -> u_histogram.g_lane[0].u_binning.period_high_early[19]
-   worst hold  +0.051 ns   func, fast, top:
-       u_east.storage_q[2][15] -> scan_out[17]
+   worst hold  +0.062 ns   func, fast, each partition:
+       u_lanes.u_sum_sn.total[32] -> u_window.u_window.u_multiplier.low_part[9]
    PASS
 
 Results
@@ -55,19 +55,19 @@ partition, and *use* is that part over the budget.
      - none
      - 0.091
    * - timestamp input to register
-     - +1.638
+     - +1.716
      - 1.600
      - 1.622 (101%)
-     - +0.318
+     - +0.296
      - 0.300
-     - 0.303
+     - 0.302
    * - scan input to register
-     - +1.788
+     - +1.867
      - 1.600
-     - 1.387 (87%)
-     - +0.287
+     - 1.388 (87%)
+     - +0.265
      - none
-     - 0.042
+     - 0.043
    * - register to output
      - +1.518
      - 1.600
@@ -76,10 +76,10 @@ partition, and *use* is that part over the budget.
      - 0.400
      - 0.419
    * - register to scan output
-     - +1.456
+     - +1.385
      - 1.600
      - 2.460 (154%)
-     - +0.874
+     - +0.881
      - 0.400
      - 0.478
    * - top, register to register
@@ -90,17 +90,17 @@ partition, and *use* is that part over the budget.
      -
      -
    * - top, inputs to registers
-     - +0.213
+     - +0.212
      -
      -
-     - +0.110
+     - +0.112
      -
      -
    * - top, registers to outputs
-     - +2.231
+     - +2.160
      -
      -
-     - +0.051
+     - +0.103
      -
      -
 
@@ -125,29 +125,29 @@ By position (setup at slow / hold at fast, function mode):
      - 4.047 / 0.141
      - 3.482 / 0.163
    * - timestamp input to register
-     - 1.660 / 0.318
-     - 1.660 / 0.318
-     - 1.638 / 0.326
-     - 1.638 / 0.326
+     - 1.739 / 0.297
+     - 1.738 / 0.296
+     - 1.716 / 0.304
+     - 1.717 / 0.304
    * - scan input to register
-     - 1.788 / 0.492
-     - 2.983 / 0.287
-     - 2.239 / 0.426
-     - 1.837 / 0.488
+     - 1.867 / 0.470
+     - 3.061 / 0.265
+     - 2.318 / 0.404
+     - 1.915 / 0.467
    * - register to output
      - 4.046 / 0.569
      - 1.618 / 0.603
      - 1.518 / 0.626
      - 4.047 / 0.569
    * - register to scan output
-     - 1.586 / 0.922
-     - 1.750 / 0.874
-     - 1.456 / 0.902
-     - 1.462 / 0.994
+     - 1.515 / 0.916
+     - 1.679 / 0.881
+     - 1.385 / 0.926
+     - 1.391 / 1.018
 
-The typical corner lies between the two (setup at least +2.359 ns on the
-port groups and +2.504 ns inside, hold at least +0.115 ns). In the shift
-mode every setup slack is 28.1 ns or more, and hold is that of the function
+The typical corner lies between the two (setup at least +2.407 ns on the
+port groups and +2.504 ns inside, hold at least +0.145 ns). In the shift
+mode every setup slack is 28.0 ns or more, and hold is that of the function
 mode, since hold does not depend on the period.
 
 Worst paths
@@ -160,7 +160,7 @@ Worst paths
    input to register       setup g_stage[0].u_stage.data_q[9] -> u_ch0/u_input.config_data[9] (cfg_data[9])
                            hold  g_stage[2].u_stage.addr_q[2] -> u_ch2/u_input.config_address[2] (cfg_addr[2])
    timestamp input         setup ts2_time[29] -> u_ch2/u_input.ts_time_q[29] (ts_time[29])
-                           hold  ts0_count[15] -> u_ch0/u_input.ts_count_q[15] (ts_count[15])
+                           hold  ts1_count[15] -> u_ch1/u_input.ts_count_q[15] (ts_count[15])
    scan input              setup scan_in[0] -> u_ch0/u_window.u_window.old_first_high[0] (scan_in[0])
                            hold  scan_in[6] -> u_ch1/u_window.u_window.u_multiplier.product[40] (scan_in[2])
    register to output      setup u_ch2/u_result.res_out_valid -> u_east.storage_q[3][40] (res_out_valid)
@@ -174,8 +174,8 @@ Register names drop the ``$_DFF_P_`` suffixes of the netlist, and the
 partition port that each path crosses is in brackets.
 
 Between the two clocks, on the same sessions, the worst paths from ``aclk``
-to ``clk`` keep +0.213 ns of setup (slow, ``aresetn`` into the clock
-crossing) and +0.152 ns of hold (fast), and those from ``clk`` to ``aclk``
+to ``clk`` keep +0.212 ns of setup (slow, ``aresetn`` into the clock
+crossing) and +0.154 ns of hold (fast), and those from ``clk`` to ``aclk``
 +1.438 ns and +0.181 ns. These margins bound the skew that the chip may
 leave between the two clock pins.
 
@@ -186,6 +186,12 @@ corner, 1.200 to 1.214 ns and 1.176 ns at typical, and 0.783 to 0.790 ns and
 
 Parasitics
 ----------
+
+The script reads the parasitics before the top's constraints and again
+after them. Read after the constraints alone, as before, the port delays
+took the register nearest the mean clock arrival on unextracted wires as
+their reference, which moved the top's port paths by up to 0.08 ns (the
+``scan_out[17]`` hold read +0.051 ns that way and reads +0.103 ns now).
 
 The old run's log said ``Found 132 unannotated drivers`` and passed. They
 are the 32 read outputs ``B_DOUT`` of each partition's histogram bank, whose
@@ -199,8 +205,9 @@ On sign-off's own netlists and parasitics (those of runs 029 and 030, with
 ``FLAT_TOP_NETLIST``, ``FLAT_CHANNEL_NETLIST`` and both ``*_SPEF``
 variables) the run also passes, with setup +0.032 ns and hold +0.053 ns at
 worst. There the top's own paths agree with run 030 (``u_merge`` phase path
-+0.710 ns against +0.711 ns, ``aresetn`` +0.253 ns against +0.254 ns),
-while on the flow's parasitics they read +0.597 ns and +0.213 ns. The flow's
++0.710 ns against +0.711 ns, ``aresetn`` +0.253 ns against +0.254 ns and
++0.099 ns of hold in both), while on the flow's parasitics they read
++0.597 ns and +0.212 ns. The flow's
 extraction of the top is therefore about 0.11 ns more pessimistic than
 sign-off's on these paths. Sign-off's top netlist also leaves the unread
 AXI4-Lite address and protection inputs without load, and these ten are
@@ -227,7 +234,7 @@ Not checked
 * At the top's ports the constraints take the mean clock arrival of every
   register as the reference, the partitions' included, where the top's own
   sign-off takes only the top's registers. This moves the top's port paths
-  by a few tens of picoseconds (``scan_out[17]`` hold +0.065 ns here on
+  by a few tens of picoseconds (``scan_out[17]`` hold +0.084 ns here on
   sign-off's parasitics, at least +0.099 ns in run 030).
 * Crosstalk is not analysed, as in sign-off.
 * The unloaded inverter ``rebuffer3173`` stays in each partition until the
