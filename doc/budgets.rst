@@ -227,9 +227,9 @@ charges to the partition on that path, counted from the partition's mean
 clock arrival as the budgets are. For an input that is the period less the
 flat slack less the time outside, and for an output the time to the pin
 plus the 0.2 ns setup uncertainty. The crossing wire counts as outside. The
-figures below are from run 040 on the layouts of runs 029 and 030, in the
-function mode, the worst of the four positions, with setup at the slow
-corner and hold at the fast one.
+figures below are from run 040, on the layouts of runs 029 and 030 against
+the budgets above, in the function mode, the worst of the four positions,
+with setup at the slow corner and hold at the fast one.
 
 .. list-table::
    :header-rows: 1
@@ -256,8 +256,8 @@ corner and hold at the fast one.
      - 0.091 ns
      - +0.141 ns
    * - timestamp input to register
-     - 1.6 ns
-     - 1.622 ns (101%)
+     - 3.266 ns
+     - 1.622 ns (50%)
      - +1.716 ns
      - 0.3 ns
      - 0.302 ns
@@ -270,15 +270,15 @@ corner and hold at the fast one.
      - 0.043 ns
      - +0.265 ns
    * - register to output
-     - 1.6 ns
-     - 1.933 ns (121%)
+     - 4.766 ns
+     - 1.933 ns (41%)
      - +1.518 ns
      - 0.4 ns
      - 0.419 ns
      - +0.569 ns
    * - register to scan output
-     - 1.6 ns
-     - 2.460 ns (154%)
+     - 4.766 ns
+     - 2.460 ns (52%)
      - +1.385 ns
      - 0.4 ns
      - 0.478 ns
@@ -289,37 +289,38 @@ paths add setup of +0.212 ns at worst (``aresetn`` into the clock
 crossing) and hold of +0.103 ns (a ``scan_out`` port). Position matters
 mainly on the hops. An outer partition's outputs feed its inner neighbour
 over 40 um and keep about 4.05 ns of setup slack, while an inner
-partition's outputs feed the top's receivers and keep about 1.5 ns. Run
-040 lists every position.
+partition's outputs feed the top's receivers and keep about 1.5 ns. In scan
+shift the tightest group is the scan outputs, with 20.95 ns of setup slack
+and 2.46 ns inside of their 20 ns. Run 040 lists every position.
 
-Where flat and the partition alone disagree
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Where flat and the partition alone differ
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-**Hop outputs.** The partition alone misses its output budget by up to
-0.121 ns at the slow corner (run 029), and flat the same paths meet by
-1.518 ns or more. Both are right about what they measure. The partition's
-constraints load each output with 10 fF, but in place the last cell of a
-hop drives 45 to 48 fF of wire, antenna diodes and the receiver's input
-cells, which puts about 0.2 ns more inside (1.86 to 1.93 ns). Outside, the
-budget leaves 5.066 ns for a path that takes a 40 um wire and about 0.95 ns
-in the receiver, so the flat slack is large. The 0.4 ns output minimum is
-just met in place (0.419 ns at the fast corner).
+On these layouts every flat path takes less inside than its budget, except
+that the timestamp and output minimums are met with 2 ps and 19 ps to
+spare, so flat timing and the partition's own check agree in sign on every
+group, as run 050 found for the partition alone. The two still see the
+ports differently, and the differences decide where the next misses will
+come from.
 
-**Scan outputs.** In place the partition's ``scan_out`` pins drive the
-top's wires to the scan ports at the south centre, up to 193 fF, so the
-inside takes up to 2.46 ns against 1.6 ns. The flat slack stays above
-1.38 ns because in the function mode the top times these ports at 20% of
-the period and the data are unused, and in the shift mode at 40 ns.
+**Output loads.** The partition's constraints load each output with 10 fF.
+In place the last cell of a hop output drives 45 to 48 fF of wire, antenna
+diodes and the receiver's input cells, which puts about 0.2 ns more inside
+(1.86 to 1.93 ns), and a ``scan_out`` pin drives up to 193 fF of the top's
+wire to the scan ports at the south centre, up to 2.46 ns inside. The
+budgets of 4.766 ns absorb both. Against the first budgets of 1.6 ns these
+paths took 121% and 154% in place, while their flat slack stayed above
+1.38 ns, since the outside took far less than the 5.066 ns it was given.
 
-**Timestamps.** Flat and alone agree here. The inside takes 1.62 ns of the
-1.6 ns at the slow corner, and the partition alone misses by 0.038 ns
-(run 029). The flat path meets by 1.716 ns because the top's port path
-takes far less than the 5.066 ns outside. At the fast corner the inside is
-0.302 ns against the 0.3 ns minimum, where the partition alone misses by
-0.016 ns. The two differ in what drives the pin (the top's port buffer and
-wire rather than the ``sg13g2_buf_4`` that the partition's constraints
-assume) and in the clock path above the partition, and 0.02 ns lies within
-what these change.
+**Timestamp hold.** At the fast corner the inside is 0.302 ns against the
+0.3 ns minimum, where the partition alone on the same layout missed by
+0.016 ns (run 029). The two differ in what drives the pin (the top's port
+buffer and wire rather than the ``sg13g2_buf_4`` that the partition's
+constraints assume) and in the clock path above the partition, and 0.02 ns
+lies within what these change. The flat hold slack, +0.296 ns, is about
+the inside itself, since the top lets a timestamp change at its mean clock
+arrival (0 ns minimum) and the partition's registers see the clock at
+about the same time.
 
 **The top's own paths.** Flat timing reads the flow's parasitics, the ones
 that ``make handoff`` packages, and these make the top's own paths about

@@ -8,9 +8,12 @@ layouts that sign-off runs 029 and 030 read: RTL ``96f33e8``, the partition's
 final DEF with sha256 ``31a1df0d`` and the top's with ``21bea923``, both
 levels' final netlists and the flow's parasitics of each corner (the views
 that ``make handoff`` packages). The budgets were read from the partition's
-constraints as committed at ``6c41ae4`` (1.6 ns inside every port, 0.3 ns at
-least on the timestamps, 0.4 ns at least on the outputs). The script is that
-of commit ``e9f78c1``. The six sessions took 37 s.
+constraints as committed at ``d8c4033``, the budgets of run 050 (inside at
+most 1.6 ns on the inputs from the top, the hops and scan, 3.266 ns on the
+timestamps and 4.766 ns on the outputs, and at least 0.3 ns on the
+timestamps and 0.4 ns on the outputs; in scan shift 25 ns on every input
+and 20 ns on every output). Those layouts were made against the earlier
+budgets of 1.6 ns on every port. The six sessions took 37 s.
 
 .. code-block:: text
 
@@ -56,8 +59,8 @@ partition, and *use* is that part over the budget.
      - 0.091
    * - timestamp input to register
      - +1.716
-     - 1.600
-     - 1.622 (101%)
+     - 3.266
+     - 1.622 (50%)
      - +0.296
      - 0.300
      - 0.302
@@ -70,15 +73,15 @@ partition, and *use* is that part over the budget.
      - 0.043
    * - register to output
      - +1.518
-     - 1.600
-     - 1.933 (121%)
+     - 4.766
+     - 1.933 (41%)
      - +0.569
      - 0.400
      - 0.419
    * - register to scan output
      - +1.385
-     - 1.600
-     - 2.460 (154%)
+     - 4.766
+     - 2.460 (52%)
      - +0.881
      - 0.400
      - 0.478
@@ -147,8 +150,12 @@ By position (setup at slow / hold at fast, function mode):
 
 The typical corner lies between the two (setup at least +2.407 ns on the
 port groups and +2.504 ns inside, hold at least +0.145 ns). In the shift
-mode every setup slack is 28.0 ns or more, and hold is that of the function
-mode, since hold does not depend on the period.
+mode every setup slack is 20.9 ns or more, the scan outputs' being the
+least (20.952 ns, 2.46 ns inside of 20 ns), and hold is that of the
+function mode, since hold does not depend on the period. Against the
+earlier budgets of 1.6 ns the same layouts use 101% of it on the
+timestamps, 121% on the hop outputs and 154% on the scan outputs, which
+is where run 029 missed.
 
 Worst paths
 -----------
@@ -228,7 +235,7 @@ passes as well, with setup +0.033 ns and hold +0.062 ns at worst.
 Not checked
 -----------
 
-* The budgets are those committed at ``6c41ae4``. The script reads them
+* The budgets are those committed at ``d8c4033``. The script reads them
   from the partition's constraints, so a new budget shows in the next run
   without an edit.
 * At the top's ports the constraints take the mean clock arrival of every
