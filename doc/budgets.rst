@@ -293,6 +293,12 @@ partition's outputs feed the top's receivers and keep about 1.5 ns. In scan
 shift the tightest group is the scan outputs, with 20.95 ns of setup slack
 and 2.46 ns inside of their 20 ns. Run 040 lists every position.
 
+The partition laid out against these budgets (run 050's layout, rebuilt with
+the top from a clean checkout in run 040) spends more of them: 71% of the
+timestamp budget, 64% of the output budget and 62% of the scan output
+budget, with flat setup of +0.963 ns on the hops into the top's receivers
+and hold of +0.064 ns at worst.
+
 Where flat and the partition alone differ
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

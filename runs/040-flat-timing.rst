@@ -223,14 +223,54 @@ listed beside the 132.
 From a clean checkout
 ---------------------
 
-``make handoff`` in a fresh clone of commit ``4e2708a`` rebuilt both levels
-and packaged their views in 4 min 32 s on four threads. The partition came
-out the same as run 029's (netlist, LEF and Liberty checksums equal, the GDS
-differing only in its record dates). The top did not: its netlist has
-5,376,400 bytes against 5,385,498 in run 030. The cause is not traced
-here, since the stage records of run 030's build have since been
-overwritten. ``make flat-timing`` on that build
-passes as well, with setup +0.033 ns and hold +0.062 ns at worst.
+``make handoff`` in a fresh clone of this branch at ``a7a454f`` (the budgets
+of run 050) rebuilt both levels and packaged their views in 3 min 7 s on
+four threads. The partition came out as run 050's (the same netlist
+checksum), and the top was laid out anew against its views. Flat timing of
+that build passes too, in 42 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Setup slack
+     - Inside (use)
+     - Hold slack
+   * - register to register
+     - +0.060
+     - 6.406 (99%)
+     - +0.064
+   * - input to register
+     - +2.646
+     - 1.166 (73%)
+     - +0.145
+   * - timestamp input to register
+     - +1.113
+     - 2.309 (71%)
+     - +0.517
+   * - scan input to register
+     - +1.967
+     - 1.108 (69%)
+     - +0.224
+   * - register to output
+     - +0.963
+     - 3.052 (64%)
+     - +0.842
+   * - register to scan output
+     - +1.061
+     - 2.975 (62%)
+     - +1.001
+   * - top (worst group)
+     - +0.168
+     -
+     - +0.078
+
+The partition laid out against the new budgets spends more of them inside,
+on the timestamp hold padding and on its hop outputs, and the inner
+partitions' hops into the top's receivers are now the tightest port paths
+(+0.963 ns). In shift the least setup slack is 20.629 ns. Its drivers
+without parasitics are again the 128 unused SRAM outputs and one unloaded
+inverter in each partition, here ``_32725_``.
 
 Not checked
 -----------
@@ -244,5 +284,6 @@ Not checked
   by a few tens of picoseconds (``scan_out[17]`` hold +0.084 ns here on
   sign-off's parasitics, at least +0.099 ns in run 030).
 * Crosstalk is not analysed, as in sign-off.
-* The unloaded inverter ``rebuffer3173`` stays in each partition until the
-  partition is laid out again.
+* Each partition layout so far keeps one inverter whose output drives
+  nothing (``rebuffer3173`` in run 029's, ``_32725_`` in run 050's). It costs
+  one cell and no timing, and the flow does not yet remove it.
