@@ -16,8 +16,8 @@ Hand-off views
 ``make handoff`` builds every view from a clean checkout into
 ``build/handoff/``, the partition first and then the top against the
 partition's own views, and writes ``MANIFEST`` beside them with the
-checksum, size, source and making target of each file. A clean build takes
-about five minutes on four threads.
+checksum, size, source and making target of each file. A clean build took
+about three minutes on four threads (run 040).
 
 .. list-table::
    :header-rows: 1
