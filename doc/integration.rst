@@ -105,7 +105,7 @@ metal, so nothing of the chip can pass over the block.
 
 The block draws about 136 mW at the typical corner on the bench workload,
 which is 113 mA on each rail at 1.2 V (run 030, an estimate). Its own static
-drop is 0.672% on ``VDD`` and 0.099% on ``VSS`` against the 3% that the two
+drop is 0.671% on ``VDD`` and 0.099% on ``VSS`` against the 3% that the two
 levels share (``make power-report``), with the supplies taken as ideal at the
 straps, so the chip's own drop adds to these.
 
