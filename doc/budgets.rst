@@ -209,3 +209,129 @@ heights bit for bit, so mirroring keeps every hop a straight 40 um wire
 whichever pair of neighbours it joins. An outer partition's ``res_in_valid``
 is tied low at the top, so its hop inputs carry no timed path there, and its
 budget is simply unused. No port needs a budget of its own in any position.
+
+Flat timing by path group
+-------------------------
+
+The budgets are checked at each level alone. ``make flat-timing`` checks them
+in place: it links both levels' final netlists into one design with the
+parasitics of each corner, reads the top's constraints, and times every
+path of each partition position by group in both modes at the slow,
+typical and fast corners. The numbers of the budgets are read from the
+partition's own constraints, so this table and the constraints cannot
+drift apart.
+
+For each group the script takes the worst flat path and splits it where it
+crosses the partition's pin. *Inside* is what the partition's own check
+charges to the partition on that path, counted from the partition's mean
+clock arrival as the budgets are. For an input that is the period less the
+flat slack less the time outside, and for an output the time to the pin
+plus the 0.2 ns setup uncertainty. The crossing wire counts as outside. The
+figures below are from run 040, on the layouts of runs 029 and 030 against
+the budgets above, in the function mode, the worst of the four positions,
+with setup at the slow corner and hold at the fast one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Budget, max
+     - Inside (use)
+     - Flat setup slack
+     - Budget, min
+     - Inside
+     - Flat hold slack
+   * - register to register
+     - 6.466 ns
+     - 6.433 ns (99%)
+     - +0.033 ns
+     -
+     -
+     - +0.062 ns
+   * - input to register
+     - 1.6 ns
+     - 1.421 ns (89%)
+     - +2.459 ns
+     - none
+     - 0.091 ns
+     - +0.141 ns
+   * - timestamp input to register
+     - 3.266 ns
+     - 1.622 ns (50%)
+     - +1.716 ns
+     - 0.3 ns
+     - 0.302 ns
+     - +0.296 ns
+   * - scan input to register
+     - 1.6 ns
+     - 1.388 ns (87%)
+     - +1.867 ns
+     - none
+     - 0.043 ns
+     - +0.265 ns
+   * - register to output
+     - 4.766 ns
+     - 1.933 ns (41%)
+     - +1.518 ns
+     - 0.4 ns
+     - 0.419 ns
+     - +0.569 ns
+   * - register to scan output
+     - 4.766 ns
+     - 2.460 ns (52%)
+     - +1.385 ns
+     - 0.4 ns
+     - 0.478 ns
+     - +0.881 ns
+
+Every flat path meets in every mode and corner (run 040). The top's own
+paths add setup of +0.212 ns at worst (``aresetn`` into the clock
+crossing) and hold of +0.103 ns (a ``scan_out`` port). Position matters
+mainly on the hops. An outer partition's outputs feed its inner neighbour
+over 40 um and keep about 4.05 ns of setup slack, while an inner
+partition's outputs feed the top's receivers and keep about 1.5 ns. In scan
+shift the tightest group is the scan outputs, with 20.95 ns of setup slack
+and 2.46 ns inside of their 20 ns. Run 040 lists every position.
+
+The partition laid out against these budgets (run 050's layout, rebuilt with
+the top from a clean checkout in run 040) spends more of them: 71% of the
+timestamp budget, 64% of the output budget and 62% of the scan output
+budget, with flat setup of +0.963 ns on the hops into the top's receivers
+and hold of +0.064 ns at worst.
+
+Where flat and the partition alone differ
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On these layouts every flat path takes less inside than its budget, except
+that the timestamp and output minimums are met with 2 ps and 19 ps to
+spare, so flat timing and the partition's own check agree in sign on every
+group, as run 050 found for the partition alone. The two still see the
+ports differently, and the differences decide where the next misses will
+come from.
+
+**Output loads.** The partition's constraints load each output with 10 fF.
+In place the last cell of a hop output drives 45 to 48 fF of wire, antenna
+diodes and the receiver's input cells, which puts about 0.2 ns more inside
+(1.86 to 1.93 ns), and a ``scan_out`` pin drives up to 193 fF of the top's
+wire to the scan ports at the south centre, up to 2.46 ns inside. The
+budgets of 4.766 ns absorb both. Against the first budgets of 1.6 ns these
+paths took 121% and 154% in place, while their flat slack stayed above
+1.38 ns, since the outside took far less than the 5.066 ns it was given.
+
+**Timestamp hold.** At the fast corner the inside is 0.302 ns against the
+0.3 ns minimum, where the partition alone on the same layout missed by
+0.016 ns (run 029). The two differ in what drives the pin (the top's port
+buffer and wire rather than the ``sg13g2_buf_4`` that the partition's
+constraints assume) and in the clock path above the partition, and 0.02 ns
+lies within what these change. The flat hold slack, +0.296 ns, is about
+the inside itself, since the top lets a timestamp change at its mean clock
+arrival (0 ns minimum) and the partition's registers see the clock at
+about the same time.
+
+**The top's own paths.** Flat timing reads the flow's parasitics, the ones
+that ``make handoff`` packages, and these make the top's own paths about
+0.11 ns slower than sign-off's own extraction in run 030. On sign-off's
+parasitics the flat run reproduces run 030 on those paths within 1 ps.
+The top's port constraints also count from the mean clock arrival of every
+register, the partitions' included, so a top port path can differ from the
+top's own run by a few tens of picoseconds.
