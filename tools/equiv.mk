@@ -56,7 +56,7 @@ define equiv_run
 	@cmp -s $(3)/synth/$(1).v $(9) || echo "  note: the flow's netlist $(9) differs from this synthesis"
 	@python3 tools/equiv/drop_ports.py $(3)/synth/$(1).v $(3)/in/synthesis.v $(1) scan_out
 
-	@$(SYNTHESIS) ref --top $(1) $(addprefix --lib ,$(6)) $(addprefix --blackbox ,$(5)) --remove-port scan_out \
+	@$(SYNTHESIS) ref --top $(1) --ignore-assertions $(addprefix --lib ,$(6)) $(addprefix --blackbox ,$(5)) --remove-port scan_out \
 	  --threads $(THREADS) -o $(3)/in/reference.v --findings $(3)/reference.findings $(4) > $(3)/reference.log 2>&1 \
 	  || { tail -30 $(3)/reference.log; exit 1; }
 	@grep -E '^(x|z|undriven|latch|async|full_case|parallel_case) ' $(3)/reference.findings | sed 's/^/  reference: /' || true

@@ -64,7 +64,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # RTL
-read_slang -top $top {*}$::env(SYNTH_RTL)
+# One compilation unit, so that the macros of mda_pkg.sv reach every file,
+# and no assertions, as in sign-off's reader. An assertion whose action writes
+# a simulation flag is refused unless assertions are left out.
+read_rtl -top $top -ignore_assertions {*}$::env(SYNTH_RTL)
 link_design $top
 
 # Clock gates stay even where an enable is constant.
