@@ -357,19 +357,21 @@ module divider
     end
   end
 
+  `MDA_FIRST_RESET(clk, reset)
+
   // The longest preparation takes 25 of the 33 cycles.
-  prepared : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(phase == FREQUENCY && last_ratio && prepare != READY))
+  prepared : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(phase == FREQUENCY && last_ratio && prepare != READY))
     else $error("divider: t0 dividend not ready");
 
   // Inputs read in place must hold while they are in use.
-  numerator_held : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  numerator_held : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
                                     (phase == PERIOD) |-> ($stable(numerator) && $stable(count_offset)))
     else $error("divider: Nm or K S0 - Sn changed during the period division");
 
-  denominator_held : assert property (@(posedge clk) disable iff (reset !== 1'b0) (phase == FREQUENCY) |-> $stable(denominator))
+  denominator_held : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) (phase == FREQUENCY) |-> $stable(denominator))
     else $error("divider: Dn changed during the frequency division");
 
-  one_window : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(start && busy))
+  one_window : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(start && busy))
     else $error("divider: window while the previous one is in progress");
 
 endmodule

@@ -160,13 +160,15 @@ module dump_sequencer
     end
   end
 
-  word_taken : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(arrival && ready && !take))
+  `MDA_FIRST_RESET(clk, reset)
+
+  word_taken : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(arrival && ready && !take))
     else $error("dump_sequencer: bin word not taken while ready");
 
-  reads_bounded : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(issue && pending + discard == 4'd15))
+  reads_bounded : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(issue && pending + discard == 4'd15))
     else $error("dump_sequencer: too many reads in flight");
 
-  no_stray_data : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(table_valid && pending == 4'd0 && discard == 4'd0))
+  no_stray_data : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(table_valid && pending == 4'd0 && discard == 4'd0))
     else $error("dump_sequencer: read data with no read in flight");
 
 endmodule

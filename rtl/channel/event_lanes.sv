@@ -205,8 +205,10 @@ module event_lanes
     .total(record_stn)
   );
 
+  `MDA_FIRST_RESET(clk, reset)
+
   // The record registers hold one sub-gate at a time.
-  closing_spacing : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(closing && (|closing_tag)))
+  closing_spacing : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(closing && (|closing_tag)))
     else $error("event_lanes: sub-gates closed less than %0d cycles apart", CLOSING_STAGES + 2);
 
 endmodule

@@ -93,6 +93,7 @@ module histogram_bank
   // Bank
   sram_2p_256x32 u_sram (
     .clk(clk),
+    .reset(reset),
     .read_enable(read_enable),
     .read_address(read_address),
     .read_data(sram_data),
@@ -169,12 +170,14 @@ module histogram_bank
     third_count <= second_count;
   end
 
+  `MDA_FIRST_RESET(clk, reset)
+
   // Table reads and clears take the bank's ports from hits, so they may only
   // come while no hit is on its way.
-  read_with_hits : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_request && (bin_valid || busy)))
+  read_with_hits : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(read_request && (bin_valid || busy)))
     else $error("histogram_bank: table read while hits are in the bank pipeline");
 
-  clear_with_hits : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(clear_write && (bin_valid || busy)))
+  clear_with_hits : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(clear_write && (bin_valid || busy)))
     else $error("histogram_bank: clear while hits are in the bank pipeline");
 
 endmodule

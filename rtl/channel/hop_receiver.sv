@@ -109,13 +109,15 @@ module hop_receiver (
   assign head_last = head[64];
   assign head_data = {head[63:60], head[59:58] + {1'b0, at_header}, head[57:0]};
 
-  no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write && !pop && count == COUNT_BITS'(DEPTH)))
+  `MDA_FIRST_RESET(clk, reset)
+
+  no_overflow : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(write && !pop && count == COUNT_BITS'(DEPTH)))
     else $error("hop_receiver: word written to a full FIFO");
 
-  no_lost_capture : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(res_in_valid && !room))
+  no_lost_capture : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(res_in_valid && !room))
     else $error("hop_receiver: word arrived while every entry was held");
 
-  no_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && count == '0))
+  no_underflow : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(pop && count == '0))
     else $error("hop_receiver: read from an empty FIFO");
 
 endmodule

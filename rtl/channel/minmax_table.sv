@@ -152,11 +152,13 @@ module minmax_table (
   assign minmax_read_data = entry;
   assign busy = clear_busy | (|update_pipe) | (|read_pipe);
 
-  port_alone : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  `MDA_FIRST_RESET(clk, reset)
+
+  port_alone : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
                                 !((clear_busy || clear_start) && (update || minmax_read_valid)) && !(update && minmax_read_valid))
     else $error("minmax_table: result, clear and dump read met");
 
-  write_alone : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(update_pipe[2] && (update || minmax_read_valid)))
+  write_alone : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(update_pipe[2] && (update || minmax_read_valid)))
     else $error("minmax_table: request in the cycle of a write-back");
 
 endmodule

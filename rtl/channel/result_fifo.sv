@@ -99,10 +99,12 @@ module result_fifo
     endcase
   end
 
-  no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write && full && !record_done))
+  `MDA_FIRST_RESET(clk, reset)
+
+  no_overflow : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(write && full && !record_done))
     else $error("result_fifo: result arrived before the previous record was sent");
 
-  no_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(take && !full))
+  no_underflow : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(take && !full))
     else $error("result_fifo: word taken with no result held");
 
 endmodule

@@ -500,11 +500,13 @@ module window_update
   assign solve_start = active & (step == STEP_SOLVE);
   assign busy = active;
 
-  normalized : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  `MDA_FIRST_RESET(clk, reset)
+
+  normalized : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
                                 (active && step == STEP_LAST) |=> (invalid || (numerator[SOLVE_BITS-1] && denominator[SOLVE_BITS-1])))
     else $error("window_update: Nm and Dn not normalized at the end of the program");
 
-  records_apart : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(record_valid && active))
+  records_apart : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(record_valid && active))
     else $error("window_update: record while the previous one is in progress");
 
 endmodule

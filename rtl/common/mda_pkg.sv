@@ -55,3 +55,13 @@ package mda_pkg;
   localparam logic [3:0] CFG_WINDOW = 4'd2;
 
 endpackage
+
+// First reset of a module's clock
+// Assertions stay disabled until reset_seen is set at the first clock edge in
+// reset, because a partition can run a few cycles on its random start state
+// before its reset arrives. Only an assertion's action writes the flag, and
+// synthesis and the sign-off reader leave assertions out, so it adds no
+// register.
+`define MDA_FIRST_RESET(clk, reset) \
+  bit reset_seen = 1'b0; \
+  first_reset : assert property (@(posedge clk) (reset) !== 1'b1) else reset_seen = 1'b1;

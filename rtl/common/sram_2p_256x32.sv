@@ -1,6 +1,7 @@
 // Two-port 256x32 SRAM: port A reads, port B writes
 module sram_2p_256x32 (
   input  logic        clk,
+  input  logic        reset,
   input  logic        read_enable,
   input  logic [7:0]  read_address,
   output logic [31:0] read_data,
@@ -46,10 +47,12 @@ module sram_2p_256x32 (
     .B_BIST_BM(32'd0)
   );
 
+  `MDA_FIRST_RESET(clk, reset)
+
   // The macro does not define a read and a write of one address on the same
   // edge, so the histogram forwarding must keep them apart. Unknown enables
-  // before reset are not a collision.
-  same_address : assert property (@(posedge clk) !(read_enable === 1'b1 && write_enable === 1'b1 && read_address === write_address))
+  // before reset are not a collision. The reset input serves this check alone.
+  same_address : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(read_enable === 1'b1 && write_enable === 1'b1 && read_address === write_address))
     else $error("sram_2p_256x32: read and write of address %0d on one edge", read_address);
 
 endmodule

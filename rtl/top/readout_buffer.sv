@@ -30,6 +30,8 @@ module readout_buffer
   localparam logic [8:0] SUBGATE_LENGTH = 9'd16;
   localparam logic [8:0] TABLE_LENGTH = 9'd257;
 
+  `MDA_FIRST_RESET(clk, reset)
+
   // Result port
   logic        res_valid_q;
   logic        res_last_q;
@@ -159,7 +161,7 @@ module readout_buffer
       end
     end
 
-    no_overwrite : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_q[b] && captured_q[b] && !to_port && !capture_to_slot))
+    no_overwrite : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(read_q[b] && captured_q[b] && !to_port && !capture_to_slot))
       else $error("readout_buffer: bank %0d read data landed on a word not yet moved", b);
   end
 
@@ -215,7 +217,7 @@ module readout_buffer
   assign res_last = res_last_q;
   assign res_data = res_data_q;
 
-  no_overrun : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_valid && stored_words == DEPTH))
+  no_overrun : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(write_valid && stored_words == DEPTH))
     else $error("readout_buffer: write with the buffer full");
 
 endmodule

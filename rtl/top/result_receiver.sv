@@ -81,7 +81,9 @@ module result_receiver #(
   assign head_last = storage_q[read_pointer_q][64];
   assign head_data = storage_q[read_pointer_q][63:0];
 
-  no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(in_valid && count_q == COUNT_BITS'(DEPTH) && !do_pop))
+  `MDA_FIRST_RESET(clk, reset)
+
+  no_overflow : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(in_valid && count_q == COUNT_BITS'(DEPTH) && !do_pop))
     else $error("result_receiver: word arrived with no room");
 
 endmodule

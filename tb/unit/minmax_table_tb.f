@@ -1,4 +1,5 @@
 -DFUNCTIONAL
+rtl/common/mda_pkg.sv
 rtl/common/clock_gate.sv
 rtl/common/sram_1p_256x64.sv
 tb/unit/models/sg13g2_slgcp_1.sv
