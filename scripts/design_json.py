@@ -55,7 +55,7 @@ top.update(common)
 channel_rtl = sources("rtl/common", "rtl/channel")
 channel_bench_files = ["tb/ts_driver.sv", "tb/hop_source.sv", "tb/hop_sink.sv", "tb/mda_channel_tb.sv"]
 channel_bench_runs = ["workload", "sparse", "bins", "windows", "long_subgate", "resets", "dump", "commands", "hops",
-                      "invalid", "ranges"]
+                      "invalid", "ranges", "flat_counts"]
 channel = {
     "top": "mda_channel",
     "files": channel_rtl,

@@ -1033,6 +1033,16 @@ module mda_channel_tb;
     end
   endtask
 
+  // 12. Counts that stand still but for one step, so that t0's period
+  // exponent reaches 53 and 54
+  task automatic test_flat_counts();
+    init_channel();
+    load_case("flat_counts");
+    for (int c = 0; c < 4; c++) begin
+      play_channel(c, 1, 1);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
@@ -1050,6 +1060,7 @@ module mda_channel_tb;
       "hops": test_hops();
       "invalid": test_invalid();
       "ranges": test_ranges();
+      "flat_counts": test_flat_counts();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     run_name = test_name;
