@@ -481,8 +481,38 @@ def flat_counts():
     return case
 
 
+def constant_rate(name='constant_rate', W=2, length=20, dump=True, configured=True):
+    """One timestamp every four cycles, exactly 1,024 LSB and one count apart,
+    on every channel. A run that starts at any cycle of the stream gives the
+    same records but for t0, which moves by the same amount on all channels,
+    so the bench can start runs whose b_0 it knows only roughly."""
+    case = Case(name, G=128, W=W, L=4, N=4, dump=dump)
+    case.C = length * case.G
+    case.streams = [[[None] * LANES for _ in range(case.C)] for _ in range(4)]
+    for channel in range(4):
+        base = 0x2800000000 + channel * 0x10123
+        for cycle in range(0, case.C, 4):
+            case.put(channel, cycle, 0, base + 256 * cycle, 300 + 50 * channel + cycle // 4)
+    if configured:
+        case.histogram_config(0, 0, 3)
+        case.histogram_config(1, 1000, 0)
+        case.histogram_config(2, 24, 2)
+        case.histogram_config(3, 2000, 0)
+    return case
+
+
+def constant_rate_w4():
+    """The records of the same stream at W = 4, for a run after W was changed."""
+    return constant_rate('constant_rate_w4', W=4, length=4, dump=False)
+
+
+def constant_default():
+    """The same stream with the channel registers at their reset values."""
+    return constant_rate('constant_default', length=4, configured=False)
+
+
 BUILDERS = [workload, sparse, bins, window_w1, window_w2, window_w3, window_w128, g4096, traffic, drops, invalid, ranges,
-            flat_counts]
+            flat_counts, constant_rate, constant_rate_w4, constant_default]
 
 
 # Checks of the stimulus against the operating range
