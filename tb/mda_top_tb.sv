@@ -1564,6 +1564,585 @@ module mda_top_tb;
     end
   endtask
 
+  // The write response comes once the clk side has acted, so the first
+  // STATUS read after it already shows a rejected command
+  task automatic expect_rejected_at_once(input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (!status[REJECTED]) fail($sformatf("%s: STATUS %08h in the first read after the write response", what, status));
+    rc_seen[REJECTED] = 1'b0;
+  endtask
+
+  // Expected records of another case, for a run of the stimulus already loaded
+  task automatic load_expected(input string name);
+    for (int i = 0; i < MAX_EXPECT; i++) expect_mem[i] = {68{1'b1}};
+    $readmemh({case_root, "/", name, "/expect.hex"}, expect_mem);
+    expect_count = 0;
+    while (expect_count < MAX_EXPECT && expect_mem[expect_count][67] == 1'b0) expect_count++;
+    if (expect_count != 16 * case_N) fail($sformatf("case %s: %0d expected words for %0d sub-gates", name, expect_count, case_N));
+    case_name = name;
+  endtask
+
+  // A run that starts anywhere in a constant-rate stream: its records are
+  // the model's but for t0, which is moved by one amount on every channel.
+  task automatic compare_shifted_run(input int first, input int records);
+    logic [63:0] seen;
+    logic [63:0] expected;
+    logic [39:0] shift;
+    logic [39:0] difference;
+    bit          shift_known;
+    int          w;
+    shift_known = 0;
+    shift = '0;
+    if (sg_n - first != records) fail($sformatf("case %s: %0d sub-gate records, expected %0d", case_name, sg_n - first, records));
+    for (int i = 0; i < records && first + i < sg_n && first + i < MAX_RECORDS; i++) begin
+      w = sg_word[first + i];
+      if (int'(subgate_index(w)) != i) begin
+        fail($sformatf("case %s: record %0d carries sub-gate index %0d", case_name, i, subgate_index(w)));
+        break;
+      end
+      for (int j = 0; j < 16; j++) begin
+        seen = u_mon.word_data[w + j];
+        expected = expect_mem[16 * i + j][63:0];
+        if (j >= 2 && j <= 11 && (j - 2) % 3 == 0) begin
+          difference = seen[63:24] - expected[63:24];
+          if (!shift_known) begin
+            shift = difference;
+            shift_known = 1;
+          end else if (difference != shift) begin
+            fail($sformatf("case %s sub-gate %0d word %0d: t0 moved by %0d, the first channel by %0d", case_name, i, j, difference, shift));
+          end
+          seen[63:24] = '0;
+          expected[63:24] = '0;
+        end
+        if (seen !== expected || u_mon.word_last[w + j] !== expect_mem[16 * i + j][64]) begin
+          fail($sformatf("case %s sub-gate %0d word %0d (t0 aside): expected %016h, seen %016h", case_name, i, j, expected, seen));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // Last word of the table records found by parse_stream
+  function automatic int tables_end();
+    int last;
+    last = -1;
+    for (int k = 0; k < 2; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        if (table_word[k][c] + TABLE_WORDS - 1 > last) last = table_word[k][c] + TABLE_WORDS - 1;
+      end
+    end
+    return last;
+  endfunction
+
+  // Number of aclk edges after edge count from, up to and including to
+  function automatic int aclk_edges(input int unsigned from, input int unsigned to);
+    return int'((to + 1) / 2) - int'((from + 1) / 2);
+  endfunction
+
+  // RUN cleared and set again in the last sub-gate of a run of the
+  // constant-rate case, with W changed to 4 just before where asked. The
+  // second run waits for the drain, RUNNING stays 1 in between, and its
+  // records are the model's at the W in the register.
+  task automatic restart_in_last_subgate(input bit change_window);
+    int mark;
+    int unsigned limit;
+    logic [31:0] status;
+    logic [31:0] index;
+    bit running_low;
+    load_case("constant_rate");
+    configure_case();
+    clear_rc();
+    mark = u_mon.count;
+    start_case_run(0);
+    wait_edge(b0 + (case_N - 1) * case_G + 10);
+    if (change_window) reg_write(WINDOW_LENGTH, 32'd4);
+    reg_write(CONTROL, 32'h0);
+    reg_write(CONTROL, RUN);
+    if (u_axi.write_edge + 5 > b0 + case_N * case_G) fail("RUN set again after the run's final boundary");
+    run_end = b0 + case_N * case_G;
+
+    // The second run's b_0 is found within a few cycles, when SUBGATE_INDEX
+    // returns to 0; the stream makes any start give the same records.
+    running_low = 0;
+    limit = run_end + 4000;
+    do begin
+      read_status(status);
+      if (!status[RUNNING]) running_low = 1;
+      reg_read(SUBGATE_INDEX, index);
+    end while ((index != 0 || edge_count < run_end) && edge_count < limit);
+    if (index != 0) fail("no second run after RUN was set again");
+    if (running_low) fail("RUNNING read 0 between a run and the run that waited for its drain");
+    b0 = u_axi.read_edge;
+    stop_case_run(case_N);
+    wait_drain(0);
+    wait_words(mark + 32 * case_N, 4000);
+    wait_cycles(200);
+    parse_stream(mark, u_mon.count, 0);
+    if (sg_n != 2 * case_N) fail($sformatf("%0d sub-gate records from two runs of %0d", sg_n, case_N));
+    for (int i = 0; i < case_N && i < sg_n; i++) begin
+      if (int'(subgate_index(sg_word[i])) != i) fail($sformatf("record %0d of the first run carries index %0d", i, subgate_index(sg_word[i])));
+      else compare_subgate(sg_word[i], i, 0);
+    end
+    if (change_window) load_expected("constant_rate_w4");
+    compare_shifted_run(case_N, case_N);
+  endtask
+
+  // 13. Writes in flight: an AXI4-Lite write that meets the start of rst_n,
+  // RUN written in the clear after rst_n, and W written just before a run
+  // that waits for the previous drain
+  task automatic test_inflight();
+    logic [31:0] data;
+    logic [31:0] value;
+    init_core();
+    u_mon.restart();
+
+    // The write is presented at the third clk falling edge after an aclk
+    // edge, and rst_n falls at the r-th, from two cycles before it to three
+    // after. No transfer may be taken while rst_n is low, and every write
+    // that is answered must act.
+    run_name = {test_name, "/write meets rst_n"};
+    for (int r = 1; r <= 6; r++) begin
+      value = 32'hA000_0000 + 32'(r);
+      reg_write(ch_offset(1), 32'h5000_0000 + 32'(r));
+      @(posedge aclk);
+      fork
+        begin
+          repeat (3) @(negedge clk);
+          u_axi.write_ex(ch_offset(1), value, 4'hF, -1, -1, 0);
+        end
+        begin
+          repeat (r) @(negedge clk);
+          rst_n = 1'b0;
+          repeat (4) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      wait_idle(4000, "clear after rst_n");
+      reg_read(ch_offset(1), data);
+      if (data != value) begin
+        fail($sformatf("rst_n %0d clk cycles after the write was presented: the write was answered, but CH_OFFSET reads %08h, written %08h",
+                       r - 3, data, value));
+      end
+    end
+    rc_seen = '0;
+
+    // RUN and CLEAR written in the clear after rst_n: RUNNING reads 0 while
+    // the run waits, also on the edges between the two clears. The reads
+    // are four clk cycles apart, so their start is swept over four cycles.
+    run_name = {test_name, "/RUNNING while a run waits"};
+    for (int start = 0; start < 4; start++) begin
+      int unsigned release_edge;
+      fork
+        pulse_rst_n(4);
+        begin
+          wait (rst_n == 1'b0);
+          wait (rst_n == 1'b1);
+          release_edge = edge_count;
+          u_axi.write_ex(CONTROL, CLEAR, 4'hF, -1, -1, 0);
+          reg_write(CONTROL, RUN);
+        end
+      join
+      wait_edge(release_edge + 250 + start);
+      for (int i = 0; i < 20; i++) begin
+        read_status(data);
+        if (data[RUNNING] && data[CLEARING] == 1'b0) begin
+          fail($sformatf("STATUS %08h at edge %0d after rst_n ended, while RUN waits for the clear written with it",
+                         data, u_axi.read_edge - release_edge));
+        end
+      end
+      reg_write(CONTROL, 32'h0);
+      wait_idle(2000, "clear");
+    end
+    rc_seen = '0;
+
+    run_name = {test_name, "/W before a waiting run"};
+    restart_in_last_subgate(1);
+    run_name = test_name;
+  endtask
+
+  // 14. Commands that meet beyond those of run 8: all three in one write,
+  // RUN taken back while it waits, RUN set again before the drain, CLEAR in
+  // a drain, and commands written in the clear after rst_n
+  task automatic test_commands_meet();
+    int mark;
+    int unsigned limit;
+    int unsigned release_edge;
+    int unsigned last_clearing;
+    int unsigned first_dumping;
+    logic [31:0] status;
+    logic [31:0] control;
+    bit seen;
+    init_core();
+    u_mon.restart();
+    load_case("constant_rate");
+    configure_case();
+    stimulus_halt(0);
+
+    // RUN, CLEAR and DUMP in one write: CLEAR and DUMP are rejected, the
+    // run starts
+    run_name = {test_name, "/run, clear and dump in one write"};
+    clear_rc();
+    mark = u_mon.count;
+    fork
+      u_axi.write_ex(CONTROL, RUN | CLEAR | DUMP, 4'hF, 0, 0, 0);
+      u_axi.read_ex(CONTROL, control, 0, 0);
+    join
+    if (u_axi.read_edge != u_axi.write_edge) fail("the write and read of CONTROL were not taken on one edge");
+    else if (control != RUN) fail($sformatf("CONTROL read with the write of RUN, CLEAR and DUMP gives %08h", control));
+    expect_rejected_at_once("CLEAR and DUMP with RUN in one write");
+    if (!last_status[RUNNING]) fail($sformatf("STATUS %08h in the first read after RUN, CLEAR and DUMP", last_status));
+    seen = 0;
+    limit = edge_count + 2 * case_G;
+    do begin
+      read_status(status);
+      if (status[CLEARING] || status[DUMPING]) fail($sformatf("STATUS %08h after RUN, CLEAR and DUMP in one write", status));
+      if (status[RUNNING]) seen = 1;
+    end while (edge_count < limit);
+    if (!seen) fail("RUN written with CLEAR and DUMP did not start a run");
+    reg_write(CONTROL, 32'h0);
+    wait_idle(3000, "run after RUN, CLEAR and DUMP");
+    wait_cycles(300);
+    parse_stream(mark, u_mon.count, 0);
+    if (first_table_word >= 0) fail("table records after a DUMP written with CLEAR");
+    if (sg_n < 1) fail("no sub-gate record from the run started with CLEAR and DUMP");
+
+    // RUN taken back while it waits for a clear: REJECTED, and no run
+    run_name = {test_name, "/run taken back in a clear"};
+    clear_rc();
+    mark = u_mon.count;
+    reg_write(CONTROL, RUN | CLEAR);
+    reg_write(CONTROL, 32'h0);
+    expect_rejected_at_once("RUN taken back while it waits for a clear");
+    wait_idle(2000, "clear with RUN taken back");
+    check_silence(3 * case_G, "after RUN was taken back in a clear");
+
+    // RUN taken back while it waits for a drain: REJECTED, one run only
+    run_name = {test_name, "/run taken back in a drain"};
+    clear_rc();
+    mark = u_mon.count;
+    start_case_run(0);
+    wait_edge(b0 + (case_N - 1) * case_G + 10);
+    reg_write(CONTROL, 32'h0);
+    reg_write(CONTROL, RUN);
+    reg_write(CONTROL, 32'h0);
+    expect_rejected_at_once("RUN taken back while it waits for a drain");
+    run_subgates = case_N;
+    run_end = b0 + case_N * case_G;
+    wait_drain(1);
+    wait_cycles(600);
+    parse_stream(mark, u_mon.count, 0);
+    compare_run(mark, case_N);
+    check_silence(3 * case_G, "after RUN was taken back in a drain");
+
+    // CLEAR in a drain: rejected
+    run_name = {test_name, "/clear in a drain"};
+    clear_rc();
+    mark = u_mon.count;
+    start_case_run(0);
+    stop_case_run(case_N);
+    wait_edge(run_end + 20);
+    read_status(status);
+    if (!status[RUNNING]) fail("run drained within 20 cycles, CLEAR not placed in the drain");
+    reg_write(CONTROL, CLEAR);
+    expect_rejected_at_once("CLEAR during the drain");
+    if (last_status[CLEARING]) fail($sformatf("STATUS %08h: CLEAR acted on in a drain", last_status));
+    wait_drain(1);
+    wait_cycles(600);
+    parse_stream(mark, u_mon.count, 0);
+    compare_run(mark, case_N);
+
+    // RUN set again in the last sub-gate: the run ends at its boundary and
+    // drains, then the next run starts from sub-gate 0
+    run_name = {test_name, "/run set again before the drain"};
+    restart_in_last_subgate(0);
+
+    // DUMP twice, CLEAR and RUN written in the clear after rst_n: one
+    // clear, then one dump, then the run, and nothing rejected
+    run_name = {test_name, "/commands in the clear after rst_n"};
+    stimulus_halt(0);
+    mark = u_mon.count;
+    clear_rc();
+    fork
+      pulse_rst_n(4);
+      begin
+        wait (rst_n == 1'b0);
+        wait (rst_n == 1'b1);
+        release_edge = edge_count;
+        u_axi.write_ex(CONTROL, DUMP, 4'hF, -1, -1, 0);
+        reg_write(CONTROL, DUMP);
+        reg_write(CONTROL, CLEAR);
+        reg_write(CONTROL, RUN);
+      end
+    join
+    last_clearing = 0;
+    first_dumping = 0;
+    limit = edge_count + 8000;
+    do begin
+      read_status(status);
+      if (status[CLEARING]) last_clearing = u_axi.read_edge;
+      if (status[DUMPING] && first_dumping == 0) first_dumping = u_axi.read_edge;
+    end while ((first_dumping == 0 || status[DUMPING]) && edge_count < limit);
+    if (last_clearing < release_edge + 400) fail("no clear after the one that follows rst_n");
+    if (first_dumping == 0 || first_dumping < last_clearing) fail("no dump, or a dump before the clear written with it");
+    if (rc_seen[REJECTED]) fail("a command written in the clear after rst_n was rejected");
+    wait_cycles(4 * case_G);
+    read_status(status);
+    if (!status[RUNNING]) fail($sformatf("STATUS %08h: no run after the dump", status));
+    reg_write(CONTROL, 32'h0);
+    wait_idle(3000, "run after the commands");
+    wait_cycles(600);
+    parse_stream(mark, u_mon.count, 0);
+    check_tables(2);
+    if (sg_n < 1) fail("no sub-gate record from the run written in the clear");
+    else if (sg_word[0] < tables_end()) fail("sub-gate records ahead of the dump written before the run");
+
+    // aresetn in the clear after rst_n drops the commands that wait for it
+    run_name = {test_name, "/aresetn drops waiting commands"};
+    mark = u_mon.count;
+    fork
+      pulse_rst_n(4);
+      begin
+        wait (rst_n == 1'b0);
+        wait (rst_n == 1'b1);
+        u_axi.write_ex(CONTROL, DUMP, 4'hF, -1, -1, 0);
+      end
+    join
+    read_status(status);
+    if (!status[CLEARING]) fail($sformatf("STATUS %08h: the clear after rst_n ended before aresetn", status));
+    pulse_aresetn(2);
+    wait_idle(2000, "clear after rst_n and aresetn");
+    check_silence(3000, "after aresetn dropped a waiting DUMP");
+    configure_case();
+    run_name = test_name;
+  endtask
+
+  // 15. Histogram hits and dump reads: a stream that hits the bins being
+  // read arrives during a dump, and RUN is written in the dump. The dump
+  // gives the tables from before, and the run starts after it.
+  task automatic test_dump_hits();
+    int mark;
+    int unsigned limit;
+    logic [31:0] status;
+    init_core();
+    u_mon.restart();
+    load_case("constant_rate");
+    configure_case();
+    reg_write(CONTROL, CLEAR);
+    wait_idle(2000, "clear");
+    play_case(case_N, 0);
+
+    run_name = {test_name, "/hits in a dump"};
+    mark = u_mon.count;
+    reg_write(CONTROL, DUMP);
+    wait_cycles(1000);
+    load_stimulus_play(edge_count + 2, 0);
+    reg_write(CONTROL, RUN);
+    read_status(status);
+    if (!status[DUMPING] || status[RUNNING]) fail($sformatf("STATUS %08h with RUN written in a dump", status));
+    limit = edge_count + 4000;
+    do begin
+      read_status(status);
+    end while (!status[RUNNING] && edge_count < limit);
+    if (!status[RUNNING]) fail("no run after the dump it was written in");
+    if (status[DUMPING]) fail($sformatf("STATUS %08h: the run started in the dump", status));
+    b0 = u_axi.read_edge;
+    stop_case_run(case_N);
+    wait_drain(0);
+    wait_words(mark + 8 * TABLE_WORDS + 16 * case_N, 4000);
+    wait_cycles(200);
+    parse_stream(mark, u_mon.count, 0);
+    check_tables(0);
+    if (sg_n > 0 && sg_word[0] < tables_end()) fail("sub-gate records ahead of the dump the run was written in");
+    compare_shifted_run(0, case_N);
+
+    // The second run's hits, the same as the first's
+    run_name = {test_name, "/dump after the run"};
+    dump_tables(8000);
+    check_tables(1);
+    run_name = test_name;
+  endtask
+
+  // 16. res_ready held low in a dump: the dump waits, DUMPING stays 1,
+  // CLEAR is rejected and RUN waits for the dump
+  task automatic test_dump_stall();
+    int mark;
+    int unsigned limit;
+    logic [31:0] status;
+    logic [31:0] total;
+    init_core();
+    u_mon.restart();
+    load_case("traffic");
+    configure_case();
+    reg_write(CONTROL, CLEAR);
+    wait_idle(2000, "clear");
+    play_case(case_N, 1);
+
+    run_name = {test_name, "/res_ready low in a dump"};
+    stimulus_halt(0);
+    clear_rc();
+    mark = u_mon.count;
+    ready_mode = 2;
+    reg_write(CONTROL, DUMP);
+    wait_cycles(3000);
+    read_status(status);
+    if (!status[DUMPING]) fail($sformatf("STATUS %08h: the dump ended while its words wait for res_ready", status));
+    if (res_valid !== 1'b1) fail("no table word waiting with res_ready low");
+    reg_write(CONTROL, CLEAR);
+    expect_rejected_at_once("CLEAR in a dump held by res_ready");
+    reg_write(CONTROL, RUN);
+    wait_cycles(2 * case_G);
+    read_status(status);
+    if (status[RUNNING] || !status[DUMPING]) fail($sformatf("STATUS %08h: a run started or the dump ended with res_ready low", status));
+    ready_mode = 0;
+    limit = edge_count + 6000;
+    do begin
+      read_status(status);
+    end while (!status[RUNNING] && edge_count < limit);
+    if (!status[RUNNING]) fail("no run after the dump once res_ready rose");
+    if (status[DUMPING]) fail($sformatf("STATUS %08h: the run started in the dump", status));
+    wait_cycles(3 * case_G);
+    reg_write(CONTROL, 32'h0);
+    wait_idle(3000, "run after the dump");
+    wait_cycles(600);
+    parse_stream(mark, u_mon.count, 0);
+    check_tables(0);
+    if (sg_n < 2) fail($sformatf("%0d sub-gate records from a run of about 3 sub-gates", sg_n));
+    else if (sg_word[0] < tables_end()) fail("sub-gate records ahead of the dump");
+    reg_read(DROP_TOTAL, total);
+    if (total != 0) fail($sformatf("DROP_TOTAL %0d after a run that started once the dump had left", total));
+    run_name = test_name;
+  endtask
+
+  // 17. W written twice in a run: the run keeps its W, and the next run
+  // takes the last value written
+  task automatic test_window_rewrite();
+    int mark;
+    init_core();
+    u_mon.restart();
+    load_case("window_w2");
+    configure_case();
+    run_name = {test_name, "/W twice in a run"};
+    clear_rc();
+    mark = u_mon.count;
+    start_case_run(1);
+    wait_edge(b0 + case_G + 10);
+    reg_write(WINDOW_LENGTH, 32'd9);
+    reg_write(WINDOW_LENGTH, 32'd3);
+    stop_case_run(case_N);
+    wait_drain(1);
+    wait_words(mark + 16 * case_N, 4000);
+    parse_stream(mark, u_mon.count, 0);
+    compare_run(mark, case_N);
+
+    run_name = {test_name, "/the next run"};
+    load_case("window_w3");
+    reg_expect(WINDOW_LENGTH, 32'(case_W), "W after two writes in a run");
+    reg_write(SUBGATE_CYCLES, 32'(case_G));
+    reg_write(SWEEP_LENGTH, 32'(case_L));
+    for (int c = 0; c < 4; c++) begin
+      reg_write(ch_offset(c), case_offset[c]);
+      reg_write(ch_config(c), case_config[c]);
+    end
+    play_case(case_N, 1);
+    run_name = test_name;
+  endtask
+
+  // 18. An access in the first cycle after each reset ends, and the channel
+  // configuration written while the partitions' copies are written again
+  task automatic test_reset_access();
+    int unsigned release_edge;
+    logic [31:0] data;
+    init_core();
+    u_mon.restart();
+    load_case("traffic");
+    configure_case();
+
+    // rst_n, released on either phase of aclk: a read and a write presented
+    // in the first cycle after it are taken at the sixth aclk edge. The
+    // write is the first of eight that rewrite the channel configuration,
+    // so they meet the partitions' rewrite after rst_n.
+    run_name = {test_name, "/access after rst_n"};
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int c = 0; c < 4; c++) begin
+        reg_write(ch_offset(c), case_offset[c] + 32'd1000);
+        reg_write(ch_config(c), case_config[c] ^ 32'h3);
+      end
+      @(posedge aclk);
+      fork
+        pulse_rst_n(3 + phase);
+        begin
+          wait (rst_n == 1'b0);
+          wait (rst_n == 1'b1);
+          release_edge = edge_count;
+          fork
+            u_axi.read_ex(SUBGATE_CYCLES, data, -1, 0);
+            u_axi.write_ex(ch_offset(0), case_offset[0], 4'hF, -1, -1, 0);
+          join
+          if (aclk_edges(release_edge, u_axi.read_edge) != 6) begin
+            fail($sformatf("read presented as rst_n ended taken at aclk edge %0d after it", aclk_edges(release_edge, u_axi.read_edge)));
+          end
+          if (aclk_edges(release_edge, u_axi.write_edge) != 6) begin
+            fail($sformatf("write presented as rst_n ended taken at aclk edge %0d after it", aclk_edges(release_edge, u_axi.write_edge)));
+          end
+          if (data != 32'(case_G)) fail($sformatf("G reads %0d after rst_n, written %0d", data, case_G));
+          reg_write(ch_config(0), case_config[0]);
+          for (int c = 1; c < 4; c++) begin
+            reg_write(ch_offset(c), case_offset[c]);
+            reg_write(ch_config(c), case_config[c]);
+          end
+        end
+      join
+      wait_idle(4000, "clear after rst_n");
+    end
+    check_case_registers("configuration written after rst_n");
+    play_case(case_N, 1);
+    dump_tables(8000);
+    check_tables(0);
+
+    // aresetn: a read and a write presented in the first cycle after it
+    // are taken at the second aclk edge
+    run_name = {test_name, "/access after aresetn"};
+    load_case("constant_rate");
+    configure_case();
+    fork
+      pulse_aresetn(2);
+      begin
+        wait (aresetn == 1'b0);
+        wait (aresetn == 1'b1);
+        release_edge = edge_count;
+        fork
+          u_axi.read_ex(WINDOW_LENGTH, data, -1, 0);
+          u_axi.write_ex(SUBGATE_CYCLES, 32'd200, 4'hF, -1, -1, 0);
+        join
+      end
+    join
+    if (aclk_edges(release_edge, u_axi.read_edge) != 2) begin
+      fail($sformatf("read presented as aresetn ended taken at aclk edge %0d after it", aclk_edges(release_edge, u_axi.read_edge)));
+    end
+    if (aclk_edges(release_edge, u_axi.write_edge) != 2) begin
+      fail($sformatf("write presented as aresetn ended taken at aclk edge %0d after it", aclk_edges(release_edge, u_axi.write_edge)));
+    end
+    if (data != 32'd1) fail($sformatf("W reads %0d in the first read after aresetn", data));
+    reg_expect(SUBGATE_CYCLES, 32'd200, "write in the first cycle after aresetn");
+
+    // The partitions' copies follow the registers' reset values: a run
+    // with the channel registers left alone bins as the defaults say
+    run_name = {test_name, "/run at the reset values"};
+    load_case("constant_default");
+    reg_write(SUBGATE_CYCLES, 32'(case_G));
+    reg_write(WINDOW_LENGTH, 32'(case_W));
+    reg_write(SWEEP_LENGTH, 32'(case_L));
+    check_case_registers("channel registers after aresetn");
+    reg_write(CONTROL, CLEAR);
+    wait_idle(2000, "clear");
+    play_case(case_N, 1);
+    dump_tables(8000);
+    check_tables(0);
+    run_name = test_name;
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
@@ -1574,12 +2153,28 @@ module mda_top_tb;
       "workload": test_workload();
       "sparse": test_sparse();
       "bins": test_bins();
-      "windows": test_windows();
+      "windows": begin
+        test_windows();
+        test_window_rewrite();
+      end
       "long_subgate": test_long_subgate();
-      "resets": test_resets();
-      "dump": test_dump();
-      "collisions": test_collisions();
-      "drops": test_drops();
+      "resets": begin
+        test_resets();
+        test_reset_access();
+      end
+      "dump": begin
+        test_dump();
+        test_dump_hits();
+      end
+      "collisions": begin
+        test_collisions();
+        test_commands_meet();
+        test_inflight();
+      end
+      "drops": begin
+        test_drops();
+        test_dump_stall();
+      end
       "invalid": test_invalid();
       "ranges": test_ranges();
       "flat_counts": test_flat_counts();
