@@ -320,8 +320,7 @@ AXI4-Lite on ``aclk``, 32-bit data, 12-bit byte address. Addresses are decoded
 on bits [11:2]. Responses are always OKAY. Byte strobes are honoured. An
 address that holds no register reads 0 and ignores writes. The slave takes one
 write (address and data may come in either order or together) and one read at a
-time. When a write and a read are taken in the same ``aclk`` cycle, the write
-acts first, so a read of the same register returns the new value.
+time.
 
 .. list-table::
    :header-rows: 1
@@ -445,23 +444,81 @@ RC bits are cleared by a read that returns them as 1. An event in the cycle of
 that read sets the bit again, so an event is never lost. CLK_RESET is set while
 ``rst_n`` is asserted.
 
-Commands that meet
+Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-* RUN set while a clear or dump is in progress: the run starts at the first
-  edge after it ends, with b_0 five cycles later. RUN set while draining: the
-  new run starts after the drain.
-* CLEAR or DUMP while running, draining, clearing or dumping: ignored, and
-  REJECTED is set. CLEAR and DUMP in one write: ignored, REJECTED set.
-* RUN set together with CLEAR or DUMP in one write: the clear or dump is done
-  first, then the run starts.
-* CH_OFFSET or CH_CONFIG written during a run: the channel uses the new value
-  from the cycle it arrives, so hits of that sub-gate may fall into bins of
-  either setting. Disabling a lane during a run drops its timestamps from then
-  on. The host should change them only while stopped.
-* A clear lasts 256 cycles at the partitions. A dump sends, for each channel,
-  its histogram record and then its minimum/maximum record. The order between
-  channels is free.
+These are the cases in which two requests can meet on one register, table or
+port, with their outcomes.
+
+At the AXI4-Lite port, a write and a read taken on the same ``aclk`` edge act
+in that order, so a read of the register being written returns the new value
+(for CONTROL, RUN as written, with CLEAR and DUMP reading 0). A write is
+answered two ``aclk`` cycles after it is taken, when the ``clk`` side has
+already acted on it, so a STATUS read issued after the response shows what a
+command did to RUNNING, CLEARING, DUMPING and REJECTED. A STATUS read that
+meets an event follows the RC rule above.
+
+Writes to CONTROL that meet a command in progress:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Written
+     - While
+     - Outcome
+   * - RUN
+     - a clear or dump is in progress, or together with CLEAR or DUMP
+     - The run waits, then starts at the first edge at which the core is
+       idle, with b_0 five edges later. RUNNING reads 0 while it waits.
+   * - RUN cleared and set again
+     - the run has not finished its drain
+     - The run still ends at its boundary and drains. The next run starts
+       after the drain, with b_0 five edges after the first idle edge, from
+       sub-gate 0 and with G, W and L as the registers hold them then.
+       RUNNING stays 1 in between.
+   * - RUN cleared
+     - a run waits for a clear, dump or drain
+     - The waiting run is withdrawn and REJECTED is set. None of its
+       sub-gates is sent.
+   * - CLEAR or DUMP
+     - running, draining, clearing or dumping
+     - Ignored, and REJECTED is set.
+   * - CLEAR and DUMP in one write
+     - any time
+     - Both are ignored, and REJECTED is set. RUN in the same write acts as if
+       written alone.
+   * - CLEAR, DUMP or RUN
+     - the clear that follows ``rst_n``
+     - Held and taken after that clear, in the order clear, dump, run, each
+       once however often it was written. REJECTED is not set. ``aresetn``
+       drops whatever is held.
+
+Configuration reaches the partitions on ``cfg_*`` as whole words, and each
+word is sent with its register's value at the time it is sent. A write that
+meets an earlier write of the same register still on its way, or the rewrite
+after a reset, merges with it, and the partitions always end with the last
+value written. CH_OFFSET and CH_CONFIG are sent at once, also during a run.
+The channel then uses the new value from the cycle it arrives, so hits of that
+sub-gate may fall into bins of either setting, and disabling a lane drops its
+timestamps from then on. The host should change them only while stopped.
+WINDOW_LENGTH is sent only while RUNNING is 0, so a run keeps the W it started
+with.
+
+A clear lasts 256 cycles at the partitions. A dump sends, for each channel,
+its histogram record and then its minimum/maximum record, and the order
+between channels is free. Histogram hits and minimum/maximum updates never
+meet a clear or a dump, because a clear or dump starts only when the core is
+idle, timestamps outside a run are ignored, and a run asked for during either
+starts after it. A dump therefore returns the tables as they stood when DUMP
+was written.
+
+When the readout buffer is full, a sub-gate record that arrives is dropped
+whole and counted, and a table word waits for room (see Result stream). A dump
+ends, and DUMPING falls, when its last word has entered the buffer, so while
+``res_ready`` is held low the buffer fills and the dump does not end.
+Meanwhile CLEAR and DUMP are rejected and RUN waits, as in the table above.
+When the host takes words again, the dump completes and a waiting run starts.
 
 Resets
 ~~~~~~
@@ -482,10 +539,13 @@ Resets
    reset ends, every channel's configuration is written again.
 
 Either reset
-   The AXI4-Lite port accepts no transfer while either reset is asserted, and
-   for 4 ``aclk`` cycles after ``rst_n`` ends. A response that was already
-   valid stays valid until taken. Timestamps are ignored during ``rst_n`` and
-   during a clear.
+   The AXI4-Lite port accepts no transfer while either reset is asserted. A
+   write that meets the start of ``rst_n`` is either taken before it, and
+   acts, or waits until after it. A transfer presented as ``rst_n`` ends is
+   taken at the sixth ``aclk`` edge after it, and one presented as
+   ``aresetn`` ends at the second. A response that was already valid stays
+   valid until taken. Timestamps are ignored during ``rst_n`` and during a
+   clear.
 
 Result stream
 -------------
