@@ -7,9 +7,9 @@ failing case. The plan was then fixed, and every finding names the test or
 run that covers it. Bench runs are the ``+test=`` runs of the top-level
 testbench (``tb/mda_top_tb.sv``). A second set of cases (S1 to S6) was found
 later by reading the plan; they are entered the same way, and L1 and L2 are
-layout findings that changed the floorplan. T1 was found by a bench run. The figures of R1
-are those of W = 1; at W = 2 the right window St is -33,024 and the faulty
-unit gives -25,198,848 (model self-test).
+layout findings that changed the floorplan. T1 was found by a bench run. The
+figures of R1 are those of W = 1; at W = 2 the right window St is -33,024 and
+the faulty unit gives -25,198,848 (model self-test).
 
 .. list-table::
    :header-rows: 1
@@ -60,21 +60,25 @@ unit gives -25,198,848 (model self-test).
      - Copies load their source while either reset is asserted, ``aresetn``
        reaches the ``clk`` domain through one flop and stops the sequencer, and
        the ``clk`` reset is stretched to two cycles for the ``aclk`` side.
-     - bench ``resets``
+     - bench ``resets`` (each command, then each reset alone, and an access
+       in the first cycle after each reset)
    * - R6
      - ``rst_n`` alone reset the partitions' configuration copies while the
        register file still held offset 1000 and shift 4.
      - serious
      - The register file writes every channel's configuration again after
        either reset ends, inside the 256-cycle clear.
-     - bench ``resets``
+     - bench ``resets`` (tables after ``rst_n`` alone, with the channel
+       registers also written while the copies are rewritten, and after
+       ``aresetn`` alone at the reset values)
    * - R7
      - At G = 4096 the window unit's gate is closed 97% of the time, so a
        reset in that time left its sums stale.
      - serious
      - Each domain's registered reset opens every clock gate. Lane gates open
        in the strobe cycle and at run start.
-     - bench ``resets``
+     - bench ``long_subgate`` (``rst_n`` in sub-gate 1 at G = 4,096, then a
+       run compared with the model from its start)
    * - R8
      - At LANES = 4 and G = 4096 with every lane valid, S0 = 16,384 wraps a
        14-bit field.
@@ -108,7 +112,8 @@ unit gives -25,198,848 (model self-test).
        word.
      - minor
      - A stored 32-bit form (26-bit mantissa, 6-bit exponent).
-     - bench ``windows`` (minimum/maximum dump)
+     - bench ``ranges`` (minimum/maximum dump over frequencies from 2^-50 to
+       2^23 counts per LSB)
    * - R13
      - The unshared clock path on a hop is about 3.2 ns, so 5% derate costs
        0.32 ns of hold at slow.
@@ -155,8 +160,8 @@ unit gives -25,198,848 (model self-test).
      - serious
      - Hop ready means room for at least 5 more words, every valid word is
        taken, and every receiver has a FIFO with that reserve.
-     - unit bench of the result port; bench ``dump`` (tables through two
-       hops with the host stalling)
+     - unit bench of the result port; bench ``sparse`` and ``drops`` (tables
+       through two hops with ``res_ready`` random and held low)
    * - S2
      - W written from 8 to 4 between two runs left records r1 to r4 in the
        sums for good.
