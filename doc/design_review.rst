@@ -7,8 +7,8 @@ failing case. The plan was then fixed, and every finding names the test or
 run that covers it. Bench runs are the ``+test=`` runs of the top-level
 testbench (``tb/mda_top_tb.sv``). A second set of cases (S1 to S6) was found
 later by reading the plan; they are entered the same way, and L1 and L2 are
-layout findings that changed the floorplan. T1 was found by a bench run. The
-figures of R1 are those of W = 1; at W = 2 the right window St is -33,024 and
+layout findings that changed the floorplan. T1 to T4 were found by bench
+runs. The figures of R1 are those of W = 1; at W = 2 the right window St is -33,024 and
 the faulty unit gives -25,198,848 (model self-test).
 
 .. list-table::
@@ -227,6 +227,33 @@ the faulty unit gives -25,198,848 (model self-test).
        that Dn < 2^97 allows.
      - bench ``flat_counts``; divider unit bench at every period exponent
        from -102 to 96; model self-test at both ends
+   * - T2
+     - A write presented as ``rst_n`` falls is taken on the first ``aclk``
+       edges of the reset, since ready is registered and sees the reset a
+       cycle late. On the edge at which the register file first sees the
+       reset, the write is answered OKAY but discarded, so a configuration
+       write is lost without notice.
+     - serious
+     - Open. The port must refuse such a write, as the interface states, or
+       the interface must let it act. Either needs its own review.
+     - bench ``collisions`` (fails)
+   * - T3
+     - RUN cleared and set again before the drain, with W written just before.
+       W is sent to the partitions only while RUNNING is 0, and RUNNING stays
+       1 from the first run into the second, so the second run computes with
+       the old W while WINDOW_LENGTH reads the new one.
+     - serious
+     - Open. W must reach the partitions before the waiting run starts,
+       which needs its own review.
+     - bench ``collisions`` (fails)
+   * - T4
+     - RUN and CLEAR written in the clear that follows ``rst_n``. On the edge
+       between the two clears RUNNING reads 1, though the run has not
+       started.
+     - minor
+     - Open. RUNNING must stay low while a clear or dump waits ahead of the
+       run.
+     - bench ``collisions`` (fails)
 
 The bench run names above are those of the top-level testbench. A run that
 fails is listed in the README as open, with its first failing check.

@@ -22,7 +22,7 @@ pipeline's schedule (`window_pipeline.rst`) and the reference model
 The design is **not signed off**. Both levels are routed to GDS at full size.
 The partition's whole sign-off run is OPEN on port-path slack and its mutant
 score; the top's fails on gate-level simulation, one RTL comparison and one
-DRC rule. Figures come from the runs named in each row (`runs/`),
+DRC rule; and the bench run `collisions` fails (below). Figures come from the runs named in each row (`runs/`),
 made on the RTL of commit `96f33e8` with the flow as committed at `ee662ef`.
 The divider has changed since (below), and neither level has been rebuilt
 with it yet.
@@ -61,6 +61,12 @@ The main ones:
   alone misses 61 of 71 outputs by up to 0.121 ns at slow and 28 timestamp
   inputs by up to 0.016 ns of hold at fast. Flat timing across both levels
   meets every one of these paths (`make flat-timing`).
+* The bench run `collisions` fails on three faults of the RTL where
+  requests meet (review T2 to T4): a write presented as `rst_n` falls is
+  taken in the reset and may be answered OKAY without acting; W written just
+  before a run that waits for the previous drain is not used by that run;
+  and RUNNING reads 1 for an edge while a run waits behind two clears. While
+  it fails, the top's coverage and mutant checks do not run.
 * The partition's own mutant draw scores 26 of 30 on an unloaded machine and
   25 when the proof that one survivor is equivalent runs out of time; the
   other five survivors are not reachable within the specification. CI runs
@@ -85,7 +91,8 @@ t0 quotient. The bench run `flat_counts`, whose counts stand still but for one
 step, reached period exponents of 53 and 54, where the divider scaled t0's
 correction exactly only up to 46. The divider now takes a 96-bit t0 quotient,
 exact up to the largest exponent a window can have (96), in the same cycles,
-and all 12 bench runs pass on the RTL. Synthesis of the partition gives
+and all 12 bench runs passed on the RTL. The bench run `collisions` has
+since found three more faults (above), which are open. Synthesis of the partition gives
 32,580 cells and 495,323 um2 where the frozen RTL gave 31,187 cells and
 478,209 um2, so the routed partition will run at about 65% rather than
 62.6% (an estimate until it is rebuilt).
