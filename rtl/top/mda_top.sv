@@ -100,6 +100,7 @@ module mda_top
     .s_axi_rready(s_axi_rready),
     .s_axi_rdata(s_axi_rdata),
     .s_axi_rresp(s_axi_rresp),
+    .clock_reset_pin(~rst_n),
     .clock_reset_held(clock_reset_held),
     .running(running_status),
     .clearing(clearing_status),

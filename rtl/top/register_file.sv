@@ -29,6 +29,7 @@ module register_file
   output logic [31:0]         s_axi_rdata,
   output logic [1:0]          s_axi_rresp,
 
+  input  logic                clock_reset_pin,
   input  logic                clock_reset_held,
   input  logic                running,
   input  logic                clearing,
@@ -144,7 +145,6 @@ module register_file
   logic        address_take;
   logic        data_take;
   logic        write_fire;
-  logic        write_enable;
   logic [9:0]  write_address;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
@@ -158,10 +158,6 @@ module register_file
   assign write_address = address_held_q ? address_q : s_axi_awaddr[11:2];
   assign write_data = data_held_q ? data_q : s_axi_wdata;
   assign write_strobe = data_held_q ? strobe_q : s_axi_wstrb;
-
-  // A write that completes on the edge at which the clk reset is first seen
-  // is answered but has no effect, so no command slips into the reset.
-  assign write_enable = write_fire & ~clock_reset_held;
 
   assign address_held_d = (address_held_q | address_take) & ~write_fire;
   assign data_held_d = (data_held_q | data_take) & ~write_fire;
@@ -207,7 +203,11 @@ module register_file
     end
   end
 
-  assign accept_d = ~clock_reset_held & (block_count_d == 3'd0);
+  // rst_n is also taken from the pin, so that no ready flop is set at an
+  // aclk edge at which rst_n is already low. A write taken at the next edge,
+  // where rst_n fell in the second half of the cycle, still acts, and the
+  // clk side drops any command in it.
+  assign accept_d = ~clock_reset_pin & ~clock_reset_held & (block_count_d == 3'd0);
 
   // Register writes
   logic        run_d;
@@ -269,7 +269,7 @@ module register_file
     offset_write = 4'd0;
     config_write = 4'd0;
 
-    if (write_enable) begin
+    if (write_fire) begin
       if (write_address == ADDR_CONTROL && write_strobe[0]) begin
         run_d = write_data[0];
         start_command = write_data[0] & ~run_q;

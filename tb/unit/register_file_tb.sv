@@ -130,6 +130,7 @@ module register_file_tb;
     .s_axi_rready(rready),
     .s_axi_rdata(rdata),
     .s_axi_rresp(rresp),
+    .clock_reset_pin(~rst_n),
     .clock_reset_held(clock_reset_held),
     .running(running_status),
     .clearing(clearing_status),
