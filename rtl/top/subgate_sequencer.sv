@@ -408,8 +408,9 @@ module subgate_sequencer
   assign rewrite = rewrite_q;
   assign run_start = run_start_q;
   // A start that waits for a drain keeps RUNNING up across the idle edge
-  // between the two runs.
-  assign running_status = wait_first_q | wait_second_q | starting_q | running_q | draining_q | (start_pending_q & ~clearing_q & ~dumping_q);
+  // between the two runs. One that waits for a clear or dump, also one that
+  // is still held, leaves it low.
+  assign running_status = wait_first_q | wait_second_q | starting_q | running_q | draining_q | (start_pending_q & ~clearing_q & ~dumping_q & ~clear_pending_q & ~dump_pending_q);
   assign clearing_status = clearing_q;
   assign dumping_status = dumping_q;
   assign rejected = rejected_q;
