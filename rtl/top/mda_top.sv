@@ -159,6 +159,7 @@ module mda_top
   logic       dump;
   logic       rewrite_after_reset;
   logic       run_start;
+  logic       window_hold;
   logic       subgate_record_done;
   logic       table_record_done;
 
@@ -181,6 +182,7 @@ module mda_top
     .dump(dump),
     .rewrite(rewrite_after_reset),
     .run_start(run_start),
+    .window_hold(window_hold),
     .running_status(running_status),
     .clearing_status(clearing_status),
     .dumping_status(dumping_status),
@@ -213,7 +215,7 @@ module mda_top
       .config_written(command_pulses[9 + c]),
       .window_written(command_pulses[4]),
       .rewrite(rewrite_after_reset | aclock_reset_done),
-      .window_hold(running_status),
+      .window_hold(window_hold),
       .offset(channel_offset[32*c +: 32]),
       .config_word(channel_config[32*c +: 32]),
       .window_length(window_length),

@@ -30,6 +30,7 @@ module subgate_sequencer
   output logic        dump,
   output logic        rewrite,
   output logic        run_start,
+  output logic        window_hold,
 
   output logic        running_status,
   output logic        clearing_status,
@@ -411,6 +412,11 @@ module subgate_sequencer
   // between the two runs. One that waits for a clear or dump, also one that
   // is still held, leaves it low.
   assign running_status = wait_first_q | wait_second_q | starting_q | running_q | draining_q | (start_pending_q & ~clearing_q & ~dumping_q & ~clear_pending_q & ~dump_pending_q);
+  // W is held from a run's first strobe to the end of its drain, rather than
+  // while RUNNING is 1, so that a start that waits for a drain still sends a
+  // W written meanwhile. The last word let out reaches the partitions two
+  // edges ahead of the first strobe.
+  assign window_hold = starting_q | running_q | draining_q;
   assign clearing_status = clearing_q;
   assign dumping_status = dumping_q;
   assign rejected = rejected_q;

@@ -96,6 +96,7 @@ module register_file_tb;
   logic         dump;
   logic         rewrite_after_reset;
   logic         run_start;
+  logic         window_hold;
   logic         partition_rst_n [4];
   logic         ctl_strobe [4];
   logic         ctl_run [4];
@@ -189,6 +190,7 @@ module register_file_tb;
     .dump(dump),
     .rewrite(rewrite_after_reset),
     .run_start(run_start),
+    .window_hold(window_hold),
     .running_status(running_status),
     .clearing_status(clearing_status),
     .dumping_status(dumping_status),
@@ -210,7 +212,7 @@ module register_file_tb;
       .config_written(command_pulses[9 + c]),
       .window_written(command_pulses[4]),
       .rewrite(rewrite_after_reset | aclock_reset_done),
-      .window_hold(running_status),
+      .window_hold(window_hold),
       .offset(channel_offset[32*c +: 32]),
       .config_word(channel_config[32*c +: 32]),
       .window_length(window_length),
