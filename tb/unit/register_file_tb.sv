@@ -251,6 +251,7 @@ module register_file_tb;
   int  dump_edges [$];
   int  cfg_count [4][3];
   logic [31:0] cfg_last [4][3];
+  int  cfg_edge [4][3];
   int  reset_edges_seen;
 
   always @(posedge clk) begin
@@ -271,6 +272,7 @@ module register_file_tb;
       if (partition_rst_n[c] === 1'b1 && cfg_wr[c] && cfg_addr[c] < 4'd3) begin
         cfg_count[c][cfg_addr[c]]++;
         cfg_last[c][cfg_addr[c]] = cfg_data[c];
+        cfg_edge[c][cfg_addr[c]] = edge_count;
       end
       if (ctl_strobe[c] !== ctl_strobe[0] || ctl_run[c] !== ctl_run[0] || ctl_clear[c] !== ctl_clear[0] || ctl_dump[c] !== ctl_dump[0]) begin
         fail($sformatf("partition %0d controls differ from partition 0", c));
@@ -1116,6 +1118,95 @@ module register_file_tb;
     expect_equal(running_status, 0, "no run after aresetn");
   endtask
 
+  // Writes in flight: a write that meets the start of rst_n, RUN behind a
+  // clear held in the clear after rst_n, and W written before a run that
+  // waits for a drain
+  task automatic test_writes_in_flight();
+    int base;
+    int seen_edge;
+    int completed;
+    int fall_edge;
+    int first_strobe;
+    logic [31:0] data;
+    // rst_n first sampled from four clk edges before the edge that would
+    // take the write up to that edge. The write must not be taken once the
+    // ready flops were set with rst_n low, and a write taken must act.
+    for (int lead = 0; lead < 4; lead++) begin
+      write(12'h120, 32'h5000_0000 + 32'(lead));
+      @(posedge aclk);
+      base = edge_count;
+      seen_edge = base + 4 - lead;
+      fork
+        write_full(12'h120, 32'hA000_0000 + 32'(lead), 4'hF, 1, 1, completed);
+        begin
+          wait_edge(seen_edge - 1);
+          rst_n <= #1 1'b0;
+          repeat (4) @(posedge clk);
+          rst_n <= #1 1'b1;
+        end
+      join
+      if (completed > seen_edge + 1 && completed < seen_edge + 4) begin
+        fail($sformatf("write taken at edge %0d, in rst_n first seen at edge %0d", completed, seen_edge));
+      end
+      if (completed > seen_edge + 1 && lead < 2) begin
+        fail($sformatf("write with rst_n %0d edges ahead was not taken before it", lead));
+      end
+      wait_idle();
+      expect_read(12'h120, 32'hA000_0000 + 32'(lead), $sformatf("write meets rst_n %0d edges ahead", lead));
+    end
+    clear_status();
+    // RUN behind CLEAR, both written in the clear after rst_n: RUNNING stays
+    // 0 until the run starts after the second clear
+    clear_log();
+    rst_n <= #1 1'b0;
+    repeat (4) @(posedge clk);
+    rst_n <= #1 1'b1;
+    repeat (20) @(posedge aclk);
+    write(12'h000, 32'h2);
+    write(12'h000, 32'h1);
+    do begin
+      @(posedge clk);
+      if (running_status && (clearing_status || u_sequencer.clear_pending_q)) begin
+        fail("RUNNING while the run waits behind the clears");
+      end
+    end while (clearing_status || u_sequencer.clear_pending_q);
+    expect_equal(clear_edges.size(), 2, "the clear after rst_n and the clear written in it");
+    stop_and_drain();
+    // W written in the last sub-gate, then RUN cleared and set again: the
+    // run keeps its W, and the next one starts with the new W
+    write(12'h00C, 32'd3);
+    write(12'h008, 32'd128);
+    write(12'h000, 32'h1);
+    repeat (300) @(posedge clk);
+    clear_log();
+    write(12'h00C, 32'd6);
+    write(12'h000, 32'h0);
+    write(12'h000, 32'h1);
+    while (!u_sequencer.draining_q) begin
+      @(posedge clk);
+    end
+    expect_equal(cfg_count[0][2], 0, "W held during the run");
+    fork
+      begin
+        repeat (8) records_done(1);
+      end
+      wait_fall_draining(fall_edge);
+    join
+    wait_edge(fall_edge + 8);
+    first_strobe = -1;
+    foreach (strobe_edges[i]) begin
+      if (strobe_edges[i] > fall_edge && first_strobe < 0) begin
+        first_strobe = strobe_edges[i];
+      end
+    end
+    expect_equal(first_strobe, fall_edge + 6, "b_0 after the drain");
+    for (int c = 0; c < 4; c++) begin
+      expect_equal(cfg_last[c][2], 6, "W of the run after the drain");
+      expect_equal(cfg_count[c][2] == 1 && cfg_edge[c][2] > fall_edge && cfg_edge[c][2] < first_strobe, 1, "W sent between the drain and b_0");
+    end
+    stop_and_drain();
+  endtask
+
   // Random traffic on both channels with random handshake delays, checked
   // against a register model
   task automatic test_random_traffic();
@@ -1266,6 +1357,13 @@ module register_file_tb;
 
   initial begin
     wait (phase == 13);
+    $display("%0.1f us: test_writes_in_flight", $realtime / 1000.0);
+    test_writes_in_flight();
+    phase = 14;
+  end
+
+  initial begin
+    wait (phase == 14);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
