@@ -234,26 +234,30 @@ the faulty unit gives -25,198,848 (model self-test).
        reset, the write is answered OKAY but discarded, so a configuration
        write is lost without notice.
      - serious
-     - Open. The port must refuse such a write, as the interface states, or
-       the interface must let it act. Either needs its own review.
-     - bench ``collisions`` (fails)
+     - Fixed. The ready flops also take ``rst_n`` from its pin, so the port
+       takes a transfer at most at the first ``aclk`` edge at which ``rst_n``
+       reads low, and every write it answers acts. Refusing that one transfer
+       too would need a path from the middle ``clk`` edge to the ready outputs
+       that missed the clock by 0.43 ns, so the interface lets it act.
+     - bench ``collisions``; register file unit bench
    * - T3
      - RUN cleared and set again before the drain, with W written just before.
        W is sent to the partitions only while RUNNING is 0, and RUNNING stays
        1 from the first run into the second, so the second run computes with
        the old W while WINDOW_LENGTH reads the new one.
      - serious
-     - Open. W must reach the partitions before the waiting run starts,
-       which needs its own review.
-     - bench ``collisions`` (fails)
+     - Fixed. W is held back from the partitions only from a run's first
+       strobe to the end of its drain, so it is sent between the drain and
+       the waiting run's b_0.
+     - bench ``collisions``; register file unit bench
    * - T4
      - RUN and CLEAR written in the clear that follows ``rst_n``. On the edge
        between the two clears RUNNING reads 1, though the run has not
        started.
      - minor
-     - Open. RUNNING must stay low while a clear or dump waits ahead of the
+     - Fixed. RUNNING stays low while a clear or dump is held ahead of the
        run.
-     - bench ``collisions`` (fails)
+     - bench ``collisions``; register file unit bench
 
 The bench run names above are those of the top-level testbench. A run that
 fails is listed in the README as open, with its first failing check.

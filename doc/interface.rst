@@ -502,8 +502,10 @@ value written. CH_OFFSET and CH_CONFIG are sent at once, also during a run.
 The channel then uses the new value from the cycle it arrives, so hits of that
 sub-gate may fall into bins of either setting, and disabling a lane drops its
 timestamps from then on. The host should change them only while stopped.
-WINDOW_LENGTH is sent only while RUNNING is 0, so a run keeps the W it started
-with.
+WINDOW_LENGTH is sent only while no run is in progress, that is outside the
+time from a run's first strobe to the end of its drain, so a run keeps the W
+it started with, and a run that waits for a drain starts with the W written
+before it.
 
 A clear lasts 256 cycles at the partitions. A dump sends, for each channel,
 its histogram record and then its minimum/maximum record, and the order
@@ -539,9 +541,12 @@ Resets
    reset ends, every channel's configuration is written again.
 
 Either reset
-   The AXI4-Lite port accepts no transfer while either reset is asserted. A
-   write that meets the start of ``rst_n`` is either taken before it, and
-   acts, or waits until after it. A transfer presented as ``rst_n`` ends is
+   The AXI4-Lite port accepts no transfer while ``aresetn`` is asserted.
+   ``rst_n`` belongs to ``clk``, so the port can still take a transfer at the
+   first ``aclk`` edge at which ``rst_n`` reads low, but at no later edge
+   until the reset ends. A write taken at that edge acts on its register, and
+   the command in a CONTROL write is dropped, as ``rst_n`` clears RUN, CLEAR
+   and DUMP. A transfer presented as ``rst_n`` ends is
    taken at the sixth ``aclk`` edge after it, and one presented as
    ``aresetn`` ends at the second. A response that was already valid stays
    valid until taken. Timestamps are ignored during ``rst_n`` and during a

@@ -195,14 +195,18 @@ module axi_lite_master (
   logic [31:0] r_held_data;
   logic [1:0]  r_held_resp;
 
+  // rst_n belongs to clk, so the port may still take a transfer at the
+  // first aclk edge at which rst_n reads low, but at none after it.
+  logic        rst_n_last_edge = 1'b1;
+
   always @(posedge aclk) begin
     logic handshake;
     handshake = (awvalid && awready) || (wvalid && wready) || (arvalid && arready);
 
     if (check_enable) begin
-      if (!rst_n || !aresetn) begin
+      if (!aresetn || (!rst_n && !rst_n_last_edge)) begin
         if (handshake) fail($sformatf("transfer accepted while a reset is asserted (rst_n %b, aresetn %b)", rst_n, aresetn));
-      end else if (since_clk_reset < 3) begin
+      end else if (rst_n && since_clk_reset < 3) begin
         if (handshake) begin
           handshakes_in_blackout++;
           fail($sformatf("transfer accepted at aclk edge %0d after rst_n ended", since_clk_reset + 2));
@@ -218,6 +222,7 @@ module axi_lite_master (
       end
     end
 
+    rst_n_last_edge <= rst_n;
     b_waiting <= bvalid === 1'b1 && !bready;
     b_held <= bresp;
     r_waiting <= rvalid === 1'b1 && !rready;
