@@ -4,7 +4,14 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads="${THREADS:-8}"
+# The layout runs at the thread count that CI uses, so that both give the same
+# database; the sign-off command takes more jobs.
+threads="${THREADS:-4}"
+jobs="${JOBS:-8}"
+record=()
+if [ -n "${RECORD:-}" ]; then
+  record=(--record)
+fi
 logs=build/signoff-logs
 mkdir -p "$logs"
 results=()
@@ -25,11 +32,11 @@ run() {
 
 # Partition
 run channel-flow make THREADS=$threads mda_channel-finish mda_channel-views
-run channel-signoff signoff run signoff/mda_channel.toml -j $threads
+run channel-signoff signoff run signoff/mda_channel.toml -j $jobs "${record[@]}"
 
 # Top
 run top-flow make THREADS=$threads mda_top-finish
-run top-signoff signoff run signoff/mda_top.toml -j $threads
+run top-signoff signoff run signoff/mda_top.toml -j $jobs "${record[@]}"
 
 # Own checks
 run floorplan-check make floorplan-check
