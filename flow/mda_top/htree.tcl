@@ -184,6 +184,56 @@ foreach iterm $aclk_loads {
   $iterm connect $aclock_top
 }
 
+# TopMetal2 tracks
+# TopMetal2 lines need 5 um to a line wider than 5 um that they run beside
+# for over 50 um (the kit's wide-line spacing), which the router's rules
+# lack. Only the clock trees route on TopMetal2, so its tracks are laid again
+# from the supply straps: a track stays where its wire keeps that spacing
+# from every wide strap and the layer's own spacing from the others. Over the
+# partitions that leaves the track midway between two straps, and the north
+# strip keeps the channel that the power grid left for the branches.
+set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
+set half_wire [expr {[$top_metal2 getWidth] / 2}]
+set wide [expr {round(5.0 * $dbu)}]
+set keep_outs {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_metal2} continue
+      set spacing [expr {[$box getDY] > $wide ? $wide : [$top_metal2 getSpacing]}]
+      lappend keep_outs [list [expr {[$box yMin] - $spacing - $half_wire}] [expr {[$box yMax] + $spacing + $half_wire}]]
+    }
+  }
+}
+set grid [$block findTrackGrid $top_metal2]
+lassign [$grid getGridPatternX 0] x_origin x_count x_step
+lassign [$grid getGridPatternY 0] y_origin y_count y_step
+set tracks {}
+for {set index 0} {$index < $y_count} {incr index} {
+  set y [expr {$y_origin + $index * $y_step}]
+  set free 1
+  foreach range $keep_outs {
+    if {$y > [lindex $range 0] && $y < [lindex $range 1]} { set free 0; break }
+  }
+  if {$free} { lappend tracks $y }
+}
+odb::dbTrackGrid_destroy $grid
+set grid [odb::dbTrackGrid_create $block $top_metal2]
+$grid addGridPatternX $x_origin $x_count $x_step
+set start [lindex $tracks 0]
+set count 1
+foreach y [concat [lrange $tracks 1 end] {{}}] {
+  if {$y ne "" && $y == $start + $count * $y_step} { incr count; continue }
+  $grid addGridPatternY $start $count $y_step
+  if {$y ne ""} { set start $y; set count 1 }
+}
+
+# West of the centre the strip carries both stage nets and both tap nets
+# side by side.
+set strip_tracks [llength [lmap y $tracks { expr {$y > $pin_y * $dbu ? $y : [continue]} }]]
+puts "TopMetal2 tracks: [llength $tracks] of $y_count, $strip_tracks in the north strip"
+if {$strip_tracks < 4} { error "the north strip has $strip_tracks TopMetal2 tracks, and the branches need 4" }
+
 # Routing of the tree
 # Trunks and branches keep to TopMetal1 and TopMetal2, and each stage's nets
 # are held to one length within 20 um, so every tap sees the same wire. 20 um

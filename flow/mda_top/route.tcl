@@ -65,11 +65,14 @@ set_clock_uncertainty -hold 0.1 [get_pins -of_objects [get_cells -hierarchical -
 
 # Signals use Metal2 to TopMetal1, and TopMetal2 is kept for the supply and
 # the clock. Metal2 keeps some room for the cells' pin access; the crossing
-# of the SRAM band and the turn into the north strip need the rest.
+# of the SRAM band and the turn into the north strip need the rest. Wires
+# keep to the tracks: the global router would otherwise lay closer tracks on
+# the upper layers as a last resort, and TopMetal2 has only those that the
+# H-tree script left clear of the wide supply straps.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal2
 set_global_routing_layer_adjustment Metal2-TopMetal2 0.0
 set_global_routing_layer_adjustment Metal2 0.15
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+global_route -congestion_report_file $reports/congestion.rpt -verbose -keep_to_tracks
 
 # Timing on global routes
 estimate_parasitics -global_routing
