@@ -22,7 +22,10 @@ proc input_pins {net} {
 
 # Timestamp paths
 # The budget sheet gives the timestamps no cell at the top beyond their port
-# buffers: the partition meets their hold inside. Repair leaves them alone.
+# buffers: the partition meets their hold inside. Repair leaves them alone,
+# and the port buffers keep their places under the partition pins. The
+# south row has no room to spare, and legalizing there once pushed a port
+# buffer 113 um along it.
 set timestamp_nets {}
 foreach port [$block getBTerms] {
   if {![string match ts* [$port getName]]} continue
@@ -30,7 +33,9 @@ foreach port [$block getBTerms] {
   lappend timestamp_nets [$net getName]
   foreach iterm [$net getITerms] {
     set output [[$iterm getInst] findITerm X]
-    if {$output ne "NULL"} { lappend timestamp_nets [[$output getNet] getName] }
+    if {$output eq "NULL"} continue
+    lappend timestamp_nets [[$output getNet] getName]
+    [$iterm getInst] setPlacementStatus FIRM
   }
 }
 set_dont_touch $timestamp_nets
@@ -48,6 +53,66 @@ foreach inst [$block getInsts] {
   lappend srams [list $inst $pins]
 }
 
+# Arrivals
+# The top's flops must meet the partitions' mean register arrival, their
+# tap and their own latency from that corner's view, within 0.05 ns at slow
+# and at fast. The tree's choice and the balance read this on a trial route:
+# the legal placement and a global and quick detailed route of the whole
+# top, extracted at each corner and then taken back. On global routes alone
+# the top's tree read up to 0.06 ns early at slow against the routed top,
+# because the estimates miss what its TopMetal wires couple to the straps
+# beside them. Other steps read the global routes.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal2
+set_global_routing_layer_adjustment Metal2-TopMetal2 0.0
+set_global_routing_layer_adjustment Metal2 0.15
+corner_wire_rc
+
+proc mean_arrival {pins clock {corner slow}} {
+  mean [lmap pin $pins { rise_arrival [get_pins $pin] $clock $corner }]
+}
+
+lassign [clock_sinks clk] top_flops top_srams partition_pins
+lassign [clock_sinks aclk] aclk_flops aclk_srams aclk_partitions
+set top_flops [lmap pin $top_flops { get_full_name $pin }]
+set aclk_flops [lmap pin $aclk_flops { get_full_name $pin }]
+set partition_pins [lmap pin $partition_pins { get_full_name $pin }]
+set tree_nets [lmap net [$block getNets] {
+  expr {[string match htree_* [$net getName]] || [$net getName] eq "aclock_trunk" ? [$net getName] : [continue]}
+}]
+
+proc partition_target {corner} {
+  set arrivals [lmap pin $::partition_pins { rise_arrival [get_pins $pin] clk $corner }]
+  set slew [tcl::mathfunc::max {*}[lmap pin $::partition_pins { get_property [get_pins $pin] slew_max }]]
+  lassign [partition_latency [partition_view $corner] $slew] latency_min latency_max
+  expr {[mean $arrivals] + ($latency_min + $latency_max) / 2.0}
+}
+
+proc tap_spread {corner} {
+  set arrivals [lmap pin [concat $::partition_pins htree_tap/A] { rise_arrival [get_pins $pin] clk $corner }]
+  expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+
+# Misses of the top's flops against the partitions, or of aclk's flops
+# against the top's, at slow and fast, and the tap spread at slow: on the
+# present parasitics, or on a trial route
+proc misses {kind {route 0}} {
+  if {$route} {
+    begin_trial
+    detailed_placement
+    global_route -allow_congestion -keep_to_tracks
+    detailed_route -first_nets $::tree_nets -quick -no_timing -verbose 0
+    corner_parasitics $::reports/trial $::design
+  }
+  set misses [lmap corner {slow fast} {
+    set top [mean_arrival $::top_flops clk $corner]
+    expr {$kind eq "clk" ? $top - [partition_target $corner] : [mean_arrival $::aclk_flops aclk $corner] - $top}
+  }]
+  lappend misses [tap_spread slow]
+  if {$route} { end_trial -undo }
+  return $misses
+}
+proc worst {misses} { tcl::mathfunc::max {*}[lmap miss [lrange $misses 0 1] { expr {abs($miss)} }] }
+
 # Trees
 # The nets behind the top's clock gates get their trees first. The tap's
 # tree is built next and takes their delay into its balance. aclk's tree
@@ -60,36 +125,50 @@ foreach iterm [[$block findNet clock_top] getITerms] {
   if {$gate_output ne "NULL" && [$iterm isInputSignal]} { lappend gated [[$gate_output getNet] getName] }
 }
 puts "gated clock nets: $gated"
-set tree_args {-root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  -sink_clustering_size 8 -max_skew 0.15}
-if {[llength $gated]} {
-  clock_tree_synthesis -clk_nets $gated {*}$tree_args
-}
-clock_tree_synthesis -clk_nets {clock_top aclock_top} {*}$tree_args
 
-# The tap buffer drives the tree's first level itself: the builder's own root
-# buffer beside it would add a stage that the partitions' branches lack.
-foreach net {clock_top aclock_top} {
-  set roots {}
-  foreach iterm [[$block findNet $net] getITerms] {
-    if {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]]} { lappend roots [[$iterm getInst] getName] }
+proc build_trees {cells cluster} {
+  set arguments [list -root_buf sg13g2_buf_16 -buf_list $cells -sink_clustering_size $cluster -max_skew 0.15]
+  if {[llength $::gated]} {
+    clock_tree_synthesis -clk_nets $::gated {*}$arguments
   }
-  if {[llength $roots]} { remove_buffers {*}$roots }
+  clock_tree_synthesis -clk_nets {clock_top aclock_top} {*}$arguments
+
+  # The tap buffer drives the tree's first level itself: the builder's own
+  # root buffer beside it would add a stage that the partitions' branches
+  # lack.
+  foreach net {clock_top aclock_top} {
+    set roots {}
+    foreach iterm [[$::block findNet $net] getITerms] {
+      if {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]]} { lappend roots [[$iterm getInst] getName] }
+    }
+    if {[llength $roots]} { remove_buffers {*}$roots }
+  }
 }
 
-# Arrivals from a global route
-# The placement badly overrates the H-tree's TopMetal wires, so arrivals are
-# read at the slow corner on global routes from here on, with the corner's
-# capacitance as the extraction will give it.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal2
-corner_wire_rc
-global_route -allow_congestion
+# The tree's latency moves by a whole level, 0.1 to 0.2 ns at slow, with
+# its cells and leaf clusters, which is more than the balance allows and
+# more than the H-tree's taps can take up within their 0.1 ns: a matched
+# sg13g2_buf_8 ahead of both partition branch buffers moved their taps
+# 0.10 ns from the top's. So the tree is built with each set of cells and
+# cluster size, and the one whose flops come nearest the partitions'
+# registers at the worse corner is kept.
+file mkdir $reports/trial
+set best {}
+foreach cells {{sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {sg13g2_buf_8 sg13g2_buf_16} {sg13g2_buf_16}} {
+  foreach cluster {6 7 8} {
+    begin_trial
+    build_trees $cells $cluster
+    set misses [misses clk 1]
+    end_trial -undo
+    puts [format "tree of %s, clusters of %d: misses %+.3f ns slow, %+.3f ns fast, tap spread %.3f ns" $cells $cluster {*}$misses]
+    if {$best eq "" || [worst $misses] < [worst [lindex $best 2]]} { set best [list $cells $cluster $misses] }
+  }
+}
+lassign $best cells cluster misses
+build_trees $cells $cluster
+global_route -allow_congestion -keep_to_tracks
 estimate_parasitics -global_routing
-set tolerance 0.05
-
-proc mean_arrival {pins clock} {
-  mean [lmap pin $pins { rise_arrival [get_pins $pin] $clock slow }]
-}
+puts [format "tree of %s, clusters of %d kept" $cells $cluster]
 
 # A buffer before load pins of one net, routed and timed
 proc insert_delay {pins cell name x y} {
@@ -158,64 +237,64 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 # Latency balance
-# The top's flops must meet the mean arrival at the partitions' registers
-# (their tap and their own latency from the view) within 0.05 ns, and aclk's
-# flops the top's clk flops. Where a tree comes early, clock buffers go
-# between its tap and its root: sg13g2_buf_4 while a whole one fits, and the
-# last one of the size that comes nearest.
-lassign [clock_sinks clk] top_flops top_srams partition_pins
-lassign [clock_sinks aclk] aclk_flops aclk_srams aclk_partitions
-set top_flops [lmap pin $top_flops { get_full_name $pin }]
-set aclk_flops [lmap pin $aclk_flops { get_full_name $pin }]
-set pin_arrivals [lmap pin $partition_pins { rise_arrival $pin clk slow }]
-set pin_slew [tcl::mathfunc::max {*}[lmap pin $partition_pins { get_property $pin slew_max }]]
-lassign [partition_latency [partition_view slow] $pin_slew] latency_min latency_max
-set partition_target [expr {[mean $pin_arrivals] + ($latency_min + $latency_max) / 2.0}]
-puts [format "partition taps %.3f to %.3f ns, own latency %.3f to %.3f ns, mean register arrival %.3f ns" \
-  [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $latency_min $latency_max $partition_target]
+# Where the kept tree still comes early, clock buffers go between the tap and
+# the tree's first level, and between aclk's root and its tree until aclk's
+# flops meet the top's clk flops: whole sg13g2_buf_16 steps while one leaves
+# both corners on the same side, then the one cell that leaves the smallest
+# miss. Each step is read on the global routes, with the difference that one
+# trial route showed against them added at each corner.
+set delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-proc balance {name tap_net clock flops target} {
-  set driver [[[$::block findNet $tap_net] getFirstOutput] getInst]
+# A delay buffer before the loads of a tap net
+proc add_delay {net cell} {
+  set driver [[[$::block findNet $net] getFirstOutput] getInst]
   lassign [$driver getLocation] x y
-  set x [expr {$x / double($::dbu)}]
-  set y [expr {$y / double($::dbu) + 3.78}]
-  set loads [input_pins $tap_net]
-  set start [mean_arrival $flops $clock]
-  set before [mean_arrival $loads $clock]
-  set count 0
-  set step 0.12
-  set shift 0.0
-  while {$target - $start - $shift > $step} {
-    insert_delay [input_pins $tap_net] sg13g2_buf_4 ${name}_delay $x $y
-    incr count
-    set now [expr {[mean_arrival $loads $clock] - $before}]
-    set step [expr {$now - $shift}]
-    set shift $now
-    if {$step <= 0.0 || $count > 40} { error "$name: delay buffers add nothing ($step ns after $count)" }
-  }
-  set remaining [expr {$target - $start - $shift}]
-  if {$remaining > $::tolerance} {
-    set best [list $remaining {}]
-    foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
-      begin_trial
-      insert_delay [input_pins $tap_net] $cell ${name}_delay $x $y
-      set miss [expr {abs($target - $start - ([mean_arrival $loads $clock] - $before))}]
-      end_trial -undo
-      if {$miss < [lindex $best 0]} { set best [list $miss $cell] }
-    }
-    if {[lindex $best 1] ne ""} {
-      insert_delay [input_pins $tap_net] [lindex $best 1] ${name}_delay $x $y
-      incr count
-    }
-  }
-  set after [mean_arrival $flops $clock]
-  puts [format "%s: %d delay buffers, mean flop arrival %.3f ns, target %.3f ns, off by %+.3f ns" \
-    $name $count $after $target [expr {$after - $target}]]
-  return $after
+  insert_delay [input_pins $net] $cell ${net}_delay [expr {$x / double($::dbu)}] [expr {$y / double($::dbu) + 3.78}]
 }
 
-set top_arrival [balance clock_top clock_top clk $top_flops $partition_target]
-set aclk_arrival [balance aclock_top aclock_top aclk $aclk_flops $top_arrival]
+proc corrected {kind offsets} {
+  lmap miss [misses $kind] offset $offsets { expr {$miss + $offset} }
+}
+
+proc trials {kind net cells offsets} {
+  lmap cell $cells {
+    begin_trial
+    add_delay $net $cell
+    set misses [corrected $kind $offsets]
+    end_trial -undo
+    list $cell $misses
+  }
+}
+
+proc balance {kind net} {
+  set offsets [lmap routed [misses $kind 1] estimated [misses $kind] { expr {$routed - $estimated} }]
+  set count 0
+  set misses [corrected $kind $offsets]
+  puts [format "%s: misses %+.3f ns slow and %+.3f ns fast on the trial route, %+.3f and %+.3f ns more than on global routes" \
+    $kind {*}[lrange $misses 0 1] {*}[lrange $offsets 0 1]]
+  while {$count < 40} {
+    set best {}
+    foreach trial [trials $kind $net sg13g2_buf_16 $offsets] {
+      set after [lindex $trial 1]
+      if {[mean [lrange $after 0 1]] * [mean [lrange $misses 0 1]] > 0 && [worst $after] < [worst $misses]} { set best $trial }
+    }
+    if {$best eq ""} {
+      foreach trial [trials $kind $net $::delay_cells $offsets] {
+        set after [lindex $trial 1]
+        if {[worst $after] < [worst $misses] - 0.002 && ($best eq "" || [worst $after] < [worst [lindex $best 1]])} { set best $trial }
+      }
+    }
+    if {$best eq ""} break
+    lassign $best cell misses
+    add_delay $net $cell
+    incr count
+  }
+  puts [format "%s: %d delay buffers, misses %+.3f ns slow and %+.3f ns fast" $kind $count {*}[lrange $misses 0 1]]
+}
+
+balance clk clock_top
+balance aclk aclock_top
+file delete -force $reports/trial
 
 set_dont_touch [lmap inst [$block getInsts] {
   expr {[string match *_delay* [$inst getName]] || [string match sram_clock* [$inst getName]] ? [$inst getName] : [continue]}

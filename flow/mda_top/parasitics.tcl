@@ -22,8 +22,21 @@ proc corner_parasitics {folder name} {
 }
 
 # Estimates with the same spread: the platform's wire values, with 12% more
-# capacitance at the slow corner and 12% less at the fast one
+# capacitance at the slow corner and 12% less at the fast one. The platform
+# has none for TopMetal1 and TopMetal2, which left the H-tree's wires free of
+# charge in the estimates, so these two take the technology LEF's sheet and
+# edge values at their default width.
 proc corner_wire_rc {} {
+  set tech [ord::get_db_tech]
+  foreach name {TopMetal1 TopMetal2} {
+    set layer [$tech findLayer $name]
+    set width [expr {[$layer getWidth] / double([$tech getDbUnitsPerMicron])}]
+    set resistance [expr {[$layer getResistance] / $width / 1000.0}]
+    set capacitance [expr {[$layer getCapacitance] * $width + 2 * [$layer getEdgeCapacitance]}]
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+      set_layer_rc -layer $name -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
+    }
+  }
   set file [open $::platform/setRC.tcl]
   set lines [split [read $file] "\n"]
   close $file
