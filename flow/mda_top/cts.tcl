@@ -241,8 +241,10 @@ estimate_parasitics -global_routing
 # the tree's first level, and between aclk's root and its tree until aclk's
 # flops meet the top's clk flops: whole sg13g2_buf_16 steps while one leaves
 # both corners on the same side, then the one cell that leaves the smallest
-# miss. Each step is read on the global routes, with the difference that one
-# trial route showed against them added at each corner.
+# miss. Each step is chosen on the global routes, with the difference that a
+# trial route shows against them added at each corner, and kept only if a
+# trial route with it misses less. A first buffer that drives the tree's first
+# level read 0.13 ns more on global routes than routed.
 set delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # A delay buffer before the loads of a tap net
@@ -252,27 +254,22 @@ proc add_delay {net cell} {
   insert_delay [input_pins $net] $cell ${net}_delay [expr {$x / double($::dbu)}] [expr {$y / double($::dbu) + 3.78}]
 }
 
-proc corrected {kind offsets} {
-  lmap miss [misses $kind] offset $offsets { expr {$miss + $offset} }
-}
-
+# Misses with each cell, on global routes corrected by the given offsets
 proc trials {kind net cells offsets} {
   lmap cell $cells {
     begin_trial
     add_delay $net $cell
-    set misses [corrected $kind $offsets]
+    set misses [lmap miss [misses $kind] offset $offsets { expr {$miss + $offset} }]
     end_trial -undo
     list $cell $misses
   }
 }
 
 proc balance {kind net} {
-  set offsets [lmap routed [misses $kind 1] estimated [misses $kind] { expr {$routed - $estimated} }]
   set count 0
-  set misses [corrected $kind $offsets]
-  puts [format "%s: misses %+.3f ns slow and %+.3f ns fast on the trial route, %+.3f and %+.3f ns more than on global routes" \
-    $kind {*}[lrange $misses 0 1] {*}[lrange $offsets 0 1]]
+  set misses [misses $kind 1]
   while {$count < 40} {
+    set offsets [lmap routed $misses estimated [misses $kind] { expr {$routed - $estimated} }]
     set best {}
     foreach trial [trials $kind $net sg13g2_buf_16 $offsets] {
       set after [lindex $trial 1]
@@ -285,11 +282,18 @@ proc balance {kind net} {
       }
     }
     if {$best eq ""} break
-    lassign $best cell misses
-    add_delay $net $cell
+    begin_trial
+    add_delay $net [lindex $best 0]
+    set after [misses $kind 1]
+    if {[worst $after] >= [worst $misses] - 0.002} {
+      end_trial -undo
+      break
+    }
+    end_trial -keep
+    set misses $after
     incr count
   }
-  puts [format "%s: %d delay buffers, misses %+.3f ns slow and %+.3f ns fast" $kind $count {*}[lrange $misses 0 1]]
+  puts [format "%s: %d delay buffers, misses %+.3f ns slow and %+.3f ns fast on the trial route" $kind $count {*}[lrange $misses 0 1]]
 }
 
 balance clk clock_top
