@@ -96,18 +96,23 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` are horizontal TopMetal2 straps, and every strap is a
-pin. Of each net, 29 straps 6 um wide on a 40 um pitch run the full width of
-the die and reach the west and east edges, where the chip's grid joins them.
-Narrow 2 um straps near the south edge (one ``VDD``, two ``VSS``) feed the
-timestamp port buffers, and one more ``VSS`` strap near the north edge stops
-short of the edges on either side of the north pins. TopMetal2 is the top
-metal, so nothing of the chip can pass over the block.
+pin that runs the full width of the die and reaches the west and east
+edges, where the chip's grid joins them. Straps 6 um wide on a 40 um pitch
+for each net (28 of ``VDD``, 29 of ``VSS``) cover the die up to the
+partitions' north edge. A pair of 2 um straps (one of each net) near the
+south edge feeds the timestamp port buffers, and another near the north
+edge feeds the north strip, whose TopMetal2 is otherwise left to the
+H-tree. TopMetal2 is the top metal, so nothing of the chip can pass over
+the block.
 
 The block draws about 136 mW at the typical corner on the bench workload,
 which is 113 mA on each rail at 1.2 V (run 030, an estimate). Its own static
 drop is 0.671% on ``VDD`` and 0.099% on ``VSS`` against the 3% that the two
 levels share (``make power-report``), with the supplies taken as ideal at the
-straps, so the chip's own drop adds to these.
+straps, so the chip's own drop adds to these. Since the north strip has only
+its 2 um pair, the top's own share on ``VDD`` is 0.882% against 0.589%
+before, at a clock buffer in the strip (run 031), which puts the sum near
+0.96%.
 
 Keep-outs
 ---------
@@ -116,8 +121,7 @@ Keep-outs
   trunk, so no chip wire, cell or fill may overlap it.
 * Chip TopMetal2 beside the block's straps keeps the kit's spacing for wide
   lines, 5 um where they run side by side for more than 50 um (rule
-  TM2.bR). The block's own H-tree breaks this rule in 10 places today
-  (run 030).
+  TM2.bR), as the block's own H-tree and grid do (run 031).
 * Pins are reached from outside on Metal4, at the edge. The partitions stand
   10 um inside the west, south and east edges, and the row of cells along
   the south edge below them holds the timestamp port buffers, so the chip's

@@ -266,14 +266,20 @@ north strip, midway between a pair's clock pins (x = 1,651 and 4,265 um),
 and each branch buffer drives a 1,269 um wire to both pins of its pair. The
 top's branch follows the west branch to its branch point and comes back
 1,269 um along the strip to the top's tap buffer near the centre, so every
-tap sees the same wire and the same buffers. The tap buffer drives the
-top's own tree, and delay buffers after the tap would bring the tree's mean
-arrival up to the partitions' own latency; on the routed views none were
-needed (0.034 ns at slow). The readout SRAMs take their clock from a buffer
-of their own about 0.2 ns ahead of their capture flops. ``aclk`` has a port
-buffer, a trunk and a root at the centre, and seven delay buffers bring its
-tree to the top's ``clk`` flops. ``make mda_top-clock-report`` checks tap
-spread, insertion delay, skew and this balance on the routed top.
+tap sees the same wire and the same buffers. In the north strip the
+branches run on TopMetal2 tracks that keep the kit's 5 um from the wide
+supply straps. The tap buffer drives the top's own tree. That tree is built
+with three cell sets and three leaf cluster sizes, each read on a trial
+route against the partitions' own latency from their views at slow and
+fast, and the nearest is kept; delay buffers after the tap bring it up if
+it is still early. On the partition's views of run 050 four were needed,
+and the top's flops end 0.046 ns after the partitions' registers at slow
+and 0.041 ns before them at fast (run 032). The readout SRAMs take their
+clock from a buffer of their own about 0.2 ns ahead of their capture flops.
+``aclk`` has a port buffer, a trunk and a root at the centre, and delay
+buffers (16 in run 032) bring its tree to the top's ``clk`` flops.
+``make mda_top-clock-report`` checks tap spread, insertion delay, skew and
+this balance on the routed top.
 
 The clock budget is:
 

@@ -29,6 +29,8 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 028,96f33e8,1229 x 1133,whole sign-off (FAIL: equiv rtl structure record; open: slack mutants),-0.121,-3.406,-0.016,0,0,600720,62.6,028-partition-signoff.rst
 029,96f33e8,1229 x 1133,whole sign-off (OPEN: slack mutants),-0.121,-3.406,-0.016,0,0,600724,62.6,029-partition-signoff-open.rst
 030,96f33e8,5916 x 1183,whole sign-off (FAIL: gatesim rtl structure drc; open: levels),0.254,0.000,0.099,0,10,453469,,030-top-signoff.rst
+031,270ca51,5916 x 1183,final (TopMetal2 tracks from the straps; sign-off drc),0.274,0.000,0.102,0,0,456962,,031-top-tm2-spacing.rst
+032,270ca51,5916 x 1183,final (tree chosen on trial routes; partition of run 050; clock report slack flat timing),0.274,0.000,0.102,0,0,456962,,032-top-clock-balance.rst
 040,96f33e8,5916 x 1183,flat timing of both levels (layouts of runs 029 and 030),0.033,0.000,0.062,,,,,040-flat-timing.rst
 050,6c41ae4,1229 x 1133,final (budgets from the routed tree; sign-off timing),0.061,0.000,0.054,0,0,605944,63.1,050-partition-budgets.rst
 052,96f33e8,1229 x 1133,function checks with the partition's own bench (bench coverage mutants gatesim pass),,,,,,,,052-partition-bench.rst

@@ -42,13 +42,13 @@ with it yet.
 | Hold, partition (fast, 50 ps) | not negative | -0.016 ns on 28 timestamp inputs (open) | 029 |
 | Setup and hold, top | not negative | setup +0.254 ns (slow), hold +0.099 ns, every mode and corner | 030 |
 | Flat setup and hold across both levels | not negative in every mode and corner | setup +0.033 ns (slow), hold +0.062 ns (fast); every position beside its budgets in `build/mda_top/flat/` | 030 |
-| Insertion delay | at most 5.1 ns | 2.09 ns (slow) | 030 |
-| Tap arrivals | within 100 ps | 38 ps (slow) | 030 |
-| Skew | at most 0.6 ns | 0.41 ns (slow) | 030 |
-| Top tree against the partitions' latency | within 0.05 ns | 0.092 ns late at slow (open) | 030 |
+| Insertion delay | at most 5.1 ns | 2.52 ns (slow) | 032 |
+| Tap arrivals | within 100 ps | 41 ps (slow) | 032 |
+| Skew | at most 0.6 ns | 0.50 ns (slow) | 032 |
+| Top tree against the partitions' latency | within 0.05 ns | 0.046 ns late at slow, 0.041 ns early at fast | 032 |
 | Hold buffers | under 2% of cell area a level | 1.16% partition, 1.32% top | 029, 030 |
-| Static IR drop | 1.5% a level | 0.08% partition, 0.59% top | 029, 030 |
-| DC current density | within the LEF's limits | 0.56 of the limit at worst (partition Via1), 0.53 at the top | 029, 030 |
+| Static IR drop | 1.5% a level | 0.08% partition, 0.88% top | 029, 031 |
+| DC current density | within the LEF's limits | 0.56 of the limit at worst (partition Via1), 0.70 at the top (Via1 to Via4 in the north strip) | 029, 031 |
 | Coverage | 90% of lines and branches | 99.4% and 98.3% (top), 99.4% and 98.2% (partition) | 029 |
 | Mutants | 26 of 30 and 14 of 20 | top 28 and 16; partition 26 and 18, or 25 when one equivalence proof runs out of time on a loaded machine | 029 |
 
@@ -68,9 +68,7 @@ The main ones:
 * At the top: gate-level simulation from a random start trips the
   partitions' RTL assertions before reset reaches them; six registers of the
   configuration path differ from the RTL in sign-off's comparison, though
-  the equivalence checker proves the netlist equal; the H-tree's TopMetal2
-  wires break one spacing rule in 10 places; and the top's own tree reaches
-  its flops 0.092 ns after the partitions' mean at slow, against 0.05 ns.
+  the equivalence checker proves the netlist equal.
 * The readout SRAM pair stands 120 um below the north strip and the
   partition's SRAM column has one capture channel for each window SRAM,
   where the plan had facing pairs; both changes let global routing finish
