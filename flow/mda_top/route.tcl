@@ -98,6 +98,7 @@ save_stage $build/grt $design
 # later start once left a branch shorted to its own tap wire.
 set tree_nets [lmap net [$block getNets] { expr {[string match htree_* [$net getName]] || [string match aclock_trunk [$net getName]] ? [$net getName] : [continue]} }]
 detailed_route -output_drc $reports/drc.rpt -first_nets $tree_nets
+source flow/mda_top/routed_balance.tcl
 
 # Repair on extracted wires
 # Routes that climb over the SRAMs come out longer than their global
