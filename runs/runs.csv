@@ -34,3 +34,4 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 040,96f33e8,5916 x 1183,flat timing of both levels (layouts of runs 029 and 030),0.033,0.000,0.062,,,,,040-flat-timing.rst
 050,6c41ae4,1229 x 1133,final (budgets from the routed tree; sign-off timing),0.061,0.000,0.054,0,0,605944,63.1,050-partition-budgets.rst
 052,96f33e8,1229 x 1133,function checks with the partition's own bench (bench coverage mutants gatesim pass),,,,,,,,052-partition-bench.rst
+053,e3f7efd,5916 x 1183,final (balance on the routed top; clock report slack flat timing),0.001,0.000,0.110,0,0,455991,,053-top-routed-balance.rst
