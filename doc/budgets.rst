@@ -89,32 +89,35 @@ maximum by up to 0.121 ns and 28 timestamp inputs their minimum by up to
 0.016 ns, while flat timing met every one of these paths. The budgets below
 start from what the routed layouts measure instead.
 
-.. list-table:: Clock figures used (top run 030, partition run 029, slow corner)
+.. list-table:: Clock figures used (routed top of run 053 with the partition of the same commit)
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - insertion delay, clk pin to the deepest register
-     - 2.09 ns
-   * - the partition's own latency, clock pin to its registers' mean
-     - 1.30 ns
-   * - H-tree, clk pin to a partition tap
-     - about 0.79 ns
+     - Slow
+     - Fast
+   * - clk pin to a partition tap
+     - 0.62 ns
+     - 0.24 ns
+   * - clk pin to the partitions' registers
+     - 1.95 to 2.41 ns
+     - 0.81 to 1.04 ns
+   * - insertion delay, clk pin to the latest flop or SRAM
+     - 2.46 ns
+     - 1.05 ns
    * - spread of the five tap arrivals
-     - 38 ps
-   * - fast corner, for the same paths
-     - about 1/2.4 of the slow figures
+     - 23 ps
+     - 8 ps
 
 **Skew between two partitions.** A hop's sender and receiver, and the top's
 registers against a partition's, share only the clk pin and the first
-H-tree stage. We take the whole 2.09 ns as unshared. With 5% late derate on
-one side and 5% early on the other, that is 0.21 ns at the slow corner, and
-with the tap spread 0.25 ns. At the fast corner the same sum is 0.09 + 0.04
-= 0.13 ns.
+H-tree stage. We take the whole path to the latest partition register
+(2.41 ns) as unshared. With 5% late derate on one side and 5% early on the
+other, that is 0.24 ns at the slow corner, and with the tap spread 0.27 ns.
+At the fast corner the same sum is 0.10 + 0.01 = 0.11 ns.
 
 **Hop outputs.** Outside a hop output there is only the 40 um wire (under
-0.02 ns) and the receiver's own input budget of 1.6 ns, plus the 0.25 ns of
-skew. So the output's outside is 1.9 ns, and the sender keeps 4.766 ns of
+0.02 ns) and the receiver's own input budget of 1.6 ns, plus the 0.27 ns of
+skew. So the output's outside is 1.89 ns, rounded to 1.9 ns, and the sender keeps 4.766 ns of
 the 6.666 ns period. Its measured path (flop, buffer, pin) takes about
 1.7 ns at slow, so the budget has close to 3 ns of room. The same holds for
 ``res_in_ready``, which goes to the outer neighbour's ``res_out_ready``, and
@@ -124,8 +127,8 @@ the 1.6 ns as well.
 
 **Hop hold.** Each sender keeps its outputs at least 0.4 ns after its own
 mean clock arrival at the fast corner (``-min -0.4``), and each receiver
-assumes 0.15 ns (``-min 0.15``). The 0.25 ns between them covers the 0.13 ns
-of fast-corner skew with 0.12 ns to spare. The receiver's 0.05 ns of hold
+assumes 0.15 ns (``-min 0.15``). The 0.25 ns between them covers the 0.11 ns
+of fast-corner skew with 0.14 ns to spare. The receiver's 0.05 ns of hold
 uncertainty is applied inside it on top. The padding therefore sits on 71
 outputs rather than on the 120 or so inputs that hops and the top drive.
 At the slow corner a 0.4 ns path takes about 1 ns, which fits easily in
@@ -136,11 +139,11 @@ of input delay, counted from the top's own registers, and the top routes
 them straight to the partition's south pins without a cell (under 50 um of
 wire). The partition's registers may be clocked up to 0.05 ns before the
 top's (the balance limit of the clock report) and the skew above adds
-0.25 ns, so the outside is 3.0 + 0.02 + 0.05 + 0.25 = 3.32 ns, rounded to
+0.27 ns, so the outside is 3.0 + 0.02 + 0.05 + 0.27 = 3.34 ns, rounded to
 3.4 ns. That leaves 3.266 ns inside. On the hold side the front end gives
 0 ns at the top's ports, and the partition's clock can be late by the 0.05
-ns balance and 0.13 ns of fast-corner skew, so the partition keeps a path of
-at least 0.3 ns plus the flop's hold (``-min -0.3``), about 0.12 ns more than
+ns balance and 0.11 ns of fast-corner skew, so the partition keeps a path of
+at least 0.3 ns plus the flop's hold (``-min -0.3``), about 0.14 ns more than
 needed. Such a path takes about 1 ns at slow, well inside 3.266 ns. These
 are 65 pins at one lane.
 

@@ -335,9 +335,9 @@ count from the mean clock arrival at the registers.
      -
 
 On a hop and at the top's tap, launch and capture clocks share only the
-root. On the routed layouts the unshared clock path is at most 2.09 ns at
-the slow corner, so 5% derate on each side and the tap spread cost 0.25 ns
-of setup at slow and 0.13 ns of hold at fast, plus 0.05 ns of hold
+root. On the routed layouts the unshared clock path is at most 2.41 ns at
+the slow corner, so 5% derate on each side and the tap spread cost 0.27 ns
+of setup at slow and 0.11 ns of hold at fast, plus 0.05 ns of hold
 uncertainty. The 0.4 ns output minimum covers that, with a flop's
 clock-to-output taking about half, so the padding sits on about 71 outputs
 rather than on 300 inputs. Port registers stay within 0.05 ns of the
