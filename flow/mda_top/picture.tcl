@@ -11,4 +11,4 @@ foreach net [[ord::get_db_block] getNets] {
     foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
   }
 }
-save_image -width 3000 $::env(IMAGE)
+save_image -width 1200 $::env(IMAGE)
