@@ -272,9 +272,11 @@ supply straps. The tap buffer drives the top's own tree. That tree is built
 with three cell sets and three leaf cluster sizes, each read on a trial
 route against the partitions' own latency from their views at slow and
 fast, and the nearest is kept; delay buffers after the tap bring it up if
-it is still early. On the partition's views of run 050 four were needed,
-and the top's flops end 0.046 ns after the partitions' registers at slow
-and 0.041 ns before them at fast (run 032). The readout SRAMs take their
+it is still early. After the first detailed route the delay buffers are
+changed once more on the extraction of the routed top, one step at a time,
+because the trial route reads the tree up to 0.09 ns off (run 053). The
+top's flops then end 0.041 ns after the partitions' registers at slow and
+0.046 ns before them at fast. The readout SRAMs take their
 clock from a buffer of their own about 0.2 ns ahead of their capture flops.
 ``aclk`` has a port buffer, a trunk and a root at the centre, and delay
 buffers (16 in run 032) bring its tree to the top's ``clk`` flops.
@@ -288,6 +290,18 @@ The clock budget is:
 * tap arrivals within 100 ps of each other;
 * skew at most 0.6 ns, split as 0.3 ns of SRAM advance, 0.1 ns of tap spread
   and 0.2 ns for the rest.
+
+The split follows from where the skew arises. An SRAM is clocked early on
+purpose, by up to 0.3 ns (below). The taps may differ by the 0.1 ns that the
+specification allows. The rest is the spread of each tree below its tap,
+which the tree builder keeps within its 0.15 ns bound and routing widens.
+The SRAM advance and a register's place in its own tree add up only between
+an SRAM and the flops around it, so the report measures each share apart
+and the whole against 0.6 ns. In run 053 the SRAM advance was 0.16 ns, the
+tap spread 0.023 ns, and the partitions' registers spread over 0.465 ns at
+slow, more than the planned 0.3 ns for taps and the rest, because the
+partition's window SRAMs and gated branches sit up to 0.44 ns apart in its
+own tree. The whole skew, 0.465 ns, stays within 0.6 ns.
 
 The SRAM advance comes from the read path. Read access at the slow corner is
 5.15 to 5.35 ns. With 5% derate (0.27 ns) and 0.2 ns of uncertainty, about
