@@ -300,8 +300,8 @@ an SRAM and the flops around it, so the report measures each share apart
 and the whole against 0.6 ns. In run 053 the SRAM advance was 0.16 ns, the
 tap spread 0.023 ns, and the partitions' registers spread over 0.465 ns at
 slow, more than the planned 0.3 ns for taps and the rest, because the
-partition's window SRAMs and gated branches sit up to 0.44 ns apart in its
-own tree. The whole skew, 0.465 ns, stays within 0.6 ns.
+shortest and longest clock paths of the partition's own view lie 0.44 ns
+apart. The whole skew, 0.465 ns, stays within 0.6 ns.
 
 The SRAM advance comes from the read path. Read access at the slow corner is
 5.15 to 5.35 ns. With 5% derate (0.27 ns) and 0.2 ns of uncertainty, about
