@@ -81,7 +81,7 @@ repair_timing -setup
 repair_timing -hold
 detailed_placement
 global_route -start_incremental
-global_route -end_incremental
+global_route -end_incremental -keep_to_tracks
 
 # Antenna repair on the global routes
 repair_antennas sg13g2_antennanp -ratio_margin 30
@@ -116,7 +116,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin 0.08
 detailed_placement
 clear_touched_wires $before
-global_route -end_incremental
+global_route -end_incremental -keep_to_tracks
 detailed_route -output_drc $reports/drc.rpt -first_nets $tree_nets
 puts "wiring faults: [check_wiring]"
 check_antennas -report_file $reports/antenna.rpt

@@ -24,7 +24,10 @@ proc routed_misses {} {
 }
 proc worst_miss {misses} { tcl::mathfunc::max {*}[lmap miss $misses { expr {abs($miss)} }] }
 
-# One step: add a buffer of this cell after the tap, or resize a delay buffer
+# One step: add a buffer of this cell after the tap, or resize a delay buffer.
+# Its routes keep to the tracks, because an incremental route without that
+# once laid the H-tree's west branch 3.2 um from the north strip's wide
+# strap.
 proc balance_step {step} {
   lassign $step kind cell target
   set before [cell_places]
@@ -51,7 +54,7 @@ proc balance_step {step} {
   detailed_placement
   clear_touched_wires $before
   global_route -start_incremental
-  global_route -end_incremental
+  global_route -end_incremental -keep_to_tracks
   detailed_route -first_nets $::tree_nets
 }
 
@@ -83,4 +86,20 @@ for {set round 0} {$round < 4 && [worst_miss $misses] > 0.02} {incr round} {
   balance_step [lindex $best 0]
   set misses [routed_misses]
   puts [format "routed balance: %s, then %+.3f ns at slow and %+.3f ns at fast" [lindex $best 0] {*}$misses]
+}
+
+# H-tree wires again
+# A kept step's routes can push the H-tree's own wires off their TopMetal2
+# tracks next to the wide straps, as in the first whole run, so once a step
+# is kept the tree nets lose their wires and are routed again, first.
+if {$round > 0} {
+  global_route -start_incremental
+  foreach name $tree_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -keep_to_tracks
+  detailed_route -first_nets $tree_nets
+  set misses [routed_misses]
+  puts [format "routed balance: H-tree routed again, %+.3f ns at slow and %+.3f ns at fast" {*}$misses]
 }
