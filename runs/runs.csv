@@ -35,3 +35,4 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 050,6c41ae4,1229 x 1133,final (budgets from the routed tree; sign-off timing),0.061,0.000,0.054,0,0,605944,63.1,050-partition-budgets.rst
 052,96f33e8,1229 x 1133,function checks with the partition's own bench (bench coverage mutants gatesim pass),,,,,,,,052-partition-bench.rst
 053,e3f7efd,5916 x 1183,final (balance on the routed top; clock report slack flat timing),0.001,0.000,0.110,0,0,455991,,053-top-routed-balance.rst
+054,e3f7efd,both levels,whole sign-off from a clean checkout (partition PASS; top FAIL: drc TM2.bR 2 markers),0.264,0.000,0.069,0,2,,,054-first-whole-signoff.rst
