@@ -302,6 +302,73 @@ timestamp budget, 64% of the output budget and 62% of the scan output
 budget, with flat setup of +0.963 ns on the hops into the top's receivers
 and hold of +0.064 ns at worst.
 
+On the release layouts
+~~~~~~~~~~~~~~~~~~~~~~
+
+The same table on the layouts that ``make signoff`` built and signed off in
+run 055 (commit ``68bb7e1``), worst of the four positions, function mode,
+setup at slow and hold at fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Budget, max
+     - Inside (use)
+     - Flat setup slack
+     - Budget, min
+     - Inside
+     - Flat hold slack
+   * - register to register
+     - 6.466 ns
+     - 6.226 ns (96%)
+     - +0.240 ns
+     - -
+     - -
+     - +0.074 ns
+   * - input to register
+     - 1.600 ns
+     - 1.508 ns (94%)
+     - +1.679 ns
+     - none
+     - 0.040 ns
+     - +0.144 ns
+   * - timestamp input to register
+     - 3.266 ns
+     - 2.283 ns (70%)
+     - +1.159 ns
+     - 0.300 ns
+     - 0.504 ns
+     - +0.489 ns
+   * - scan input to register
+     - 1.600 ns
+     - 1.320 ns (83%)
+     - +1.863 ns
+     - none
+     - 0.107 ns
+     - +0.304 ns
+   * - register to output
+     - 4.766 ns
+     - 2.972 ns (62%)
+     - +1.353 ns
+     - 0.400 ns
+     - 0.678 ns
+     - +0.839 ns
+   * - register to scan output
+     - 4.766 ns
+     - 2.938 ns (62%)
+     - +0.806 ns
+     - 0.400 ns
+     - 0.666 ns
+     - +1.025 ns
+
+Every flat path meets in both modes at slow, typical and fast (run 055).
+The top's own paths add setup of +0.009 ns at worst, on the configuration
+word to the outer partition's register stage, and hold of +0.094 ns (a
+result output). The partition's register-to-register paths now take 96% of
+their budget, the inputs from the top up to 94%, and the timestamps 70%;
+the hop outputs take at most 62% of their 4.766 ns.
+
 Where flat and the partition alone differ
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,38 +1,35 @@
 name,figure,value
-mda_channel,bench_cycles,4883
+mda_channel,bench_cycles,17844
 mda_channel,bench_events_per_cycle,1
-mda_channel,bench_lanes,1
 mda_channel,bench_result_interval_cycles,128
-mda_channel,bench_traffic_end_ns,32417
-mda_channel,bench_traffic_start_ns,2926
-mda_channel,cell_area_um2,600724
+mda_channel,cell_area_um2,621325
 mda_channel,core_area_um2,1.3739e+06
 mda_channel,die_area_um2,1.39246e+06
 mda_channel,excepted_endpoints,0
 mda_channel,exceptions,4
-mda_channel,hold_slack_ns,-0.016088
+mda_channel,hold_slack_ns,0.068793
 mda_channel,period_ns,6.666
-mda_channel,power_mw,27.8581
-mda_channel,setup_slack_ns,-0.121138
-mda_channel,synth_cells,31187
-mda_channel,timed_endpoints,19216
-mda_channel,wire_length_um,2.28427e+06
+mda_channel,power_mw,32.9003
+mda_channel,setup_slack_ns,0.263747
+mda_channel,synth_cells,32547
+mda_channel,timed_endpoints,19520
+mda_channel,wire_length_um,2.3162e+06
 mda_top,bench_cycles,4883
 mda_top,bench_events_per_cycle,1
 mda_top,bench_lanes,1
 mda_top,bench_result_interval_cycles,128
 mda_top,bench_traffic_end_ns,32417
 mda_top,bench_traffic_start_ns,2926
-mda_top,cell_area_um2,453469
+mda_top,cell_area_um2,455977
 mda_top,core_area_um2,6.92674e+06
 mda_top,die_area_um2,6.99863e+06
 mda_top,excepted_endpoints,0
 mda_top,exceptions,4
-mda_top,hold_slack_ns,0.098993
+mda_top,hold_slack_ns,0.072205
 mda_top,lane_throughput,1
 mda_top,period_ns,6.666
-mda_top,power_mw,135.662
-mda_top,setup_slack_ns,0.253691
-mda_top,synth_cells,21983
+mda_top,power_mw,156.753
+mda_top,setup_slack_ns,0.031593
+mda_top,synth_cells,22039
 mda_top,timed_endpoints,16440
-mda_top,wire_length_um,1.77686e+06
+mda_top,wire_length_um,1.80984e+06

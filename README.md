@@ -9,100 +9,91 @@ difference of every channel pair, sends results on a 64-bit valid/ready stream
 and takes its configuration over AXI4-Lite. The design has two levels: the top
 `mda_top` and four copies of the hardened partition `mda_channel`.
 
-![Routed top, 5,916 x 1,183 um](doc/images/mda_top.png)
+![Routed top, 5,916 x 1,183 um, with the four partitions (run 055)](doc/images/mda_top.png)
 
 The documents are in `doc/`: the plan (`plan.rst`), the interface
 specification (`interface.rst`), the budget sheet (`budgets.rst`), integration
 notes (`integration.rst`), the review table (`design_review.rst`), the window
 pipeline's schedule (`window_pipeline.rst`) and the reference model
-(`model.rst`). Run numbers below refer to `runs/runs.csv` and its records.
+(`model.rst`). Run numbers refer to `runs/runs.csv` and its records.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at full size.
-The partition's whole sign-off run is OPEN on port-path slack and its mutant
-score; the top's fails on gate-level simulation, one RTL comparison and one
-DRC rule; and the bench run `collisions` fails (below). Figures come from the runs named in each row (`runs/`),
-made on the RTL of commit `96f33e8` with the flow as committed at `ee662ef`.
-The divider has changed since (below), and neither level has been rebuilt
-with it yet.
+The design is **signed off**. One `make signoff` from a clean checkout of
+commit `68bb7e1` (run 055) rebuilt both levels from their sources to GDS,
+gave SIGNOFF PASS at `mda_channel` (29 checks passed) and at `mda_top` (30
+checks passed), and every one of the project's own checks passed. The
+figures below come from that run and its build unless a row names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | OPEN: slack on port budgets, mutants (26 checks passed, DRC and LVS clean) | 029 |
-| Sign-off, top | SIGNOFF PASS | FAIL: gatesim (RTL assertions before reset), rtl (6 registers), one TopMetal2 spacing rule (10 markers), levels open; 25 checks passed, LVS clean | 030 |
-| Outline | 7 mm2 at 5:1 | 5,916 x 1,183 um (7.00 mm2) | 019 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, DRC and LVS clean | 055 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, DRC and LVS clean on the merged GDS | 055 |
+| Outline | 7 mm2 at 5:1, fixed at RTL freeze | 5,916 x 1,183 um (6,998,628 um2); partition 1,229 x 1,133 um | 055 |
 | Lanes per channel | 1 to 4 | 1, from the trial synthesis | 009 |
-| Events per cycle per lane | at least 0.999 | 1.0 (bench workload) | 029 |
-| Result interval at G = 128 | at most 128 cycles | 128 (bench workload) | 029 |
-| Partition cells | about 28,000 planned | 31,187 synthesized | 029 |
-| Partition utilization | 62% start | 62.6% routed | 027 |
-| Clock | 150 MHz | 6.666 ns (aclk 13.332 ns, within its 13.333 ns) | |
-| Setup, partition (slow, extracted, 5% OCV, 0.2 ns) | not negative | -0.121 ns on 61 of 71 outputs and one timestamp input (open); register to register met | 029 |
-| Hold, partition (fast, 50 ps) | not negative | -0.016 ns on 28 timestamp inputs (open) | 029 |
-| Setup and hold, top | not negative | setup +0.254 ns (slow), hold +0.099 ns, every mode and corner | 030 |
-| Flat setup and hold across both levels | not negative in every mode and corner | setup +0.033 ns (slow), hold +0.062 ns (fast); every position beside its budgets in `build/mda_top/flat/` | 030 |
-| Insertion delay | at most 5.1 ns | 2.52 ns (slow) | 032 |
-| Tap arrivals | within 100 ps | 41 ps (slow) | 032 |
-| Skew | at most 0.6 ns | 0.50 ns (slow) | 032 |
-| Top tree against the partitions' latency | within 0.05 ns | 0.046 ns late at slow, 0.041 ns early at fast | 032 |
-| Hold buffers | under 2% of cell area a level | 1.16% partition, 1.32% top | 029, 030 |
-| Static IR drop | 1.5% a level | 0.08% partition, 0.88% top | 029, 031 |
-| DC current density | within the LEF's limits | 0.56 of the limit at worst (partition Via1), 0.70 at the top (Via1 to Via4 in the north strip) | 029, 031 |
-| Coverage | 90% of lines and branches | 99.4% and 98.3% (top), 99.4% and 98.2% (partition) | 029 |
-| Mutants | 26 of 30 and 14 of 20 | top 28 and 16; partition 26 and 18, or 25 when one equivalence proof runs out of time on a loaded machine | 029 |
+| Events per cycle per lane | at least 0.999 | 1.0 (bench workload) | 055 |
+| Result interval at G = 128 | at most 128 cycles | 128 (bench workload) | 055 |
+| Partition cells | about 28,000 planned, 56,000 at most | 32,547 synthesized (31,485 without buffers and ties) | 055 |
+| Top cells | about 22,000 planned, 44,000 at most | 22,039 synthesized (20,925 without buffers and ties) | 055 |
+| Partition utilization | 62% start | 64.8% of the rows routed (621,325 um2 of cells) | 055 |
+| Clock | 150 MHz, aclk at half | 6.666 ns (aclk 13.332 ns, within its 13.333 ns) | 055 |
+| Setup, slow, extracted, 5% OCV, 0.2 ns | not negative | partition +0.264 ns, top +0.032 ns, both modes | 055 |
+| Hold, 50 ps | not negative | partition +0.069 ns, top +0.072 ns, every corner | 055 |
+| Flat setup and hold across both levels | not negative in every mode and corner | setup +0.009 ns (top's own logic, slow), +0.240 ns inside the partitions; hold +0.074 ns; budgets beside each group in the budget sheet | 055 |
+| Insertion delay | at most 5.1 ns | 2.477 ns (slow), 1.054 ns (fast) | 055 |
+| Tap arrivals | within 100 ps | 27 ps (slow), 9 ps (fast) | 055 |
+| Skew | at most 0.6 ns | 0.474 ns (slow), 0.233 ns (fast) | 055 |
+| Top tree against the partitions' registers | within 0.05 ns | 0.046 ns (slow), 0.045 ns (fast) | 055 |
+| Hold buffers | under 2% of cell area a level | 1.31% partition, 1.47% top | 055 |
+| Static IR drop | 1.5% a level, 3% a rail | VDD 0.072% + 0.623% = 0.696%, VSS 0.061% + 0.069% = 0.130% (estimates: typical power, SRAMs and partitions by their abstracts) | 055 |
+| DC current density | within the LEF's limits | at most 0.68 of the limit (top, VDD, Via1) | 055 |
+| Coverage | 90% of lines and branches | 99.40% and 98.47% (top), 99.37% and 98.67% (partition) | 055 |
+| Mutants | 85% of all, 70% of control | top 28 of 30 and 17 of 20, partition 27 of 30 and 18 of 20 | 055 |
+| Power | (reported) | 156.8 mW at the top, 32.9 mW a partition (typical, workload) | 055 |
 
-Open items, each with its figure and cause, are listed in `signoff/pending`.
-The main ones:
+Closed since the RTL freeze, each with its run: the partition's port
+budgets, re-derived from the routed tree (050); the top's RTL check, which
+paired a lane-enable bit by name with another channel's (051); the
+partitions' assertions, which now wait for a first reset, so the top's
+gate-level simulation passes; the t0 quotient over the whole exponent range,
+with the bench run `flat_counts` back in the run list; the partition's own
+bench, which kills its drain-flag and hop-preference mutants (052); the
+interface's requests that meet, with three RTL faults found and fixed
+(review T2 to T4); the H-tree's TopMetal2 spacing (031, 054) and the top
+tree's balance to the partitions (032, 053).
 
-* The partition's port budgets (1.6 ns maximum with a 0.4 ns minimum at the
-  fast corner on outputs, and a -0.3 ns minimum on `ts_*`) leave a window of
-  about 0.02 ns at IHP's slow-to-fast delay ratio of 2.4, so the partition
-  alone misses 61 of 71 outputs by up to 0.121 ns at slow and 28 timestamp
-  inputs by up to 0.016 ns of hold at fast. Flat timing across both levels
-  meets every one of these paths (`make flat-timing`).
-* The bench run `collisions` fails on three faults of the RTL where
-  requests meet (review T2 to T4): a write presented as `rst_n` falls is
-  taken in the reset and may be answered OKAY without acting; W written just
-  before a run that waits for the previous drain is not used by that run;
-  and RUNNING reads 1 for an edge while a run waits behind two clears. While
-  it fails, the top's coverage and mutant checks do not run.
-* The partition's own mutant draw scores 26 of 30 on an unloaded machine and
-  25 when the proof that one survivor is equivalent runs out of time; the
-  other five survivors are not reachable within the specification. CI runs
-  the top's draw, which covers the partition's RTL (28 of 30).
-* At the top: gate-level simulation from a random start trips the
-  partitions' RTL assertions before reset reaches them; six registers of the
-  configuration path differ from the RTL in sign-off's comparison, though
-  the equivalence checker proves the netlist equal.
-* The readout SRAM pair stands 120 um below the north strip and the
-  partition's SRAM column has one capture channel for each window SRAM,
-  where the plan had facing pairs; both changes let global routing finish
-  without overflow (runs 017 and 020 to 024).
+Thin margins, not misses: the top tree's balance is 0.004 ns inside its
+limit at slow and 0.005 ns at fast, because the two corners stand 0.09 ns
+apart and a delay at the tap moves both alike; the top's setup is +0.032 ns
+in sign-off and +0.009 ns in flat timing on the configuration word to the
+outer partition's stage. `signoff/pending` lists only the placement-stage
+hold figures, which the flow's slack check reads before any hold repair.
+
+What was not run: the kit's density rules (the sign-off DRC notes that
+density was not checked, and no fill beyond filler cells is drawn), and
+power at other corners than typical. The stricter antenna deck that the
+sign-off help describes was run once on the top's merged GDS of this commit
+and found no marker (run 055).
+
+## Release 1.0
+
+Release 1.0 is commit `68bb7e1`, tagged `v1.0`: the commit of run 055,
+which signed off both levels from a clean checkout, and of the landing
+checks' clean run (16 passed, 0 failed). The commits after it change only
+documents, run records, the sign-off record `runs/signoff.csv` written by
+that run, and the layout pictures made from its build.
 
 ## RTL freeze
 
-The RTL is frozen at commit `96f33e8`, the RTL of both routed levels and of
-sign-off runs 029 and 030. From here an RTL change needs a reason from a
-report, a review or a failing test. The first such change is the divider's
-t0 quotient. The bench run `flat_counts`, whose counts stand still but for one
-step, reached period exponents of 53 and 54, where the divider scaled t0's
-correction exactly only up to 46. The divider now takes a 96-bit t0 quotient,
-exact up to the largest exponent a window can have (96), in the same cycles,
-and all 12 bench runs passed on the RTL. The bench run `collisions` has
-since found three more faults (above), which are open. Synthesis of the partition gives
-32,580 cells and 495,323 um2 where the frozen RTL gave 31,187 cells and
-478,209 um2, so the routed partition will run at about 65% rather than
-62.6% (an estimate until it is rebuilt).
-
-The outline stays as planned. The partition is 1,229 x 1,133 um
-(1.392 mm2); at 62% its measured 600,724 um2 of routed cells need
-0.969 mm2 of rows, and the outline gives 0.959 mm2 beside its SRAM column,
-so it runs at 62.6%. The top is 5,916 x 1,183 um (7.00 mm2), with the top
-region 820 x 1,133 um; at 62% the top's 453,469 um2 of routed cells need
-0.731 mm2 of rows, and the region gives 1.08 mm2. Four partitions at 62%,
-the top region, the 40 um channels, the north strip and the 10 um edges
-come to about 6.9 mm2, within the 7 mm2 die.
+The RTL was frozen at commit `96f33e8`. Each change since has its reason
+from a failing check or run, named in its commit: the lane-enable bits as a
+packed vector (sign-off's RTL check, run 051), the assertions' wait for a
+first reset (the top's gate-level simulation, run 030), the divider's 96-bit
+t0 quotient (bench run `flat_counts`), and the register file and sequencer
+fixes for a write that meets `rst_n`, RUNNING while a run waits, and W for a
+run that waits for a drain (bench run `collisions`). The outline stayed as
+frozen: the partition's cell area grew from 600,724 to 621,325 um2 with the
+divider, so it now runs at 64.8% of its rows.
 
 ## Tools
 
@@ -118,6 +109,7 @@ steps each one runs are described in `tools/README.rst`.
     make mda_top-finish                         # top to the merged GDS
     make handoff                                # hand-off views of both levels
     make signoff                                # both levels from their sources, sign-off and own checks
+    RECORD=1 make signoff                       # the same, writing the sign-off figures to runs/signoff.csv
 
 `build/` holds every product; it is not committed.
 
@@ -154,7 +146,5 @@ placed level, the floorplan and scan check, the slack of each stage against
 `signoff/pending`, the clock report and flat timing of the routed top, a
 four-state simulation after reset, a scan shift through every chain, and the
 equivalence of each level's last netlist with its RTL. It ends with a line
-`N passed, N failed`, and took about 17 minutes on a clean clone (16 passed,
-0 failed). The partition's own mutant draw runs in `make signoff` rather than
-here, because its score depends on the machine's load (run 029); the top's
-draw covers the partition's RTL.
+`N passed, N failed`, and took 21 minutes on a clean clone of `68bb7e1`
+with an empty HOME (16 passed, 0 failed).
