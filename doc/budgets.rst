@@ -365,7 +365,7 @@ setup at slow and hold at fast:
 Every flat path meets in both modes at slow, typical and fast (run 055).
 The top's own paths add setup of +0.009 ns at worst, on the configuration
 word to the outer partition's register stage, and hold of +0.094 ns (a
-result output). The partition's register-to-register paths now take 96% of
+scan output). The partition's register-to-register paths now take 96% of
 their budget, the inputs from the top up to 94%, and the timestamps 70%;
 the hop outputs take at most 62% of their 4.766 ns.
 

@@ -73,6 +73,32 @@ outer partition's register stage (``u_sequencer.rewrite_q`` to
 +0.032 ns. Inside the partitions the worst flat setup is +0.240 ns and the
 worst flat hold +0.074 ns, in every position.
 
+The worst flat path of each group in the function mode, for ``u_ch0`` (the
+other positions differ only on the hops) and the top's own logic:
+
+.. code-block:: text
+
+   u_ch0  register_to_register     setup  0.240 slow  u_window.u_window.u_multiplier.product_tag[12] -> u_window.u_window.sum_stt[71]
+   u_ch0  register_to_register     hold   0.074 fast  u_input.config_data[5] -> u_window.u_window.hold[24]
+   u_ch0  input_to_register        setup  1.679 slow  g_stage[0].u_stage.data_q[29] -> u_input.config_data[29] (cfg_data[29])
+   u_ch0  input_to_register        hold   0.155 fast  g_stage[0].u_stage.addr_q[2] -> u_input.config_address[2] (cfg_addr[2])
+   u_ch0  ts_input_to_register     setup  1.169 slow  ts0_count[20] -> u_input.ts_count_q[20]
+   u_ch0  ts_input_to_register     hold   0.489 fast  ts0_time[31] -> u_input.ts_time_q[31]
+   u_ch0  scan_input_to_register   setup  1.863 slow  scan_in[1] -> u_window.u_window.old_second_high[24]
+   u_ch0  scan_input_to_register   hold   0.412 fast  scan_in[2] -> u_input.config_address[3]
+   u_ch0  register_to_output       setup  2.966 slow  u_result.res_out_data[55] -> u_ch1/u_result.u_hop.g_entry[2].word[55]
+   u_ch0  register_to_output       hold   0.839 fast  u_result.res_out_last -> u_ch1/u_result.u_hop.g_entry[2].word[64]
+   u_ch0  register_to_scan_output  setup  1.369 slow  u_window.u_window.old_first_high[9] -> scan_out[0]
+   u_ch0  register_to_scan_output  hold   1.079 fast  u_window.u_window.old_first_high[58] -> scan_out[1]
+   top    register_to_register     setup  0.009 slow  u_sequencer.rewrite_q -> g_stage[3].u_stage.data_q[8]
+   top    register_to_register     hold   0.111 fast  u_readout.bank_enable_q[1] -> u_readout.g_bank[1].u_sram.u_macro
+   top    input_to_register        setup  0.072 slow  aresetn -> u_crossing.aclock_reset_q
+   top    input_to_register        hold   0.112 fast  s_axi_wdata[3] -> u_registers.data_q[3]
+   top    register_to_output       setup  1.526 slow  u_readout.res_data_q[56] -> res_data[56]
+   top    register_to_output       hold   0.094 fast  u_east.storage_q[2][23] -> scan_out[18]
+
+``make handoff`` on the same build packaged every view with its manifest.
+
 Beside the run, the stricter copy of the kit's antenna deck that counts no
 higher-metal driver as a diode (as the sign-off help describes) was run on
 the same top GDS, which holds the partitions: 0 markers, in 19 minutes.
