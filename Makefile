@@ -181,6 +181,9 @@ FORCE:
 # Top level
 -include flow/mda_top/top.mk
 
+# Release 1.1: the functional ECO on the routed top
+include flow/mda_top_eco/eco.mk
+
 # Equivalence of both levels' netlists with the RTL
 include tools/equiv.mk
 

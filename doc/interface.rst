@@ -317,10 +317,30 @@ Register file
 -------------
 
 AXI4-Lite on ``aclk``, 32-bit data, 12-bit byte address. Addresses are decoded
-on bits [11:2]. Responses are always OKAY. Byte strobes are honoured. An
-address that holds no register reads 0 and ignores writes. The slave takes one
-write (address and data may come in either order or together) and one read at a
-time.
+on bits [11:2]. Byte strobes are honoured. The slave takes one write (address
+and data may come in either order or together) and one read at a time.
+
+Responses, from release 1.1:
+
+- A read of an address in the table answers OKAY with the register's value. A
+  read of an address that holds no register (the words from 0x020 to 0x0FC,
+  words 2 and 3 of each channel page, 0x108 + 0x10 c and 0x10C + 0x10 c, and
+  the words from 0x140 to 0xFFC) answers SLVERR (``RRESP = 2'b10``) with
+  ``RDATA = 0``, and changes nothing. STATUS bits are cleared only by a read
+  of STATUS.
+- A write to an address that has an RW or W field (CONTROL, SUBGATE_CYCLES,
+  WINDOW_LENGTH, SWEEP_LENGTH, CH_OFFSET and CH_CONFIG) answers OKAY, whatever
+  its byte strobes, and acts as the table says. A write to an address that
+  holds only read-only fields (STATUS, DROP_TOTAL, SUBGATE_INDEX and VERSION)
+  or holds no register answers SLVERR (``BRESP = 2'b10``) and changes nothing.
+- Every other behaviour is that of release 1.0: the handshakes, the order and
+  timing of the responses, byte strobes, the requests that meet below, and
+  what each reset does. A response keeps its kind through either reset alone,
+  as it keeps its valid flag; a write that meets the start of ``rst_n`` keeps
+  its outcome below, with SLVERR where its address is not writable.
+
+Release 1.0 answers OKAY to every access: an address that holds no register
+reads 0 and ignores writes, and a write to a read-only register is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -439,6 +459,11 @@ time.
      - RW
      - lane enables all 1 (0x00000100 at LANES = 1)
      - histogram shift and lane enables of channel c; enable bits at and above LANES read 0
+
+The Access column gives the response of release 1.1: an address whose fields
+are all R or RC answers a write with SLVERR, and one with an RW or W field
+answers it with OKAY. Addresses that the table does not list answer reads and
+writes with SLVERR.
 
 RC bits are cleared by a read that returns them as 1. An event in the cycle of
 that read sets the bit again, so an event is never lost. CLK_RESET is set while

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write designs/mda_top.json and designs/mda_channel.json from the RTL tree."""
+"""Write designs/mda_top.json, designs/mda_channel.json and designs/mda_top_eco.json from the RTL tree."""
 import json
 import pathlib
 
@@ -68,7 +68,18 @@ channel = {
 channel.update(common)
 channel.pop("more_resets")
 
-for name, design in (("mda_top", top), ("mda_channel", channel)):
+# Release 1.1's top: the RTL and bench with the register file's error
+# responses, as patched copies that make writes
+# under build/mda_top_eco/src. The patched files are those that the patches
+# in eco/slverr name.
+eco_source = "build/mda_top_eco/src/"
+eco_patched = sorted({line[6:].split()[0] for patch in sorted((root / "eco" / "slverr").glob("*.patch"))
+                      for line in patch.read_text().splitlines() if line.startswith("+++ b/")})
+eco_top = json.loads(json.dumps(top))
+eco_top["files"] = [eco_source + name if name in eco_patched else name for name in all_rtl]
+eco_top["bench"]["files"] = [eco_source + name if name in eco_patched else name for name in bench_files]
+
+for name, design in (("mda_top", top), ("mda_channel", channel), ("mda_top_eco", eco_top)):
     path = root / "designs" / f"{name}.json"
     path.parent.mkdir(exist_ok=True)
     path.write_text(json.dumps(design, indent=2) + "\n")
