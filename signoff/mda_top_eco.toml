@@ -114,5 +114,30 @@ reason = "registers are decoded on address bits [11:2] and every access is a wor
 start = "build/mda_top/final/mda_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["u_registers.write_error_q*", "u_registers.read_error_q*"]
-reason = "u_registers.write_error_q and u_registers.read_error_q are the two flops that the change adds: they hold each response's kind, so they are new cells in the placement and new sinks of the aclk tree, on the leaf nets of the register file's other flops"
+except = ["u_registers.write_error_q*", "u_registers.read_error_q*", "_37095_", "_37097_"]
+reason = "u_registers.write_error_q and u_registers.read_error_q are the two flops that the change adds: they hold each response's kind, so they are new sinks of the aclk tree, on the leaf nets of the register file's other flops. _37095_ and _37097_ are the tie cells that held s_axi_bresp[1] and s_axi_rresp[1] at 0 in release 1.0; those outputs now come from the new flops, so the ties are removed as dead."
+
+# Targets of the change, from its own estimate before layout: 52 cells in
+# the cones of the two new flops, two port buffers, and up to half as many
+# again for repair; no 1.0 cell resized or moved, and only the two dead tie
+# cells removed; about 55 new nets, 45 nets that gain loads, and as many
+# neighbours again that the router may move aside.
+[[goal]]
+figure = "cells_added"
+max = 80
+
+[[goal]]
+figure = "cells_removed"
+max = 2
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200

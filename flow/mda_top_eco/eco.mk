@@ -66,14 +66,14 @@ $(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/synth/stamp
 # ECO stage on release 1.0's final top: the changed registers' cones from the
 # patched synthesis, dead gates removed, new cells placed with every 1.0 cell
 # locked, incremental route and fill
-$(ECO_BUILD)/eco/stamp: $(ECO_BUILD)/synth/$(TOP).v $(ECO_START) FORCE
+$(ECO_BUILD)/eco/stamp: $(ECO_BUILD)/synth/$(TOP).v $(ECO_START) $(ECO_START_DEF) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$(filter-out FORCE,$^) $(TOP_SETUP) $(ECO_CHANNEL_VIEWS_ALL) flow/$(TOP)/parasitics.tcl flow/$(TOP)/wires.tcl $(ECO_SCRIPTS))
 
 $(ECO_BUILD)/eco/$(TOP).odb: $(ECO_BUILD)/eco/stamp
 	@mkdir -p $(@D)
 	@echo "cones of the patched netlist > $(@D)/cones.tcl"
 	@python3 flow/$(ECO)/cones.py --new $(ECO_BUILD)/synth/$(TOP).v --old $(TOP_BUILD)/final/$(TOP).v \
-	  --tcl $(@D)/cones.tcl --report $(@D)/cones.rpt > $(@D)/cones.log 2>&1 || { tail -30 $(@D)/cones.log; exit 1; }
+	  --def $(ECO_START_DEF) --tcl $(@D)/cones.tcl --report $(@D)/cones.rpt > $(@D)/cones.log 2>&1 || { tail -30 $(@D)/cones.log; exit 1; }
 	$(call layout,flow/$(ECO)/eco.tcl,$(@D)/eco.log)
 
 # Final database, DEF, netlists, parasitics at each corner and merged GDS

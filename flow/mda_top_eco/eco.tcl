@@ -3,7 +3,7 @@
 # The cones that the patched synthesis gives the added registers come in as
 # new cells; every 1.0 cell stays where it is. Two rounds: the new cells are
 # placed, clocked, put on a scan chain and routed, then timing is repaired on
-# the extracted layout and the touched nets routed again.
+# the extracted layout and the changed nets routed again.
 set corners {slow fast}
 source flow/mda_top_eco/setup.tcl
 read_db $start
@@ -25,6 +25,46 @@ set_global_routing_layer_adjustment Metal2 0.15
 set tree_nets [lmap net [$block getNets] {
   expr {[string match htree_* [$net getName]] || [string match aclock_trunk [$net getName]] ? [$net getName] : [continue]}
 }]
+# Pins of every signal net, to tell a net that only gained loads, whose
+# wire stays and gets a branch, from one that lost a pin, whose wire would
+# then end in the open and is routed afresh
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set list {}
+    foreach iterm [$net getITerms] { lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    foreach bterm [$net getBTerms] { lappend list [$bterm getName] }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+proc clear_lost_wires {pins_before} {
+  set cleared 0
+  set kept 0
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name]} continue
+    set old [dict get $pins_before $name]
+    if {$old eq $pins} continue
+    set net [[ord::get_db_block] findNet $name]
+    set lost 0
+    foreach pin $old {
+      if {[lsearch -exact -sorted $pins $pin] < 0} { set lost 1 }
+    }
+    set wire [$net getWire]
+    if {$lost && $wire ne "NULL"} {
+      if {[$net isDoNotTouch]} { error "$name is dont_touch and lost a pin" }
+      odb::dbWire_destroy $wire
+      incr cleared
+    } elseif {!$lost} {
+      incr kept
+    }
+  }
+  puts "wires cleared on $cleared nets that lost a pin; $kept nets keep their wire and gain loads"
+}
+
+set pins_start [net_pins]
 remove_fillers
 global_route -start_incremental
 
@@ -32,12 +72,6 @@ global_route -start_incremental
 set new_cells {}
 set new_nets {}
 set clocked {}
-set touched [dict create]
-
-proc touch {net} {
-  dict set ::touched [$net getName] $net
-}
-
 proc eco_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   lappend ::new_nets $net
@@ -54,12 +88,12 @@ proc eco_instance {name master} {
   set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   if {$cell eq "NULL"} { error "cannot make $name of $master" }
   lappend ::new_cells $cell
+  return $cell
 }
 
 proc eco_connect {name pin net} {
   set cell [[ord::get_db_block] findInst $name]
   [$cell findITerm $pin] connect $net
-  touch $net
 }
 
 # An input port's logic is fed after its port buffer, as the 1.0 logic is
@@ -91,13 +125,32 @@ proc eco_clock {name peers} {
   lappend ::clocked [list $name $peers]
 }
 
-# An output port leaves its 1.0 driver, and a tie left without loads goes
+# An output port leaves its 1.0 driver for a port buffer of the kind that
+# drives the other outputs, and a tie left without loads goes
+proc port_buffer_master {} {
+  set counts [dict create]
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [$master getName]]} { dict incr counts [$master getName] }
+    }
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+}
+
 proc eco_port {name net} {
-  set port [[ord::get_db_block] findBTerm $name]
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
   set old [$port getNet]
   $port disconnect
-  $port connect $net
-  touch $net
+  set suffix [string map {[ _ ] {}} $name]
+  set buffer [eco_instance eco_output_$suffix [port_buffer_master]]
+  set out [eco_net eco_port_$suffix]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  $port connect $out
   if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
     set driver [[lindex [$old getITerms] 0] getInst]
     if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
@@ -110,6 +163,16 @@ proc eco_port {name net} {
 
 source $eco/cones.tcl
 puts "ECO: [llength $new_cells] cells and [llength $new_nets] nets from the cones"
+
+# Routing layers
+# TopMetal1 and TopMetal2 carry the H-tree and the grid's straps and stay as
+# they are, so new nets keep below TopMetal1. A 1.0 net that has wires
+# there is tapped only where no other net of its signal lies within 400 um,
+# since its new branch may climb to them.
+set upper_penalty [expr {400 * $dbu}]
+set upper_nets [dict create]
+foreach name $eco_upper_nets { dict set upper_nets $name 1 }
+
 
 # Placement of the new cells
 # The cones start together at the mean place of the 1.0 registers that they
@@ -191,6 +254,9 @@ proc retap {cell} {
       set place [tap_place $candidate]
       if {$place eq {}} continue
       set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {[dict exists $::upper_nets [$candidate getName]]} {
+        set distance [expr {$distance + $::upper_penalty}]
+      }
       if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $candidate] }
     }
     if {$best ne {} && [lindex $best 1] ne $net} {
@@ -200,6 +266,21 @@ proc retap {cell} {
   }
 }
 
+# A 1.0 net with wires on TopMetal1 comes down to each of its loads, so a
+# new load beside one of them joins it there without a new via to TopMetal1
+proc nearest_load {net cell} {
+  lassign [$cell getLocation] x y
+  set best {}
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {![$iterm isInputSignal] || ![is_start_cell $other]} continue
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance [list $ox $oy]] }
+  }
+  return [lindex $best 1]
+}
+
 proc neighbour_places {cell} {
   set places {}
   foreach iterm [$cell getITerms] {
@@ -207,6 +288,9 @@ proc neighbour_places {cell} {
     if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
     if {[dict exists $::start_nets [$net getName]] && [$iterm isInputSignal]} {
       set place [tap_place $net]
+      if {[dict exists $::upper_nets [$net getName]]} {
+        set place [nearest_load $net $cell]
+      }
       if {$place ne {}} { lappend places $place }
       continue
     }
@@ -258,9 +342,6 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 foreach cell $new_cells {
   retap $cell
-  foreach iterm [$cell getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} { touch [$iterm getNet] }
-  }
 }
 
 proc legalize_new {} {
@@ -326,39 +407,15 @@ foreach item $clocked {
   [$cell findITerm SCD] connect $chain
   [$nearest findITerm SCD] disconnect
   [$nearest findITerm SCD] connect [[$cell findITerm Q] getNet]
-  foreach net [list $clock $chain] { touch $net }
   puts "$name: clock [$clock getName] and scan ahead of [$nearest getName], [format %.1f [expr {$best / double($dbu)}]] um away"
 }
 global_connect
 legalize_new
 check_placement -verbose
 
-# Wires of every net that a new cell touches, routed afresh
-proc clear_touched {} {
-  set cleared 0
-  set top_metal 0
-  set tech [ord::get_db_tech]
-  foreach cell [[ord::get_db_block] getInsts] {
-    set name [$cell getName]
-    if {[dict exists $::before $name] && [dict get $::before $name] eq [list [[$cell getMaster] getName] {*}[$cell getLocation]]} continue
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$iterm isSpecial] && [$net getSigType] ni {POWER GROUND}} { touch $net }
-    }
-  }
-  dict for {name net} $::touched {
-    if {[$net isDoNotTouch]} { error "$name is dont_touch and would be rerouted" }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  puts "wires cleared on $cleared nets"
-}
-clear_touched
-set new_names [lmap net $new_nets { $net getName }]
-set_net_routing -layers Metal2-Metal5 [dict keys $touched]
+# Wires
+clear_lost_wires $pins_start
+set_net_routing -layers Metal2-Metal5 [lmap net $new_nets { $net getName }]
 global_route -end_incremental -keep_to_tracks -congestion_report_file $eco/congestion.rpt
 detailed_route -output_drc $eco/drc_first.rpt
 puts "wiring faults after the first route: [check_wiring]"
@@ -369,34 +426,43 @@ puts "wiring faults after the first route: [check_wiring]"
 corner_parasitics $eco $design
 report_path_groups $eco/timing_first.rpt
 set before_repair [cell_places]
+set pins_repair [net_pins]
 set held [lmap name [dict keys $before] {
   set cell [$block findInst $name]
   expr {$cell ne "NULL" && ![$cell isDoNotTouch] ? $name : [continue]}
 }]
+set held_nets [lmap name [dict keys $pins_start] {
+  set net [$block findNet $name]
+  expr {$net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND CLOCK} ? $name : [continue]}
+}]
 set_dont_touch $held
 global_route -start_incremental
 repair_design
+
+# Timing repair works on the new nets alone. The 1.0 nets are held too, or
+# hold repair pads 1.0 paths whose margin it finds narrow.
+set_dont_touch $held_nets
 repair_timing -setup
 repair_timing -hold -hold_margin 0.08
+unset_dont_touch $held_nets
 unset_dont_touch $held
 legalize_new
 
-set touched [dict create]
-set repaired 0
+set repaired {}
 dict for {name place} [cell_places] {
-  if {[dict exists $before_repair $name] && [dict get $before_repair $name] eq $place} continue
-  incr repaired
+  if {![dict exists $before_repair $name] || [dict get $before_repair $name] ne $place} { lappend repaired $name }
+}
+puts "repair: [llength $repaired] cells new or changed"
+clear_lost_wires $pins_repair
+set repair_nets {}
+foreach name $repaired {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$iterm isSpecial] && [$net getSigType] ni {POWER GROUND}} { touch $net }
+    if {$net ne "NULL" && ![$iterm isSpecial] && [$net getSigType] ni {POWER GROUND}
+        && ![dict exists $upper_nets [$net getName]]} { lappend repair_nets [$net getName] }
   }
 }
-puts "repair: $repaired cells new or changed"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-if {[dict size $touched]} { set_net_routing -layers Metal2-Metal5 [dict keys $touched] }
+if {[llength $repair_nets]} { set_net_routing -layers Metal2-Metal5 [lsort -unique $repair_nets] }
 global_route -end_incremental -keep_to_tracks
 detailed_route -output_drc $eco/drc.rpt
 
