@@ -203,18 +203,21 @@ signoff:
 # Checks of our own on the final layouts
 include scripts/checks.mk
 
-# Hand-off of both levels
+# Hand-off of release 1.1
 # The partition is built first and the top in a make of its own, so that the
 # top is laid out against the partition's own views rather than the
-# provisional abstract. handoff-package then copies the views of that build
-# and writes the manifest.
+# provisional abstract. Release 1.1's top is the ECO on that top's final
+# database. handoff-package then copies the views of that build and writes
+# the manifest.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_RELEASE := 1.1
 TOP_CORNERS := slow typical fast
 
 .PHONY: handoff handoff-package
 handoff:
 	$(MAKE) $(CH)-finish $(CH)-views
 	$(MAKE) TOP_CHANNEL_VIEWS=partition mda_top-finish
+	$(MAKE) mda_top_eco-finish
 	$(MAKE) handoff-package
 
 # View, source and the target that makes it, one line a file
@@ -226,9 +229,9 @@ HANDOFF_VIEWS := \
   $(foreach corner,$(CH_CORNERS),$(CH)/$(CH)_$(corner).spef:$(CH_BUILD)/final/$(CH)_$(corner).spef:$(CH)-finish) \
   $(CH)/func.sdc:constraints/$(CH)/func.sdc:checkout \
   $(CH)/shift.sdc:constraints/$(CH)/shift.sdc:checkout \
-  mda_top/mda_top.gds:$(BUILD)/mda_top/final/mda_top.gds:mda_top-finish \
-  mda_top/mda_top.v:$(BUILD)/mda_top/final/mda_top.v:mda_top-finish \
-  $(foreach corner,$(TOP_CORNERS),mda_top/mda_top_$(corner).spef:$(BUILD)/mda_top/final/mda_top_$(corner).spef:mda_top-finish) \
+  mda_top/mda_top.gds:$(ECO_BUILD)/final/mda_top.gds:mda_top_eco-finish \
+  mda_top/mda_top.v:$(ECO_BUILD)/final/mda_top.v:mda_top_eco-finish \
+  $(foreach corner,$(TOP_CORNERS),mda_top/mda_top_$(corner).spef:$(ECO_BUILD)/final/mda_top_$(corner).spef:mda_top_eco-finish) \
   mda_top/func.sdc:constraints/mda_top/func.sdc:checkout \
   mda_top/shift.sdc:constraints/mda_top/shift.sdc:checkout \
   budgets.rst:doc/budgets.rst:checkout \
@@ -240,7 +243,7 @@ handoff-package:
 	  name=$${view%%:*}; rest=$${view#*:}; source=$${rest%%:*}; \
 	  if [ -f $$source ]; then cp $$source $(HANDOFF)/$$name; else echo "missing $$source"; status=1; fi; \
 	done; exit $$status
-	@{ echo "# Olivenite-MDA hand-off, commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
+	@{ echo "# Olivenite-MDA release $(HANDOFF_RELEASE) hand-off, commit $$(git rev-parse --short=7 HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ' with local changes')"; \
 	  echo "# $(TOOL_VERSIONS)"; \
 	  echo "# sha256, bytes, file, source, made by"; \
 	  for view in $(HANDOFF_VIEWS); do \

@@ -39,11 +39,21 @@ step channel-early signoff run signoff/mda_channel.toml --early build/mda_channe
 step top-layout make THREADS=$threads mda_top-finish
 step top-early signoff run signoff/mda_top.toml --early build/mda_top/place/mda_top.def
 
+# Release 1.1 top: the ECO on the routed top, its function checks and its
+# equivalence with the patched RTL
+step eco-layout make THREADS=$threads mda_top_eco-finish
+step eco-function signoff run signoff/mda_top_eco.toml --only lock,design,bench,mutants,coverage -j 8
+step eco-equivalence make THREADS=$threads mda_top_eco-equiv
+
 # Floorplan and scan targets, slack of every stage against the pending list
 step floorplan-check make floorplan-check
 step slack-check python3 scripts/check_slack.py \
   build/mda_channel/place/timing.rpt build/mda_channel/route/timing.rpt build/mda_channel/eco/timing.rpt \
-  build/mda_top/place/timing.rpt build/mda_top/route/timing.rpt build/mda_top/final/timing.rpt
+  build/mda_top/place/timing.rpt build/mda_top/route/timing.rpt build/mda_top/final/timing.rpt \
+  build/mda_top_eco/final/timing.rpt
+step router-drc python3 scripts/check_drc.py \
+  build/mda_channel/eco/drc.rpt build/mda_channel/final/drc.rpt build/mda_top/route/drc.rpt build/mda_top/final/drc.rpt \
+  build/mda_top_eco/eco/drc.rpt build/mda_top_eco/final/drc.rpt
 
 # Clock targets and flat timing on the routed top
 step clock-report scripts/own_check.sh mda_top_clock make THREADS=$threads mda_top-clock-report

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Sign-off of both levels from their sources: the flow to GDS, the sign-off
-# command at each level (partition first), then the project's own checks
+# command at each level (partition first), the release 1.1 top by its ECO,
+# then the project's own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -38,6 +39,11 @@ run channel-signoff signoff run signoff/mda_channel.toml -j $jobs "${record[@]}"
 run top-flow make THREADS=$threads mda_top-finish
 run top-signoff signoff run signoff/mda_top.toml -j $jobs "${record[@]}"
 
+# Release 1.1 top: the ECO on the top's final database, with the partition's
+# whole run above standing for its level
+run eco-flow make THREADS=$threads mda_top_eco-finish
+run eco-signoff signoff run signoff/mda_top_eco.toml -j $jobs "${record[@]}"
+
 # Own checks
 run floorplan-check make floorplan-check
 run xcheck make THREADS=$threads xcheck
@@ -49,7 +55,17 @@ run current-density make THREADS=$threads current-density
 run power-report make power-report
 run hold-share make hold-share
 
+# Own checks of the release 1.1 top
+run eco-xcheck make THREADS=$threads mda_top_eco-xcheck
+run eco-scan-shift make THREADS=$threads mda_top_eco-scan-shift
+run eco-clock-report make THREADS=$threads mda_top_eco-clock-report
+run eco-flat-timing make THREADS=$threads mda_top_eco-flat-timing
+run eco-current-density make THREADS=$threads mda_top_eco-current-density
+run eco-power-report make mda_top_eco-power-report
+run eco-hold-share make mda_top_eco-hold-share
+run eco-equivalence make THREADS=$threads mda_top_eco-equiv
+
 echo
 printf '%s\n' "${results[@]}"
-grep -h "^SIGNOFF" "$logs/channel-signoff.log" "$logs/top-signoff.log"
+grep -h "^SIGNOFF" "$logs/channel-signoff.log" "$logs/top-signoff.log" "$logs/eco-signoff.log"
 exit $status

@@ -93,7 +93,7 @@ reason = "flops are swapped for scan flops after the floorplan and the chains ar
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
-reason = "every response is OKAY, as the interface specification states"
+reason = "release 1.0 answers OKAY to every access, as the interface specification states for that release"
 
 [[allow]]
 what = "unread_input"

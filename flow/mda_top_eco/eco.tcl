@@ -445,6 +445,13 @@ set_dont_touch $held_nets
 repair_timing -setup
 repair_timing -hold -hold_margin 0.08
 unset_dont_touch $held_nets
+
+# Thin 1.0 paths
+# The top's slowest path (the configuration word into the outer partition's
+# stage) had 9 ps of flat setup slack in release 1.0, and the new wires
+# beside two of its nets take about 11 ps of it by coupling. Paths left with
+# less than 30 ps get buffers on their 1.0 nets; no 1.0 cell changes.
+repair_timing -setup -setup_margin 0.03
 unset_dont_touch $held
 legalize_new
 
