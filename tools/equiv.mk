@@ -1,7 +1,8 @@
 # Equivalence of each level's latest layout netlist with its RTL, in eqcheck:
 # make mda_channel-equiv, make mda_top-equiv. Another netlist goes through the
 # same check with CH_EQUIV_NETLIST=other.v CH_EQUIV_DIR=build/equiv-work/other
-# (TOP_ for the top).
+# (TOP_ for the top). make mda_top_eco-equiv proves release 1.1's ECO top
+# (flow/mda_top_eco/eco.mk) with the settings at the end of this file.
 
 # Stages in flow order; the latest one that has a database is proved
 EQUIV_STAGES := place htree cts grt route eco final
@@ -113,3 +114,8 @@ TOP_EQUIV_SYNTHESIS = PDK_ROOT=$(TOP_KIT) SYNTH_SDC=$(TOP_SDC) SYNTH_MACROS="$(T
 
 $(TOP)-equiv: $(TOP_EQUIV_NETLIST) $(EQUIV_SCRIPTS) $(TOP_BUILD)/synth/$(TOP).v
 	$(call equiv_run,$(TOP),$<,$(TOP_EQUIV_DIR),$(TOP_RTL),$(TOP_EQUIV_BOXES),$(TOP_EQUIV_LIBS),$(TOP_EQUIV_SYNTHESIS),clk aclk,$(TOP_BUILD)/synth/$(TOP).v)
+
+# Release 1.1 top: the patched RTL against the ECO's netlist, with the
+# partition's own views and the kit copy that the ECO's synthesis makes
+ECO_EQUIV_LIBS = $(EQUIV_CELL_LIB) $(foreach macro,$(TOP_MACROS),$(call equiv_macro_lib,$(macro))) $(ECO_CHANNEL_LIB)
+ECO_EQUIV_SYNTHESIS = PDK_ROOT=$(ECO_KIT) SYNTH_SDC=$(TOP_SDC) SYNTH_MACROS="$(TOP_MACROS) $(CH)"

@@ -1,8 +1,10 @@
 # The project's own simulations in poppy: make xcheck (the core's RTL after
 # reset), make mda_channel-scan-shift and make mda_top-scan-shift (the latest
 # layout netlists). XCHECK_ROOT takes the RTL from a copy of rtl/ elsewhere,
-# and CH_SCAN_NETLIST or TOP_SCAN_NETLIST another netlist. The netlists are
-# written by the rules of tools/equiv.mk, which the Makefile includes first.
+# XCHECK_RTL another list of files, and CH_SCAN_NETLIST or TOP_SCAN_NETLIST
+# another netlist. The netlists are written by the rules of tools/equiv.mk,
+# which the Makefile includes first. The ECO top of release 1.1 runs through
+# the same macros (flow/mda_top_eco/eco.mk).
 
 # Four states, zero delays, one simulation thread. The SRAM models' timing
 # checks are off, because with zero delays they fire on every edge.
@@ -20,18 +22,26 @@ define sim_verdict
 endef
 
 # X check of the core RTL
+# The core's files under a root ($1: empty, or a folder and a slash), packages first
+xcheck_packages = $(1)rtl/common/mda_pkg.sv $(sort $(wildcard $(1)rtl/channel/*_pkg.sv))
+xcheck_rtl = $(call xcheck_packages,$(1)) $(filter-out $(call xcheck_packages,$(1)),$(sort $(wildcard $(1)rtl/*/*.sv)))
+
 XCHECK_ROOT ?= .
 XCHECK_DIR ?= $(TOP_BUILD)/xcheck
-XCHECK_PACKAGES = $(XCHECK_ROOT)/rtl/common/mda_pkg.sv $(sort $(wildcard $(XCHECK_ROOT)/rtl/channel/*_pkg.sv))
-XCHECK_RTL = $(XCHECK_PACKAGES) $(filter-out $(XCHECK_PACKAGES),$(sort $(wildcard $(XCHECK_ROOT)/rtl/*/*.sv)))
+XCHECK_RTL ?= $(call xcheck_rtl,$(XCHECK_ROOT)/)
+
+# Simulation: $1 folder, $2 RTL, $3 testbench, $4 what the RTL is
+define xcheck_run
+	@mkdir -p $(1)
+	@echo "x check of $(4) > $(1)/xcheck.log"
+	@$(SIM_RUN) +define+FUNCTIONAL $(2) $(SIM_CLOCK_GATE_MODEL) $(SIM_SRAM_MODELS) $(3) \
+	  --top xcheck_tb --seed 1 > $(1)/xcheck.log 2>&1; \
+	$(call sim_verdict,$(1)/xcheck.log,XCHECK)
+endef
 
 .PHONY: xcheck
 xcheck:
-	@mkdir -p $(XCHECK_DIR)
-	@echo "x check of $(XCHECK_ROOT)/rtl > $(XCHECK_DIR)/xcheck.log"
-	@$(SIM_RUN) +define+FUNCTIONAL $(XCHECK_RTL) $(SIM_CLOCK_GATE_MODEL) $(SIM_SRAM_MODELS) tb/xcheck_tb.sv \
-	  --top xcheck_tb --seed 1 > $(XCHECK_DIR)/xcheck.log 2>&1; \
-	$(call sim_verdict,$(XCHECK_DIR)/xcheck.log,XCHECK)
+	$(call xcheck_run,$(XCHECK_DIR),$(XCHECK_RTL),tb/xcheck_tb.sv,$(XCHECK_ROOT)/rtl)
 
 # Scan shift
 # The cells' models come from their slow Liberty, with flops that update
@@ -44,10 +54,10 @@ $(SCAN_CELL_MODELS): $(EQUIV_CELL_LIB)
 	@mkdir -p $(@D)
 	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
 
-# Harness and simulation: $1 design, $2 folder, $3 netlists
+# Harness and simulation: $1 design, $2 folder, $3 netlists, $4 further options of the harness
 define scan_shift
 	@mkdir -p $(2)
-	@python3 scripts/scan_harness.py --top $(1) --out $(2) $(3) > $(2)/chains.txt 2>&1 || { cat $(2)/chains.txt; exit 1; }
+	@python3 scripts/scan_harness.py --top $(1) --out $(2) $(4) $(3) > $(2)/chains.txt 2>&1 || { cat $(2)/chains.txt; exit 1; }
 	@tail -1 $(2)/chains.txt
 	@echo "scan shift of $(firstword $(3)) > $(2)/scan_shift.log"
 	@$(SIM_RUN) +incdir+$(2) tb/scan_shift_tb.sv $(3) $(SCAN_CELL_MODELS) $(SIM_CLOCK_GATE_MODEL) $(SIM_SRAM_MODELS) \
