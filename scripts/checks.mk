@@ -10,27 +10,35 @@ CHECK_JOBS ?= 4
 # The segment currents come from sign-off's static drop run. A full sign-off
 # folder is used when its currents are newer than the level's DEF, else our
 # own ir run, which is redone when it is older than the DEF.
-current-density:
-	@mkdir -p $(CHECK_BUILD)/current_density
+# $1 levels (a configuration signoff/NAME.toml, as NAME, or as NAME=DEF for a
+# DEF other than build/NAME/final/NAME.def), $2 report folder
+define current_density
+	@mkdir -p $(2)
 	@status=0; \
-	for level in $(CHECK_LEVELS); do \
-	  def=$(BUILD)/$$level/final/$$level.def; \
+	for entry in $(1); do \
+	  level=$${entry%%=*}; \
+	  def=$${entry#*=}; \
+	  [ "$$def" != "$$entry" ] || def=$(BUILD)/$$level/final/$$level.def; \
 	  ir=; \
 	  for folder in $(BUILD)/signoff/$$level/ir $(BUILD)/signoff-ir/$$level/ir; do \
 	    if ls $$folder/*.current.csv > /dev/null 2>&1 && \
 	       [ -z "$$(find $$folder -name '*.current.csv' ! -newer $$def)" ]; then ir=$$folder; break; fi; \
 	  done; \
 	  if [ -z "$$ir" ]; then \
-	    echo "signoff run signoff/$$level.toml --only ir > $(CHECK_BUILD)/current_density/$$level.signoff.log"; \
+	    echo "signoff run signoff/$$level.toml --only ir > $(2)/$$level.signoff.log"; \
 	    signoff run signoff/$$level.toml --only ir --out $(BUILD)/signoff-ir/$$level -j $(CHECK_JOBS) \
-	      > $(CHECK_BUILD)/current_density/$$level.signoff.log 2>&1 || \
+	      > $(2)/$$level.signoff.log 2>&1 || \
 	      echo "$$level: the ir run exited non-zero, its currents are read as they stand"; \
 	    ir=$(BUILD)/signoff-ir/$$level/ir; \
 	  fi; \
 	  python3 scripts/check_current_density.py $$level --ir $$ir --def $$def \
-	    --report $(CHECK_BUILD)/current_density/$$level.txt || status=1; \
+	    --report $(2)/$$level.txt || status=1; \
 	done; \
 	exit $$status
+endef
+
+current-density:
+	$(call current_density,$(CHECK_LEVELS),$(CHECK_BUILD)/current_density)
 
 # Hold cells in the standard-cell area of each level
 hold-share:

@@ -13,7 +13,8 @@ import tomllib
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_current_density  # noqa: E402
 
-LEVELS = ("mda_channel", "mda_top")
+PARTITION = "mda_channel"
+TOP = "mda_top"
 RAILS = ("VDD", "VSS")
 # The specification's static drop limit of a rail. The drops of the two
 # levels add, so each level's own limit is a share of it.
@@ -110,14 +111,13 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def check_inputs(run, level):
+def check_inputs(run, layout):
     """The drop run must have read the layout and views that are there now."""
     path = os.path.join(run, "report.json")
     if not os.path.exists(path):
         raise ReportError(f"{path}: missing, so the layout of the drop run is unknown")
     with open(path) as file:
         inputs = json.load(file).get("inputs", {})
-    layout = f"build/{level}/final/{level}.def"
     if layout not in inputs:
         raise ReportError(f"{path}: names no {layout}")
     for name, digest in sorted(inputs.items()):
@@ -154,20 +154,34 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", default="build/signoff", help="folder of each level's sign-off run")
     parser.add_argument("--out", default="build/checks/power", help="folder for the report and the density tables")
+    parser.add_argument("--top", help=f"sign-off configuration of the top, signoff/TOP.toml (default {TOP})")
+    parser.add_argument("--top-def", help="the top's routed DEF (default build/TOP/final/TOP.def)")
+    parser.add_argument("--top-run", help="the top's sign-off or drop run folder (default SIGNOFF/TOP)")
+    parser.add_argument("--top-limits", help="the top's limits (default signoff/TOP.limits.toml)")
     args = parser.parse_args()
+
+    # The partition as its sign-off reads it, and the top as given
+    top = args.top or TOP
+    levels = (PARTITION, top)
+    inputs = {level: {"def": f"build/{level}/final/{level}.def", "run": os.path.join(args.signoff, level),
+                      "limits": f"signoff/{level}.limits.toml"} for level in levels}
+    for key, value in (("def", args.top_def), ("run", args.top_run), ("limits", args.top_limits)):
+        if value:
+            inputs[top][key] = value
+    given = any(value is not None for value in (args.top, args.top_def, args.top_run, args.top_limits))
 
     problems = []
     drops = {}
     density = {}
     notes = []
-    for level in LEVELS:
-        run = os.path.join(args.signoff, level)
+    for level in levels:
+        run = inputs[level]["run"]
         ir = os.path.join(run, "ir")
-        def_path = f"build/{level}/final/{level}.def"
+        def_path = inputs[level]["def"]
         try:
-            with open(f"signoff/{level}.limits.toml", "rb") as file:
+            with open(inputs[level]["limits"], "rb") as file:
                 limit = tomllib.load(file)["limits"]["ir_drop_pct"]
-            check_inputs(run, level)
+            check_inputs(run, def_path)
             reports = {rail: read_drop_report(os.path.join(ir, f"{rail}.log")) for rail in RAILS}
             supply = reports["VDD"]["IR report"]["Supply voltage"]
             for rail in RAILS:
@@ -201,8 +215,8 @@ def main():
                 density[level, net] = (entry["ratio"], layer, part, entry["where"])
 
         macros = macros_of(def_path)
-        blocks = {name: count for name, count in macros.items() if name in LEVELS}
-        srams = {name: count for name, count in macros.items() if name not in LEVELS}
+        blocks = {name: count for name, count in macros.items() if name in levels}
+        srams = {name: count for name, count in macros.items() if name not in levels}
         notes.append(f"{level}: power at {power_corner(level)} only, on the workload's activity")
         if srams:
             listed = ", ".join(f"{count} x {name}" for name, count in sorted(srams.items()))
@@ -213,9 +227,14 @@ def main():
             notes.append(f"{level}: partitions by their abstracts ({listed}): each draws the power of its own "
                          "run at its supply pins, so the drop inside them is the partition's own figure")
 
-    lines = ["Static IR drop and DC current density of the supply grid, both levels",
-             f"drop runs under {args.signoff}; the rail limit of {RAIL_LIMIT_PCT} % is shared by the levels",
-             "",
+    lines = ["Static IR drop and DC current density of the supply grid, both levels"]
+    if given:
+        lines += [f"{level}: {inputs[level]['def']}, drop run {inputs[level]['run']}, limits {inputs[level]['limits']}"
+                  for level in levels]
+        lines.append(f"the rail limit of {RAIL_LIMIT_PCT} % is shared by the levels")
+    else:
+        lines.append(f"drop runs under {args.signoff}; the rail limit of {RAIL_LIMIT_PCT} % is shared by the levels")
+    lines += ["",
              f"{'level':<12} {'rail':<4} {'worst mV':>9} {'of supply':>10} {'limit':>7}  {'at um':<20} pin"]
     for (level, rail), (drop, percent, limit, pin) in sorted(drops.items()):
         over = percent > limit
@@ -226,8 +245,8 @@ def main():
                      f"{pin[1]}{'  OVER' if over else ''}")
     lines += ["", f"{'rail':<4} {'both levels':>12} {'limit':>7}"]
     for rail in RAILS:
-        parts = [drops[level, rail][1] for level in LEVELS if (level, rail) in drops]
-        if len(parts) != len(LEVELS):
+        parts = [drops[level, rail][1] for level in levels if (level, rail) in drops]
+        if len(parts) != len(levels):
             lines.append(f"{rail:<4} {'-':>12} {RAIL_LIMIT_PCT:>6}%")
             continue
         total = sum(parts)

@@ -197,16 +197,22 @@ FLAT_TOP_CONSTRAINTS ?= constraints/$(TOP)
 FLAT_CHANNEL_CONSTRAINTS ?= constraints/$(CH)
 FLAT_MODES := func shift
 FLAT_CORNERS := slow typical fast
+
+# $1 folder, $2 the top's netlist, $3 its parasitics
+define flat_timing
+	@rm -rf $(1) && mkdir -p $(1)
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  echo "flat timing, $$mode at $$corner > $(1)/$${mode}_$$corner.log"; \
+	  MODE=$$mode CORNER=$$corner FLAT_OUT=$(1) \
+	    TOP_NETLIST=$(2) TOP_SPEF=$(3) TOP_CONSTRAINTS=$(FLAT_TOP_CONSTRAINTS) \
+	    CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) CHANNEL_SPEF=$(FLAT_CHANNEL_SPEF) CHANNEL_CONSTRAINTS=$(FLAT_CHANNEL_CONSTRAINTS) \
+	    $(LAYOUT_RUN) flow/$(TOP)/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 \
+	    || { status=1; tail -5 $(1)/$${mode}_$$corner.log; }; \
+	done; done; \
+	tclsh flow/$(TOP)/flat_summary.tcl $(1) "$(FLAT_MODES)" "$(FLAT_CORNERS)" || status=1; \
+	exit $$status
+endef
+
 .PHONY: flat-timing
 flat-timing: $(TOP_BUILD)/final/$(TOP).odb
-	@rm -rf $(TOP_BUILD)/flat && mkdir -p $(TOP_BUILD)/flat
-	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  echo "flat timing, $$mode at $$corner > $(TOP_BUILD)/flat/$${mode}_$$corner.log"; \
-	  MODE=$$mode CORNER=$$corner FLAT_OUT=$(TOP_BUILD)/flat \
-	    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TOP_CONSTRAINTS=$(FLAT_TOP_CONSTRAINTS) \
-	    CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) CHANNEL_SPEF=$(FLAT_CHANNEL_SPEF) CHANNEL_CONSTRAINTS=$(FLAT_CHANNEL_CONSTRAINTS) \
-	    $(LAYOUT_RUN) flow/$(TOP)/flat_timing.tcl > $(TOP_BUILD)/flat/$${mode}_$$corner.log 2>&1 \
-	    || { status=1; tail -5 $(TOP_BUILD)/flat/$${mode}_$$corner.log; }; \
-	done; done; \
-	tclsh flow/$(TOP)/flat_summary.tcl $(TOP_BUILD)/flat "$(FLAT_MODES)" "$(FLAT_CORNERS)" || status=1; \
-	exit $$status
+	$(call flat_timing,$(TOP_BUILD)/flat,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF))
