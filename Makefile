@@ -181,9 +181,6 @@ FORCE:
 # Top level
 -include flow/mda_top/top.mk
 
-# Release 1.1: the functional ECO on the routed top
-include flow/mda_top_eco/eco.mk
-
 # Equivalence of both levels' netlists with the RTL
 include tools/equiv.mk
 
@@ -202,6 +199,9 @@ signoff:
 
 # Checks of our own on the final layouts
 include scripts/checks.mk
+
+# Release 1.1: the functional ECO on the routed top, and its own checks
+include flow/mda_top_eco/eco.mk
 
 # Hand-off of both levels
 # The partition is built first and the top in a make of its own, so that the
