@@ -17,7 +17,7 @@ eco_sources = $(foreach file,$(1),$(if $(filter $(file),$(ECO_PATCHED)),$(ECO_SR
 ECO_RTL := $(call eco_sources,$(TOP_RTL))
 ECO_START := $(TOP_BUILD)/final/$(TOP).odb
 ECO_START_DEF := $(TOP_BUILD)/final/$(TOP).def
-ECO_SCRIPTS := flow/$(ECO)/setup.tcl flow/$(ECO)/eco.tcl flow/$(ECO)/cones.py
+ECO_SCRIPTS := flow/$(ECO)/setup.tcl flow/$(ECO)/eco.tcl flow/$(ECO)/cones.py tools/layout.tcl
 
 # The ECO always reads the partition's own views, as release 1.0 does
 ECO_CHANNEL_LEF := $(CH_BUILD)/views/$(CH).lef
@@ -81,7 +81,7 @@ $(ECO_BUILD)/eco/$(TOP).odb: $(ECO_BUILD)/eco/stamp
 
 # Final database, DEF, netlists, parasitics at each corner and merged GDS
 $(ECO_BUILD)/final/stamp: $(ECO_BUILD)/eco/$(TOP).odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) $(ECO_CHANNEL_VIEWS_ALL) $(TOP_CHANNEL_GDS) flow/$(TOP)/parasitics.tcl flow/$(TOP)/stream.py flow/$(ECO)/setup.tcl flow/$(ECO)/finish.tcl)
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) $(ECO_CHANNEL_VIEWS_ALL) $(TOP_CHANNEL_GDS) flow/$(TOP)/parasitics.tcl flow/$(TOP)/stream.py flow/$(ECO)/setup.tcl tools/layout.tcl flow/$(ECO)/finish.tcl)
 
 $(ECO_BUILD)/final/$(TOP).odb: export CHANNEL_GDS = $(TOP_CHANNEL_GDS)
 $(ECO_BUILD)/final/$(TOP).odb: $(ECO_BUILD)/final/stamp

@@ -415,7 +415,7 @@ check_placement -verbose
 
 # Wires
 clear_lost_wires $pins_start
-set_net_routing -layers Metal2-Metal5 [lmap net $new_nets { $net getName }]
+keep_net_layers Metal2-Metal5 [lmap net $new_nets { $net getName }]
 global_route -end_incremental -keep_to_tracks -congestion_report_file $eco/congestion.rpt
 detailed_route -output_drc $eco/drc_first.rpt
 puts "wiring faults after the first route: [check_wiring]"
@@ -469,7 +469,7 @@ foreach name $repaired {
         && ![dict exists $upper_nets [$net getName]]} { lappend repair_nets [$net getName] }
   }
 }
-if {[llength $repair_nets]} { set_net_routing -layers Metal2-Metal5 [lsort -unique $repair_nets] }
+if {[llength $repair_nets]} { keep_net_layers Metal2-Metal5 [lsort -unique $repair_nets] }
 global_route -end_incremental -keep_to_tracks
 detailed_route -output_drc $eco/drc.rpt
 
