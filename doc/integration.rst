@@ -7,17 +7,29 @@ top's own logic, its two readout SRAMs and the clock root in the middle. The
 timestamps of channel N enter on the south edge under partition N, the
 result stream and AXI4-Lite leave at the north centre, and the clocks,
 resets and scan pins sit at the south centre. The block runs ``clk`` at
-150 MHz and ``aclk`` at half that rate. It is not signed off yet, and
-``signoff/pending`` lists what is open.
+150 MHz and ``aclk`` at half that rate.
+
+Release 1.1 differs from release 1.0 only in the AXI4-Lite responses: a read
+of an address that holds no register, and a write to one that holds no
+register or only read-only fields, answer SLVERR (interface specification,
+section Register file). The change was made as an ECO on release 1.0's
+routed top. Release 1.0 has no spare cells, so the ECO places new cells on
+the base layers: 60 cells were added (the decode of the address, two flops
+that hold each response's kind, two port buffers and three buffers on the
+top's slowest path), the two tie cells that held ``s_axi_bresp[1]`` and
+``s_axi_rresp[1]`` low were removed, and no release 1.0 cell was moved or
+resized. It is not a metal-only change, so a chip that has taped out
+release 1.0's masks cannot take it by changing metal masks alone. The
+outline, pins, supply grid, H-tree and partitions are those of release 1.0.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``, the partition first and then the top against the
-partition's own views, and writes ``MANIFEST`` beside them with the
-checksum, size, source and making target of each file. A clean build took
-about three minutes on four threads (run 040).
+``make handoff`` builds every view of release 1.1 from a clean checkout
+into ``build/handoff/``: the partition first, then release 1.0's top against
+the partition's own views, then the ECO on that top. It writes ``MANIFEST``
+beside them with the release, the commit, and the checksum, size, source and
+making target of each file. The partition's views are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -42,13 +54,13 @@ about three minutes on four threads (run 040).
      - the checkout
    * - Top layout with the partitions merged
      - ``mda_top/mda_top.gds``
-     - ``make mda_top-finish``
+     - ``make mda_top_eco-finish``
    * - Top netlist
      - ``mda_top/mda_top.v``
-     - ``make mda_top-finish``
+     - ``make mda_top_eco-finish``
    * - Top parasitics, slow, typical and fast
      - ``mda_top/mda_top_{slow,typical,fast}.spef``
-     - ``make mda_top-finish``
+     - ``make mda_top_eco-finish``
    * - Top constraints, ``func`` and ``shift``
      - ``mda_top/func.sdc``, ``shift.sdc``
      - the checkout
@@ -211,7 +223,7 @@ inverting. Shift with ``scan_en`` and ``scan_mode`` at 1.
    * - 0 to 3, 4 to 7, 8 to 11, 12 to 15
      - ``u_ch0``, ``u_ch1``, ``u_ch2``, ``u_ch3`` (four chains each)
      - ``clk``
-     - 1,155, 1,155, 1,155 and 1,156
+     - 1,174, 1,174, 1,174 and 1,175
    * - 16 to 18
      - the top
      - ``clk``
@@ -219,12 +231,13 @@ inverting. Shift with ``scan_en`` and ``scan_mode`` at 1.
    * - 19
      - the top
      - ``aclk``
-     - 290
+     - 292 (290 in release 1.0)
 
-The 22,157 scan flops are all on chains. A full load takes 1,156 ``clk``
-cycles, 46.2 us at 25 MHz, and the ``aclk`` chain of 290 shifts within it at
-half the rate. The counts are those of the layouts of runs 029 and 030, as
-``make mda_top-scan-shift`` reads them from the netlists.
+The 22,463 scan flops are all on chains. A full load takes 1,175 ``clk``
+cycles, 47.0 us at 25 MHz, and the ``aclk`` chain of 292 shifts within it at
+half the rate. The ECO of release 1.1 put its two new flops on chain 19, each
+just ahead of a register file flop near it. The counts are those of release
+1.1's netlists, as ``make mda_top_eco-scan-shift`` reads them.
 
 Partition positions
 -------------------
