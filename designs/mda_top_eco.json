@@ -58,10 +58,10 @@
   "bench": {
     "top": "mda_top_tb",
     "files": [
-      "tb/axi_lite_master.sv",
+      "build/mda_top_eco/src/tb/axi_lite_master.sv",
       "tb/ts_driver.sv",
       "tb/result_monitor.sv",
-      "tb/mda_top_tb.sv"
+      "build/mda_top_eco/src/tb/mda_top_tb.sv"
     ],
     "inc": [],
     "data": [
