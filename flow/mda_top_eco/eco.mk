@@ -177,3 +177,12 @@ $(ECO)-power-report: $(ECO_DEF)
 	echo "power report of $(CH) and $(ECO) ($(ECO_DEF), drop run $$run) > $(ECO_BUILD)/power"; \
 	python3 scripts/power_report.py --signoff $(POWER_SIGNOFF) --top $(ECO) --top-def $(ECO_DEF) --top-run $$run \
 	  --top-limits $(ECO_LIMITS) --out $(ECO_BUILD)/power
+
+# Picture of the routed release 1.1 top
+.PHONY: $(ECO)-picture
+$(ECO)-picture: doc/images/$(ECO).png
+
+doc/images/$(ECO).png: $(ECO_BUILD)/final/$(TOP).def flow/$(TOP)/picture.tcl
+	@mkdir -p $(@D)
+	@DEF=$< IMAGE=$@ CHANNEL_LEF=$(ECO_CHANNEL_LEF) $(PICTURE_RUN) flow/$(TOP)/picture.tcl > $(ECO_BUILD)/final/picture.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/final/picture.log; exit 1; }
