@@ -117,14 +117,12 @@ edge feeds the north strip, whose TopMetal2 is otherwise left to the
 H-tree. TopMetal2 is the top metal, so nothing of the chip can pass over
 the block.
 
-The block draws about 136 mW at the typical corner on the bench workload,
-which is 113 mA on each rail at 1.2 V (run 030, an estimate). Its own static
-drop is 0.671% on ``VDD`` and 0.099% on ``VSS`` against the 3% that the two
-levels share (``make power-report``), with the supplies taken as ideal at the
-straps, so the chip's own drop adds to these. Since the north strip has only
-its 2 um pair, the top's own share on ``VDD`` is 0.882% against 0.589%
-before, at a clock buffer in the strip (run 031), which puts the sum near
-0.96%.
+The block draws about 157 mW at the typical corner on the bench workload,
+which is 131 mA on each rail at 1.2 V (run 056, an estimate). Its own static
+drop is 0.623% on ``VDD`` and 0.069% on ``VSS``, and a partition's own is
+0.072% and 0.061%, against the 3% that the two levels share (``make
+mda_top_eco-power-report``), with the supplies taken as ideal at the straps,
+so the chip's own drop adds to these.
 
 Keep-outs
 ---------

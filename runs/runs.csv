@@ -37,3 +37,4 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 053,e3f7efd,5916 x 1183,final (balance on the routed top; clock report slack flat timing),0.001,0.000,0.110,0,0,455991,,053-top-routed-balance.rst
 054,e3f7efd,both levels,whole sign-off from a clean checkout (partition PASS; top FAIL: drc TM2.bR 2 markers),0.264,0.000,0.069,0,2,,,054-first-whole-signoff.rst
 055,68bb7e1,both levels,whole sign-off from a clean checkout (PASS at both levels; own checks pass),0.032,0.000,0.069,0,0,455977 + 4 x 621325,64.8 (partition),055-release-signoff.rst
+056,b415790,both levels and the 1.1 top,whole sign-off from a clean checkout with the ECO top (PASS at all three; own checks pass on both tops),0.031,0.000,0.069,0,0,456608 + 4 x 621325,64.8 (partition),056-release-1.1-eco.rst

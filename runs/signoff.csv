@@ -33,3 +33,22 @@ mda_top,setup_slack_ns,0.031593
 mda_top,synth_cells,22039
 mda_top,timed_endpoints,16440
 mda_top,wire_length_um,1.80984e+06
+mda_top_eco,bench_cycles,4883
+mda_top_eco,bench_events_per_cycle,1
+mda_top_eco,bench_lanes,1
+mda_top_eco,bench_result_interval_cycles,128
+mda_top_eco,bench_traffic_end_ns,32417
+mda_top_eco,bench_traffic_start_ns,2926
+mda_top_eco,cell_area_um2,456608
+mda_top_eco,core_area_um2,6.92674e+06
+mda_top_eco,die_area_um2,6.99863e+06
+mda_top_eco,excepted_endpoints,0
+mda_top_eco,exceptions,4
+mda_top_eco,hold_slack_ns,0.072203
+mda_top_eco,lane_throughput,1
+mda_top_eco,period_ns,6.666
+mda_top_eco,power_mw,156.761
+mda_top_eco,setup_slack_ns,0.030838
+mda_top_eco,synth_cells,21961
+mda_top_eco,timed_endpoints,16452
+mda_top_eco,wire_length_um,1.81316e+06

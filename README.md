@@ -9,7 +9,7 @@ difference of every channel pair, sends results on a 64-bit valid/ready stream
 and takes its configuration over AXI4-Lite. The design has two levels: the top
 `mda_top` and four copies of the hardened partition `mda_channel`.
 
-![Routed top, 5,916 x 1,183 um, with the four partitions (run 055)](doc/images/mda_top.png)
+![Routed top of release 1.1, 5,916 x 1,183 um, with the four partitions (run 056)](doc/images/mda_top_eco.png)
 
 The documents are in `doc/`: the plan (`plan.rst`), the interface
 specification (`interface.rst`), the budget sheet (`budgets.rst`), integration
@@ -19,11 +19,104 @@ pipeline's schedule (`window_pipeline.rst`) and the reference model
 
 ## Status
 
-The design is **signed off**. One `make signoff` from a clean checkout of
-commit `68bb7e1` (run 055) rebuilt both levels from their sources to GDS,
-gave SIGNOFF PASS at `mda_channel` (29 checks passed) and at `mda_top` (30
-checks passed), and every one of the project's own checks passed. The
-figures below come from that run and its build unless a row names another.
+Release 1.1 is **signed off**. One `make signoff` from a clean checkout of
+commit `b415790` (run 056) rebuilt release 1.0's levels from their sources,
+made release 1.1's top from them by its ECO, and gave SIGNOFF PASS at
+`mda_channel` (29 checks passed), at release 1.0's `mda_top` (30) and at
+release 1.1's top, `mda_top_eco` (31). Every one of the project's own checks
+passed on both tops. The figures below are
+those of release 1.1 from that run and its build, commit `b415790`, unless
+a row names another run.
+
+| Target | Limit | Release 1.1 | Run, commit |
+|---|---|---|---|
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, DRC and LVS clean | 056, `b415790` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, DRC and LVS clean on the merged GDS, frozen check against release 1.0 passed | 056, `b415790` |
+| Outline | 7 mm2 at 5:1, fixed at RTL freeze | 5,916 x 1,183 um (6,998,628 um2); partition 1,229 x 1,133 um | 056, `b415790` |
+| Lanes per channel | 1 to 4 | 1, from the trial synthesis | 009, `0ff4cf3` |
+| Events per cycle per lane | at least 0.999 | 1.0 (bench workload) | 056, `b415790` |
+| Result interval at G = 128 | at most 128 cycles | 128 (bench workload) | 056, `b415790` |
+| Partition cells | about 28,000 planned, 56,000 at most | 32,547 synthesized (31,485 without buffers and ties) | 056, `b415790` |
+| Top cells | about 22,000 planned, 44,000 at most | 21,961 in the patched synthesis (release 1.0: 22,039); the ECO added 60 cells to release 1.0's layout and removed 2 | 056, `b415790` |
+| Partition utilization | 62% start | 64.8% of the rows routed (621,325 um2 of cells) | 056, `b415790` |
+| Clock | 150 MHz, aclk at half | 6.666 ns (aclk 13.332 ns, within its 13.333 ns) | 056, `b415790` |
+| Setup, slow, extracted, 5% OCV, 0.2 ns | not negative | partition +0.264 ns, top +0.031 ns, both modes | 056, `b415790` |
+| Hold, 50 ps | not negative | partition +0.069 ns, top +0.072 ns, every corner | 056, `b415790` |
+| Flat setup and hold across both levels | not negative in every mode and corner | setup +0.071 ns (top's own logic, slow), +0.240 ns inside the partitions; hold +0.074 ns | 056, `b415790` |
+| Insertion delay | at most 5.1 ns | 2.477 ns (slow), 1.054 ns (fast) | 056, `b415790` |
+| Tap arrivals | within 100 ps | 27 ps (slow), 9 ps (fast) | 056, `b415790` |
+| Skew | at most 0.6 ns | 0.474 ns (slow), 0.233 ns (fast) | 056, `b415790` |
+| Top tree against the partitions' registers | within 0.05 ns | 0.046 ns (slow), 0.045 ns (fast) | 056, `b415790` |
+| Hold buffers | under 2% of cell area a level | 1.31% partition, 1.46% top | 056, `b415790` |
+| Static IR drop | 1.5% a level, 3% a rail | VDD 0.072% + 0.623% = 0.696%, VSS 0.061% + 0.069% = 0.130% (estimates: typical power, SRAMs and partitions by their abstracts) | 056, `b415790` |
+| DC current density | within the LEF's limits | at most 0.68 of the limit (top, VDD, Via1) | 056, `b415790` |
+| Coverage | 90% of lines and branches | 99.41% and 98.49% (top), 99.37% and 98.67% (partition) | 056, `b415790` |
+| Mutants | 85% of all, 70% of control | top 28 of 30 and 17 of 20, partition 27 of 30 and 18 of 20 | 056, `b415790` |
+| Power | (reported) | 156.8 mW at the top, 32.9 mW a partition (typical, workload) | 056, `b415790` |
+| ECO: cells added, removed, resized, moved | goals from the change's estimate: at most 80, 2, 0, 0 | 60, 2, 0, 0 | 056, `b415790` |
+| ECO: nets rerouted | goal from the change's estimate: at most 200 | 137 | 056, `b415790` |
+
+Thin margins, not misses: the top tree's balance is 0.004 ns inside its
+limit at slow and 0.005 ns at fast, as in release 1.0; the top's setup is
++0.031 ns in sign-off on `aresetn` into the first flop of its crossing to
+`clk` (`u_crossing.aclock_reset_q`), against +0.032 ns in release 1.0.
+`signoff/pending` lists only the placement-stage hold figures of release
+1.0's levels, which the flow's slack check reads before any hold repair.
+
+What was not run: the kit's density rules (the sign-off DRC notes that
+density was not checked, and no fill beyond filler cells is drawn), and
+power at other corners than typical. The stricter antenna deck that the
+sign-off help describes was run once on release 1.1's merged top GDS and
+found no marker (run 056).
+
+## Release 1.1
+
+Release 1.1 is commit `b415790`. It changes one behaviour at the AXI4-Lite
+port: a read of an address that holds no register answers SLVERR with data
+0, and a write to an address that holds no register or only read-only fields
+(STATUS, DROP_TOTAL, SUBGATE_INDEX, VERSION) answers SLVERR and changes
+nothing. Release 1.0 answered OKAY to every access. Everything else is as in
+release 1.0 (interface specification, section Register file).
+
+The change was made as an ECO on release 1.0's routed top, which still builds
+as before: `make mda_top-finish` gives release 1.0's database bit for bit at
+four threads, and that database is the ECO's start.
+
+- The RTL change and the testbench change are the patches in `eco/slverr/`,
+  which make applies to copies under `build/mda_top_eco/src/`. The
+  partition is not touched, and the ECO top uses release 1.0's partition
+  views.
+- The ECO stage (`flow/mda_top_eco/eco.tcl`, with `cones.py`) synthesizes
+  the patched RTL, brings the fan-in cones of the two added flops
+  (`u_registers.write_error_q` and `read_error_q`) into release 1.0's final
+  database as new cells, removes the two tie cells left dead, places the new
+  cells with every 1.0 cell locked, routes incrementally below TopMetal1,
+  repairs on the extraction, fills, and the final stage extracts each corner,
+  writes the netlist and merges the GDS.
+- Release 1.0 has no spare cells, so the change uses the base layers and is
+  not metal-only. TopMetal1 and TopMetal2, with the H-tree and the grid's
+  straps, are kept as they were, as are the pins, the outline, the placement
+  of every 1.0 cell and the clock tree; sign-off's frozen check compares
+  them with release 1.0's final layout (`signoff/mda_top_eco.toml`).
+- The new wires beside the top's slowest flat path, the configuration word
+  into the outer partition's stage, took 11 ps of its 9 ps of flat setup
+  slack by coupling. The ECO stage buffers 1.0 paths left with less than
+  30 ps (three buffers on that path), which brought it to +0.205 ns flat; the
+  top's worst flat setup is now +0.071 ns, on `aresetn`, as in release 1.0.
+- The bench adds the bad-address and read-only checks to its runs `invalid`
+  (every word of the 4 kB space, bad and good accesses back to back, byte
+  strobes, errors during a run) and `resets` (a bad access in the first
+  cycle after each reset ends), and stays at 12 runs. Release 1.0's bench
+  still runs unchanged on release 1.0's design in `make signoff`.
+
+The run record is `runs/056-release-1.1-eco.rst`.
+
+## Release 1.0
+
+Release 1.0 is commit `68bb7e1`: the commit of run 055, which signed off both
+levels from a clean checkout, and of the landing checks' clean run (16
+passed, 0 failed). Its top answered OKAY to every AXI4-Lite access. Its
+figures, from run 055 on commit `68bb7e1`:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -62,26 +155,14 @@ interface's requests that meet, with three RTL faults found and fixed
 (review T2 to T4); the H-tree's TopMetal2 spacing (031, 054) and the top
 tree's balance to the partitions (032, 053).
 
-Thin margins, not misses: the top tree's balance is 0.004 ns inside its
-limit at slow and 0.005 ns at fast, because the two corners stand 0.09 ns
-apart and a delay at the tap moves both alike; the top's setup is +0.032 ns
-in sign-off and +0.009 ns in flat timing on the configuration word to the
-outer partition's stage. `signoff/pending` lists only the placement-stage
-hold figures, which the flow's slack check reads before any hold repair.
-
-What was not run: the kit's density rules (the sign-off DRC notes that
-density was not checked, and no fill beyond filler cells is drawn), and
-power at other corners than typical. The stricter antenna deck that the
-sign-off help describes was run once on the top's merged GDS of this commit
-and found no marker (run 055).
-
-## Release 1.0
-
-Release 1.0 is commit `68bb7e1`, tagged `v1.0`: the commit of run 055,
-which signed off both levels from a clean checkout, and of the landing
-checks' clean run (16 passed, 0 failed). The commits after it change only
-documents, run records, the sign-off record `runs/signoff.csv` written by
-that run, and the layout pictures made from its build.
+In release 1.0 the top's worst setup was +0.032 ns in sign-off, on `aresetn`
+into `u_crossing.aclock_reset_q`, and +0.009 ns in flat timing, on the
+configuration word to the outer partition's stage (`u_sequencer.rewrite_q`
+to `g_stage[3].u_stage.data_q[8]`), which sign-off read at +0.086 ns. The
+record of run 055 put both figures on the second path; sign-off's report of
+that run gives the first. The stricter antenna deck that the sign-off help
+describes was run once on release 1.0's merged top GDS and found no marker
+(run 055).
 
 ## RTL freeze
 
@@ -106,18 +187,21 @@ steps each one runs are described in `tools/README.rst`.
 ## Building
 
     make mda_channel-finish mda_channel-views   # partition to GDS and its views
-    make mda_top-finish                         # top to the merged GDS
-    make handoff                                # hand-off views of both levels
-    make signoff                                # both levels from their sources, sign-off and own checks
+    make mda_top-finish                         # release 1.0's top to the merged GDS
+    make mda_top_eco-finish                     # release 1.1's top, the ECO on release 1.0's top
+    make mda_top_eco-checks                     # the project's own checks of release 1.1's top
+    make handoff                                # hand-off views of release 1.1
+    make signoff                                # every level from its sources, sign-off and own checks
     RECORD=1 make signoff                       # the same, writing the sign-off figures to runs/signoff.csv
 
 `build/` holds every product; it is not committed.
 
 ## Hand-off
 
-`make handoff` builds both levels from a clean checkout and collects these
-views in `build/handoff/`, with a `MANIFEST` of their checksums. The
-integration notes (`doc/integration.rst`) describe them.
+`make handoff` builds release 1.1 from a clean checkout and collects these
+views in `build/handoff/`, with a `MANIFEST` that names the release and the
+commit and gives each file's checksum. The integration notes
+(`doc/integration.rst`) describe them.
 
 | View | Made by |
 |---|---|
@@ -126,8 +210,8 @@ integration notes (`doc/integration.rst`) describe them.
 | Partition GDS and netlist | `make mda_channel-finish` |
 | Partition parasitics at slow, typical and fast | `make mda_channel-finish` |
 | Partition constraints, `func` and `shift` | `constraints/mda_channel/` |
-| Top GDS with the partitions merged, and netlist | `make mda_top-finish` |
-| Top parasitics at slow, typical and fast | `make mda_top-finish` |
+| Top GDS with the partitions merged, and netlist | `make mda_top_eco-finish` |
+| Top parasitics at slow, typical and fast | `make mda_top_eco-finish` |
 | Top constraints, `func` and `shift` | `constraints/mda_top/` |
 | Budget sheet | `doc/budgets.rst` |
 | H-tree script | `flow/mda_top/htree.tcl` |
@@ -142,9 +226,12 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's self-test, the function checks of `signoff`
 (lock, design, bench, mutants, coverage) at both levels, the flow at full size
 through detailed routing and GDS at both levels, the early sign-off of each
-placed level, the floorplan and scan check, the slack of each stage against
-`signoff/pending`, the clock report and flat timing of the routed top, a
-four-state simulation after reset, a scan shift through every chain, and the
-equivalence of each level's last netlist with its RTL. It ends with a line
-`N passed, N failed`, and took 21 minutes on a clean clone of `68bb7e1`
-with an empty HOME (16 passed, 0 failed).
+placed level, release 1.1's ECO stage with its function checks (lock, design,
+bench, mutants, coverage on the patched RTL and bench) and the equivalence of
+its netlist with the patched RTL, the floorplan and scan check, the slack of
+each stage against `signoff/pending`, the router's DRC markers, the clock
+report and flat timing of the routed top, a four-state simulation after
+reset, a scan shift through every chain, and the equivalence of each level's
+last netlist with its RTL. It ends with a line `N passed, N failed`, and
+took 31 minutes on a clean clone of `b415790` with an empty HOME
+(20 passed, 0 failed).
