@@ -219,6 +219,12 @@ Own checks of the ECO top, on the same build (``make mda_top_eco-checks``):
    current density:      at most 0.68 of the technology LEF's limit (top, VDD, Via1)
    hold cells:           1.31% of the partition's cell area, 1.46% of the top's (limit 2%)
 
+``make handoff`` on the same build collected release 1.1's views, the ECO
+top's GDS, netlist and SPEF at each corner with the partition's views of
+release 1.0, under a manifest headed "Olivenite-MDA release 1.1 hand-off,
+commit b415790 with local changes" (the local change being the
+``runs/signoff.csv`` that this run wrote).
+
 Mutants and coverage
 --------------------
 
