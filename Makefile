@@ -203,6 +203,10 @@ include scripts/checks.mk
 # Release 1.1: the functional ECO on the routed top, and its own checks
 include flow/mda_top_eco/eco.mk
 
+# MDA3, the three-lane derivative, whose own source tree leaves this file
+# out
+-include mda3/mda3.mk
+
 # Hand-off of release 1.1
 # The partition is built first and the top in a make of its own, so that the
 # top is laid out against the partition's own views rather than the

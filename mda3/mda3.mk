@@ -1,0 +1,29 @@
+# MDA3, the three-lane derivative (levels mda3_channel and mda3_top)
+#
+# Its sources are a tree that mda3/derive.sh writes under build/mda3/src:
+# copies of the flow, RTL, bench and checks with release 1.1's patches, the
+# derivative's level names and the patches in mda3/. Its targets run the
+# same Makefile in that tree, which writes into this build folder, so
+# mda3_channel-finish builds build/mda3_channel/final and so on. A target
+# mda3-NAME runs NAME there (mda3-flat-timing, for example).
+
+MDA3_SRC := $(BUILD)/mda3/src
+MDA3_INPUTS := $(shell find Makefile tools flow scripts constraints rtl tb model eco/slverr mda3 \
+  tests/gen_cases.py tests/gen_channel_cases.py tests/cases/README.rst -type f -not -name '*.pyc' | sort)
+
+.PHONY: mda3-sources
+mda3-sources: $(MDA3_SRC)/applied
+
+$(BUILD)/mda3/stamp: FORCE
+	$(call stamp,mda3 sources,$(MDA3_INPUTS))
+
+$(MDA3_SRC)/applied: $(BUILD)/mda3/stamp
+	@echo "MDA3 sources > $(MDA3_SRC)"
+	@mda3/derive.sh $(MDA3_SRC)
+	@touch $@
+
+mda3_channel-% mda3_top-%: $(MDA3_SRC)/applied FORCE
+	+@$(MAKE) --no-print-directory -C $(MDA3_SRC) THREADS=$(THREADS) $@
+
+mda3-%: $(MDA3_SRC)/applied FORCE
+	+@$(MAKE) --no-print-directory -C $(MDA3_SRC) THREADS=$(THREADS) $*
