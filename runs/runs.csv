@@ -38,3 +38,8 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 054,e3f7efd,both levels,whole sign-off from a clean checkout (partition PASS; top FAIL: drc TM2.bR 2 markers),0.264,0.000,0.069,0,2,,,054-first-whole-signoff.rst
 055,68bb7e1,both levels,whole sign-off from a clean checkout (PASS at both levels; own checks pass),0.032,0.000,0.069,0,0,455977 + 4 x 621325,64.8 (partition),055-release-signoff.rst
 056,b415790,both levels and the 1.1 top,whole sign-off from a clean checkout with the ECO top (PASS at all three; own checks pass on both tops),0.031,0.000,0.069,0,0,456608 + 4 x 621325,64.8 (partition),056-release-1.1-eco.rst
+057,6793fe6,1530 x 1375 (plan),mda3_channel synthesis (LANES = 3; 48262 cells; estimate met by +0.072),,,,,,716370,,057-mda3-trial-synthesis.rst
+057,6793fe6,7120 x 1425 (plan),mda3_top synthesis (22176 cells; estimate met by +0.057),,,,,,348984,,057-mda3-trial-synthesis.rst
+057,6793fe6 + 2443e01 flow,1530 x 1375,mda3_channel clock tree (RTL as derived),0.199,0.000,0.035,,,811543,55.9,057-mda3-trial-synthesis.rst
+057,6793fe6 (working tree),1530 x 1375,mda3_channel clock tree (trial: differences before the reference pick; not taken),0.234,0.000,0.036,,,,,057-mda3-trial-synthesis.rst
+057,6793fe6 (working tree),1530 x 1375,mda3_channel clock tree (trial: also accumulator restart after the adder; not taken),0.089,0.000,0.043,,,,,057-mda3-trial-synthesis.rst
