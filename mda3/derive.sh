@@ -34,5 +34,8 @@ for patch in $(ls mda3/*.patch 2>/dev/null | sort); do
 done
 find "$out" -name '*.orig' -delete
 
-# Its make writes into the project's build folder
+# Its make writes into the project's build folder, and its checks read the
+# project's sign-off configurations
 ln -s ../.. "$out/build"
+ln -s "$PWD/signoff" "$out/signoff"
+ln -s "$PWD/designs" "$out/designs"
