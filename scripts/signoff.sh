@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Sign-off of both levels from their sources: the flow to GDS, the sign-off
-# command at each level (partition first), the release 1.1 top by its ECO,
-# then the project's own checks
+# Sign-off from the sources: release 1.0's levels through the flow to GDS and
+# the sign-off command (partition first), the release 1.1 top by its ECO, the
+# project's own checks, then the same for MDA3's levels
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -65,7 +65,27 @@ run eco-power-report make mda_top_eco-power-report
 run eco-hold-share make mda_top_eco-hold-share
 run eco-equivalence make THREADS=$threads mda_top_eco-equiv
 
+# MDA3
+run mda3-channel-flow make THREADS=$threads mda3_channel-finish mda3_channel-views
+run mda3-channel-signoff signoff run signoff/mda3_channel.toml -j $jobs "${record[@]}"
+run mda3-top-flow make THREADS=$threads mda3_top-finish
+run mda3-top-signoff signoff run signoff/mda3_top.toml -j $jobs "${record[@]}"
+
+# Own checks of MDA3
+run mda3-floorplan-check make mda3-floorplan-check
+run mda3-xcheck make THREADS=$threads mda3-xcheck
+run mda3-channel-scan-shift make THREADS=$threads mda3_channel-scan-shift
+run mda3-top-scan-shift make THREADS=$threads mda3_top-scan-shift
+run mda3-clock-report make THREADS=$threads mda3_top-clock-report
+run mda3-flat-timing make THREADS=$threads mda3-flat-timing
+run mda3-current-density make THREADS=$threads mda3-current-density
+run mda3-power-report make mda3-power-report
+run mda3-hold-share make mda3-hold-share
+run mda3-channel-equivalence make THREADS=$threads mda3_channel-equiv
+run mda3-top-equivalence make THREADS=$threads mda3_top-equiv
+
 echo
 printf '%s\n' "${results[@]}"
-grep -h "^SIGNOFF" "$logs/channel-signoff.log" "$logs/top-signoff.log" "$logs/eco-signoff.log"
+grep -h "^SIGNOFF" "$logs/channel-signoff.log" "$logs/top-signoff.log" "$logs/eco-signoff.log" \
+  "$logs/mda3-channel-signoff.log" "$logs/mda3-top-signoff.log"
 exit $status
