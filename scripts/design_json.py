@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
-"""Write designs/mda_top.json, designs/mda_channel.json and designs/mda_top_eco.json from the RTL tree."""
+"""Write designs/mda_top.json, designs/mda_channel.json and designs/mda_top_eco.json from the RTL tree,
+and designs/mda3_top.json and designs/mda3_channel.json from the derived tree that mda3/derive.sh writes."""
+import filecmp
 import json
 import pathlib
+import subprocess
+import tempfile
 
 root = pathlib.Path(__file__).resolve().parent.parent
 
@@ -79,7 +83,56 @@ eco_top = json.loads(json.dumps(top))
 eco_top["files"] = [eco_source + name if name in eco_patched else name for name in all_rtl]
 eco_top["bench"]["files"] = [eco_source + name if name in eco_patched else name for name in bench_files]
 
-for name, design in (("mda_top", top), ("mda_channel", channel), ("mda_top_eco", eco_top)):
+# MDA3: the derived tree's copy of every file that differs from release
+# 1.x's, else the original path. A fresh derivation decides which files
+# differ, so the lists follow the patches in mda3/.
+mda3_source = "build/mda3/src/"
+mda3_names = (("mda3_channel", "mda_channel"), ("mda3_top", "mda_top"))
+
+
+def original_of(name):
+    for derived, release in mda3_names:
+        name = name.replace(derived, release)
+    return name
+
+
+with tempfile.TemporaryDirectory() as scratch:
+    derived = pathlib.Path(scratch) / "src"
+    subprocess.run([str(root / "mda3" / "derive.sh"), str(derived)], cwd=root, check=True)
+
+    def mda3_path(name):
+        original = root / original_of(name)
+        if original.is_file() and filecmp.cmp(original, derived / name, shallow=False):
+            return original_of(name)
+        return mda3_source + name
+
+    def mda3_sources(*folders):
+        found = []
+        for folder in folders:
+            for path in sorted((derived / folder).glob("*.sv")):
+                text = path.read_text()
+                found.append((str(path.relative_to(derived)), text.lstrip().startswith("package") or "\npackage " in text))
+        packages = sorted((name for name, package in found if package), key=lambda name: name != "rtl/common/mda_pkg.sv")
+        return [mda3_path(name) for name in packages] + [mda3_path(name) for name, package in found if not package]
+
+    mda3_cases = "tests/cases/mda3"
+    mda3_top = json.loads(json.dumps(top))
+    mda3_top.update(top="mda3_top", files=mda3_sources("rtl/common", "rtl/channel", "rtl/top"))
+    mda3_top["bench"].update(top="mda3_top_tb", inc=["tb"], data=[mda3_cases],
+                             files=[mda3_path(name.replace("mda_top", "mda3_top")) for name in bench_files],
+                             plusargs=[f"+test={run} +cases={mda3_cases}" for run in bench_runs])
+    mda3_top["macros"] = top["macros"][:2] + ["mda3_channel"]
+    mda3_top["flow"] = {"config": "Makefile", "sdc": [mda3_source + "constraints/mda3_top/func.sdc"]}
+
+    mda3_channel = json.loads(json.dumps(channel))
+    mda3_channel.update(top="mda3_channel", files=mda3_sources("rtl/common", "rtl/channel"))
+    mda3_channel["bench"].update(top="mda3_channel_tb", inc=["tb"], data=[mda3_cases],
+                                 files=[mda3_path(name.replace("mda_channel", "mda3_channel")) for name in channel_bench_files],
+                                 plusargs=[f"+test={run} +cases={mda3_cases}" for run in channel_bench_runs])
+    mda3_channel["flow"] = {"config": "Makefile", "sdc": [mda3_source + "constraints/mda3_channel/func.sdc"]}
+
+for name, design in (("mda_top", top), ("mda_channel", channel), ("mda_top_eco", eco_top), ("mda3_top", mda3_top),
+                     ("mda3_channel", mda3_channel)):
     path = root / "designs" / f"{name}.json"
     path.parent.mkdir(exist_ok=True)
     path.write_text(json.dumps(design, indent=2) + "\n")

@@ -1,0 +1,99 @@
+{
+  "top": "mda3_channel",
+  "files": [
+    "build/mda3/src/rtl/common/mda_pkg.sv",
+    "rtl/channel/window_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_1p_256x64.sv",
+    "rtl/common/sram_2p_256x32.sv",
+    "rtl/channel/channel_config.sv",
+    "rtl/channel/channel_control.sv",
+    "rtl/channel/channel_input.sv",
+    "rtl/channel/divider.sv",
+    "rtl/channel/dump_sequencer.sv",
+    "rtl/channel/event_lanes.sv",
+    "rtl/channel/histogram_bank.sv",
+    "rtl/channel/histogram_binning.sv",
+    "rtl/channel/histogram_unit.sv",
+    "rtl/channel/hop_receiver.sv",
+    "rtl/channel/lane_accumulator.sv",
+    "rtl/channel/lane_datapath.sv",
+    "rtl/channel/lane_product.sv",
+    "rtl/channel/lane_reference.sv",
+    "rtl/channel/lane_square.sv",
+    "rtl/channel/lane_sum.sv",
+    "build/mda3/src/rtl/channel/mda3_channel.sv",
+    "rtl/channel/minmax_table.sv",
+    "rtl/channel/multiplier.sv",
+    "rtl/channel/result_fifo.sv",
+    "rtl/channel/result_port.sv",
+    "rtl/channel/solver.sv",
+    "rtl/channel/solver_divider.sv",
+    "rtl/channel/window_pipeline.sv",
+    "rtl/channel/window_program.sv",
+    "rtl/channel/window_update.sv"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.666,
+      "target_ns": 6.666
+    }
+  ],
+  "bench": {
+    "top": "mda3_channel_tb",
+    "files": [
+      "tb/ts_driver.sv",
+      "tb/hop_source.sv",
+      "tb/hop_sink.sv",
+      "build/mda3/src/tb/mda3_channel_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/mda3"
+    ],
+    "plusargs": [
+      "+test=workload +cases=tests/cases/mda3",
+      "+test=sparse +cases=tests/cases/mda3",
+      "+test=bins +cases=tests/cases/mda3",
+      "+test=windows +cases=tests/cases/mda3",
+      "+test=long_subgate +cases=tests/cases/mda3",
+      "+test=resets +cases=tests/cases/mda3",
+      "+test=dump +cases=tests/cases/mda3",
+      "+test=commands +cases=tests/cases/mda3",
+      "+test=hops +cases=tests/cases/mda3",
+      "+test=invalid +cases=tests/cases/mda3",
+      "+test=ranges +cases=tests/cases/mda3",
+      "+test=flat_counts +cases=tests/cases/mda3"
+    ]
+  },
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "build/mda3/src/constraints/mda3_channel/func.sdc"
+    ]
+  },
+  "inc": [],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/mda_model.py",
+  "platform": "ihp-sg13g2",
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
