@@ -7,6 +7,11 @@ the lane count use ``LANES`` (the package ``mda_pkg``), which is 1 in this
 release. Every number is an unsigned integer unless it is called signed, and
 signed numbers are two's complement.
 
+The three-lane derivative MDA3 (levels ``mda3_top`` and ``mda3_channel``) is the
+same core at ``LANES`` = 3 with the register file of release 1.1. Everything
+here holds for it at that lane count, and the section Three-lane derivative
+(MDA3) lists what differs from release 1.x.
+
 Clocks, resets and modes
 ------------------------
 
@@ -445,7 +450,7 @@ reads 0 and ignores writes, and a write to a read-only register is ignored.
      - VERSION
      - [31:8] 0x4D4441, [7:0] LANES
      - R
-     - 
+     - 0x4D444101 (release 1.x), 0x4D444103 (MDA3)
      - identification
    * - 0x100 + 0x10 c
      - CH_OFFSET (c = 0 to 3)
@@ -457,7 +462,7 @@ reads 0 and ignores writes, and a write to a read-only register is ignored.
      - CH_CONFIG
      - [4:0] shift, [8+k] lane k enable
      - RW
-     - lane enables all 1 (0x00000100 at LANES = 1)
+     - lane enables all 1 (0x00000100 at LANES = 1, 0x00000700 at LANES = 3)
      - histogram shift and lane enables of channel c; enable bits at and above LANES read 0
 
 The Access column gives the response of release 1.1: an address whose fields
@@ -758,3 +763,58 @@ The event adds one to that bin of its lane's bank, saturating at 2^32 - 1. A
 histogram record gives, for each bin, the sum of the lanes' counts. Counts
 build up over runs until a clear. Every back-to-back pattern of bins (X X, X Y
 X, X Y Z X and longer) is counted exactly.
+
+Three-lane derivative (MDA3)
+----------------------------
+
+MDA3 takes up to three timestamps of each channel in every cycle, one on each
+lane, and gives every lane a histogram bank of its own. Its register file is
+that of release 1.1, with the error responses of the section Register file,
+and every other rule of this specification holds for it with ``LANES`` = 3.
+These are the differences that a testbench sees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Release 1.x (``LANES`` = 1)
+     - MDA3 (``LANES`` = 3)
+   * - Levels
+     - ``mda_top``, ``mda_channel``
+     - ``mda3_top``, ``mda3_channel``
+   * - ``tsN_valid``, ``tsN_time``, ``tsN_count``, and the partition's
+       ``ts_valid``, ``ts_time``, ``ts_count``
+     - 1, 40 and 24 bits
+     - 3, 120 and 72 bits, timestamp k in bit k, bits [40k+39:40k] and
+       [24k+23:24k]
+   * - Events a channel accepts per cycle
+     - 1
+     - 3
+   * - VERSION
+     - 0x4D444101
+     - 0x4D444103
+   * - CH_CONFIG after reset
+     - 0x00000100 (lane 0 enabled)
+     - 0x00000700 (lanes 0 to 2 enabled), bits [10:8] writable
+   * - Histogram banks per channel
+     - 1
+     - 3, one for each lane
+   * - Histogram record, word 1 + b
+     - the count of bin b
+     - the sum of the three banks' counts of bin b, at most 3 (2^32 - 1),
+       which fits its 34 bits
+   * - Timestamps in one sub-gate record (S0)
+     - at most G, so 4,096
+     - at most 3 G, so 12,288
+
+Throughput. With every lane valid in every cycle a channel accepts ``LANES``
+timestamps a cycle, three on MDA3, and none is lost. While ``res_ready`` stays
+high the sub-gate records of a run then leave one every G cycles, also at the
+shortest sub-gate of 128 cycles.
+
+Hits that meet. Hits of two or three lanes to one bin in one cycle, and hits
+of any lanes to one bin in the cycles that follow, all count. Each lane adds to
+its own bank, where every back-to-back pattern counts exactly (section
+Histogram), so the lanes meet only in the sum that a dump reads. A lane that is disabled in CH_CONFIG
+takes no timestamp, so it gives no hit and is no predecessor of another lane.
