@@ -147,6 +147,10 @@ takes about 4 seconds.
        -102, the ends of the range
    * - form saturation
      - the form at Ef = -41, -40, 23 and 24
+   * - three lanes, every enable mask
+     - histograms under each of the eight lane-enable masks against the
+       previous accepted event, records of three banks summed per bin, and
+       S0 = 12,288 at full rate and G = 4096
    * - partition stream
      - the last edge that a clear ignores (259 after it) and the first edge at
        which a lane-enable word applies (the one after it)

@@ -284,6 +284,24 @@ def test_lane_enables():
 
 
 
+def test_three_lanes_every_mask():
+    rng = random.Random(23)
+    stream = random_stream(rng, 1500, 3, 0.6)
+    for enables in range(8):
+        events = [(lane, entry[0]) for entries in stream for lane, entry in enumerate(entries)
+                  if entry is not None and (enables >> lane) & 1]
+        counts = [[0] * 256 for _ in range(3)]
+        for (lane, time), (_, before) in zip(events[1:], events):
+            counts[lane][min(255, ((time - before) % TIME_MODULUS) >> 2)] += 1
+        hist = model.histogram(stream, 0, 2, 3, enables=enables)
+        assert hist == counts
+        words = model.histogram_record(hist, 1)
+        assert words[1:] == [sum(counts[lane][bin] for lane in range(3)) for bin in range(256)]
+
+    records = model.lane_record_stream(even_stream(2 * 4096, 3, 85), 4096, 3)
+    assert [record['s0'] for record in records] == [12_288] * 2
+
+
 def test_partition_stream():
     G = 128
     stream = even_stream(3 * G, 3, 85)
@@ -807,6 +825,8 @@ MUTANTS = [
     (test_empty_subgates, 'reference_of', reference_cleared_when_empty),
     (test_first_subgate_of_run, 'lane_record_stream', first_step_from_zero),
     (test_lane_enables, 'accepted', accepted_ignoring_enables),
+    (test_three_lanes_every_mask, 'accepted', accepted_ignoring_enables),
+    (test_three_lanes_every_mask, 'histogram_record', histogram_record_two_lanes),
     (test_partition_stream, 'CLEAR_EDGES', model.CLEAR_EDGES - 1),
     (test_partition_stream, 'partition_stream', partition_stream_writes_early),
     (test_invalid_windows, 'window_results', results_flag_only_zero_fields),
