@@ -38,3 +38,7 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 054,e3f7efd,both levels,whole sign-off from a clean checkout (partition PASS; top FAIL: drc TM2.bR 2 markers),0.264,0.000,0.069,0,2,,,054-first-whole-signoff.rst
 055,68bb7e1,both levels,whole sign-off from a clean checkout (PASS at both levels; own checks pass),0.032,0.000,0.069,0,0,455977 + 4 x 621325,64.8 (partition),055-release-signoff.rst
 056,b415790,both levels and the 1.1 top,whole sign-off from a clean checkout with the ECO top (PASS at all three; own checks pass on both tops),0.031,0.000,0.069,0,0,456608 + 4 x 621325,64.8 (partition),056-release-1.1-eco.rst
+057,6793fe6,1530 x 1375,MDA3 partition place (ideal clock),0.214,0.000,-0.529,,,861552,59.3,057-mda3-partition-placed.rst
+058,6793fe6,1530 x 1375,MDA3 partition global route (stopped: setup -0.247 ns after repair),-0.247,-1.678,0.074,0 (542 gcell edges over adjusted capacity),,,,057-mda3-partition-placed.rst
+059,6793fe6,1530 x 1375,MDA3 partition route and final (0.8 ns slew at global route repair; default-rule tree),0.188,0.000,0.067,0,0,903437,62.2,059-mda3-partition-routed.rst
+060,6793fe6,1530 x 1375,MDA3 partition route and final (tree trunks on the wider rule; views),0.229,0.000,0.069,0,0,904952,62.3,059-mda3-partition-routed.rst
