@@ -43,3 +43,7 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 057,6793fe6 + 2443e01 flow,1530 x 1375,mda3_channel clock tree (RTL as derived),0.199,0.000,0.035,,,811543,55.9,057-mda3-trial-synthesis.rst
 057,6793fe6 (working tree),1530 x 1375,mda3_channel clock tree (trial: differences before the reference pick; not taken),0.234,0.000,0.036,,,,,057-mda3-trial-synthesis.rst
 057,6793fe6 (working tree),1530 x 1375,mda3_channel clock tree (trial: also accumulator restart after the adder; not taken),0.089,0.000,0.043,,,,,057-mda3-trial-synthesis.rst
+058,6793fe6,1530 x 1375,MDA3 partition place (ideal clock),0.214,0.000,-0.529,,,861552,59.3,058-mda3-partition-placed.rst
+059,6793fe6,1530 x 1375,MDA3 partition global route (stopped: setup -0.247 ns after repair),-0.247,-1.678,0.074,0 (542 gcell edges over adjusted capacity),,,,058-mda3-partition-placed.rst
+060,6793fe6,1530 x 1375,MDA3 partition route and final (0.8 ns slew at global route repair; default-rule tree),0.188,0.000,0.067,0,0,903437,62.2,060-mda3-partition-routed.rst
+061,6793fe6,1530 x 1375,MDA3 partition route and final (tree trunks on the wider rule; views),0.229,0.000,0.069,0,0,904952,62.3,060-mda3-partition-routed.rst
