@@ -47,4 +47,4 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 059,6793fe6,1530 x 1375,MDA3 partition global route (stopped: setup -0.247 ns after repair),-0.247,-1.678,0.074,0 (542 gcell edges over adjusted capacity),,,,058-mda3-partition-placed.rst
 060,6793fe6,1530 x 1375,MDA3 partition route and final (0.8 ns slew at global route repair; default-rule tree),0.188,0.000,0.067,0,0,903437,62.2,060-mda3-partition-routed.rst
 061,6793fe6,1530 x 1375,MDA3 partition route and final (tree trunks on the wider rule; views),0.229,0.000,0.069,0,0,904952,62.3,060-mda3-partition-routed.rst
-062,6793fe6,1530 x 1375,MDA3 partition rebuilt from synthesis with the top's output loads; clock fanout guard; sign-off electrical, slack, sdc and constrained pass, slacks from sign-off,0.315,0.000,0.057,0,0,901334,62.1,062-mda3-partition-tree-loads.rst
+065,6793fe6,1530 x 1375,MDA3 partition rebuilt from synthesis with the top's output loads; clock fanout guard; sign-off electrical, slack, sdc and constrained pass, slacks from sign-off,0.315,0.000,0.057,0,0,901334,62.1,065-mda3-partition-tree-loads.rst

@@ -1,4 +1,4 @@
-062: the MDA3 partition's clock fanout and the top's port loads
+065: the MDA3 partition's clock fanout and the top's port loads
 ================================================================
 
 Run 061's partition passed every sign-off check but two. One was the
@@ -79,11 +79,12 @@ worst one at every global route of runs 059 to 061.
 Port loads and drivers from the top
 -----------------------------------
 
-The top's routed layout (branch top3 at ``b492601`` with its flow's later
-changes, final database of its run) was read with its slow-corner
-parasitics. For each partition port the load is the wire and receiving pin
-capacitance of its net at the top. For each input the driver is the cell
-on that net. The worst of the four positions was taken for each group:
+The routed tops of runs 063 (on run 060's partition) and 064 (on run
+061's) were read with their slow-corner parasitics. For each partition port
+the load is the wire and receiving pin capacitance of its net at the top.
+For each input the driver is the cell on that net. The worst of the four
+positions was taken for each group. The table gives run 063's positions
+and, where run 064 reads worse, its figure too:
 
 .. list-table::
    :header-rows: 1
@@ -94,11 +95,11 @@ on that net. The worst of the four positions was taken for each group:
      - Drivers seen at the top
    * - Hop outputs (``res_out_*``, ``res_in_ready``)
      - ``u_ch1/res_out_data[1]``
-     - 92.2 fF (wire 73.4, pins 18.8)
+     - 92.2 fF (wire 73.4, pins 18.8); run 064: 92.6 fF
      -
    * - Scan outputs
      - ``u_ch1/scan_out[1]``
-     - 193.7 fF (wire 189.5, pins 4.2)
+     - 193.7 fF (wire 189.5, pins 4.2); run 064: 234.7 fF at ``u_ch2/scan_out[1]``
      -
    * - Timestamps
      - ``u_ch1/ts_time[82]``
@@ -114,7 +115,7 @@ on that net. The worst of the four positions was taken for each group:
      - buf_1, buf_2
    * - Configuration
      - ``u_ch1/cfg_addr[3]``
-     - sg13g2_sdfrbpq_1, 1.409 ns
+     - sg13g2_sdfrbpq_1, 1.409 ns; run 064: 1.466 ns
      - buf_1, buf_2, sdfrbpq_1
    * - Hop data in
      - ``u_ch2/res_in_data[52]``
@@ -126,7 +127,7 @@ on that net. The worst of the four positions was taken for each group:
      - sdfrbpq_1, sdfrbpq_2, partition outputs
    * - Scan inputs
      - ``u_ch3/scan_in[2]``
-     - sg13g2_buf_2, 0.640 ns
+     - sg13g2_buf_2, 0.640 ns; run 064: buf_1, 0.731 ns
      - buf_1, buf_2, buf_4
    * - Scan enable and mode
      - ``u_ch3/scan_mode``
@@ -137,10 +138,14 @@ on that net. The worst of the four positions was taken for each group:
      - sg13g2_buf_16, 0.043 ns
      - buf_16
 
-The top's placement report (``b492601``) reads 120.8 fF on a hop output and
-197.6 fF on a scan output, which are placement estimates. The constraints
-now load each hop output with 93 fF and each scan output with 194 fF, in
-place of the plan's 48 and 193 fF.
+The top's placement report reads 120.8 fF on a hop output and 197.6 fF on
+a scan output, which are placement estimates. The constraints now load each
+hop output with 93 fF and each scan output with 194 fF (run 063), in place
+of the plan's 48 and 193 fF. Run 064's 235 fF on a scan output is not
+taken yet. A rebuild with it stopped at global route at -0.613 ns. Its
+tree was again built from buffers alone (``CTS-0934``, latency 1.65 to
+1.74 ns), though every input had buf_4, so that message has some other
+trigger too.
 
 The inputs keep the specification's sg13g2_buf_4 driver. The top's own
 drivers were tried first. sg13g2_sdfrbpq_1, dlygate4sd3_1 and buf_1 have
@@ -178,7 +183,7 @@ buffers, so the twin was not needed here. Their leads are 0.219 to
 
    * - Figure
      - Run 061
-     - Run 062
+     - Run 065
    * - Setup at global route, before / after repair (ns)
      - -1.063 / +0.299
      - -1.051 / +0.271
@@ -212,9 +217,9 @@ electrical,slack,sdc,constrained``), each corner on its own extraction:
 
    * - Mode, corner
      - Setup, run 061 (ns)
-     - Setup, run 062 (ns)
+     - Setup, run 065 (ns)
      - Hold, run 061 (ns)
-     - Hold, run 062 (ns)
+     - Hold, run 065 (ns)
    * - func, slow
      - +0.268
      - +0.315
@@ -251,7 +256,9 @@ this layout. The latest register is a bank 0 flop
 (``u_histogram.g_lane[0].u_bank.read_address[5]``, 1.50 ns after the pin
 when routed). The twin itself has been built only at the tree stage of
 run 061's placement, where global route then stopped on the readout sum.
-Its routed layout and that path's missing buffer are still open. Not run:
+Its routed layout and that path's missing buffer are still open. Scan
+outputs are loaded with run 063's 194 fF, 41 fF under run 064's. The comments
+of the constraints changed after the rebuild, but not their commands. Not run:
 the whole sign-off, DRC and LVS decks, IR drop, scan shift, equivalence
 and the record. The top must still buffer its nets into the partition
 inputs to the specification's buf_4 drive.
