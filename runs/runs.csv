@@ -38,3 +38,5 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 054,e3f7efd,both levels,whole sign-off from a clean checkout (partition PASS; top FAIL: drc TM2.bR 2 markers),0.264,0.000,0.069,0,2,,,054-first-whole-signoff.rst
 055,68bb7e1,both levels,whole sign-off from a clean checkout (PASS at both levels; own checks pass),0.032,0.000,0.069,0,0,455977 + 4 x 621325,64.8 (partition),055-release-signoff.rst
 056,b415790,both levels and the 1.1 top,whole sign-off from a clean checkout with the ECO top (PASS at all three; own checks pass on both tops),0.031,0.000,0.069,0,0,456608 + 4 x 621325,64.8 (partition),056-release-1.1-eco.rst
+060,6793fe6,7120 x 1425,mda3_top placed (routed partition's views; stages a quarter of the way out),0.581,0.000,-0.615,,,429159,,060-mda3-top-placed.rst
+061,6793fe6,7120 x 1425,mda3_top final (merged GDS; clock report passes; flat timing passes),0.434,0.000,0.101,0,0,480219,,061-mda3-top-routed.rst
