@@ -537,7 +537,9 @@ def lane_bins():
     """Bins that meet on every bank: three hits to one bin in a cycle, the
     patterns X X, X Y X, X Y Z X and X Y Z W X on each bank, alone and at
     once on all three, the same with idle cycles between hits, and banks with
-    bins of their own, so that a dump sums three different banks."""
+    bins of their own, so that a dump sums three different banks. X is one
+    bin throughout, so the last sub-gate forwards counts from 128 up. The
+    run ends with one hit on one lane after idle cycles."""
     case = Case('lane_bins', G=128, W=1, L=7, N=6, dump=True)
     settings = [(0, 1), (300, 0), (64, 2), (5, 2)]
     segment = case.G
@@ -545,18 +547,23 @@ def lane_bins():
         case.histogram_config(channel, offset, shift)
         rnd = random.Random(1500 + channel)
         picks = []
+        same = rnd.randint(1, 254)
         for seg in range(case.N):
-            alphabet = [rnd.randint(0, 255) for _ in range(4)]
+            alphabet = [same] + [rnd.randint(0, 255) for _ in range(3)]
             if seg == 0:
                 alphabet[1] = 0
                 alphabet[3] = 255
             for position in range(segment):
                 cycle = seg * segment + position
                 hits = []
+                if seg == case.N - 1 and position >= 100:
+                    if position == 110:
+                        picks.append((cycle, [((channel + 1) % LANES, alphabet[1])]))
+                    continue
                 for lane in range(LANES):
-                    if seg in (0, 5):
+                    if seg in (0, case.N - 1):
                         # One bin sequence on every bank, repeating every 1 to 4 cycles
-                        length = position // 32 + 1
+                        length = ((1, 2, 3, 4), (3, 4, 2, 1))[seg > 0][position // 32]
                         hits.append((lane, alphabet[position % length]))
                     elif seg == 1:
                         # Each bank its own distance at once, the bin shared
@@ -599,12 +606,13 @@ def pair_sequence(symbols, rnd):
     return path[::-1]
 
 
-def lane_patterns(name, enables, seed):
+def lane_patterns(name, enables, seed, last):
     """Every valid pattern of a cycle after every other, idle cycles between,
     lanes at uneven places within a cycle, and one lane-enable mask for each
     channel, so that a period comes from the nearest valid lower lane or from
     the last accepted timestamp of an earlier cycle, and never from a lane
-    that is invalid or disabled."""
+    that is invalid or disabled. The run ends with one timestamp, on the
+    enabled lane that last picks, after idle cycles."""
     case = Case(name, G=128, W=2, L=5, N=6, dump=True)
     places = [12, 96, 180]
     for channel in range(4):
@@ -613,6 +621,11 @@ def lane_patterns(name, enables, seed):
         while len(masks) < case.C:
             masks.extend(pair_sequence(ALL_LANES + 1, rnd))
             masks.extend([0] * rnd.choice([0, 1, 3, 9, 20]))
+
+        enabled = [number for number in range(LANES) if (enables[channel] >> number) & 1]
+        masks[case.C - 60:] = [0] * 60
+        if enabled:
+            masks[case.C - 30] = 1 << enabled[last]
         count = 600 + 100 * channel
         base = 0x2B00000000 + channel * 0x40000000
         for cycle in range(case.C):
@@ -625,11 +638,11 @@ def lane_patterns(name, enables, seed):
 
 
 def lane_patterns_a():
-    return lane_patterns('lane_patterns_a', [0b111, 0b001, 0b010, 0b100], 1600)
+    return lane_patterns('lane_patterns_a', [0b111, 0b001, 0b010, 0b100], 1600, -1)
 
 
 def lane_patterns_b():
-    return lane_patterns('lane_patterns_b', [0b011, 0b101, 0b110, 0b000], 1700)
+    return lane_patterns('lane_patterns_b', [0b011, 0b101, 0b110, 0b000], 1700, 0)
 
 
 def strobe_edges():
@@ -638,11 +651,12 @@ def strobe_edges():
     boundary to boundary, so that a partition that took a strobe in another
     cycle than the others gives another S0 than they do."""
     case = Case('strobe_edges', G=128, W=1, L=16, N=8)
-    rnd = random.Random(1800)
     masks = {}
     for k in range(case.N + 1):
+        # Every lane or one lane in turn, swapped at each boundary, so that
+        # moving a boundary by one to three cycles changes S0
         for j in range(-3, 4):
-            masks[k * case.G + j] = rnd.randint(1, ALL_LANES)
+            masks[k * case.G + j] = ALL_LANES if (k + (j < 0)) % 2 else 1 << lane(k + j)
         masks[k * case.G + case.G // 2] = 1 << lane(1)
     for channel in range(4):
         base = 0x2C00000000 + channel * 0x1234500
