@@ -39,3 +39,4 @@ find "$out" -name '*.orig' -delete
 ln -s ../.. "$out/build"
 ln -s "$PWD/signoff" "$out/signoff"
 ln -s "$PWD/designs" "$out/designs"
+ln -s "$PWD/tests/cases/mda3" "$out/tests/cases/mda3"
