@@ -38,5 +38,14 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 054,e3f7efd,both levels,whole sign-off from a clean checkout (partition PASS; top FAIL: drc TM2.bR 2 markers),0.264,0.000,0.069,0,2,,,054-first-whole-signoff.rst
 055,68bb7e1,both levels,whole sign-off from a clean checkout (PASS at both levels; own checks pass),0.032,0.000,0.069,0,0,455977 + 4 x 621325,64.8 (partition),055-release-signoff.rst
 056,b415790,both levels and the 1.1 top,whole sign-off from a clean checkout with the ECO top (PASS at all three; own checks pass on both tops),0.031,0.000,0.069,0,0,456608 + 4 x 621325,64.8 (partition),056-release-1.1-eco.rst
-060,6793fe6,7120 x 1425,mda3_top placed (routed partition's views; stages a quarter of the way out),0.581,0.000,-0.615,,,429159,,060-mda3-top-placed.rst
-061,6793fe6,7120 x 1425,mda3_top final (merged GDS; clock report passes; flat timing passes),0.434,0.000,0.101,0,0,480219,,061-mda3-top-routed.rst
+057,6793fe6,1530 x 1375 (plan),mda3_channel synthesis (LANES = 3; 48262 cells; estimate met by +0.072),,,,,,716370,,057-mda3-trial-synthesis.rst
+057,6793fe6,7120 x 1425 (plan),mda3_top synthesis (22176 cells; estimate met by +0.057),,,,,,348984,,057-mda3-trial-synthesis.rst
+057,6793fe6 + 2443e01 flow,1530 x 1375,mda3_channel clock tree (RTL as derived),0.199,0.000,0.035,,,811543,55.9,057-mda3-trial-synthesis.rst
+057,6793fe6 (working tree),1530 x 1375,mda3_channel clock tree (trial: differences before the reference pick; not taken),0.234,0.000,0.036,,,,,057-mda3-trial-synthesis.rst
+057,6793fe6 (working tree),1530 x 1375,mda3_channel clock tree (trial: also accumulator restart after the adder; not taken),0.089,0.000,0.043,,,,,057-mda3-trial-synthesis.rst
+058,6793fe6,1530 x 1375,MDA3 partition place (ideal clock),0.214,0.000,-0.529,,,861552,59.3,058-mda3-partition-placed.rst
+059,6793fe6,1530 x 1375,MDA3 partition global route (stopped: setup -0.247 ns after repair),-0.247,-1.678,0.074,0 (542 gcell edges over adjusted capacity),,,,058-mda3-partition-placed.rst
+060,6793fe6,1530 x 1375,MDA3 partition route and final (0.8 ns slew at global route repair; default-rule tree),0.188,0.000,0.067,0,0,903437,62.2,060-mda3-partition-routed.rst
+061,6793fe6,1530 x 1375,MDA3 partition route and final (tree trunks on the wider rule; views),0.229,0.000,0.069,0,0,904952,62.3,060-mda3-partition-routed.rst
+062,6793fe6,7120 x 1425,mda3_top placed (partition views of run 060; stages a quarter of the way out),0.581,0.000,-0.615,,,429159,,062-mda3-top-placed.rst
+063,6793fe6,7120 x 1425,mda3_top final (merged GDS with the partition of run 060; clock report and flat timing pass),0.434,0.000,0.101,0,0,480219,,063-mda3-top-routed.rst

@@ -1,11 +1,11 @@
-061: the first routed MDA3 top
+063: the first routed MDA3 top
 ==============================
 
-The placed top of run 060 went through the H-tree, its own clock trees,
+The placed top of run 062 went through the H-tree, its own clock trees,
 routing and the hand-off stage (``make THREADS=4 mda3_top-htree``, ``-cts``,
-``-route``, ``-finish``), with the routed three-lane partition's views and
-its GDS merged. The H-tree script needed no figure of the new outline: it
-found the branch points at x = 1,952 and 5,168 um, 1,608 um from the centre
+``-route``, ``-finish``), with the views and GDS of run 060's partition.
+The H-tree script needed no figure of the new outline: it found the branch
+points at x = 1,952 and 5,168 um, 1,608 um from the centre
 (1,293 um in release 1.x), the taps 785 um beyond them, the top's tap at
 x = 3,536 um, and five TopMetal2 tracks in the north strip.
 
@@ -148,7 +148,7 @@ What failed or was not run
 --------------------------
 
 * The south row's VSS rail has vias only in the top region and the
-  channels (run 060); the estimate reads 5.74% of drop at its ends, against
+  channels (run 062); the estimate reads 5.74% of drop at its ends, against
   the level's 1.5%. Sign-off's drop run, which would judge it, was not run.
 * No sign-off check ran on this top, and neither did the scan shift, the x
   check, equivalence, the hold share script or DRC and LVS on the merged

@@ -1,11 +1,11 @@
-060: the first placement of the MDA3 top
+062: the first placement of the MDA3 top
 ========================================
 
 This run takes ``mda3_top`` through synthesis, floorplan, power grid and
 placement (``make THREADS=4 mda3_top-place``) on the views of the routed
-three-lane partition, built in the same build folder from the partition's
-flow (setup +0.322 ns, hold +0.039 ns, no router violation). Before those
-views existed the same stages ran on the provisional abstract.
+three-lane partition of run 060 (its default-rule clock tree), built in the
+same build folder from the partition's flow. Before those views existed the
+same stages ran on the provisional abstract.
 
 The die follows from the partition's abstract: 2 x 10 um edge channels,
 4 x 1,530 um partitions, 4 x 40 um channels between blocks and the 820 um
@@ -53,7 +53,7 @@ it takes vias only in the top region and the channels, as in release 1.x.
 Moving the row down by a track or two lost its upper rail or cut the grid
 apart, and was taken back. The estimate is pessimistic at the die's edges:
 the same script on release 1.x's routed top reads 5.3% on VDD where
-sign-off read 0.62%. The row stays open (see run 061).
+sign-off read 0.62%. The row stays open (see run 063).
 
 Partition stages
 ----------------
