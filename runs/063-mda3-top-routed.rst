@@ -144,8 +144,65 @@ and 0.324 on VSS, with 14 cuts a crossing. The same estimate on release
 1.x's routed top, with 10 cuts and 33 mW a partition, reads 0.749 and
 0.628, against 0.68 from sign-off's drop run.
 
+On the partition of run 061
+---------------------------
+
+The same flow on the views of run 061's partition (its tree trunks on the
+wider rule) took 5.6 minutes from synthesis to the merged GDS. Routing,
+timing and the grid stay as above, but the balance misses by a few
+picoseconds at both corners:
+
+.. code-block:: text
+
+   FAIL top_to_partitions        0.054 ns (limit 0.050) top flops 2.097 ns, partition registers 2.043 ns on average
+   FAIL top_to_partitions        0.051 ns (limit 0.050) top flops 0.831 ns, partition registers 0.881 ns on average
+
+Between the corners the top's flops and the partitions' registers now
+stand 0.105 ns apart, and a delay buffer moves both corners the same way,
+so no step brings both within 0.05 ns: the best split is 0.052 ns at each.
+Run 053 found the same gap at 0.087 ns. Closing it needs delay at the top
+that scales like the partition's tree (wire rather than buffers), or a
+partition tree that scales like the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition of run 060
+     - Partition of run 061
+   * - Setup / hold, flow, extracted (ns)
+     - +0.434 / +0.101
+     - +0.448 / +0.098
+   * - Top tree against the partitions' registers, slow / fast (ns)
+     - 0.045 / 0.047
+     - 0.054 (FAIL) / 0.051 (FAIL)
+   * - Tap spread, insertion, skew at slow (ns)
+     - 0.059, 2.385, 0.529
+     - 0.027, 2.287, 0.430
+   * - Into the stages, top, extracted (ns)
+     - +1.232 to +1.318
+     - +0.893 to +1.115
+   * - Stages to the partitions, flat (ns)
+     - +1.799 to +3.246
+     - +1.570 to +3.204
+   * - Worst flat hold, top's own paths (ns)
+     - +0.040 (``res_data``)
+     - +0.019 (``res_data[12]``)
+   * - Hold buffers
+     - 1.56%
+     - 1.36%
+   * - Global route overflow, tightest area, router violations
+     - 0, 125%, 0
+     - 0, 122%, 0
+   * - Worst Via1, VDD / VSS (of the limit)
+     - 0.328 / 0.324
+     - 0.300 / 0.268
+
 What failed or was not run
 --------------------------
+
+* The top's clock balance against run 061's partition, by 4 ps at slow and
+  1 ps at fast (above).
 
 * The south row's VSS rail has vias only in the top region and the
   channels (run 062); the estimate reads 5.74% of drop at its ends, against

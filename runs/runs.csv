@@ -49,3 +49,4 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 061,6793fe6,1530 x 1375,MDA3 partition route and final (tree trunks on the wider rule; views),0.229,0.000,0.069,0,0,904952,62.3,060-mda3-partition-routed.rst
 062,6793fe6,7120 x 1425,mda3_top placed (partition views of run 060; stages a quarter of the way out),0.581,0.000,-0.615,,,429159,,062-mda3-top-placed.rst
 063,6793fe6,7120 x 1425,mda3_top final (merged GDS with the partition of run 060; clock report and flat timing pass),0.434,0.000,0.101,0,0,480219,,063-mda3-top-routed.rst
+064,6793fe6,7120 x 1425,mda3_top final on run 061's partition (clock report fails top_to_partitions by 4 and 1 ps; flat timing passes),0.448,0.000,0.098,0,0,469217,,063-mda3-top-routed.rst
