@@ -261,3 +261,64 @@ the faulty unit gives -25,198,848 (model self-test).
 
 The bench run names above are those of the top-level testbench. A run that
 fails is listed in the README as open, with its first failing check.
+
+Three-lane derivative
+---------------------
+
+The derivative MDA3 (three lanes, levels ``mda3_channel`` and
+``mda3_top``) was reviewed the same way before its first change. Its bench
+runs are those of the derived top and partition benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - ``LANES`` is a localparam of ``mda_pkg`` and ``mda_top`` names
+       ``mda_channel``. Setting three lanes in the package would rebuild
+       release 1.0's partition with three lanes, change its final DEFs,
+       fail release 1.1's frozen check and overflow the 7 mm2 outline.
+     - serious
+     - The derivative has a source tree of its own that make writes under
+       ``build/mda3/src``: copies with release 1.1's patches, the level
+       names ``mda3_channel`` and ``mda3_top``, and the small patches in
+       ``mda3/`` (``LANES`` = 3, floorplan figures, constraint values, bench
+       hooks). Release 1.x's files are unchanged.
+     - CI step ``release-checksums`` (release 1.0's and 1.1's final DEFs
+       against run 056); ``make signoff`` signs off release 1.0 and 1.1
+   * - D2
+     - By the plan's scaling the top's worst via goes from 0.68 to about
+       1.17 of the DC current density limit.
+     - serious
+     - The top's TopMetal1 straps are 6 um wide where release 1.x's were
+       4 um, which gives 14 cuts where a rail crosses them on Via1 to Via4
+       instead of 10, 6 TopVia1 cuts instead of 4 and 3 x 3 TopVia2 cuts
+       instead of 3 x 2.
+     - current density on the first placed top (run 062, 0.54 of the limit
+       at most) and on the routed top (run 063)
+   * - D3
+     - The sequencer-to-stage cycle for the outer partitions was the top's
+       slowest path in release 1.x, and 0.5 mm more wire costs 0.3 to
+       0.6 ns.
+     - moderate
+     - Each partition's stage is fixed a quarter of the way from the top
+       region to the outer end of the north strip, which leaves margin in
+       both cycles, so no second stage is needed.
+     - flat timing on ``ctl_*`` and ``cfg_*`` at placement (run 062) and
+       when routed (run 063); bench
+       run ``windows`` checks that every partition takes each strobe in
+       the same cycle
+   * - D4
+     - Release 1.x's CI took 31 minutes, and the derivative adds about 30;
+       two builds of four layout threads and eight sign-off jobs each
+       oversubscribe 15 cores.
+     - moderate
+     - CI runs release 1.x and MDA3 as two pipelines, each one step at a
+       time with four layout threads or six sign-off jobs, within a
+       60-minute budget.
+     - each landing's CI time in ``runs/ci_times.csv``
