@@ -380,3 +380,107 @@ of the longest ``clk`` chain. In the shift mode ``clk`` runs at 40 ns
 (25 MHz) and ``aclk`` at 80 ns. Flops are swapped for scan flops after the
 floorplan, and the chains are stitched by location after a first global
 placement.
+
+Three-lane derivative (MDA3)
+----------------------------
+
+MDA3 is the same core at ``LANES`` = 3, with the levels ``mda3_top`` and
+``mda3_channel`` (instances ``u_ch0`` to ``u_ch3``). It sustains three events
+a cycle per channel, with one histogram bank per lane, so a partition holds
+six SRAMs and the core 26. It keeps release 1.1's function, the register
+file's error responses included. Clocks, resets, modes and port prefixes
+are release 1.x's; the timestamp ports are three lanes wide (3, 120 and 72
+bits a channel). The interface specification lists the differences.
+
+Sources
+~~~~~~~
+
+``LANES`` is a localparam of ``mda_pkg`` and ``mda_top`` names
+``mda_channel``, so the derivative cannot be set from outside. Its sources
+are a tree that ``make mda3-sources`` writes under ``build/mda3/src``:
+copies of the RTL, bench, flow, constraints and checks, with release 1.1's
+patches applied, the level names changed in paths and text, and then the
+patches in ``mda3/``. Those hold every difference: ``LANES`` = 3, the
+floorplan figures, the clock tree and repair settings, the constraint
+values, the hooks of the three-lane bench cases and of the x check. The
+targets ``mda3_channel-*``, ``mda3_top-*`` and ``mda3-*`` run the same
+Makefile in that tree and write ``build/mda3_channel`` and ``build/mda3_top``.
+Release 1.x's files do not change, and CI checks that release 1.0's and
+1.1's final DEFs keep their checksums.
+
+Sizes
+~~~~~
+
+The trial synthesis at three lanes (run 057) gave 48,262 cells for a
+partition (47,087 without buffers, 6,543 registers) and 22,176 for the top,
+against the estimates of 47,000 and 22,000, about 215,000 in all. Each added
+lane with its bank costs 7,858 cells and 0.112 mm2. With scan flops a
+partition's cells take 0.81 mm2 at the floorplan, 0.86 mm2 placed and
+0.90 mm2 routed (run 061), against the estimate of 0.89 mm2 at placement.
+The top's cells take 0.43 mm2 placed and 0.48 mm2 routed (runs 062, 063).
+
+Floorplan
+~~~~~~~~~
+
+The outline follows from the 62% start utilization at 5:1. A partition
+needs about 1.44 mm2 for its cells at 62% and 0.65 mm2 for its macros with
+halos, about 2.1 mm2, so it is 1,530 x 1,375 um. Across the die there are
+two 10 um edge channels, four partitions, four 40 um channels between
+blocks and the 820 um top region, 20 + 6,120 + 160 + 820 = 7,120 um, and
+10 + 1,375 + 40 = 1,425 um in height (10.15 mm2, 5.0:1). The first
+placement confirmed the partition's outline: 55.9% at the floorplan, 59.3%
+placed and 62.3% routed, no global-route overflow (runs 058 to 061). The
+top's floorplan reads the partition's size from its abstract.
+
+The SRAM column stays at each partition's outer side. From the north edge it
+holds the two window SRAMs, each over a 65 um capture channel, the
+minimum/maximum table over a 45 um channel, histogram banks 0 and 1 over
+45 um channels each, and bank 2 at the foot with its pins facing the south
+band, 1,032 um in all. Every 45 um bank channel routed, as the plan
+expected. The logic takes the inner 470 um and a band of 336 um along the
+south edge. Each lane's 65 timestamp pins take a third of the south edge.
+The placer put the lanes' flops in the inner region rather than above their
+pins, and some of banks 0 and 1's and the minimum/maximum table's logic in
+the south band under the column, whose nets then run round it. Repair at
+global route with a 0.8 ns slew limit buffers those nets, and every path
+meets; the placement itself differs from the plan and is left for closure.
+
+The partition stages at the top are fixed in the north strip a quarter of
+the way from the top region's centre to each partition's ``ctl_*`` and
+``cfg_*`` pins (x = 2,884, 3,277, 3,843 and 4,236 um). Halfway, the
+sequencer's cycle into the outer stages kept only 1.24 ns at placement; a
+quarter of the way it keeps 1.89 ns and the stage's cycle to the partition
+2.70 ns (run 062), so every partition still takes the strobe in the same
+cycle without a second stage.
+
+Clock
+~~~~~
+
+The H-tree script finds every point of the tree by query: on the new outline
+the branch points stand 1,608 um from the centre (1,293 um in release 1.x)
+and the taps 785 um beyond them (run 063). The partition's tree is built to
+0.08 ns of skew with leaf clusters of at most 50 um and the wider rule on
+its trunks, which brings the spread between its shortest and longest clock
+paths at slow from 0.503 ns (release 1.x's settings) to 0.419 ns (release
+1.x's partition: 0.464 ns). Between its registers alone it is 0.497 ns, as
+in release 1.x, so the skew at the top comes to 0.529 ns of the 0.6 ns
+(run 063). The top's tree is chosen by the balance that delay buffers can
+reach at both corners, since a delay buffer adds about 2.1 times as much at
+slow as at fast.
+
+Power
+~~~~~
+
+The derivative's power is estimated at about 50 mW a partition and 225 mW in
+all at typical. By the plan's scaling the worst via of release 1.x's grid
+would reach about 1.17 of the current density limit, so the top's TopMetal1
+straps are 6 um wide instead of 4 um, which gives 1.4 times the cuts where a
+rail crosses them (14 on each of Via1 to Via4 instead of 10).
+
+Builds
+~~~~~~
+
+CI runs release 1.x's checks and the derivative's as two pipelines side by
+side, each one step at a time with four layout threads or six sign-off
+jobs, so the two stay within the 15 cores. It is budgeted at 60 minutes;
+each landing's time stands in ``runs/ci_times.csv``.
