@@ -205,6 +205,13 @@ the project's sign-off command (``at_mean_arrival``). A timer without it
 needs the two ``set clk_ports`` and ``set aclk_ports`` lines replaced by
 ``-clock`` and a ``-reference_pin`` on a register near the mean arrival.
 
+The partition's own constraints load its outputs with 10 fF, while a placed
+hop output drives 45 to 48 fF and a scan output up to 193 fF. Flat timing
+across both levels covers the real loads in every position, and release
+1.x's partition constraints stay as they are. The three-lane derivative's
+partition constraints give each port group the load it drives and the driver
+that feeds it in its worst position on the placed derivative top.
+
 Scan
 ----
 
