@@ -76,7 +76,7 @@ run mda3-floorplan-check make mda3-floorplan-check
 run mda3-xcheck make THREADS=$threads mda3-xcheck
 run mda3-channel-scan-shift make THREADS=$threads mda3_channel-scan-shift
 run mda3-top-scan-shift make THREADS=$threads mda3_top-scan-shift
-run mda3-clock-report make THREADS=$threads mda3_top-clock-report
+run mda3-clock-report scripts/own_check.sh mda3_top_clock make THREADS=$threads mda3_top-clock-report
 run mda3-flat-timing make THREADS=$threads mda3-flat-timing
 run mda3-current-density make THREADS=$threads mda3-current-density
 run mda3-power-report make mda3-power-report
