@@ -415,31 +415,32 @@ tree is shorter than release 1.x's (mean register arrival 1.48 ns at slow,
 latest register 1.76 ns, run 061) and its branches at the top are about 20%
 longer, so the unshared clock path to the latest partition register stays at
 about 2.41 ns at slow. 5% late and early derate on both sides of a hop cost
-0.24 ns, and the taps of the routed derivative top lie 0.059 ns apart at
-slow and 0.020 ns at fast (run 063). So two partitions' registers may stand
-0.30 ns apart at slow and 0.14 ns at fast.
+0.24 ns, and the taps of the routed derivative top lie 0.019 ns apart at
+slow and 0.007 ns at fast (run 067). So two partitions' registers may stand
+0.26 ns apart at slow and 0.12 ns at fast.
 
-* Hop output, outside: 0.02 ns of wire, the receiver's 1.6 ns and 0.30 ns
-  give 1.92 ns, 0.02 ns more than the ``-max 1.9`` that the partition keeps.
-  The flat hop paths keep at least +1.25 ns of setup in every position
-  (below), so the budget stays; it is thin by this derivation and is left
-  for closure.
+* Hop output, outside: 0.02 ns of wire, the receiver's 1.6 ns and 0.26 ns
+  give 1.88 ns within ``-max 1.9``. This is thin: the top of run 063 had
+  0.059 ns of tap spread, which gives 1.92 ns, and the 0.1 ns that the
+  specification allows would give 1.96 ns. The flat hop paths keep at least
+  +1.36 ns of setup in every position (below).
 * Timestamp input, outside: 3.0 ns from the specification, 0.02 ns of wire,
-  0.05 ns of hold uncertainty and 0.30 ns give 3.37 ns within ``-max 3.4``.
+  0.05 ns of hold uncertainty and 0.26 ns give 3.33 ns within ``-max 3.4``.
 * Hop hold: the 0.25 ns between the sender's -0.4 ns and the receiver's
-  0.15 ns covers 0.14 ns of skew and 0.05 ns of uncertainty at fast.
+  0.15 ns covers 0.12 ns of skew and 0.05 ns of uncertainty at fast.
 
 The partition's constraints load its outputs as the placed derivative top
 does in the worst position: 93 fF on a hop output and 194 fF on a scan
-output (runs 063 and 065). Its inputs keep the specification's
+output (runs 063 and 065; a later top read 235 fF on one scan output, and a
+partition built for that load missed setup at global route, so 194 fF
+stands and flat timing covers the rest). Its inputs keep the specification's
 ``sg13g2_buf_4`` driver, because the sign-off constraint check holds every
 input to it, while the top drives the configuration, control and reset pins
 from a flop or a ``sg13g2_buf_1`` with 1.0 to 1.4 ns of slew. The top is to
 buffer those nets to the budget's drive; until then flat timing covers them.
 
 Flat timing across both levels of the derivative, function mode, slack in ns
-by path group, the worst of the four positions (the first full pass, run
-066):
+by path group, the worst of the four positions (run 067):
 
 .. list-table::
    :header-rows: 1
@@ -451,39 +452,39 @@ by path group, the worst of the four positions (the first full pass, run
      - Hold, fast
    * - register to register
      - 6.466 ns
-     - 6.237 ns
-     - +0.229
-     - +0.069
+     - 6.154 ns
+     - +0.312
+     - +0.068
    * - input to register
      - 1.6 ns
-     - 1.563 ns
-     - +1.570
-     - +0.240
+     - 1.582 ns
+     - +1.783
+     - +0.258
    * - timestamp input to register
      - 3.266 ns
-     - 2.421 ns
-     - +1.005
-     - +0.499
+     - 2.353 ns
+     - +1.042
+     - +0.491
    * - scan input to register
      - 1.6 ns
-     - 1.392 ns
-     - +2.098
-     - +0.185
+     - 1.328 ns
+     - +1.961
+     - +0.231
    * - register to output
      - 4.766 ns
-     - 2.698 ns
-     - +1.252
-     - +0.726
+     - 2.417 ns
+     - +1.363
+     - +0.730
    * - register to scan output
      - 4.766 ns
-     - 2.406 ns
-     - +1.168
-     - +0.918
+     - 2.712 ns
+     - +1.323
+     - +0.935
    * - the top's own paths
      - the specification's
      -
-     - +0.445
-     - +0.019
+     - +0.333
+     - +0.023
 
 ``make mda3-flat-timing`` writes the whole table for every position, mode
 and corner.

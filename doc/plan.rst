@@ -460,11 +460,13 @@ The H-tree script finds every point of the tree by query: on the new outline
 the branch points stand 1,608 um from the centre (1,293 um in release 1.x)
 and the taps 785 um beyond them (run 063). The partition's tree is built to
 0.08 ns of skew with leaf clusters of at most 50 um and the wider rule on
-its trunks, which brings the spread between its shortest and longest clock
-paths at slow from 0.503 ns (release 1.x's settings) to 0.419 ns (release
-1.x's partition: 0.464 ns). Between its registers alone it is 0.497 ns, as
-in release 1.x, so the skew at the top comes to 0.529 ns of the 0.6 ns
-(run 063). The top's tree is chosen by the balance that delay buffers can
+its trunks, which brought the spread between its shortest and longest clock
+paths at slow from 0.503 ns (release 1.x's settings) to 0.419 ns (run 061;
+release 1.x's partition: 0.464 ns). The partition of run 065, which also
+splits any clock net that the SRAM clock advance would load beyond eight
+pins, reads 0.451 ns. The skew at the top, over every flop, SRAM and
+partition register, is 0.470 ns of the 0.6 ns at slow (run 067).
+The top's tree is chosen by the balance that delay buffers can
 reach at both corners, since a delay buffer adds about 2.1 times as much at
 slow as at fast.
 

@@ -71,16 +71,16 @@ release() {
   # Equivalence of each level's last netlist with its RTL
   step channel-equivalence make THREADS="$threads" mda_channel-equiv
   step top-equivalence make THREADS="$threads" mda_top-equiv
-
-  # MDA3's function at both levels, here to even out the two pipelines
-  step mda3-top-function signoff run signoff/mda3_top.toml --only lock,design,bench,mutants,coverage -j "$jobs"
-  step mda3-channel-function signoff run signoff/mda3_channel.toml --only lock,design,bench,mutants,coverage -j "$jobs"
 }
 
 mda3() {
   # Sources and the reference model at three lanes
   step mda3-sources make mda3-sources
   step mda3-model python3 build/mda3/src/model/test_model.py
+
+  # Function at both levels: lock, design, bench, mutants and coverage
+  step mda3-top-function signoff run signoff/mda3_top.toml --only lock,design,bench,mutants,coverage -j "$jobs"
+  step mda3-channel-function signoff run signoff/mda3_channel.toml --only lock,design,bench,mutants,coverage -j "$jobs"
 
   # Layout at full size through detailed routing, with the partition's views
   step mda3-channel-layout make THREADS="$threads" mda3_channel-finish mda3_channel-views

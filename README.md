@@ -7,7 +7,9 @@ frequency, period and a fitted event time every sub-gate, with a histogram of
 event periods and a minimum/maximum table per time bin. The top adds the phase
 difference of every channel pair, sends results on a 64-bit valid/ready stream
 and takes its configuration over AXI4-Lite. The design has two levels: the top
-`mda_top` and four copies of the hardened partition `mda_channel`.
+`mda_top` and four copies of the hardened partition `mda_channel`. Release
+1.x runs one event lane per channel; MDA3, its three-lane derivative with
+the levels `mda3_top` and `mda3_channel`, is in development beside it.
 
 ![Routed top of release 1.1, 5,916 x 1,183 um, with the four partitions (run 056)](doc/images/mda_top_eco.png)
 
@@ -26,7 +28,10 @@ made release 1.1's top from them by its ECO, and gave SIGNOFF PASS at
 release 1.1's top, `mda_top_eco` (31). Every one of the project's own checks
 passed on both tops. The figures below are
 those of release 1.1 from that run and its build, commit `b415790`, unless
-a row names another run.
+a row names another run. Release 1.1 stays the signed-off release. MDA3, the
+three-lane derivative, passed sign-off at both levels in its first full pass
+(run 067, one build of commit `4a32f4f` judged level by level; section MDA3
+below); no `make signoff` from a clean checkout has run on it yet.
 
 | Target | Limit | Release 1.1 | Run, commit |
 |---|---|---|---|
@@ -68,6 +73,77 @@ density was not checked, and no fill beyond filler cells is drawn), and
 power at other corners than typical. The stricter antenna deck that the
 sign-off help describes was run once on release 1.1's merged top GDS and
 found no marker (run 056).
+
+## MDA3, the three-lane derivative
+
+MDA3 is the same core at three lanes per channel (`LANES` = 3), with the
+levels `mda3_top` and `mda3_channel` (instances `u_ch0` to `u_ch3`). A
+channel takes all three timestamps of a cycle, with one histogram bank per
+lane, so the core holds 26 SRAMs. It has release 1.1's function, the
+register file's error responses included; its differences at the ports are
+in the interface specification (section on MDA3). Its sources are a tree
+that make derives from release 1.1's files and the patches in `mda3/`
+(`make mda3-sources`; plan, section on MDA3), and its targets are named
+`mda3_channel-*`, `mda3_top-*` and `mda3-*`.
+
+![Routed MDA3 top, 7,120 x 1,425 um, with the four partitions (run 067)](doc/images/mda3_top.png)
+
+**RTL freeze.** The derivative's RTL is frozen at commit `4a32f4f`, with the
+outline 7,120 x 1,425 um and partitions of 1,530 x 1,375 um, which sign-off
+holds as goals. Its RTL is release 1.1's with `LANES` = 3 and has not changed
+since `6793fe6`; a later RTL change needs its reason from a report, a review
+or a failing test.
+
+**Status: signed off in its first full pass, not yet released.** Both
+levels gave SIGNOFF PASS and every own check passed. The figures are those of
+run 067, one build of commit `4a32f4f`, unless a row names another run.
+
+| Target | Limit | MDA3 | Run |
+|---|---|---|---|
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (29 checks), DRC and LVS clean | 067 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (30 checks), DRC and LVS clean on the merged GDS | 067 |
+| Outline | 5:1, fixed at RTL freeze | 7,120 x 1,425 um (10.15 mm2); partition 1,530 x 1,375 um | 058, 062 |
+| Lanes, events per cycle per lane, result interval | 3, at least 0.999, at most 128 cycles | 3, 1.0, 128 (bench workload) | 067 |
+| Partition cells | about 47,000 planned | 48,262 synthesized, 58,362 routed | 057, 067 |
+| Top cells | about 22,000 planned | 22,126 synthesized, 28,515 routed | 067 |
+| Partition utilization | 62% start | 55.9% at the floorplan, 62.1% routed | 065 |
+| Setup, slow, extracted, 5% OCV, 0.2 ns | not negative | partition +0.315 ns, top +0.335 ns, both modes | 067 |
+| Hold, 50 ps | not negative | partition +0.057 ns, top +0.094 ns, every corner | 067 |
+| Flat setup and hold across both levels | not negative in every mode and corner | setup +0.312 ns (inside the partitions), top's own +0.333 ns; hold +0.023 ns (`res_data` at fast) | 067 |
+| Insertion delay | at most 5.1 ns | 2.290 ns (slow), 0.960 ns (fast) | 067 |
+| Tap arrivals | within 100 ps | 19 ps (slow), 7 ps (fast) | 067 |
+| Skew | at most 0.6 ns | 0.470 ns (slow), 0.213 ns (fast) | 067 |
+| Top tree against the partitions' registers | within 0.05 ns | 0.016 ns (slow), 0.039 ns (fast) | 067 |
+| Partition stages (finding D3) | margin in both cycles | into the stage +1.23 ns, stage to partition +1.80 ns at least, flat | 066 |
+| Hold buffers | under 2% of cell area a level | 1.22% partition, 1.46% top | 067 |
+| Static IR drop | 1.5% a level | VDD 0.068% + 0.078% = 0.146%, VSS 0.083% + 0.481% = 0.564% (estimates: typical power, SRAMs and partitions by their abstracts) | 067 |
+| DC current density | within the LEF's limits | at most 0.50 of the limit (top, VDD, Metal1 at cell pins); the top's Via1 is no longer the worst | 067 |
+| Coverage | 90% of lines and branches | 99.41% and 98.50% (top), 99.37% and 98.68% (partition) | 067 |
+| Mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20, partition 26 of 30 and 18 of 20 | 067 |
+| Power | (reported) | 307.7 mW in all, 69.1 mW a partition (typical, workload; the plan estimated 225 and 50 mW) | 067 |
+
+Closed in this pass: the trial synthesis and the plan's sizes (run 057),
+the outline from the first placement (runs 058, 062), a partition that
+routes clean at 1,530 x 1,375 um with three 45 um bank channels (runs 059 to
+061, 065), the top on the derivative's outline with the H-tree found by
+query, the grid sized for the derivative's power (D2) and the partition
+stages placed for both cycles (D3) (runs 062, 063), and every own check on
+the derivative (run 067). The review findings D1 to D4 each name their
+run in `doc/design_review.rst`.
+
+Open, for closure and release: the derivative is not released and has no
+hand-off (`make handoff` builds release 1.1); the top tree's balance keeps
+only 0.011 ns at fast; the hop output budget is thin by its derivation
+(1.88 ns against 1.9 ns on this tree, 1.92 ns on the top of run 063); the
+partition's placement differs from the plan (the lanes do not sit above
+their timestamp pins, and some of banks 0 and 1's logic lies under the SRAM
+column, whose nets are buffered round it); the top drives the partitions'
+configuration, control and reset pins with more slew than the budget's
+driver; a scan output of one top build read 235 fF against the 194 fF in the
+partition's constraints; power came out 37% over the plan's estimate. Five of
+the top's 50 drawn mutants and six of the partition's survive (bars met);
+run 067 gives each one's reason, which is reasoning, not a proof. `signoff/pending` lists only the two
+levels' hold at placement, before hold repair.
 
 ## Release 1.1
 
@@ -191,6 +267,9 @@ steps each one runs are described in `tools/README.rst`.
     make mda_top_eco-finish                     # release 1.1's top, the ECO on release 1.0's top
     make mda_top_eco-checks                     # the project's own checks of release 1.1's top
     make handoff                                # hand-off views of release 1.1
+    make mda3_channel-finish mda3_channel-views # MDA3's partition to GDS and its views
+    make mda3_top-finish                        # MDA3's top to the merged GDS
+    make mda3-flat-timing                       # MDA3's own checks: mda3-NAME runs NAME in its tree
     make signoff                                # every level from its sources, sign-off and own checks
     RECORD=1 make signoff                       # the same, writing the sign-off figures to runs/signoff.csv
 
@@ -223,15 +302,26 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's self-test, the function checks of `signoff`
-(lock, design, bench, mutants, coverage) at both levels, the flow at full size
-through detailed routing and GDS at both levels, the early sign-off of each
-placed level, release 1.1's ECO stage with its function checks (lock, design,
-bench, mutants, coverage on the patched RTL and bench) and the equivalence of
-its netlist with the patched RTL, the floorplan and scan check, the slack of
-each stage against `signoff/pending`, the router's DRC markers, the clock
-report and flat timing of the routed top, a four-state simulation after
-reset, a scan shift through every chain, and the equivalence of each level's
-last netlist with its RTL. It ends with a line `N passed, N failed`, and
-took 31 minutes on a clean clone of `b415790` with an empty HOME
-(20 passed, 0 failed).
+It runs release 1.x's checks and MDA3's as two pipelines side by side, each
+one step at a time with four layout threads or six sign-off jobs. Release
+1.x's pipeline runs the reference model's self-test, the function checks of
+`signoff` (lock, design, bench, mutants, coverage) at both levels, the flow
+at full size through detailed routing and GDS at both levels, the early
+sign-off of each placed level, release 1.1's ECO stage with its function
+checks and the equivalence of its netlist with the patched RTL, the
+checksums of release 1.0's and 1.1's final DEFs against run 056, the
+floorplan and scan check, the slack of each stage against `signoff/pending`,
+the router's DRC markers, the clock report and flat timing of the routed
+top, a four-state simulation after reset, a scan shift through every chain,
+and the equivalence of each level's last netlist with its RTL. MDA3's
+pipeline derives its sources and runs the model's self-test at three lanes,
+the function checks at both levels, the partition's flow to GDS and views,
+the top's flow through detailed routing, the early sign-off of each placed
+level, the floorplan, slack and router checks, the four-state simulation
+and the equivalence of both levels. It ends with a line
+`N passed, N failed, N minutes`; the budget is 60 minutes, and
+`runs/ci_times.csv` keeps each landing's time.
+A dry run on a clean clone of `4a32f4f` with an empty HOME took 38 minutes
+(36 passed, 0 failed), with MDA3's function checks then at the end of
+release 1.x's pipeline, which was the longer one; they now run in MDA3's.
+
