@@ -27,3 +27,12 @@ mda3_channel-% mda3_top-%: $(MDA3_SRC)/applied FORCE
 
 mda3-%: $(MDA3_SRC)/applied FORCE
 	+@$(MAKE) --no-print-directory -C $(MDA3_SRC) THREADS=$(THREADS) $*
+
+# Congestion map of the partition's global route, over its outline and SRAMs
+MDA3_SRAM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+.PHONY: mda3-congestion-map
+mda3-congestion-map: $(BUILD)/mda3_channel/route/global.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py --def $< --report $(BUILD)/mda3_channel/route/congestion.rpt \
+	  --lef $(MDA3_SRAM_LEFS) --out doc/images/mda3_channel_congestion.png

@@ -69,6 +69,14 @@ Via1, release 1.x's worst at 0.68, is no longer the worst, and the
 partition's worst is 0.49 (VSS, Via1). These figures are estimates: power at
 the typical corner only, and the SRAMs and partitions by their abstracts.
 
+The partition's global route had no overflow; 386 gcell edges went over
+their adjusted capacity, all with free tracks, most of them at the mouths of
+the window and minimum/maximum channels and along the west edge beside the
+banks (worst congestion 8). ``make mda3-congestion-map`` draws them over
+the outline and the SRAMs (``doc/images/mda3_channel_congestion.png``,
+generated). The top's global route reported no gcell edge over its
+adjusted capacity, so it has no map.
+
 Margins to watch: the top tree's balance keeps 0.011 ns at fast; the hop
 output budget is thin by its derivation (budget sheet); the partition's
 placement still puts some of banks 0 and 1's logic under the SRAM column
