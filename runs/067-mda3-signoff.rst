@@ -74,8 +74,9 @@ their adjusted capacity, all with free tracks, most of them at the mouths of
 the window and minimum/maximum channels and along the west edge beside the
 banks (worst congestion 8). ``make mda3-congestion-map`` draws them over
 the outline and the SRAMs (``doc/images/mda3_channel_congestion.png``,
-generated). The top's global route reported no gcell edge over its
-adjusted capacity, so it has no map.
+generated). The top's final global route had no overflow and wrote no congestion report
+(its tightest area, beside the readout SRAMs, asks for 132% of what detailed
+routing fills with ease), so it has no map.
 
 Margins to watch: the top tree's balance keeps 0.011 ns at fast; the hop
 output budget is thin by its derivation (budget sheet); the partition's
