@@ -114,7 +114,7 @@ run 067, one build of commit `4a32f4f`, unless a row names another run.
 | Tap arrivals | within 100 ps | 19 ps (slow), 7 ps (fast) | 067 |
 | Skew | at most 0.6 ns | 0.470 ns (slow), 0.213 ns (fast) | 067 |
 | Top tree against the partitions' registers | within 0.05 ns | 0.016 ns (slow), 0.039 ns (fast) | 067 |
-| Partition stages (finding D3) | margin in both cycles, strobe in the same cycle | into the stage +1.23 ns routed (run 063); stage to partition +1.78 ns flat (input to register, run 067); bench `windows` checks the strobe | 063, 067 |
+| Partition stages (finding D3) | margin in both cycles, strobe in the same cycle | into the stage +1.23 ns routed (run 063); stage to partition at least +1.78 ns flat (worst input to register, run 067); bench `windows` checks the strobe | 063, 067 |
 | Hold buffers | under 2% of cell area a level | 1.22% partition, 1.46% top | 067 |
 | Static IR drop | 1.5% a level | VDD 0.068% + 0.078% = 0.146%, VSS 0.083% + 0.481% = 0.564% (estimates: typical power, SRAMs and partitions by their abstracts) | 067 |
 | DC current density | within the LEF's limits | at most 0.50 of the limit (top, VDD, Metal1 at cell pins); the top's Via1 is no longer the worst | 067 |
