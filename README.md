@@ -321,7 +321,7 @@ level, the floorplan, slack and router checks, the four-state simulation
 and the equivalence of both levels. It ends with a line
 `N passed, N failed, N minutes`; the budget is 60 minutes, and
 `runs/ci_times.csv` keeps each landing's time.
-A dry run on a clean clone of `4a32f4f` with an empty HOME took 38 minutes
-(36 passed, 0 failed), with MDA3's function checks then at the end of
-release 1.x's pipeline, which was the longer one; they now run in MDA3's.
+A dry run on a clean clone of `4d9c53d` with an empty HOME took 28 minutes
+(36 passed, 0 failed); one on `4a32f4f`, with MDA3's function checks at the
+end of release 1.x's pipeline, took 38.
 
