@@ -53,3 +53,4 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 065,6793fe6,1530 x 1375,MDA3 partition rebuilt from synthesis with the top's output loads; clock fanout guard; sign-off electrical, slack, sdc and constrained pass, slacks from sign-off,0.315,0.000,0.057,0,0,901334,62.1,065-mda3-partition-tree-loads.rst
 066,6793fe6,7120 x 1425,MDA3 first full pass: both levels to GDS and whole sign-off (partition FAIL electrical on one 9-load clock net; top FAIL levels only),0.268,0.000,0.054,0,0,904952,62.3,066-mda3-first-full-pass.rst
 067,6793fe6,7120 x 1425,MDA3 whole sign-off at both levels on 4a32f4f (SIGNOFF PASS mda3_channel and mda3_top; every own check passes),0.315,0.000,0.057,0,0,901334,62.1,067-mda3-signoff.rst
+068,96f33e8,5916 x 1183,release 1.0 and 1.1 whole sign-off again on DEFs with run 056's checksums (SIGNOFF PASS at all three; record compared),,,,,,,,068-release-signoff-again.rst

@@ -28,7 +28,9 @@ made release 1.1's top from them by its ECO, and gave SIGNOFF PASS at
 release 1.1's top, `mda_top_eco` (31). Every one of the project's own checks
 passed on both tops. The figures below are
 those of release 1.1 from that run and its build, commit `b415790`, unless
-a row names another run. Release 1.1 stays the signed-off release. MDA3, the
+a row names another run. The same three configurations gave SIGNOFF PASS
+again on a rebuild beside the derivative, whose final DEFs have run 056's
+checksums (run 068). Release 1.1 stays the signed-off release. MDA3, the
 three-lane derivative, passed sign-off at both levels in its first full pass
 (run 067, one build of commit `4a32f4f` judged level by level; section MDA3
 below); no `make signoff` from a clean checkout has run on it yet.
