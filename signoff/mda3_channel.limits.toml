@@ -21,3 +21,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline fixed at RTL freeze: 1,530 x 1,375 um
+[[goal]]
+figure = "die_area_um2"
+max = 2103750

@@ -88,8 +88,3 @@ reason = "flops are swapped for scan flops after the floorplan and the chains ar
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the plan gives every partition a scan_mode port; the partition's only test logic is the shift enable of its scan flops and clock gates, so the input is unread inside it"
-
-# Outline fixed at the derivative's RTL freeze: 1,530 x 1,375 um
-[[goal]]
-figure = "die_area_um2"
-max = 2103750

@@ -66,3 +66,8 @@ min = 0.999
 [[goal]]
 figure = "bench_result_interval_cycles"
 max = 128
+
+# Outline fixed at RTL freeze: 7,120 x 1,425 um
+[[goal]]
+figure = "die_area_um2"
+max = 10146000

@@ -103,8 +103,3 @@ reason = "the responses are OKAY (00) or SLVERR (10), as the interface specifica
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot"]
 reason = "registers are decoded on address bits [11:2] and every access is a word; the protection bits select nothing"
-
-# Outline fixed at the derivative's RTL freeze: 7,120 x 1,425 um
-[[goal]]
-figure = "die_area_um2"
-max = 10146000
