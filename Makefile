@@ -207,25 +207,45 @@ include flow/mda_top_eco/eco.mk
 # out
 -include mda3/mda3.mk
 
+# Hand-off packages
+# Copy each view of a hand-off ($3, one file:source:target a view) into its
+# folder ($1) and write the manifest of release $2. A missing or empty view
+# fails the target.
+define handoff_package
+	@rm -rf $(1) && mkdir -p $(1)
+	@status=0; for view in $(3); do \
+	  name=$${view%%:*}; rest=$${view#*:}; source=$${rest%%:*}; \
+	  mkdir -p $(1)/$$(dirname $$name); \
+	  if [ -s $$source ]; then cp $$source $(1)/$$name; else echo "view $$name is missing or empty: $$source"; status=1; fi; \
+	done; exit $$status
+	@{ echo "# Olivenite-MDA release $(2) hand-off, commit $$(git rev-parse --short=7 HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ' with local changes')"; \
+	  echo "# $(TOOL_VERSIONS)"; \
+	  echo "# sha256, bytes, file, source, made by"; \
+	  for view in $(3); do \
+	    name=$${view%%:*}; rest=$${view#*:}; source=$${rest%%:*}; target=$${rest#*:}; \
+	    echo "$$(sha256sum $(1)/$$name | cut -d' ' -f1) $$(stat -c %s $(1)/$$name) $$name $$source $$target"; \
+	  done; } > $(1)/MANIFEST
+	@cat $(1)/MANIFEST
+endef
+
 # Hand-off of release 1.1
 # The partition is built first and the top in a make of its own, so that the
 # top is laid out against the partition's own views rather than the
 # provisional abstract. Release 1.1's top is the ECO on that top's final
-# database. handoff-package then copies the views of that build and writes
-# the manifest.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_RELEASE := 1.1
+# database. handoff-1.1-package then copies the views of that build and
+# writes the manifest. Release 2.0's hand-off, make handoff, is MDA3's.
+HANDOFF_1_1 := $(BUILD)/handoff-1.1
 TOP_CORNERS := slow typical fast
 
-.PHONY: handoff handoff-package
-handoff:
+.PHONY: handoff-1.1 handoff-1.1-package
+handoff-1.1:
 	$(MAKE) $(CH)-finish $(CH)-views
 	$(MAKE) TOP_CHANNEL_VIEWS=partition mda_top-finish
 	$(MAKE) mda_top_eco-finish
-	$(MAKE) handoff-package
+	$(MAKE) handoff-1.1-package
 
 # View, source and the target that makes it, one line a file
-HANDOFF_VIEWS := \
+HANDOFF_1_1_VIEWS := \
   $(CH)/$(CH).lef:$(CH_BUILD)/views/$(CH).lef:$(CH)-views \
   $(foreach corner,$(CH_CORNERS),$(CH)/$(CH)_$(corner).lib:$(CH_BUILD)/views/$(CH)_$(corner).lib:$(CH)-views) \
   $(CH)/$(CH).gds:$(CH_BUILD)/final/$(CH).gds:$(CH)-finish \
@@ -241,17 +261,5 @@ HANDOFF_VIEWS := \
   budgets.rst:doc/budgets.rst:checkout \
   mda_top/htree.tcl:flow/mda_top/htree.tcl:checkout
 
-handoff-package:
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/$(CH) $(HANDOFF)/mda_top
-	@status=0; for view in $(HANDOFF_VIEWS); do \
-	  name=$${view%%:*}; rest=$${view#*:}; source=$${rest%%:*}; \
-	  if [ -f $$source ]; then cp $$source $(HANDOFF)/$$name; else echo "missing $$source"; status=1; fi; \
-	done; exit $$status
-	@{ echo "# Olivenite-MDA release $(HANDOFF_RELEASE) hand-off, commit $$(git rev-parse --short=7 HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ' with local changes')"; \
-	  echo "# $(TOOL_VERSIONS)"; \
-	  echo "# sha256, bytes, file, source, made by"; \
-	  for view in $(HANDOFF_VIEWS); do \
-	    name=$${view%%:*}; rest=$${view#*:}; source=$${rest%%:*}; target=$${rest#*:}; \
-	    echo "$$(sha256sum $(HANDOFF)/$$name | cut -d' ' -f1) $$(stat -c %s $(HANDOFF)/$$name) $$name $$source $$target"; \
-	  done; } > $(HANDOFF)/MANIFEST
-	@cat $(HANDOFF)/MANIFEST
+handoff-1.1-package:
+	$(call handoff_package,$(HANDOFF_1_1),1.1,$(HANDOFF_1_1_VIEWS))

@@ -36,3 +36,38 @@ MDA3_SRAM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_
 mda3-congestion-map: $(BUILD)/mda3_channel/route/global.def scripts/congestion_map.py
 	python3 scripts/congestion_map.py --def $< --report $(BUILD)/mda3_channel/route/congestion.rpt \
 	  --lef $(MDA3_SRAM_LEFS) --out doc/images/mda3_channel_congestion.png
+
+# Hand-off of release 2.0, MDA3
+# The partition is built first and the top in a make of its own against the
+# partition's own views, as for release 1.1. The constraints and the H-tree
+# script are the derived tree's, which carry the derivative's patches.
+MDA3_HANDOFF := $(BUILD)/handoff
+MDA3_CH := mda3_channel
+MDA3_TOP := mda3_top
+MDA3_CORNERS := slow typical fast
+
+.PHONY: handoff handoff-package
+handoff:
+	$(MAKE) $(MDA3_CH)-finish $(MDA3_CH)-views
+	$(MAKE) TOP_CHANNEL_VIEWS=partition $(MDA3_TOP)-finish
+	$(MAKE) handoff-package
+
+# View, source and the target that makes it, one line a file
+MDA3_HANDOFF_VIEWS := \
+  $(MDA3_CH)/$(MDA3_CH).lef:$(BUILD)/$(MDA3_CH)/views/$(MDA3_CH).lef:$(MDA3_CH)-views \
+  $(foreach corner,$(MDA3_CORNERS),$(MDA3_CH)/$(MDA3_CH)_$(corner).lib:$(BUILD)/$(MDA3_CH)/views/$(MDA3_CH)_$(corner).lib:$(MDA3_CH)-views) \
+  $(MDA3_CH)/$(MDA3_CH).gds:$(BUILD)/$(MDA3_CH)/final/$(MDA3_CH).gds:$(MDA3_CH)-finish \
+  $(MDA3_CH)/$(MDA3_CH).v:$(BUILD)/$(MDA3_CH)/final/$(MDA3_CH).v:$(MDA3_CH)-finish \
+  $(foreach corner,$(MDA3_CORNERS),$(MDA3_CH)/$(MDA3_CH)_$(corner).spef:$(BUILD)/$(MDA3_CH)/final/$(MDA3_CH)_$(corner).spef:$(MDA3_CH)-finish) \
+  $(MDA3_CH)/func.sdc:$(MDA3_SRC)/constraints/$(MDA3_CH)/func.sdc:mda3-sources \
+  $(MDA3_CH)/shift.sdc:$(MDA3_SRC)/constraints/$(MDA3_CH)/shift.sdc:mda3-sources \
+  $(MDA3_TOP)/$(MDA3_TOP).gds:$(BUILD)/$(MDA3_TOP)/final/$(MDA3_TOP).gds:$(MDA3_TOP)-finish \
+  $(MDA3_TOP)/$(MDA3_TOP).v:$(BUILD)/$(MDA3_TOP)/final/$(MDA3_TOP).v:$(MDA3_TOP)-finish \
+  $(foreach corner,$(MDA3_CORNERS),$(MDA3_TOP)/$(MDA3_TOP)_$(corner).spef:$(BUILD)/$(MDA3_TOP)/final/$(MDA3_TOP)_$(corner).spef:$(MDA3_TOP)-finish) \
+  $(MDA3_TOP)/func.sdc:$(MDA3_SRC)/constraints/$(MDA3_TOP)/func.sdc:mda3-sources \
+  $(MDA3_TOP)/shift.sdc:$(MDA3_SRC)/constraints/$(MDA3_TOP)/shift.sdc:mda3-sources \
+  budgets.rst:doc/budgets.rst:checkout \
+  $(MDA3_TOP)/htree.tcl:$(MDA3_SRC)/flow/$(MDA3_TOP)/htree.tcl:mda3-sources
+
+handoff-package: $(MDA3_SRC)/applied
+	$(call handoff_package,$(MDA3_HANDOFF),2.0 (MDA3),$(MDA3_HANDOFF_VIEWS))
