@@ -37,6 +37,23 @@ mda3-congestion-map: $(BUILD)/mda3_channel/route/global.def scripts/congestion_m
 	python3 scripts/congestion_map.py --def $< --report $(BUILD)/mda3_channel/route/congestion.rpt \
 	  --lef $(MDA3_SRAM_LEFS) --out doc/images/mda3_channel_congestion.png
 
+# Power of each level by unit and by kind, from the power runs of both
+# levels' sign-off. MDA3_POWER_SIGNOFF names another folder of such runs, and
+# MDA3_POWER_LEVELS other levels (release 1.x's, to compare).
+MDA3_POWER_SIGNOFF ?= $(BUILD)/signoff
+MDA3_POWER_LEVELS ?= mda3_channel mda3_top
+MDA3_POWER_DEPTH ?= 1
+
+.PHONY: mda3-power-by-unit
+mda3-power-by-unit:
+	@for level in $(MDA3_POWER_LEVELS); do \
+	  echo "$$level, $(MDA3_POWER_SIGNOFF)/$$level/power"; \
+	  python3 scripts/power_by_unit.py --power $(MDA3_POWER_SIGNOFF)/$$level/power \
+	    --netlist $(MDA3_POWER_SIGNOFF)/$$level/layout/final.v --depth $(MDA3_POWER_DEPTH) \
+	    --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    $$(for lib in $(MDA3_POWER_SIGNOFF)/$$level/power/macro*.lib; do echo --liberty $$lib; done) || exit 1; \
+	done
+
 # Hand-off of release 2.0, MDA3
 # The partition is built first and the top in a make of its own against the
 # partition's own views, as for release 1.1. The constraints and the H-tree
