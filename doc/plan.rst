@@ -473,11 +473,150 @@ slow as at fast.
 Power
 ~~~~~
 
-The derivative's power is estimated at about 50 mW a partition and 225 mW in
-all at typical. By the plan's scaling the worst via of release 1.x's grid
-would reach about 1.17 of the current density limit, so the top's TopMetal1
-straps are 6 um wide instead of 4 um, which gives 1.4 times the cuts where a
-rail crosses them (14 on each of Via1 to Via4 instead of 10).
+The derivative's power was estimated at about 50 mW a partition and 225 mW in
+all at typical, which is close to release 1.x's 32.9 mW a partition scaled by
+the cell count (48.8 mW) with release 1.1's 25 mW of the top's own logic. By
+the plan's scaling the worst via of release 1.x's grid would reach about 1.17
+of the current density limit, so the top's TopMetal1 straps are 6 um wide
+instead of 4 um, which gives 1.4 times the cuts where a rail crosses them (14
+on each of Via1 to Via4 instead of 10).
+
+Run 067 measured 69.1 mW a partition and 307.7 mW in all, 82.7 mW over the
+estimate. Of that, 76.5 mW lies in the partitions and 6.2 mW in the top's own
+logic, which draws 6.0 mW more than release 1.1's. The tables split sign-off's power runs of run 067 and, for release
+1.x, of run 068 (the layouts of run 056) by unit and by kind (``make
+mda3-power-by-unit``). A cell whose name carries no unit is counted with the
+nearest named register or SRAM that its output feeds, and a clock buffer
+that feeds more than one unit is counted in the shared tree, so the split
+between units is an estimate, while every total is sign-off's.
+
+.. list-table:: A partition, typical corner, bench workload (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.x
+     - MDA3
+     - MDA3 SRAMs
+     - MDA3 clock tree
+     - MDA3 registers
+     - MDA3 logic
+   * - histogram banks (``u_histogram``)
+     - 8.29
+     - 29.02
+     - 18.88
+     - 2.31
+     - 7.04
+     - 0.79
+   * - event lanes (``u_lanes``)
+     - 6.68
+     - 20.67
+     -
+     - 3.65
+     - 12.71
+     - 4.32
+   * - window unit, solver and divider (``u_window``)
+     - 12.01
+     - 11.61
+     - 0.05
+     - 2.62
+     - 7.27
+     - 1.67
+   * - result port (``u_result``)
+     - 3.39
+     - 3.64
+     -
+     - 0.57
+     - 2.16
+     - 0.91
+   * - timestamp input (``u_input``)
+     - 1.10
+     - 2.28
+     -
+     - 0.52
+     - 1.56
+     - 0.20
+   * - minimum and maximum (``u_minmax``)
+     - 0.50
+     - 0.49
+     - 0.40
+     - 0.03
+     - 0.05
+     - 0.01
+   * - clock tree shared by units
+     - 0.71
+     - 0.70
+     -
+     - 0.70
+     -
+     -
+   * - configuration, control, ties and port buffers
+     - 0.22
+     - 0.70
+     -
+     - 0.03
+     - 0.06
+     - 0.61
+   * - partition
+     - 32.90
+     - 69.14
+     - 19.33
+     - 10.43
+     - 30.85
+     - 8.52
+
+The partition's growth lies in the two units that the lanes multiply. Each
+lane's datapath draws 6.5 to 6.6 mW, as release 1.x's one lane does
+(6.25 mW). Each lane's bank draws 8.7 to 8.9 mW, 6.3 mW of it in its SRAM,
+where release 1.x's one bank drew 7.0 mW with 4.4 mW in its SRAM. The SRAM
+difference is the workload's: a bank's read port is enabled in 76% of the
+cycles of the derivative's workload and in 29% of release 1.x's. The units
+that do not grow with the lanes (window unit, divider, result port,
+minimum/maximum table) draw what they drew in release 1.x. Scaling by cells
+spread the two added lanes over the whole partition. However, the cells that
+they add are those that work on every event, while the units that do not
+grow, which drew about half of release 1.x's partition, work once a
+sub-gate, and the window unit, solver and divider are gated in between.
+
+.. list-table:: The top's own logic, typical corner, bench workload (mW)
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.1
+     - MDA3
+   * - clock tree
+     - 8.53
+     - 14.35
+   * - registers
+     - 15.71
+     - 15.82
+   * - logic
+     - 0.65
+     - 0.73
+   * - readout SRAMs
+     - 0.28
+     - 0.28
+   * - the top's own
+     - 25.16
+     - 31.18
+
+At the top, 5.8 mW of those 6.0 mW lies in the clock tree. Run 063 chose the
+tree that a balance of delay buffers brings nearest the partitions' registers
+at both corners, which is built from ``sg13g2_buf_16`` alone (593 cells,
+14.3 mW), where release 1.1's tree mixes 512 ``sg13g2_buf_4``, 250
+``sg13g2_buf_16`` and 35 ``sg13g2_buf_8`` cells (8.5 mW). The shared part of it, the H-tree and the root,
+draws 3.8 mW against 2.9 mW on the shorter die of release 1.x. The top's
+registers and logic draw what they drew in release 1.1.
+
+The corrected estimate is 69 mW a partition, 31 mW for the top's own logic
+and 308 mW in all, at typical on the bench workload. For another lane count,
+a partition draws about 17 mW in the units that do not grow with the lanes
+and about 17 mW for each lane with its bank and timestamp input, at the
+derivative's workload. Like every power figure here, these are estimates:
+power was computed at the typical corner only, on the activity of the bench
+workload, with each SRAM drawing the power of its Liberty view. The grid that
+the plan sized for 225 mW holds at the measured power: at most 0.50 of the
+current density limit, and 0.146% of drop on ``VDD`` and 0.564% on ``VSS``
+for both levels together (run 067).
 
 Builds
 ~~~~~~
