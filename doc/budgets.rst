@@ -399,7 +399,7 @@ arrival (0 ns minimum) and the partition's registers see the clock at
 about the same time.
 
 **The top's own paths.** Flat timing reads the flow's parasitics, the ones
-that ``make handoff`` packages, and these make the top's own paths about
+that the hand-off packages, and these make the top's own paths about
 0.11 ns slower than sign-off's own extraction in run 030. On sign-off's
 parasitics the flat run reproduces run 030 on those paths within 1 ps.
 The top's port constraints also count from the mean clock arrival of every

@@ -25,9 +25,9 @@ outline, pins, supply grid, H-tree and partitions are those of release 1.0.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.1 from a clean checkout
-into ``build/handoff/``: the partition first, then release 1.0's top against
-the partition's own views, then the ECO on that top. It writes ``MANIFEST``
+``make handoff-1.1`` builds every view of release 1.1 from a clean checkout
+into ``build/handoff-1.1/``: the partition first, then release 1.0's top
+against the partition's own views, then the ECO on that top. It writes ``MANIFEST``
 beside them with the release, the commit, and the checksum, size, source and
 making target of each file. The partition's views are those of release 1.0.
 
@@ -287,3 +287,311 @@ Estimates
 * The partition's Liberty views are timing models of its ports, written from
   its layout at each corner. The top's own sign-off times the partitions by
   them, and only flat timing sees the paths inside.
+
+Three-lane derivative, release 2.0
+----------------------------------
+
+``mda3_top`` is the same block at three event lanes a channel, 7,120 x
+1,425 um (10.15 mm2), with four copies of the partition ``mda3_channel``
+(1,530 x 1,375 um) at x = 10, 1,580, 4,010 and 5,580 um and y = 10 um,
+placed R0, R0, MY, MY. The top region lies between x = 3,150 and 3,970 um,
+and the north strip from y = 1,385 um to the north edge. Its function,
+clocks, resets, modes and partition positions are release 1.1's, and
+the interface specification (section on MDA3) lists what differs at the
+ports. Unless a figure names another run, it is from run 067, whose build
+signed off both levels.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` builds release 2.0 from a clean checkout into
+``build/handoff/``, the partition first and then the top against the
+partition's own views, and writes ``MANIFEST`` as for release 1.1. A view
+that is missing or empty fails the target. The constraints and the H-tree
+script come from the derived source tree (``make mda3-sources``), since they
+carry the derivative's patches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - Partition abstract
+     - ``mda3_channel/mda3_channel.lef``
+     - ``make mda3_channel-views``
+   * - Partition timing, slow, typical and fast
+     - ``mda3_channel/mda3_channel_{slow,typical,fast}.lib``
+     - ``make mda3_channel-views``
+   * - Partition layout and netlist
+     - ``mda3_channel/mda3_channel.gds``, ``mda3_channel.v``
+     - ``make mda3_channel-finish``
+   * - Partition parasitics, slow, typical and fast
+     - ``mda3_channel/mda3_channel_{slow,typical,fast}.spef``
+     - ``make mda3_channel-finish``
+   * - Partition constraints, ``func`` and ``shift``
+     - ``mda3_channel/func.sdc``, ``shift.sdc``
+     - ``make mda3-sources``
+   * - Top layout with the partitions merged, and netlist
+     - ``mda3_top/mda3_top.gds``, ``mda3_top.v``
+     - ``make mda3_top-finish``
+   * - Top parasitics, slow, typical and fast
+     - ``mda3_top/mda3_top_{slow,typical,fast}.spef``
+     - ``make mda3_top-finish``
+   * - Top constraints, ``func`` and ``shift``
+     - ``mda3_top/func.sdc``, ``shift.sdc``
+     - ``make mda3-sources``
+   * - Budget sheet
+     - ``budgets.rst``
+     - the checkout
+   * - H-tree script
+     - ``mda3_top/htree.tcl``
+     - ``make mda3-sources``
+
+Flat timing links ``mda3_top.v`` with ``mda3_channel.v`` and reads each
+partition's parasitics under its instance, as ``make mda3-flat-timing``
+does.
+
+Pins
+~~~~
+
+The top's pins follow release 1.x's plan on the wider die: 826 on the
+south edge and 179 on the north edge, each a 0.2 x 0.72 um shape on Metal4.
+The timestamps of channel N (``tsN_valid[2:0]``, ``tsN_time[119:0]``,
+``tsN_count[71:0]``) lie under partition N, x = 402 to 1,147 um for
+``u_ch0``. The clock, reset and scan pins sit at the south centre on a
+4.8 um pitch, ``clk`` at x = 3,560.16 um with ``rst_n`` 4.8 um west and
+``aclk`` 4.8 um east. The result stream and AXI4-Lite leave at the north
+centre, x = 3,209 to 3,908 um, on a 3.84 um pitch.
+
+The partition's pins, in its own R0 frame (x from its west edge), are on
+Metal4 at the north and south edges and on Metal3 at the west and east
+edges. In ``u_ch2`` and ``u_ch3``, which are mirrored, west and east swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Where
+   * - South
+     - ``ts_valid[2:0]``, ``ts_time[119:0]``, ``ts_count[71:0]``, a third
+       of the edge for each lane
+     - x = 392 to 1,137 um
+   * - North
+     - ``rst_n``, ``ctl_*``, ``cfg_*``, ``scan_en``
+     - x = 800 to 897 um
+   * - North
+     - ``scan_out[3:0]``
+     - x = 920 to 927 um
+   * - North
+     - ``clk``
+     - x = 1,157 um
+   * - North
+     - ``scan_mode``, ``scan_in[3:0]``
+     - x = 1,498 to 1,515 um
+   * - West (outer side)
+     - ``res_in_valid``, ``res_in_last``, ``res_in_data[63:0]``,
+       ``res_in_ready``
+     - y = 21 to 187 um
+   * - East (inner side)
+     - ``res_out_valid``, ``res_out_last``, ``res_out_data[63:0]``,
+       ``res_out_ready``
+     - y = 21 to 187 um, at the heights of the west pins
+
+The hop pins of both edges stand at equal heights bit for bit, so every hop
+is a straight 40 um wire across a channel in every pair of positions.
+
+Port groups
+~~~~~~~~~~~
+
+Every port of the partition keeps release 1.x's budget by path group, and
+the budget sheet (section "Three-lane derivative") derives them again from
+the derivative's trees. A budget counts from the partition's own mean clock
+arrival. The drivers and loads are those of the worst of the four positions
+on the routed tops of runs 063 and 064 at the slow corner (run 065), and
+the flat setup slack is that of run 067 at the slow corner in the function
+mode, in the worst position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Driver or load at the top
+     - Partition constraint
+     - Budget inside
+     - Flat setup slack
+   * - Timestamps
+     - ``sg13g2_buf_1`` port buffer, 0.147 ns of slew
+     - ``sg13g2_buf_4``; ``-max 3.4``, ``-min -0.3``
+     - 3.266 ns, and at least 0.3 ns plus the flop's hold
+     - +1.042 ns
+   * - Reset, controls, configuration
+     - flops, ``sg13g2_buf_1`` and ``buf_2``, 1.003 to 1.466 ns of slew
+     - ``sg13g2_buf_4``; ``-max 5.066``, ``-min 0.15``
+     - 1.6 ns
+     - +1.783 ns (with the hop inputs)
+   * - Hop inputs and ``res_out_ready``
+     - the neighbour's output (``sg13g2_dlygate4sd3_1``, 0.286 ns) or a
+       top flop (``sg13g2_sdfrbpq_2``, 0.316 ns); tied low at ``u_ch0``
+       and ``u_ch3``
+     - ``sg13g2_buf_4``; ``-max 5.066``, ``-min 0.15``
+     - 1.6 ns
+     - +1.783 ns (with the top's inputs)
+   * - Hop outputs and ``res_in_ready``
+     - 92.6 fF (run 064), wire and receiving pins
+     - 93 fF; ``-max 1.9``, ``-min -0.4``
+     - 4.766 ns, and at least 0.4 ns at fast
+     - +1.363 ns
+   * - Scan inputs
+     - ``sg13g2_buf_1`` to ``buf_4``, up to 0.731 ns (run 064)
+     - ``sg13g2_buf_4``; ``-max 5.066``, ``-min 0.15``
+     - 1.6 ns
+     - +1.961 ns
+   * - Scan outputs
+     - 193.7 fF (run 063), 234.7 fF on one top build (run 064)
+     - 194 fF; ``-max 1.9``, ``-min -0.4``
+     - 4.766 ns, and at least 0.4 ns at fast
+     - +1.323 ns
+   * - ``scan_en``, ``scan_mode``
+     - ``sg13g2_buf_4``, 0.305 ns into 647 fF
+     - held by case analysis in the function mode
+     -
+     -
+   * - ``clk``
+     - the H-tree's ``sg13g2_buf_16``, 0.043 ns
+     - the clock
+     -
+     -
+
+Open for release 2.0: the hop output budget, ``-max 1.9``, holds with
+0.02 ns to spare on the taps of run 067 (0.019 ns apart at slow), while the
+0.1 ns of tap spread that the specification allows would need 1.96 ns (budget
+sheet). It is to be derived for any tree within the specification, with the
+partition rebuilt to it.
+
+Open for release 2.0: the partition is built for the budget's
+``sg13g2_buf_4`` at every input, but the top drives the reset, control and
+configuration pins with 1.0 to 1.5 ns of slew. The top is to buffer these
+nets so that no partition input sees more transition than that driver gives
+there, in every position and both modes. Until then flat timing covers
+them.
+
+Open for release 2.0: the partition's outputs are constrained at 93 fF (hop)
+and 194 fF (scan), and one top build loaded a scan output with 235 fF. The
+top is to hold every output within the load that the partition was built
+for, in every position, whatever placement gives.
+
+Clock
+~~~~~
+
+``clk`` enters at x = 3,560.16 um on the south edge and feeds a port buffer
+and a TopMetal1 trunk to three root buffers at the die centre. Each drives a
+TopMetal2 branch of the same length to a branch buffer in the north strip,
+at x = 1,952 and 5,168 um (1,608 um from the centre), and each branch buffer
+drives a wire 785 um long to the ``clk`` pin of each partition of its pair.
+The top's own tap buffer, at x = 3,536 um, is reached by a branch of the
+same length and the same buffers. The H-tree script finds every point by
+query (run 063). The taps arrive within 0.019 ns at slow and 0.007 ns at
+fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Taps
+     - Partitions' registers
+     - Top's flops, on average
+     - Insertion delay
+   * - slow
+     - 0.692 to 0.712 ns
+     - 1.784 to 2.254 ns, 2.019 ns on average
+     - 2.035 ns
+     - 2.290 ns
+   * - fast
+     - 0.264 to 0.271 ns
+     - 0.745 to 0.947 ns, 0.846 ns on average
+     - 0.807 ns
+     - 0.960 ns
+
+Inside a partition the tree is built to 0.08 ns of skew with leaf clusters
+of at most 50 um, and the shortest and longest clock paths of its view lie
+0.451 ns apart at slow and 0.195 ns at fast (run 065). The histogram banks'
+SRAMs are clocked 0.219 to 0.248 ns ahead of their capture flops (run 065). The top's own tree is built from
+``sg13g2_buf_16`` and balanced against the partitions' registers to
+0.016 ns at slow and 0.039 ns at fast, of the 0.05 ns allowed. ``aclk``
+reaches its flops at 1.922 to 1.940 ns at slow and 0.822 to 0.829 ns at
+fast, and the chip's clock unit must keep it edge-aligned with ``clk`` at
+the pins, as for release 1.x.
+
+Supply
+~~~~~~
+
+The top's grid is release 1.x's on the larger die. Horizontal TopMetal2
+straps 6 um wide on a 40 um pitch for each net run the full width of the die
+and are its supply pins, which the chip's grid joins at the west and east
+edges. A pair of 2 um straps near the south edge feeds the row of
+timestamp port buffers, and another near the north edge feeds the north
+strip. The top region, the channels and the north strip have Metal1 rails
+and TopMetal1 straps 6 um wide on a 60 um pitch (4 um in release 1.x).
+The partition's supply pins are vertical TopMetal1 straps, 21 of ``VDD``
+and 20 of ``VSS``, 4 um wide and the full height of the partition, 75 um
+apart for each net. The top joins them from each TopMetal2 strap that
+crosses them. Inside, the partition has Metal1 rails and Metal5 straps that
+also cross its SRAMs' Metal4 supply pins.
+
+The block draws 307.7 mW at the typical corner on the bench workload, 69.1
+mW in each partition and 31.2 mW in the top's own logic, which is 256 mA on
+each rail at 1.2 V. The plan (section on MDA3, Power) gives it by unit.
+Static drop and current density, both levels' sign-off drop runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Partition
+     - Top
+     - Both levels, limit 3%
+   * - ``VDD``
+     - 0.068%
+     - 0.078%
+     - 0.146%
+   * - ``VSS``
+     - 0.083%
+     - 0.481%
+     - 0.564%
+
+The worst segment is at 0.50 of the technology LEF's DC current density
+limit (the top's ``VDD``, Metal1 at cell pins), and the partition's worst is
+0.49 (``VSS``, Via1).
+
+Open for release 2.0: the top's worst ``VSS`` drop lies at the die's
+south-east corner. The south row's ``VSS`` rail takes vias only in the top
+region and the channels, because a TopVia1 there would need a TopMetal1 pad
+1.62 um from the partitions' TopMetal1, against the 1.64 um of spacing
+(run 062). The rail is to be fed along its length.
+
+Scan
+~~~~
+
+There are 20 chains, none inverting, shifted with ``scan_en`` and
+``scan_mode`` at 1. Chains 0 to 15 hold the partitions' 6,543 flops each,
+four chains a partition of 1,635 and 1,636 flops (``u_ch0`` on chains 0 to
+3, and so on). Chains 16 to 18 hold the top's ``clk`` flops (1,127, 1,128
+and 1,128) and chain 19 its 300 ``aclk`` flops. The 29,855 scan flops are all
+on chains, and a full load takes 1,636 ``clk`` cycles, 65.4 us at 25 MHz.
+
+Estimates
+~~~~~~~~~
+
+* Power, current and static drop are at the typical corner only, on the
+  bench workload, with the SRAMs and, at the top, the partitions drawn at
+  their supply pins as abstracts. The split of power between units is the
+  plan's estimate from instance names.
+* The drivers and loads of the partition's ports come from the routed tops
+  of runs 063 and 064, not from run 067's, and the placement reports read
+  placement estimates (120.8 fF on a hop output, run 062).
+* The parasitics are the flow's own extraction, and the partition's Liberty
+  views are timing models of its ports, written from its layout at each
+  corner. The top's own sign-off times the partitions by these views, and
+  only flat timing sees the paths inside.
