@@ -435,9 +435,10 @@ output (runs 063 and 065; a later top read 235 fF on one scan output, and a
 partition built for that load missed setup at global route, so 194 fF
 stands and flat timing covers the rest). Its inputs keep the specification's
 ``sg13g2_buf_4`` driver, because the sign-off constraint check holds every
-input to it, while the top drives the configuration, control and reset pins
-from a flop or a ``sg13g2_buf_1`` with 1.0 to 1.4 ns of slew. The top is to
-buffer those nets to the budget's drive; until then flat timing covers them.
+input to it. The top of run 067 drove the configuration, control and reset
+pins from a flop or a ``sg13g2_buf_1`` with 0.6 to 1.5 ns of transition, and
+loaded one scan output with 243 fF. The top now keeps to the partition's
+contract below.
 
 Flat timing across both levels of the derivative, function mode, slack in ns
 by path group, the worst of the four positions (run 067):
@@ -488,3 +489,103 @@ by path group, the worst of the four positions (run 067):
 
 ``make mda3-flat-timing`` writes the whole table for every position, mode
 and corner.
+
+Port contract at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is timed alone with an ideal ``sg13g2_buf_4`` at every input
+and a fixed load on every output, so its own check holds only while the top
+gives no slower edge and no larger load. The limits follow from the
+partition's view and its constraints. At an input the view gives the pin's
+capacitance, 2.7 to 26.3 fF, wire inside included, and the constraints'
+``sg13g2_buf_4``, with no transition at its own input, gives the pin
+0.030 ns at 1 fF plus 1.45 ps for each femtofarad more at the slow corner.
+We take one limit for each port group, the transition into the group's most
+loaded pin. A smaller pin of a group may then see more than its own
+``sg13g2_buf_4`` would give it, up to 0.027 ns more on the configuration
+pins at slow; flat timing, which times every pin as it is driven, covers
+that difference.
+
+.. list-table:: Limits of the contract by port group (function and shift mode alike)
+   :header-rows: 1
+
+   * - Port group
+     - Most loaded pin
+     - Slow
+     - Typical
+     - Fast
+   * - Reset
+     - ``rst_n``, 10.7 fF
+     - 0.044 ns
+     - 0.028 ns
+     - 0.019 ns
+   * - Controls
+     - ``ctl_strobe``, 13.8 fF
+     - 0.049 ns
+     - 0.031 ns
+     - 0.020 ns
+   * - Configuration
+     - ``cfg_data[28]``, 21.3 fF
+     - 0.060 ns
+     - 0.037 ns
+     - 0.024 ns
+   * - Hop inputs
+     - ``res_in_data[18]``, 26.3 fF
+     - 0.067 ns
+     - 0.040 ns
+     - 0.025 ns
+   * - Scan inputs
+     - ``scan_in[2]``, 14.8 fF
+     - 0.050 ns
+     - 0.030 ns
+     - 0.020 ns
+   * - Timestamps
+     - ``ts_count[0]``, 19.3 fF
+     - 0.057 ns
+     - 0.034 ns
+     - 0.022 ns
+   * - Hop outputs
+     - all
+     - 93 fF
+     - 93 fF
+     - 93 fF
+   * - Scan outputs
+     - all
+     - 194 fF
+     - 194 fF
+     - 194 fF
+
+The scan enable and scan mode are constant in both modes, and the clock
+has its own tree and limits, so neither is judged here. A load at the top
+is the wire of the top's net and the pins on it, without the partition's
+own output pin.
+
+No cell at the end of a long wire meets these edges. So the top puts two
+buffers beside every input pin that it drives: an ``sg13g2_buf_4`` takes
+the edge of the wire, which may be over 1 ns, and gives an
+``sg13g2_buf_8`` about 0.1 ns, and the ``sg13g2_buf_8`` drives the pin
+alone. An ``sg13g2_buf_8`` with 0.1 ns at its input gives 0.025 ns at
+1 fF and 0.73 ps for each femtofarad more, which stays under every
+group's limit with up to 15 fF of wire between it and the pin. Every partition output drives one
+``sg13g2_buf_4`` beside its pin, so the top's load there is a few
+micrometres of wire and 3.5 fF, whatever the placement of the rest. The
+buffers take the free sites nearest their pins and keep them, and the nets
+between them and the pins are kept from repair. Tied inputs get none.
+
+The timestamps keep their ``sg13g2_buf_1`` port buffers in the south row,
+with up to 0.14 ns at the pin against 0.057 ns. That row gives each
+timestamp pin 3.8 um of sites on average. Sized to the limit, the
+buffers needed about 1,000 um of row for 745 um of pins in each position,
+and the last ones landed up to 680 um from their pins, which made the edge
+worse. Meeting this group needs a second row or room beside the south
+row, which the floorplan does not have.
+
+``make mda3-contract`` checks the contract on the routed top, with the
+parasitics of its routing stage, in both modes at slow, typical and fast.
+It writes the limits of each mode and corner from the partition's view and
+constraints (``build/mda3_top/contract/limits``), reads the transition at
+every partition input and the load on every output by position and group,
+and fails where one lies outside its group's limit, or where a run, a
+limit or a value is missing. ``make mda3-flat-timing`` runs the same check
+on the final top and adds its table to the flat timing summary and to its
+verdict.
