@@ -36,3 +36,13 @@ MDA3_SRAM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_
 mda3-congestion-map: $(BUILD)/mda3_channel/route/global.def scripts/congestion_map.py
 	python3 scripts/congestion_map.py --def $< --report $(BUILD)/mda3_channel/route/congestion.rpt \
 	  --lef $(MDA3_SRAM_LEFS) --out doc/images/mda3_channel_congestion.png
+
+# Mutant survivors of the sign-off draws, each with the mutated copy of its
+# module in mda3/mutants: an equivalence proof against the original, or a
+# bench of the partition on it. The wrong copies there must come out
+# different, so a proof that cannot see a difference fails.
+MDA3_MUTANT_PATCHES := $(sort $(wildcard mda3/mutants/*.patch))
+
+.PHONY: mda3-mutant-checks
+mda3-mutant-checks: $(MDA3_SRC)/applied
+	@THREADS=$(THREADS) tools/mutant_check.sh $(MDA3_SRC) $(BUILD)/mda3/mutants $(MDA3_MUTANT_PATCHES)
