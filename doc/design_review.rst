@@ -322,3 +322,12 @@ runs are those of the derived top and partition benches.
        time with four layout threads or six sign-off jobs, within a
        60-minute budget.
      - each landing's CI time in ``runs/ci_times.csv``
+   * - D5
+     - Run 067's draws left five survivors at the top and six at the
+       partition with reasons from the RTL and no proof, among them the top's
+       drain and clear changes (28, 110) that no top bench run can reach.
+     - minor
+     - Partition survivors 1 and 29 are proved equivalent to the original
+       table. The partition's bench catches the top's 28 and 110 at its
+       ports. The other seven stay survivors with their reasons.
+     - ``make mda3-mutant-checks`` (run 908)
