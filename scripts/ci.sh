@@ -81,6 +81,7 @@ mda3() {
   # Function at both levels: lock, design, bench, mutants and coverage
   step mda3-top-function signoff run signoff/mda3_top.toml --only lock,design,bench,mutants,coverage -j "$jobs"
   step mda3-channel-function signoff run signoff/mda3_channel.toml --only lock,design,bench,mutants,coverage -j "$jobs"
+  step mda3-mutant-checks make THREADS="$threads" mda3-mutant-checks
 
   # Layout at full size through detailed routing, with the partition's views
   step mda3-channel-layout make THREADS="$threads" mda3_channel-finish mda3_channel-views
