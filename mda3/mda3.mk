@@ -88,3 +88,13 @@ MDA3_HANDOFF_VIEWS := \
 
 handoff-package: $(MDA3_SRC)/applied
 	$(call handoff_package,$(MDA3_HANDOFF),2.0 (MDA3),$(MDA3_HANDOFF_VIEWS))
+
+# Mutant survivors of the sign-off draws, each with the mutated copy of its
+# module in mda3/mutants: an equivalence proof against the original, or a
+# bench of the partition on it. The wrong copies there must come out
+# different, so a proof that cannot see a difference fails.
+MDA3_MUTANT_PATCHES := $(sort $(wildcard mda3/mutants/*.patch))
+
+.PHONY: mda3-mutant-checks
+mda3-mutant-checks: $(MDA3_SRC)/applied
+	@THREADS=$(THREADS) tools/mutant_check.sh $(MDA3_SRC) $(BUILD)/mda3/mutants $(MDA3_MUTANT_PATCHES)
