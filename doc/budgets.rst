@@ -419,15 +419,82 @@ about 2.41 ns at slow. 5% late and early derate on both sides of a hop cost
 slow and 0.007 ns at fast (run 067). So two partitions' registers may stand
 0.26 ns apart at slow and 0.12 ns at fast.
 
-* Hop output, outside: 0.02 ns of wire, the receiver's 1.6 ns and 0.26 ns
-  give 1.88 ns within ``-max 1.9``. This is thin: the top of run 063 had
-  0.059 ns of tap spread, which gives 1.92 ns, and the 0.1 ns that the
-  specification allows would give 1.96 ns. The flat hop paths keep at least
-  +1.36 ns of setup in every position (below).
+* Hop output, outside: 2.3 ns in the function mode and 25.7 ns in scan
+  shift, for any top tree within the specification (below).
 * Timestamp input, outside: 3.0 ns from the specification, 0.02 ns of wire,
   0.05 ns of hold uncertainty and 0.26 ns give 3.33 ns within ``-max 3.4``.
 * Hop hold: the 0.25 ns between the sender's -0.4 ns and the receiver's
   0.15 ns covers 0.12 ns of skew and 0.05 ns of uncertainty at fast.
+
+Hop output budget
+~~~~~~~~~~~~~~~~~
+
+A hop runs from a register of one partition, through its output pin and
+40 um of wire, into a register of its neighbour. Each partition times its
+own half against the mean clock arrival at its own registers, with the 5%
+derate and the 0.2 ns setup uncertainty applied inside. Between the two
+halves lie the wire and whatever the top's tree puts between the two
+partitions' clocks. The first figure of 1.9 ns was summed on the routed
+tree (1.88 ns), but the same sum gave 1.92 ns on the top of run 063 and
+1.96 ns at the specification's 100 ps tap spread, so it held only for the
+tree of the day. The budget is therefore taken from the specification's
+limits on the tree, so that every top that meets them keeps every hop
+whole.
+
+The specification holds the taps within 0.1 ns of each other, the skew to
+0.6 ns and the insertion delay to at most 5.1 ns at any flop or SRAM clock
+pin, and times every clock path with 5% derate. On a hop the sender's clock
+is taken late and the receiver's early, and the two paths share only the
+clk pin and the first stage of the H-tree, so we count both as unshared.
+Each partition's own checks already time the spread of its registers about
+their mean, so the skew limit adds nothing between them. What remains is
+the tap spread and the derate of the two clock paths. Taking the derate on
+the whole insertion delay of 5.1 ns on each side, rather than on the H-tree
+alone, covers the part of it that the partition's checks leave out.
+
+.. list-table:: Hop output budget, any top tree within the specification (slow corner)
+   :header-rows: 1
+
+   * - Part of the hop
+     - Function mode
+     - Scan shift
+   * - Receiver's inside, its period less its ``-max`` input delay
+     - 1.6 ns
+     - 25 ns
+   * - Wire, 40 um on Metal3
+     - 0.02 ns
+     - 0.02 ns
+   * - Tap spread
+     - 0.1 ns
+     - 0.1 ns
+   * - Derate, 5% of 5.1 ns on each side
+     - 0.51 ns
+     - 0.51 ns
+   * - Sum
+     - 2.23 ns
+     - 25.63 ns
+   * - Output delay, ``-max``
+     - 2.3 ns
+     - 25.7 ns
+   * - Left to the sender inside
+     - 4.366 ns
+     - 14.3 ns
+
+The hop outputs are ``res_out_valid``, ``res_out_last``, ``res_out_data``
+and ``res_in_ready``. In the function mode the scan outputs are timed like
+them. In scan shift the scan outputs go to the top's scan pins and keep the
+tester's 20 ns, while the hop outputs take the receiver's 25 ns inside,
+because the receiver's hop registers are timed in that mode too. Sign-off
+holds the partition's constraints to these figures. On the tree of run 067
+(taps 0.019 ns apart at slow, 2.29 ns of insertion) the same sum is
+1.6 + 0.02 + 0.019 + 0.229 = 1.87 ns, so the budget keeps 0.43 ns for a
+slower tree. Not counted is the uncertainty, which both partitions subtract
+while a flat hop carries it once, so a hop keeps another 0.2 ns in hand.
+
+The sender's own paths take far less than the 4.366 ns that the budget
+leaves them. The partition built with it keeps +1.952 ns on its register to
+output paths at placement and +1.436 ns routed, 0.36 ns less than the
++1.794 ns of run 067 with ``-max 1.9`` (run 904).
 
 The partition's constraints load its outputs as the placed derivative top
 does in the worst position: 93 fF on a hop output and 194 fF on a scan

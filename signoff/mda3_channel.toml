@@ -25,8 +25,8 @@ sdc = ["build/mda3/src/constraints/mda3_channel/shift.sdc"]
 # Partition budgets by path group (the budget sheet), counted from the mean
 # clock arrival at the partition's registers. Function mode: 1.6 ns inside
 # for the inputs from the top and the hops, timestamps 3.4 ns outside with
-# 0.3 ns of hold met inside, hop outputs 1.9 ns outside and launched at least
-# 0.4 ns after the clock.
+# 0.3 ns of hold met inside, hop and scan outputs 2.3 ns outside and launched
+# at least 0.4 ns after the clock.
 [[timing.port]]
 name = ["ts_*"]
 modes = ["func"]
@@ -42,13 +42,14 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = ["res_in_ready", "res_out_valid", "res_out_last", "res_out_data*", "scan_out*"]
 modes = ["func"]
-output_ns = [-0.4, 1.9]
+output_ns = [-0.4, 2.3]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
 # Scan shift at 25 MHz: the tester's timing through the top leaves 15 ns
-# outside every input and 20 ns outside every output; the minimums are the
-# function mode's.
+# outside every input and 20 ns outside a scan output, and a hop output takes
+# the receiver's 25 ns inside with the wire and the clock allowance, 25.7 ns;
+# the minimums are the function mode's.
 [[timing.port]]
 name = ["ts_*"]
 modes = ["shift"]
@@ -62,7 +63,14 @@ input_ns = [0.15, 15.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = ["res_in_ready", "res_out_valid", "res_out_last", "res_out_data*", "scan_out*"]
+name = ["res_in_ready", "res_out_valid", "res_out_last", "res_out_data*"]
+modes = ["shift"]
+output_ns = [-0.4, 25.7]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [-0.4, 20.0]
 driver = "sg13g2_buf_4"
