@@ -438,12 +438,32 @@ minimum/maximum table over a 45 um channel, histogram banks 0 and 1 over
 45 um channels each, and bank 2 at the foot with its pins facing the south
 band, 1,032 um in all. Every 45 um bank channel routed, as the plan
 expected. The logic takes the inner 470 um and a band of 336 um along the
-south edge. Each lane's 65 timestamp pins take a third of the south edge.
-The placer put the lanes' flops in the inner region rather than above their
-pins, and some of banks 0 and 1's and the minimum/maximum table's logic in
-the south band under the column, whose nets then run round it. Repair at
-global route with a 0.8 ns slew limit buffers those nets, and every path
-meets; the placement itself differs from the plan and is left for closure.
+south edge. Each lane's 65 timestamp pins take a third of the south edge,
+with the port registers at the pins.
+
+Placement follows the data out of the capture channels. The macros close
+Metal1 to Metal4, so a net from a capture channel leaves by the channel's
+mouth at the column's inner edge, while global placement counts it straight
+across the column. Left alone, the placer put 62%, 95% and 92% of the logic
+of banks 0 and 1 and of the minimum/maximum table in the south band under
+the column, and repair at global route buffered their long nets (run 067).
+The placement script now finds each of these three units by query, its
+registers by name and the logic that only they read, and gives it a region
+200 um wide beside the mouth of its channel for global placement. None of
+their logic is then left under the column, routed wire is 7% shorter and
+repair at global route adds 717 buffers instead of 976 (run 904). Bank 2
+faces the south band, so its logic stays there with the readout sum and
+the result port, whose hop pins are in that band.
+
+The lanes are not placed above their timestamp pins, and the plan no longer
+asks for it. A lane takes 65 bits from its port registers, but it hands
+about 200 bits of sums to the adders across the lanes and on to the window
+unit, and it shares its reference with the other lanes. The placer puts the
+lanes in the inner region beside those adders, and the timestamp paths
+keep over 1 ns of flat slack from the port registers. A trial that held
+each lane to its third of the south band (run 904) took 6% more wire at
+placement and 4% more routed, 1,096 buffers in repair instead of 717, and
+made the lane sums into the adders its worst paths at global route.
 
 The partition stages at the top are fixed in the north strip a quarter of
 the way from the top region's centre to each partition's ``ctl_*`` and
