@@ -493,8 +493,8 @@ while a flat hop carries it once, so a hop keeps another 0.2 ns in hand.
 
 The sender's own paths take far less than the 4.366 ns that the budget
 leaves them. The partition built with it keeps +1.952 ns on its register to
-output paths at placement and +1.436 ns routed, 0.36 ns less than the
-+1.794 ns of run 067 with ``-max 1.9`` (run 904).
+output paths at placement and +1.566 ns routed, against +2.876 ns and
++1.794 ns in run 067 with ``-max 1.9`` (run 904).
 
 The partition's constraints load its outputs as the placed derivative top
 does in the worst position: 93 fF on a hop output and 194 fF on a scan
@@ -507,7 +507,10 @@ from a flop or a ``sg13g2_buf_1`` with 1.0 to 1.4 ns of slew. The top is to
 buffer those nets to the budget's drive; until then flat timing covers them.
 
 Flat timing across both levels of the derivative, function mode, slack in ns
-by path group, the worst of the four positions (run 067):
+by path group, the worst of the four positions. The figures are run 904's
+partition on the routed top of run 067, whose tree was balanced to run
+067's partition, so the top's own paths are left out here (run 067 gave
+them +0.333 ns and +0.023 ns):
 
 .. list-table::
    :header-rows: 1
@@ -519,39 +522,34 @@ by path group, the worst of the four positions (run 067):
      - Hold, fast
    * - register to register
      - 6.466 ns
-     - 6.154 ns
-     - +0.312
-     - +0.068
+     - 6.106 ns
+     - +0.360
+     - +0.073
    * - input to register
      - 1.6 ns
-     - 1.582 ns
-     - +1.783
-     - +0.258
+     - 1.350 ns
+     - +1.973
+     - +0.212
    * - timestamp input to register
      - 3.266 ns
-     - 2.353 ns
-     - +1.042
-     - +0.491
+     - 2.341 ns
+     - +1.064
+     - +0.477
    * - scan input to register
      - 1.6 ns
-     - 1.328 ns
-     - +1.961
-     - +0.231
+     - 1.374 ns
+     - +1.906
+     - +0.271
    * - register to output
-     - 4.766 ns
-     - 2.417 ns
-     - +1.363
-     - +0.730
+     - 4.366 ns
+     - 2.348 ns
+     - +1.365
+     - +0.673
    * - register to scan output
-     - 4.766 ns
-     - 2.712 ns
-     - +1.323
-     - +0.935
-   * - the top's own paths
-     - the specification's
-     -
-     - +0.333
-     - +0.023
+     - 4.366 ns
+     - 2.835 ns
+     - +1.103
+     - +0.888
 
 ``make mda3-flat-timing`` writes the whole table for every position, mode
 and corner.

@@ -449,9 +449,9 @@ of banks 0 and 1 and of the minimum/maximum table in the south band under
 the column, and repair at global route buffered their long nets (run 067).
 The placement script now finds each of these three units by query, its
 registers by name and the logic that only they read, and gives it a region
-200 um wide beside the mouth of its channel for global placement. None of
-their logic is then left under the column, routed wire is 7% shorter and
-repair at global route adds 717 buffers instead of 976 (run 904). Bank 2
+200 um wide beside the mouth of its channel for global placement. Under 1%
+of their logic is then left under the column, routed wire is 7% shorter and
+repair at global route adds 706 buffers instead of 976 (run 904). Bank 2
 faces the south band, so its logic stays there with the readout sum and
 the result port, whose hop pins are in that band.
 
@@ -459,11 +459,13 @@ The lanes are not placed above their timestamp pins, and the plan no longer
 asks for it. A lane takes 65 bits from its port registers, but it hands
 about 200 bits of sums to the adders across the lanes and on to the window
 unit, and it shares its reference with the other lanes. The placer puts the
-lanes in the inner region beside those adders, and the timestamp paths
-keep over 1 ns of flat slack from the port registers. A trial that held
-each lane to its third of the south band (run 904) took 6% more wire at
-placement and 4% more routed, 1,096 buffers in repair instead of 717, and
-made the lane sums into the adders its worst paths at global route.
+lanes in the inner region beside those adders. The port registers stay at
+the pins, so the timestamp inputs keep over 1 ns of flat slack, and the
+paths from the port registers into the lanes have a whole cycle. A trial
+that held each lane to its third of the south band (run 904) took 6% more
+wire at placement and 4% more routed, 1,096 buffers in repair instead of
+717, and made the lane sums into the adders its worst paths at global
+route.
 
 The partition stages at the top are fixed in the north strip a quarter of
 the way from the top region's centre to each partition's ``ctl_*`` and
