@@ -2,18 +2,18 @@ name,figure,value
 mda3_channel,bench_cycles,17844
 mda3_channel,bench_events_per_cycle,3
 mda3_channel,bench_result_interval_cycles,128
-mda3_channel,cell_area_um2,901334
+mda3_channel,cell_area_um2,902267
 mda3_channel,core_area_um2,2.08078e+06
 mda3_channel,die_area_um2,2.10375e+06
 mda3_channel,excepted_endpoints,0
 mda3_channel,exceptions,4
-mda3_channel,hold_slack_ns,0.057432
+mda3_channel,hold_slack_ns,0.063031
 mda3_channel,period_ns,6.666
-mda3_channel,power_mw,69.1367
-mda3_channel,setup_slack_ns,0.314505
+mda3_channel,power_mw,69.4249
+mda3_channel,setup_slack_ns,0.379623
 mda3_channel,synth_cells,48262
 mda3_channel,timed_endpoints,27128
-mda3_channel,wire_length_um,3.48722e+06
+mda3_channel,wire_length_um,3.22659e+06
 mda3_top,bench_cycles,4883
 mda3_top,bench_events_per_cycle,3
 mda3_top,bench_lanes,3
