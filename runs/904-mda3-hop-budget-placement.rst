@@ -35,8 +35,8 @@ channel by the mouth at the column's inner edge, but global placement counts
 it straight across the column. ``scripts/unit_placement.py`` gives each
 unit's registers and the logic that feeds only them. In run 067 most of
 the logic of banks 0 and 1 and of the table lay under the column, and the
-three-bank readout sum and the table's compare were the worst paths at
-global route:
+table's compare (``u_minmax.entry`` to ``u_minmax.ram_data``) was the
+worst path at global route, -1.051 ns before repair:
 
 .. code-block:: text
 
@@ -57,8 +57,10 @@ during global placement. With them:
    bank 1                 179    368       777       498         5.7%          0.5%
    minimum/maximum        194    780       860       854         4.1%          0.1%
 
-Bank 2 faces the south band and keeps its logic there, beside the readout
-sum and the result port. The divider, which feeds the result port, moved
+The cells of these units that lie in the channels (24, 21 and 32) are
+buffers that repair put on the capture flops' nets. Bank 2 faces the south
+band and keeps its logic there, beside the readout sum and the result
+port. The divider, which feeds the result port, moved
 into the south band under the column as well (406 of its 598 registers).
 
 With the regions the tree builder kept to buffers alone, and the tree came
@@ -80,7 +82,7 @@ the reason. A third trial that also gave the readout sum a region beside
 bank 1's stopped at the tree stage, where the SRAM clock advance found no
 net within 0.3 ns ahead of bank 2's capture flops. It was not pursued.
 
-.. list-table:: Trials, both with the tree of buffers alone
+.. list-table:: Trials from the same floorplan
    :header-rows: 1
 
    * - Figure
@@ -116,9 +118,10 @@ net within 0.3 ns ahead of bank 2's capture flops. It was not pursued.
      - +0.409 / +0.045
      - +0.395 / +0.032
 
-The budget alone moved placement enough to lose 0.45 ns at global route,
-which shows how much of run 067's margin rested on where these units
-happened to fall.
+Both trials with regions had the tree of buffers alone, and the kept
+build below has the inverter tree. The budget alone moved placement enough
+to lose 0.45 ns at global route, which shows how much of run 067's margin
+rested on where these units happened to fall.
 
 Before and after
 ----------------
@@ -181,9 +184,10 @@ Before and after
      - 0.039
      - 0.054 (limit 0.05)
 
-The worst path at global route before repair is still the readout sum,
-now from bank 1's capture flops (``u_histogram.g_lane[1].u_bank.read_data``
-to ``u_histogram.hist_read_data``), and repair meets it. The map has more
+The worst path at global route before repair is now the three-bank
+readout sum (``u_histogram.g_lane[0].u_bank.read_data`` to
+``u_histogram.hist_read_data``, -0.546 ns), which lies under the column
+next to bank 2, and repair meets it. The map has more
 edges over their adjusted capacity after repair, most of them at the mouth
 of bank 2's rows, but fewer excess tracks at the first global route and a
 lower worst congestion.
@@ -219,3 +223,9 @@ spread and 5.1 ns of insertion at slow (about 2.1 ns at fast, by run 067's
 ratio), the hop hold would need 0.1 + 0.21 + 0.05 = 0.36 ns at fast, and
 the timestamp input 3.0 + 0.02 + 0.05 + 0.61 = 3.68 ns. Neither was changed
 here.
+
+Of the project's own checks, the partition's floorplan check passed
+(59.1% of the rows, four chains of 1,635 and 1,636 flops) and the early
+sign-off on the placed DEF passed its three checks. The scan shift
+simulation, the four-state run and the equivalence job of ``make`` were not
+run on this build; sign-off's own equivalence and gate-level runs passed.
