@@ -467,8 +467,28 @@ splits any clock net that the SRAM clock advance would load beyond eight
 pins, reads 0.451 ns. The skew at the top, over every flop, SRAM and
 partition register, is 0.470 ns of the 0.6 ns at slow (run 067).
 The top's tree is chosen by the balance that delay buffers can
-reach at both corners, since a delay buffer adds about 2.1 times as much at
-slow as at fast.
+reach at both corners. Every tree tried comes early against the
+partitions' registers, by about 1.5 times as much at slow as at fast, while
+each buffer stage of the top's tree slows by 2.3 to 2.7 times from fast to
+slow: it drives a long net whose capacitance the slow corner takes 12% over
+nominal and the fast one 12% under. Buffers can only split what is left
+between the corners, about 0.03 ns of the 0.05 ns limit at each, and the
+routed balance does that with a resized buffer near the tree's root
+(run 912).
+
+Grid
+~~~~
+
+The south row lies in the 10 um edge channel with its VSS rail on top,
+2.22 um below the partitions, where a TopVia1 of the grid builder's own
+would come 1.62 um from the partitions' TopMetal1 against 1.64 um of
+spacing. Each ground strap that a partition cuts therefore gets a short
+TopMetal1 stub from the south TopMetal2 pair down to the rail, 1.70 um
+clear of the partition, with the vias of a channel strap. A stub keeps 3 um
+from the pins above and below the row, whose routes cross the rail, so the
+dense groups of timestamp pins leave up to 242 um of rail unfed. Fed only
+from the channels, the rail had given 0.481% of drop at the top against
+0.078% on VDD (run 067); with the stubs it gives 0.05% (run 912).
 
 Power
 ~~~~~
