@@ -5,7 +5,9 @@ Both changes are in the derivative's top flow, on run 067's partition
 (the same final DEF). The top was built three times with
 ``make THREADS=4 mda3_top-finish``: as committed before this run (it
 reproduced run 067's clock report to the picosecond), with the south row's
-ground feed, and with the feed and the new routed balance.
+ground feed, and with the feed and the new routed balance. The last build
+was made twice from the floorplan on, with the same final DEF and GDS, and
+``make mda3-flat-timing`` passes on it in both modes at every corner.
 
 South row ground
 ----------------
@@ -16,10 +18,10 @@ in the 10 um edge channel with its VSS rail on top, 2.22 um below the
 partitions. Under the partitions the grid builder left the rail without a
 via up: it sizes the TopVia1's TopMetal1 pad to the layer's minimum width,
 which would end 1.62 um from the partitions' TopMetal1 against 1.64 um of
-spacing, and no ground strap came down to the rail there, while VDD, whose
-rail lies at the row's foot, got a stub at every strap. So the VSS rail was fed only
-from the channels and the top region, 17 points in all, with up to 1,573 um
-of 0.44 um Metal1 between two of them.
+spacing, and no ground strap came down to the rail there, while VDD,
+whose rail lies at the row's foot, got a stub at every strap. So the VSS
+rail was fed only from the channels and the top region, 17 points in all,
+with up to 1,573 um of 0.44 um Metal1 between two of them.
 
 The power grid script now gives each ground strap that the partitions cut
 a TopMetal1 stub from the south TopMetal2 pair (every strap of which is a
@@ -49,7 +51,7 @@ far more:
 
 .. code-block:: text
 
-   stage (400 flops)              slow (ns)  fast (ns)  ratio
+   stage, mean of 400 flops       slow (ns)  fast (ns)  ratio
    htree_tap, buf_16              0.145      0.054      2.70
    first delay buffer, buf_16     0.096      0.042      2.29
    second delay buffer, buf_16    0.140      0.057      2.47
@@ -59,15 +61,16 @@ far more:
 The wire between the stages is under 6 ps each. A ``sg13g2_buf_16`` in
 Liberty slows by 1.85 to 1.92 times, but each stage here drives a long
 net whose capacitance the slow corner takes 12% over nominal and the fast
-one 12% under, and its input slew is slower at slow as well. The partition's own tree
-slows by 2.27 times (1.317 ns against 0.579 ns from its tap). A delay
+one 12% under, and its input slew is slower at slow as well. The
+partition's own tree slows by 2.27 times (1.317 ns against 0.579 ns from its tap). A delay
 buffer therefore adds about 2.4 times as much at slow as at fast, not the
 2.1 that the stage assumes, and all a balance of buffers can do is split
 the remainder between the corners, about 0.033 ns for the kept tree. The
 stage's two delay buffers left +0.016 ns at slow and -0.039 ns at fast
 once routed. The routed balance then found no step worth its 5 ps: its
-only steps were a resized delay buffer, and the delay buffer nearest the
-tree as a ``sg13g2_buf_8`` moves slow by 0.077 ns and fast by 0.023 ns.
+only steps were a resized delay buffer, and on the routed parasitics the
+delay buffer nearest the tree as a ``sg13g2_buf_8`` moves slow by
+0.077 ns and fast by 0.023 ns.
 The same sum at 2.4 picks the same tree, so the choice stands.
 
 The routed balance now also tries resizing the tree's buffers on the first
@@ -134,15 +137,30 @@ Figures
      - +0.333 / +0.103
      - +0.417 / +0.098
      - +0.472 / +0.082
+   * - Setup / hold, sign-off, every mode and corner (ns)
+     - +0.335 / +0.094 (run 067)
+     - +0.415 / +0.074
+     - +0.472 / +0.061
+   * - Flat setup / hold, function mode, the top's own paths (ns)
+     - +0.333 / +0.023 (run 067)
+     - not run
+     - +0.472 / +0.035
+   * - Flat setup / hold, function mode, inside the partitions (ns)
+     - +0.312 / +0.068 (run 067)
+     - not run
+     - +0.312 / +0.068
    * - Hold buffers (limit 2% of cell area)
      - 1.38%
      - 1.38%
      - 1.38%
 
 The ground feed moved the placement a little, so the routed length and the
-clock figures between the first two columns differ by that alone. The flow's
-worst hold on the last build is an AXI4-Lite input into the register file
-(``s_axi_awaddr[2]``), on ``aclk``, whose tree the balance does not touch.
+clock figures between the first two columns differ by that alone. The
+balance costs hold on one path: the resized buffer's half of the tree
+clocks ``u_crossing.aclock_reset_q`` later, and sign-off's worst hold, on
+``aresetn`` into that flop at fast, falls from +0.074 to +0.061 ns. The
+flow's worst hold on the last build is an AXI4-Lite input into the
+register file (``s_axi_awaddr[2]``), +0.082 ns.
 
 The top's worst VSS point is now at the clock root at the die's centre
 (0.595 mV); on the south row the worst is 0.258 mV, at the ``aclk`` port
@@ -169,4 +187,3 @@ What failed or was not run
   slow keeps 0.015 ns to the limit. Filling the gap itself needs delay
   that grows less from fast to slow than a buffer does, such as wire, or a
   partition tree that grows as much as the top's.
-* Flat timing was not run on the final build.
