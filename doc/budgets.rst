@@ -540,10 +540,10 @@ that difference.
      - 0.030 ns
      - 0.020 ns
    * - Timestamps
-     - ``ts_count[0]``, 19.3 fF
-     - 0.057 ns
-     - 0.034 ns
-     - 0.022 ns
+     - ``ts_count[0]``, 19.3 fF and the top's wire
+     - 0.060 ns
+     - 0.036 ns
+     - 0.023 ns
    * - Hop outputs
      - all
      - 93 fF
@@ -572,13 +572,27 @@ micrometres of wire and 3.5 fF, whatever the placement of the rest. The
 buffers take the free sites nearest their pins and keep them, and the nets
 between them and the pins are kept from repair. Tied inputs get none.
 
-The timestamps keep their ``sg13g2_buf_1`` port buffers in the south row,
-with up to 0.14 ns at the pin against 0.057 ns. That row gives each
-timestamp pin 3.8 um of sites on average. Sized to the limit, the
-buffers needed about 1,000 um of row for 745 um of pins in each position,
-and the last ones landed up to 680 um from their pins, which made the edge
-worse. Meeting this group needs a second row or room beside the south
-row, which the floorplan does not have.
+The timestamps take no cell at the top. Each ``tsN_*`` port lies right
+under the partition pin that it feeds, across the 10 um south edge
+channel, so the chip's driver at the port (the specification's
+``sg13g2_buf_4``, which the top's constraints give every input) drives the
+pin through that wire alone. No top can do without this wire, so the
+group's limit takes it in as a load beside the pin. It runs straight up
+Metal4 for the channel's 10 um and at most over the 0.72 um shapes of the
+port and the pin, 11.44 um in all. At the platform's 0.166 fF/um for
+Metal4, with 12% more at slow and 12% less at fast as the extracted
+corners are spread, that is 2.13 fF at slow, 1.90 fF at typical and
+1.68 fF at fast, and it raises the group's limit from 0.0566 to 0.0597 ns
+at slow. The partition's own check saw the pin driven directly, so the
+wire puts up to 3 ps more edge on a timestamp pin than it assumed, of the
+same kind as on a smaller pin of any group, and flat timing covers it.
+The flow takes off the port buffers that it puts on every other input and
+keeps these nets from repair, so hold at the timestamp pins rests on the
+partition's own ``-min -0.3`` path. On the top of run 903 the timestamp
+pins see at most 0.0565 ns at slow, and these paths keep a flat hold
+slack of +0.449 ns at fast. Buffers sized for the limit did not fit: they needed
+about 1,000 um of the south row for 745 um of pins in each position, and
+the last ones landed up to 680 um from their pins (run 901).
 
 ``make mda3-contract`` checks the contract on the routed top, with the
 parasitics of its routing stage, in both modes at slow, typical and fast.
