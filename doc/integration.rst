@@ -422,7 +422,8 @@ mode, in the worst position.
      - Budget inside
      - Flat setup slack
    * - Timestamps
-     - ``sg13g2_buf_1`` port buffer, 0.147 ns of slew
+     - no cell, the chip's driver at the port through 10 um of wire,
+       0.057 ns of slew (run 903)
      - ``sg13g2_buf_4``; ``-max 3.4``, ``-min -0.3``
      - 3.266 ns, and at least 0.3 ns plus the flop's hold
      - +1.042 ns
@@ -530,8 +531,8 @@ Supply
 The top's grid is release 1.x's on the larger die. Horizontal TopMetal2
 straps 6 um wide on a 40 um pitch for each net run the full width of the die
 and are its supply pins, which the chip's grid joins at the west and east
-edges. A pair of 2 um straps near the south edge feeds the row of
-timestamp port buffers, and another near the north edge feeds the north
+edges. A pair of 2 um straps near the south edge feeds the row of cells
+along it, and another near the north edge feeds the north
 strip. The top region, the channels and the north strip have Metal1 rails
 and TopMetal1 straps 6 um wide on a 60 um pitch (4 um in release 1.x).
 The partition's supply pins are vertical TopMetal1 straps, 21 of ``VDD``
