@@ -178,7 +178,13 @@ What failed or was not run
   alone. Power, drop, DRC and LVS did not run on the final build, whose
   grid is that of the build before it and whose only change is one tree
   buffer and its routes.
-* DRC_RESULT
+* The kit's DRC on the merged GDS of the ground-feed build did not finish:
+  after 95 minutes on a loaded machine one of its decks was still running,
+  and the run was stopped, so the stubs' spacing to the partitions has been
+  checked only by the router's checker (sign-off's routing check, which
+  holds the partitions' obstructions to the LEF's spacing) and not by the
+  kit's deck. The two reports written by then (the wells and one set of
+  extra rules) hold no marker.
 * The clock tree stage still assumes that a delay buffer adds 2.1 times as
   much at slow as at fast. At the 2.4 measured here it would pick the same
   tree, but its expected balance (0.025 ns for the kept tree) is too
