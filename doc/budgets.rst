@@ -494,7 +494,7 @@ while a flat hop carries it once, so a hop keeps another 0.2 ns in hand.
 The sender's own paths take far less than the 4.366 ns that the budget
 leaves them. The partition built with it keeps +1.952 ns on its register to
 output paths at placement and +1.566 ns routed, against +2.876 ns and
-+1.794 ns in run 067 with ``-max 1.9`` (run 904).
++1.794 ns in run 067 with ``-max 1.9`` (run 069).
 
 The partition's constraints load its outputs as the placed derivative top
 does in the worst position: 93 fF on a hop output and 194 fF on a scan
@@ -508,7 +508,7 @@ loaded one scan output with 243 fF. The top now keeps to the partition's
 contract below.
 
 Flat timing across both levels of the derivative, function mode, slack in ns
-by path group, the worst of the four positions. The figures are run 904's
+by path group, the worst of the four positions. The figures are run 069's
 partition on the routed top of run 067, whose tree was balanced to run
 067's partition, so the top's own paths are left out here (run 067 gave
 them +0.333 ns and +0.023 ns):
@@ -653,11 +653,11 @@ wire puts up to 3 ps more edge on a timestamp pin than it assumed, of the
 same kind as on a smaller pin of any group, and flat timing covers it.
 The flow takes off the port buffers that it puts on every other input and
 keeps these nets from repair, so hold at the timestamp pins rests on the
-partition's own ``-min -0.3`` path. On the top of run 903 the timestamp
+partition's own ``-min -0.3`` path. On the top of run 071 the timestamp
 pins see at most 0.0565 ns at slow, and these paths keep a flat hold
 slack of +0.449 ns at fast. Buffers sized for the limit did not fit: they needed
 about 1,000 um of the south row for 745 um of pins in each position, and
-the last ones landed up to 680 um from their pins (run 901).
+the last ones landed up to 680 um from their pins (run 070).
 
 ``make mda3-contract`` checks the contract on the routed top, with the
 parasitics of its routing stage, in both modes at slow, typical and fast.

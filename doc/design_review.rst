@@ -330,4 +330,4 @@ runs are those of the derived top and partition benches.
      - Partition survivors 1 and 29 are proved equivalent to the original
        table. The partition's bench catches the top's 28 and 110 at its
        ports. The other seven stay survivors with their reasons.
-     - ``make mda3-mutant-checks`` (run 908)
+     - ``make mda3-mutant-checks`` (run 073)

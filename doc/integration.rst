@@ -423,7 +423,7 @@ mode, in the worst position.
      - Flat setup slack
    * - Timestamps
      - no cell, the chip's driver at the port through 10 um of wire,
-       0.057 ns of slew (run 903)
+       0.057 ns of slew (run 071)
      - ``sg13g2_buf_4``; ``-max 3.4``, ``-min -0.3``
      - 3.266 ns, and at least 0.3 ns plus the flop's hold
      - +1.042 ns

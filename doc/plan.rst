@@ -451,7 +451,7 @@ The placement script now finds each of these three units by query, its
 registers by name and the logic that only they read, and gives it a region
 200 um wide beside the mouth of its channel for global placement. Under 1%
 of their logic is then left under the column, routed wire is 7% shorter and
-repair at global route adds 706 buffers instead of 976 (run 904). Bank 2
+repair at global route adds 706 buffers instead of 976 (run 069). Bank 2
 faces the south band, so its logic stays there with the readout sum and
 the result port, whose hop pins are in that band.
 
@@ -462,7 +462,7 @@ unit, and it shares its reference with the other lanes. The placer puts the
 lanes in the inner region beside those adders. The port registers stay at
 the pins, so the timestamp inputs keep over 1 ns of flat slack, and the
 paths from the port registers into the lanes have a whole cycle. A trial
-that held each lane to its third of the south band (run 904) took 6% more
+that held each lane to its third of the south band (run 069) took 6% more
 wire at placement and 4% more routed, 1,096 buffers in repair instead of
 717, and made the lane sums into the adders its worst paths at global
 route.
@@ -496,7 +496,7 @@ slow: it drives a long net whose capacitance the slow corner takes 12% over
 nominal and the fast one 12% under. Buffers can only split what is left
 between the corners, about 0.03 ns of the 0.05 ns limit at each, and the
 routed balance does that with a resized buffer near the tree's root
-(run 912).
+(run 072).
 
 Grid
 ~~~~
@@ -510,7 +510,7 @@ clear of the partition, with the vias of a channel strap. A stub keeps 3 um
 from the pins above and below the row, whose routes cross the rail, so the
 dense groups of timestamp pins leave up to 242 um of rail unfed. Fed only
 from the channels, the rail had given 0.481% of drop at the top against
-0.078% on VDD (run 067); with the stubs it gives 0.05% (run 912).
+0.078% on VDD (run 067); with the stubs it gives 0.05% (run 072).
 
 Power
 ~~~~~

@@ -1,4 +1,4 @@
-908: MDA3 mutant survivors, proved, tested or explained
+073: MDA3 mutant survivors, proved, tested or explained
 =======================================================
 
 Run 067's mutant draws left five survivors at the top (26, 28, 91, 106 and

@@ -1,4 +1,4 @@
-912: the MDA3 top's south row ground and its clock balance
+072: the MDA3 top's south row ground and its clock balance
 =========================================================
 
 Both changes are in the derivative's top flow, on run 067's partition

@@ -1,4 +1,4 @@
-904: the MDA3 partition's hop output budget and its placement by unit
+069: the MDA3 partition's hop output budget and its placement by unit
 ====================================================================
 
 This run rebuilds ``mda3_channel`` with two changes against run 067: a hop
@@ -131,7 +131,7 @@ Before and after
 
    * - Figure
      - Run 067
-     - Run 904
+     - Run 069
    * - Hop output budget, function / shift (ns)
      - 1.9 / 20.0
      - 2.3 / 25.7

@@ -1,4 +1,4 @@
-901: the MDA3 top at the partitions' port contract
+070: the MDA3 top at the partitions' port contract
 =================================================
 
 The partition is timed alone with an ideal ``sg13g2_buf_4`` at every input

@@ -1,4 +1,4 @@
-901: release 2.0's hand-off and MDA3's power by unit
+074: release 2.0's hand-off and MDA3's power by unit
 ====================================================
 
 ``make handoff`` built release 1.1's views until now, and MDA3 had none. It

@@ -1,7 +1,7 @@
-903: the MDA3 top's timestamps at the contract, and the moving taps
+071: the MDA3 top's timestamps at the contract, and the moving taps
 ===================================================================
 
-Run 901 met the partitions' port contract at every group but the
+Run 070 met the partitions' port contract at every group but the
 timestamps. The flow's port buffering put an ``sg13g2_buf_1`` on every
 timestamp port, so each partition's ``ts_*`` pins saw up to 0.139 ns of
 transition against 0.057 ns, in every position, mode and corner. The budget
@@ -38,14 +38,14 @@ allowance is not what passes them.
 Why the taps moved
 ------------------
 
-The H-tree's buffers stand at the same places in run 067, run 901 and this
+The H-tree's buffers stand at the same places in run 067, run 070 and this
 run, and the tap nets have the same wire (1,585 to 1,613 um) and the same
 loads. What differs is the routing of the three stage nets from the root
 buffers to the branch buffers, which the router lays on TopMetal1 and
 TopMetal2 held only to one length within 20 um. In run 067 the top's stage
 net went east of the root before turning north, and the router wound the
 other two to match it (``2 net(s) got turns of wire for their lengths``),
-so all three ran about 2.9 mm against 2.28 mm straight. In run 901 they
+so all three ran about 2.9 mm against 2.28 mm straight. In run 070 they
 ran straight and the taps came about 0.05 ns earlier. The four west nets
 also share the north strip side by side, and which of them lie next to each
 other is the router's choice too: a stage net's coupling to the other tree
@@ -66,13 +66,13 @@ nets varied from 37 to 159 fF between runs, up to 40% of its capacitance.
      - 2,910 um, 444 fF
      - 0.692 to 0.712 ns
      - 0.705 ns
-   * - 901
+   * - 070
      - 2,284 um, 347 fF
      - 2,302 um, 362 fF
      - 2,283 um, 377 fF
      - 0.646 to 0.653 ns
      - 0.670 ns
-   * - 903
+   * - 071
      - 2,333 um, 417 fF
      - 2,330 um, 357 fF
      - 2,312 um, 325 fF
@@ -81,7 +81,7 @@ nets varied from 37 to 159 fF between runs, up to 40% of its capacitance.
 
 The balance of the top's own tree is chosen in the clock tree stage on a
 quick trial route, whose tree routes need not be those of the final route:
-in run 901 every trial wound two stage nets and the final route none, and
+in run 070 every trial wound two stage nets and the final route none, and
 the top's flops moved from +0.045 ns at slow on the trial to +0.062 ns
 routed. In this run the trial left +0.048 ns and the routed top read
 -0.009 ns. The pin buffers only changed the router's choices, so the cause
@@ -97,7 +97,7 @@ Figures
 -------
 
 Slow corner and function mode unless stated, worst of the four positions.
-Run 901's top is the build of that record, this run's is
+Run 070's top is the build of that record, this run's is
 ``make THREADS=4 mda3_top-finish`` on the same partition (its final DEF and
 views have run 067's checksums).
 
@@ -105,7 +105,7 @@ views have run 067's checksums).
    :header-rows: 1
 
    * - Figure
-     - Run 901
+     - Run 070
      - This run
      - Limit
    * - Timestamps, transition at the pin, slow / typical / fast
