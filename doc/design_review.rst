@@ -331,3 +331,61 @@ runs are those of the derived top and partition benches.
        table. The partition's bench catches the top's 28 and 110 at its
        ports. The other seven stay survivors with their reasons.
      - ``make mda3-mutant-checks`` (run 073)
+   * - D6
+     - The top drives the partitions' configuration, control and reset pins
+       from flops and ``sg13g2_buf_1`` cells with 1.0 to 1.5 ns of
+       transition, where the partition is timed with the budget's
+       ``sg13g2_buf_4`` (0.044 to 0.067 ns a group at slow).
+     - serious
+     - Every input that the top drives gets a buffer pair beside its pin;
+       the timestamps take no cell, as the budget sheet has them, with their
+       10 um wire counted in the group's limit.
+     - ``make mda3-contract`` (runs 070, 071, 075)
+   * - D7
+     - A top build loaded a partition scan output with 235 fF against the
+       194 fF of the partition's constraints.
+     - moderate
+     - Every partition output gets a buffer of its own at the pin, which
+       carries the top's load.
+     - ``make mda3-contract`` (runs 070, 075)
+   * - D8
+     - Nothing checked the partition's port constraints against the top that
+       uses them, so both faults above passed every check.
+     - moderate
+     - The contract check reads transition and load at every partition pin
+       in every position, both modes and three corners, and flat timing
+       fails with it.
+     - seen to fail on run 067's top (run 070); ``make mda3-contract``
+       in CI and in ``make signoff``
+   * - D9
+     - The hop output budget held for the routed tree only: 1.88 ns against
+       ``-max 1.9``, and 1.96 ns at the specification's 100 ps of tap spread.
+     - moderate
+     - ``-max 2.3`` from the specification's tree limits (5% derate on
+       5.1 ns each side and 0.1 ns of spread); the partition is rebuilt on it.
+     - run 069; flat timing (run 075)
+   * - D10
+     - The south row's VSS rail was fed only in the top region and the
+       channels, which gave the top's worst drop, 0.481% at the die's
+       south-east corner.
+     - minor
+     - TopMetal1 stubs from the south TopMetal2 ground strap feed the rail at
+       the straps that the partitions cut.
+     - sign-off ``ir`` (runs 072, 076)
+   * - D11
+     - The top tree kept 0.011 ns of balance at fast against the
+       partitions' registers; a partition tree that moves by 0.015 ns breaks
+       the 0.05 ns limit.
+     - moderate
+     - The routed balance step also resizes the tree's first two levels and
+       takes smaller steps; the cause (buffer stages that slow down more from
+       fast to slow than the gap allows) is in the plan.
+     - clock report (runs 072, 075, 076)
+   * - D12
+     - Banks 0 and 1 and the minimum/maximum table placed up to 95% of their
+       logic under the SRAM column, away from their SRAMs' pins.
+     - minor
+     - Each gets a region at its channel's mouth for global placement, and
+       the tree builder may use inverters; the plan no longer puts the lanes
+       above their timestamp pins (the trial that did took 4% more wire).
+     - run 069
