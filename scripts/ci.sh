@@ -89,6 +89,9 @@ mda3() {
   step mda3-top-layout make THREADS="$threads" mda3_top-route
   step mda3-top-early signoff run signoff/mda3_top.toml --early build/mda3_top/place/mda3_top.def
 
+  # The partitions' port contract on the routed top
+  step mda3-contract make THREADS="$threads" mda3-contract
+
   # Floorplan and scan targets, slack and router markers against the pending list
   step mda3-floorplan-check make mda3-floorplan-check
   step mda3-slack-check python3 scripts/check_slack.py \

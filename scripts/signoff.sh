@@ -87,12 +87,14 @@ mda3() {
   run mda3-channel-scan-shift make THREADS=$threads mda3_channel-scan-shift
   run mda3-top-scan-shift make THREADS=$threads mda3_top-scan-shift
   run mda3-clock-report scripts/own_check.sh mda3_top_clock make THREADS=$threads mda3_top-clock-report
+  run mda3-contract make THREADS=$threads mda3-contract
   run mda3-flat-timing make THREADS=$threads mda3-flat-timing
   run mda3-current-density make THREADS=$threads mda3-current-density
   run mda3-power-report make mda3-power-report
   run mda3-hold-share make mda3-hold-share
   run mda3-channel-equivalence make THREADS=$threads mda3_channel-equiv
   run mda3-top-equivalence make THREADS=$threads mda3_top-equiv
+  run mda3-mutant-checks make THREADS=$threads mda3-mutant-checks
 }
 
 release > "$logs/release.out" 2>&1 &
