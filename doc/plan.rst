@@ -444,16 +444,22 @@ with the port registers at the pins.
 Placement follows the data out of the capture channels. The macros close
 Metal1 to Metal4, so a net from a capture channel leaves by the channel's
 mouth at the column's inner edge, while global placement counts it straight
-across the column. Left alone, the placer put 62%, 95% and 92% of the logic
+across the column. Left alone, the placer puts 62%, 95% and 92% of the logic
 of banks 0 and 1 and of the minimum/maximum table in the south band under
-the column, and repair at global route buffered their long nets (run 067).
-The placement script now finds each of these three units by query, its
-registers by name and the logic that only they read, and gives it a region
-200 um wide beside the mouth of its channel for global placement. Under 1%
-of their logic is then left under the column, routed wire is 7% shorter and
-repair at global route adds 706 buffers instead of 976 (run 069). Bank 2
-faces the south band, so its logic stays there with the readout sum and
-the result port, whose hop pins are in that band.
+the column, and repair at global route buffers their long nets (run 067).
+These units stay where the placer puts them. We tried giving each of them,
+found by query, a region 200 um wide beside the mouth of its channel for
+global placement (run 069). Under 1% of their logic was then left under the
+column, routed wire was 7% shorter and repair at global route added 706
+buffers instead of 976. But the tree builder then kept to buffers, which
+made the partition's tree 0.28 ns longer, and a tree that may use
+inverters, which restored it, changes between the corners less than the
+top's buffer tree does: its registers came 0.015 ns later at fast, and no
+top tree that we built came within the 0.05 ns balance at both corners
+(+0.038/-0.054 ns, runs 072 and 075). The partition without the regions
+keeps the balance at 0.013/0.018 ns (run 075). Bank 2 faces the south band,
+so its logic stays there with the readout sum and the result port, whose
+hop pins are in that band.
 
 The lanes are not placed above their timestamp pins, and the plan no longer
 asks for it. A lane takes 65 bits from its port registers, but it hands
