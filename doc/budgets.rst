@@ -659,6 +659,12 @@ slack of +0.449 ns at fast. Buffers sized for the limit did not fit: they needed
 about 1,000 um of the south row for 745 um of pins in each position, and
 the last ones landed up to 680 um from their pins (run 070).
 
+This stands open, because sign-off's electrical check wants a buffer or pad
+on every port and fails the top of run 071 on its 780 timestamp ports. A
+cell under each pin that meets the limit (an ``sg13g2_buf_4``, 3.84 um wide,
+against pins 1.92 um apart in places) needs a second row in the south edge
+channel, which the floorplan does not have yet.
+
 ``make mda3-contract`` checks the contract on the routed top, with the
 parasitics of its routing stage, in both modes at slow, typical and fast.
 It writes the limits of each mode and corner from the partition's view and

@@ -162,9 +162,43 @@ placement and routes by up to 0.1 ns either way, all with positive slack.
 mda3_top-clock-report`` pass on this top in both modes and at every corner
 and position.
 
+Sign-off
+--------
+
+The whole sign-off of this top (``signoff run signoff/mda3_top.toml -j 4``)
+fails, on the change itself:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 545 s
+           fail port_buffers: 780 ports meet logic with no buffer or pad between: ts0_count[0], ts0_count[10], ts0_count[11], ts0_count[12], ts0_count[13] and 775 more
+   ERROR lvs          11 of 12 items passed, 725 s
+           error inside/mda3_channel: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The sign-off command wants a buffer or pad on every digital port, so a
+timestamp pin joined straight to its port is not accepted, whatever its
+edge. The LVS error comes from the build folder, which held no sign-off run
+of the partition itself. slack, corners, parasitics, routing, clocks, sdc,
+constrained, exceptions, grid, ir, power, antenna, placement, equiv, rtl,
+bench, gatesim, coverage, mutants and macros passed. DRC had not finished
+after 100 minutes and was stopped.
+
+So neither top meets both checks: with ``sg13g2_buf_1`` port buffers the
+contract fails (0.139 ns against 0.0597 ns), and without them sign-off
+fails. An ``sg13g2_buf_2`` gives 0.078 ns at the pin and an
+``sg13g2_buf_4`` 0.056 ns (placement estimate, run 070's placement with the
+port buffers swapped), but the pins stand 1.92 um apart in places, so an
+``sg13g2_buf_4`` (3.84 um) under each pin needs two rows in the south edge
+channel, where the floorplan keeps one. A second row at the die edge, with
+an ``sg13g2_buf_4`` on each timestamp port, is the fix we see; it changes
+the floorplan and the south row's grid and was not tried.
+
 What failed or was not run
 --------------------------
 
+* Sign-off fails on this top, as above. The top on main carries the same
+  change, so ``make signoff`` fails at ``mda3_top`` until the fix above or
+  a return to the port buffers.
 * The clock balance passes here by the route's choice (above). The next
   top build can miss again until the clock scripts fix the tree's routes.
 * The comment in the floorplan script that keeps the south edge row for the
