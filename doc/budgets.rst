@@ -571,7 +571,7 @@ loaded pin. A smaller pin of a group may then see more than its own
 pins at slow; flat timing, which times every pin as it is driven, covers
 that difference.
 
-.. list-table:: Limits of the contract by port group (function and shift mode alike)
+.. list-table:: Limits of the contract by port group, both modes, on the partition of run 076
    :header-rows: 1
 
    * - Port group
@@ -580,35 +580,35 @@ that difference.
      - Typical
      - Fast
    * - Reset
-     - ``rst_n``, 10.7 fF
+     - ``rst_n``
      - 0.044 ns
      - 0.028 ns
      - 0.019 ns
    * - Controls
-     - ``ctl_strobe``, 13.8 fF
-     - 0.049 ns
+     - ``ctl_clear``
+     - 0.050 ns
      - 0.031 ns
      - 0.020 ns
    * - Configuration
-     - ``cfg_data[28]``, 21.3 fF
-     - 0.060 ns
-     - 0.037 ns
-     - 0.024 ns
+     - ``cfg_data[1]``
+     - 0.057 ns
+     - 0.035 ns
+     - 0.023 ns
    * - Hop inputs
-     - ``res_in_data[18]``, 26.3 fF
-     - 0.067 ns
-     - 0.040 ns
-     - 0.025 ns
-   * - Scan inputs
-     - ``scan_in[2]``, 14.8 fF
+     - ``res_in_data[46]``
+     - 0.084 ns
      - 0.050 ns
-     - 0.030 ns
+     - 0.031 ns
+   * - Scan inputs
+     - ``scan_in[2]``
+     - 0.052 ns
+     - 0.031 ns
      - 0.020 ns
    * - Timestamps
-     - ``ts_count[0]``, 19.3 fF and the top's wire
-     - 0.060 ns
-     - 0.036 ns
-     - 0.023 ns
+     - ``ts_time[85]``
+     - 0.054 ns
+     - 0.033 ns
+     - 0.021 ns
    * - Hop outputs
      - all
      - 93 fF
@@ -637,33 +637,24 @@ micrometres of wire and 3.5 fF, whatever the placement of the rest. The
 buffers take the free sites nearest their pins and keep them, and the nets
 between them and the pins are kept from repair. Tied inputs get none.
 
-The timestamps take no cell at the top. Each ``tsN_*`` port lies right
-under the partition pin that it feeds, across the 10 um south edge
-channel, so the chip's driver at the port (the specification's
-``sg13g2_buf_4``, which the top's constraints give every input) drives the
-pin through that wire alone. No top can do without this wire, so the
-group's limit takes it in as a load beside the pin. It runs straight up
-Metal4 for the channel's 10 um and at most over the 0.72 um shapes of the
-port and the pin, 11.44 um in all. At the platform's 0.166 fF/um for
-Metal4, with 12% more at slow and 12% less at fast as the extracted
-corners are spread, that is 2.13 fF at slow, 1.90 fF at typical and
-1.68 fF at fast, and it raises the group's limit from 0.0566 to 0.0597 ns
-at slow. The partition's own check saw the pin driven directly, so the
-wire puts up to 3 ps more edge on a timestamp pin than it assumed, of the
-same kind as on a smaller pin of any group, and flat timing covers it.
-The flow takes off the port buffers that it puts on every other input and
-keeps these nets from repair, so hold at the timestamp pins rests on the
-partition's own ``-min -0.3`` path. On the top of run 071 the timestamp
-pins see at most 0.0565 ns at slow, and these paths keep a flat hold
-slack of +0.449 ns at fast. Buffers sized for the limit did not fit: they needed
-about 1,000 um of the south row for 745 um of pins in each position, and
-the last ones landed up to 680 um from their pins (run 070).
-
-This stands open, because sign-off's electrical check wants a buffer or pad
-on every port and fails the top of run 071 on its 780 timestamp ports. A
-cell under each pin that meets the limit (an ``sg13g2_buf_4``, 3.84 um wide,
-against pins 1.92 um apart in places) needs a second row in the south edge
-channel, which the floorplan does not have yet.
+The timestamps are the one group that the top does not meet. Each
+``tsN_*`` port lies right under the partition pin that it feeds, across the
+10 um south edge channel, and the flow gives each port an ``sg13g2_buf_1``
+in the south row under the pins. That buffer gives the pins up to
+0.131 ns at slow against the group's 0.054 ns (run 076), and
+``signoff/pending`` lists the miss, so the check reports it as open. Three
+ways to meet the limit failed. A buffer pair at each pin, as for the other
+inputs, needed about 1,000 um of the south row for 745 um of pins in each
+position, and the last pairs landed up to 680 um from their pins
+(run 070). Joining each port to its pin with no cell met the limit
+(0.057 ns, run 071), but sign-off's electrical check wants a buffer or pad
+at every port and failed on the 780 timestamp ports. One ``sg13g2_buf_4``
+at each pin (3.84 um wide, against pins 1.92 um apart in places) was pushed
+along the row, and its long port wires shorted in the trial route of the
+clock stage. Meeting the limit needs a second row in the south edge
+channel, which means a new floorplan and a new feed for that row's ground
+rail. The slower edge costs the partition's timestamp paths little: in
+flat timing they keep +1.03 ns of setup and +0.49 ns of hold (run 076).
 
 ``make mda3-contract`` checks the contract on the routed top, with the
 parasitics of its routing stage, in both modes at slow, typical and fast.
