@@ -335,12 +335,13 @@ runs are those of the derived top and partition benches.
      - The top drives the partitions' configuration, control and reset pins
        from flops and ``sg13g2_buf_1`` cells with 1.0 to 1.5 ns of
        transition, where the partition is timed with the budget's
-       ``sg13g2_buf_4`` (0.044 to 0.067 ns a group at slow).
+       ``sg13g2_buf_4`` (0.044 to 0.084 ns a group at slow).
      - serious
-     - Every input that the top drives gets a buffer pair beside its pin;
-       the timestamps take no cell, as the budget sheet has them, with their
-       10 um wire counted in the group's limit.
-     - ``make mda3-contract`` (runs 070, 071, 075)
+     - Every input that the top drives gets a buffer pair beside its pin.
+       The timestamps keep their ``sg13g2_buf_1`` port buffers, which
+       sign-off needs, and stay open in ``signoff/pending`` (0.131 ns
+       against 0.054 ns; a stronger buffer a pin needs a second south row).
+     - ``make mda3-contract`` (runs 070, 071, 076)
    * - D7
      - A top build loaded a partition scan output with 235 fF against the
        194 fF of the partition's constraints.
@@ -378,14 +379,18 @@ runs are those of the derived top and partition benches.
        the 0.05 ns limit.
      - moderate
      - The routed balance step also resizes the tree's first two levels and
-       takes smaller steps; the cause (buffer stages that slow down more from
-       fast to slow than the gap allows) is in the plan.
+       takes smaller steps. The cause, buffer stages that slow down more
+       from fast to slow than the partition's tree does, is in the plan; a
+       partition tree with inverters widened the gap, so the release keeps
+       the partition's buffer tree (0.017/0.018 ns).
      - clock report (runs 072, 075, 076)
    * - D12
      - Banks 0 and 1 and the minimum/maximum table placed up to 95% of their
        logic under the SRAM column, away from their SRAMs' pins.
      - minor
-     - Each gets a region at its channel's mouth for global placement, and
-       the tree builder may use inverters; the plan no longer puts the lanes
-       above their timestamp pins (the trial that did took 4% more wire).
-     - run 069
+     - Regions at the channels' mouths took the logic out (7% less wire),
+       but the tree they needed broke the top's balance (D11), so they are
+       not kept and the plan records the placement as it is; the plan no
+       longer puts the lanes above their timestamp pins (the trial that did
+       took 4% more wire).
+     - runs 069, 075

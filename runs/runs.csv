@@ -54,3 +54,10 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 066,6793fe6,7120 x 1425,MDA3 first full pass: both levels to GDS and whole sign-off (partition FAIL electrical on one 9-load clock net; top FAIL levels only),0.268,0.000,0.054,0,0,904952,62.3,066-mda3-first-full-pass.rst
 067,6793fe6,7120 x 1425,MDA3 whole sign-off at both levels on 4a32f4f (SIGNOFF PASS mda3_channel and mda3_top; every own check passes),0.315,0.000,0.057,0,0,901334,62.1,067-mda3-signoff.rst
 068,96f33e8,5916 x 1183,release 1.0 and 1.1 whole sign-off again on DEFs with run 056's checksums (SIGNOFF PASS at all three; record compared),,,,,,,,068-release-signoff-again.rst
+069,6793fe6,1530 x 1375,MDA3 partition with -max 2.3 ns hop outputs: first routed without regions; then with unit regions and an inverter tree (SIGNOFF PASS; regions not kept for release 2.0 because the top could not keep its balance on that tree),0.380,0.000,0.063,0,0,,,069-mda3-hop-budget-placement.rst
+070,6793fe6,7120 x 1425,MDA3 top with buffers at the partition pins on run 067's partition (contract met but for the timestamps; clock report misses 0.062 ns at slow; sign-off timing only),0.282,0.000,0.086,0,0,,,070-mda3-partition-contract.rst
+071,6793fe6,7120 x 1425,MDA3 top with the timestamp port buffers removed (contract met; sign-off FAIL electrical port_buffers on 780 ports; DRC stopped unfinished),0.280,0.000,0.109,0,,,,071-mda3-top-timestamps.rst
+072,6793fe6,7120 x 1425,MDA3 top with the south row's VSS stubs and the routed balance's resizes on run 067's partition (sign-off by groups; VSS drop 0.05%),0.472,0.000,0.061,0,0,,,072-mda3-top-ground-and-balance.rst
+073,6793fe6,,MDA3 mutant survivors: two proved equivalent and two caught by the partition bench; draws unchanged (function checks only),,,,,,,,073-mda3-mutant-survivors.rst
+074,6793fe6,,release 2.0 hand-off packaged from run 067's build; power by unit (no layout run),,,,,,,,074-release-2.0-handoff.rst
+075,6793fe6,7120 x 1425,MDA3 top tree trials on the partition with regions (balance +0.044/-0.050 ns at best; reset pin buffer sg13g2_buf_16; sign-off timing and electrical only),0.368,0.000,0.105,0,,,,075-mda3-top-tree.rst
