@@ -348,7 +348,7 @@ runs are those of the derived top and partition benches.
      - moderate
      - Every partition output gets a buffer of its own at the pin, which
        carries the top's load.
-     - ``make mda3-contract`` (runs 070, 075)
+     - ``make mda3-contract`` (runs 070, 076)
    * - D8
      - Nothing checked the partition's port constraints against the top that
        uses them, so both faults above passed every check.
@@ -364,7 +364,7 @@ runs are those of the derived top and partition benches.
      - moderate
      - ``-max 2.3`` from the specification's tree limits (5% derate on
        5.1 ns each side and 0.1 ns of spread); the partition is rebuilt on it.
-     - run 069; flat timing (run 075)
+     - run 069; flat timing (run 076)
    * - D10
      - The south row's VSS rail was fed only in the top region and the
        channels, which gave the top's worst drop, 0.481% at the die's
