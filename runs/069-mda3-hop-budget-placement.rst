@@ -229,3 +229,17 @@ Of the project's own checks, the partition's floorplan check passed
 sign-off on the placed DEF passed its three checks. The scan shift
 simulation, the four-state run and the equivalence job of ``make`` were not
 run on this build; sign-off's own equivalence and gate-level runs passed.
+
+What release 2.0 keeps
+----------------------
+
+Release 2.0 keeps the budget and drops the regions. With the regions the
+tree needed inverters, and that tree's registers came 0.015 ns later at
+fast than the buffer tree's. No top tree built on it kept the top's
+balance against the partition's registers within 0.05 ns at both corners
+(+0.038/-0.054 ns on the integrated top, runs 072 and 075). The first build
+of this record, the budget alone on the placer's own placement, gives
++0.017/-0.018 ns on the same top (run 076), so the release partition is
+that one. Its register-to-register paths are thinner than the regions'
+(flat +0.008 ns against +0.360 ns at slow, run 076), and the units' logic
+stays under the SRAM column as in run 067.

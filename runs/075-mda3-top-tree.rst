@@ -161,3 +161,13 @@ What failed or was not run
   ``sg13g2_buf_8`` at every input pin, and its reset limits (0.044 ns at
   slow) are not the 0.0361 ns that the contract check reads from the
   present partition.
+
+What release 2.0 keeps
+----------------------
+
+Neither the tree trials nor the reset buffer went into the release. The
+release partition is the one without unit regions (run 069), whose buffer
+tree leaves the top at +0.017/-0.018 ns against its registers, and whose
+``rst_n`` limit is 0.044 ns at slow, which the ``sg13g2_buf_8`` meets with
+0.041 ns at worst (run 076). The budget sheet gives the limits of that
+partition.
