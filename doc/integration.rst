@@ -298,8 +298,8 @@ placed R0, R0, MY, MY. The top region lies between x = 3,150 and 3,970 um,
 and the north strip from y = 1,385 um to the north edge. Its function,
 clocks, resets, modes and partition positions are release 1.1's, and
 the interface specification (section on MDA3) lists what differs at the
-ports. Unless a figure names another run, it is from run 067, whose build
-signed off both levels.
+ports. Unless a figure names another run, it is from run 076, the build of
+release 2.0 and its sign-off.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -407,11 +407,13 @@ Port groups
 
 Every port of the partition keeps release 1.x's budget by path group, and
 the budget sheet (section "Three-lane derivative") derives them again from
-the derivative's trees. A budget counts from the partition's own mean clock
-arrival. The drivers and loads are those of the worst of the four positions
-on the routed tops of runs 063 and 064 at the slow corner (run 065), and
-the flat setup slack is that of run 067 at the slow corner in the function
-mode, in the worst position.
+the derivative's trees. The hop outputs take a budget derived from the
+specification's limits on the top's tree. A budget counts from the
+partition's own mean clock arrival. The drivers, transitions and loads are
+those of the routed top in the worst of the four positions at the slow
+corner, as the contract check reads them, and the flat setup slack is that
+of the final top at the slow corner in the function mode, in the worst
+position.
 
 .. list-table::
    :header-rows: 1
@@ -422,66 +424,73 @@ mode, in the worst position.
      - Budget inside
      - Flat setup slack
    * - Timestamps
-     - no cell, the chip's driver at the port through 10 um of wire,
-       0.057 ns of slew (run 071)
+     - the flow's ``sg13g2_buf_1`` port buffers, 0.131 ns of transition
+       against 0.054 ns (open, below)
      - ``sg13g2_buf_4``; ``-max 3.4``, ``-min -0.3``
      - 3.266 ns, and at least 0.3 ns plus the flop's hold
-     - +1.042 ns
+     - +1.034 ns
    * - Reset, controls, configuration
-     - flops, ``sg13g2_buf_1`` and ``buf_2``, 1.003 to 1.466 ns of slew
+     - ``sg13g2_buf_8`` behind ``sg13g2_buf_4``, up to 0.041 ns
      - ``sg13g2_buf_4``; ``-max 5.066``, ``-min 0.15``
      - 1.6 ns
-     - +1.783 ns (with the hop inputs)
+     - +1.410 ns (with the hop inputs)
    * - Hop inputs and ``res_out_ready``
-     - the neighbour's output (``sg13g2_dlygate4sd3_1``, 0.286 ns) or a
-       top flop (``sg13g2_sdfrbpq_2``, 0.316 ns); tied low at ``u_ch0``
-       and ``u_ch3``
+     - ``sg13g2_buf_8`` behind ``sg13g2_buf_4``, up to 0.051 ns; tied
+       low at ``u_ch0`` and ``u_ch3``
      - ``sg13g2_buf_4``; ``-max 5.066``, ``-min 0.15``
      - 1.6 ns
-     - +1.783 ns (with the top's inputs)
+     - +1.410 ns (with the top's inputs)
    * - Hop outputs and ``res_in_ready``
-     - 92.6 fF (run 064), wire and receiving pins
-     - 93 fF; ``-max 1.9``, ``-min -0.4``
-     - 4.766 ns, and at least 0.4 ns at fast
-     - +1.363 ns
+     - one ``sg13g2_buf_4`` beside the pin, up to 15.5 fF
+     - 93 fF; ``-max 2.3``, ``-min -0.4`` (scan shift ``-max 25.7``)
+     - 4.366 ns, and at least 0.4 ns at fast
+     - +1.340 ns
    * - Scan inputs
-     - ``sg13g2_buf_1`` to ``buf_4``, up to 0.731 ns (run 064)
+     - ``sg13g2_buf_8`` behind ``sg13g2_buf_4``, up to 0.037 ns
      - ``sg13g2_buf_4``; ``-max 5.066``, ``-min 0.15``
      - 1.6 ns
-     - +1.961 ns
+     - +1.773 ns
    * - Scan outputs
-     - 193.7 fF (run 063), 234.7 fF on one top build (run 064)
-     - 194 fF; ``-max 1.9``, ``-min -0.4``
-     - 4.766 ns, and at least 0.4 ns at fast
-     - +1.323 ns
+     - one ``sg13g2_buf_4`` beside the pin, up to 18.0 fF
+     - 194 fF; ``-max 2.3``, ``-min -0.4`` (scan shift ``-max 20``)
+     - 4.366 ns, and at least 0.4 ns at fast
+     - +1.117 ns
    * - ``scan_en``, ``scan_mode``
-     - ``sg13g2_buf_4``, 0.305 ns into 647 fF
+     - ``sg13g2_buf_8`` behind ``sg13g2_buf_4``
      - held by case analysis in the function mode
      -
      -
    * - ``clk``
-     - the H-tree's ``sg13g2_buf_16``, 0.043 ns
+     - the H-tree's ``sg13g2_buf_16``, up to 0.128 ns at slow
      - the clock
      -
      -
 
-Open for release 2.0: the hop output budget, ``-max 1.9``, holds with
-0.02 ns to spare on the taps of run 067 (0.019 ns apart at slow), while the
-0.1 ns of tap spread that the specification allows would need 1.96 ns (budget
-sheet). It is to be derived for any tree within the specification, with the
-partition rebuilt to it.
+The hop output budget, ``-max 2.3`` in the function mode and 25.7 ns in
+scan shift, is derived from the specification's limits on the top's tree
+(0.1 ns of tap spread, 5.1 ns of insertion and 5% derate), so it holds for
+any top tree within them (budget sheet). The partition is built to it, and
+the hop outputs keep +1.340 ns of flat setup in the worst position.
 
-Open for release 2.0: the partition is built for the budget's
-``sg13g2_buf_4`` at every input, but the top drives the reset, control and
-configuration pins with 1.0 to 1.5 ns of slew. The top is to buffer these
-nets so that no partition input sees more transition than that driver gives
-there, in every position and both modes. Until then flat timing covers
-them.
+The partition is built for the budget's ``sg13g2_buf_4`` at every input and
+for 93 fF (hop) and 194 fF (scan) on its outputs. The top puts an
+``sg13g2_buf_4`` and then an ``sg13g2_buf_8`` beside every partition input
+that it drives and one ``sg13g2_buf_4`` beside every partition output, on
+642 pins, fixed on the free sites nearest them. Tied inputs take none. Every
+group but the timestamps keeps to the partition's contract in every
+position, mode and corner (``make mda3-contract``).
 
-Open for release 2.0: the partition's outputs are constrained at 93 fF (hop)
-and 194 fF (scan), and one top build loaded a scan output with 235 fF. The
-top is to hold every output within the load that the partition was built
-for, in every position, whatever placement gives.
+Open: the timestamp pins keep the flow's ``sg13g2_buf_1`` port buffers and
+see up to 0.131 ns of transition at slow against 0.054 ns, in every
+position, mode and corner. Three fixes failed. Buffers sized to the limit
+needed about 1,000 um of the south row for 745 um of pins (run 070). No
+cell at all met the limit, but sign-off's ``port_buffers`` check fails a
+port that meets logic with no buffer between (run 071). An
+``sg13g2_buf_4`` under each pin shorted timestamp nets in the trial route,
+since the pins stand 1.92 um apart in places. The item is listed in
+``signoff/pending``, and the contract check reports the group as open
+rather than failed. Flat timing times these pins as they are driven and
+gives them +1.034 ns of setup at slow and +0.487 ns of hold at fast.
 
 Clock
 ~~~~~
@@ -493,8 +502,8 @@ at x = 1,952 and 5,168 um (1,608 um from the centre), and each branch buffer
 drives a wire 785 um long to the ``clk`` pin of each partition of its pair.
 The top's own tap buffer, at x = 3,536 um, is reached by a branch of the
 same length and the same buffers. The H-tree script finds every point by
-query (run 063). The taps arrive within 0.019 ns at slow and 0.007 ns at
-fast:
+query (run 063). The four partition taps and the top's tap arrive within
+0.001 ns at both corners:
 
 .. list-table::
    :header-rows: 1
@@ -505,25 +514,34 @@ fast:
      - Top's flops, on average
      - Insertion delay
    * - slow
-     - 0.692 to 0.712 ns
-     - 1.784 to 2.254 ns, 2.019 ns on average
-     - 2.035 ns
-     - 2.290 ns
+     - 0.650 to 0.652 ns
+     - 2.001 to 2.487 ns, 2.244 ns on average
+     - 2.261 ns
+     - 2.520 ns
    * - fast
-     - 0.264 to 0.271 ns
-     - 0.745 to 0.947 ns, 0.846 ns on average
-     - 0.807 ns
-     - 0.960 ns
+     - 0.247 to 0.249 ns
+     - 0.810 to 1.039 ns, 0.924 ns on average
+     - 0.906 ns
+     - 1.052 ns
 
 Inside a partition the tree is built to 0.08 ns of skew with leaf clusters
-of at most 50 um, and the shortest and longest clock paths of its view lie
-0.451 ns apart at slow and 0.195 ns at fast (run 065). The histogram banks'
-SRAMs are clocked 0.219 to 0.248 ns ahead of their capture flops (run 065). The top's own tree is built from
-``sg13g2_buf_16`` and balanced against the partitions' registers to
-0.016 ns at slow and 0.039 ns at fast, of the 0.05 ns allowed. ``aclk``
-reaches its flops at 1.922 to 1.940 ns at slow and 0.822 to 0.829 ns at
-fast, and the chip's clock unit must keep it edge-aligned with ``clk`` at
-the pins, as for release 1.x.
+of at most 50 um. Seen from the top, a partition's registers lie 0.486 ns
+apart at slow and 0.229 ns at fast, and the skew over every flop, SRAM and
+partition register is the same 0.486 ns of the 0.6 ns allowed. The
+histogram banks' SRAMs are clocked 0.181 to 0.251 ns ahead of their capture
+flops at the tree stage.
+
+The top's own tree is built from ``sg13g2_buf_16`` in clusters of 7 behind
+four delay buffers. The routed balance resized one delay buffer to
+``sg13g2_buf_2``, which took the top's flops from 0.046 ns and 0.041 ns
+early to 0.017 ns late at slow and 0.018 ns early at fast against the
+partitions' registers, of the 0.05 ns allowed. A buffer stage of the top's
+tree slows more from fast to slow than the partition's tree does, so delay
+buffers can only split the remaining gap between the corners, and how
+close a build lands to the limit varies from build to build (plan, section
+on MDA3, Clock). ``aclk`` reaches its flops at 2.226 to 2.248 ns at slow
+and 0.955 to 0.965 ns at fast, and the chip's clock unit must keep it
+edge-aligned with ``clk`` at the pins, as for release 1.x.
 
 Supply
 ~~~~~~
@@ -532,8 +550,7 @@ The top's grid is release 1.x's on the larger die. Horizontal TopMetal2
 straps 6 um wide on a 40 um pitch for each net run the full width of the die
 and are its supply pins, which the chip's grid joins at the west and east
 edges. A pair of 2 um straps near the south edge feeds the row of cells
-along it, and another near the north edge feeds the north
-strip. The top region, the channels and the north strip have Metal1 rails
+along it, and another near the north edge feeds the north strip. The top region, the channels and the north strip have Metal1 rails
 and TopMetal1 straps 6 um wide on a 60 um pitch (4 um in release 1.x).
 The partition's supply pins are vertical TopMetal1 straps, 21 of ``VDD``
 and 20 of ``VSS``, 4 um wide and the full height of the partition, 75 um
@@ -541,10 +558,21 @@ apart for each net. The top joins them from each TopMetal2 strap that
 crosses them. Inside, the partition has Metal1 rails and Metal5 straps that
 also cross its SRAMs' Metal4 supply pins.
 
-The block draws 307.7 mW at the typical corner on the bench workload, 69.1
-mW in each partition and 31.2 mW in the top's own logic, which is 256 mA on
-each rail at 1.2 V. The plan (section on MDA3, Power) gives it by unit.
-Static drop and current density, both levels' sign-off drop runs:
+The south row lies in the 10 um edge channel, 2.22 um below the
+partitions, with its ``VSS`` rail on top. Each ground strap that a
+partition cuts gets a TopMetal1 stub from the south TopMetal2 pair down to
+that rail, 1.70 um clear of the partition, with the vias of a channel
+strap, so the rail is fed along its length. The 83 stubs below the
+partitions join the 17 feeds in the channels and the top region. A stub
+keeps 3 um from the pins above and below the row, so 20 columns under the
+dense groups of timestamp pins have none, and the longest unfed run of
+rail is 242 um.
+
+The block draws FIGURE-076 mW at the typical corner on the bench workload,
+FIGURE-076 mW in each partition and FIGURE-076 mW in the top's own logic,
+which is FIGURE-076 mA on each rail at 1.2 V. The plan (section on MDA3,
+Power) splits run 067's 307.7 mW by unit. Static drop and current density,
+both levels' sign-off drop runs:
 
 .. list-table::
    :header-rows: 1
@@ -554,23 +582,22 @@ Static drop and current density, both levels' sign-off drop runs:
      - Top
      - Both levels, limit 3%
    * - ``VDD``
-     - 0.068%
-     - 0.078%
-     - 0.146%
+     - FIGURE-076
+     - FIGURE-076
+     - FIGURE-076
    * - ``VSS``
-     - 0.083%
-     - 0.481%
-     - 0.564%
+     - FIGURE-076
+     - FIGURE-076
+     - FIGURE-076
 
-The worst segment is at 0.50 of the technology LEF's DC current density
-limit (the top's ``VDD``, Metal1 at cell pins), and the partition's worst is
-0.49 (``VSS``, Via1).
+The worst segment is at FIGURE-076 of the technology LEF's DC current
+density limit (FIGURE-076), and the partition's worst is FIGURE-076
+(FIGURE-076).
 
-Open for release 2.0: the top's worst ``VSS`` drop lies at the die's
-south-east corner. The south row's ``VSS`` rail takes vias only in the top
-region and the channels, because a TopVia1 there would need a TopMetal1 pad
-1.62 um from the partitions' TopMetal1, against the 1.64 um of spacing
-(run 062). The rail is to be fed along its length.
+Fed only from the channels and the top region, the south row's ``VSS``
+rail had given the top 0.481% of drop against 0.078% on ``VDD``, at the
+die's south-east corner (run 067). With the stubs the top's ``VSS`` drop
+came to 0.05% (run 072).
 
 Scan
 ~~~~
@@ -589,9 +616,17 @@ Estimates
   bench workload, with the SRAMs and, at the top, the partitions drawn at
   their supply pins as abstracts. The split of power between units is the
   plan's estimate from instance names.
-* The drivers and loads of the partition's ports come from the routed tops
-  of runs 063 and 064, not from run 067's, and the placement reports read
-  placement estimates (120.8 fF on a hop output, run 062).
+* The partition's output loads, 93 fF and 194 fF, are those of the routed
+  tops of runs 063 and 065, and its inputs keep the specification's
+  ``sg13g2_buf_4``. The contract check reads the top's routing stage
+  parasitics, and the placement report of the top reads placement
+  estimates.
+* A contract limit is that of the most loaded pin of its group, so a
+  smaller pin may see a slower edge than the partition's own check gave
+  it. Flat timing times every pin as it is driven.
+* The hop output budget is derived from the specification's limits on the
+  tree, but the hop hold budget and the timestamp input budget are summed
+  on the derivative's present tree (budget sheet).
 * The parasitics are the flow's own extraction, and the partition's Liberty
   views are timing models of its ports, written from its layout at each
   corner. The top's own sign-off times the partitions by these views, and
