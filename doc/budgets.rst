@@ -492,9 +492,11 @@ slower tree. Not counted is the uncertainty, which both partitions subtract
 while a flat hop carries it once, so a hop keeps another 0.2 ns in hand.
 
 The sender's own paths take far less than the 4.366 ns that the budget
-leaves them. The partition built with it keeps +1.952 ns on its register to
-output paths at placement and +1.566 ns routed, against +2.876 ns and
-+1.794 ns in run 067 with ``-max 1.9`` (run 069).
+leaves them. The partition of release 2.0 keeps +2.463 ns on its register
+to output paths at placement and +1.574 ns at the end of its flow, and
+flat, in the worst position, its hop outputs use 2.169 ns inside and its
+scan outputs 2.351 ns (run 076). Run 067, with ``-max 1.9``, kept
++2.876 ns and +1.794 ns.
 
 The partition's constraints load its outputs as the placed derivative top
 does in the worst position: 93 fF on a hop output and 194 fF on a scan
@@ -505,13 +507,13 @@ stands and flat timing covers the rest). Its inputs keep the specification's
 input to it. The top of run 067 drove the configuration, control and reset
 pins from a flop or a ``sg13g2_buf_1`` with 0.6 to 1.5 ns of transition, and
 loaded one scan output with 243 fF. The top now keeps to the partition's
-contract below.
+contract below in every group but the timestamps, whose pins the flow's
+``sg13g2_buf_1`` port buffers give up to 0.131 ns at slow against 0.054 ns
+(run 076). That group stays open, and flat timing covers it.
 
 Flat timing across both levels of the derivative, function mode, slack in ns
-by path group, the worst of the four positions. The figures are run 069's
-partition on the routed top of run 067, whose tree was balanced to run
-067's partition, so the top's own paths are left out here (run 067 gave
-them +0.333 ns and +0.023 ns):
+by path group, the worst of the four positions, on the final top of
+release 2.0 (run 076):
 
 .. list-table::
    :header-rows: 1
@@ -523,34 +525,46 @@ them +0.333 ns and +0.023 ns):
      - Hold, fast
    * - register to register
      - 6.466 ns
-     - 6.106 ns
-     - +0.360
-     - +0.073
+     - 6.458 ns
+     - +0.008
+     - +0.077
    * - input to register
      - 1.6 ns
-     - 1.350 ns
-     - +1.973
-     - +0.212
+     - 1.386 ns
+     - +1.410
+     - +0.360
    * - timestamp input to register
      - 3.266 ns
-     - 2.341 ns
-     - +1.064
-     - +0.477
+     - 2.387 ns
+     - +1.034
+     - +0.487
    * - scan input to register
      - 1.6 ns
-     - 1.374 ns
-     - +1.906
-     - +0.271
+     - 1.133 ns
+     - +1.773
+     - +0.325
    * - register to output
      - 4.366 ns
-     - 2.348 ns
-     - +1.365
-     - +0.673
+     - 2.169 ns
+     - +1.340
+     - +0.753
    * - register to scan output
      - 4.366 ns
-     - 2.835 ns
-     - +1.103
-     - +0.888
+     - 2.351 ns
+     - +1.117
+     - +0.918
+   * - the top's own paths
+     -
+     -
+     - +0.427
+     - +0.057
+
+The partition's own register paths keep the least, +0.008 ns at slow on
+the three-bank readout sum (``u_histogram.g_lane[0].u_bank.read_data`` to
+``u_histogram.hist_read_data``), which the partition's flow alone closed
+at +0.141 ns. The top's worst setup is ``aresetn`` into
+``u_crossing.aclock_reset_q`` and its worst hold the ``res_data[24]``
+output at fast.
 
 ``make mda3-flat-timing`` writes the whole table for every position, mode
 and corner.
