@@ -493,16 +493,25 @@ paths at slow from 0.503 ns (release 1.x's settings) to 0.419 ns (run 061;
 release 1.x's partition: 0.464 ns). The partition of run 065, which also
 splits any clock net that the SRAM clock advance would load beyond eight
 pins, reads 0.451 ns. The skew at the top, over every flop, SRAM and
-partition register, is 0.470 ns of the 0.6 ns at slow (run 067).
-The top's tree is chosen by the balance that delay buffers can
-reach at both corners. Every tree tried comes early against the
-partitions' registers, by about 1.5 times as much at slow as at fast, while
-each buffer stage of the top's tree slows by 2.3 to 2.7 times from fast to
-slow: it drives a long net whose capacitance the slow corner takes 12% over
-nominal and the fast one 12% under. Buffers can only split what is left
-between the corners, about 0.03 ns of the 0.05 ns limit at each, and the
-routed balance does that with a resized buffer near the tree's root
-(run 072).
+partition register, is 0.486 ns of the 0.6 ns at slow in release 2.0
+(run 076; run 067: 0.470 ns).
+
+The top's tree is chosen by the balance that delay buffers can reach at
+both corners. Every tree tried comes early against the partitions'
+registers, by 1.8 to 2.0 times as much at slow as at fast at the tree stage
+of release 2.0 (run 076), while each buffer stage of the top's tree slows
+by 2.3 to 2.7 times from fast to slow: it drives a long net whose
+capacitance the slow corner takes 12% over nominal and the fast one 12%
+under. A delay buffer adds about 2.4 times as much at slow as at fast
+(run 072), so buffers can only split between the corners what is left, the
+slow miss less 2.4 times the fast one. Over the nine trees tried for
+release 2.0 that gap is 0.081 to 0.119 ns, and the kept tree
+(``sg13g2_buf_16`` in clusters of 7) has the smallest. The routed balance
+resized one delay buffer to ``sg13g2_buf_2`` and left the top's flops
+0.017 ns late at slow and 0.018 ns early at fast, of the 0.05 ns limit
+(run 076). On the partition with run 069's unit regions, whose tree needed
+inverters, the gap was 0.16 to 0.18 ns, and no top tree met the limit at
+both corners (run 075).
 
 Grid
 ~~~~
@@ -516,7 +525,9 @@ clear of the partition, with the vias of a channel strap. A stub keeps 3 um
 from the pins above and below the row, whose routes cross the rail, so the
 dense groups of timestamp pins leave up to 242 um of rail unfed. Fed only
 from the channels, the rail had given 0.481% of drop at the top against
-0.078% on VDD (run 067); with the stubs it gives 0.05% (run 072).
+0.078% on VDD (run 067). With the stubs it gave 0.05% (run 072), and the
+release build's sign-off gives FIGURE-076 on VSS and FIGURE-076 on VDD
+(run 076). Its grid has the same 83 stubs and the same 20 unfed columns.
 
 Power
 ~~~~~
