@@ -486,8 +486,9 @@ position, mode and corner. Three fixes failed. Buffers sized to the limit
 needed about 1,000 um of the south row for 745 um of pins (run 070). No
 cell at all met the limit, but sign-off's ``port_buffers`` check fails a
 port that meets logic with no buffer between (run 071). An
-``sg13g2_buf_4`` under each pin shorted timestamp nets in the trial route,
-since the pins stand 1.92 um apart in places. The item is listed in
+``sg13g2_buf_4`` under each pin, where the pins stand 1.92 um apart in
+places, left timestamp nets touching each other's metal in the trial route
+of the clock tree stage. The item is listed in
 ``signoff/pending``, and the contract check reports the group as open
 rather than failed. Flat timing times these pins as they are driven and
 gives them +1.034 ns of setup at slow and +0.487 ns of hold at fast.
