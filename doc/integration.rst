@@ -551,8 +551,9 @@ The top's grid is release 1.x's on the larger die. Horizontal TopMetal2
 straps 6 um wide on a 40 um pitch for each net run the full width of the die
 and are its supply pins, which the chip's grid joins at the west and east
 edges. A pair of 2 um straps near the south edge feeds the row of cells
-along it, and another near the north edge feeds the north strip. The top region, the channels and the north strip have Metal1 rails
-and TopMetal1 straps 6 um wide on a 60 um pitch (4 um in release 1.x).
+along it, and another near the north edge feeds the north strip. The top
+region, the channels and the north strip have Metal1 rails and TopMetal1
+straps 6 um wide on a 60 um pitch (4 um in release 1.x).
 The partition's supply pins are vertical TopMetal1 straps, 21 of ``VDD``
 and 20 of ``VSS``, 4 um wide and the full height of the partition, 75 um
 apart for each net. The top joins them from each TopMetal2 strap that
