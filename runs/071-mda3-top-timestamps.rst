@@ -204,3 +204,23 @@ What failed or was not run
 * The comment in the floorplan script that keeps the south edge row for the
   timestamp port buffers still stands; the row now holds other cells only.
 * The partition was not rebuilt; the top was built once.
+
+A third way, tried for the release
+----------------------------------
+
+With the port buffers back, each timestamp port buffer was made an
+``sg13g2_buf_4`` and put on the free site of the south row nearest its pin
+(a patch of ``partition_ports.tcl``, not committed). Placement took all 780,
+but where the pins stand 1.92 um apart the 3.84 um cells were pushed along
+the row, and their port wires ran along the channel. The clock stage's
+trial route then stopped on the extraction:
+
+.. code-block:: text
+
+   [WARNING RCX-0572] Net ts0_count[48] touches metal of another net.
+   [ERROR RCX-0577] 604 faults of the layout; no parasitics are kept.
+
+So release 2.0 keeps the flow's ``sg13g2_buf_1`` port buffers and lists the
+timestamps' edge at the partition pins in ``signoff/pending`` (run 076).
+A cell strong enough under every pin needs a second row in the south edge
+channel.
