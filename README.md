@@ -107,13 +107,15 @@ steps each one runs are described in `tools/README.rst`.
     make mda3_channel-finish mda3_channel-views # MDA3's partition to GDS and its views
     make mda3_top-finish                        # MDA3's top to the merged GDS
     make mda3-flat-timing                       # MDA3's own checks: mda3-NAME runs NAME in its tree
+    make mda3-contract                          # the partitions' port contract on the routed MDA3 top
+    make mda3-mutant-checks                     # proofs and bench runs of MDA3's surviving mutants
     make handoff                                # hand-off views of release 2.0 in build/handoff
     make mda_channel-finish mda_channel-views   # release 1.x's partition to GDS and its views
     make mda_top-finish                         # release 1.0's top to the merged GDS
     make mda_top_eco-finish                     # release 1.1's top, the ECO on release 1.0's top
     make mda_top_eco-checks                     # the project's own checks of release 1.1's top
     make handoff-1.1                            # hand-off views of release 1.1 in build/handoff-1.1
-    make signoff                                # every level from its sources, sign-off and own checks
+    make signoff                                # every level from its sources, sign-off and own checks, release 1.x and MDA3 side by side
     RECORD=1 make signoff                       # the same, writing the sign-off figures to runs/signoff.csv
 
 `build/` holds every product; it is not committed. The hand-off views, the
@@ -140,9 +142,10 @@ top, a four-state simulation after reset, a scan shift through every chain,
 and the equivalence of each level's last netlist with its RTL. MDA3's
 pipeline derives its sources and runs the model's self-test at three lanes,
 the function checks at both levels, the partition's flow to GDS and views,
-the top's flow through detailed routing, the early sign-off of each placed
-level, the floorplan, slack and router checks, the four-state simulation
-and the equivalence of both levels. It ends with a line
+the mutant survivor checks, the top's flow through detailed routing, the
+early sign-off of each placed level, the partitions' port contract on the
+routed top, the floorplan, slack and router checks, the four-state
+simulation and the equivalence of both levels. It ends with a line
 `N passed, N failed, N minutes`; the budget is 60 minutes, and
 `runs/ci_times.csv` keeps each landing's time.
 A dry run on a clean clone of `4d9c53d` with an empty HOME took 28 minutes
