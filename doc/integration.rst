@@ -570,9 +570,9 @@ keeps 3 um from the pins above and below the row, so 20 columns under the
 dense groups of timestamp pins have none, and the longest unfed run of
 rail is 242 um.
 
-The block draws FIGURE-076 mW at the typical corner on the bench workload,
-FIGURE-076 mW in each partition and FIGURE-076 mW in the top's own logic,
-which is FIGURE-076 mA on each rail at 1.2 V. The plan (section on MDA3,
+The block draws 314.0 mW at the typical corner on the bench workload,
+70.2 mW in each partition and 33.1 mW in the top's own logic, which is
+262 mA on each rail at 1.2 V (run 076). The plan (section on MDA3,
 Power) splits run 067's 307.7 mW by unit. Static drop and current density,
 both levels' sign-off drop runs:
 
@@ -584,17 +584,17 @@ both levels' sign-off drop runs:
      - Top
      - Both levels, limit 3%
    * - ``VDD``
-     - FIGURE-076
-     - FIGURE-076
-     - FIGURE-076
+     - 0.052%
+     - 0.069%
+     - 0.121%
    * - ``VSS``
-     - FIGURE-076
-     - FIGURE-076
-     - FIGURE-076
+     - 0.084%
+     - 0.047%
+     - 0.131%
 
-The worst segment is at FIGURE-076 of the technology LEF's DC current
-density limit (FIGURE-076), and the partition's worst is FIGURE-076
-(FIGURE-076).
+The top's worst segment is at 0.39 of the technology LEF's DC current
+density limit (``VDD``, Metal1 at cell pins), and the partition's worst is
+0.62 (``VSS``, Via1), both in run 076.
 
 Fed only from the channels and the top region, the south row's ``VSS``
 rail had given the top 0.481% of drop against 0.078% on ``VDD``, at the

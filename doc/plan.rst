@@ -526,7 +526,7 @@ from the pins above and below the row, whose routes cross the rail, so the
 dense groups of timestamp pins leave up to 242 um of rail unfed. Fed only
 from the channels, the rail had given 0.481% of drop at the top against
 0.078% on VDD (run 067). With the stubs it gave 0.05% (run 072), and the
-release build's sign-off gives FIGURE-076 on VSS and FIGURE-076 on VDD
+release build's sign-off gives 0.047% on VSS and 0.069% on VDD
 (run 076). Its grid has the same 83 stubs and the same 20 unfed columns.
 
 Power

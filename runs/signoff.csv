@@ -2,37 +2,37 @@ name,figure,value
 mda3_channel,bench_cycles,17844
 mda3_channel,bench_events_per_cycle,3
 mda3_channel,bench_result_interval_cycles,128
-mda3_channel,cell_area_um2,902267
+mda3_channel,cell_area_um2,904531
 mda3_channel,core_area_um2,2.08078e+06
 mda3_channel,die_area_um2,2.10375e+06
 mda3_channel,excepted_endpoints,0
 mda3_channel,exceptions,4
-mda3_channel,hold_slack_ns,0.063031
+mda3_channel,hold_slack_ns,0.070696
 mda3_channel,period_ns,6.666
-mda3_channel,power_mw,69.4249
-mda3_channel,setup_slack_ns,0.379623
+mda3_channel,power_mw,70.2186
+mda3_channel,setup_slack_ns,0.039952
 mda3_channel,synth_cells,48262
 mda3_channel,timed_endpoints,27128
-mda3_channel,wire_length_um,3.22659e+06
+mda3_channel,wire_length_um,3.51594e+06
 mda3_top,bench_cycles,4883
 mda3_top,bench_events_per_cycle,3
 mda3_top,bench_lanes,3
 mda3_top,bench_result_interval_cycles,128
 mda3_top,bench_traffic_end_ns,32417
 mda3_top,bench_traffic_start_ns,2926
-mda3_top,cell_area_um2,470322
+mda3_top,cell_area_um2,485914
 mda3_top,core_area_um2,1.00587e+07
 mda3_top,die_area_um2,1.0146e+07
 mda3_top,excepted_endpoints,0
 mda3_top,exceptions,4
-mda3_top,hold_slack_ns,0.093729
+mda3_top,hold_slack_ns,0.079707
 mda3_top,lane_throughput,1
 mda3_top,period_ns,6.666
-mda3_top,power_mw,307.726
-mda3_top,setup_slack_ns,0.334697
-mda3_top,synth_cells,22126
+mda3_top,power_mw,314.035
+mda3_top,setup_slack_ns,0.409912
+mda3_top,synth_cells,22125
 mda3_top,timed_endpoints,17524
-mda3_top,wire_length_um,1.96116e+06
+mda3_top,wire_length_um,2.05815e+06
 mda_channel,bench_cycles,17844
 mda_channel,bench_events_per_cycle,1
 mda_channel,bench_result_interval_cycles,128

@@ -17,7 +17,7 @@ files and the patches in `mda3/` (plan, section on MDA3). Releases 1.0 and
 build from this checkout, and their figures and notes are in the release
 document (`doc/releases.rst`).
 
-![Routed MDA3 top, 7,120 x 1,425 um, with the four partitions (run 067)](doc/images/mda3_top.png)
+![Routed MDA3 top, 7,120 x 1,425 um, with the four partitions (run 076)](doc/images/mda3_top.png)
 
 The documents are in `doc/`: the plan (`plan.rst`), the interface
 specification (`interface.rst`), the budget sheet (`budgets.rst`), integration
@@ -28,70 +28,87 @@ refer to `runs/runs.csv` and its records.
 
 ## Release 2.0
 
-Release 2.0 is not released yet. Both levels gave SIGNOFF PASS, with every
-own check passing, in run 067: one build of commit `4a32f4f`, judged level by
-level. No `make signoff` from a clean checkout has run on it yet. The RTL is
-frozen at `4a32f4f` (release 1.1's with `LANES` = 3), and a later RTL change
-needs its reason from a report, a review or a failing test.
+Release 2.0 is MDA3, signed off on commit `b775f77`. One `RECORD=1 make
+signoff` on a clean checkout of that commit (run 076) gave SIGNOFF PASS at
+all five configurations (`mda_channel`, `mda_top`, `mda_top_eco`,
+`mda3_channel`, `mda3_top`), every own check of both families passed, and
+release 1.0's and 1.1's final DEFs came out with run 056's checksums. The
+commits after `b775f77` change only documents, run records and
+`runs/signoff.csv`. The RTL is frozen at `4a32f4f` (release 1.1's with
+`LANES` = 3), and a later RTL change needs its reason from a report, a
+review or a failing test.
 
-| Target | Limit | MDA3 | Run, commit |
+| Target | Limit | MDA3 | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (29 checks), DRC and LVS clean | 067, `4a32f4f` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (30 checks), DRC and LVS clean on the merged GDS | 067, `4a32f4f` |
-| Outline | 5:1, fixed at RTL freeze | 7,120 x 1,425 um (10.15 mm2); partition 1,530 x 1,375 um | 058, 062 (RTL `6793fe6`) |
-| Lanes, events per cycle per lane, result interval | 3, at least 0.999, at most 128 cycles | 3, 1.0, 128 (bench workload) | 067, `4a32f4f` |
-| Partition cells | about 47,000 planned | 48,262 synthesized, 58,362 routed | 057 (`6793fe6`), 067 |
-| Top cells | about 22,000 planned | 22,126 synthesized, 28,515 routed | 067, `4a32f4f` |
-| Partition utilization | 62% start | 55.9% at the floorplan, 62.1% routed | 065 (RTL `6793fe6`) |
-| Setup, slow, extracted, 5% OCV, 0.2 ns | not negative | partition +0.315 ns, top +0.335 ns, both modes | 067, `4a32f4f` |
-| Hold, 50 ps | not negative | partition +0.057 ns, top +0.094 ns, every corner | 067, `4a32f4f` |
-| Flat setup and hold across both levels | not negative in every mode and corner | setup +0.312 ns (inside the partitions), top's own +0.333 ns; hold +0.023 ns (`res_data` at fast) | 067, `4a32f4f` |
-| Insertion delay | at most 5.1 ns | 2.290 ns (slow), 0.960 ns (fast) | 067, `4a32f4f` |
-| Tap arrivals | within 100 ps | 19 ps (slow), 7 ps (fast) | 067, `4a32f4f` |
-| Skew | at most 0.6 ns | 0.470 ns (slow), 0.213 ns (fast) | 067, `4a32f4f` |
-| Top tree against the partitions' registers | within 0.05 ns | 0.016 ns (slow), 0.039 ns (fast) | 067, `4a32f4f` |
-| Hold buffers | under 2% of cell area a level | 1.22% partition, 1.46% top | 067, `4a32f4f` |
-| Static IR drop | 1.5% a level | VDD 0.068% + 0.078% = 0.146%, VSS 0.083% + 0.481% = 0.564% (estimates: typical power, SRAMs and partitions by their abstracts) | 067, `4a32f4f` |
-| DC current density | within the LEF's limits | at most 0.50 of the limit (top, VDD, Metal1 at cell pins) | 067, `4a32f4f` |
-| Coverage | 90% of lines and branches | 99.41% and 98.50% (top), 99.37% and 98.68% (partition) | 067, `4a32f4f` |
-| Mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20, partition 26 of 30 and 18 of 20 | 067, `4a32f4f` |
-| Power | (reported) | 307.7 mW in all, 69.1 mW a partition (typical, workload, an estimate); the plan gives it by unit | 067, `4a32f4f` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (29 checks), DRC and LVS clean | 076 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (30 checks), DRC and LVS clean on the merged GDS | 076 |
+| Outline | 5:1, fixed at RTL freeze | 7,120 x 1,425 um (10.15 mm2); partition 1,530 x 1,375 um | 058, 062 |
+| Lanes, events per cycle per lane, result interval | 3, at least 0.999, at most 128 cycles | 3, 1.0, 128 (bench workload) | 076 |
+| Partition cells | about 47,000 planned | 48,262 synthesized, 58,284 routed | 057, 076 |
+| Top cells | about 22,000 planned | 22,125 synthesized, 28,533 routed | 076 |
+| Setup, slow, extracted, 5% OCV, 0.2 ns | not negative | partition +0.040 ns, top +0.410 ns, both modes | 076 |
+| Hold, 50 ps | not negative | partition +0.071 ns, top +0.080 ns, every corner | 076 |
+| Flat setup and hold across both levels | not negative in every mode and corner | setup +0.008 ns (inside the partitions), top's own +0.427 ns; hold +0.057 ns (`res_data` at fast) | 076 |
+| Partition port contract at the top | within the partition's constraints | met by every group in every position, mode and corner except the timestamps (open, below) | 076 |
+| Insertion delay | at most 5.1 ns | 2.520 ns (slow), 1.052 ns (fast) | 076 |
+| Tap arrivals | within 100 ps | 1 ps (slow), 1 ps (fast) | 076 |
+| Skew | at most 0.6 ns | 0.486 ns (slow), 0.229 ns (fast) | 076 |
+| Top tree against the partitions' registers | within 0.05 ns | 0.017 ns (slow), 0.018 ns (fast) | 076 |
+| Hold buffers | under 2% of cell area a level | 1.33% partition, 1.51% top | 076 |
+| Static IR drop | 1.5% a level | VDD 0.052% + 0.069% = 0.121%, VSS 0.084% + 0.047% = 0.131% (estimates: typical power, SRAMs and partitions by their abstracts) | 076 |
+| DC current density | within the LEF's limits | at most 0.62 of the limit (partition, VSS, Via1) | 076 |
+| Coverage | 90% of lines and branches | 99.41% and 98.50% (top), 99.37% and 98.68% (partition) | 076 |
+| Mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20, partition 26 of 30 and 18 of 20 | 076 |
+| Power | (reported) | 314.0 mW in all, 70.2 mW a partition (typical, workload, an estimate); the plan gives it by unit | 076 |
 
-Closed: the plan's sizes and the outline (runs 057, 058, 062), a partition
-that routes clean with three 45 um bank channels (runs 059 to 061, 065), the
-top with its H-tree found by query, the grid sized for the derivative's
-power and the partition stages placed for both cycles (runs 062, 063), every
-own check on both levels (run 067), the cause of the power over the plan's
-estimate by unit with a corrected estimate (plan, section on MDA3), the
-hand-off views (`make handoff`, packaged from run 067's build) and the
-integration notes (section on the three-lane derivative). The review findings D1 to D4 each name their run in
-`doc/design_review.rst`.
+Closed for release 2.0 (runs 069 to 076):
 
-Open for the release:
+- The top buffers every partition input that it drives (a pair beside each
+  pin) and every partition output (one buffer at the pin), so the
+  partitions see the budget's `sg13g2_buf_4` edge and their constrained
+  loads in every position (run 070).
+- `make mda3-contract` and `make mda3-flat-timing` check drive and load at
+  every partition pin by group and position against the partition's
+  constraints; run 067's top fails it (run 070).
+- The hop output budget is derived from the specification's tree limits
+  (`-max 2.3` ns) and the partition is rebuilt on it (run 069).
+- The south row's VSS rail is fed every 60 um by TopMetal1 stubs, and the
+  top's VSS drop fell from 0.481% to 0.047% (runs 072, 076).
+- The tree balance's cause is in the plan, and the balance is 0.017/0.018 ns
+  (runs 072, 075, 076).
+- Unit regions in the partition's placement were tried and not kept: they
+  cut wire by 7% but needed a tree that broke the top's balance; the plan
+  records the placement as it is (runs 069, 075).
+- Of the eleven surviving mutants, two are proved equivalent and two are
+  caught by the partition's bench; the other seven stay with their reasons
+  (run 073, `make mda3-mutant-checks`).
+- Power over the plan's estimate is explained by unit, with a corrected
+  estimate (plan, section on MDA3; run 074).
+- The hand-off views of release 2.0 (`make handoff`) and the integration
+  notes' section on MDA3.
 
-- one `RECORD=1 make signoff` from a clean checkout of the release commit,
-  with SIGNOFF PASS at all five configurations;
-- the partition inputs, which the top drives with 1.0 to 1.5 ns of slew
-  where the partition is built for the budget's `sg13g2_buf_4`, and its
-  outputs, one of which a top build loaded with 235 fF against 194 fF;
-- a check in flat timing that each pin group in each position keeps to the
-  partition's constraints;
-- the hop output budget, which holds on this tree (1.88 ns within 1.9 ns)
-  but not at the specification's 100 ps of tap spread (1.96 ns);
-- the south row's VSS rail, fed only in the top region and the channels,
-  which gives the top's worst VSS drop (0.481%) at the die's south-east
-  corner;
-- the top tree's balance, which keeps 0.011 ns at fast;
-- the partition's placement, which differs from the plan (the lanes do not
-  sit above their timestamp pins, and some of banks 0 and 1's logic lies in
-  the SRAM column's channels);
-- five surviving mutants of the top and six of the partition, for which run
-  067 gives reasoning, not proof.
+Open:
 
-`signoff/pending` lists only the two levels' hold at placement, before hold
-repair. Not run on MDA3: the kit's density rules (the sign-off DRC notes
-that density was not checked, and no fill beyond filler cells is drawn),
-power at other corners than typical, and the stricter antenna deck that the
+- The timestamps' edge at the partition pins: the top's `sg13g2_buf_1`
+  port buffers give up to 0.131 ns at slow against the contract's 0.054 ns.
+  A buffer pair at each pin did not fit the south row (run 070), no cell at
+  all failed sign-off's port_buffers check (run 071), and an
+  `sg13g2_buf_4` at each pin shorted in the trial route (run 071). It needs
+  a second row in the south edge channel. `signoff/pending` lists it, and
+  flat timing keeps these paths at +1.03 ns of setup and +0.49 ns of hold.
+- Thin: the partition's register-to-register paths keep +0.040 ns in its
+  sign-off and +0.008 ns in flat timing (a histogram bank's read into the
+  readout sum), where run 067's partition kept +0.315 ns; the partition
+  with unit regions kept +0.360 ns flat but is not released (above).
+- The hop hold budget and the timestamp input budget are still summed on
+  today's tree; for any tree within the specification they would need
+  0.36 ns and 3.68 ns (run 069).
+- `signoff/pending` also lists the four levels' hold at placement, before
+  hold repair.
+
+Not run on MDA3: the kit's density rules (the sign-off DRC notes that
+density was not checked, and no fill beyond filler cells is drawn), power
+at other corners than typical, and the stricter antenna deck that the
 sign-off help describes.
 
 ## Tools
