@@ -33,8 +33,8 @@ signoff` on a clean checkout of that commit (run 076) gave SIGNOFF PASS at
 all five configurations (`mda_channel`, `mda_top`, `mda_top_eco`,
 `mda3_channel`, `mda3_top`), every own check of both families passed, and
 release 1.0's and 1.1's final DEFs came out with run 056's checksums. The
-commits after `b775f77` change only documents, run records and
-`runs/signoff.csv`. The RTL is frozen at `4a32f4f` (release 1.1's with
+commits after `b775f77` change only documents, pictures, run records,
+`runs/ci_times.csv` and `runs/signoff.csv`. The RTL is frozen at `4a32f4f` (release 1.1's with
 `LANES` = 3), and a later RTL change needs its reason from a report, a
 review or a failing test.
 
@@ -165,7 +165,6 @@ routed top, the floorplan, slack and router checks, the four-state
 simulation and the equivalence of both levels. It ends with a line
 `N passed, N failed, N minutes`; the budget is 60 minutes, and
 `runs/ci_times.csv` keeps each landing's time.
-A dry run on a clean clone of `4d9c53d` with an empty HOME took 28 minutes
-(36 passed, 0 failed); one on `4a32f4f`, with MDA3's function checks at the
-end of release 1.x's pipeline, took 38.
+A dry run on a clean clone of `d1b2633` with an empty HOME took 39 minutes
+(38 passed, 0 failed), beside the release sign-off run on the same machine.
 
