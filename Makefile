@@ -233,7 +233,7 @@ endef
 # top is laid out against the partition's own views rather than the
 # provisional abstract. Release 1.1's top is the ECO on that top's final
 # database. handoff-1.1-package then copies the views of that build and
-# writes the manifest. Release 2.0's hand-off, make handoff, is MDA3's.
+# writes the manifest. Release 2.1's hand-off, make handoff, is MDA3's.
 HANDOFF_1_1 := $(BUILD)/handoff-1.1
 TOP_CORNERS := slow typical fast
 

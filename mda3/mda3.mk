@@ -54,7 +54,7 @@ mda3-power-by-unit:
 	    $$(for lib in $(MDA3_POWER_SIGNOFF)/$$level/power/macro*.lib; do echo --liberty $$lib; done) || exit 1; \
 	done
 
-# Hand-off of release 2.0, MDA3
+# Hand-off of release 2.1, MDA3
 # The partition is built first and the top in a make of its own against the
 # partition's own views, as for release 1.1. The constraints and the H-tree
 # script are the derived tree's, which carry the derivative's patches.
@@ -87,7 +87,7 @@ MDA3_HANDOFF_VIEWS := \
   $(MDA3_TOP)/htree.tcl:$(MDA3_SRC)/flow/$(MDA3_TOP)/htree.tcl:mda3-sources
 
 handoff-package: $(MDA3_SRC)/applied
-	$(call handoff_package,$(MDA3_HANDOFF),2.0 (MDA3),$(MDA3_HANDOFF_VIEWS))
+	$(call handoff_package,$(MDA3_HANDOFF),2.1 (MDA3),$(MDA3_HANDOFF_VIEWS))
 
 # Mutant survivors of the sign-off draws, each with the mutated copy of its
 # module in mda3/mutants: an equivalence proof against the original, or a

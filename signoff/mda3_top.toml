@@ -86,6 +86,12 @@ load_ff = 10.0
 name = ["u_readout.g_bank*.u_sram.u_macro/A_DOUT*"]
 reason = "the flow platform's Liberty gives these outputs a capacitance limit of 6.4e-14 pF, which is 64 fF written in farads; the constraints hold the pins to 64 fF"
 
+# Release 2.1's power target, on the workload at typical (the partitions at
+# their own runs' figures)
+[[goal]]
+figure = "power_mw"
+max = 290
+
 # Scan, added in layout
 [[inserted]]
 hold = { scan_en = 0 }
