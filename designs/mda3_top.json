@@ -12,9 +12,9 @@
     "rtl/channel/divider.sv",
     "rtl/channel/dump_sequencer.sv",
     "rtl/channel/event_lanes.sv",
-    "rtl/channel/histogram_bank.sv",
+    "build/mda3/src/rtl/channel/histogram_bank.sv",
     "rtl/channel/histogram_binning.sv",
-    "rtl/channel/histogram_unit.sv",
+    "build/mda3/src/rtl/channel/histogram_unit.sv",
     "rtl/channel/hop_receiver.sv",
     "rtl/channel/lane_accumulator.sv",
     "rtl/channel/lane_datapath.sv",
