@@ -79,3 +79,18 @@ TOP_SCAN_DIR ?= $(TOP_BUILD)/scan_shift
 
 $(TOP)-scan-shift: $(TOP_SCAN_NETLIST) $(CH_SCAN_NETLIST) $(SCAN_CELL_MODELS) tb/scan_shift_tb.sv scripts/scan_harness.py
 	$(call scan_shift,$(TOP),$(TOP_SCAN_DIR),$(TOP_SCAN_NETLIST) $(CH_SCAN_NETLIST))
+
+# Histogram bank unit testbench, run here on release 1.x's RTL and with
+# make mda3-histogram-bank-unit on the derived tree. The derivative's bank
+# skips reads and writes by its pipeline stages, release 1.x's skips only the
+# read that meets the write of the hit in capture.
+BANK_SKIP := $(if $(filter mda3_%,$(CH)),stages,capture)
+BANK_UNIT_DIR := $(CH_BUILD)/unit
+
+.PHONY: histogram-bank-unit
+histogram-bank-unit:
+	@mkdir -p $(BANK_UNIT_DIR)
+	@echo "histogram bank unit testbench, $(BANK_SKIP) skips > $(BANK_UNIT_DIR)/histogram_bank.log"
+	@$(SIM_RUN) -f tb/unit/histogram_bank_tb.f --top histogram_bank_tb --seed 1 +skip=$(BANK_SKIP) \
+	  > $(BANK_UNIT_DIR)/histogram_bank.log 2>&1; \
+	$(call sim_verdict,$(BANK_UNIT_DIR)/histogram_bank.log,BENCH)
