@@ -37,11 +37,11 @@
     "rtl/top/partition_stage.sv",
     "rtl/top/phase_multiplier.sv",
     "rtl/top/phase_pipeline.sv",
-    "rtl/top/readout_buffer.sv",
+    "build/mda3/src/rtl/top/readout_buffer.sv",
     "build/mda3/src/rtl/top/register_file.sv",
-    "rtl/top/result_merge.sv",
-    "rtl/top/result_receiver.sv",
-    "rtl/top/subgate_sequencer.sv"
+    "build/mda3/src/rtl/top/result_merge.sv",
+    "build/mda3/src/rtl/top/result_receiver.sv",
+    "build/mda3/src/rtl/top/subgate_sequencer.sv"
   ],
   "clocks": [
     {
