@@ -98,3 +98,28 @@ MDA3_MUTANT_PATCHES := $(sort $(wildcard mda3/mutants/*.patch))
 .PHONY: mda3-mutant-checks
 mda3-mutant-checks: $(MDA3_SRC)/applied
 	@THREADS=$(THREADS) tools/mutant_check.sh $(MDA3_SRC) $(BUILD)/mda3/mutants $(MDA3_MUTANT_PATCHES)
+
+# Clock gating by unit: flops behind a gate, and each gate's enable rate on
+# the workload run of the level's bench, counted by the simulator with a
+# probe bound into the clock gate wrapper. MDA3_GATING_NETLIST names another
+# netlist of the level (synth by default, or final).
+MDA3_GATING := $(BUILD)/mda3/gating
+MDA3_GATING_NETLIST ?= synth
+MDA3_GATING_LEVELS ?= mda3_top mda3_channel
+
+.PHONY: mda3-gating-report
+mda3-gating-report: $(MDA3_SRC)/applied
+	@mkdir -p $(MDA3_GATING)
+	@for level in $(MDA3_GATING_LEVELS); do \
+	  python3 scripts/gating_report.py sources designs/$$level.json > $(MDA3_GATING)/$$level.f || exit 1; \
+	  $(SIM_RUN) +define+FUNCTIONAL -f $(MDA3_GATING)/$$level.f $(SIM_CLOCK_GATE_MODEL) $(SIM_SRAM_MODELS) \
+	    scripts/gate_activity.sv --top $${level}_tb --seed 1 +test=workload +cases=tests/cases/mda3 +period_ns=6.666 \
+	    > $(MDA3_GATING)/$$level.log 2>&1; \
+	  if [ $$? -ne 0 ] || ! grep -q 'BENCH PASS' $(MDA3_GATING)/$$level.log; then tail -15 $(MDA3_GATING)/$$level.log; exit 1; fi; \
+	  echo "$$level, $(BUILD)/$$level/$(MDA3_GATING_NETLIST)/$$level.v"; \
+	  python3 scripts/gating_report.py report --netlist $(BUILD)/$$level/$(MDA3_GATING_NETLIST)/$$level.v \
+	    --activity $(MDA3_GATING)/$$level.log --clock clk=150 --clock aclk=75 --scan \
+	    --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    > $(MDA3_GATING)/$$level.rpt; \
+	  status=$$?; cat $(MDA3_GATING)/$$level.rpt; [ $$status -eq 0 ] || exit 1; \
+	done
