@@ -171,6 +171,7 @@ def report(arguments):
         with open(arguments.liberty) as file:
             liberty = file.read()
     energies = {}
+    gate_flops = defaultdict(int)
     for name, (cell, pins) in instances.items():
         if not FLOP_CELL.match(cell):
             continue
@@ -189,6 +190,7 @@ def report(arguments):
             rate = enabled / cycles
             entry["gated"] += 1
             entry["gates"].add(gate)
+            gate_flops[gate] += 1
         entry["enabled"] += rate
         if liberty is not None:
             placed = cell.replace("sg13g2_df", "sg13g2_sdf") if arguments.scan else cell
@@ -228,6 +230,12 @@ def report(arguments):
         line += f"{totals['saving']:>11.3f}"
     print(line)
 
+    if arguments.gates:
+        print(f"\n{'gate':<44}{'flops':>8}{'enable rate':>13}")
+        for gate in sorted(gates):
+            enabled, cycles = rates[gate]
+            print(f"{gate:<44}{gate_flops[gate]:>8}{100.0 * enabled / cycles:>12.2f}%")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -241,6 +249,7 @@ def main():
     table.add_argument("--clock", action="append", default=[], help="clock port and its frequency, NAME=MHZ")
     table.add_argument("--liberty", help="typical Liberty, for the clock-pin energy saved")
     table.add_argument("--scan", action="store_true", help="take each flop's energy from its scan twin, as placed")
+    table.add_argument("--gates", action="store_true", help="list every gate with its flops and enable rate")
     arguments = parser.parse_args()
     if arguments.command == "sources":
         sources(arguments.design)
