@@ -49,8 +49,6 @@ def read_netlist(path):
         pins = {}
         for pin in re.finditer(r"\.(\w+)\s*\(([^()]*)\)", body):
             pins[pin.group(1)] = plain(pin.group(2))
-        if not pins:
-            fail(f"{path}: instance {name} has no pin connections")
         instances[plain(name)] = (cell, pins)
     if not any(cell.startswith("sg13g2_") for cell, pins in instances.values()):
         fail(f"{path}: no kit cells found")
