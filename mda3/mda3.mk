@@ -37,6 +37,12 @@ mda3-congestion-map: $(BUILD)/mda3_channel/route/global.def scripts/congestion_m
 	python3 scripts/congestion_map.py --def $< --report $(BUILD)/mda3_channel/route/congestion.rpt \
 	  --lef $(MDA3_SRAM_LEFS) --out doc/images/mda3_channel_congestion.png
 
+# Ground feeds of the top's south row: every ground strap column above a
+# partition needs a TopMetal1 stub down to the row's VSS rail within 20 um
+.PHONY: mda3-south-feeds
+mda3-south-feeds: $(BUILD)/mda3_top/final/mda3_top.def $(BUILD)/mda3_channel/views/mda3_channel.lef scripts/south_feeds.py
+	python3 scripts/south_feeds.py --def $< --lef $(BUILD)/mda3_channel/views/mda3_channel.lef
+
 # Power of each level by unit and by kind, from the power runs of both
 # levels' sign-off. MDA3_POWER_SIGNOFF names another folder of such runs, and
 # MDA3_POWER_LEVELS other levels (release 1.x's, to compare).
