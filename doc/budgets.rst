@@ -651,24 +651,31 @@ micrometres of wire and 3.5 fF, whatever the placement of the rest. The
 buffers take the free sites nearest their pins and keep them, and the nets
 between them and the pins are kept from repair. Tied inputs get none.
 
-The timestamps are the one group that the top does not meet. Each
-``tsN_*`` port lies right under the partition pin that it feeds, across the
-10 um south edge channel, and the flow gives each port an ``sg13g2_buf_1``
-in the south row under the pins. That buffer gives the pins up to
-0.131 ns at slow against the group's 0.054 ns (run 076), and
-``signoff/pending`` lists the miss, so the check reports it as open. Three
-ways to meet the limit failed. A buffer pair at each pin, as for the other
-inputs, needed about 1,000 um of the south row for 745 um of pins in each
-position, and the last pairs landed up to 680 um from their pins
-(run 070). Joining each port to its pin with no cell met the limit
-(0.057 ns, run 071), but sign-off's electrical check wants a buffer or pad
-at every port and failed on the 780 timestamp ports. One ``sg13g2_buf_4``
-at each pin (3.84 um wide, against pins 1.92 um apart in places) was pushed
-along the row, and its long port wires shorted in the trial route of the
-clock stage. Meeting the limit needs a second row in the south edge
-channel, which means a new floorplan and a new feed for that row's ground
-rail. The slower edge costs the partition's timestamp paths little: in
-flat timing they keep +1.03 ns of setup and +0.49 ns of hold (run 076).
+The timestamps take one buffer a pin. The partition sets each lane's 65
+timestamp pins in runs 4.32 um apart (nine Metal4 tracks), and the top
+makes the port buffer of each ``tsN_*`` port an ``sg13g2_buf_4`` (3.84 um)
+and places it in the south row right under its pin. That buffer cannot give
+the edge of the ideal ``sg13g2_buf_4`` of the limit, which has no edge at
+its own input and no wire to the pin. The real one has the edge of the
+chip's driver over the edge channel at its input (0.034 ns at slow with no
+wire, 0.037 ns with 12 um), and a few micrometres of wire up to the pin. At
+the slow corner 0.04 ns at the input adds about 0.9 ps at the pin and each
+femtofarad of wire 1.45 ps, so at the group's most loaded pin a real buffer
+always stands a picosecond or two over the ideal one (0.0458 ns against
+0.0449 ns at ``ts_time[37]``, run 077). The partition's constraints
+therefore give the timestamps that buffer as it stands: an
+``sg13g2_buf_4`` with 0.04 ns at its input and 2 fF of wire (10 um) to the
+pin. The limits become 0.0487, 0.0308 and 0.0209 ns at slow, typical and
+fast, and the routed top gives 0.0458, 0.0283 and 0.0186 ns in every
+position (run 077), with at most 0.037 ns at a buffer's input and 1.2 fF
+on its output wire.
+
+Before release 2.1 the flow's ``sg13g2_buf_1`` port buffers gave the pins
+up to 0.131 ns at slow against 0.054 ns (run 076). A buffer pair at each
+pin needed about 1,000 um of the south row for 745 um of pins (run 070),
+no cell at all failed sign-off's check for a buffer at every port
+(run 071), and an ``sg13g2_buf_4`` under pins that stood 1.92 um apart was
+pushed along the row until its port wires shorted (run 071).
 
 ``make mda3-contract`` checks the contract on the routed top, with the
 parasitics of its routing stage, in both modes at slow, typical and fast.

@@ -476,22 +476,21 @@ The partition is built for the budget's ``sg13g2_buf_4`` at every input and
 for 93 fF (hop) and 194 fF (scan) on its outputs. The top puts an
 ``sg13g2_buf_4`` and then an ``sg13g2_buf_8`` beside every partition input
 that it drives and one ``sg13g2_buf_4`` beside every partition output, on
-642 pins, fixed on the free sites nearest them. Tied inputs take none. Every
-group but the timestamps keeps to the partition's contract in every
-position, mode and corner (``make mda3-contract``).
+642 pins, fixed on the free sites nearest them. Tied inputs take none.
 
-Open: the timestamp pins keep the flow's ``sg13g2_buf_1`` port buffers and
-see up to 0.131 ns of transition at slow against 0.054 ns, in every
-position, mode and corner. Three fixes failed. Buffers sized to the limit
-needed about 1,000 um of the south row for 745 um of pins (run 070). No
-cell at all met the limit, but sign-off's ``port_buffers`` check fails a
-port that meets logic with no buffer between (run 071). An
-``sg13g2_buf_4`` under each pin, where the pins stand 1.92 um apart in
-places, left timestamp nets touching each other's metal in the trial route
-of the clock tree stage. The item is listed in
-``signoff/pending``, and the contract check reports the group as open
-rather than failed. Flat timing times these pins as they are driven and
-gives them +1.034 ns of setup at slow and +0.487 ns of hold at fast.
+The timestamps enter on the partition's south edge in runs of Metal4 pins
+4.32 um apart, each lane over its third of the edge, with a gap of at least
+16.3 um centred on every ground column, every 60 um from 2.40 um in from
+the partition's west edge (east edge when mirrored). An integrator who
+feeds these pins from another top must leave those gaps to the ground
+stubs or give up the south row's feed there. Each ``tsN_*`` port of our
+top has an ``sg13g2_buf_4`` in the south row right under its pin, and the
+partition's constraints give these inputs that buffer with 0.04 ns at its
+input and 2 fF of wire to the pin (budget sheet, port contract at the top).
+Every group keeps to the partition's contract in every position, mode and
+corner (``make mda3-contract``, run 077): the timestamps see at most
+0.0458 ns at slow against 0.0487 ns, where release 2.0 gave them 0.131 ns
+against 0.054 ns.
 
 Clock
 ~~~~~
@@ -564,11 +563,13 @@ The south row lies in the 10 um edge channel, 2.22 um below the
 partitions, with its ``VSS`` rail on top. Each ground strap that a
 partition cuts gets a TopMetal1 stub from the south TopMetal2 pair down to
 that rail, 1.70 um clear of the partition, with the vias of a channel
-strap, so the rail is fed along its length. The 83 stubs below the
-partitions join the 17 feeds in the channels and the top region. A stub
-keeps 3 um from the pins above and below the row, so 20 columns under the
-dense groups of timestamp pins have none, and the longest unfed run of
-rail is 242 um.
+strap, so the rail is fed along its length. The stubs stand at the
+partition's own ground columns (above), which the timestamp pins leave
+free in all four positions: 102 stubs below the partitions join the 17
+feeds in the channels and the top region, every column is fed, and the
+longest unfed run of rail is 74 um (``make mda3-south-feeds``, run 077).
+In release 2.0, 20 columns under dense groups of timestamp pins had no
+stub and the longest unfed run was 248 um.
 
 The block draws 314.0 mW at the typical corner on the bench workload,
 70.2 mW in each partition and 33.1 mW in the top's own logic, which is
