@@ -24,13 +24,13 @@ sdc = ["build/mda3/src/constraints/mda3_channel/shift.sdc"]
 
 # Partition budgets by path group (the budget sheet), counted from the mean
 # clock arrival at the partition's registers. Function mode: 1.6 ns inside
-# for the inputs from the top and the hops, timestamps 3.4 ns outside with
-# 0.3 ns of hold met inside, hop and scan outputs 2.3 ns outside and launched
-# at least 0.4 ns after the clock.
+# for the inputs from the top and the hops, timestamps 3.68 ns outside with
+# 0.3 ns of hold met inside, hop and scan outputs 2.3 ns outside, hop outputs
+# launched at least 0.51 ns after the clock and scan outputs 0.4 ns.
 [[timing.port]]
 name = ["ts_*"]
 modes = ["func"]
-input_ns = [-0.3, 3.4]
+input_ns = [-0.3, 3.68]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -40,7 +40,14 @@ input_ns = [0.15, 5.066]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = ["res_in_ready", "res_out_valid", "res_out_last", "res_out_data*", "scan_out*"]
+name = ["res_in_ready", "res_out_valid", "res_out_last", "res_out_data*"]
+modes = ["func"]
+output_ns = [-0.51, 2.3]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_out*"]
 modes = ["func"]
 output_ns = [-0.4, 2.3]
 driver = "sg13g2_buf_4"
@@ -65,7 +72,7 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = ["res_in_ready", "res_out_valid", "res_out_last", "res_out_data*"]
 modes = ["shift"]
-output_ns = [-0.4, 25.7]
+output_ns = [-0.51, 25.7]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
