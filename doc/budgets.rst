@@ -409,22 +409,26 @@ top's own run by a few tens of picoseconds.
 Three-lane derivative
 ---------------------
 
-``mda3_channel`` keeps release 1.x's budgets by path group, and they are
-derived again here from the derivative's own routed trees. The partition's
+``mda3_channel`` keeps release 1.x's budgets by path group. Release 2.0
+summed them again on the derivative's own routed trees. The partition's
 tree is shorter than release 1.x's (mean register arrival 1.48 ns at slow,
 latest register 1.76 ns, run 061) and its branches at the top are about 20%
 longer, so the unshared clock path to the latest partition register stays at
 about 2.41 ns at slow. 5% late and early derate on both sides of a hop cost
 0.24 ns, and the taps of the routed derivative top lie 0.019 ns apart at
-slow and 0.007 ns at fast (run 067). So two partitions' registers may stand
-0.26 ns apart at slow and 0.12 ns at fast.
+slow and 0.007 ns at fast (run 067). So on that tree two partitions'
+registers stand up to 0.26 ns apart at slow and 0.12 ns at fast.
+
+A budget summed on one tree holds only for that tree, and the top's tree is
+rebuilt whenever either level changes. The three budgets that depend on it
+are therefore taken from the specification's limits on the tree, so that
+every top that meets those limits keeps them:
 
 * Hop output, outside: 2.3 ns in the function mode and 25.7 ns in scan
-  shift, for any top tree within the specification (below).
-* Timestamp input, outside: 3.0 ns from the specification, 0.02 ns of wire,
-  0.05 ns of hold uncertainty and 0.26 ns give 3.33 ns within ``-max 3.4``.
-* Hop hold: the 0.25 ns between the sender's -0.4 ns and the receiver's
-  0.15 ns covers 0.12 ns of skew and 0.05 ns of uncertainty at fast.
+  shift.
+* Timestamp input, outside: 3.68 ns.
+* Hop hold: 0.36 ns between the sender's -0.51 ns and the receiver's
+  0.15 ns.
 
 Hop output budget
 ~~~~~~~~~~~~~~~~~
@@ -511,60 +515,147 @@ contract below in every group but the timestamps, whose pins the flow's
 ``sg13g2_buf_1`` port buffers give up to 0.131 ns at slow against 0.054 ns
 (run 076). That group stays open, and flat timing covers it.
 
+Hop hold and timestamp budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hop hold and the timestamp input were last summed on the tree of
+run 067. We now take them from the same limits as the hop output, at the
+corner where each one binds.
+
+Hop hold binds at the fast corner, where the sender's clock is taken early
+and the receiver's late. The specification's 5.1 ns of insertion at slow is
+about 2.1 ns at fast (run 067's tree is 2.4 times faster there), so 5% on
+each side costs 0.21 ns, and the taps may lie 0.1 ns apart. With the
+receiver's 0.05 ns of hold uncertainty the sender must launch 0.36 ns later
+than the receiver's minimum assumes. The receiver keeps its 0.15 ns, so the
+padding stays on the 71 hop outputs rather than on the hop inputs, and each
+sender now launches at least 0.51 ns after its mean clock arrival. The scan
+outputs feed the top's scan ports, not a register of a neighbour, and keep
+0.4 ns. Scan shift takes the same minimums, because hold does not depend on
+the period.
+
+A timestamp leaves the top's port 3.0 ns after the mean clock arrival at the
+top's registers (the specification's input delay) and reaches the partition
+pin over 0.02 ns of wire. Between the top's registers and the partition's,
+any tree within the specification puts the tap spread and 5% derate on each
+side of 5.1 ns, as on a hop. The earlier sum also carried 0.05 ns, labelled
+hold uncertainty. A setup sum does not need it, since the setup uncertainty
+is applied inside the partition, but we keep it as margin.
+
+.. list-table:: Hop hold and timestamp input, any top tree within the specification
+   :header-rows: 1
+
+   * - Part
+     - Hop hold (fast)
+     - Timestamp input (slow)
+   * - Outside the partition, from the specification
+     - -
+     - 3.0 ns
+   * - Wire to the pin
+     - -
+     - 0.02 ns
+   * - Tap spread
+     - 0.1 ns
+     - 0.1 ns
+   * - Derate, 5% on each side
+     - 0.21 ns (of 2.1 ns)
+     - 0.51 ns (of 5.1 ns)
+   * - Uncertainty or margin
+     - 0.05 ns
+     - 0.05 ns
+   * - Sum
+     - 0.36 ns
+     - 3.68 ns
+   * - Constraints
+     - hop outputs ``-min -0.51``, hop inputs ``-min 0.15``
+     - ``-max 3.68``
+   * - Left inside the partition
+     - at least 0.51 ns
+     - 2.986 ns
+
+The timestamp minimum stays at ``-min -0.3``. The top lets a timestamp change
+at its mean clock arrival (0 ns minimum), and by the same sum a partition's
+registers may stand 0.31 ns after the top's at fast, 0.01 ns more than the
+budget allows for. The top's port buffer and wire lie in between and are not
+counted, so the minimum was left as it is. Flat timing keeps +0.49 ns of hold
+on the timestamps (run 077).
+
+Both budgets cost little. Built to them (run 077), the partition's hold
+cells take 1.37% of its cell area against 1.33% in release 2.0, within the
+2% limit. The timestamp inputs carry the same 391 as before, two a pin for
+their minimum, which did not change. The hop outputs carry
+142 hold cells against 130, and keep +0.246 ns of hold and +1.200 ns of
+setup alone. Trials from the same netlist with one budget at a time placed
+41 to 196 hold cells on the hop outputs, so the count follows the placement
+more than the budget. The timestamps keep +0.502 ns of setup at slow against
++0.838 ns with ``-max 3.4``.
+
+Flat timing by position
+~~~~~~~~~~~~~~~~~~~~~~~
+
 Flat timing across both levels of the derivative, function mode, slack in ns
-by path group, the worst of the four positions, on the final top of
-release 2.0 (run 076):
+by path group and position, setup at slow and hold at fast, on the top built
+on the partition of these budgets (run 077):
 
 .. list-table::
    :header-rows: 1
 
    * - Path group
-     - Budget inside, max
-     - Used inside
-     - Setup, slow
-     - Hold, fast
+     - Budget inside, max / min
+     - ``u_ch0``
+     - ``u_ch1``
+     - ``u_ch2``
+     - ``u_ch3``
    * - register to register
-     - 6.466 ns
-     - 6.458 ns
-     - +0.008
-     - +0.077
+     - 6.466 ns / -
+     - +0.001 / +0.073
+     - +0.001 / +0.073
+     - +0.001 / +0.073
+     - +0.001 / +0.073
    * - input to register
-     - 1.6 ns
-     - 1.386 ns
-     - +1.410
-     - +0.360
+     - 1.6 ns / none
+     - +1.013 / +0.880
+     - +2.816 / +0.398
+     - +2.859 / +0.386
+     - +1.196 / +0.778
    * - timestamp input to register
-     - 3.266 ns
-     - 2.387 ns
-     - +1.034
-     - +0.487
+     - 2.986 ns / 0.3 ns
+     - +0.954 / +0.493
+     - +0.953 / +0.493
+     - +0.925 / +0.504
+     - +0.924 / +0.504
    * - scan input to register
-     - 1.6 ns
-     - 1.133 ns
-     - +1.773
-     - +0.325
+     - 1.6 ns / none
+     - +2.097 / +0.588
+     - +3.173 / +0.294
+     - +2.826 / +0.389
+     - +1.850 / +0.570
    * - register to output
-     - 4.366 ns
-     - 2.169 ns
-     - +1.340
-     - +0.753
+     - 4.366 ns / 0.51 ns
+     - +2.921 / +0.897
+     - +1.495 / +0.835
+     - +1.311 / +0.808
+     - +2.923 / +0.896
    * - register to scan output
-     - 4.366 ns
-     - 2.351 ns
-     - +1.117
-     - +0.918
-   * - the top's own paths
-     -
-     -
-     - +0.427
-     - +0.057
+     - 4.366 ns / 0.4 ns
+     - +1.271 / +1.057
+     - +1.577 / +0.909
+     - +1.408 / +0.942
+     - +1.173 / +1.045
 
-The partition's own register paths keep the least, +0.008 ns at slow on
-the three-bank readout sum (``u_histogram.g_lane[0].u_bank.read_data`` to
-``u_histogram.hist_read_data``), which the partition's flow alone closed
-at +0.141 ns. The top's worst setup is ``aresetn`` into
-``u_crossing.aclock_reset_q`` and its worst hold the ``res_data[24]``
-output at fast.
+The top's own paths keep +0.254 ns of setup at slow and +0.061 ns of hold at
+fast (the ``res_data[63]`` output). Every group meets in every position in
+scan shift and at typical as well. Inside the partition the hop outputs take
+at most 2.795 ns of their 4.366 ns and at least 0.614 ns against 0.51 ns,
+and the timestamps at most 2.453 ns of 2.986 ns.
+
+The partition's register paths keep the least, +0.001 ns at slow, now on
+the third lane's product sum (``u_lanes.g_lane[2].u_lane.tau`` to
+``u_lanes.g_lane[2].u_lane.u_st.sum``). Release 2.0 kept +0.008 ns on the
+three-bank readout sum (run 076). Neither path is a port path. The trials
+of run 077 put between +0.001 and +0.303 ns on these paths from the same
+netlist, so this margin follows the placement and the route, not the
+budgets.
 
 ``make mda3-flat-timing`` writes the whole table for every position, mode
 and corner.
