@@ -1,0 +1,230 @@
+077: MDA3 histogram bank reads and writes, and the readout stage
+=================================================================
+
+Run 076 gave the partition 70.2 mW at typical on the workload, 18.9 mW of it
+in the three banks' SRAMs. A bank read its SRAM for every hit except one that
+met the write of the same bin in the capture stage, and wrote every hit back.
+On the workload (bins 82 to 89, 15 to 18% of successive hits in a bank sharing
+a bin) the increment takes the count from a kept write far more often than
+that, so most of those reads return data that nobody uses, and a run of hits
+to one bin writes a count that the next hit overwrites one edge later.
+
+The change is in the derivative's RTL patch alone, so release 1.x keeps its
+sources. The SRAM is now read only when none of the address, flight and
+capture stages holds a valid hit of the entering hit's bin. Those are exactly
+the stages that the three match flags select from two cycles later, so a
+skipped read is always replaced by a kept write, and the skip never rests on
+the last hits, which may lie cycles apart across a gap in traffic. A write is
+left out when the hit in flight has the same bin as the hit in capture. That
+hit takes the count from the first kept write and writes its own count one
+edge later, so a run of one bin is written once, by its last hit, and the kept
+write registers still forward every count. The new compares run from flop to
+flop and stay out of the increment loop.
+
+The readout sum took the three banks' capture flops straight into a 34-bit
+three-input add. Those flops stand in the capture channels of the SRAM
+column, so the path was the partition's thinnest in flat timing (+0.008 ns,
+run 076). A register stage now holds the three counts for a cycle before the
+sum, and the table read latency of the derivative is 5 cycles
+(``HIST_READ_LATENCY`` in the derivative's package). The dump sequencer
+counts reads in flight and takes a word only on the read port's valid, with
+no fixed latency, so it needs no change. The stage's 96 flops are behind a
+clock gate of their own, opened in the cycle when a table read's data is in
+the capture flops. The first build clocked them every cycle behind a load
+enable, which cost 0.54 mW in the unit. A second build fed that gate from the
+bank clock, which put two gates in series on one branch, so the gate now
+takes ``clk`` like every other gate of the partition.
+
+Access counts
+-------------
+
+The counts come from the partition bench's workload run, the run that the
+sign-off power check simulates, with a counter on each bank's SRAM enables
+(17,843 cycles, 118.94 us). Energies are the typical Liberty's
+(``RM_IHPSG13_2P_256x32_c2_bm_bist``, 26.006 pJ a read, 33.450 pJ a write).
+
+.. code-block:: text
+
+   before  lane 0: hits 16380 reads 13586 (0.829/hit, 0.761/cycle) writes 16636 (1.000/hit, 0.932/cycle) clears 256  7.65 mW
+   before  lane 1: hits 16384 reads 13689 (0.836/hit, 0.767/cycle) writes 16640 (1.000/hit, 0.933/cycle) clears 256  7.67 mW
+   before  lane 2: hits 16384 reads 13659 (0.834/hit, 0.766/cycle) writes 16640 (1.000/hit, 0.933/cycle) clears 256  7.67 mW
+   after   lane 0: hits 16380 reads  9513 (0.581/hit, 0.533/cycle) writes 13847 (0.830/hit, 0.776/cycle) clears 256  5.97 mW
+   after   lane 1: hits 16384 reads  9630 (0.588/hit, 0.540/cycle) writes 13887 (0.832/hit, 0.778/cycle) clears 256  6.01 mW
+   after   lane 2: hits 16384 reads  9635 (0.588/hit, 0.540/cycle) writes 13943 (0.835/hit, 0.781/cycle) clears 256  6.03 mW
+
+The budget before the change, at the plan's 0.59 reads and 0.83 writes a hit
+on these counts, was 10.3 mW for reads and 9.4 mW for writes over the twelve
+banks, 19.7 mW in all. The counts after the change give 10.6 mW and 9.3 mW,
+19.9 mW in all (all estimates, from access counts and typical energies).
+
+Sign-off's SRAM power does not follow the access counts. It fell from
+18.88 mW to 11.98 mW a partition, 27.6 mW over four, against 19.9 mW from the
+counts. Before the change it was 0.82 of the count estimate and after it
+0.66. Charging each access with its energy times the enable's duty (the duty
+squared) fits both builds within 5% (0.947 and 0.957), as review F4 found for
+run 067. The access-count figure is therefore the one to quote beside
+sign-off's.
+
+Layout
+------
+
+The partition was built with ``make THREADS=4 mda3_channel-finish
+mda3_channel-views`` from run 076's build, and judged with sign-off's power,
+slack and electrical checks, each with its own ``--out``. The first build
+stopped in the clock tree script: no net of the minimum/maximum table's gated
+branch that leads the aim put the macro within 0.3 ns of its capture flops
+(0.36 to 0.45 ns on the root net, 0.04 ns on the next upright net). The
+script now tries the branch's later nets when the first choice finds nothing.
+That build took 0.04 ns for that macro; the final build found 0.26 ns in the
+first choice.
+
+.. code-block:: text
+
+   before (run 076) sign-off, func, slow: 0.0400 u_window.u_window.u_multiplier.a_q[9] -> high_part[43]
+                                          0.0858 u_histogram.g_lane[0].u_bank.read_data[2] -> u_histogram.hist_read_data[32]
+   after, sign-off, func, slow:           0.3274 ctl_strobe -> u_input.strobe
+                                          0.3511 u_window.u_divider.result_s0[0] -> fitted_remainder[9]
+   after, bank read data to next stage:   0.67 u_histogram.g_lane[0].u_bank.read_data -> write_count[27] (the increment)
+   after, held counts to the sum:         0.49 u_histogram.read_held[33] -> u_histogram.hist_read_data[32]
+
+The last two lines are from the sign-off run's database, parasitics and
+constraints, reported through the readout paths alone. The top was then
+built on this partition (``make THREADS=4 mda3_top-finish``) and flat timing
+run across both levels (``make mda3-flat-timing``):
+
+.. code-block:: text
+
+   before (run 076): u_ch0  register_to_register  setup  0.008 at slow  u_ch0/u_histogram.g_lane[0].u_bank.read_data[2] -> u_ch0/u_histogram.hist_read_data[32]
+   after:            u_ch0  register_to_register  setup  0.348 at slow  u_ch0/u_window.u_divider.result_s0[0] -> u_ch0/u_window.u_divider.fitted_remainder[9]
+   after:            u_ch0  register_to_register  hold   0.066 at fast  u_ch0/u_minmax.update_form[30] -> u_ch0/u_histogram.g_lane[0].u_bank.write_count[24]
+
+Every position gives the same partition figures. The worst flat hold is now
++0.066 ns inside the partition (run 076: +0.057 ns on ``res_data`` at fast,
+now +0.085 ns).
+
+The top's clock report fails on this build at slow, where run 076 passed:
+
+.. code-block:: text
+
+   FAIL skew                     0.794 ns (limit 0.600) over every flop, SRAM and partition register of clk and aclk
+   FAIL top_to_partitions        0.122 ns (limit 0.050) top flops 2.417 ns, partition registers 2.296 ns on average
+        partition registers 1.899 to 2.692 ns, register spread 0.794 ns (share with the taps 0.3)
+
+The partition's routed tree spans 1.21 to 1.95 ns at slow (0.74 ns) against
+1.20 to 1.75 ns in run 076, and the latest registers are the banks' capture
+flops. The tree of the bank branch came out different: its third-level nets
+lead the capture flops by only 0.03 to 0.14 ns, so the SRAM clock script hung
+all three bank macros on second-level nets (0.22 to 0.25 ns), where run 076
+took one third-level net each. Three more loads with their wires on a net
+that high delay every flop below it. The script picks nets by the lead
+alone and does not see that cost, so the fix belongs there.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (partition, typical, workload)
+     - Before (run 076)
+     - After
+   * - SRAM reads a hit, banks 0 / 1 / 2
+     - 0.829 / 0.836 / 0.834
+     - 0.581 / 0.588 / 0.588
+   * - SRAM writes a hit
+     - 1.000
+     - 0.830 / 0.832 / 0.835
+   * - Bank SRAM power, access counts (estimate, mW)
+     - 22.99
+     - 18.01
+   * - Bank SRAM power, sign-off (estimate, mW)
+     - 18.88
+     - 11.98
+   * - Histogram unit, all kinds (mW)
+     - 29.29
+     - 22.78
+   * - Clock tree, all units (mW)
+     - 11.30
+     - 13.15
+   * - Partition power (estimate, mW)
+     - 70.22
+     - 64.59
+   * - Setup, sign-off, func, slow (ns)
+     - +0.040
+     - +0.327
+   * - Bank read into the readout sum, slow (ns)
+     - +0.086
+     - +0.49 (held counts to the sum)
+   * - Hold, sign-off, fast (ns)
+     - +0.071
+     - +0.056
+   * - Flat setup, partition registers, slow (ns)
+     - +0.008
+     - +0.348
+   * - Flat hold, worst of both levels, fast (ns)
+     - +0.057
+     - +0.066
+   * - Partition clock latency at slow, routed (ns)
+     - 1.20 to 1.75
+     - 1.21 to 1.95
+   * - Top clock report, skew / top against partitions, slow (ns)
+     - 0.486 / 0.017 (PASS)
+     - 0.794 / 0.122 (FAIL)
+   * - Cells synthesized, registers
+     - 48,268, 6,543
+     - 48,429, 6,643
+   * - Hold buffers
+     - 1.33%
+     - 1.32%
+
+Tests
+-----
+
+The bench passes unchanged on both levels (sign-off's design and bench
+checks, 15 and 16 runs), and ``signoff lock`` passes on a checkout of the
+change with the lock beside it. The new unit testbench of the bank covers a same-bin hit twenty
+cycles after another with a hit of another bin between, matches one to four
+ahead back to back and across idle cycles, a run of one bin written once by
+its last hit, saturation within a run, and random and sparse traffic with a
+dump in the first idle cycle. It counts the SRAM's read and write enables
+against the access rule and checks every bin. It passes on release 1.x's bank
+and on the derivative's. With a read skip defined on the last three hits, in
+a scratch copy, it fails on the counts of the gap case, and so do the bench's
+``sparse`` and ``bins`` runs. The unit testbenches of the histogram unit and
+the result port pass at the new read latency, and so does the x check of the
+derivative's RTL. The partition's equivalence check proves the RTL equal to
+the synthesized and the routed netlists.
+
+Coverage and mutants
+--------------------
+
+Sign-off's coverage and mutants checks pass on the final RTL. Lines are at
+99.38% and branches at 98.68%. The draw catches 27 of 30 mutants over all
+modules and 18 of 20 in control logic, against 26 and 18 in run 076. The
+survivors are run 076's (two in the minimum/maximum table's form, the inverted
+write clock of a bank, the window time's record condition and the
+minimum/maximum table's RAM enable). Run 076's survivor in the dump
+sequencer's discard counter is now caught, since the longer read latency
+keeps more reads in flight. No new survivor came up, and none of the drawn
+mutants in the bank or the histogram unit survived.
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 38 s
+   PASS  mutants      2 of 2 items passed, 314 s
+   94,control,caught,"test=hops,cases=mda3","rtl/channel/histogram_bank.sv:69: 'bin == read_address' inverted, in the logic of u_histogram.g_lane[1].u_bank.forwarded"
+
+Not run or open
+---------------
+
+- The clock tree drew 1.85 mW more than run 076's (latency 1.71 to 1.80 ns
+  at slow against 1.53 to 1.62 ns), in every unit alike. The first build,
+  with the load enable and no new gate, drew 11.42 mW, and the build with
+  the two gates in series 14.07 mW. The cause was not found.
+- The top's clock report fails at slow on this build (skew 0.794 ns,
+  top against the partitions 0.122 ns), from the bank branch's macro
+  buffers above. The top's power and sign-off were not run here.
+- A reset in mid-traffic may now drop a whole unwritten run of one bin, not
+  only the hits in the pipeline. The clear after ``rst_n`` hides it at the
+  ports. The interface specification must say so.
+- Power at slow and fast was not run.
