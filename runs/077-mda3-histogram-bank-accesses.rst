@@ -110,9 +110,10 @@ The top's clock report fails on this build at slow, where run 076 passed:
    FAIL top_to_partitions        0.122 ns (limit 0.050) top flops 2.417 ns, partition registers 2.296 ns on average
         partition registers 1.899 to 2.692 ns, register spread 0.794 ns (share with the taps 0.3)
 
-The partition's routed tree spans 1.21 to 1.95 ns at slow (0.74 ns) against
-1.20 to 1.75 ns in run 076, and the latest registers are the banks' capture
-flops. The tree of the bank branch came out different: its third-level nets
+The partition's own clocks check passes (skew 0.515 ns against 0.430 ns in
+run 076, mean arrival 1.757 ns against 1.582 ns at slow), but its routed tree
+spans 1.21 to 1.95 ns at slow against 1.20 to 1.75 ns in run 076, and the
+latest registers are the banks' capture flops. The tree of the bank branch came out different: its third-level nets
 lead the capture flops by only 0.03 to 0.14 ns, so the SRAM clock script hung
 all three bank macros on second-level nets (0.22 to 0.25 ns), where run 076
 took one third-level net each. Three more loads with their wires on a net
