@@ -113,12 +113,14 @@ The top's clock report fails on this build at slow, where run 076 passed:
 The partition's own clocks check passes (skew 0.515 ns against 0.430 ns in
 run 076, mean arrival 1.757 ns against 1.582 ns at slow), but its routed tree
 spans 1.21 to 1.95 ns at slow against 1.20 to 1.75 ns in run 076, and the
-latest registers are the banks' capture flops. The tree of the bank branch came out different: its third-level nets
-lead the capture flops by only 0.03 to 0.14 ns, so the SRAM clock script hung
-all three bank macros on second-level nets (0.22 to 0.25 ns), where run 076
-took one third-level net each. Three more loads with their wires on a net
-that high delay every flop below it. The script picks nets by the lead
-alone and does not see that cost, so the fix belongs there.
+latest registers are the banks' capture flops. The tree of the bank branch
+also came out different: its third-level nets lead the capture flops by only
+0.03 to 0.14 ns, so the SRAM clock script hung the bank macros on
+second-level nets (0.22 to 0.25 ns), where run 076 took one third-level net
+each. Whether those buffers make the capture flops late is not shown: on the
+clock tree database, with estimated wires, taking two of them off their net
+moved the bank flops' arrival by at most 0.006 ns. The cause of the later
+tree is open.
 
 Figures
 -------
@@ -223,8 +225,9 @@ Not run or open
   with the load enable and no new gate, drew 11.42 mW, and the build with
   the two gates in series 14.07 mW. The cause was not found.
 - The top's clock report fails at slow on this build (skew 0.794 ns,
-  top against the partitions 0.122 ns), from the bank branch's macro
-  buffers above. The top's power and sign-off were not run here.
+  top against the partitions 0.122 ns), with the partition's registers
+  spread from 1.21 to 1.95 ns. The cause is not found. The top's power and
+  sign-off were not run here.
 - A reset in mid-traffic may now drop a whole unwritten run of one bin, not
   only the hits in the pipeline. The clear after ``rst_n`` hides it at the
   ports. The interface specification must say so.
