@@ -28,12 +28,17 @@ run 076). A register stage now holds the three counts for a cycle before the
 sum, and the table read latency of the derivative is 5 cycles
 (``HIST_READ_LATENCY`` in the derivative's package). The dump sequencer
 counts reads in flight and takes a word only on the read port's valid, with
-no fixed latency, so it needs no change. The stage's 96 flops are behind a
-clock gate of their own, opened in the cycle when a table read's data is in
-the capture flops. The first build clocked them every cycle behind a load
-enable, which cost 0.54 mW in the unit. A second build fed that gate from the
-bank clock, which put two gates in series on one branch, so the gate now
-takes ``clk`` like every other gate of the partition.
+no fixed latency, so it needs no change. The stage's 96 flops load only on
+a table read, behind a load enable, which keeps the sum still while hits
+stream through the banks. Clocked every cycle they draw 0.54 mW in the unit.
+
+Two builds put them behind a clock gate of their own instead, fed first from
+the bank clock and then from ``clk``. Both raised the whole partition's tree:
+the builder's latency went from 1.52 to 1.60 ns to 1.67 to 1.74 ns and 1.71
+to 1.80 ns, the gate to the last register from 0.93 ns to 1.08 ns, and the
+tree drew 14.07 and 13.15 mW against 11.42 mW in every unit alike. The
+gate's branch, spread along the column, became the tree's latest, so the gate
+cost far more than the 0.54 mW it saved and was taken out.
 
 Access counts
 -------------
@@ -75,52 +80,48 @@ stopped in the clock tree script: no net of the minimum/maximum table's gated
 branch that leads the aim put the macro within 0.3 ns of its capture flops
 (0.36 to 0.45 ns on the root net, 0.04 ns on the next upright net). The
 script now tries the branch's later nets when the first choice finds nothing.
-That build took 0.04 ns for that macro; the final build found 0.26 ns in the
-first choice.
+That build, which is also the final one, took 0.04 ns for that macro (run
+076: 0.25 ns). Its read path keeps +0.50 ns at slow (``u_minmax.u_ram``
+into ``u_minmax.entry[44]``).
 
 .. code-block:: text
 
    before (run 076) sign-off, func, slow: 0.0400 u_window.u_window.u_multiplier.a_q[9] -> high_part[43]
                                           0.0858 u_histogram.g_lane[0].u_bank.read_data[2] -> u_histogram.hist_read_data[32]
-   after, sign-off, func, slow:           0.3274 ctl_strobe -> u_input.strobe
-                                          0.3511 u_window.u_divider.result_s0[0] -> fitted_remainder[9]
-   after, bank read data to next stage:   0.67 u_histogram.g_lane[0].u_bank.read_data -> write_count[27] (the increment)
-   after, held counts to the sum:         0.49 u_histogram.read_held[33] -> u_histogram.hist_read_data[32]
+   after, sign-off, func, slow:           0.3031 cfg_data[31] -> u_input.config_data[31]
+                                          0.3308 u_lanes.closing_tag[3] -> u_lanes.u_sum_stn.g_split.high[26]
+   after, bank read data to next stage:   0.62 u_histogram.g_lane[0].u_bank.read_data -> write_count[18] (the increment)
+   after, bank read data to the hold:     2.70 -> u_histogram.read_held[32]
+   after, held counts to the sum:         0.69 u_histogram.read_held[34] -> u_histogram.hist_read_data[32]
 
-The last two lines are from the sign-off run's database, parasitics and
-constraints, reported through the readout paths alone. The top was then
-built on this partition (``make THREADS=4 mda3_top-finish``) and flat timing
-run across both levels (``make mda3-flat-timing``):
+The last four lines are from the sign-off run's database, parasitics and
+constraints, reported through the readout paths alone. The readout sum was
+the partition's worst register path in flat timing at +0.008 ns (run 076)
+and now has +0.69 ns inside the partition, so the worst register path is the
+lanes' (+0.331 ns). The multiplier's path moved from +0.040 ns to more than
++0.33 ns with the placement alone.
 
-.. code-block:: text
-
-   before (run 076): u_ch0  register_to_register  setup  0.008 at slow  u_ch0/u_histogram.g_lane[0].u_bank.read_data[2] -> u_ch0/u_histogram.hist_read_data[32]
-   after:            u_ch0  register_to_register  setup  0.348 at slow  u_ch0/u_window.u_divider.result_s0[0] -> u_ch0/u_window.u_divider.fitted_remainder[9]
-   after:            u_ch0  register_to_register  hold   0.066 at fast  u_ch0/u_minmax.update_form[30] -> u_ch0/u_histogram.g_lane[0].u_bank.write_count[24]
-
-Every position gives the same partition figures. The worst flat hold is now
-+0.066 ns inside the partition (run 076: +0.057 ns on ``res_data`` at fast,
-now +0.085 ns).
-
-The top's clock report fails on this build at slow, where run 076 passed:
+The top could not be rebuilt on the final partition: its route stopped at
+``global_connect`` after the partition antenna cells (``ODB-0373``, an
+attempt to connect an instance pin to the don't-touch net
+``partition_out_5116603``). Flat timing and the top's clock report therefore
+stand only for the build with the clock gate on ``clk``, whose top routed:
 
 .. code-block:: text
 
+   gate build, flat:  u_ch0  register_to_register  setup  0.348 at slow  u_ch0/u_window.u_divider.result_s0[0] -> fitted_remainder[9]
+   gate build, flat:  u_ch0  register_to_register  hold   0.066 at fast  u_ch0/u_minmax.update_form[30] -> u_histogram.g_lane[0].u_bank.write_count[24]
+   gate build, top clock report at slow:
    FAIL skew                     0.794 ns (limit 0.600) over every flop, SRAM and partition register of clk and aclk
    FAIL top_to_partitions        0.122 ns (limit 0.050) top flops 2.417 ns, partition registers 2.296 ns on average
-        partition registers 1.899 to 2.692 ns, register spread 0.794 ns (share with the taps 0.3)
 
-The partition's own clocks check passes (skew 0.515 ns against 0.430 ns in
-run 076, mean arrival 1.757 ns against 1.582 ns at slow), but its routed tree
-spans 1.21 to 1.95 ns at slow against 1.20 to 1.75 ns in run 076, and the
-latest registers are the banks' capture flops. The tree of the bank branch
-also came out different: its third-level nets lead the capture flops by only
-0.03 to 0.14 ns, so the SRAM clock script hung the bank macros on
-second-level nets (0.22 to 0.25 ns), where run 076 took one third-level net
-each. Whether those buffers make the capture flops late is not shown: on the
-clock tree database, with estimated wires, taking two of them off their net
-moved the bank flops' arrival by at most 0.006 ns. The cause of the later
-tree is open.
+That build's partition tree spanned 1.21 to 1.95 ns at slow, with the banks'
+capture flops latest, against 1.20 to 1.75 ns in run 076. The final build's
+spans 1.10 to 1.73 ns (the builder's 1.52 to 1.60 ns, as in run 076), so the
+clock report is expected to follow run 076's, but it was not run. The
+partition's own clocks check passes on the final build (skew
+0.445 ns, mean arrival 1.590 ns at slow, against 0.430 and
+1.582 ns in run 076).
 
 Figures
 -------
@@ -145,40 +146,34 @@ Figures
      - 11.98
    * - Histogram unit, all kinds (mW)
      - 29.29
-     - 22.78
+     - 22.88
    * - Clock tree, all units (mW)
      - 11.30
-     - 13.15
+     - 11.42
    * - Partition power (estimate, mW)
      - 70.22
-     - 64.59
+     - 63.42
    * - Setup, sign-off, func, slow (ns)
      - +0.040
-     - +0.327
+     - +0.303
    * - Bank read into the readout sum, slow (ns)
      - +0.086
-     - +0.49 (held counts to the sum)
+     - +0.69 (held counts to the sum)
    * - Hold, sign-off, fast (ns)
      - +0.071
-     - +0.056
+     - +0.059
    * - Flat setup, partition registers, slow (ns)
      - +0.008
-     - +0.348
-   * - Flat hold, worst of both levels, fast (ns)
-     - +0.057
-     - +0.066
+     - not run (+0.348 on the gate build)
    * - Partition clock latency at slow, routed (ns)
      - 1.20 to 1.75
-     - 1.21 to 1.95
-   * - Top clock report, skew / top against partitions, slow (ns)
-     - 0.486 / 0.017 (PASS)
-     - 0.794 / 0.122 (FAIL)
+     - 1.10 to 1.73
    * - Cells synthesized, registers
      - 48,268, 6,543
-     - 48,429, 6,643
+     - 48,927, 6,643
    * - Hold buffers
      - 1.33%
-     - 1.32%
+     - 1.34%
 
 Tests
 -----
@@ -201,7 +196,8 @@ the synthesized and the routed netlists.
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutants checks pass on the final RTL. Lines are at
+Sign-off's coverage and mutants checks pass on the final RTL, and gave the
+same draw on the gate variant. Lines are at
 99.38% and branches at 98.68%. The draw catches 27 of 30 mutants over all
 modules and 18 of 20 in control logic, against 26 and 18 in run 076. The
 survivors are run 076's (two in the minimum/maximum table's form, the inverted
@@ -220,14 +216,14 @@ mutants in the bank or the histogram unit survived.
 Not run or open
 ---------------
 
-- The clock tree drew 1.85 mW more than run 076's (latency 1.71 to 1.80 ns
-  at slow against 1.53 to 1.62 ns), in every unit alike. The first build,
-  with the load enable and no new gate, drew 11.42 mW, and the build with
-  the two gates in series 14.07 mW. The cause was not found.
-- The top's clock report fails at slow on this build (skew 0.794 ns,
-  top against the partitions 0.122 ns), with the partition's registers
-  spread from 1.21 to 1.95 ns. The cause is not found. The top's power and
-  sign-off were not run here.
+- The top's route stops on the final partition (``ODB-0373`` at
+  ``global_connect``), so flat timing, the top's clock report, the top's
+  power and sign-off were not run on it. On the gate build they gave flat
+  setup +0.348 ns and a failing clock report (skew 0.794 ns, top against
+  the partitions 0.122 ns).
+- The cause of the later tree on the gate builds is not proved. The gate's
+  branch being the latest is the reading of the builder's report, not a
+  measured path.
 - A reset in mid-traffic may now drop a whole unwritten run of one bin, not
   only the hits in the pipeline. The clear after ``rst_n`` hides it at the
   ports. The interface specification must say so.
