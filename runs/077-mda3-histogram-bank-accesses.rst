@@ -30,15 +30,17 @@ sum, and the table read latency of the derivative is 5 cycles
 counts reads in flight and takes a word only on the read port's valid, with
 no fixed latency, so it needs no change. The stage's 96 flops load only on
 a table read, behind a load enable, which keeps the sum still while hits
-stream through the banks. Clocked every cycle they draw 0.54 mW in the unit.
+stream through the banks. They are still clocked every cycle, which costs
+0.54 mW in the unit.
 
 Two builds put them behind a clock gate of their own instead, fed first from
 the bank clock and then from ``clk``. Both raised the whole partition's tree:
 the builder's latency went from 1.52 to 1.60 ns to 1.67 to 1.74 ns and 1.71
 to 1.80 ns, the gate to the last register from 0.93 ns to 1.08 ns, and the
-tree drew 14.07 and 13.15 mW against 11.42 mW in every unit alike. The
-gate's branch, spread along the column, became the tree's latest, so the gate
-cost far more than the 0.54 mW it saved and was taken out.
+tree drew 14.07 and 13.15 mW against 11.42 mW in every unit alike. By the
+builder's report the gate's branch, spread along the column, became the
+tree's latest. Either way the gate cost far more than the 0.54 mW it saved,
+so it was taken out.
 
 Access counts
 -------------
