@@ -171,6 +171,10 @@ Figures
      - +0.431 / +0.088
      - +0.167 / +0.098
      - +0.061 / +0.091
+   * - Top setup / hold in sign-off, slack group (ns)
+     - +0.410 / +0.080
+     - not run
+     - +0.221 / +0.068
    * - Flat setup, the top's own paths / both levels (ns)
      - +0.427 / +0.008
      - not run
@@ -245,6 +249,11 @@ Tests
 * ``make mda3-contract`` and ``make mda3-flat-timing`` pass; the timestamp
   group stays open as listed.
 * ``make THREADS=4 mda3_top-clock-report`` passes on the second build.
+* Sign-off's gate-level simulation (24 items, synthesized and final
+  netlists), slack (36 items) and electrical (19 items) groups pass on the
+  second build.
+* ``make mda3_top-equiv`` proves the RTL, the synthesized netlist and the
+  second build's final netlist equal (scan_en held at 0).
 
 What failed or was not run
 --------------------------
@@ -259,8 +268,9 @@ What failed or was not run
   slow, 0.001 ns in run 076), which tightens hold on the east hop. The
   H-tree cells are placed as before; their delays moved with the routes
   beside them. This is not resolved here.
-* The top lost 0.37 ns of setup margin (+0.061 ns).
-* Sign-off ran only lock, design, bench, coverage, mutants and power on
-  these builds. Equivalence, gate-level simulation, the slack, electrical,
-  DRC and LVS groups, and power at slow and fast did not run.
+* The top lost 0.37 ns of setup margin in the flow's timing (+0.061 ns)
+  and 0.19 ns in sign-off's (+0.221 ns).
+* Sign-off ran only lock, design, bench, coverage, mutants, gatesim, power,
+  slack and electrical on these builds. Its equivalence, DRC, LVS, IR and
+  the remaining groups, and power at slow and fast, did not run.
 * The partition's idle port registers were budgeted and not gated.
