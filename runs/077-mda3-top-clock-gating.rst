@@ -250,8 +250,22 @@ Tests
   group stays open as listed.
 * ``make THREADS=4 mda3_top-clock-report`` passes on the second build.
 * Sign-off's gate-level simulation (24 items, synthesized and final
-  netlists), slack (36 items) and electrical (19 items) groups pass on the
-  second build.
+  netlists), slack (36 items), electrical (19 items), equiv, structure,
+  crossings, clocks, sdc, constrained and exceptions pass on the second
+  build.
+* Sign-off's rtl check first failed on this RTL, because the merge's slots
+  and the readout buffer's words were elements of arrays whose elements
+  now load on different gated clocks, which the check's reader leaves as
+  memories it cannot map:
+
+  .. code-block:: text
+
+     ERROR rtl          0 of 1 items passed, 14 s
+             error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; ...
+
+  Those words are now registers of their own generate blocks, and rtl
+  passes (6 of 6) against the second build's final netlist. The bench
+  passes on the changed RTL; the layout was not rebuilt from it.
 * ``make mda3_top-equiv`` proves the RTL, the synthesized netlist and the
   second build's final netlist equal (scan_en held at 0).
 
@@ -270,7 +284,7 @@ What failed or was not run
   beside them. This is not resolved here.
 * The top lost 0.37 ns of setup margin in the flow's timing (+0.061 ns)
   and 0.19 ns in sign-off's (+0.221 ns).
-* Sign-off ran only lock, design, bench, coverage, mutants, gatesim, power,
-  slack and electrical on these builds. Its equivalence, DRC, LVS, IR and
-  the remaining groups, and power at slow and fast, did not run.
+* Sign-off's DRC, LVS, IR, grid, routing, antenna, placement, macros,
+  size, corners and parasitics groups did not run on these builds, nor
+  power at slow and fast.
 * The partition's idle port registers were budgeted and not gated.
