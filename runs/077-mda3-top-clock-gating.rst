@@ -241,9 +241,12 @@ Tests
   16 of 16 items, partition 15 of 15); lock reads N/A in the worktree,
   where ``../shared/lock`` does not exist, and the locked files are
   unchanged from main. The bench's reset runs cover F1.
-* Coverage and mutants (``--only coverage,mutants``): top 99.41% of lines
-  and 98.34% of branches, 28 of 30 and 17 of 20 mutants; partition 99.37%
-  and 98.68%, 26 of 30 and 18 of 20. No survivor lies in a new gate.
+* Coverage and mutants (``--only coverage,mutants``) on the final RTL: top
+  99.41% of lines and 98.34% of branches, 28 of 30 and 17 of 20 mutants
+  (run 076: 99.41%, 98.50%, 28 and 17); partition 99.37% and 98.68%, 26 of
+  30 and 18 of 20. The top's survivors are 26 (the phase pipeline's gate
+  enable without its reset term), 28, 91, 106 and 110; none lies in a new
+  gate.
 * ``make mda3-xcheck``, ``make mda3_top-scan-shift`` (20 chains) and
   ``make mda3_channel-scan-shift`` (4 chains) pass on the second build.
 * ``make mda3-contract`` and ``make mda3-flat-timing`` pass; the timestamp
