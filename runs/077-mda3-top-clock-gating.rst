@@ -171,6 +171,10 @@ Figures
      - +0.431 / +0.088
      - +0.167 / +0.098
      - +0.061 / +0.091
+   * - Top setup / hold in sign-off, slack group (ns)
+     - +0.410 / +0.080
+     - not run
+     - +0.221 / +0.068
    * - Flat setup, the top's own paths / both levels (ns)
      - +0.427 / +0.008
      - not run
@@ -237,14 +241,36 @@ Tests
   16 of 16 items, partition 15 of 15); lock reads N/A in the worktree,
   where ``../shared/lock`` does not exist, and the locked files are
   unchanged from main. The bench's reset runs cover F1.
-* Coverage and mutants (``--only coverage,mutants``): top 99.41% of lines
-  and 98.34% of branches, 28 of 30 and 17 of 20 mutants; partition 99.37%
-  and 98.68%, 26 of 30 and 18 of 20. No survivor lies in a new gate.
+* Coverage and mutants (``--only coverage,mutants``) on the final RTL: top
+  99.41% of lines and 98.34% of branches, 28 of 30 and 17 of 20 mutants
+  (run 076: 99.41%, 98.50%, 28 and 17); partition 99.37% and 98.68%, 26 of
+  30 and 18 of 20. The top's survivors are 26 (the phase pipeline's gate
+  enable without its reset term), 28, 91, 106 and 110; none lies in a new
+  gate.
 * ``make mda3-xcheck``, ``make mda3_top-scan-shift`` (20 chains) and
   ``make mda3_channel-scan-shift`` (4 chains) pass on the second build.
 * ``make mda3-contract`` and ``make mda3-flat-timing`` pass; the timestamp
   group stays open as listed.
 * ``make THREADS=4 mda3_top-clock-report`` passes on the second build.
+* Sign-off's gate-level simulation (24 items, synthesized and final
+  netlists), slack (36 items), electrical (19 items), equiv, structure,
+  crossings, clocks, sdc, constrained and exceptions pass on the second
+  build.
+* Sign-off's rtl check first failed on this RTL, because the merge's slots
+  and the readout buffer's words were elements of arrays whose elements
+  now load on different gated clocks, which the check's reader leaves as
+  memories it cannot map:
+
+  .. code-block:: text
+
+     ERROR rtl          0 of 1 items passed, 14 s
+             error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; ...
+
+  Those words are now registers of their own generate blocks, and rtl
+  passes (6 of 6) against the second build's final netlist. The bench
+  passes on the changed RTL; the layout was not rebuilt from it.
+* ``make mda3_top-equiv`` proves the RTL, the synthesized netlist and the
+  second build's final netlist equal (scan_en held at 0).
 
 What failed or was not run
 --------------------------
@@ -259,8 +285,9 @@ What failed or was not run
   slow, 0.001 ns in run 076), which tightens hold on the east hop. The
   H-tree cells are placed as before; their delays moved with the routes
   beside them. This is not resolved here.
-* The top lost 0.37 ns of setup margin (+0.061 ns).
-* Sign-off ran only lock, design, bench, coverage, mutants and power on
-  these builds. Equivalence, gate-level simulation, the slack, electrical,
-  DRC and LVS groups, and power at slow and fast did not run.
+* The top lost 0.37 ns of setup margin in the flow's timing (+0.061 ns)
+  and 0.19 ns in sign-off's (+0.221 ns).
+* Sign-off's DRC, LVS, IR, grid, routing, antenna, placement, macros,
+  size, corners and parasitics groups did not run on these builds, nor
+  power at slow and fast.
 * The partition's idle port registers were budgeted and not gated.
