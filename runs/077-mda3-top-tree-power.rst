@@ -5,7 +5,7 @@ Release 2.0's top clock tree draws 16.27 mW at typical on the bench
 workload (run 076, the clock tree kind of ``make mda3-power-by-unit``),
 about half the top's own power. Almost all of it sits in
 ``sg13g2_buf_16`` cells (686 of the 691 clock cells), and 10.3 mW in the
-551 leaves alone, 7.9 mW of that inside the cells:
+365 leaves of ``clk`` alone, 7.9 mW of that inside the cells:
 
 .. code-block:: text
 
@@ -57,8 +57,9 @@ is for the routed top, which has landed up to 0.02 ns off the trial.
 
 Small leaves slow a little more from fast to slow than ``sg13g2_buf_16``
 ones, so they leave 0.028 to 0.035 ns after a balance against 0.024 to
-0.026 ns. This is the partition's fast/slow ratio against the top's, as in
-runs 072 and 075, and a leaf's size moves it by a few picoseconds only.
+0.026 ns. What a balance leaves is set by the partition's lower growth from
+fast to slow against the top's, as in runs 072 and 075, and the size of the
+leaves moves it by a few picoseconds only.
 The delay buffers and the routed balance brought the kept tree to
 +0.022 ns at slow and -0.020 ns at fast:
 
@@ -70,7 +71,8 @@ The delay buffers and the routed balance brought the kept tree to
 
 The top was built on release 2.0's partition (run 076's build, the same
 partition GDS and views by checksum) with ``make THREADS=4
-mda3_top-finish``, from the clock tree stage on.
+mda3_top-finish``, from the clock tree stage on. Its clock report
+(``make mda3_top-clock-report``), slow and then fast:
 
 .. code-block:: text
 
@@ -140,10 +142,10 @@ own power and the input load of the leaves on the level above.
    * - Port contract, ``make mda3-contract`` and in flat timing
      - PASS (timestamps listed)
      - PASS (timestamps listed)
-   * - Hold buffers, top (limit 2% of cell area)
+   * - Hold buffers, top, clock tree stage (limit 2% of cell area)
      - 1.30%
      - 1.31%
-   * - Top cell area (um2)
+   * - Top cell area, clock tree stage (um2)
      - 482,674
      - 469,353
    * - Sign-off setup / hold, every mode and corner (ns)
@@ -166,6 +168,10 @@ What failed or was not run
   189 ``sg13g2_buf_16``, 158 of them leaves: the leaf cell given to the
   builder did not reach that tree, and why was not found. It is gated in
   most cycles and draws 0.41 mW, so it was left as it is.
+* The tap spread at slow grew from 0.001 to 0.013 ns, with the east taps
+  13 ps after the west ones. The H-tree's cells and script are unchanged,
+  so its routes moved with the cells around them. This was not looked into
+  further, as it is far inside the limit.
 * ``aclk``'s balance still adds 16 ``sg13g2_buf_16`` delay steps, as in
   run 076. Smaller steps were not tried.
 * The trial power is read at slow with the clocks' activity alone and
@@ -181,10 +187,11 @@ What failed or was not run
   design, size, placement, structure, grid, antenna, parasitics,
   electrical, crossings, corners, slack, equiv, macros, exceptions, clocks,
   constrained, sdc, routing, bench, coverage, rtl, lvs, gatesim, power, ir
-  and mutants. A run of the DRC group alone (``--only drc``) had not finished when this
-  record was written. The levels and goals groups did not run, so
-  there is no verdict and no ``report.json``, and the 305.7 mW above is the
-  sum of the power run's instances and the partitions' figure, not
+  and mutants. DRC then passed in a run of its own (``--only drc``, 3 of 3
+  items, density not checked), and levels in another. The goals group
+  reads the figures of a whole run and could not run alone, so the top has
+  no whole sign-off verdict on this build. The 305.7 mW above is therefore
+  the sum of the power run's instances and the partitions' figure, not
   sign-off's ``power_mw``. It stays over the release's 290 mW, which the
   other changes of the release must close.
 * In that run the rtl check passed with 374 of 12,996 compare points

@@ -62,4 +62,4 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 074,6793fe6,,release 2.0 hand-off packaged from run 067's build; power by unit (no layout run),,,,,,,,074-release-2.0-handoff.rst
 075,6793fe6,7120 x 1425,MDA3 top tree trials on the partition with regions (balance +0.044/-0.050 ns at best; reset pin buffer sg13g2_buf_16; sign-off timing and electrical only),0.368,0.000,0.105,0,,,,075-mda3-top-tree.rst
 076,6793fe6,7120 x 1425,release 2.0: RECORD=1 make signoff on a clean checkout of b775f77 (SIGNOFF PASS at all five configurations; every own check passes; timestamps' edge open in signoff/pending),0.040,0.000,0.057,0,0,904531,,076-release-2.0-signoff.rst
-077,6793fe6,7120 x 1425,MDA3 top tree with sg13g2_buf_4 leaves on release 2.0's partition (tree 8.07 mW against 16.27 at typical; balance +0.022/-0.020 ns; sign-off killed during DRC),0.420,0.000,0.066,0,0,,,077-mda3-top-tree-power.rst
+077,6793fe6,7120 x 1425,MDA3 top tree with sg13g2_buf_4 leaves on release 2.0's partition (tree 8.07 mW against 16.27 at typical; balance +0.022/-0.020 ns; sign-off groups pass in three runs; no whole verdict),0.420,0.000,0.066,0,0,,,077-mda3-top-tree-power.rst
