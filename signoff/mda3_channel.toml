@@ -3,6 +3,13 @@
 include = "signoff/mda3_channel.limits.toml"
 design = "designs/mda3_channel.json"
 
+# Power runs at slow and fast select their corner with -D power_corner=NAME
+[vars]
+power_corner = "typ_1p20V_25C"
+
+[power]
+corner = "$power_corner"
+
 [files]
 synth = "build/mda3_channel/synth/mda3_channel.v"
 def = "build/mda3_channel/final/mda3_channel.def"

@@ -5,6 +5,17 @@
 include = "signoff/mda3_top.limits.toml"
 design = "designs/mda3_top.json"
 
+# Power runs at slow and fast select their corner with -D power_corner=NAME,
+# and name the partition's run at that corner with -D channel_run=REPORT,
+# since each partition counts with the power of the run that channel_run
+# names, whatever its corner.
+[vars]
+power_corner = "typ_1p20V_25C"
+channel_run = "build/signoff/mda3_channel/report.json"
+
+[power]
+corner = "$power_corner"
+
 [files]
 synth = "build/mda3_top/synth/mda3_top.v"
 def = "build/mda3_top/final/mda3_top.def"
@@ -21,6 +32,7 @@ name = "mda3_channel"
 lef = "build/mda3_channel/views/mda3_channel.lef"
 gds = "build/mda3_channel/final/mda3_channel.gds"
 lib = { slow = "build/mda3_channel/views/mda3_channel_slow.lib", typical = "build/mda3_channel/views/mda3_channel_typical.lib", fast = "build/mda3_channel/views/mda3_channel_fast.lib" }
+report = "$channel_run"
 
 [[mode]]
 name = "func"
