@@ -79,3 +79,16 @@ TOP_SCAN_DIR ?= $(TOP_BUILD)/scan_shift
 
 $(TOP)-scan-shift: $(TOP_SCAN_NETLIST) $(CH_SCAN_NETLIST) $(SCAN_CELL_MODELS) tb/scan_shift_tb.sv scripts/scan_harness.py
 	$(call scan_shift,$(TOP),$(TOP_SCAN_DIR),$(TOP_SCAN_NETLIST) $(CH_SCAN_NETLIST))
+
+# SRAM accesses on a level's power workload
+# The workload run of the design description, on the RTL with the kit's SRAM
+# models, and a counter bound to each macro that prints its clock edges by
+# enable state at the end. $1 design description, $2 folder
+define sram_access_count
+	@mkdir -p $(2)
+	@top=$$(python3 scripts/sram_power.py workload $(1) --arguments $(2)/workload.f) || exit 1; \
+	echo "SRAM accesses of $$top on its power workload > $(2)/workload.log"; \
+	$(SIM_RUN) -f $(2)/workload.f $(SIM_CLOCK_GATE_MODEL) $(SIM_SRAM_MODELS) tb/power/sram_access_count.sv \
+	  --top $$top --seed 1 > $(2)/workload.log 2>&1; \
+	$(call sim_verdict,$(2)/workload.log,BENCH)
+endef
