@@ -98,3 +98,58 @@ MDA3_MUTANT_PATCHES := $(sort $(wildcard mda3/mutants/*.patch))
 .PHONY: mda3-mutant-checks
 mda3-mutant-checks: $(MDA3_SRC)/applied
 	@THREADS=$(THREADS) tools/mutant_check.sh $(MDA3_SRC) $(BUILD)/mda3/mutants $(MDA3_MUTANT_PATCHES)
+
+# Power of both levels at the slow and fast corners
+# Each corner has sign-off power runs of its own in
+# build/signoff-power-CORNER. A partition counts at the top with the power
+# of the run that channel_run names, at whatever corner that run was made, so
+# the top's run names the partition's run at the same corner. That run also
+# judges the partition's LVS, because only a run that has read the GDS is
+# taken as the partition's own. make -j2 runs the corners side by side.
+MDA3_POWER_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
+MDA3_POWER_JOBS ?= 4
+MDA3_POWER_TYPICAL ?= $(BUILD)/signoff
+mda3_power_out = $(BUILD)/signoff-power-$(firstword $(subst _, ,$(1)))
+
+MDA3_POWER_RUNS := $(addprefix mda3-power-at-,$(MDA3_POWER_CORNERS))
+
+.PHONY: mda3-power-corners $(MDA3_POWER_RUNS)
+mda3-power-corners: $(MDA3_POWER_RUNS)
+	python3 scripts/power_corners.py $(MDA3_POWER_TYPICAL) $(foreach corner,$(MDA3_POWER_CORNERS),$(call mda3_power_out,$(corner)))
+
+$(MDA3_POWER_RUNS): mda3-power-at-%: $(MDA3_SRC)/applied
+	@mkdir -p $(call mda3_power_out,$*)
+	@echo "power of mda3_channel and mda3_top at $* > $(call mda3_power_out,$*)"
+	@signoff run signoff/mda3_channel.toml --only power,lvs -j $(MDA3_POWER_JOBS) -D power_corner=$* \
+	  --out $(call mda3_power_out,$*)/mda3_channel > $(call mda3_power_out,$*)/mda3_channel.log 2>&1; \
+	status=$$?; tail -1 $(call mda3_power_out,$*)/mda3_channel.log; exit $$status
+	@signoff run signoff/mda3_top.toml --only power -j $(MDA3_POWER_JOBS) -D power_corner=$* \
+	  -D channel_run=$(call mda3_power_out,$*)/mda3_channel/report.json \
+	  --out $(call mda3_power_out,$*)/mda3_top > $(call mda3_power_out,$*)/mda3_top.log 2>&1; \
+	status=$$?; tail -1 $(call mda3_power_out,$*)/mda3_top.log; exit $$status
+
+# SRAM power from the workload's access counts and the macros' Liberty
+# energies, beside sign-off's figure, for each level and each power run that
+# MDA3_SRAM_SIGNOFF names (a corner's kind, a colon, a folder of sign-off
+# runs). The platform's single-port Liberty and the kit's two-port Liberty
+# are the ones that sign-off reads.
+MDA3_SRAM_SIGNOFF ?= typ:$(BUILD)/signoff slow:$(call mda3_power_out,slow) fast:$(call mda3_power_out,fast)
+MDA3_SRAM_DIR := $(BUILD)/mda3/sram_power
+
+.PHONY: mda3-sram-power
+mda3-sram-power: $(MDA3_SRC)/applied
+	$(call sram_access_count,designs/mda3_channel.json,$(MDA3_SRAM_DIR)/mda3_channel)
+	$(call sram_access_count,designs/mda3_top.json,$(MDA3_SRAM_DIR)/mda3_top)
+	@status=0; \
+	for entry in $(MDA3_SRAM_SIGNOFF); do \
+	  kind=$${entry%%:*}; \
+	  libs="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$${kind}_*.lib"; \
+	  libs="$$libs $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$${kind}_*.lib"; \
+	  for level in mda3_channel mda3_top; do \
+	    python3 scripts/sram_power.py report --counts $(MDA3_SRAM_DIR)/$$level/workload.log \
+	      $$(for lib in $$libs; do echo --liberty $$lib; done) --signoff $${entry#*:}/$$level || status=1; \
+	    echo; \
+	  done; \
+	done > $(MDA3_SRAM_DIR)/report.txt 2>&1; \
+	cat $(MDA3_SRAM_DIR)/report.txt; \
+	exit $$status
