@@ -677,6 +677,106 @@ the plan sized for 225 mW holds at the measured power: at most 0.50 of the
 current density limit, and 0.146% of drop on ``VDD`` and 0.564% on ``VSS``
 for both levels together (run 067).
 
+Release 2.0's layouts were also measured at the slow and fast corners
+(run 077, ``make mda3-power-corners``), by sign-off power runs of both
+levels at each corner on the same workload. The top counts each partition
+with the partition's own run at the same corner. Power follows the supply,
+from 1.08 V at slow to 1.32 V at fast, and leakage stays below 0.1 mW a
+level at every corner. Like the typical figures, these are estimates.
+
+.. list-table:: Sign-off power by corner, bench workload, release 2.0's layouts (mW)
+   :header-rows: 1
+
+   * - Corner
+     - A partition
+     - its SRAMs
+     - The top's own
+     - Core
+     - Run
+   * - slow, 1.08 V, 125 C
+     - 58.15
+     - 16.22
+     - 26.53
+     - 259.1
+     - 077
+   * - typical, 1.2 V, 25 C
+     - 70.22
+     - 19.33
+     - 33.16
+     - 314.0
+     - 076
+   * - fast, 1.32 V, -40 C
+     - 86.31
+     - 24.49
+     - 40.87
+     - 386.1
+     - 077
+
+Sign-off's SRAM power does not follow the workload's accesses. For each
+access state of a macro the Liberty gives an energy at the clock edge (at
+typical 26.0 pJ for a histogram bank's read and 33.4 pJ for its write), and
+sign-off weighs it by the chance that the state's enable pins are asserted,
+taken from each pin's duty over the whole run as if the pins were
+independent. A bank's memory enable and read enable are one net, so a read
+enable that is asserted at 81% of the bank's clock edges (76% of the time)
+is priced at 0.76 squared, 58%. The minimum/maximum table holds its enable
+asserted while its clock is gated, so its duty of 98% is applied to the few
+edges its clock makes, where it is accessed at 66% of them. The window and
+readout SRAMs are accessed at 6% and 10% of their edges, and the product of
+their enable duties gives about a tenth of that.
+
+We therefore count each SRAM's clock edges by the state of its enables on
+the workload and price them with the Liberty's energies, leakage added
+(``make mda3-sram-power``). The counts come from the workload run on the
+RTL, which makes the same accesses as the netlist in every cycle. The
+energy of the macros' address and data pins is left out, which sign-off
+holds at about 0.24 mW a partition and 0.08 mW at the top.
+
+.. list-table:: SRAM power at typical, bench workload, release 2.0's layouts (run 077)
+   :header-rows: 1
+
+   * - SRAM
+     - Reads
+     - Writes
+     - From the counts (mW)
+     - Sign-off (mW)
+   * - histogram bank, each of three
+     - 13,586 to 13,689
+     - 16,636 to 16,640
+     - 7.65 to 7.67
+     - 6.27 to 6.31
+   * - minimum/maximum table
+     - 128
+     - 383
+     - 0.26
+     - 0.40
+   * - window sums, each of two
+     - 248
+     - 256
+     - 0.24
+     - 0.02
+   * - a partition's six
+     -
+     -
+     - 23.73
+     - 19.33
+   * - readout buffer, each of two
+     - 256
+     - 256
+     - 0.89
+     - 0.14
+
+At every corner sign-off's figure for a partition's SRAMs lies 18% below
+the counts (16.22 against 19.94 mW at slow, 24.49 against 29.96 mW at
+fast), and the readout buffer's 85% below. With the SRAMs from their counts
+in place of sign-off's, the core draws about 275 mW at slow, 333 mW at
+typical and 410 mW at fast. ``signoff/pending`` lists the difference as the
+tool's. It also changes what sign-off will show for the bank changes of
+release 2.1: fewer reads and writes as planned save about 20 mW by the
+counts, while sign-off, which prices a bank's read duty by its square,
+would show about 28 mW. So the power target is judged on sign-off's figure
+and on the access-count estimate beside it.
+
 Builds
 ~~~~~~
 
