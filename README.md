@@ -60,6 +60,7 @@ review or a failing test.
 | Coverage | 90% of lines and branches | 99.41% and 98.50% (top), 99.37% and 98.68% (partition) | 076 |
 | Mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20, partition 26 of 30 and 18 of 20 | 076 |
 | Power | (reported) | 314.0 mW in all, 70.2 mW a partition (typical, workload, an estimate); the plan gives it by unit | 076 |
+| Power at slow and fast | (reported) | 259.1 mW and 386.1 mW in all, 58.2 mW and 86.3 mW a partition (workload, estimates) | 077 |
 
 Closed for release 2.0 (runs 069 to 076):
 
@@ -106,10 +107,18 @@ Open:
 - `signoff/pending` also lists the four levels' hold at placement, before
   hold repair.
 
+Sign-off's SRAM power does not follow the workload's accesses, because it
+prices each access by the product of the enable pins' duties. An estimate
+from the counted accesses and the SRAM Liberty's energies is 18% above
+sign-off's figure in a partition and 6.4 times it at the readout buffer,
+which puts the core at about 333 mW at typical instead of 314.0 mW
+(run 077, plan, section on MDA3 power). `signoff/pending` lists it as a
+fault of the tool, and `make mda3-sram-power` gives the estimate beside
+sign-off's figure.
+
 Not run on MDA3: the kit's density rules (the sign-off DRC notes that
-density was not checked, and no fill beyond filler cells is drawn), power
-at other corners than typical, and the stricter antenna deck that the
-sign-off help describes.
+density was not checked, and no fill beyond filler cells is drawn), and the
+stricter antenna deck that the sign-off help describes.
 
 ## Tools
 
@@ -126,6 +135,8 @@ steps each one runs are described in `tools/README.rst`.
     make mda3-flat-timing                       # MDA3's own checks: mda3-NAME runs NAME in its tree
     make mda3-contract                          # the partitions' port contract on the routed MDA3 top
     make mda3-mutant-checks                     # proofs and bench runs of MDA3's surviving mutants
+    make -j2 mda3-power-corners                 # sign-off power of both MDA3 levels at slow and fast
+    make mda3-sram-power                        # SRAM power from the workload's access counts, beside sign-off's
     make handoff                                # hand-off views of release 2.0 in build/handoff
     make mda_channel-finish mda_channel-views   # release 1.x's partition to GDS and its views
     make mda_top-finish                         # release 1.0's top to the merged GDS
