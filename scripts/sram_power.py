@@ -202,7 +202,10 @@ def report(args):
     power = run["checks"].get("power", {})
     if power.get("status") != "pass" or "workload_ns" not in run["figures"]:
         raise InputError(f"{signoff}/report.json: no passed power check")
-    corner = re.search(r"corner (\S+)", power["items"][1]["text"]) if len(power.get("items", [])) > 1 else None
+    totals = [item["text"] for item in power["items"] if item["name"] == "total"]
+    corner = re.search(r", corner (\S+)$", totals[0]) if totals else None
+    if not corner:
+        raise InputError(f"{signoff}/report.json: the power check names no corner")
     workload_ns = run["figures"]["workload_ns"]
     if abs(workload_ns - end_ns) > 1e-3 * workload_ns:
         raise InputError(f"the counted run lasted {end_ns:.1f} ns and sign-off's workload {workload_ns:.1f} ns: not the same run")
@@ -253,7 +256,7 @@ def report(args):
         rows.append((instance, cell, edges, unknown, reads, writes, estimate_mw, product_mw, signoff_mw))
 
     name = f"{'instance':46} {'edges':>7} {'reads':>7} {'writes':>7} {'counts mW':>10} {'duty mW':>9} {'sign-off':>9} {'/counts':>8} {'/duty':>7}"
-    print(f"corner {corner.group(1) if corner else '?'}, workload {end_ns:.1f} ns ({args.counts})")
+    print(f"corner {corner.group(1)}, workload {end_ns:.1f} ns ({args.counts})")
     print(name)
     totals = [0.0, 0.0, 0.0]
     for instance, cell, edges, unknown, reads, writes, estimate_mw, product_mw, signoff_mw in rows:
