@@ -94,3 +94,16 @@ histogram-bank-unit:
 	@$(SIM_RUN) -f tb/unit/histogram_bank_tb.f --top histogram_bank_tb --seed 1 +skip=$(BANK_SKIP) \
 	  > $(BANK_UNIT_DIR)/histogram_bank.log 2>&1; \
 	$(call sim_verdict,$(BANK_UNIT_DIR)/histogram_bank.log,BENCH)
+
+# SRAM accesses on a level's power workload
+# The workload run of the design description, on the RTL with the kit's SRAM
+# models, and a counter bound to each macro that prints its clock edges by
+# enable state at the end. $1 design description, $2 folder
+define sram_access_count
+	@mkdir -p $(2)
+	@top=$$(python3 scripts/sram_power.py workload $(1) --arguments $(2)/workload.f) || exit 1; \
+	echo "SRAM accesses of $$top on its power workload > $(2)/workload.log"; \
+	$(SIM_RUN) -f $(2)/workload.f $(SIM_CLOCK_GATE_MODEL) $(SIM_SRAM_MODELS) tb/power/sram_access_count.sv \
+	  --top $$top --seed 1 > $(2)/workload.log 2>&1; \
+	$(call sim_verdict,$(2)/workload.log,BENCH)
+endef
