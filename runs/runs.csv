@@ -62,3 +62,4 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 074,6793fe6,,release 2.0 hand-off packaged from run 067's build; power by unit (no layout run),,,,,,,,074-release-2.0-handoff.rst
 075,6793fe6,7120 x 1425,MDA3 top tree trials on the partition with regions (balance +0.044/-0.050 ns at best; reset pin buffer sg13g2_buf_16; sign-off timing and electrical only),0.368,0.000,0.105,0,,,,075-mda3-top-tree.rst
 076,6793fe6,7120 x 1425,release 2.0: RECORD=1 make signoff on a clean checkout of b775f77 (SIGNOFF PASS at all five configurations; every own check passes; timestamps' edge open in signoff/pending),0.040,0.000,0.057,0,0,904531,,076-release-2.0-signoff.rst
+077,6793fe6,7120 x 1425,MDA3 timestamp pins in runs with a gap at every ground column and an sg13g2_buf_4 port buffer under each pin; south row stubs at each partition's columns (contract passes; top tree balance 0.053 ns at slow fails; partition sign-off all but record),0.213,0.000,0.064,0,0,906233,,077-mda3-timestamp-pins.rst
