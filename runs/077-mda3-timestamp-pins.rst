@@ -247,13 +247,15 @@ Sign-off of the top (``signoff run signoff/mda3_top.toml --out
      PASS  placement    3 of 3 items passed, 656 s
      PASS  grid         7 of 7 items passed, 843 s
      PASS  equiv        6 of 6 items passed, 861 s
+     PASS  routing      4 of 4 items passed, 2519 s
+     PASS  macros       11 of 11 items passed, 2523 s
      PASS  parasitics   3 of 3 items passed, 3034 s
      PASS  electrical   19 of 19 items passed, 3034 s
      PASS  slack        36 of 36 items passed, 3035 s
      PASS  corners      12 of 12 items passed, 3035 s
      PASS  crossings    2 of 2 items passed, 3236 s
 
-  DRC, LVS, drop, routing, the RTL and bench groups and the rest had not
+  DRC, LVS, drop, the RTL and bench groups and the rest had not
   finished, so the top is not signed off on this build. Its ``levels``
   check will fail on the partition's record (above).
 * ``signoff lock`` could not run from this work tree, which has no lock
