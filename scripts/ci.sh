@@ -33,6 +33,7 @@ release() {
   # Function at both levels: lock, design, bench, mutants and coverage
   step signoff-top-function signoff run signoff/mda_top.toml --only lock,design,bench,mutants,coverage -j "$jobs"
   step signoff-channel-function signoff run signoff/mda_channel.toml --only lock,design,bench,mutants,coverage -j "$jobs"
+  step bank-unit make histogram-bank-unit
 
   # Layout at full size through detailed routing, ECO and GDS
   step channel-layout make THREADS="$threads" mda_channel-finish mda_channel-views
@@ -82,6 +83,7 @@ mda3() {
   step mda3-top-function signoff run signoff/mda3_top.toml --only lock,design,bench,mutants,coverage -j "$jobs"
   step mda3-channel-function signoff run signoff/mda3_channel.toml --only lock,design,bench,mutants,coverage -j "$jobs"
   step mda3-mutant-checks make THREADS="$threads" mda3-mutant-checks
+  step mda3-bank-unit make mda3-histogram-bank-unit
 
   # Layout at full size through detailed routing, with the partition's views
   step mda3-channel-layout make THREADS="$threads" mda3_channel-finish mda3_channel-views
