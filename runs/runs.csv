@@ -62,3 +62,4 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 074,6793fe6,,release 2.0 hand-off packaged from run 067's build; power by unit (no layout run),,,,,,,,074-release-2.0-handoff.rst
 075,6793fe6,7120 x 1425,MDA3 top tree trials on the partition with regions (balance +0.044/-0.050 ns at best; reset pin buffer sg13g2_buf_16; sign-off timing and electrical only),0.368,0.000,0.105,0,,,,075-mda3-top-tree.rst
 076,6793fe6,7120 x 1425,release 2.0: RECORD=1 make signoff on a clean checkout of b775f77 (SIGNOFF PASS at all five configurations; every own check passes; timestamps' edge open in signoff/pending),0.040,0.000,0.057,0,0,904531,,076-release-2.0-signoff.rst
+077,6793fe6,1530 x 1375,MDA3 partition to hop hold (-min -0.51) and timestamp (-max 3.68) budgets for any tree; top rebuilt on it (partition SIGNOFF PASS; hold cells 1.37%; flat timing meets every group; top clock report and reset contract fail),0.007,0.000,0.057,0,0,907410,70.9,077-mda3-budgets-any-tree.rst
