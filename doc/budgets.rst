@@ -583,12 +583,12 @@ on the timestamps (run 077).
 Both budgets cost little. Built to them (run 077), the partition's hold
 cells take 1.37% of its cell area against 1.33% in release 2.0, within the
 2% limit. The timestamp inputs carry the same 391 as before, two a pin for
-their minimum, which did not change. The hop outputs carry
-142 hold cells against 130, and keep +0.246 ns of hold and +1.200 ns of
-setup alone. Trials from the same netlist with one budget at a time placed
-41 to 196 hold cells on the hop outputs, so the count follows the placement
-more than the budget. The timestamps keep +0.502 ns of setup at slow against
-+0.838 ns with ``-max 3.4``.
+their minimum, which did not change. The hop outputs carry 142 hold cells
+against 130, and keep +0.246 ns of hold and +1.200 ns of setup in the
+partition alone. Trials from the same netlist with one budget at a time
+placed 41 to 196 hold cells on the hop outputs, so the count follows the
+placement more than the budget. The timestamps keep +0.502 ns of setup at
+slow against +0.838 ns with ``-max 3.4``.
 
 Flat timing by position
 ~~~~~~~~~~~~~~~~~~~~~~~

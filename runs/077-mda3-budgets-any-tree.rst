@@ -1,5 +1,5 @@
 077: the MDA3 partition built to hop hold and timestamp budgets for any tree
-=========================================================================
+============================================================================
 
 Run 069 took the hop output budget from the specification's limits on the
 top's tree, but left the hop hold (0.25 ns between the sender's ``-min -0.4``
@@ -46,10 +46,10 @@ the hop minimum alone and one with the timestamp maximum alone:
    share of cell area                              1.33%       1.47%              1.22%         1.37%
 
 The hop outputs carry 41 to 196 hold cells under the two minimums, so the
-count follows placement and clock-stage estimates more than the budget. On
-the routed layouts the hop outputs kept 0.614 ns or more inside at fast
-against 0.56 ns needed (0.51 ns and the uncertainty), so little padding is
-needed. The timestamp maximum changes the timing-driven placement
+count follows placement and clock-stage estimates more than the budget. In
+flat timing on the kept build the hop outputs keep 0.614 ns or more inside
+at fast against the 0.56 ns that the partition's own check asks (0.51 ns
+and the hold uncertainty), so little padding is needed. The timestamp maximum changes the timing-driven placement
 (+0.419 ns at placement against +0.409 ns) and leaves the timestamp paths
 +0.50 ns at slow against +0.84 ns.
 
@@ -58,13 +58,14 @@ neither budget touches:
 
 .. code-block:: text
 
-   partition alone, final parasitics   release 2.0   hop alone   timestamps alone   both (kept)
-   setup at global route, repaired          -0.187      +0.218             +0.281        -0.157
-   setup after the ECO round (flow)         +0.141      +0.240             +0.361        +0.065
-   register to register, slow               +0.008      +0.133             +0.303        +0.001
-   timestamp input to register, slow        +0.838      +0.850             +0.525        +0.502
-   register to hop output, slow             +1.721      +1.015             +1.396        +1.200
-   register to hop output, hold at fast     +0.281      +0.310             +0.265        +0.246
+   partition alone (ns)                     release 2.0   hop alone   timestamps alone   both (kept)
+   setup at global route, repaired               -0.187      +0.218             +0.281        -0.157
+   setup after the ECO round                     +0.141      +0.240             +0.361        +0.065
+   final parasitics:
+     register to register, slow                  +0.008      +0.133             +0.303        +0.001
+     timestamp input to register, slow           +0.838      +0.850             +0.525        +0.502
+     register to hop output, slow                +1.721      +1.015             +1.396        +1.200
+     register to hop output, hold at fast        +0.281      +0.310             +0.265        +0.246
 
 The kept build is the one with both budgets. Its worst register path is
 ``u_lanes.g_lane[2].u_lane.tau[2]`` to ``u_lanes.g_lane[2].u_lane.u_st.sum[31]``,
