@@ -219,8 +219,18 @@ The top's timing, electrical and clock groups on this partition's views
    PASS  slack        36 of 36 items passed, 360 s
    PASS  clocks       16 of 16 items passed, 564 s
 
-The top's whole sign-off run on this build had not finished when this
-record was written.
+The top's whole run (``--out build/signoff-budgets-top``, ``-j 3``) passes
+every check but the record, whose wire length moved past 2% with the
+rebuild. The run was not made with ``--record``:
+
+.. code-block:: text
+
+   FAIL  record       20 of 21 items passed, 0 s
+           fail wire_length_um: 2.0115e+06, recorded as 2.0582e+06 (within 4.12e+04)
+   SIGNOFF FAIL mda3_top (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
+
+Its power is 311.3 mW at typical (an estimate; run 076: 314.0 mW), and its
+levels check read this partition's PASS.
 
 Of the project's own checks, the scan shift simulation of both levels
 (4 and 20 chains), the equivalence job of both levels, the floorplan check
