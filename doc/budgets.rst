@@ -578,9 +578,9 @@ at its mean clock arrival (0 ns minimum), and by the same sum a partition's
 registers may stand 0.31 ns after the top's at fast, 0.01 ns more than the
 budget allows for. The top's port buffer and wire lie in between and are not
 counted, so the minimum was left as it is. Flat timing keeps +0.49 ns of hold
-on the timestamps (run 077).
+on the timestamps (run 082).
 
-Both budgets cost little. Built to them (run 077), the partition's hold
+Both budgets cost little. Built to them (run 082), the partition's hold
 cells take 1.37% of its cell area against 1.33% in release 2.0, within the
 2% limit. The timestamp inputs carry the same 391 as before, two a pin for
 their minimum, which did not change. The hop outputs carry 142 hold cells
@@ -595,7 +595,7 @@ Flat timing by position
 
 Flat timing across both levels of the derivative, function mode, slack in ns
 by path group and position, setup at slow and hold at fast, on the top built
-on the partition of these budgets (run 077):
+on the partition of these budgets (run 082):
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +653,7 @@ The partition's register paths keep the least, +0.001 ns at slow, now on
 the third lane's product sum (``u_lanes.g_lane[2].u_lane.tau`` to
 ``u_lanes.g_lane[2].u_lane.u_st.sum``). Release 2.0 kept +0.008 ns on the
 three-bank readout sum (run 076). Neither path is a port path. The trials
-of run 077 put between +0.001 and +0.303 ns on these paths from the same
+of run 082 put between +0.001 and +0.303 ns on these paths from the same
 netlist, so this margin follows the placement and the route, not the
 budgets.
 
@@ -753,12 +753,12 @@ wire, 0.037 ns with 12 um), and a few micrometres of wire up to the pin. At
 the slow corner 0.04 ns at the input adds about 0.9 ps at the pin and each
 femtofarad of wire 1.45 ps, so at the group's most loaded pin a real buffer
 always stands a picosecond or two over the ideal one (0.0458 ns against
-0.0449 ns at ``ts_time[37]``, run 077). The partition's constraints
+0.0449 ns at ``ts_time[37]``, run 081). The partition's constraints
 therefore give the timestamps that buffer as it stands: an
 ``sg13g2_buf_4`` with 0.04 ns at its input and 2 fF of wire (10 um) to the
 pin. The limits become 0.0487, 0.0308 and 0.0209 ns at slow, typical and
 fast, and the routed top gives 0.0458, 0.0283 and 0.0186 ns in every
-position (run 077), with at most 0.037 ns at a buffer's input and 1.2 fF
+position (run 081), with at most 0.037 ns at a buffer's input and 1.2 fF
 on its output wire.
 
 Before release 2.1 the flow's ``sg13g2_buf_1`` port buffers gave the pins

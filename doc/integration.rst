@@ -488,7 +488,7 @@ top has an ``sg13g2_buf_4`` in the south row right under its pin, and the
 partition's constraints give these inputs that buffer with 0.04 ns at its
 input and 2 fF of wire to the pin (budget sheet, port contract at the top).
 Every group keeps to the partition's contract in every position, mode and
-corner (``make mda3-contract``, run 077): the timestamps see at most
+corner (``make mda3-contract``, run 081): the timestamps see at most
 0.0458 ns at slow against 0.0487 ns, where release 2.0 gave them 0.131 ns
 against 0.054 ns.
 
@@ -567,7 +567,7 @@ strap, so the rail is fed along its length. The stubs stand at the
 partition's own ground columns (above), which the timestamp pins leave
 free in all four positions: 102 stubs below the partitions join the 17
 feeds in the channels and the top region, every column is fed, and the
-longest unfed run of rail is 74 um (``make mda3-south-feeds``, run 077).
+longest unfed run of rail is 74 um (``make mda3-south-feeds``, run 081).
 In release 2.0, 20 columns under dense groups of timestamp pins had no
 stub and the longest unfed run was 248 um.
 

@@ -62,8 +62,9 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 074,6793fe6,,release 2.0 hand-off packaged from run 067's build; power by unit (no layout run),,,,,,,,074-release-2.0-handoff.rst
 075,6793fe6,7120 x 1425,MDA3 top tree trials on the partition with regions (balance +0.044/-0.050 ns at best; reset pin buffer sg13g2_buf_16; sign-off timing and electrical only),0.368,0.000,0.105,0,,,,075-mda3-top-tree.rst
 076,6793fe6,7120 x 1425,release 2.0: RECORD=1 make signoff on a clean checkout of b775f77 (SIGNOFF PASS at all five configurations; every own check passes; timestamps' edge open in signoff/pending),0.040,0.000,0.057,0,0,904531,,076-release-2.0-signoff.rst
-077,265075d,7120 x 1425,MDA3 top with clock gates on release 2.0's partition: finished twice (the second with the routed balance's removal step); power 291.60 mW; top hold buffers 2.19% (over 2%); sign-off power only,0.061,0.000,0.091,0,0,471352,,077-mda3-top-clock-gating.rst
-077,6793fe6,7120 x 1425,MDA3 top tree with sg13g2_buf_4 leaves on release 2.0's partition (tree 8.07 mW against 16.27 at typical; balance +0.022/-0.020 ns; sign-off groups pass in three runs; no whole verdict),0.420,0.000,0.066,0,0,,,077-mda3-top-tree-power.rst
 077,6793fe6,7120 x 1425,power of release 2.0's layouts at slow and fast (259.1 and 386.1 mW in all; typical 314.0) and SRAM power from access counts (sign-off 18% below in a partition); sign-off power and LVS runs only,,,,,,,,077-mda3-power-corners.rst
-077,6793fe6,7120 x 1425,MDA3 timestamp pins in runs with a gap at every ground column and an sg13g2_buf_4 port buffer under each pin; south row stubs at each partition's columns (contract passes; top tree balance 0.053 ns at slow fails; partition sign-off all but record),0.213,0.000,0.064,0,0,906233,,077-mda3-timestamp-pins.rst
-077,6793fe6,1530 x 1375,MDA3 partition to hop hold (-min -0.51) and timestamp (-max 3.68) budgets for any tree; top rebuilt on it (partition SIGNOFF PASS; hold cells 1.37%; flat timing meets every group; top clock report and reset contract fail),0.007,0.000,0.057,0,0,907410,70.9,077-mda3-budgets-any-tree.rst
+078,e8ec103,1530 x 1375,MDA3 histogram banks: read skip on the pipeline stages and write skip; readout stage before the three-bank sum (reads 0.83 to 0.58 a hit; writes 1.00 to 0.83; partition 70.22 to 63.42 mW; partition sign-off setup +0.303 ns),0.303,0.000,0.059,0,0,,,078-mda3-histogram-bank-accesses.rst
+079,265075d,7120 x 1425,MDA3 top with clock gates on release 2.0's partition: finished twice (the second with the routed balance's removal step); power 291.60 mW; top hold buffers 2.19% (over 2%); sign-off power only,0.061,0.000,0.091,0,0,471352,,079-mda3-top-clock-gating.rst
+080,6793fe6,7120 x 1425,MDA3 top tree with sg13g2_buf_4 leaves on release 2.0's partition (tree 8.07 mW against 16.27 at typical; balance +0.022/-0.020 ns; sign-off groups pass in three runs; no whole verdict),0.420,0.000,0.066,0,0,,,080-mda3-top-tree-power.rst
+081,6793fe6,7120 x 1425,MDA3 timestamp pins in runs with a gap at every ground column and an sg13g2_buf_4 port buffer under each pin; south row stubs at each partition's columns (contract passes; top tree balance 0.053 ns at slow fails; partition sign-off all but record),0.213,0.000,0.064,0,0,906233,,081-mda3-timestamp-pins.rst
+082,6793fe6,1530 x 1375,MDA3 partition to hop hold (-min -0.51) and timestamp (-max 3.68) budgets for any tree; top rebuilt on it (partition SIGNOFF PASS; hold cells 1.37%; flat timing meets every group; top clock report and reset contract fail),0.007,0.000,0.057,0,0,907410,70.9,082-mda3-budgets-any-tree.rst

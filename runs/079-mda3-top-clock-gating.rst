@@ -1,4 +1,4 @@
-077: clock gates at the MDA3 top
+079: clock gates at the MDA3 top
 ================================
 
 Run 076 gave the top's own logic 33.16 mW of the 314.0 mW on the bench

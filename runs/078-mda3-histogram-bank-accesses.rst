@@ -1,4 +1,4 @@
-077: MDA3 histogram bank reads and writes, and the readout stage
+078: MDA3 histogram bank reads and writes, and the readout stage
 =================================================================
 
 Run 076 gave the partition 70.2 mW at typical on the workload, 18.9 mW of it

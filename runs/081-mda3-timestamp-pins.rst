@@ -1,4 +1,4 @@
-077: the MDA3 timestamp pins, their port buffers and the south row ground
+081: the MDA3 timestamp pins, their port buffers and the south row ground
 ========================================================================
 
 Release 2.0 left the timestamp group of the port contract open. The

@@ -1,4 +1,4 @@
-077: a top clock tree with small leaves
+080: a top clock tree with small leaves
 =====================================
 
 Release 2.0's top clock tree draws 16.27 mW at typical on the bench

@@ -1,4 +1,4 @@
-077: the MDA3 partition built to hop hold and timestamp budgets for any tree
+082: the MDA3 partition built to hop hold and timestamp budgets for any tree
 ============================================================================
 
 Run 069 took the hop output budget from the specification's limits on the
@@ -120,7 +120,7 @@ Before and after
 
    * - Figure
      - Run 076
-     - Run 077
+     - Run 082
    * - Timestamp input, ``-max`` (ns)
      - 3.4
      - 3.68
