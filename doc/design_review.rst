@@ -394,3 +394,91 @@ runs are those of the derived top and partition benches.
        longer puts the lanes above their timestamp pins (the trial that did
        took 4% more wire).
      - runs 069, 075
+
+Lower-power MDA3 (release 2.1)
+------------------------------
+
+Release 2.1 was first planned on a smaller outline, which was withdrawn
+because it rests on placing the partition above the specification's 62%
+starting utilization. E2 and E5 of that review carry into the lower-power
+plan, and F1 to F5 were found in the lower-power plan against the RTL, the
+interface specification and the workload. Each was fixed before the change
+it concerns was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E2
+     - Timestamp pins spread evenly over a lane's third stand about 7.3 um
+       apart, which leaves no gap for a 6 um ground stub with 3 um clear of
+       the pins, so most strap columns under a partition lose their
+       south-row VSS feed (20 unfed in run 076).
+     - moderate
+     - The pins stand in runs 4.32 um apart with a gap at every ground strap
+       column, read from the top's grid and floorplan scripts, and every
+       timestamp port buffer is an ``sg13g2_buf_4`` under its pin.
+     - ``make mda3-south-feeds`` (fails on run 076's top), ``make
+       mda3-contract``, sign-off ``ir`` (runs 081, 084)
+   * - E5
+     - A register stage before the three-bank readout sum, added in the
+       shared histogram unit, would change release 1.x's netlist and its
+       final DEF checksums.
+     - minor
+     - The stage is in the derivative's RTL patch, with the read latency
+       at five cycles in the derivative's package only.
+     - CI's release checksum step; flat timing (runs 078, 084)
+   * - F1
+     - Gating the register file's words on a register access alone keeps
+       RUN set through ``rst_n``: CONTROL and STATUS also load from the
+       ``clk`` side, so RUN reads 1 after the reset and a later start is
+       lost.
+     - serious
+     - Every gate's enable holds every term that loads its registers: the
+       access, the events from the other clock domain and both resets
+       (``clock_reset_held`` opens the register file's gate).
+     - the bench's reset runs (RUN cleared and CLK_RESET set after
+       ``rst_n`` alone, then a restart) on the gated top (runs 079, 084)
+   * - F2
+     - The bank, the top's registers and the partition's units are files
+       that release 1.x is built from at one lane, so a change on main
+       alters release 1.0's netlist.
+     - serious
+     - Every RTL change of release 2.1 is in ``mda3/rtl-bank.patch``,
+       ``mda3/rtl-gating.patch`` or ``mda3/rtl.patch``.
+     - CI's release checksum step and ``make signoff`` (run 084)
+   * - F3
+     - A read skip defined on the last three hits fails across a gap in
+       traffic: a hit of bin 0 twenty cycles behind another of bin 0, with
+       bin 40 between, skips its read while no forward flag matches, and the
+       dump is wrong.
+     - moderate
+     - The skip is defined on the address, flight and capture stages and
+       their valid bits, as the forward flags are.
+     - bank unit testbench (``make mda3-histogram-bank-unit``, fails on a
+       skip on the last three hits), the bench's sparse and bins runs
+       (run 078)
+   * - F4
+     - The plan's saving from the bank changes was overstated (29 mW where
+       the access counts give about 20 mW), and sign-off's SRAM power for
+       run 067 fits the enable duty squared better than the access rate.
+     - moderate
+     - The target is 290 mW; each change was budgeted from the access
+       counts before it was made, and sign-off's SRAM power is reconciled
+       with the counts (``make mda3-sram-power``) and listed as the tool's
+       in ``signoff/pending``.
+     - runs 077, 078, 084
+   * - F5
+     - A 12.2 um gap leaves 0.2 um of freedom for a 6 um stub with 3 um of
+       clearance, while the stub script steps by 0.48 um, so a column can
+       stay unfed.
+     - minor
+     - Gaps of at least 12.5 um centred on each column (16.3 um as built),
+       and the stubs stand at each partition's own columns.
+     - ``make mda3-south-feeds`` (103 fed, none unfed) and the VSS drop at
+       the top (runs 081, 084)

@@ -292,8 +292,12 @@ no unit has been busy for three cycles.
 after it is first sampled low until the edge after it is sampled high again,
 ``res_out_valid`` and ``res_in_ready`` are low. The configuration words take
 their reset values, and the tables keep their contents, which the top clears
-after ``rst_n``. Words on either hop during the reset are lost, since both
-neighbours reset with it. Inputs sampled at the first edge at which ``rst_n``
+after ``rst_n``. Hits still on their way into the histogram banks may be
+lost. In MDA3 from release 2.1 a run of hits to one bin is written to its
+bank only by its last hit, so ``rst_n`` in mid-traffic may drop the whole
+unwritten run. The clear that follows ``rst_n`` sets every bin to 0, so the
+loss is never seen at the ports. Words on either hop during the reset are
+lost, since both neighbours reset with it. Inputs sampled at the first edge at which ``rst_n``
 is sampled high are taken.
 
 Sub-gates and runs
