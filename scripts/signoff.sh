@@ -95,6 +95,9 @@ mda3() {
   run mda3-channel-equivalence make THREADS=$threads mda3_channel-equiv
   run mda3-top-equivalence make THREADS=$threads mda3_top-equiv
   run mda3-mutant-checks make THREADS=$threads mda3-mutant-checks
+  run mda3-bank-unit make mda3-histogram-bank-unit
+  run mda3-south-feeds make mda3-south-feeds
+  run mda3-gating-report make mda3-gating-report MDA3_GATING_NETLIST=final
 }
 
 release > "$logs/release.out" 2>&1 &
