@@ -65,3 +65,4 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 077,265075d,7120 x 1425,MDA3 top with clock gates on release 2.0's partition: finished twice (the second with the routed balance's removal step); power 291.60 mW; top hold buffers 2.19% (over 2%); sign-off power only,0.061,0.000,0.091,0,0,471352,,077-mda3-top-clock-gating.rst
 077,6793fe6,7120 x 1425,MDA3 top tree with sg13g2_buf_4 leaves on release 2.0's partition (tree 8.07 mW against 16.27 at typical; balance +0.022/-0.020 ns; sign-off groups pass in three runs; no whole verdict),0.420,0.000,0.066,0,0,,,077-mda3-top-tree-power.rst
 077,6793fe6,7120 x 1425,power of release 2.0's layouts at slow and fast (259.1 and 386.1 mW in all; typical 314.0) and SRAM power from access counts (sign-off 18% below in a partition); sign-off power and LVS runs only,,,,,,,,077-mda3-power-corners.rst
+077,9501c6b,7120 x 1425,integrated MDA3 top on the final-bank partition: aclk balance and tree choice fixed (skew 0.484/0.246 ns; top against partitions 0.044/0.049 ns; hold buffers 1.90%; top power 8.88 mW at typical); sign-off power and slack only,0.158,0.000,0.082,0,0,486539,,077-mda3-top-integration.rst
