@@ -214,8 +214,9 @@ What failed or was not run
   the run's partitions are not the final ones, and only the top's own
   figure above is read from it. The power of the whole chip was not
   summed, and power at slow and fast was not run.
-* Of sign-off's groups only power, slack (36 of 36 items), electrical and
-  clocks were run on this build, each with ``--only``. No whole sign-off
-  run was made.
+* Of sign-off's groups only power (4 of 4 items), slack (36 of 36),
+  electrical (19 of 19) and clocks (16 of 16) were run on this build, with
+  ``--only``, and passed. No whole sign-off run was made, so the build has
+  no verdict.
 * The integrated build's stop after 4 aclk steps was not traced step by
   step.
