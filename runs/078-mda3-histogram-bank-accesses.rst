@@ -182,7 +182,7 @@ Tests
 
 The bench passes unchanged on both levels (sign-off's design and bench
 checks, 15 and 16 runs), and ``signoff lock`` passes on a checkout of the
-change with the lock beside it. The new unit testbench of the bank covers a same-bin hit twenty
+change with the locked copies beside it. The new unit testbench of the bank covers a same-bin hit twenty
 cycles after another with a hit of another bin between, matches one to four
 ahead back to back and across idle cycles, a run of one bin written once by
 its last hit, saturation within a run, and random and sparse traffic with a

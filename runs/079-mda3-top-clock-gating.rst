@@ -238,9 +238,8 @@ Tests
 -----
 
 * ``signoff run ... --only lock,design,bench`` passes at both levels (top
-  16 of 16 items, partition 15 of 15); lock reads N/A in the worktree,
-  where ``../shared/lock`` does not exist, and the locked files are
-  unchanged from main. The bench's reset runs cover F1.
+  16 of 16 items, partition 15 of 15); lock reads N/A in a checkout
+  without the locked copies beside it, and the locked files are unchanged. The bench's reset runs cover F1.
 * Coverage and mutants (``--only coverage,mutants``) on the final RTL: top
   99.41% of lines and 98.34% of branches, 28 of 30 and 17 of 20 mutants
   (run 076: 99.41%, 98.50%, 28 and 17); partition 99.37% and 98.68%, 26 of

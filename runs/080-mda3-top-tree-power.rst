@@ -178,7 +178,7 @@ What failed or was not run
   serves only to rank trees. The figures above come from sign-off's power
   run at typical on the bench workload, and like every power figure here
   they are estimates.
-* Sign-off ran from a checkout without the lock beside it, so its lock
+* Sign-off ran from a checkout without the locked copies beside it, so its lock
   check had nothing to compare (N/A). No locked file changed on this
   branch.
 * The whole sign-off run of the top (``--out build/signoff-tree-top``) was
