@@ -315,7 +315,8 @@ SRAM input.
 Clock gates sit behind the ``clock_gate`` wrapper on ``sg13g2_slgcp_1`` with
 ``scan_en`` on the test enable. They gate each lane when it is disabled or
 the channel is stopped, the window, solver and divider between sub-gates,
-the table dump logic and the top's phase pipeline. Every gate is also opened
+the table dump logic and the top's phase pipeline (in MDA3 from release 2.1
+also the top's result, readout, sequencer and register groups). Every gate is also opened
 by its domain's registered reset, so synchronous resets act on gated flops,
 and the lane and histogram gates stay open until their pipelines are empty.
 
@@ -776,6 +777,67 @@ release 2.1: fewer reads and writes as planned save about 20 mW by the
 counts, while sign-off, which prices a bank's read duty by its square,
 would show about 28 mW. So the power target is judged on sign-off's figure
 and on the access-count estimate beside it.
+
+Lower power (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is the same design at lower power, with the same function at
+the ports, outline, clocks, modes, names and limits. Its target is at most
+290 mW at typical on the bench workload, against 314.0 mW in release 2.0
+(run 076). The bench workload runs every lane of every channel in every
+cycle, so a saving counts only where that workload shows it. Every change
+of the RTL is in the derivative's patches (``mda3/rtl-bank.patch``,
+``mda3/rtl-gating.patch`` and the read latency in ``mda3/rtl.patch``), so
+release 1.x keeps its checksums.
+
+A histogram bank reads its SRAM only for a hit whose count no kept write
+will supply, that is when none of the address, flight and capture stages
+holds a valid hit of the same bin. The skip is taken on those stages and
+their valid bits, exactly as the forward flags are, and not on the last
+three hits, which can lie cycles apart (review F3). A write whose bin the
+hit in flight also takes is kept for forwarding but not issued, because
+that hit writes a count that includes it one edge later, so a run of hits
+to one bin is written once, by its last hit. Table reads and clears wait
+for an idle bank as before. On the workload the reads fall from 0.83 to
+0.58 a hit and the writes from 1.00 to 0.83, which at the Liberty's 26.0 pJ
+a read and 33.4 pJ a write is 19.9 mW over the twelve banks by the counts
+(run 078). A register stage now holds the three banks' counts for a cycle
+before the readout sum, because the banks' capture flops stand at the SRAM
+column, far from the sum (read latency five cycles). A clock gate on that
+stage was tried and dropped: it made the gated branch the tree's latest
+and cost 1.7 to 2.7 mW of clock tree against the 0.54 mW it saved.
+
+At the top, the register groups that load only on a result, a sub-gate or
+a register access are behind clock gates: the result receivers' entries,
+the merge's slots and words, the readout buffer's SRAM inputs, capture and
+output words, the sequencer's sub-gate words and the register file's words
+(38 gates, 88% of the top's 3,683 flops, 3.9% mean enable rate). A gate's
+enable holds every term that loads its registers, the events from the
+other clock domain and both resets included, so ``rst_n`` still clears RUN
+through ``clock_reset_held`` (review F1). In the partition 94.8% of the
+flops were already behind gates. The ones left on the free-running clock
+are the input stage, which loads every cycle, and port registers whose
+clock arrival the port budgets hold to the partition's mean, about 0.5 mW
+over four partitions, so they stay as they are (run 079).
+
+The top's tree keeps the H-tree and takes ``sg13g2_buf_2`` leaves in
+clusters of eight under ``sg13g2_buf_8`` and ``sg13g2_buf_16`` levels
+where the all-``sg13g2_buf_16`` tree of release 2.0 drew 16.3 mW. The tree
+stage builds each kind of tree, balances it at both corners with delay
+buffers scored at 2.4 from fast to slow, and keeps the cheapest of those
+within 5 ps of the best balance (runs 080, 083). The balance of ``aclk``
+now runs to its end, which an earlier build had stopped after four of its
+nine delay buffers, with the ``aclk`` flops 0.8 ns early and 3.32% of the
+top's cell area in hold buffers (run 083).
+
+The timestamp pins stand in runs 4.32 um apart, with a gap of at least
+16.3 um centred on every ground strap column of the top, read from the
+top's grid and floorplan scripts, and each timestamp port buffer at the top
+is an ``sg13g2_buf_4`` in the south row under its pin (run 081). All 103
+ground columns under the partitions now feed the south row's VSS rail,
+where 20 were unfed in release 2.0. The partition is also built to the hop
+hold and timestamp input budgets that hold for any top tree within the
+specification (budget sheet, run 082).
 
 Builds
 ~~~~~~
