@@ -820,12 +820,16 @@ are the input stage, which loads every cycle, and port registers whose
 clock arrival the port budgets hold to the partition's mean, about 0.5 mW
 over four partitions, so they stay as they are (run 079).
 
-The top's tree keeps the H-tree and takes ``sg13g2_buf_2`` leaves in
-clusters of eight under ``sg13g2_buf_8`` and ``sg13g2_buf_16`` levels
-where the all-``sg13g2_buf_16`` tree of release 2.0 drew 16.3 mW. The tree
-stage builds each kind of tree, balances it at both corners with delay
-buffers scored at 2.4 from fast to slow, and keeps the cheapest of those
-within 5 ps of the best balance (runs 080, 083). The balance of ``aclk``
+The top's tree keeps the H-tree. Below the tap, the tree stage builds
+trees with ``sg13g2_buf_16``, ``sg13g2_buf_4`` or ``sg13g2_buf_2`` leaves,
+balances each at both corners with delay buffers scored at 2.4 from fast to
+slow, and keeps the cheapest of those within 5 ps of the best balance
+(runs 080, 083), here ``sg13g2_buf_2`` leaves in clusters of eight. The
+trees behind the gates are built with the tap's tree, which resizes most of
+their leaves to ``sg13g2_buf_8`` and ``sg13g2_buf_16``; holding them small
+made those trees 0.12 to 0.15 ns late at slow, so they stay as built. With
+the gates, most of the tree stands still in most cycles, and the top's
+whole tree draws 3.8 mW where release 2.0's drew 16.3 mW. The balance of ``aclk``
 now runs to its end, which an earlier build had stopped after four of its
 nine delay buffers, with the ``aclk`` flops 0.8 ns early and 3.32% of the
 top's cell area in hold buffers (run 083).
