@@ -511,9 +511,9 @@ stands and flat timing covers the rest). Its inputs keep the specification's
 input to it. The top of run 067 drove the configuration, control and reset
 pins from a flop or a ``sg13g2_buf_1`` with 0.6 to 1.5 ns of transition, and
 loaded one scan output with 243 fF. The top now keeps to the partition's
-contract below in every group but the timestamps, whose pins the flow's
-``sg13g2_buf_1`` port buffers give up to 0.131 ns at slow against 0.054 ns
-(run 076). That group stays open, and flat timing covers it.
+contract below in every group, the timestamps included since release 2.1
+(run 084; release 2.0's ``sg13g2_buf_1`` port buffers gave the timestamp
+pins up to 0.131 ns at slow against 0.054 ns, run 076).
 
 Hop hold and timestamp budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -594,8 +594,8 @@ Flat timing by position
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Flat timing across both levels of the derivative, function mode, slack in ns
-by path group and position, setup at slow and hold at fast, on the top built
-on the partition of these budgets (run 082):
+by path group and position, setup at slow and hold at fast, on release
+2.1's build (run 084):
 
 .. list-table::
    :header-rows: 1
@@ -608,54 +608,54 @@ on the partition of these budgets (run 082):
      - ``u_ch3``
    * - register to register
      - 6.466 ns / -
-     - +0.001 / +0.073
-     - +0.001 / +0.073
-     - +0.001 / +0.073
-     - +0.001 / +0.073
+     - +0.235 / +0.073
+     - +0.235 / +0.073
+     - +0.235 / +0.073
+     - +0.235 / +0.073
    * - input to register
      - 1.6 ns / none
-     - +1.013 / +0.880
-     - +2.816 / +0.398
-     - +2.859 / +0.386
-     - +1.196 / +0.778
+     - +1.475 / +0.740
+     - +2.686 / +0.314
+     - +2.693 / +0.377
+     - +1.682 / +0.748
    * - timestamp input to register
      - 2.986 ns / 0.3 ns
-     - +0.954 / +0.493
-     - +0.953 / +0.493
-     - +0.925 / +0.504
-     - +0.924 / +0.504
+     - +1.258 / +0.494
+     - +1.258 / +0.494
+     - +1.236 / +0.501
+     - +1.236 / +0.501
    * - scan input to register
      - 1.6 ns / none
-     - +2.097 / +0.588
-     - +3.173 / +0.294
-     - +2.826 / +0.389
-     - +1.850 / +0.570
+     - +1.813 / +0.670
+     - +3.093 / +0.331
+     - +2.829 / +0.384
+     - +1.621 / +0.692
    * - register to output
      - 4.366 ns / 0.51 ns
-     - +2.921 / +0.897
-     - +1.495 / +0.835
-     - +1.311 / +0.808
-     - +2.923 / +0.896
+     - +2.686 / +1.041
+     - +2.033 / +0.969
+     - +2.090 / +0.966
+     - +2.693 / +1.041
    * - register to scan output
      - 4.366 ns / 0.4 ns
-     - +1.271 / +1.057
-     - +1.577 / +0.909
-     - +1.408 / +0.942
-     - +1.173 / +1.045
+     - +1.360 / +1.053
+     - +1.475 / +0.984
+     - +1.403 / +0.972
+     - +1.404 / +0.976
 
-The top's own paths keep +0.254 ns of setup at slow and +0.061 ns of hold at
-fast (the ``res_data[63]`` output). Every group meets in every position in
-scan shift and at typical as well. Inside the partition the hop outputs take
-at most 2.795 ns of their 4.366 ns and at least 0.614 ns against 0.51 ns,
-and the timestamps at most 2.453 ns of 2.986 ns.
+The top's own paths keep +0.158 ns of setup at slow and +0.041 ns of hold
+at fast (a scan output). Every group meets in every position in scan shift
+(at least +20.9 ns of setup) and at typical (at least +0.52 ns). Inside
+the partition the hop outputs take at most 2.924 ns of their 4.366 ns and
+at least 0.775 ns against 0.51 ns, and the timestamps at most 2.207 ns of
+2.986 ns.
 
-The partition's register paths keep the least, +0.001 ns at slow, now on
-the third lane's product sum (``u_lanes.g_lane[2].u_lane.tau`` to
-``u_lanes.g_lane[2].u_lane.u_st.sum``). Release 2.0 kept +0.008 ns on the
-three-bank readout sum (run 076). Neither path is a port path. The trials
-of run 082 put between +0.001 and +0.303 ns on these paths from the same
-netlist, so this margin follows the placement and the route, not the
-budgets.
+The partition's register paths keep +0.235 ns at slow, on the window
+unit's denominator into the divider's remainder. The readout stage of
+release 2.1 took the three-bank readout sum off that list (release 2.0:
++0.008 ns, run 076), and the budget build without it kept +0.001 ns on the
+third lane's product sum (run 082), a margin that followed the placement
+and the route rather than the budgets.
 
 ``make mda3-flat-timing`` writes the whole table for every position, mode
 and corner.
@@ -676,7 +676,7 @@ loaded pin. A smaller pin of a group may then see more than its own
 pins at slow; flat timing, which times every pin as it is driven, covers
 that difference.
 
-.. list-table:: Limits of the contract by port group, both modes, on the partition of run 076
+.. list-table:: Limits of the contract by port group, both modes, on the partition of run 084
    :header-rows: 1
 
    * - Port group
@@ -686,34 +686,34 @@ that difference.
      - Fast
    * - Reset
      - ``rst_n``
-     - 0.044 ns
-     - 0.028 ns
-     - 0.019 ns
+     - 0.052 ns
+     - 0.033 ns
+     - 0.022 ns
    * - Controls
-     - ``ctl_clear``
+     - ``ctl_bin[5]``
      - 0.050 ns
      - 0.031 ns
      - 0.020 ns
    * - Configuration
-     - ``cfg_data[1]``
-     - 0.057 ns
-     - 0.035 ns
-     - 0.023 ns
+     - ``cfg_data[9]``
+     - 0.053 ns
+     - 0.033 ns
+     - 0.022 ns
    * - Hop inputs
-     - ``res_in_data[46]``
-     - 0.084 ns
+     - ``res_in_data[45]``
+     - 0.075 ns
+     - 0.045 ns
+     - 0.028 ns
+   * - Scan inputs
+     - ``scan_in[1]``
      - 0.050 ns
      - 0.031 ns
-   * - Scan inputs
-     - ``scan_in[2]``
-     - 0.052 ns
-     - 0.031 ns
      - 0.020 ns
-   * - Timestamps
-     - ``ts_time[85]``
-     - 0.054 ns
-     - 0.033 ns
-     - 0.021 ns
+   * - Timestamps (driven as below)
+     - ``ts_count[29]``
+     - 0.047 ns
+     - 0.030 ns
+     - 0.020 ns
    * - Hop outputs
      - all
      - 93 fF
@@ -753,13 +753,12 @@ wire, 0.037 ns with 12 um), and a few micrometres of wire up to the pin. At
 the slow corner 0.04 ns at the input adds about 0.9 ps at the pin and each
 femtofarad of wire 1.45 ps, so at the group's most loaded pin a real buffer
 always stands a picosecond or two over the ideal one (0.0458 ns against
-0.0449 ns at ``ts_time[37]``, run 081). The partition's constraints
-therefore give the timestamps that buffer as it stands: an
+0.0449 ns at ``ts_time[37]`` in the trial of run 081). The partition's
+constraints therefore give the timestamps that buffer as it stands: an
 ``sg13g2_buf_4`` with 0.04 ns at its input and 2 fF of wire (10 um) to the
-pin. The limits become 0.0487, 0.0308 and 0.0209 ns at slow, typical and
-fast, and the routed top gives 0.0458, 0.0283 and 0.0186 ns in every
-position (run 081), with at most 0.037 ns at a buffer's input and 1.2 fF
-on its output wire.
+pin. On release 2.1's partition the limits are 0.0470, 0.0299 and
+0.0204 ns at slow, typical and fast, and the routed top gives 0.0444,
+0.0275 and 0.0181 ns in every position (run 084).
 
 Before release 2.1 the flow's ``sg13g2_buf_1`` port buffers gave the pins
 up to 0.131 ns at slow against 0.054 ns (run 076). A buffer pair at each

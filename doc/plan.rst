@@ -512,7 +512,11 @@ resized one delay buffer to ``sg13g2_buf_2`` and left the top's flops
 0.017 ns late at slow and 0.018 ns early at fast, of the 0.05 ns limit
 (run 076). On the partition with run 069's unit regions, whose tree needed
 inverters, the gap was 0.16 to 0.18 ns, and no top tree met the limit at
-both corners (run 075).
+both corners (run 075). Release 2.1 keeps the cheapest tree
+within 5 ps of the best balance instead (section on lower power below): on
+its partition every tree left 0.041 to 0.052 ns after a trial balance, and
+the routed top lands 0.044 ns late at slow and 0.049 ns early at fast
+(run 084).
 
 Grid
 ~~~~
@@ -529,6 +533,10 @@ from the channels, the rail had given 0.481% of drop at the top against
 0.078% on VDD (run 067). With the stubs it gave 0.05% (run 072), and the
 release build's sign-off gives 0.047% on VSS and 0.069% on VDD
 (run 076). Its grid has the same 83 stubs and the same 20 unfed columns.
+In release 2.1 the timestamp pins leave a gap of at least 16.3 um at every
+column, the stubs stand at each partition's own columns, and all 103
+columns under the partitions are fed (``make mda3-south-feeds``, runs 081
+and 084).
 
 Power
 ~~~~~
