@@ -20,19 +20,19 @@ mda3_top,bench_lanes,3
 mda3_top,bench_result_interval_cycles,128
 mda3_top,bench_traffic_end_ns,32417
 mda3_top,bench_traffic_start_ns,2926
-mda3_top,cell_area_um2,485914
+mda3_top,cell_area_um2,486539
 mda3_top,core_area_um2,1.00587e+07
 mda3_top,die_area_um2,1.0146e+07
 mda3_top,excepted_endpoints,0
 mda3_top,exceptions,4
-mda3_top,hold_slack_ns,0.079707
+mda3_top,hold_slack_ns,0.074319
 mda3_top,lane_throughput,1
 mda3_top,period_ns,6.666
-mda3_top,power_mw,314.035
-mda3_top,setup_slack_ns,0.409912
-mda3_top,synth_cells,22125
-mda3_top,timed_endpoints,17524
-mda3_top,wire_length_um,2.05815e+06
+mda3_top,power_mw,263.286
+mda3_top,setup_slack_ns,0.171089
+mda3_top,synth_cells,18482
+mda3_top,timed_endpoints,17598
+mda3_top,wire_length_um,1.92266e+06
 mda_channel,bench_cycles,17844
 mda_channel,bench_events_per_cycle,1
 mda_channel,bench_result_interval_cycles,128
