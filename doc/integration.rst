@@ -288,7 +288,7 @@ Estimates
   its layout at each corner. The top's own sign-off times the partitions by
   them, and only flat timing sees the paths inside.
 
-Three-lane derivative, release 2.0
+Three-lane derivative, release 2.1
 ----------------------------------
 
 ``mda3_top`` is the same block at three event lanes a channel, 7,120 x
@@ -298,13 +298,22 @@ placed R0, R0, MY, MY. The top region lies between x = 3,150 and 3,970 um,
 and the north strip from y = 1,385 um to the north edge. Its function,
 clocks, resets, modes and partition positions are release 1.1's, and
 the interface specification (section on MDA3) lists what differs at the
-ports. Unless a figure names another run, it is from run 076, the build of
-release 2.0 and its sign-off.
+ports. Unless a figure names another run, it is from run 084, the build of
+release 2.1 and its sign-off. Release 2.0 (run 076) rebuilds from its
+release commit ``b775f77``.
+
+For an integrator, release 2.1 changes three things against release 2.0.
+The partition abstract's timestamp pins now stand in runs over the whole
+south edge with a gap at every ground column (Pins, below). The power is
+lower at both levels (Supply, below). And the partition's constraints hold
+the hop hold and timestamp input budgets that are good for any top tree
+within the specification (Port groups, below). The ports, their function,
+the outline, the clocks and the modes are release 2.0's.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make handoff`` builds release 2.0 from a clean checkout into
+``make handoff`` builds release 2.1 from a clean checkout into
 ``build/handoff/``, the partition first and then the top against the
 partition's own views, and writes ``MANIFEST`` as for release 1.1. A view
 that is missing or empty fails the target. The constraints and the H-tree
@@ -358,8 +367,8 @@ Pins
 The top's pins follow release 1.x's plan on the wider die: 826 on the
 south edge and 179 on the north edge, each a 0.2 x 0.72 um shape on Metal4.
 The timestamps of channel N (``tsN_valid[2:0]``, ``tsN_time[119:0]``,
-``tsN_count[71:0]``) lie under partition N, x = 402 to 1,147 um for
-``u_ch0``. The clock, reset and scan pins sit at the south centre on a
+``tsN_count[71:0]``) lie under partition N, x = 33.6 to 1,503.8 um for
+``u_ch0``, each pin under its partition pin. The clock, reset and scan pins sit at the south centre on a
 4.8 um pitch, ``clk`` at x = 3,560.16 um with ``rst_n`` 4.8 um west and
 ``aclk`` 4.8 um east. The result stream and AXI4-Lite leave at the north
 centre, x = 3,209 to 3,908 um, on a 3.84 um pitch.
@@ -376,8 +385,9 @@ edges. In ``u_ch2`` and ``u_ch3``, which are mirrored, west and east swap.
      - Where
    * - South
      - ``ts_valid[2:0]``, ``ts_time[119:0]``, ``ts_count[71:0]``, a third
-       of the edge for each lane
-     - x = 392 to 1,137 um
+       of the edge for each lane, in runs 4.32 um apart with a gap at every
+       ground column
+     - x = 23.6 to 1,493.8 um
    * - North
      - ``rst_n``, ``ctl_*``, ``cfg_*``, ``scan_en``
      - x = 800 to 897 um
@@ -424,44 +434,46 @@ position.
      - Budget inside
      - Flat setup slack
    * - Timestamps
-     - the flow's ``sg13g2_buf_1`` port buffers, 0.131 ns of transition
-       against 0.054 ns (open, below)
-     - ``sg13g2_buf_4``; ``-max 3.4``, ``-min -0.3``
-     - 3.266 ns, and at least 0.3 ns plus the flop's hold
-     - +1.034 ns
+     - an ``sg13g2_buf_4`` in the south row under each pin, up to
+       0.0444 ns of transition against the contract's 0.0470 ns
+     - ``sg13g2_buf_4`` with 0.04 ns at its input and 2 fF of wire;
+       ``-max 3.68``, ``-min -0.3``
+     - 2.986 ns, and at least 0.3 ns plus the flop's hold
+     - +1.236 ns
    * - Reset, controls, configuration
-     - ``sg13g2_buf_8`` behind ``sg13g2_buf_4``, up to 0.041 ns
+     - ``sg13g2_buf_8`` behind ``sg13g2_buf_4``, up to 0.045 ns
      - ``sg13g2_buf_4``; ``-max 5.066``, ``-min 0.15``
      - 1.6 ns
-     - +1.410 ns (with the hop inputs)
+     - +1.475 ns (with the hop inputs)
    * - Hop inputs and ``res_out_ready``
-     - ``sg13g2_buf_8`` behind ``sg13g2_buf_4``, up to 0.051 ns; tied
+     - ``sg13g2_buf_8`` behind ``sg13g2_buf_4``, up to 0.047 ns; tied
        low at ``u_ch0`` and ``u_ch3``
      - ``sg13g2_buf_4``; ``-max 5.066``, ``-min 0.15``
      - 1.6 ns
-     - +1.410 ns (with the top's inputs)
+     - +1.475 ns (with the top's inputs)
    * - Hop outputs and ``res_in_ready``
-     - one ``sg13g2_buf_4`` beside the pin, up to 15.5 fF
-     - 93 fF; ``-max 2.3``, ``-min -0.4`` (scan shift ``-max 25.7``)
-     - 4.366 ns, and at least 0.4 ns at fast
-     - +1.340 ns
+     - one ``sg13g2_buf_4`` beside the pin, up to 14.7 fF
+     - 93 fF; ``-max 2.3``, ``-min -0.51`` (scan shift ``-max 25.7``)
+     - 4.366 ns, and at least 0.51 ns at fast
+     - +2.033 ns
    * - Scan inputs
      - ``sg13g2_buf_8`` behind ``sg13g2_buf_4``, up to 0.037 ns
      - ``sg13g2_buf_4``; ``-max 5.066``, ``-min 0.15``
      - 1.6 ns
-     - +1.773 ns
+     - +1.621 ns
    * - Scan outputs
-     - one ``sg13g2_buf_4`` beside the pin, up to 18.0 fF
+     - one ``sg13g2_buf_4`` beside the pin, up to 35.2 fF
      - 194 fF; ``-max 2.3``, ``-min -0.4`` (scan shift ``-max 20``)
      - 4.366 ns, and at least 0.4 ns at fast
-     - +1.117 ns
+     - +1.360 ns
    * - ``scan_en``, ``scan_mode``
      - ``sg13g2_buf_8`` behind ``sg13g2_buf_4``
      - held by case analysis in the function mode
      -
      -
    * - ``clk``
-     - the H-tree's ``sg13g2_buf_16``, up to 0.128 ns at slow
+     - the H-tree's ``sg13g2_buf_16``, up to 0.128 ns at slow (run 076;
+       the H-tree is unchanged)
      - the clock
      -
      -
@@ -469,8 +481,16 @@ position.
 The hop output budget, ``-max 2.3`` in the function mode and 25.7 ns in
 scan shift, is derived from the specification's limits on the top's tree
 (0.1 ns of tap spread, 5.1 ns of insertion and 5% derate), so it holds for
-any top tree within them (budget sheet). The partition is built to it, and
-the hop outputs keep +1.340 ns of flat setup in the worst position.
+any top tree within them (budget sheet). So do, from release 2.1, the hop
+outputs' minimum (``-min -0.51``: the receiver's 0.15 ns, 0.1 ns of tap
+spread, 5% derate on both sides at fast and the receiver's hold
+uncertainty) and the timestamps' maximum (``-max 3.68``). The timestamps'
+minimum stays ``-min -0.3``, 0.01 ns short of the same sum at fast, with
+the top's port buffer and wire in between (run 082). The partition is built
+to these budgets, and the hop outputs keep +2.033 ns of flat setup in the
+worst position and take at least 0.775 ns inside at fast against 0.51 ns.
+An integrator whose tree stays within the specification's limits need not
+sum the budgets again on it.
 
 The partition is built for the budget's ``sg13g2_buf_4`` at every input and
 for 93 fF (hop) and 194 fF (scan) on its outputs. The top puts an
@@ -488,8 +508,8 @@ top has an ``sg13g2_buf_4`` in the south row right under its pin, and the
 partition's constraints give these inputs that buffer with 0.04 ns at its
 input and 2 fF of wire to the pin (budget sheet, port contract at the top).
 Every group keeps to the partition's contract in every position, mode and
-corner (``make mda3-contract``, run 081): the timestamps see at most
-0.0458 ns at slow against 0.0487 ns, where release 2.0 gave them 0.131 ns
+corner (``make mda3-contract``, run 084): the timestamps see at most
+0.0444 ns at slow against 0.0470 ns, where release 2.0 gave them 0.131 ns
 against 0.054 ns.
 
 Clock
@@ -503,7 +523,7 @@ drives a wire 785 um long to the ``clk`` pin of each partition of its pair.
 The top's own tap buffer, at x = 3,536 um, is reached by a branch of the
 same length and the same buffers. The H-tree script finds every point by
 query (run 063). The four partition taps and the top's tap arrive within
-0.001 ns at both corners:
+0.016 ns at slow and 0.005 ns at fast:
 
 .. list-table::
    :header-rows: 1
@@ -514,34 +534,35 @@ query (run 063). The four partition taps and the top's tap arrive within
      - Top's flops, on average
      - Insertion delay
    * - slow
-     - 0.650 to 0.652 ns
-     - 2.001 to 2.487 ns, 2.244 ns on average
-     - 2.261 ns
-     - 2.520 ns
+     - 0.653 to 0.668 ns
+     - 1.819 to 2.303 ns, 2.061 ns on average
+     - 2.105 ns
+     - 2.337 ns
    * - fast
-     - 0.247 to 0.249 ns
-     - 0.810 to 1.039 ns, 0.924 ns on average
-     - 0.906 ns
-     - 1.052 ns
+     - 0.249 to 0.254 ns
+     - 0.764 to 0.997 ns, 0.881 ns on average
+     - 0.831 ns
+     - 1.010 ns
 
 Inside a partition the tree is built to 0.08 ns of skew with leaf clusters
-of at most 50 um. Seen from the top, a partition's registers lie 0.486 ns
-apart at slow and 0.229 ns at fast, and the skew over every flop, SRAM and
-partition register is the same 0.486 ns of the 0.6 ns allowed. The
-histogram banks' SRAMs are clocked 0.181 to 0.251 ns ahead of their capture
-flops at the tree stage.
+of at most 50 um. Seen from the top, a partition's registers lie 0.484 ns
+apart at slow and 0.233 ns at fast, and the skew over every flop, SRAM and
+partition register is 0.484 ns at slow and 0.246 ns at fast, of the 0.6 ns
+allowed.
 
-The top's own tree is built from ``sg13g2_buf_16`` in clusters of 7 behind
-four delay buffers. The routed balance resized one delay buffer to
-``sg13g2_buf_2``, which took the top's flops from 0.046 ns and 0.041 ns
-early to 0.017 ns late at slow and 0.018 ns early at fast against the
-partitions' registers, of the 0.05 ns allowed. A buffer stage of the top's
-tree slows more from fast to slow than the partition's tree does, so delay
-buffers can only split the remaining gap between the corners, and how
-close a build lands to the limit varies from build to build (plan, section
-on MDA3, Clock). ``aclk`` reaches its flops at 2.226 to 2.248 ns at slow
-and 0.955 to 0.965 ns at fast, and the chip's clock unit must keep it
-edge-aligned with ``clk`` at the pins, as for release 1.x.
+Below its tap, the top's tree is built with ``sg13g2_buf_8`` and
+``sg13g2_buf_16`` upper levels and ``sg13g2_buf_2`` leaves in clusters of
+eight, the cheapest of the trial's trees that came within 5 ps of the best
+balance, and the 38 clock gates' branches are built with it (plan, section
+"Lower power (release 2.1)"). After the routed balance the top's flops lie
+0.044 ns late at slow and 0.049 ns early at fast against the partitions'
+registers, of the 0.05 ns allowed. A buffer stage of the top's tree slows
+more from fast to slow than the partition's tree does, so delay buffers can
+only split the remaining gap between the corners, and how close a build
+lands to the limit varies from build to build (plan, section on MDA3,
+Clock). ``aclk`` reaches its flops at 1.990 to 2.070 ns at slow and 0.834
+to 0.876 ns at fast, and the chip's clock unit must keep it edge-aligned
+with ``clk`` at the pins, as for release 1.x.
 
 Supply
 ~~~~~~
@@ -567,15 +588,23 @@ strap, so the rail is fed along its length. The stubs stand at the
 partition's own ground columns (above), which the timestamp pins leave
 free in all four positions: 102 stubs below the partitions join the 17
 feeds in the channels and the top region, every column is fed, and the
-longest unfed run of rail is 74 um (``make mda3-south-feeds``, run 081).
+longest unfed run of rail is 74 um (``make mda3-south-feeds``, runs 081
+and 084).
 In release 2.0, 20 columns under dense groups of timestamp pins had no
 stub and the longest unfed run was 248 um.
 
-The block draws 314.0 mW at the typical corner on the bench workload,
-70.2 mW in each partition and 33.1 mW in the top's own logic, which is
-262 mA on each rail at 1.2 V (run 076). The plan (section on MDA3,
-Power) splits run 067's 307.7 mW by unit. Static drop and current density,
-both levels' sign-off drop runs:
+The block draws 263.3 mW at the typical corner on the bench workload,
+63.6 mW in each partition and 8.9 mW in the top's own logic, which is
+219 mA on each rail at 1.2 V (run 084; release 2.0: 314.0 mW, 70.2 mW and
+33.2 mW, run 076). At slow it draws 217.3 mW and at fast 322.8 mW
+(``make mda3-power-corners``, run 084). These are sign-off's figures. Its
+SRAM power does not follow the workload's accesses: priced from the
+counted accesses and the Liberty's energies, the SRAMs add about
+26.8 mW at typical (``make mda3-sram-power``), so a supply sized for
+this block should allow about 290 mW at typical, 240 mW at slow and
+356 mW at fast. The README and the
+plan (section "Lower power (release 2.1)") give the power by unit. Static
+drop and current density, both levels' sign-off drop runs:
 
 .. list-table::
    :header-rows: 1
@@ -585,17 +614,17 @@ both levels' sign-off drop runs:
      - Top
      - Both levels, limit 3%
    * - ``VDD``
-     - 0.052%
-     - 0.069%
-     - 0.121%
+     - 0.057%
+     - 0.054%
+     - 0.112%
    * - ``VSS``
-     - 0.084%
-     - 0.047%
-     - 0.131%
+     - 0.123%
+     - 0.049%
+     - 0.172%
 
-The top's worst segment is at 0.39 of the technology LEF's DC current
+The top's worst segment is at 0.31 of the technology LEF's DC current
 density limit (``VDD``, Metal1 at cell pins), and the partition's worst is
-0.62 (``VSS``, Via1), both in run 076.
+0.72 (``VSS``, Via1), both in run 084 (release 2.0: 0.39 and 0.62).
 
 Fed only from the channels and the top region, the south row's ``VSS``
 rail had given the top 0.481% of drop against 0.078% on ``VDD``, at the
@@ -606,19 +635,22 @@ Scan
 ~~~~
 
 There are 20 chains, none inverting, shifted with ``scan_en`` and
-``scan_mode`` at 1. Chains 0 to 15 hold the partitions' 6,543 flops each,
-four chains a partition of 1,635 and 1,636 flops (``u_ch0`` on chains 0 to
+``scan_mode`` at 1. Chains 0 to 15 hold the partitions' 6,643 flops each,
+four chains a partition of 1,660 and 1,661 flops (``u_ch0`` on chains 0 to
 3, and so on). Chains 16 to 18 hold the top's ``clk`` flops (1,127, 1,128
-and 1,128) and chain 19 its 300 ``aclk`` flops. The 29,855 scan flops are all
-on chains, and a full load takes 1,636 ``clk`` cycles, 65.4 us at 25 MHz.
+and 1,128) and chain 19 its 300 ``aclk`` flops. The 30,255 scan flops are all
+on chains, and a full load takes 1,661 ``clk`` cycles, 66.4 us at 25 MHz
+(run 084). The shift runs through the top's 38 clock gates of release
+2.1 (``make mda3_top-scan-shift``, run 084).
 
 Estimates
 ~~~~~~~~~
 
-* Power, current and static drop are at the typical corner only, on the
-  bench workload, with the SRAMs and, at the top, the partitions drawn at
-  their supply pins as abstracts. The split of power between units is the
-  plan's estimate from instance names.
+* Power is sign-off's at each corner on the bench workload, and its SRAM
+  power does not follow the accesses (above). Current and static drop are
+  at the typical corner only, with the SRAMs and, at the top, the
+  partitions drawn at their supply pins as abstracts. The split of power
+  between units is an estimate from instance names.
 * The partition's output loads, 93 fF and 194 fF, are those of the routed
   tops of runs 063 and 065, and its inputs keep the specification's
   ``sg13g2_buf_4``. The contract check reads the top's routing stage
@@ -627,9 +659,9 @@ Estimates
 * A contract limit is that of the most loaded pin of its group, so a
   smaller pin may see a slower edge than the partition's own check gave
   it. Flat timing times every pin as it is driven.
-* The hop output budget is derived from the specification's limits on the
-  tree, but the hop hold budget and the timestamp input budget are summed
-  on the derivative's present tree (budget sheet).
+* The hop output, hop hold and timestamp input budgets are derived from
+  the specification's limits on the tree; the timestamp minimum is 0.01 ns
+  short of that sum at fast (budget sheet).
 * The parasitics are the flow's own extraction, and the partition's Liberty
   views are timing models of its ports, written from its layout at each
   corner. The top's own sign-off times the partitions by these views, and

@@ -851,6 +851,16 @@ where 20 were unfed in release 2.0. The partition is also built to the hop
 hold and timestamp input budgets that hold for any top tree within the
 specification (budget sheet, run 082).
 
+The release build (run 084) draws 263.3 mW at typical by sign-off, about
+16% under release 2.0 at each corner (217.3 mW at slow, 322.8 mW at fast):
+63.60 mW a partition against 70.22 mW, and 8.88 mW in the top's own logic
+against 33.16 mW. With the SRAMs priced from their counted accesses and
+the Liberty's energies it draws 290.1 mW, 0.1 mW over the target. Sign-off
+prices a bank's reads by the square of its read enable's duty, so the
+skipped reads lowered its SRAM figure by more than they save, and its
+figure now lies 34% under the counts in a partition, against 18% in
+release 2.0 (runs 077, 084).
+
 Builds
 ~~~~~~
 

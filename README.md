@@ -9,121 +9,141 @@ table per time bin. The top adds the phase difference of every channel pair,
 sends results on a 64-bit valid/ready stream and takes its configuration
 over AXI4-Lite.
 
-Release 2.0 is MDA3, the core at three event lanes a channel, in two levels:
-the top `mda3_top` and four copies of the hardened partition `mda3_channel`,
-with 26 SRAMs. Its sources are a tree that make derives from release 1.1's
-files and the patches in `mda3/` (plan, section on MDA3). Releases 1.0 and
-1.1, the one-lane core with the levels `mda_top` and `mda_channel`, still
-build from this checkout, and their figures and notes are in the release
-document (`doc/releases.rst`).
+Release 2.1 is MDA3, the core at three event lanes a channel, at lower
+power: the top `mda3_top` and four copies of the hardened partition
+`mda3_channel`, with 26 SRAMs. Its function at the ports, outline, clocks,
+modes, names and limits are release 2.0's. Its sources are a tree that make
+derives from release 1.1's files and the patches in `mda3/` (plan, sections
+on MDA3). Releases 1.0 and 1.1, the one-lane core with the levels `mda_top`
+and `mda_channel`, still build from this checkout. Release 2.0 rebuilds from
+its release commit `b775f77`. The figures and notes of releases 1.0, 1.1
+and 2.0 are in the release document (`doc/releases.rst`).
 
-![Routed MDA3 top, 7,120 x 1,425 um, with the four partitions (run 076)](doc/images/mda3_top.png)
+![Routed MDA3 top of release 2.1, 7,120 x 1,425 um, with the four partitions (run 084)](doc/images/mda3_top.png)
 
 The documents are in `doc/`: the plan (`plan.rst`), the interface
 specification (`interface.rst`), the budget sheet (`budgets.rst`), integration
 notes (`integration.rst`), the review table (`design_review.rst`), the window
 pipeline's schedule (`window_pipeline.rst`), the reference model
-(`model.rst`) and the releases 1.0 and 1.1 (`releases.rst`). Run numbers
-refer to `runs/runs.csv` and its records.
+(`model.rst`) and the earlier releases (`releases.rst`). Run numbers refer
+to `runs/runs.csv` and its records.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is MDA3, signed off on commit `b775f77`. One `RECORD=1 make
-signoff` on a clean checkout of that commit (run 076) gave SIGNOFF PASS at
-all five configurations (`mda_channel`, `mda_top`, `mda_top_eco`,
+Release 2.1 is signed off on commit `a9230d0`. One `RECORD=1 make signoff`
+on a clean checkout of that commit (run 084, 2026-12-23) gave SIGNOFF PASS
+at all five configurations (`mda_channel`, `mda_top`, `mda_top_eco`,
 `mda3_channel`, `mda3_top`), every own check of both families passed, and
 release 1.0's and 1.1's final DEFs came out with run 056's checksums. The
-commits after `b775f77` change only documents, pictures, run records,
-`runs/ci_times.csv` and `runs/signoff.csv`. The RTL is frozen at `4a32f4f` (release 1.1's with
-`LANES` = 3), and a later RTL change needs its reason from a report, a
-review or a failing test.
+commits after `a9230d0` change only documents, pictures, run records,
+`signoff/pending`'s wording, `runs/ci_times.csv` and `runs/signoff.csv`.
+Release 2.1's RTL changes are all in the derivative's patches (plan,
+section "Lower power (release 2.1)").
 
-| Target | Limit | MDA3 | Run |
-|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (29 checks), DRC and LVS clean | 076 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (30 checks), DRC and LVS clean on the merged GDS | 076 |
-| Outline | 5:1, fixed at RTL freeze | 7,120 x 1,425 um (10.15 mm2); partition 1,530 x 1,375 um | 058, 062 |
-| Lanes, events per cycle per lane, result interval | 3, at least 0.999, at most 128 cycles | 3, 1.0, 128 (bench workload) | 076 |
-| Partition cells | about 47,000 planned | 48,262 synthesized, 58,284 routed | 057, 076 |
-| Top cells | about 22,000 planned | 22,125 synthesized, 28,533 routed | 076 |
-| Setup, slow, extracted, 5% OCV, 0.2 ns | not negative | partition +0.040 ns, top +0.410 ns, both modes | 076 |
-| Hold, 50 ps | not negative | partition +0.071 ns, top +0.080 ns, every corner | 076 |
-| Flat setup and hold across both levels | not negative in every mode and corner | setup +0.008 ns (inside the partitions), top's own +0.427 ns; hold +0.057 ns (`res_data` at fast) | 076 |
-| Partition port contract at the top | within the partition's constraints | met by every group in every position, mode and corner except the timestamps (open, below) | 076 |
-| Insertion delay | at most 5.1 ns | 2.520 ns (slow), 1.052 ns (fast) | 076 |
-| Tap arrivals | within 100 ps | 1 ps (slow), 1 ps (fast) | 076 |
-| Skew | at most 0.6 ns | 0.486 ns (slow), 0.229 ns (fast) | 076 |
-| Top tree against the partitions' registers | within 0.05 ns | 0.017 ns (slow), 0.018 ns (fast) | 076 |
-| Hold buffers | under 2% of cell area a level | 1.33% partition, 1.51% top | 076 |
-| Static IR drop | 1.5% a level | VDD 0.052% + 0.069% = 0.121%, VSS 0.084% + 0.047% = 0.131% (estimates: typical power, SRAMs and partitions by their abstracts) | 076 |
-| DC current density | within the LEF's limits | at most 0.62 of the limit (partition, VSS, Via1) | 076 |
-| Coverage | 90% of lines and branches | 99.41% and 98.50% (top), 99.37% and 98.68% (partition) | 076 |
-| Mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20, partition 26 of 30 and 18 of 20 | 076 |
-| Power | (reported) | 314.0 mW in all, 70.2 mW a partition (typical, workload, an estimate); the plan gives it by unit | 076 |
-| Power at slow and fast | (reported) | 259.1 mW and 386.1 mW in all, 58.2 mW and 86.3 mW a partition (workload, estimates) | 077 |
+Power figures are sign-off's estimates on the bench workload, which runs
+every lane of every channel in every cycle. Release 2.0's figures are from
+its release build (run 076) and its corner runs (run 077).
 
-Closed for release 2.0 (runs 069 to 076):
+| Target | Limit | Release 2.0 | Release 2.1 | Run |
+|---|---|---|---|---|
+| Sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (29 and 30 checks), DRC and LVS clean | 084 |
+| Power, typical, core (goal in `signoff/mda3_top.toml`) | at most 290 mW | 314.0 mW | 263.3 mW: 63.60 mW a partition, 8.88 mW the top's own | 084 |
+| Power from the SRAMs' counted accesses, typical | (beside sign-off's) | about 333 mW | 290.1 mW (slow 239.9, fast 356.2) | 084 |
+| Power at slow and fast, core | (reported) | 259.1 and 386.1 mW | 217.3 and 322.8 mW | 084 |
+| Partition flat setup, register to register | at least +0.1 ns | +0.008 ns | +0.235 ns | 084 |
+| Timestamp edge at the partition pins | within the contract | 0.131 ns against 0.054 ns (open) | 0.0444 ns against 0.0470 ns at slow, every group, position, mode and corner met | 084 |
+| Ground strap columns feeding the south row | all | 83 of 103 | 103 of 103 | 084 |
+| Hop hold and timestamp input budgets | hold for any tree within the specification | summed on the present tree (`-min -0.4`, `-max 3.4`) | `-min -0.51` and `-max 3.68` | 082, 084 |
+| Setup, slow, extracted, 5% OCV | not negative | partition +0.040 ns, top +0.410 ns | partition +0.237 ns, top +0.171 ns | 084 |
+| Hold, 50 ps | not negative | partition +0.071 ns, top +0.080 ns | partition +0.062 ns, top +0.074 ns | 084 |
+| Flat setup and hold across both levels | not negative | +0.008 / +0.057 ns | +0.158 ns (top's own; partitions +0.235 ns) / +0.041 ns | 084 |
+| Skew | at most 0.6 ns | 0.486 / 0.229 ns | 0.484 / 0.246 ns (slow / fast) | 084 |
+| Top tree against the partitions' registers | within 0.05 ns | 0.017 / 0.018 ns | 0.044 / 0.049 ns | 084 |
+| Tap arrivals, insertion delay | within 0.1 ns, at most 5.1 ns | 0.001 ns, 2.520 ns | 0.016 ns, 2.337 ns (slow) | 084 |
+| Hold buffers | under 2% of cell area a level | 1.33% and 1.51% | 1.43% partition, 1.90% top | 084 |
+| Static IR drop, both levels | 3% (1.5% a level) | VDD 0.121%, VSS 0.131% | VDD 0.112%, VSS 0.172% | 084 |
+| DC current density | within the LEF's limits | at most 0.62 | at most 0.72 (partition, VSS, Via1) | 084 |
+| Coverage | 90% of lines and branches | 99.41% / 98.50% top, 99.37% / 98.68% partition | 99.41% / 98.35% top, 99.38% / 98.68% partition | 084 |
+| Mutants | 26 of 30 and 14 of 20 | 28 / 17 top, 26 / 18 partition | 28 / 17 top, 27 / 18 partition | 084 |
+| Cells, partition and top | about 47,000 and 22,000 planned | 48,262 and 22,125 synthesized | 48,921 and 18,482 synthesized; 58,837 and 25,914 placed | 084 |
 
-- The top buffers every partition input that it drives (a pair beside each
-  pin) and every partition output (one buffer at the pin), so the
-  partitions see the budget's `sg13g2_buf_4` edge and their constrained
-  loads in every position (run 070).
-- `make mda3-contract` and `make mda3-flat-timing` check drive and load at
-  every partition pin by group and position against the partition's
-  constraints; run 067's top fails it (run 070).
-- The hop output budget is derived from the specification's tree limits
-  (`-max 2.3` ns) and the partition is rebuilt on it (run 069).
-- The south row's VSS rail is fed every 60 um by TopMetal1 stubs, and the
-  top's VSS drop fell from 0.481% to 0.047% (runs 072, 076).
-- The tree balance's cause is in the plan, and the balance is 0.017/0.018 ns
-  (runs 072, 075, 076).
-- Unit regions in the partition's placement were tried and not kept: they
-  cut wire by 7% but needed a tree that broke the top's balance; the plan
-  records the placement as it is (runs 069, 075).
-- Of the eleven surviving mutants, two are proved equivalent and two are
-  caught by the partition's bench; the other seven stay with their reasons
-  (run 073, `make mda3-mutant-checks`).
-- Power over the plan's estimate is explained by unit, with a corrected
-  estimate (plan, section on MDA3; run 074).
-- The hand-off views of release 2.0 (`make handoff`) and the integration
-  notes' section on MDA3.
+Power by unit at typical (mW, estimates; `make mda3-power-by-unit`):
+
+| Unit | Release 2.0 (run 076) | Release 2.1 (run 084) |
+|---|---|---|
+| A partition: histogram banks (`u_histogram`), SRAMs in sign-off | 29.29, 18.88 | 22.98, 11.98 |
+| A partition: event lanes (`u_lanes`) | 20.95 | 20.73 |
+| A partition: window unit, solver and divider (`u_window`) | 11.99 | 11.93 |
+| A partition: result port, timestamp input, minimum/maximum | 6.48 | 6.43 |
+| A partition: shared clock tree, control, ties | 1.50 | 1.54 |
+| A partition, all (its clock tree) | 70.22 (11.30) | 63.60 (11.47) |
+| The top: merge (`u_merge`) | 9.54 | 2.20 |
+| The top: receivers (`u_east`, `u_west`) | 8.47 | 0.49 |
+| The top: readout buffer (`u_readout`) | 5.23 | 1.49 |
+| The top: shared clock tree | 4.21 | 1.69 |
+| The top: registers and sequencer | 3.20 | 0.90 |
+| The top: phase stages, crossing, ties | 2.51 | 2.10 |
+| The top's own, all | 33.16 | 8.88 |
+| Core: four partitions and the top | 314.0 | 263.3 |
+
+Release 2.0's partition is split on a rebuild of its release commit, which gave run 076's 70.22 mW, and its top from run 079's record of run 076 (run 084 record).
+
+Closed for release 2.1 (runs 077 to 084):
+
+- A histogram bank reads its SRAM only where no kept write supplies the
+  count, and skips a write that the next hit overwrites: 0.58 reads and
+  0.83 writes a hit against 0.83 and 1.00 (run 078).
+- A register stage holds the three banks' counts before the readout sum,
+  which took the partition's worst register path from +0.008 ns to
+  +0.235 ns flat (runs 078, 084).
+- 38 clock gates at the top hold 87.9% of its flops at a 3.9% mean enable
+  rate, each enabled by every term that loads its registers (runs 079, 084;
+  `make mda3-gating-report`). 94.9% of the partition's flops were gated
+  already.
+- The top's tree keeps the H-tree and takes `sg13g2_buf_2` leaves where
+  they keep the balance: the top's clock tree draws 3.81 mW against
+  16.27 mW (runs 080, 083, 084).
+- The timestamp pins stand in runs with a gap at every ground column, each
+  with an `sg13g2_buf_4` port buffer under it: the contract is met, and
+  every ground column feeds the south row (runs 081, 084).
+- The partition is built to the hop hold and timestamp input budgets that
+  hold for any tree within the specification (runs 082, 084).
+- The review rows E2, E5 and F1 to F5 each have their test or run
+  (`doc/design_review.rst`).
 
 Open:
 
-- The timestamps' edge at the partition pins: the top's `sg13g2_buf_1`
-  port buffers give up to 0.131 ns at slow against the contract's 0.054 ns.
-  A buffer pair at each pin did not fit the south row (run 070), no cell at
-  all failed sign-off's port_buffers check (run 071), and an
-  `sg13g2_buf_4` at each pin shorted in the trial route (run 071). It needs
-  a second row in the south edge channel. `signoff/pending` lists it, and
-  flat timing keeps these paths at +1.03 ns of setup and +0.49 ns of hold.
-- Thin: the partition's register-to-register paths keep +0.040 ns in its
-  sign-off and +0.008 ns in flat timing (a histogram bank's read into the
-  readout sum), where run 067's partition kept +0.315 ns; the partition
-  with unit regions kept +0.360 ns flat but is not released (above).
-- The hop hold budget and the timestamp input budget are still summed on
-  today's tree; for any tree within the specification they would need
-  0.36 ns and 3.68 ns (run 069).
+- Sign-off prices each SRAM access by the product of its enable pins'
+  duties, so its SRAM power does not follow the workload's accesses; tried
+  again with `signoff` 1.6d, it gives the same figures. With the SRAMs
+  priced from their counted accesses and the Liberty energies, the core
+  comes to 290.1 mW at typical, 0.1 mW over the 290 mW target. The target
+  is met by sign-off's figure (263.3 mW), and not by the count estimate
+  (`signoff/pending`, rows `mda3_channel:power:total` and
+  `mda3_top:power:total`; `make mda3-sram-power`, run 084).
+- Thin: the top tree against the partitions' registers at fast (0.049 ns
+  of 0.05 ns) and the top's hold buffers (1.90% of 2%). No tree of the
+  trial could be balanced within 0.041 ns on this partition (run 083).
+- The partition's idle port registers stay on the free-running clock
+  (about 0.5 mW over four partitions), since the port budgets hold their
+  clock arrival to the partition's mean (run 079).
+- The timestamp minimum stays `-min -0.3`, 0.01 ns short of the sum for
+  any tree at fast; the top's port buffer and wire lie in between (run 082).
+- Sign-off's rtl check rests 400 of the partition's 21,769 compare points
+  (the lanes' multiplier products) on 20,000 random cycles, not a full
+  proof (its note in run 084). The project's own equivalence check (`make
+  mda3_channel-equiv`) proves the RTL, the synthesized netlist and the final
+  netlist equal with `scan_en` held at 0, in the same run.
 - `signoff/pending` also lists the four levels' hold at placement, before
   hold repair.
-
-Sign-off's SRAM power does not follow the workload's accesses, because it
-prices each access by the product of the enable pins' duties. An estimate
-from the counted accesses and the SRAM Liberty's energies is 18% above
-sign-off's figure in a partition and 6.4 times it at the readout buffer,
-which puts the core at about 333 mW at typical instead of 314.0 mW
-(run 077, plan, section on MDA3 power). `signoff/pending` lists it as a
-fault of the tool, and `make mda3-sram-power` gives the estimate beside
-sign-off's figure.
-
-Not run on MDA3: the kit's density rules (the sign-off DRC notes that
-density was not checked, and no fill beyond filler cells is drawn), and the
-stricter antenna deck that the sign-off help describes.
+- Not run on MDA3: the kit's density rules (the sign-off DRC notes that
+  density was not checked, and no fill beyond filler cells is drawn), and
+  the stricter antenna deck that the sign-off help describes.
 
 ## Tools
 
-The project needs the `signoff` command (the sign-off checks; only SIGNOFF
-PASS is signed off), the IHP SG13G2 kit in `$PDK_ROOT`, the IHP platform of
+The project needs the `signoff` command (the sign-off checks, version 1.6d
+in run 084; only SIGNOFF PASS is signed off), the IHP SG13G2 kit in `$PDK_ROOT`, the IHP platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator and
 KLayout. The synthesis, layout, simulation and equivalence tools and the
 steps each one runs are described in `tools/README.rst`.
@@ -134,10 +154,14 @@ steps each one runs are described in `tools/README.rst`.
     make mda3_top-finish                        # MDA3's top to the merged GDS
     make mda3-flat-timing                       # MDA3's own checks: mda3-NAME runs NAME in its tree
     make mda3-contract                          # the partitions' port contract on the routed MDA3 top
+    make mda3-south-feeds                       # ground columns that feed the top's south row
+    make mda3-gating-report                     # gated flops and enable rates by unit
+    make mda3-histogram-bank-unit               # the histogram bank's unit testbench
     make mda3-mutant-checks                     # proofs and bench runs of MDA3's surviving mutants
+    make mda3-power-by-unit                     # sign-off power of both MDA3 levels by unit and kind
     make -j2 mda3-power-corners                 # sign-off power of both MDA3 levels at slow and fast
     make mda3-sram-power                        # SRAM power from the workload's access counts, beside sign-off's
-    make handoff                                # hand-off views of release 2.0 in build/handoff
+    make handoff                                # hand-off views of release 2.1 in build/handoff
     make mda_channel-finish mda_channel-views   # release 1.x's partition to GDS and its views
     make mda_top-finish                         # release 1.0's top to the merged GDS
     make mda_top_eco-finish                     # release 1.1's top, the ECO on release 1.0's top
@@ -146,6 +170,7 @@ steps each one runs are described in `tools/README.rst`.
     make signoff                                # every level from its sources, sign-off and own checks, release 1.x and MDA3 side by side
     RECORD=1 make signoff                       # the same, writing the sign-off figures to runs/signoff.csv
 
+Release 2.0 is built the same way from a checkout of `b775f77`.
 `build/` holds every product; it is not committed. The hand-off views, the
 manifest and the way to link the levels for flat timing are described in the
 integration notes.
