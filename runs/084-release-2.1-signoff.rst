@@ -263,6 +263,10 @@ Other checks of the release
 * ``make handoff`` then packaged the 20 views of release 2.1 from this
   build, with ``runs/signoff.csv`` set aside so that the manifest names
   ``a9230d0`` without local changes.
+* The partition's ``VSS`` drop rose from 0.084% to 0.123% (at a repair
+  buffer 10 um in from the partition's west edge) and its worst current
+  density from 0.62 to 0.72 of the limit, both on Via1; the cause was not
+  traced. Both levels together stay at 0.172% against 3%.
 
 What failed or was not run
 --------------------------
@@ -276,3 +280,34 @@ What failed or was not run
   (the lanes' multiplier products) on 20,000 random cycles. The project's
   own equivalence check above is a full proof.
 * The kit's density rules and the stricter antenna deck were not run.
+
+Hand-off manifest
+-----------------
+
+The manifest of ``build/handoff``, without its second line, which names
+the tools' versions (``tools/README.rst`` lists them):
+
+.. code-block:: text
+
+   # Olivenite-MDA release 2.1 (MDA3) hand-off, commit a9230d0
+   # sha256, bytes, file, source, made by
+   b33663fe1b7a9f4517257997fabfe1fc9b04b65ddf0d96d935bba313a354afec 174417 mda3_channel/mda3_channel.lef build/mda3_channel/views/mda3_channel.lef mda3_channel-views
+   9e5a7f986372235e6eda3558d3521126ce3003e790772467c441ecb77c26bde5 1389572 mda3_channel/mda3_channel_slow.lib build/mda3_channel/views/mda3_channel_slow.lib mda3_channel-views
+   de79c95881efb1d14d0568e0a14d154c9aefc7477274afaede2202d006c6628d 1392484 mda3_channel/mda3_channel_typical.lib build/mda3_channel/views/mda3_channel_typical.lib mda3_channel-views
+   28e3428254fb6340deccf466a514304bf6d36890544dca1fe1fa862168d6b988 1393230 mda3_channel/mda3_channel_fast.lib build/mda3_channel/views/mda3_channel_fast.lib mda3_channel-views
+   8719d01a351f1ffbd2794c5b1f57b2be419ae3e1bdbb9d6266e875d40c3ab2ae 75080524 mda3_channel/mda3_channel.gds build/mda3_channel/final/mda3_channel.gds mda3_channel-finish
+   4a4c0d8111510c4a4a6a0de9afa7f7627bd88109016ca34f912a692d127a5d33 9717587 mda3_channel/mda3_channel.v build/mda3_channel/final/mda3_channel.v mda3_channel-finish
+   3aa634c003829f43c01f95c1630fe5e952a93809f31dd8c84c046384ae29e835 65408073 mda3_channel/mda3_channel_slow.spef build/mda3_channel/final/mda3_channel_slow.spef mda3_channel-finish
+   487ed391ee009ecb2b56ab50228470364b0c116fc1919b4a6351c9ce6a02eb89 65235516 mda3_channel/mda3_channel_typical.spef build/mda3_channel/final/mda3_channel_typical.spef mda3_channel-finish
+   6a5e45f807c63fef6907110f6221bfd2a1a826cf896f5256febcec03881aaa20 65447656 mda3_channel/mda3_channel_fast.spef build/mda3_channel/final/mda3_channel_fast.spef mda3_channel-finish
+   322ca41d9bed02b20ecbe9d3e3f67f1e2ff910081a1e57607946fbf8facb41b7 4773 mda3_channel/func.sdc build/mda3/src/constraints/mda3_channel/func.sdc mda3-sources
+   0ef27aa2ca2aa21d93de8d1ac7e17bc8aad5719b06a5069e916cb79491428a53 3400 mda3_channel/shift.sdc build/mda3/src/constraints/mda3_channel/shift.sdc mda3-sources
+   bd11c1dc325835a8688c0e90ed0602d988b132af39911eec61891730a8eea393 110974534 mda3_top/mda3_top.gds build/mda3_top/final/mda3_top.gds mda3_top-finish
+   eb709692c28e5b1e529711e72959839c86b7ebfb43ff0e7194b5a7617bceb0bf 5770573 mda3_top/mda3_top.v build/mda3_top/final/mda3_top.v mda3_top-finish
+   d6ad652941b3709bcc2e4ae99423000e90958ac3e8682203e4f04ed156cc7db6 37326758 mda3_top/mda3_top_slow.spef build/mda3_top/final/mda3_top_slow.spef mda3_top-finish
+   ff1465ae7ebb36a0e370b7392800e35258d605f5ab0ecbdf6dadf326d30cd2c6 37326755 mda3_top/mda3_top_typical.spef build/mda3_top/final/mda3_top_typical.spef mda3_top-finish
+   f13abd0449147c703863b84347b7754d9125de7368225b9fac54a188a3aa9c8b 37326758 mda3_top/mda3_top_fast.spef build/mda3_top/final/mda3_top_fast.spef mda3_top-finish
+   71f2c0537d0429814879e8ecf593cf27bc317fb47302814b1dfbb28915539f0d 3147 mda3_top/func.sdc build/mda3/src/constraints/mda3_top/func.sdc mda3-sources
+   ec13b61aab2d80605f5501a39e385d1722f9f046fdc3a0c74c7200811ecbc1f9 3220 mda3_top/shift.sdc build/mda3/src/constraints/mda3_top/shift.sdc mda3-sources
+   9cfed645892e23a8b09bb3de848844a10c8a9f130c95fd37bd7696fb77d98333 31109 budgets.rst doc/budgets.rst checkout
+   a2f9bb7a7febe3a262b3d26ca04281c2bd8e68a4afac05d7d96c750868f198ce 11320 mda3_top/htree.tcl build/mda3/src/flow/mda3_top/htree.tcl mda3-sources
