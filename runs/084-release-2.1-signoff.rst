@@ -24,8 +24,8 @@ All 44 steps passed, the release 1.x checksums among them: release 1.0's
 and 1.1's final DEFs came out with run 056's checksums. The CI dry run of
 the same commit built the same MDA3 partition final DEF and top routed DEF
 (``eab8360a...`` and ``d160b321...``), so the build repeats at four threads.
-The integration build of session work before this run (records 078 to 083)
-gave the same figures, but its folder was lost with its machine, so its
+The integration build that records 078 to 083 read gave the same figures
+where they report one, but its folder was lost with its machine, so its
 DEFs were not compared.
 
 What the release holds
