@@ -134,6 +134,12 @@ Open:
   proof (its note in run 084). The project's own equivalence check (`make
   mda3_channel-equiv`) proves the RTL, the synthesized netlist and the final
   netlist equal with `scan_en` held at 0, in the same run.
+- Of the ten mutant survivors, top 26 (the reset taken out of the phase
+  pipeline's clock gate enable) rests on reasoning alone: the equivalence
+  checker and the open tools' model checkers gave no answer (runs 073,
+  084). Five others also rest on reasoning (run 073's table).
+- The partition's `VSS` drop rose from 0.084% to 0.123% and its worst via
+  from 0.62 to 0.72 of the current limit; the cause was not traced (run 084).
 - `signoff/pending` also lists the four levels' hold at placement, before
   hold repair.
 - Not run on MDA3: the kit's density rules (the sign-off DRC notes that
