@@ -7,3 +7,5 @@ dry run (clean clone, empty HOME),4d9c53d,1711,3600,release 1.x and MDA3 as two 
 MDA3 first full pass,9826200,1555,3600,release 1.x and MDA3 as two pipelines (36 steps; as reported by CI)
 dry run (clean clone, empty HOME; beside the release sign-off run),d1b2633,2348,3600,release 1.x and MDA3 as two pipelines (38 steps; contract check and mutant survivor checks added)
 release 2.0,6bfe204,1960,3600,release 1.x and MDA3 as two pipelines (38 steps; as reported by CI)
+dry run (clean clone, empty HOME; beside the release sign-off run),a9230d0,3727,3600,release 1.x and MDA3 as two pipelines (40 steps; over the budget while sharing the machine with run 084)
+dry run (clean clone, empty HOME; alone on the machine),a9230d0,2905,3600,release 1.x and MDA3 as two pipelines (40 steps)

@@ -207,6 +207,7 @@ routed top, the floorplan, slack and router checks, the four-state
 simulation and the equivalence of both levels. It ends with a line
 `N passed, N failed, N minutes`; the budget is 60 minutes, and
 `runs/ci_times.csv` keeps each landing's time.
-A dry run on a clean clone of `d1b2633` with an empty HOME took 39 minutes
-(38 passed, 0 failed), beside the release sign-off run on the same machine.
+A dry run on a clean clone of `a9230d0` with an empty HOME, alone on the
+machine, took 48 minutes (40 passed, 0 failed); beside the release sign-off
+run of run 084 it took 62 minutes, over the budget.
 
