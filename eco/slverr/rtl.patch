@@ -54,14 +54,14 @@
    logic [31:0] rdata_q;
    logic        address_held_q;
    logic [9:0]  address_q;
-@@ -391,6 +415,22 @@
+@@ -393,6 +417,22 @@
      end
    end
  
 +  // Each response's kind is set where its transfer is taken and held with
-+  // the response, through either reset alone, like the valid flags.
++  // the response through rst_n alone; aresetn clears it, like the valid flags.
 +  always_ff @(posedge aclk) begin
-+    if (!aresetn && clock_reset_held) begin
++    if (!aresetn) begin
 +      write_error_q <= 1'b0;
 +      read_error_q <= 1'b0;
 +    end else begin
@@ -77,7 +77,7 @@
    always_ff @(posedge aclk) begin
      if (address_take) begin
        address_q <= s_axi_awaddr[11:2];
-@@ -447,11 +487,11 @@
+@@ -449,11 +489,11 @@
    assign s_axi_awready = awready_q;
    assign s_axi_wready = wready_q;
    assign s_axi_bvalid = bvalid_q;

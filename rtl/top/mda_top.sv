@@ -59,6 +59,20 @@ module mda_top
     clock_reset_q <= ~rst_n;
   end
 
+  // The partitions enter and leave reset two edges after the top: their
+  // stage here and their input register each add one. The result receivers
+  // stay in reset for those two edges more, so that they take no word that
+  // a partition launched before its own reset began, and leave reset at the
+  // edge at which the partitions do.
+  logic [1:0] receiver_reset_q;
+  logic       receiver_reset;
+
+  always_ff @(posedge clk) begin
+    receiver_reset_q <= {receiver_reset_q[0], clock_reset_q};
+  end
+
+  assign receiver_reset = clock_reset_q | (|receiver_reset_q);
+
   // Register file on aclk
   logic         start_toggle;
   logic         stop_toggle;
@@ -365,7 +379,7 @@ module mda_top
 
   result_receiver u_west (
     .clk(clk),
-    .reset(clock_reset_q),
+    .reset(receiver_reset),
     .in_valid(hop_valid[1]),
     .in_last(hop_last[1]),
     .in_data(hop_data[1]),
@@ -378,7 +392,7 @@ module mda_top
 
   result_receiver u_east (
     .clk(clk),
-    .reset(clock_reset_q),
+    .reset(receiver_reset),
     .in_valid(hop_valid[2]),
     .in_last(hop_last[2]),
     .in_data(hop_data[2]),

@@ -376,11 +376,13 @@ module register_file
     end
   end
 
-  // A write or read that was taken is answered, through either reset alone,
-  // and the response stays valid until it is taken. Only both resets
-  // together, as at power-up, withdraw it.
+  // A write or read that was taken is answered through rst_n alone, and the
+  // response stays valid until it is taken. aresetn ends every transfer: the
+  // response valid flags are low from the first aclk edge after the one that
+  // samples aresetn low, and no response follows for a transfer taken before
+  // or during it.
   always_ff @(posedge aclk) begin
-    if (!aresetn && clock_reset_held) begin
+    if (!aresetn) begin
       response_count_q <= 2'd0;
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
