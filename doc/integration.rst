@@ -190,10 +190,11 @@ and the table gives what the chip must provide.
    * - ``aresetn``
      - ``aclk``
      - low for at least 1 ``aclk`` cycle
-     - the registers, which return to their defaults and stop every channel
+     - the registers but SUBGATE_INDEX, which return to their defaults and
+       stop every channel
 
 The AXI4-Lite port accepts no transfer while either reset is asserted, nor
-for 4 ``aclk`` cycles after ``rst_n`` ends.
+for 4 ``aclk`` cycles after ``rst_n`` ends, unless ``aresetn`` ends later.
 
 Port budgets
 ------------

@@ -318,9 +318,10 @@ accepted timestamp and every result, and STATUS.RUNNING falls within 1,024
 cycles of b_k, once every result record has been written to the readout buffer.
 
 The sub-gate index k counts from 0 at each run start and wraps at 2^16. The time
-bin of sub-gate k is k mod L, where L is the sweep length. G, W and L are taken
-from their registers at run start, so writing them during a run changes the
-next run only.
+bin of sub-gate k is k mod L, with k counted from the run start without the
+16-bit wrap, where L is the sweep length. G, W and L are taken from their
+registers at run start, so writing them during a run changes the next run
+only.
 
 Register file
 -------------
@@ -344,7 +345,7 @@ Responses, from release 1.1:
   or holds no register answers SLVERR (``BRESP = 2'b10``) and changes nothing.
 - Every other behaviour is that of release 1.0: the handshakes, the order and
   timing of the responses, byte strobes, the requests that meet below, and
-  what each reset does. A response keeps its kind through either reset alone,
+  what each reset does. A response keeps its kind through ``rst_n`` alone,
   as it keeps its valid flag; a write that meets the start of ``rst_n`` keeps
   its outcome below, with SLVERR where its address is not writable.
 
@@ -425,19 +426,21 @@ reads 0 and ignores writes, and a write to a read-only register is ignored.
      - [12:0]
      - RW
      - 128
-     - G, written values are clamped to 128 to 4,096
+     - G, 128 to 4,096. The whole written word, merged with the register by
+       its byte strobes, is clamped (0x2000 written to SUBGATE_CYCLES reads
+       4,096)
    * - 0x00C
      - WINDOW_LENGTH
      - [7:0]
      - RW
      - 1
-     - W, clamped to 1 to 128
+     - W, 1 to 128, clamped as G is
    * - 0x010
      - SWEEP_LENGTH
      - [8:0]
      - RW
      - 256
-     - L, clamped to 1 to 256
+     - L, 1 to 256, clamped as G is
    * - 0x014
      - DROP_TOTAL
      - [31:0]
@@ -486,11 +489,12 @@ port, with their outcomes.
 
 At the AXI4-Lite port, a write and a read taken on the same ``aclk`` edge act
 in that order, so a read of the register being written returns the new value
-(for CONTROL, RUN as written, with CLEAR and DUMP reading 0). A write is
-answered two ``aclk`` cycles after it is taken, when the ``clk`` side has
-already acted on it, so a STATUS read issued after the response shows what a
-command did to RUNNING, CLEARING, DUMPING and REJECTED. A STATUS read that
-meets an event follows the RC rule above.
+(for CONTROL, RUN as written, with CLEAR and DUMP reading 0). BVALID rises
+two ``aclk`` cycles after the edge that takes the write, so the master first
+samples it at the third ``aclk`` edge after that edge. The ``clk`` side has
+acted on the write by then, so a STATUS read issued after the response shows
+what a command did to RUNNING, CLEARING, DUMPING and REJECTED. A STATUS read
+that meets an event follows the RC rule above.
 
 Writes to CONTROL that meet a command in progress:
 
@@ -518,6 +522,11 @@ Writes to CONTROL that meet a command in progress:
    * - CLEAR or DUMP
      - running, draining, clearing or dumping
      - Ignored, and REJECTED is set.
+   * - CLEAR or DUMP
+     - as the activity that a waiting run waits for ends
+     - Either the command starts and the run waits for it, or the command is
+       ignored with REJECTED and the run starts. STATUS after the response
+       shows which.
    * - CLEAR and DUMP in one write
      - any time
      - Both are ignored, and REJECTED is set. RUN in the same write acts as if
@@ -541,18 +550,19 @@ time from a run's first strobe to the end of its drain, so a run keeps the W
 it started with, and a run that waits for a drain starts with the W written
 before it.
 
-A clear lasts 256 cycles at the partitions. A dump sends, for each channel,
-its histogram record and then its minimum/maximum record, and the order
-between channels is free. Histogram hits and minimum/maximum updates never
-meet a clear or a dump, because a clear or dump starts only when the core is
-idle, timestamps outside a run are ignored, and a run asked for during either
-starts after it. A dump therefore returns the tables as they stood when DUMP
-was written.
+CLEARING reads 0 again within 270 ``clk`` cycles of the edge that takes the
+CLEAR write. A dump sends, for each channel, its histogram record and then its
+minimum/maximum record, and the order between channels is free. Histogram
+hits and minimum/maximum updates never meet a clear or a dump, because a
+clear or dump starts only when the core is idle, timestamps outside a run are
+ignored, and a run asked for during either starts after it. A dump therefore
+returns the tables as they stood when DUMP was written.
 
-When the readout buffer is full, a sub-gate record that arrives is dropped
-whole and counted, and a table word waits for room (see Result stream). A dump
-ends, and DUMPING falls, when its last word has entered the buffer, so while
-``res_ready`` is held low the buffer fills and the dump does not end.
+When the readout buffer has no room for a whole sub-gate record, one that
+arrives is dropped whole and counted, and a table word waits for room (see
+Result stream). A dump ends, and DUMPING falls, when its last word has entered
+the buffer, so while ``res_ready`` is held low the buffer fills and the dump
+does not end.
 Meanwhile CLEAR and DUMP are rejected and RUN waits, as in the table above.
 When the host takes words again, the dump completes and a waiting run starts.
 
@@ -562,17 +572,23 @@ Resets
 ``rst_n`` alone
    The sequencer, datapath, result merge, readout buffer and result port
    reset, and ``res_valid`` is low. The run ends without a drain. CONTROL.RUN
-   is cleared, so the host must start the core again. The other registers keep
-   their values. When the reset ends the tables are cleared (256 cycles,
-   CLEARING is 1) and the register file writes every channel's configuration
-   to its partition again within those cycles. Commands written meanwhile are
-   taken after the clear.
+   is cleared, so the host must start the core again, and DROP_TOTAL and
+   SUBGATE_INDEX read 0. The other registers keep their values. When the
+   reset ends the tables are cleared, and CLEARING reads 0 again within 285
+   cycles of the end of ``rst_n``. The register file writes every channel's
+   configuration to its partition again during the clear. Commands written
+   meanwhile are taken after the clear.
 
 ``aresetn`` alone
-   Every register returns to its reset value, so RUN is 0 and a run in
-   progress ends at its next boundary and drains. The result port keeps
-   running, and a word that the host has not taken is not withdrawn. When the
-   reset ends, every channel's configuration is written again.
+   Every register but SUBGATE_INDEX returns to its reset value.
+   SUBGATE_INDEX keeps following the sequencer, and DROP_TOTAL counts the
+   drops after the reset. RUN is 0, so a run in progress ends at the first
+   boundary b_k >= y + 3, where y is the first ``aclk`` edge at which
+   ``aresetn`` is sampled low, and drains. The result port keeps running, and
+   a word that the host has not taken is not withdrawn. The partitions keep
+   their settings while ``aresetn`` is asserted and take the reset values
+   within 8 ``clk`` cycles after it ends, so hits and lane enables of a run
+   that is ending may follow either setting in between.
 
 Either reset
    The AXI4-Lite port accepts no transfer while ``aresetn`` is asserted.
@@ -580,11 +596,16 @@ Either reset
    first ``aclk`` edge at which ``rst_n`` reads low, but at no later edge
    until the reset ends. A write taken at that edge acts on its register, and
    the command in a CONTROL write is dropped, as ``rst_n`` clears RUN, CLEAR
-   and DUMP. A transfer presented as ``rst_n`` ends is
-   taken at the sixth ``aclk`` edge after it, and one presented as
-   ``aresetn`` ends at the second. A response that was already valid stays
-   valid until taken. Timestamps are ignored during ``rst_n`` and during a
-   clear.
+   and DUMP. Counting the first ``aclk`` edge at which a reset is sampled
+   high as the first, a transfer presented as ``rst_n`` ends is taken at the
+   sixth ``aclk`` edge after it, and one presented as ``aresetn`` ends at the
+   second, also where ``rst_n`` ended at an earlier ``aclk`` edge. A response
+   that waits when ``aresetn`` is asserted is dropped, and no response follows
+   for a transfer taken before the reset or at an edge at which ``aresetn``
+   is sampled low. BVALID and RVALID are low from the first ``aclk`` edge
+   after the one that samples ``aresetn`` low. A response that waits through
+   ``rst_n`` alone stays valid until taken. Timestamps are ignored during
+   ``rst_n`` and during a clear.
 
 Result stream
 -------------
@@ -606,8 +627,9 @@ One 16-word record for each complete sub-gate, in sub-gate order.
      - Contents
    * - 0, header
      - [63:60] kind 4, [59:54] phase valid (bit i for pair i), [53:50] channel
-       valid (bit c), [47:32] records dropped just before this one
-       (saturating), [31:16] sub-gate index, [15:8] time bin
+       valid (bit c: the window of channel c is valid), [47:32] records
+       dropped just before this one (saturating), [31:16] sub-gate index,
+       [15:8] time bin
    * - 1 + 3c
      - channel c: [63:32] frequency mantissa, [31:0] period mantissa
    * - 2 + 3c
@@ -625,10 +647,12 @@ One 16-word record for each complete sub-gate, in sub-gate order.
 Flags: [0] invalid, [1] window restarted at this sub-gate, [2] window not yet
 full (fewer than W sub-gates since run start or restart).
 
-When fewer than 16 words are free in the readout buffer as a sub-gate record
-is about to be written, the whole record is dropped and counted. The count
-appears in the next record written and in DROP_TOTAL, and sets DROPPED. The
-channels never wait for the buffer.
+When fewer than 16 of the 512 words of the readout buffer's FIFO are free as
+a sub-gate record is about to be written, the whole record is dropped and
+counted. Up to 5 more words wait beyond the FIFO, so a record is never dropped
+while at most 496 words wait for the host, and always dropped when more than
+501 wait. The count appears in the next record written and in DROP_TOTAL, and
+sets DROPPED. The channels never wait for the buffer.
 
 Table records
 ~~~~~~~~~~~~~
@@ -648,6 +672,8 @@ Table records
 
 Table records are 257 words. They wait for the buffer and the host, and are
 never dropped.
+
+Bits that the record tables do not list are 0.
 
 Partition records
 ~~~~~~~~~~~~~~~~~
@@ -732,7 +758,7 @@ Minimum and maximum
 
 The form of a frequency is {e, mf[31:6]} with e = Ef + 40 in 6 bits. When Ef +
 40 < 0 the form is 0x00000000, and when it is above 63 the form is
-0xFFFFFFFF. For each valid result of sub-gate k, the entry of time bin k mod L
+0xFFFFFFFF. For each valid result of a sub-gate, the entry of its time bin
 takes the smaller form as minimum and the larger as maximum, compared as
 unsigned 32-bit numbers. A clear sets every minimum to 0xFFFFFFFF and every
 maximum to 0. Invalid results leave the table alone.

@@ -97,9 +97,11 @@ west, ``u_ch2`` then ``u_ch3`` from the east), collects the four channel
 results of a sub-gate, computes the six phase differences with one shared
 pipelined multiplier, and writes a 16-word record into the readout buffer.
 The buffer is a 512-word FIFO in two single-port 256x64 SRAMs, even words in
-one and odd words in the other, with a two-word output register, so one write
-and one read are served every cycle. The channels never stall. When the
-buffer is full, sub-gate records are dropped whole and counted.
+one and odd words in the other. Beyond the FIFO, each bank keeps one word in
+its capture register and one in its half of a two-word output register, and
+the result port holds one more, so up to 517 words wait in all. One write and
+one read are served every cycle, and the channels never stall. When the FIFO
+has no room for a whole sub-gate record, the record is dropped and counted.
 
 Sizing
 ------
