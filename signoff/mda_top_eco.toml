@@ -114,8 +114,8 @@ reason = "registers are decoded on address bits [11:2] and every access is a wor
 start = "build/mda_top/final/mda_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["u_registers.write_error_q*", "u_registers.read_error_q*", "_37095_", "_37097_"]
-reason = "u_registers.write_error_q and u_registers.read_error_q are the two flops that the change adds: they hold each response's kind, so they are new sinks of the aclk tree, on the leaf nets of the register file's other flops. _37095_ and _37097_ are the tie cells that held s_axi_bresp[1] and s_axi_rresp[1] at 0 in release 1.0; those outputs now come from the new flops, so the ties are removed as dead."
+except = ["u_registers.write_error_q*", "u_registers.read_error_q*", "_37179_", "_37181_"]
+reason = "u_registers.write_error_q and u_registers.read_error_q are the two flops that the change adds: they hold each response's kind, so they are new sinks of the aclk tree, on the leaf nets of the register file's other flops. _37179_ and _37181_ are the tie cells that held s_axi_bresp[1] and s_axi_rresp[1] at 0 in release 1.0; those outputs now come from the new flops, so the ties are removed as dead."
 
 # Targets of the change, from its own estimate before layout: 52 cells in
 # the cones of the two new flops, two port buffers, and up to half as many

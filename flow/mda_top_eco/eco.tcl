@@ -42,6 +42,7 @@ proc net_pins {} {
 
 proc clear_lost_wires {pins_before} {
   set cleared 0
+  set names {}
   set kept 0
   dict for {name pins} [net_pins] {
     if {![dict exists $pins_before $name]} continue
@@ -57,11 +58,13 @@ proc clear_lost_wires {pins_before} {
       if {[$net isDoNotTouch]} { error "$name is dont_touch and lost a pin" }
       odb::dbWire_destroy $wire
       incr cleared
+      lappend names $name
     } elseif {!$lost} {
       incr kept
     }
   }
   puts "wires cleared on $cleared nets that lost a pin; $kept nets keep their wire and gain loads"
+  return $names
 }
 
 set pins_start [net_pins]
@@ -366,6 +369,13 @@ legalize_new
 # It takes the aclk leaf of the nearest 1.0 register of its module and
 # goes onto that register's scan chain just ahead of it, with its scan
 # enable. The shift path into the neighbour then starts at the new flop.
+# A neighbour qualifies only if its leaf has room under the constraints'
+# fanout limit and its scan input has no wire on TopMetal1, which the
+# scan net would lose when it is routed afresh.
+set leaf_fanout_limit 8
+proc net_loads {net} {
+  llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]
+}
 set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1}
 foreach item $clocked {
   lassign $item name peers
@@ -376,6 +386,9 @@ foreach item $clocked {
   foreach peer $peers {
     set other [$block findInst $peer]
     if {$other eq "NULL" || [$other findITerm SCD] eq "NULL"} continue
+    set scan_net [[$other findITerm SCD] getNet]
+    if {$scan_net eq "NULL" || [dict exists $upper_nets [$scan_net getName]]} continue
+    if {[net_loads [[$other findITerm CLK] getNet]] >= $leaf_fanout_limit} continue
     lassign [$other getLocation] px py
     set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$best eq {} || $distance < $best} {
@@ -414,8 +427,10 @@ legalize_new
 check_placement -verbose
 
 # Wires
-clear_lost_wires $pins_start
-keep_net_layers Metal2-Metal5 [lmap net $new_nets { $net getName }]
+# A net that lost a pin is routed afresh, and keeps below TopMetal1 like
+# the new nets
+set cleared_nets [clear_lost_wires $pins_start]
+keep_net_layers Metal2-Metal5 [concat [lmap net $new_nets { $net getName }] $cleared_nets]
 global_route -end_incremental -keep_to_tracks -congestion_report_file $eco/congestion.rpt
 detailed_route -output_drc $eco/drc_first.rpt
 puts "wiring faults after the first route: [check_wiring]"
@@ -460,8 +475,7 @@ dict for {name place} [cell_places] {
   if {![dict exists $before_repair $name] || [dict get $before_repair $name] ne $place} { lappend repaired $name }
 }
 puts "repair: [llength $repaired] cells new or changed"
-clear_lost_wires $pins_repair
-set repair_nets {}
+set repair_nets [clear_lost_wires $pins_repair]
 foreach name $repaired {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
