@@ -54,6 +54,7 @@ release() {
   run channel-scan-shift make THREADS=$threads mda_channel-scan-shift
   run top-scan-shift make THREADS=$threads mda_top-scan-shift
   run clock-report make THREADS=$threads mda_top-clock-report
+  run clock-skew make THREADS=$threads mda_top-clock-skew
   run flat-timing make THREADS=$threads flat-timing
   run current-density make THREADS=$threads current-density
   run power-report make power-report
@@ -63,6 +64,7 @@ release() {
   run eco-xcheck make THREADS=$threads mda_top_eco-xcheck
   run eco-scan-shift make THREADS=$threads mda_top_eco-scan-shift
   run eco-clock-report make THREADS=$threads mda_top_eco-clock-report
+  run eco-clock-skew make THREADS=$threads mda_top_eco-clock-skew
   run eco-flat-timing make THREADS=$threads mda_top_eco-flat-timing
   run eco-current-density make THREADS=$threads mda_top_eco-current-density
   run eco-power-report make mda_top_eco-power-report
@@ -93,6 +95,7 @@ mda3() {
   run mda3-channel-scan-shift make THREADS=$threads mda3_channel-scan-shift
   run mda3-top-scan-shift make THREADS=$threads mda3_top-scan-shift
   run mda3-clock-report scripts/own_check.sh mda3_top_clock make THREADS=$threads mda3_top-clock-report
+  run mda3-clock-skew make THREADS=$threads mda3_top-clock-skew
   run mda3-contract make THREADS=$threads mda3-contract
   run mda3-flat-timing make THREADS=$threads mda3-flat-timing
   run mda3-current-density make THREADS=$threads mda3-current-density

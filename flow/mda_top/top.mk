@@ -178,6 +178,25 @@ $(TOP)-clock-report: $(TOP_BUILD)/final/$(TOP).odb
 	LAYOUT=$< SPEF=$(TOP_BUILD)/final/$(TOP)_CORNER.spef CHANNEL_LEF=$(TOP_CHANNEL_LEF) CHANNEL_LIB=$(TOP_CHANNEL_LIB) \
 	  $(LAYOUT_RUN) flow/$(TOP)/clock_report.tcl
 
+# Skew between the clk and aclk pins that the routed top tolerates, on its
+# extracted parasitics. The script's report is kept beside its log.
+# $1 folder, $2 database, $3 parasitics, $4 and $5 the partition's LEF and slow view
+define clock_skew
+	@mkdir -p $(1)
+	@echo "clock skew of $(2) > $(1)/clock_skew.rpt"
+	@LAYOUT=$(2) SPEF=$(3) CHANNEL_LEF=$(4) CHANNEL_LIB=$(5) \
+	  $(LAYOUT_RUN) flow/$(TOP)/clock_skew.tcl > $(1)/clock_skew.log 2>&1; \
+	status=$$?; \
+	sed -n '/, wires /,$$p' $(1)/clock_skew.log > $(1)/clock_skew.rpt; \
+	cat $(1)/clock_skew.rpt; \
+	if [ $$status -ne 0 ] || [ "$$(tail -1 $(1)/clock_skew.rpt)" != PASS ]; then \
+	  tail -15 $(1)/clock_skew.log; exit 1; fi
+endef
+
+.PHONY: $(TOP)-clock-skew
+$(TOP)-clock-skew: $(TOP_BUILD)/final/$(TOP).odb
+	$(call clock_skew,$(TOP_BUILD)/clock_skew,$<,$(TOP_BUILD)/final/$(TOP)_CORNER.spef,$(TOP_CHANNEL_LEF),$(TOP_CHANNEL_LIB))
+
 # Timing ECO on the final database, with the hand-off's parasitics or those
 # named by SPEF (and SPEF_CORNERS)
 .PHONY: $(TOP)-eco

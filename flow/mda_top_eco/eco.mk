@@ -125,6 +125,11 @@ $(ECO)-clock-report: $(ECO_BUILD)/final/$(TOP).odb
 	if [ $$status -ne 0 ] || [ "$$(tail -1 $(ECO_BUILD)/clock_report/clock_report.rpt)" != PASS ]; then \
 	  tail -15 $(ECO_BUILD)/clock_report/clock_report.log; exit 1; fi
 
+# Skew between the clk and aclk pins that the ECO top tolerates
+.PHONY: $(ECO)-clock-skew
+$(ECO)-clock-skew: $(ECO_BUILD)/final/$(TOP).odb
+	$(call clock_skew,$(ECO_BUILD)/clock_skew,$<,$(ECO_SPEF),$(ECO_CHANNEL_LEF),$(ECO_CHANNEL_LIB))
+
 # Flat timing with the ECO top's netlist and parasitics
 $(ECO)-flat-timing: $(ECO_BUILD)/final/$(TOP).odb
 	$(call flat_timing,$(ECO_BUILD)/flat,$(ECO_BUILD)/final/$(TOP).v,$(ECO_SPEF))
