@@ -44,6 +44,12 @@ module axi_lite_master (
   event        write_complete;
   int          handshakes_in_blackout = 0;
 
+  // A write or read waiting for its response, and one that aresetn ended
+  bit          write_waiting = 1'b0;
+  bit          read_waiting = 1'b0;
+  bit          write_ended = 1'b0;
+  bit          read_ended = 1'b0;
+
   initial begin
     awvalid = 1'b0;
     awaddr = '0;
@@ -112,24 +118,32 @@ module axi_lite_master (
       end
     join
     write_edge = (aw_edge > w_edge) ? aw_edge : w_edge;
+    write_waiting = 1'b1;
     -> write_complete;
 
-    // Response
+    // Response, unless aresetn ends the write first
     if (b_hold > 0) begin
       wait_cycles = 0;
-      while (!bvalid && wait_cycles < TIMEOUT) begin
+      while (!bvalid && wait_cycles < TIMEOUT && !write_ended) begin
         @(posedge aclk);
         wait_cycles++;
       end
       repeat (b_hold) @(posedge aclk);
     end
-    @(negedge clk);
-    bready = 1'b1;
-    wait_cycles = 0;
-    do begin
-      @(posedge aclk);
-      wait_cycles++;
-    end while (!bvalid && wait_cycles < TIMEOUT);
+    if (!write_ended) begin
+      @(negedge clk);
+      bready = 1'b1;
+      wait_cycles = 0;
+      do begin
+        @(posedge aclk);
+        wait_cycles++;
+      end while (!bvalid && wait_cycles < TIMEOUT && !write_ended);
+    end
+    write_waiting = 1'b0;
+    if (write_ended) begin
+      wait (!write_ended);
+      return;
+    end
     if (!bvalid) fail($sformatf("no write response from 0x%03h", address));
     else if (bresp !== 2'b00) fail($sformatf("write response %0d from 0x%03h", bresp, address));
     @(negedge clk);
@@ -157,24 +171,34 @@ module axi_lite_master (
     end while (!arready && wait_cycles < TIMEOUT);
     if (!arready) fail($sformatf("read address 0x%03h never accepted", address));
     read_edge = edge_count;
+    read_waiting = 1'b1;
     @(negedge clk);
     arvalid = 1'b0;
 
+    // Data, unless aresetn ends the read first
     if (r_hold > 0) begin
       wait_cycles = 0;
-      while (!rvalid && wait_cycles < TIMEOUT) begin
+      while (!rvalid && wait_cycles < TIMEOUT && !read_ended) begin
         @(posedge aclk);
         wait_cycles++;
       end
       repeat (r_hold) @(posedge aclk);
     end
-    @(negedge clk);
-    rready = 1'b1;
-    wait_cycles = 0;
-    do begin
-      @(posedge aclk);
-      wait_cycles++;
-    end while (!rvalid && wait_cycles < TIMEOUT);
+    if (!read_ended) begin
+      @(negedge clk);
+      rready = 1'b1;
+      wait_cycles = 0;
+      do begin
+        @(posedge aclk);
+        wait_cycles++;
+      end while (!rvalid && wait_cycles < TIMEOUT && !read_ended);
+    end
+    read_waiting = 1'b0;
+    if (read_ended) begin
+      data = '0;
+      wait (!read_ended);
+      return;
+    end
     if (!rvalid) fail($sformatf("no read data from 0x%03h", address));
     else if (rresp !== 2'b00) fail($sformatf("read response %0d from 0x%03h", rresp, address));
     data = rdata;
@@ -199,9 +223,24 @@ module axi_lite_master (
   // first aclk edge at which rst_n reads low, but at none after it.
   logic        rst_n_last_edge = 1'b1;
 
+  // aresetn ends every transfer: both response valids are low from the edge
+  // after the first one that samples it low, and a response comes only for
+  // a transfer taken at an edge that sampled it high. rst_n alone keeps a
+  // waiting response.
+  logic        aresetn_last_edge = 1'b1;
+  int          aw_open = 0;
+  int          w_open = 0;
+  int          ar_open = 0;
+  logic        b_stray = 1'b0;
+  logic        r_stray = 1'b0;
+
   always @(posedge aclk) begin
     logic handshake;
+    logic write_stray;
+    logic read_stray;
     handshake = (awvalid && awready) || (wvalid && wready) || (arvalid && arready);
+    write_stray = bvalid === 1'b1 && (aw_open == 0 || w_open == 0);
+    read_stray = rvalid === 1'b1 && ar_open == 0;
 
     if (check_enable) begin
       if (!aresetn || (!rst_n && !rst_n_last_edge)) begin
@@ -213,16 +252,47 @@ module axi_lite_master (
         end
       end
 
-      if (b_waiting && (bvalid !== 1'b1 || bresp !== b_held)) fail("write response withdrawn or changed before it was taken");
-      if (r_waiting && (rvalid !== 1'b1 || rdata !== r_held_data || rresp !== r_held_resp)) begin
-        fail("read data withdrawn or changed before it was taken");
+      if (!aresetn_last_edge) begin
+        if (bvalid !== 1'b0) fail($sformatf("BVALID %b at clk edge %0d, after an aclk edge that sampled aresetn low", bvalid, edge_count));
+        if (rvalid !== 1'b0) fail($sformatf("RVALID %b at clk edge %0d, after an aclk edge that sampled aresetn low", rvalid, edge_count));
+      end else begin
+        if (b_waiting && (bvalid !== 1'b1 || bresp !== b_held)) fail("write response withdrawn or changed before it was taken");
+        if (r_waiting && (rvalid !== 1'b1 || rdata !== r_held_data || rresp !== r_held_resp)) begin
+          fail("read data withdrawn or changed before it was taken");
+        end
+      end
+      if (write_stray && !b_stray) begin
+        fail($sformatf("write response at clk edge %0d without a write taken since aresetn or the last response", edge_count));
+      end
+      if (read_stray && !r_stray) begin
+        fail($sformatf("read response at clk edge %0d without a read taken since aresetn or the last response", edge_count));
       end
       if (aresetn && rst_n && ($isunknown(awready) || $isunknown(wready) || $isunknown(arready) || $isunknown(bvalid) || $isunknown(rvalid))) begin
         fail("unknown handshake output");
       end
     end
 
+    if (!aresetn) begin
+      aw_open = 0;
+      w_open = 0;
+      ar_open = 0;
+      if (write_waiting && !(bvalid && bready)) write_ended = 1'b1;
+      if (read_waiting && !(rvalid && rready)) read_ended = 1'b1;
+    end else begin
+      if (awvalid && awready) aw_open++;
+      if (wvalid && wready) w_open++;
+      if (bvalid === 1'b1 && bready && aw_open > 0 && w_open > 0) begin
+        aw_open--;
+        w_open--;
+      end
+      if (arvalid && arready) ar_open++;
+      if (rvalid === 1'b1 && rready && ar_open > 0) ar_open--;
+    end
+
     rst_n_last_edge <= rst_n;
+    aresetn_last_edge <= aresetn;
+    b_stray <= write_stray && !bready;
+    r_stray <= read_stray && !rready;
     b_waiting <= bvalid === 1'b1 && !bready;
     b_held <= bresp;
     r_waiting <= rvalid === 1'b1 && !rready;
@@ -235,6 +305,30 @@ module axi_lite_master (
       since_clk_reset <= -1;
     end else if (since_clk_reset < 100) begin
       since_clk_reset <= since_clk_reset + 1;
+    end
+  end
+
+  // A transfer that aresetn ended: once the reset is over its ready is held
+  // high for a few aclk cycles, so that a response that should not come is
+  // taken, and reported above, rather than left to block the port.
+  localparam int DROP_WATCH = 8;
+
+  initial begin
+    forever begin
+      @(posedge aclk);
+      if (write_ended || read_ended) begin
+        while (!aresetn) @(posedge aclk);
+        @(negedge clk);
+        if (write_ended) bready = 1'b1;
+        if (read_ended) rready = 1'b1;
+        repeat (DROP_WATCH) @(posedge aclk);
+        @(negedge clk);
+        if (write_ended) bready = 1'b0;
+        if (read_ended) rready = 1'b0;
+        wait (!write_waiting && !read_waiting);
+        write_ended = 1'b0;
+        read_ended = 1'b0;
+      end
     end
   end
 

@@ -2143,6 +2143,145 @@ module mda_top_tb;
     run_name = test_name;
   endtask
 
+  // 19. rst_n held for exactly two cycles, the shortest the interface
+  // allows, while table records and then sub-gate records pass over the
+  // hops. Nothing may leave after it before a new record starts with its
+  // header, and the next run and dump must be whole.
+  localparam int SHORT_RESET = 2;
+
+  // Whole records before the reset but for the one it cut, then silence
+  task automatic check_short_reset(input int mark, input string what);
+    parse_stream(mark, words_at_release, 1);
+    wait_idle(4000, "clear after rst_n");
+    check_silence(400, what);
+    if (u_mon.count != words_at_release) begin
+      fail($sformatf("%s: %0d words on the stream after rst_n ended, the first %016h taken at edge %0d", what,
+                     u_mon.count - words_at_release, u_mon.word_data[words_at_release], u_mon.word_edge[words_at_release]));
+    end
+  endtask
+
+  task automatic test_short_clk_reset();
+    int mark;
+    int unsigned reset_edge;
+    int header_lag;
+    init_core();
+    u_mon.restart();
+    load_case("traffic");
+    configure_case();
+    reg_write(CONTROL, CLEAR);
+    wait_idle(2000, "clear");
+
+    // A run of four sub-gates drains, then DUMP, and 600 cycles later rst_n
+    run_name = {test_name, "/two-cycle rst_n in a dump"};
+    play_case(4, 1);
+    header_lag = int'(u_mon.word_edge[sg_word[0]]) - int'(b0 + case_G);
+    mark = u_mon.count;
+    reg_write(CONTROL, DUMP);
+    wait_edge(u_axi.write_edge + 600);
+    reset_edge = edge_count + 1;
+    pulse_rst_n(SHORT_RESET);
+    check_short_reset(mark, "after a two-cycle rst_n in a dump");
+    if (sg_n != 0) fail($sformatf("%0d sub-gate records in a dump", sg_n));
+    note($sformatf("rst_n low at edges %0d and %0d, %0d table words before it", reset_edge, reset_edge + 1, words_at_release - mark));
+
+    // The same in a run. The partitions' records of a sub-gate pass over
+    // the hops about 30 to 23 cycles before its header leaves the port, so
+    // the reset starts 40 to 16 cycles before a header.
+    run_name = {test_name, "/two-cycle rst_n in sub-gate records"};
+    for (int offset = 16; offset <= 40; offset++) begin
+      clear_rc();
+      mark = u_mon.count;
+      start_case_run(1);
+      wait_edge(b0 + 3 * case_G + header_lag - offset - 1);
+      reset_edge = edge_count + 1;
+      pulse_rst_n(SHORT_RESET);
+      check_short_reset(mark, $sformatf("after a two-cycle rst_n from edge %0d, %0d cycles before a header", reset_edge, offset));
+      for (int i = 0; i < sg_n; i++) begin
+        if (int'(subgate_index(sg_word[i])) != i) fail($sformatf("record %0d before the reset carries index %0d", i, subgate_index(sg_word[i])));
+        else compare_subgate(sg_word[i], i, 0);
+      end
+    end
+
+    // A whole run and dump after the resets
+    run_name = {test_name, "/run after two-cycle resets"};
+    play_case(case_N, 1);
+    dump_tables(8000);
+    check_tables(0);
+    run_name = test_name;
+  endtask
+
+  // 20. Responses that wait for BREADY or RREADY across each reset alone.
+  // aresetn ends the transfer: the port's checks hold BVALID and RVALID low
+  // from the edge after the first one that samples it low, and allow no
+  // response for it afterwards. rst_n alone keeps the response.
+  task automatic test_held_responses();
+    logic [31:0] data;
+    init_core();
+
+    // A write of G, then a read of VERSION, held across aresetn
+    run_name = {test_name, "/write response held across aresetn"};
+    fork
+      u_axi.write_ex(SUBGATE_CYCLES, 32'd200, 4'hF, 0, 0, 12);
+      begin
+        wait (bvalid === 1'b1);
+        pulse_aresetn(3);
+      end
+    join
+    reg_expect(SUBGATE_CYCLES, 32'd128, "G after aresetn");
+
+    run_name = {test_name, "/read response held across aresetn"};
+    fork
+      u_axi.read_ex(VERSION, data, 0, 12);
+      begin
+        wait (rvalid === 1'b1);
+        pulse_aresetn(3);
+      end
+    join
+
+    // A write taken one and two aclk edges before aresetn, its response not
+    // yet valid: none may follow
+    run_name = {test_name, "/write taken just before aresetn"};
+    for (int d = 0; d < 2; d++) begin
+      fork
+        u_axi.write_ex(SUBGATE_CYCLES, 32'd300 + 32'(d), 4'hF, 0, 0, 0);
+        begin
+          @(u_axi.write_complete);
+          repeat (d) @(posedge aclk);
+          @(negedge clk);
+          aresetn = 1'b0;
+          repeat (3) @(posedge aclk);
+          @(negedge clk);
+          aresetn = 1'b1;
+        end
+      join
+      reg_expect(SUBGATE_CYCLES, 32'd128, "G after aresetn");
+    end
+
+    // rst_n alone: both responses stay valid and are taken afterwards
+    run_name = {test_name, "/responses held across rst_n"};
+    for (int cycles = SHORT_RESET; cycles <= 6; cycles += 4) begin
+      fork
+        u_axi.write_ex(SUBGATE_CYCLES, 32'd200, 4'hF, 0, 0, 12);
+        begin
+          wait (bvalid === 1'b1);
+          pulse_rst_n(cycles);
+        end
+      join
+      fork
+        u_axi.read_ex(VERSION, data, 0, 12);
+        begin
+          wait (rvalid === 1'b1);
+          pulse_rst_n(cycles);
+        end
+      join
+      if (data != {24'h4D4441, 8'(LANES)}) fail($sformatf("VERSION held across rst_n reads %08h", data));
+      wait_idle(4000, "clear after rst_n");
+      reg_expect(SUBGATE_CYCLES, 32'd200, "G written before rst_n");
+    end
+    rc_seen = '0;
+    run_name = test_name;
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
@@ -2161,6 +2300,8 @@ module mda_top_tb;
       "resets": begin
         test_resets();
         test_reset_access();
+        test_short_clk_reset();
+        test_held_responses();
       end
       "dump": begin
         test_dump();

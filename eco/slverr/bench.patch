@@ -19,7 +19,7 @@
    event        write_complete;
    int          handshakes_in_blackout = 0;
  
-@@ -70,7 +75,7 @@
+@@ -76,7 +81,7 @@
    // the call, and bready held low for b_hold cycles once bvalid is seen. A
    // delay of -1 drives at once, for a caller that is on a clk falling edge.
    task automatic write_ex(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -28,10 +28,10 @@
      int wait_cycles;
      fork
        begin
-@@ -130,8 +135,9 @@
-       @(posedge aclk);
-       wait_cycles++;
-     end while (!bvalid && wait_cycles < TIMEOUT);
+@@ -144,8 +149,9 @@
+       wait (!write_ended);
+       return;
+     end
 +    b_edge = edge_count;
      if (!bvalid) fail($sformatf("no write response from 0x%03h", address));
 -    else if (bresp !== 2'b00) fail($sformatf("write response %0d from 0x%03h", bresp, address));
@@ -39,7 +39,7 @@
      @(negedge clk);
      bready = 1'b0;
    endtask
-@@ -141,7 +147,8 @@
+@@ -155,7 +161,8 @@
    endtask
  
    // Read with rready held low for r_hold cycles once rvalid is seen
@@ -49,10 +49,10 @@
      int wait_cycles;
      if (ar_delay >= 0) begin
        repeat (ar_delay) @(posedge aclk);
-@@ -175,8 +182,9 @@
-       @(posedge aclk);
-       wait_cycles++;
-     end while (!rvalid && wait_cycles < TIMEOUT);
+@@ -199,8 +206,9 @@
+       wait (!read_ended);
+       return;
+     end
 +    r_edge = edge_count;
      if (!rvalid) fail($sformatf("no read data from 0x%03h", address));
 -    else if (rresp !== 2'b00) fail($sformatf("read response %0d from 0x%03h", rresp, address));
@@ -60,7 +60,7 @@
      data = rdata;
      @(negedge clk);
      rready = 1'b0;
-@@ -220,6 +228,11 @@
+@@ -270,6 +278,11 @@
        if (aresetn && rst_n && ($isunknown(awready) || $isunknown(wready) || $isunknown(arready) || $isunknown(bvalid) || $isunknown(rvalid))) begin
          fail("unknown handshake output");
        end
@@ -71,7 +71,7 @@
 +      if (rvalid === 1'b1 && rresp === SLVERR && rdata !== '0) fail($sformatf("read data %08h with SLVERR", rdata));
      end
  
-     rst_n_last_edge <= rst_n;
+     if (!aresetn) begin
 --- a/tb/mda_top_tb.sv
 +++ b/tb/mda_top_tb.sv
 @@ -32,6 +32,9 @@
@@ -154,7 +154,7 @@
      reg_expect(12'h00E, 32'd128, "W at a byte address inside its word");
      reg_expect(SUBGATE_CYCLES, 32'h0000_0FC8, "G after unmapped writes");
      reg_expect(ch_offset(1), 32'h55BB_33DD, "CH_OFFSET after unmapped writes");
-@@ -2143,6 +2179,368 @@
+@@ -2282,6 +2318,369 @@
      run_name = test_name;
    endtask
  
@@ -224,7 +224,7 @@
 +    end
 +  endtask
 +
-+  // 19. Error responses: every word of the address space, errors back to
++  // 21. Error responses: every word of the address space, errors back to
 +  // back with accesses that answer OKAY, byte strobes, and errors in a run
 +  task automatic test_error_responses();
 +    logic [11:0] unaligned [8];
@@ -376,7 +376,7 @@
 +    run_name = test_name;
 +  endtask
 +
-+  // 20. Error responses at the resets: an error access in the first cycle
++  // 22. Error responses at the resets: an error access in the first cycle
 +  // after each reset ends, an error write that meets the start of rst_n,
 +  // and an error response held across each reset
 +  task automatic test_reset_errors();
@@ -491,8 +491,9 @@
 +      check_held_registers(32'h0, "registers after an error write that meets rst_n");
 +    end
 +
-+    // An error response waits for bready across rst_n, then aresetn: the
-+    // port's checks hold its kind and data steady until it is taken
++    // An error response waits for bready across rst_n, then aresetn. The
++    // port's checks hold its kind and data steady through rst_n until it is
++    // taken, and see it dropped by aresetn with no response after it.
 +    run_name = {test_name, "/error response across resets"};
 +    for (int kind = 0; kind < 2; kind++) begin
 +      fork
@@ -523,15 +524,15 @@
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
-@@ -2161,6 +2559,7 @@
+@@ -2300,6 +2699,7 @@
        "resets": begin
          test_resets();
          test_reset_access();
 +        test_reset_errors();
+         test_short_clk_reset();
+         test_held_responses();
        end
-       "dump": begin
-         test_dump();
-@@ -2175,7 +2574,10 @@
+@@ -2316,7 +2716,10 @@
          test_drops();
          test_dump_stall();
        end
