@@ -48,7 +48,7 @@ release() {
   step eco-equivalence make THREADS="$threads" mda_top_eco-equiv
 
   # Release 1.0 and 1.1 rebuild as released
-  step release-checksums bash -c "grep -v '^#' runs/056-final-defs.sha256 | sha256sum -c"
+  step release-checksums bash -c "grep -v '^#' runs/086-final-defs.sha256 | sha256sum -c"
 
   # Floorplan and scan targets, slack of every stage against the pending list
   step floorplan-check make floorplan-check

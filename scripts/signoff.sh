@@ -72,7 +72,7 @@ release() {
   run eco-equivalence make THREADS=$threads mda_top_eco-equiv
 
   # Release 1.0 and 1.1 rebuild as released
-  run release-checksums bash -c "grep -v '^#' runs/056-final-defs.sha256 | sha256sum -c"
+  run release-checksums bash -c "grep -v '^#' runs/086-final-defs.sha256 | sha256sum -c"
 }
 
 mda3() {
