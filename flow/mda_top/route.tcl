@@ -70,6 +70,7 @@ set_clock_uncertainty -hold 0.1 [get_pins -of_objects [get_cells -hierarchical -
 # the upper layers as a last resort, and TopMetal2 has only those that the
 # H-tree script left clear of the wide supply straps.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal2
+source flow/mda_top/strap_band.tcl
 set_global_routing_layer_adjustment Metal2-TopMetal2 0.0
 set_global_routing_layer_adjustment Metal2 0.15
 global_route -congestion_report_file $reports/congestion.rpt -verbose -keep_to_tracks
@@ -120,6 +121,7 @@ global_route -end_incremental -keep_to_tracks
 detailed_route -output_drc $reports/drc.rpt -first_nets $tree_nets
 puts "wiring faults: [check_wiring]"
 check_antennas -report_file $reports/antenna.rpt
+foreach band $strap_bands { odb::dbObstruction_destroy $band }
 save_stage $build/route $design
 
 # Reports on the extraction, which comes after the database since it drops

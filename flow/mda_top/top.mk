@@ -150,7 +150,7 @@ $(TOP_BUILD)/cts/$(TOP).odb: $(TOP_BUILD)/cts/stamp
 $(TOP)-route: $(TOP_BUILD)/route/$(TOP).odb
 
 $(TOP_BUILD)/route/stamp: $(TOP_BUILD)/cts/$(TOP).odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) $(TOP_CHANNEL_VIEWS_ALL) flow/$(TOP)/parasitics.tcl flow/$(TOP)/wires.tcl flow/$(TOP)/clocks.tcl flow/$(TOP)/routed_balance.tcl flow/$(TOP)/route.tcl)
+	$(call stamp,$(TOOL_VERSIONS) $(LAYOUT_RUN),$< $(TOP_SETUP) $(TOP_CHANNEL_VIEWS_ALL) flow/$(TOP)/parasitics.tcl flow/$(TOP)/wires.tcl flow/$(TOP)/clocks.tcl flow/$(TOP)/routed_balance.tcl flow/$(TOP)/strap_band.tcl flow/$(TOP)/route.tcl)
 
 $(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/stamp
 	$(call layout,flow/$(TOP)/route.tcl,$(@D)/route.log)
