@@ -18,9 +18,16 @@ the base layers: 60 cells were added (the decode of the address, two flops
 that hold each response's kind, two port buffers and three buffers on the
 top's slowest path), the two tie cells that held ``s_axi_bresp[1]`` and
 ``s_axi_rresp[1]`` low were removed, and no release 1.0 cell was moved or
-resized. It is not a metal-only change, so a chip that has taped out
+resized (run 056; on the top rebuilt in release 2.1.1 the ECO again adds
+60 cells and removes the two ties, run 086). It is not a metal-only change, so a chip that has taped out
 release 1.0's masks cannot take it by changing metal masks alone. The
 outline, pins, supply grid, H-tree and partitions are those of release 1.0.
+
+Release 2.1.1 rebuilt release 1.0's top, and the ECO on it, with the reset
+mends of the top's RTL (run 086): the result receivers gained two reset
+flops, and ``aresetn`` drops a waiting AXI4-Lite response. The outline,
+pins, grid, partitions and port budgets did not change. Figures below name
+the run they come from, and the README gives run 086's sign-off figures.
 
 Hand-off views
 --------------
@@ -163,10 +170,36 @@ edge on average about this long after the pin (run 040):
 ``aclk`` must be ``clk`` divided by two in the chip's clock unit, with every
 rising edge on a rising edge of ``clk`` at the block's pins, in both modes.
 The block times every path between the two clocks and has no synchroniser.
-On today's layout these paths keep at least 0.15 ns of hold and 0.21 ns of
-setup (run 040), so the skew between the ``aclk`` and ``clk`` pins must stay
-well within 0.15 ns either way. In the scan shift mode ``clk`` runs at
-25 MHz and ``aclk`` at 12.5 MHz.
+The worst slack of these paths in the function mode, on the extracted
+layouts of run 086 (``make mda_top-clock-skew``, ``make
+mda_top_eco-clock-skew``), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, corner
+     - ``clk`` to ``aclk``, setup / hold
+     - ``aclk`` to ``clk``, setup / hold
+   * - release 1.0, slow
+     - 1.719 / 0.594 ns
+     - 0.168 / 0.353 ns
+   * - release 1.0, fast
+     - 2.857 / 0.120 ns
+     - 0.677 / 0.201 ns
+   * - release 1.1, slow
+     - 1.710 / 0.593 ns
+     - 0.143 / 0.375 ns
+   * - release 1.1, fast
+     - 2.854 / 0.120 ns
+     - 0.667 / 0.209 ns
+
+A late ``aclk`` edge at its pin takes from the hold slack into ``aclk``
+(``u_crossing.clock_reset_q`` into ``u_registers.block_count_q[2]``) and an
+early one from the hold slack of ``aresetn`` into
+``u_crossing.aclock_reset_q``, both at fast. The ``aclk`` pin may therefore
+lag the ``clk`` pin by at most 0.11 ns and lead it by at most 0.20 ns, for
+both releases (0.119 and 0.200 ns are the tolerances measured). The shift mode holds the same limits. In the scan shift mode
+``clk`` runs at 25 MHz and ``aclk`` at 12.5 MHz.
 
 Resets
 ------
@@ -233,13 +266,13 @@ inverting. Shift with ``scan_en`` and ``scan_mode`` at 1.
    * - 16 to 18
      - the top
      - ``clk``
-     - 1,127, 1,128 and 1,128
+     - 1,128, 1,128 and 1,129
    * - 19
      - the top
      - ``aclk``
      - 292 (290 in release 1.0)
 
-The 22,463 scan flops are all on chains. A full load takes 1,175 ``clk``
+The 22,465 scan flops are all on chains (run 086). A full load takes 1,175 ``clk``
 cycles, 47.0 us at 25 MHz, and the ``aclk`` chain of 292 shifts within it at
 half the rate. The ECO of release 1.1 put its two new flops on chain 19, each
 just ahead of a register file flop near it. The counts are those of release
@@ -300,8 +333,10 @@ and the north strip from y = 1,385 um to the north edge. Its function,
 clocks, resets, modes and partition positions are release 1.1's, and
 the interface specification (section on MDA3) lists what differs at the
 ports. Unless a figure names another run, it is from run 084, the build of
-release 2.1 and its sign-off. Release 2.0 (run 076) rebuilds from its
-release commit ``b775f77``.
+release 2.1 and its sign-off. Release 2.1.1 (run 086) changes only the top:
+its reset mends, its clock tree and its hold repair, with the figures that
+name run 086 below. Release 2.0 (run 076) rebuilds from its release commit
+``b775f77``.
 
 For an integrator, release 2.1 changes three things against release 2.0.
 The partition abstract's timestamp pins now stand in runs over the whole
@@ -524,7 +559,7 @@ drives a wire 785 um long to the ``clk`` pin of each partition of its pair.
 The top's own tap buffer, at x = 3,536 um, is reached by a branch of the
 same length and the same buffers. The H-tree script finds every point by
 query (run 063). The four partition taps and the top's tap arrive within
-0.016 ns at slow and 0.005 ns at fast:
+0.056 ns at slow and 0.019 ns at fast, the eastern pair earliest (run 086):
 
 .. list-table::
    :header-rows: 1
@@ -535,35 +570,60 @@ query (run 063). The four partition taps and the top's tap arrive within
      - Top's flops, on average
      - Insertion delay
    * - slow
-     - 0.653 to 0.668 ns
-     - 1.819 to 2.303 ns, 2.061 ns on average
-     - 2.105 ns
-     - 2.337 ns
+     - 0.633 to 0.688 ns
+     - 1.799 to 2.316 ns, 2.058 ns on average
+     - 2.098 ns
+     - 2.351 ns
    * - fast
-     - 0.249 to 0.254 ns
-     - 0.764 to 0.997 ns, 0.881 ns on average
-     - 0.831 ns
-     - 1.010 ns
+     - 0.242 to 0.261 ns
+     - 0.758 to 1.003 ns, 0.880 ns on average
+     - 0.837 ns
+     - 1.015 ns
 
 Inside a partition the tree is built to 0.08 ns of skew with leaf clusters
-of at most 50 um. Seen from the top, a partition's registers lie 0.484 ns
-apart at slow and 0.233 ns at fast, and the skew over every flop, SRAM and
-partition register is 0.484 ns at slow and 0.246 ns at fast, of the 0.6 ns
+of at most 50 um. Seen from the top, the partitions' registers lie 0.517 ns
+apart at slow and 0.245 ns at fast, and the skew over every flop, SRAM and
+partition register is 0.517 ns at slow and 0.247 ns at fast, of the 0.6 ns
 allowed.
 
 Below its tap, the top's tree is built with ``sg13g2_buf_8`` and
 ``sg13g2_buf_16`` upper levels and ``sg13g2_buf_2`` leaves in clusters of
 eight, the cheapest of the trial's trees that came within 5 ps of the best
 balance, and the 38 clock gates' branches are built with it (plan, section
-"Lower power (release 2.1)"). After the routed balance the top's flops lie
-0.044 ns late at slow and 0.049 ns early at fast against the partitions'
-registers, of the 0.05 ns allowed. A buffer stage of the top's tree slows
+"Lower power (release 2.1)"). The routed balance runs twice, before and
+after the repair on extracted wires, and the top's flops then lie 0.040 ns
+late at slow and 0.043 ns early at fast against the partitions' registers,
+of the 0.05 ns allowed. A buffer stage of the top's tree slows
 more from fast to slow than the partition's tree does, so delay buffers can
 only split the remaining gap between the corners, and how close a build
 lands to the limit varies from build to build (plan, section on MDA3,
-Clock). ``aclk`` reaches its flops at 1.990 to 2.070 ns at slow and 0.834
-to 0.876 ns at fast, and the chip's clock unit must keep it edge-aligned
-with ``clk`` at the pins, as for release 1.x.
+Clock). ``aclk`` reaches its flops at 2.098 to 2.162 ns at slow and 0.885
+to 0.915 ns at fast.
+
+The paths between ``clk`` and ``aclk`` (the register file's handshake,
+status and command registers, the crossing and the partition stages) keep
+this worst slack in the function mode (``make mda3_top-clock-skew``, run
+086):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to ``aclk``, setup / hold
+     - ``aclk`` to ``clk``, setup / hold
+   * - slow
+     - 1.780 / 0.626 ns
+     - 0.216 / 0.347 ns
+   * - fast
+     - 2.865 / 0.150 ns
+     - 0.723 / 0.172 ns
+
+The limits are both hold paths at fast: ``u_crossing.events_qq[2]`` into
+``u_registers.sticky_q[2]`` for a late ``aclk`` edge, and ``aresetn`` into
+``u_crossing.aclock_reset_q`` for an early one. The chip's clock unit must
+therefore keep the ``aclk`` pin's rising edge within 0.15 ns after and
+0.17 ns before the matching ``clk`` edge at the pins. The shift mode holds
+the same limits.
 
 Supply
 ~~~~~~
@@ -594,18 +654,19 @@ and 084).
 In release 2.0, 20 columns under dense groups of timestamp pins had no
 stub and the longest unfed run was 248 um.
 
-The block draws 263.3 mW at the typical corner on the bench workload,
-63.6 mW in each partition and 8.9 mW in the top's own logic, which is
-219 mA on each rail at 1.2 V (run 084; release 2.0: 314.0 mW, 70.2 mW and
-33.2 mW, run 076). At slow it draws 217.3 mW and at fast 322.8 mW
-(``make mda3-power-corners``, run 084). These are sign-off's figures. Its
+The block draws 265.2 mW at the typical corner on the bench workload,
+63.6 mW in each partition and 10.8 mW in the top's own logic, which is
+221 mA on each rail at 1.2 V (run 086; release 2.1: 263.3 mW with 8.9 mW in
+the top, run 084; release 2.0: 314.0 mW, run 076). At slow release 2.1 drew
+217.3 mW and at fast 322.8 mW (``make mda3-power-corners``, run 084); the
+corners were not run again for release 2.1.1. These are sign-off's figures. Its
 SRAM power does not follow the workload's accesses: priced from the
-counted accesses and the Liberty's energies, the SRAMs add about
-26.8 mW at typical (``make mda3-sram-power``), so a supply sized for
+counted accesses and the Liberty's energies, the SRAMs added about
+26.8 mW at typical in run 084 (``make mda3-sram-power``), so a supply sized for
 this block should allow about 290 mW at typical, 240 mW at slow and
 356 mW at fast. The README and the
 plan (section "Lower power (release 2.1)") give the power by unit. Static
-drop and current density, both levels' sign-off drop runs:
+drop and current density, both levels' sign-off drop runs (run 086):
 
 .. list-table::
    :header-rows: 1
@@ -617,15 +678,15 @@ drop and current density, both levels' sign-off drop runs:
    * - ``VDD``
      - 0.057%
      - 0.054%
-     - 0.112%
+     - 0.111%
    * - ``VSS``
      - 0.123%
-     - 0.049%
-     - 0.172%
+     - 0.043%
+     - 0.166%
 
-The top's worst segment is at 0.31 of the technology LEF's DC current
+The top's worst segment is at 0.29 of the technology LEF's DC current
 density limit (``VDD``, Metal1 at cell pins), and the partition's worst is
-0.72 (``VSS``, Via1), both in run 084 (release 2.0: 0.39 and 0.62).
+0.72 (``VSS``, Via1), both in run 086 (release 2.0: 0.39 and 0.62).
 
 Fed only from the channels and the top region, the south row's ``VSS``
 rail had given the top 0.481% of drop against 0.078% on ``VDD``, at the
@@ -638,11 +699,11 @@ Scan
 There are 20 chains, none inverting, shifted with ``scan_en`` and
 ``scan_mode`` at 1. Chains 0 to 15 hold the partitions' 6,643 flops each,
 four chains a partition of 1,660 and 1,661 flops (``u_ch0`` on chains 0 to
-3, and so on). Chains 16 to 18 hold the top's ``clk`` flops (1,127, 1,128
-and 1,128) and chain 19 its 300 ``aclk`` flops. The 30,255 scan flops are all
+3, and so on). Chains 16 to 18 hold the top's ``clk`` flops (1,128, 1,128
+and 1,129) and chain 19 its 300 ``aclk`` flops. The 30,257 scan flops are all
 on chains, and a full load takes 1,661 ``clk`` cycles, 66.4 us at 25 MHz
-(run 084). The shift runs through the top's 38 clock gates of release
-2.1 (``make mda3_top-scan-shift``, run 084).
+(run 086). The shift runs through the top's 38 clock gates of release
+2.1 (``make mda3_top-scan-shift``, run 086).
 
 Estimates
 ~~~~~~~~~

@@ -1,15 +1,260 @@
-Releases 1.0, 1.1 and 2.0
-=========================
+Releases 1.0, 1.1, 2.0 and 2.1
+==============================
 
 Releases 1.0 and 1.1 are the core at one event lane a channel, with the
 levels ``mda_channel`` and ``mda_top`` (release 1.0) and ``mda_top_eco``
 (release 1.1's top). Their figures and notes stand here as the README gave
-them at release 1.1. Both releases still build from this checkout, and
-``make signoff`` checks that their final DEFs keep run 056's checksums.
-Release 2.0 is the three-lane derivative MDA3 as signed off on commit
-``b775f77`` (run 076). Its table and notes follow as the README gave them;
-it rebuilds from that commit, since release 2.1 changes MDA3's sources on
-main.
+them at release 1.1, from the layouts of run 056. Since release 2.1.1 their
+tops carry the reset mends of the README's section on that release, so the
+checkout builds the mended tops, and ``make signoff`` checks that their final
+DEFs keep run 086's checksums (the partition's keeps run 056's). Release 2.0
+is the three-lane derivative MDA3 as signed off on commit ``b775f77`` (run
+076), and it rebuilds from that commit. Release 2.1 is MDA3 at lower power,
+signed off on commit ``a9230d0`` (run 084), and it rebuilds from that
+commit. Their tables and notes follow as the README gave them.
+
+Release 2.1, signed off
+-----------------------
+
+.. image:: images/mda3_top_2.1.png
+   :alt: Routed MDA3 top of release 2.1, 7,120 x 1,425 um, with the four partitions (run 084)
+
+Release 2.1 is signed off on commit ``a9230d0``. One ``RECORD=1 make signoff``
+on a clean checkout of that commit (run 084, 2026-12-23) gave SIGNOFF PASS
+at all five configurations (``mda_channel``, ``mda_top``, ``mda_top_eco``,
+``mda3_channel``, ``mda3_top``), every own check of both families passed, and
+release 1.0's and 1.1's final DEFs came out with run 056's checksums. The
+commits after ``a9230d0`` change only documents, pictures, run records,
+``signoff/pending``'s wording, ``runs/ci_times.csv`` and ``runs/signoff.csv``.
+Release 2.1's RTL changes are all in the derivative's patches (plan,
+section "Lower power (release 2.1)").
+
+Power figures are sign-off's estimates on the bench workload, which runs
+every lane of every channel in every cycle. Release 2.0's figures are from
+its release build (run 076) and its corner runs (run 077).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 2.0
+     - Release 2.1
+     - Run
+   * - Sign-off, partition and top
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS (29 and 30 checks), DRC and LVS clean
+     - 084
+   * - Power, typical, core (goal in ``signoff/mda3_top.toml``)
+     - at most 290 mW
+     - 314.0 mW
+     - 263.3 mW: 63.60 mW a partition, 8.88 mW the top's own
+     - 084
+   * - Power from the SRAMs' counted accesses, typical
+     - (beside sign-off's)
+     - about 333 mW
+     - 290.1 mW (slow 239.9, fast 356.2)
+     - 084
+   * - Power at slow and fast, core
+     - (reported)
+     - 259.1 and 386.1 mW
+     - 217.3 and 322.8 mW
+     - 084
+   * - Partition flat setup, register to register
+     - at least +0.1 ns
+     - +0.008 ns
+     - +0.235 ns
+     - 084
+   * - Timestamp edge at the partition pins
+     - within the contract
+     - 0.131 ns against 0.054 ns (open)
+     - 0.0444 ns against 0.0470 ns at slow, every group, position, mode and corner met
+     - 084
+   * - Ground strap columns feeding the south row
+     - all
+     - 83 of 103
+     - 103 of 103
+     - 084
+   * - Hop hold and timestamp input budgets
+     - hold for any tree within the specification
+     - summed on the present tree (``-min -0.4``, ``-max 3.4``)
+     - ``-min -0.51`` and ``-max 3.68``
+     - 082, 084
+   * - Setup, slow, extracted, 5% OCV
+     - not negative
+     - partition +0.040 ns, top +0.410 ns
+     - partition +0.237 ns, top +0.171 ns
+     - 084
+   * - Hold, 50 ps
+     - not negative
+     - partition +0.071 ns, top +0.080 ns
+     - partition +0.062 ns, top +0.074 ns
+     - 084
+   * - Flat setup and hold across both levels
+     - not negative
+     - +0.008 / +0.057 ns
+     - +0.158 ns (top's own; partitions +0.235 ns) / +0.041 ns
+     - 084
+   * - Skew
+     - at most 0.6 ns
+     - 0.486 / 0.229 ns
+     - 0.484 / 0.246 ns (slow / fast)
+     - 084
+   * - Top tree against the partitions' registers
+     - within 0.05 ns
+     - 0.017 / 0.018 ns
+     - 0.044 / 0.049 ns
+     - 084
+   * - Tap arrivals, insertion delay
+     - within 0.1 ns, at most 5.1 ns
+     - 0.001 ns, 2.520 ns
+     - 0.016 ns, 2.337 ns (slow)
+     - 084
+   * - Hold buffers
+     - under 2% of cell area a level
+     - 1.33% and 1.51%
+     - 1.43% partition, 1.90% top
+     - 084
+   * - Static IR drop, both levels
+     - 3% (1.5% a level)
+     - VDD 0.121%, VSS 0.131%
+     - VDD 0.112%, VSS 0.172%
+     - 084
+   * - DC current density
+     - within the LEF's limits
+     - at most 0.62
+     - at most 0.72 (partition, VSS, Via1)
+     - 084
+   * - Coverage
+     - 90% of lines and branches
+     - 99.41% / 98.50% top, 99.37% / 98.68% partition
+     - 99.41% / 98.35% top, 99.38% / 98.68% partition
+     - 084
+   * - Mutants
+     - 26 of 30 and 14 of 20
+     - 28 / 17 top, 26 / 18 partition
+     - 28 / 17 top, 27 / 18 partition
+     - 084
+   * - Cells, partition and top
+     - about 47,000 and 22,000 planned
+     - 48,262 and 22,125 synthesized
+     - 48,921 and 18,482 synthesized; 58,837 and 25,914 placed
+     - 084
+
+
+Power by unit at typical (mW, estimates; ``make mda3-power-by-unit``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.0 (run 076)
+     - Release 2.1 (run 084)
+   * - A partition: histogram banks (``u_histogram``), SRAMs in sign-off
+     - 29.29, 18.88
+     - 22.98, 11.98
+   * - A partition: event lanes (``u_lanes``)
+     - 20.95
+     - 20.73
+   * - A partition: window unit, solver and divider (``u_window``)
+     - 11.99
+     - 11.93
+   * - A partition: result port, timestamp input, minimum/maximum
+     - 6.48
+     - 6.43
+   * - A partition: shared clock tree, control, ties
+     - 1.50
+     - 1.54
+   * - A partition, all (its clock tree)
+     - 70.22 (11.30)
+     - 63.60 (11.47)
+   * - The top: merge (``u_merge``)
+     - 9.54
+     - 2.20
+   * - The top: receivers (``u_east``, ``u_west``)
+     - 8.47
+     - 0.49
+   * - The top: readout buffer (``u_readout``)
+     - 5.23
+     - 1.49
+   * - The top: shared clock tree
+     - 4.21
+     - 1.69
+   * - The top: registers and sequencer
+     - 3.20
+     - 0.90
+   * - The top: phase stages, crossing, ties
+     - 2.51
+     - 2.10
+   * - The top's own, all
+     - 33.16
+     - 8.88
+   * - Core: four partitions and the top
+     - 314.0
+     - 263.3
+
+
+Release 2.0's partition is split on a rebuild of its release commit, which gave run 076's 70.22 mW, and its top from run 079's record of run 076 (run 084 record).
+
+Closed for release 2.1 (runs 077 to 084):
+
+- A histogram bank reads its SRAM only where no kept write supplies the
+  count, and skips a write that the next hit overwrites: 0.58 reads and
+  0.83 writes a hit against 0.83 and 1.00 (run 078).
+- A register stage holds the three banks' counts before the readout sum,
+  which took the partition's worst register path from +0.008 ns to
+  +0.235 ns flat (runs 078, 084).
+- 38 clock gates at the top hold 87.9% of its flops at a 3.9% mean enable
+  rate, each enabled by every term that loads its registers (runs 079, 084;
+  ``make mda3-gating-report``). 94.9% of the partition's flops were gated
+  already.
+- The top's tree keeps the H-tree and takes ``sg13g2_buf_2`` leaves where
+  they keep the balance: the top's clock tree draws 3.81 mW against
+  16.27 mW (runs 080, 083, 084).
+- The timestamp pins stand in runs with a gap at every ground column, each
+  with an ``sg13g2_buf_4`` port buffer under it: the contract is met, and
+  every ground column feeds the south row (runs 081, 084).
+- The partition is built to the hop hold and timestamp input budgets that
+  hold for any tree within the specification (runs 082, 084).
+- The review rows E2, E5 and F1 to F5 each have their test or run
+  (``doc/design_review.rst``).
+
+Open:
+
+- Sign-off prices each SRAM access by the product of its enable pins'
+  duties, so its SRAM power does not follow the workload's accesses; tried
+  again with ``signoff`` 1.6d, it gives the same figures. With the SRAMs
+  priced from their counted accesses and the Liberty energies, the core
+  comes to 290.1 mW at typical, 0.1 mW over the 290 mW target. The target
+  is met by sign-off's figure (263.3 mW), and not by the count estimate
+  (``signoff/pending``, rows ``mda3_channel:power:total`` and
+  ``mda3_top:power:total``; ``make mda3-sram-power``, run 084).
+- Thin: the top tree against the partitions' registers at fast (0.049 ns
+  of 0.05 ns) and the top's hold buffers (1.90% of 2%). No tree of the
+  trial could be balanced within 0.041 ns on this partition (run 083).
+- The partition's idle port registers stay on the free-running clock
+  (about 0.5 mW over four partitions), since the port budgets hold their
+  clock arrival to the partition's mean (run 079).
+- The timestamp minimum stays ``-min -0.3``, 0.01 ns short of the sum for
+  any tree at fast; the top's port buffer and wire lie in between (run 082).
+- Sign-off's rtl check rests 400 of the partition's 21,769 compare points
+  (the lanes' multiplier products) on 20,000 random cycles, not a full
+  proof (its note in run 084). The project's own equivalence check (`make
+  mda3_channel-equiv`) proves the RTL, the synthesized netlist and the final
+  netlist equal with ``scan_en`` held at 0, in the same run.
+- Of the ten mutant survivors, top 26 (the reset taken out of the phase
+  pipeline's clock gate enable) rests on reasoning alone: the equivalence
+  checker and the open tools' model checkers gave no answer (runs 073,
+  084). Five others also rest on reasoning (run 073's table).
+- The partition's ``VSS`` drop rose from 0.084% to 0.123% and its worst via
+  from 0.62 to 0.72 of the current limit; the cause was not traced (run 084).
+- ``signoff/pending`` also lists the four levels' hold at placement, before
+  hold repair.
+- Not run on MDA3: the kit's density rules (the sign-off DRC notes that
+  density was not checked, and no fill beyond filler cells is drawn), and
+  the stricter antenna deck that the sign-off help describes.
+
 
 Release 2.0, signed off
 -----------------------
@@ -169,7 +414,7 @@ Release 1.1, signed off
 -----------------------
 
 .. image:: images/mda_top_eco.png
-   :alt: Routed top of release 1.1, 5,916 x 1,183 um, with the four partitions (run 056)
+   :alt: Routed top of release 1.1 with the reset mends of release 2.1.1, 5,916 x 1,183 um, with the four partitions (run 086)
 
 Release 1.1 is **signed off**. One ``make signoff`` from a clean checkout of
 commit ``b415790`` (run 056) rebuilt release 1.0's levels from their sources,

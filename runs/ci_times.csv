@@ -10,3 +10,5 @@ release 2.0,6bfe204,1960,3600,release 1.x and MDA3 as two pipelines (38 steps; a
 dry run (clean clone, empty HOME; beside the release sign-off run),a9230d0,3727,3600,release 1.x and MDA3 as two pipelines (40 steps; over the budget while sharing the machine with run 084)
 dry run (clean clone, empty HOME; alone on the machine),a9230d0,2905,3600,release 1.x and MDA3 as two pipelines (40 steps)
 dry run (clean clone, empty HOME; beside other builds),873d023,3497,3600,release 1.x and MDA3 as two pipelines (41 steps; 1 failed: the port contract on the routed MDA3 top with the fill and grid patches)
+dry run (clean clone, empty HOME; beside the release sign-off run),c115a70,3480,3600,release 1.x and MDA3 as two pipelines (41 steps; release 1.x checksums of that commit)
+dry run (clean clone, empty HOME; beside the release 1.x sign-off run),2ed47f5,2053,3600,release 1.x and MDA3 as two pipelines (41 steps)

@@ -71,3 +71,4 @@ run,rtl,outline_um,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,
 083,9501c6b,7120 x 1425,integrated MDA3 top on the final-bank partition: aclk balance and tree choice fixed (skew 0.484/0.246 ns; top against partitions 0.044/0.049 ns; hold buffers 1.90%; top power 8.88 mW at typical); sign-off power and slack only,0.158,0.000,0.082,0,0,486539,,083-mda3-top-integration.rst
 084,a9230d0,7120 x 1425,release 2.1: RECORD=1 make signoff on a clean checkout of a9230d0 (SIGNOFF PASS at all five configurations; all 44 steps pass; power 263.3 mW at typical against the 290 mW goal; 290.1 mW with the SRAMs from their counted accesses),0.171,0.000,0.062,0,0,913449,,084-release-2.1-signoff.rst
 085,873d023,7120 x 1425,MDA3 fill; density and antennas: density counted on run 084 (every metal short; Metal1 30.7% merged); decap cells and metal fill at both levels; stricter antenna deck on five layouts (no marker); partition ground shunts (VSS 0.123% -> 0.043%); trials of a partition buffer tree (balance 0.032/0.005 ns) and of top hold repair on global routes (1.35%); no sign-off,0.031,0.000,0.074,0,0,478401,,085-mda3-fill-density-antennas.rst
+086,2ed47f5,7120 x 1425,release 2.1.1: reset mends in every top; MDA3 and release 1.x tops laid out and signed off again (SIGNOFF PASS at all five configurations); MDA3 top tree 0.040/0.043 ns against the partitions and hold cells 1.53%; release 1.0 TopMetal2 strap band; clock skew tolerances at the pins,0.228,0.000,0.062,0,0,913449,,086-reset-mends.rst
